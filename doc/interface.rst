@@ -1,0 +1,367 @@
+Interface
+=========
+
+This page gives what is seen at the ports of ``dte_top`` and ``dte_lane`` and in the register map.
+The behaviour behind it is in the specification (:doc:`specification`). Times are in cycles of the clock
+that the port belongs to, and an edge means a rising edge of that clock.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - 122.88 MHz core clock from the chip PLL
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - in
+     -
+     - 61.44 MHz recovered clock of each lane
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - in
+     - async
+     - reset of one lane receiver, active low
+   * - ``laneN_data[15:0]``
+     - in
+     - ``lane_clkN``
+     - lane word, I then Q, two's complement
+   * - ``laneN_marker``
+     - in
+     - ``lane_clkN``
+     - high with the I word of a marker sample
+   * - ``txN_data[31:0]``
+     - out
+     - ``core_clk``
+     - output stream N, Q in [31:16], I in [15:0]
+   * - ``txN_strobe``
+     - out
+     - ``core_clk``
+     - high for one cycle with each sample of stream N
+   * - ``pclk``
+     - in
+     -
+     - 50 MHz APB clock
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - APB3 request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in every test mode: resets come from the pins and clock gates open on ``scan_en``
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - see below
+     - scan chains, used only in test modes
+
+The lanes enter on the west edge, the output streams leave on the east edge, and APB, clocks, resets and
+test ports sit on the south edge.
+
+The scan chains are one clock domain each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - content
+   * - 2N (0, 2, 4, 6)
+     - ``core_clk``
+     - core-clock flip-flops of ``u_laneN``
+   * - 2N+1 (1, 3, 5, 7)
+     - ``lane_clkN``
+     - lane-clock flip-flops of ``u_laneN``
+   * - 8
+     - ``core_clk``
+     - core-clock flip-flops of the top
+   * - 9
+     - ``pclk``
+     - APB-clock flip-flops of the top
+
+In the RTL the scan outputs are tied low. Chains are stitched after placement, so the RTL and the
+stitched netlist agree only with ``scan_en`` at 0.
+
+Partition ports
+---------------
+
+``dte_lane`` is placed four times. Every input is registered at its pin and every output comes from a
+register at its pin, except the clocks, resets, ``scan_en``, ``test_mode`` and the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - port
+     - dir
+     - edge
+     - meaning
+   * - ``lane_clk``, ``lane_rst_n``
+     - in
+     - west
+     - lane clock and lane reset
+   * - ``lane_data[15:0]``, ``lane_marker``
+     - in
+     - west
+     - lane word and marker, on ``lane_clk``
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - east
+     - core clock and core reset
+   * - ``dsk_tick``
+     - in
+     - east
+     - one cycle in four: the sample tick
+   * - ``dsk_release``
+     - in
+     - east
+     - one-cycle pulse: pop the held marker at the next tick and run
+   * - ``dsk_drop``
+     - in
+     - east
+     - leave the running set and discard the head entry, marker or not; held high it discards every entry
+   * - ``dsk_head_marker``
+     - out
+     - east
+     - not running, and the head entry is a marker
+   * - ``dsk_fill[4:0]``
+     - out
+     - east
+     - fill level of the elastic buffer as seen on ``core_clk`` (0 to 16)
+   * - ``dsk_framed``
+     - out
+     - east
+     - the receiver has seen a marker since its reset (synchronized to ``core_clk``)
+   * - ``dsk_live``
+     - out
+     - east
+     - the write pointer moved within the last 16 core cycles
+   * - ``dsk_running``
+     - out
+     - east
+     - the lane is in the running set
+   * - ``dsk_pop_marker``
+     - out
+     - east
+     - marker bit of the entry popped at the last tick (0 when not running)
+   * - ``seg_valid``
+     - in
+     - east
+     - one staged record for this lane on the ``seg_`` bus
+   * - ``seg_op[1:0]``, ``seg_path[1:0]``
+     - in
+     - east
+     - record operation (change, birth, death) and path number
+   * - ``seg_delay[10:0]``
+     - in
+     - east
+     - integer start delay of a birth, in samples
+   * - ``seg_rate[23:0]``
+     - in
+     - east
+     - delay rate, signed, in 2^-32 samples per sample
+   * - ``seg_phase_rate[31:0]``
+     - in
+     - east
+     - phase rate, in 2^-32 turns per sample, computed by the loader
+   * - ``seg_gain[11:0]``, ``seg_ramp[10:0]``
+     - in
+     - east
+     - gain target (unity 0x800) and ramp step
+   * - ``seg_commit``
+     - in
+     - east
+     - one-cycle pulse: staged records become active at the next tick
+   * - ``seg_clear``
+     - in
+     - east
+     - one-cycle pulse: every path turns off and every staged record is discarded at the next tick
+   * - ``sum_i[19:0]``, ``sum_q[19:0]``
+     - out
+     - east
+     - lane sum of the four paths, signed
+   * - ``sum_valid``
+     - out
+     - east
+     - high for one cycle with each lane sum
+   * - ``sts_empty_err``, ``sts_full_err``, ``sts_frame_err``
+     - out
+     - east
+     - one-cycle pulse for each empty buffer at a tick of a running lane, full buffer at a write, or
+       framing error; a running lane leaves the running set with it
+   * - ``sts_limit[3:0]``
+     - out
+     - east
+     - one-cycle pulse at a tick where that path's delay is held at a limit
+   * - ``sts_active[3:0]``
+     - out
+     - east
+     - the path is active, or has a staged record that is not yet committed
+   * - ``scan_en``, ``test_mode``
+     - in
+     - south
+     - as at the top
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - west and east
+     - chain 0 on ``core_clk``, chain 1 on ``lane_clk``
+
+The partition has parameter ``INTERP_ORDER`` (1 linear, 2 quadratic, 3 cubic). The top instantiates it
+with its default.
+
+Register map
+------------
+
+All registers are 32 bits wide, on word addresses, and live in the ``core_clk`` domain. Bits not listed
+read as 0 and ignore writes. An access to an address not listed completes with PSLVERR, returns 0 and
+has no effect. W1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4454_4531
+     - identity
+   * - 0x004
+     - ``LANE_ENABLE``
+     - RW
+     - 0x0
+     - [3:0] lane N takes part in alignment and in the outputs
+   * - 0x008
+     - ``CARRIER_RATIO``
+     - RW
+     - 0x0
+     - [23:0] carrier frequency over sample rate, unsigned, LSB 2^-8
+   * - 0x00C
+     - ``ROUTE``
+     - RW
+     - 0x8421
+     - bit 4K+N: lane N is added into stream K
+   * - 0x010
+     - ``START_TICK``
+     - RW
+     - 0x0
+     - [31:0] tick at which the first segment of a start is committed
+   * - 0x014
+     - ``LOADER_CONTROL``
+     - W
+     - 
+     - [0] START, [1] bank of the start, [2] STOP, [3] SWAP; each command bit acts when written as 1
+   * - 0x018
+     - ``TABLE_ADDRESS``
+     - RW
+     - 0x0
+     - [7:0] word, [8] bank
+   * - 0x01C
+     - ``TABLE_DATA_LOW``
+     - RW
+     - 0x0
+     - write: writes {``TABLE_DATA_HIGH``, data} to the table word and steps the word; read: reads the
+       table word, returns bits [31:0] and loads bits [63:32] into ``TABLE_DATA_HIGH``
+   * - 0x020
+     - ``TABLE_DATA_HIGH``
+     - RW
+     - 0x0
+     - bits [63:32] of the next table write, or of the last table read; a read steps the word
+   * - 0x030
+     - ``STATUS``
+     - RO
+     - 0x0
+     - [3:0] running lanes, [7:4] live lanes, [11:8] framed lanes, [12] aligned (strobes on),
+       [13] loader playing, [14] bank owned by the loader, [15] a bank is owned, [16] swap pending,
+       [17] start pending
+   * - 0x034
+     - ``ERRORS``
+     - W1C
+     - 0x0
+     - [3:0] empty at a pop, [7:4] full at a write, [11:8] framing error, each per lane;
+       [12] skew error; [13] marker mismatch between running lanes
+   * - 0x038
+     - ``LIMITS``
+     - W1C
+     - 0x0
+     - bit 4N+P: path P of lane N was held at a delay limit
+   * - 0x03C
+     - ``SKEW``
+     - RO
+     - 0x0
+     - [3:0] skew of the last release in ticks, [31:16] number of releases since reset
+   * - 0x040
+     - ``TICK_COUNT``
+     - RO
+     - 0x0
+     - [31:0] ticks since the end of core reset
+   * - 0x044
+     - ``RELEASE_TICK``
+     - RO
+     - 0x0
+     - [31:0] ``TICK_COUNT`` value of the tick at which the last release popped the markers
+
+``ID`` reads 0x4454_4531. The loader commands in ``LOADER_CONTROL`` are taken in the order STOP, START,
+SWAP when several are written at once.
+
+Requests that meet on one address or resource
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - APB write to a table word of the bank that the loader owns
+     - PSLVERR, no effect; ``TABLE_ADDRESS`` does not step
+   * - APB read of a table word of the bank that the loader owns
+     - PSLVERR, returns 0, no effect
+   * - APB table access and loader read in the same cycle
+     - cannot happen: the loader reads only the bank it owns, and APB reaches only the other one
+   * - SWAP written before or in the cycle that the loader starts staging the next segment
+     - the swap takes effect at the next segment boundary
+   * - SWAP written after the loader has started staging the next segment
+     - the swap takes effect at the boundary after the next one
+   * - SWAP while a swap is pending, or with no bank owned
+     - no effect, OKAY response
+   * - START while the loader plays
+     - PSLVERR, no effect
+   * - ``CARRIER_RATIO`` write while any path is active or staged, or a start is pending
+     - PSLVERR, no effect
+   * - ``CARRIER_RATIO`` write with every path off and no start pending
+     - takes effect for the next records staged
+   * - ``seg_commit`` and a record arriving in one cycle (inside ``dte_lane``)
+     - cannot happen: the loader sends no record in the cycle of a commit and the cycle after it
+   * - history port A write and port B read of one word (inside ``dte_lane``)
+     - cannot happen: the schedule and the 2,040-sample delay limit keep them apart
+   * - any APB access while ``core_clk``'s domain is in reset
+     - PSLVERR at once, returns 0, no effect
+   * - W1C write to ``ERRORS`` or ``LIMITS`` in the cycle an error is raised
+     - the new error stays set

@@ -1,0 +1,579 @@
+Bandsaw-DTE specification
+=========================
+
+Bandsaw-DTE is the delay trajectory engine of a channel emulator for vehicular and high-speed-train radio
+channels. Four lanes of complex samples arrive from deserializer PHYs, each on its own recovered clock.
+Each lane is delayed along four moving paths. Each path is interpolated at its fractional delay, rotated by
+its Doppler phase and scaled by its gain, and the four paths of a lane are summed. A 4x4 combiner mixes the
+four lane sums into four output streams. The process is IHP SG13G2 and the core clock is 122.88 MHz, four
+times the sample rate of 30.72 Msps.
+
+The design has two levels. The lane partition ``dte_lane`` is hardened once and placed four times
+(``u_lane0`` to ``u_lane3``). The top ``dte_top`` holds the four partitions, the deskew controller, the
+segment loader with its trajectory table, the combiner and the APB3 register port. Ports and registers are
+listed in :doc:`interface`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Numbers and formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - quantity
+     - bits
+     - format
+   * - lane sample I, Q
+     - 16 + 16
+     - two's complement; full scale is 32767
+   * - history word
+     - 32
+     - {Q, I}
+   * - delay
+     - 43
+     - unsigned, 11 integer and 32 fraction bits, in samples
+   * - delay rate
+     - 24
+     - signed, LSB 2^-32 sample per sample (range about +-0.002)
+   * - carrier phase
+     - 32
+     - unsigned, one turn is 2^32
+   * - phase rate
+     - 32
+     - LSB 2^-32 turn per sample, taken modulo one turn
+   * - gain
+     - 16
+     - unsigned, unity is 0x8000, never above it
+   * - gain target in a record
+     - 12
+     - unsigned, unity is 0x800; larger values count as 0x800; the active target is this value times 16
+   * - ramp step
+     - 11
+     - gain LSBs per sample; 0 jumps to the target at the next tick
+   * - carrier ratio
+     - 24
+     - unsigned, LSB 2^-8, carrier frequency over sample rate
+   * - rotated path
+     - 18
+     - signed, LSB of a lane sample
+   * - lane sum
+     - 20
+     - signed, LSB of a lane sample; four rotated paths cannot wrap it
+   * - output stream sample
+     - 16 + 16
+     - signed, saturated to -32768 and 32767
+
+Every arithmetic step below is exact on integers unless it names a rounding. The RTL keeps every
+intermediate value wide enough not to wrap, so the reference model and the RTL agree bit for bit. ``>>>`` is
+an arithmetic shift right, so ``(v + 2^(k-1)) >>> k`` rounds half up.
+
+Sample timing
+-------------
+
+A sample period is four ``core_clk`` cycles. The deskew controller in the top counts the slots and sends
+``dsk_tick`` to every partition, where it is registered, so all lanes run in lockstep. The edge at which a
+partition writes a sample into its history is a *tick edge*. ``TICK_COUNT`` counts tick edges from the end
+of core reset, and tick *t* is the tick edge after which it reads *t*.
+
+At every tick each lane writes one sample into its history: the entry that its elastic buffer pops while
+the lane runs, and zero while it does not. Every path of every lane then computes one output from the
+history and from its path state, whether or not the lane runs.
+
+Lane partition
+--------------
+
+Receiver
+~~~~~~~~
+
+The receiver registers ``lane_data`` and ``lane_marker`` at the west pins on ``lane_clk``. A marker is
+high with the I word of a marker sample, and the next word is that sample's Q word, so markers also fix the
+I/Q pairing. After a lane reset the receiver is unframed and discards words until a marker arrives. From
+then on it pairs words, I first, and writes each pair with the marker bit of its I word into the elastic
+buffer.
+
+A marker on a word that should be a Q word is a framing error. The pending I word is dropped, the marked
+word is taken as the I word of a new marker sample, and the error is passed to the core side, where
+``sts_frame_err`` pulses and a running lane leaves the running set.
+
+Markers must be at least 20 samples apart on every lane, and they must mark the same sample on every lane.
+The deskew window below needs the spacing. We use 64 in the testbench.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The elastic buffer is a 16-entry asynchronous FIFO of 33-bit entries (I, Q, marker), written on
+``lane_clk`` and read on ``core_clk``. Its pointers are 5-bit Gray counts with two-stage synchronizers in
+both directions. The storage is flip-flops, with a clock gate for each entry.
+
+The read side has two states:
+
+* *Aligning*: while the lane does not run, the read side discards the head entry, one a cycle, until a
+  marker is at the head, and then holds it (``dsk_head_marker`` is high). ``dsk_drop`` discards the head
+  entry in any state, marker or not. Held high, it discards every entry, which is how a disabled lane is
+  kept empty.
+* *Running*: ``dsk_release`` is a one-cycle pulse. If the lane holds a marker at the next tick, it pops it at
+  that tick and runs. A running lane pops one entry at every tick.
+
+A running lane leaves the running set when the following happens. The first three are errors: each pulses
+its ``sts_`` output for one cycle, and the second and third pulse also while the lane does not run.
+
+* its buffer is empty at a tick (``sts_empty_err``);
+* the write side finds it full and drops a pair (``sts_full_err``);
+* the receiver reports a framing error (``sts_frame_err``);
+* ``dsk_drop`` is high (no error);
+* its lane reset is asserted (no error; the read side is held in reset).
+
+``dsk_fill`` is the fill level that the read side sees. ``dsk_live`` is high while the synchronized write
+pointer has moved within the last 16 core cycles, so it falls within about 20 cycles of a stopped lane
+clock. ``dsk_pop_marker`` is the marker bit of the entry popped at the last tick, and 0 when the lane does
+not run.
+
+History
+~~~~~~~
+
+History holds 2,048 complex samples in four two-port 512x32 SRAMs. Let *w* count the samples written,
+modulo 2,048. Sample *w* lives in bank *w* mod 4 at address *w* div 4, so four consecutive samples lie in
+four different banks.
+
+Port A writes at every tick edge. Port B reads the four taps of path *p* at the edge *p* + 1 cycles after
+the tick edge, so path 3 reads at the next tick edge, while port A writes the next sample. The read data of
+each bank is registered in flip-flops at the SRAM pins, and the four words are rotated into tap order in the
+next cycle.
+
+The SRAMs have no collision logic, so port B must never read the word that port A writes in the same
+cycle. At path 3's read, port A writes sample *n* + 1, whose word otherwise holds sample *n* - 2,047. The
+oldest tap read is *n* - 2,043 at the largest delay, so the two never meet.
+
+A fill counter, updated at every tick edge, counts the samples popped since the lane started running,
+saturating at 2,048, and is cleared at a tick at which the lane pops nothing. A tap *n* - *k'* (*k'* = *D* + *k* below) reads as zero unless *k'* is less
+than the fill counter. The output therefore never depends on what the SRAMs held before the release.
+
+Path state
+~~~~~~~~~~
+
+Each of the four paths has an active record and a shadow record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - field
+     - bits
+     - use
+   * - ``active``
+     - 1
+     - the path contributes; an inactive path keeps its state and contributes zero
+   * - ``dying``
+     - 1
+     - the path turns off when its gain reaches zero
+   * - ``delay``
+     - 43
+     - integer part *D* sets the read pointer, fraction bits [31:16] are ``mu``
+   * - ``rate``
+     - 24
+     - delay rate
+   * - ``phase``
+     - 32
+     - carrier phase
+   * - ``phase_rate``
+     - 32
+     - phase rate
+   * - ``gain``
+     - 16
+     - current gain
+   * - ``target``
+     - 16
+     - gain target
+   * - ``ramp``
+     - 11
+     - ramp step
+
+A record on the ``seg_`` bus (``seg_valid``) writes the shadow record of ``seg_path`` and marks it staged.
+A second record for the same path before the commit replaces the first. ``seg_commit`` makes every staged
+record act at the next tick *c*, before the outputs of tick *c* are computed:
+
+* birth (``seg_op`` 1): ``active`` 1, ``dying`` 0, delay = ``seg_delay`` with a zero fraction, phase 0,
+  gain 0, and the rate, phase rate, target and ramp of the record;
+* change (``seg_op`` 0): the rate, phase rate, target and ramp of the record; delay, phase and gain keep
+  their values, and an inactive path stays inactive;
+* death (``seg_op`` 2): target 0 and ``dying`` 1 on an active path, no effect on an inactive one;
+* ``seg_op`` 3 is ignored.
+
+``seg_clear`` turns every path off at the next tick (``active`` 0, gain 0) and discards every staged record.
+
+After the outputs of tick *t* are computed, each active path moves to its state at tick *t* + 1:
+
+1. The next delay is the delay plus the sign-extended rate. If it lies in [0, 2,041 x 2^32), the delay
+   takes it and the phase adds the phase rate modulo 2^32. Otherwise delay and phase both keep their values
+   and ``sts_limit`` pulses for the path. With the rate unchanged the path stays at the limit, so the Doppler
+   stays equal to minus the actual delay rate (zero) times the carrier.
+2. The gain moves toward the target by the ramp step, and stops at the target. A ramp step of 0 sets the
+   gain to the target.
+3. A dying path whose new gain is 0 becomes inactive.
+
+The integer delay therefore stays within 0 to 2,040 samples.
+
+Interpolator
+~~~~~~~~~~~~
+
+The taps of a path at tick *t* are t0 = x(*n* - *D*), t1 = x(*n* - *D* - 1), t2 = x(*n* - *D* - 2) and
+t3 = x(*n* - *D* - 3), where *n* is the sample written at tick *t*. The interpolated value lies ``mu``
+of a sample from t1 toward t2, so at zero delay the output is x(*n* - 1) and the lane has one sample of
+inherent delay. I and Q are interpolated alike. ``mu`` is 16 bits, unsigned.
+
+The Farrow coefficients are computed in half LSBs, so they are exact:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - ``INTERP_ORDER``
+     - kind
+     - coefficients (times 2)
+   * - 1
+     - linear
+     - v1 = 2 (t2 - t1), v0 = 2 t1
+   * - 2
+     - quadratic, piecewise parabolic with alpha = 1/2
+     - v2 = t3 - t2 - t1 + t0, v1 = -t3 + 3 t2 - t1 - t0, v0 = 2 t1
+   * - 3
+     - cubic, Catmull-Rom
+     - v3 = t3 - 3 t2 + 3 t1 - t0, v2 = -t3 + 4 t2 - 5 t1 + 2 t0, v1 = t2 - t0, v0 = 2 t1
+
+Horner form starts with a = v(order) and repeats a = ((a x ``mu`` + 2^15) >>> 16) + v(k) for k from
+order - 1 down to 0. The output is y = (a + 1) >>> 1. At ``mu`` = 0.5 the quadratic form overshoots to 1.5
+times full scale on the pattern (-FS, +FS, +FS, -FS), so y is kept to 18 bits.
+
+Rotator
+~~~~~~~
+
+Sine and cosine come from a quarter-wave table of 257 entries, Q(i) = round(32767 sin(2 pi i / 1024))
+for i = 0 to 256, rounded half away from zero. With k = phase[31:22], quadrant k[9:8] and index j = k[7:0],
+sin(k) is Q(j), Q(256 - j), -Q(j) or -Q(256 - j) for quadrants 0 to 3, and cos(k) = sin(k + 256 mod 1024).
+
+The gain scales them first: gc = (gain x cos + 2^14) >>> 15 and gs = (gain x sin + 2^14) >>> 15. Then
+
+* r_i = (y_i gc - y_q gs + 2^14) >>> 15
+* r_q = (y_i gs + y_q gc + 2^14) >>> 15
+
+An inactive path has r = 0. The rotated path fits 18 bits, since |y| is at most 1.5 full scale and the
+rotation adds at most the square root of 2.
+
+The multipliers are signed. Each multiply-add is one pipeline stage, with the added term entering the
+partial-product tree ahead of the final adder. Sign handling of the partial products and the carry-select
+final adder follow the reference document on signed array multipliers ("Area Efficient, Low Power Array
+Multiplier for Signed and Unsigned Number", sections 3.3 and 3.3.2); a plain signed array is too slow here.
+
+Path sum
+~~~~~~~~
+
+The path sum adds the four rotated paths of a tick into a 20-bit I and Q lane sum, which leaves the
+partition registered as ``sum_i``, ``sum_q`` with ``sum_valid``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the tick edge R at which the elastic buffers release sample *n* to the edge at
+which the output pins carry a sample containing it, with every path at zero delay and unity gain. Sample
+*n* appears as tap t1 when sample *n* + 1 is written, one period later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - sample *n* popped and written to history
+     - R
+   * - sample *n* + 1 written
+     - R+4
+   * - path 0 taps read, registered at the SRAM
+     - R+5, R+6
+   * - tap rotation and Farrow coefficients
+     - R+7
+   * - two Horner multiply-adds (quadratic)
+     - R+8, R+9
+   * - rotator multiply, rotator add and rounding
+     - R+10, R+11
+   * - path 0 into the accumulator, path 3 into the accumulator
+     - R+12, R+15
+   * - partition output register
+     - R+16
+   * - top input register
+     - R+17
+   * - combiner add, saturation and output register
+     - R+18
+
+So the output of tick *t* leaves the pins 14 cycles after its tick edge, and the latency is 18 cycles
+against the limit of 24. Each interpolator order has one Horner multiply-add for each power of ``mu``, so the
+linear order takes 17 cycles and the cubic 19, at the same throughput; in general the output of tick *t*
+leaves 12 + ``INTERP_ORDER`` cycles after its tick edge. If a multiply-add had to be split into a tree stage
+and a final-adder stage, splitting all of them would give 21 cycles for the quadratic order and 23 for the
+cubic, still within the limit. The latency depends on this schedule alone, so it is the same after every
+reset and relock.
+
+Top
+---
+
+Deskew controller
+~~~~~~~~~~~~~~~~~
+
+The deskew controller owns the slot counter, the tick, ``TICK_COUNT`` and the running set. It sees each
+partition's ``dsk_`` outputs one cycle after they leave the partition and judges them at every tick. A lane
+is *expected* when it is enabled in ``LANE_ENABLE`` and live. Disabled lanes get ``dsk_drop`` held high.
+
+*Aligning.* After core reset, and whenever a realignment starts, the controller first sends ``dsk_drop`` for
+one cycle to every enabled lane, so held markers are dropped and each lane discards to its next marker.
+It then waits for the first tick at which an expected lane holds a marker, and counts ticks from there.
+
+* When every expected lane holds a marker, the skew is the count at the tick at which the last one was
+  seen. Once each of them holds at least two entries, the controller sends ``dsk_release`` to every lane.
+  The lanes holding a marker pop it at the next tick, R, and run. ``RELEASE_TICK`` takes R and ``SKEW``
+  the measured skew.
+* If 10 ticks pass after the first marker without every expected lane holding one, the controller sets
+  the skew error, sends ``dsk_drop`` to every lane, and waits for the next first marker.
+
+An 8-sample skew measures as 8 or 9 ticks, since the pointer synchronizers add up to one tick, and is
+accepted. A 10-sample skew measures as 10 or 11 ticks and is an error. With an 8-sample skew the earliest
+lane holds at most 12 entries at the release, inside its 16.
+
+*Running.* A realignment starts when
+
+* an enabled lane that does not run holds a marker (it was framed again after leaving, or was enabled
+  late);
+* the running lanes popped different marker bits at one tick (marker mismatch error), which catches a
+  lane that slipped by a whole number of samples without an empty or full buffer;
+* no enabled lane runs any more.
+
+A lane that leaves the running set for any other reason contributes zero while the others keep running.
+We realign every lane when one comes back, because a lane that returns later than the others cannot be
+lined up with lanes that already run without more than 16 entries of buffer. A lane whose clock stopped is
+not live, so it holds no alignment up, and it rejoins after its clock returns when its next marker reaches
+the head of its buffer. The latency from the release is the same as at start-up. Path integrators and the
+segment loader advance at every tick whether or not lanes run.
+
+*Strobes.* The output of tick *t* carries a strobe when the lanes were released at or before tick *t* and
+no realignment started since. The first strobe after a release therefore leaves the pins 14 cycles after
+R (12 + ``INTERP_ORDER``). It carries tick R's output, whose taps other than t0 are still zero, and at zero
+delay the marker sample arrives one strobe later, 18 cycles after R.
+
+Segment loader
+~~~~~~~~~~~~~~
+
+The trajectory table has two banks, each a single-port 256x64 SRAM. The loader plays segments from the bank
+that it owns while the host writes the other. A bank is a list of segments, each a header word followed by
+its records, starting at word 0.
+
+.. list-table:: Segment header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63]
+     - last segment of the bank
+   * - [36:32]
+     - number of records, 0 to 16
+   * - [31:0]
+     - duration in samples; values below 16 count as 16
+
+.. list-table:: Record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:62]
+     - operation: 0 change, 1 birth, 2 death, 3 ignored
+   * - [61:60]
+     - lane
+   * - [59:58]
+     - path
+   * - [57:47]
+     - integer start delay of a birth, 0 to 2,040; larger values count as 2,040
+   * - [46:23]
+     - delay rate
+   * - [22:11]
+     - gain target
+   * - [10:0]
+     - ramp step
+
+For each record the loader computes the phase rate as
+``phase_rate = -((rate x CARRIER_RATIO + 2^7) >>> 8) mod 2^32``, so the Doppler always equals minus the delay
+rate times the carrier. It sends the record to its lane on the ``seg_`` bus, at most one record a cycle.
+
+*Start.* Writing START takes the bank named in the command, which the loader then owns, and stages its
+first segment. The segment is committed at the first tick *t* with *t* - ``START_TICK`` >= 0 (32-bit,
+signed) once staging is done, so a host that sets ``START_TICK`` at least 16 ticks ahead starts at exactly
+that tick.
+
+*Playing.* A commit sends ``seg_commit`` to every lane, so all records of a segment act at one tick. Staging
+of the next segment starts in the cycle after the commit of the current one, and the next commit comes
+exactly the current segment's duration later. Staging takes at most 2 + 2 x 16 cycles, which the shortest
+segment of 16 samples (64 cycles) covers. After the last segment of a bank the loader goes on with word 0
+of the same bank, unless a swap is pending.
+
+*Swap.* SWAP hands the bank that the loader does not own to the loader. The loader takes it, and the host
+loses it, in the cycle in which the loader starts staging that bank's first segment, one segment ahead of
+its boundary. Staging starts in the cycle after each commit. A SWAP that the loader has seen by that cycle
+makes the staging take the other bank's first segment, which becomes active at the next boundary. A SWAP
+that arrives later, while segment *k* plays, waits for the next staging and takes effect at the end of
+segment *k* + 1. ``STATUS`` shows which bank the loader owns and whether a swap is pending.
+
+*Stop.* STOP sends ``seg_clear`` to every lane, so every path turns off at the next tick, and the loader
+releases its bank.
+
+*Carrier ratio.* ``CARRIER_RATIO`` takes a write only while every path is off, no record is staged and no
+start is pending. Otherwise the write ends with PSLVERR and has no effect, because a changed ratio would
+apply to some paths and not to others, and Doppler must follow one carrier.
+
+Combiner
+~~~~~~~~
+
+Output stream K is the saturated sum of the lane sums that ``ROUTE`` selects for it, I and Q apart, and
+leaves as ``txK_data`` = {Q, I} with ``txK_strobe``. A disabled lane adds zero. The combiner has no
+multipliers, because the latency budget has no room for them, and its saturation is the only clip in the
+data path.
+
+APB port
+~~~~~~~~
+
+The APB3 slave runs on ``pclk`` and passes one access at a time to the register file on ``core_clk``, with
+a request and acknowledge handshake. Address, write data and direction are held in registers that no reset
+clears, and they stay stable while the request crosses, so an access either completes whole or has no
+effect. ``pready`` is low until the response returns. An access takes about 4 ``pclk`` and 4 ``core_clk``
+cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - what it clocks
+   * - ``core_clk``
+     - 122.88 MHz (8.138 ns)
+     - chip PLL, one south pin
+     - everything after the elastic buffers, 18 SRAMs
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 61.44 MHz (16.276 ns)
+     - PHY recovered clocks, south pins
+     - receiver and elastic-buffer write side of each lane
+   * - ``pclk``
+     - 50 MHz (20 ns)
+     - APB host, south pin
+     - APB side of the register bridge
+
+All clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Each reset is asserted asynchronously in its own domain and released through a synchronizer there. A
+domain on the other side of a crossing gets a synchronized copy, which asserts and releases on that
+domain's clock, so no flip-flop of that domain changes between its edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - reset
+     - minimum
+     - what it does alone
+   * - ``core_rst_n``
+     - 200 ns
+     - Resets every ``core_clk`` flip-flop, the register file included. Through synchronized copies it also
+       resets each lane's receiver and write side, which become unframed, and the APB bridge's ``pclk``
+       side, which answers every access with PSLVERR until core reset has ended. Paths turn off and the
+       loader stops.
+   * - ``lane_rst_nN``
+     - 100 ns
+     - Resets lane N's receiver and write side, which become unframed. A synchronized copy resets the
+       read side, so the lane leaves the running set without an error. The other lanes keep running.
+   * - ``presetn``
+     - 200 ns
+     - Resets the APB slave and, through a synchronized copy, the core side of the handshake. Registers
+       keep their values. An access already passed to the core side completes or never starts.
+
+Each minimum covers four cycles of the slowest clock that holds a copy of the reset, plus the synchronizer.
+
+There are two timing modes. ``func`` is the functional mode. ``shift`` is scan shift at 25 MHz on every
+clock pin, with every clock in one group and ``scan_en`` and ``test_mode`` held at 1. The design has full
+scan (``sg13g2_sdfrbpq_1``) and clock gates with a test enable (``sg13g2_slgcp_1``). With ``test_mode`` at
+1 each synchronized reset comes straight from its pin. Scan chains stay within one clock domain, and no
+chain ends on a synchronizer's first stage.
+
+Floorplan and clocking
+----------------------
+
+Data flows west to east, one lane to a row. The four partitions are horizontal stripes stacked from south
+(lane 0) to north (lane 3) in one orientation, with channels of at most 40 um between them. Each lane enters
+its partition's west edge straight from the west pins, and its sum leaves the east edge into a top strip
+along the east side of the die, so no lane signal crosses another partition.
+
+Inside a partition the four history SRAMs stand in a row along the north edge, bank 0 to the west, in
+orientation N, so that their pins face the logic band below. The receiver and elastic buffer sit at the
+west end, the path engine under banks 1 and 2, and the path sum with the ``seg_`` and ``sum_`` pins at the
+east end.
+
+The east strip holds the deskew controller beside the partitions' east edges at mid height, the combiner
+against the east pins at mid height, and the two table SRAMs with the segment loader and APB bridge toward
+the south, near the APB pins. The lane clock pins sit at the west end of the south edge, and each lane clock
+runs up the west margin to its partition's ``lane_clk`` pin. Every top port that switches gets a top buffer
+beside its pin, so the west and south margins carry standard-cell rows of their own.
+
+.. list-table:: First sizes
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - partition content
+     - 602,600 um2 of SRAM (4 x 685.49 x 219.77) and about 430,000 um2 of cells (20,000 cells, 3,000 of
+       them scan flip-flops, plus 15% for the tree and repair)
+   * - partition outline at 52%
+     - 2.0 mm2, 3.70 x 0.54 mm
+   * - top margins
+     - 80 um west and 50 um south, with rows for port buffers, lane-clock repeaters and hold cells; 20 um
+       north
+   * - die (2:1)
+     - about 4.70 x 2.35 mm, with a 0.90 mm east strip
+
+The power grid has Metal1 rails, Metal5 straps over the SRAMs (whose supply pins run on Metal4) and the
+logic, and TopMetal1 straps in each partition, whose supply pins are on TopMetal1. The top adds its own
+Metal1 to TopMetal1 grid in the east strip and the west and south margins, and TopMetal2 straps across the
+die, joined to the partitions' TopMetal1 pins and fed at their ends on the west and east die edges.
+Partitions route signals on Metal1 to Metal5, the top up to TopMetal1.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - budget
+   * - ``core_clk`` insertion
+     - top pin to partition pin at most 1.0 ns (a spine up the east strip, one tap for each partition),
+       partition pin to sinks at most 2.2 ns: 3.2 ns against the 5.1 ns limit
+   * - ``core_clk`` skew
+     - 0.6 ns in a partition and 0.8 ns over top and partitions, as reported with 5% OCV. OCV on about
+       3 ns of unshared insertion takes 0.3 ns, so the tree's own spread stays under 0.3 ns in a partition
+       and 0.45 ns overall
+   * - lane clock insertion
+     - partition pin to sinks at most 1.5 ns against 2.7 ns, skew 0.5 ns
+   * - lane input hold
+     - the 1.0 ns minimum input delay must cover the top route from the south pin plus the partition's
+       insertion, so hold buffers go on the lane data inside the partition
+   * - Gray pointer buses (8)
+     - bit-to-bit skew at most 1.0 ns, delay at most 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``)
+   * - history read
+     - 6.6 ns clock-to-output plus register setup and 5% OCV within 8.138 ns less 0.244 ns
+   * - partition to top
+     - every port registered on both sides, one full cycle for the wire
+   * - static IR drop
+     - 3% per rail: 2% in a partition and 1% at the top
+   * - cells
+     - about 20,000 a partition and 12,000 at the top
+
+The output and APB budgets count from the mean clock arrival at the port registers, so the output
+registers sit at the east pins, within 300 ps of the mean ``core_clk`` arrival. The lane inputs count from
+the lane clock at its pin.
