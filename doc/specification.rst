@@ -246,7 +246,8 @@ The Farrow coefficients are computed in half LSBs, so they are exact:
 
 Horner form starts with a = v(order) and repeats a = ((a x ``mu`` + 2^15) >>> 16) + v(k) for k from
 order - 1 down to 0. The output is y = (a + 1) >>> 1. At ``mu`` = 0.5 the quadratic form overshoots to 1.5
-times full scale on the pattern (-FS, +FS, +FS, -FS), so y is kept to 18 bits.
+times full scale on the pattern (-FS, +FS, +FS, -FS), so y needs 17 bits (at most 49,151 in magnitude for
+the quadratic order and 40,959 for the cubic).
 
 Rotator
 ~~~~~~~
@@ -263,10 +264,13 @@ The gain scales them first: gc = (gain x cos + 2^14) >>> 15 and gs = (gain x sin
 An inactive path has r = 0. The rotated path fits 18 bits, since |y| is at most 1.5 full scale and the
 rotation adds at most the square root of 2.
 
-The multipliers are signed. Each multiply-add is one pipeline stage, with the added term entering the
-partial-product tree ahead of the final adder. Sign handling of the partial products and the carry-select
-final adder follow the reference document on signed array multipliers ("Area Efficient, Low Power Array
-Multiplier for Signed and Unsigned Number", sections 3.3 and 3.3.2); a plain signed array is too slow here.
+The multipliers are signed. Each multiply-add is one pipeline stage, written as a signed product plus the
+added term, which enters the partial-product tree ahead of the final adder. Synthesis builds the tree and
+the final adder, and the rounding constants ride in the added term. A plain signed array, with 15 rows of
+adders, would be too slow here. The reference document on signed array multipliers ("Area Efficient, Low
+Power Array Multiplier for Signed and Unsigned Number", sections 3.3 and 3.3.2) describes the sign
+handling of the partial products and a carry-select final adder, which are the fallback if a stage misses
+timing after placement: the stage is then split into a tree stage and a final-adder stage.
 
 Path sum
 ~~~~~~~~
@@ -325,16 +329,23 @@ The deskew controller owns the slot counter, the tick, ``TICK_COUNT`` and the ru
 partition's ``dsk_`` outputs one cycle after they leave the partition and judges them at every tick. A lane
 is *expected* when it is enabled in ``LANE_ENABLE`` and live. Disabled lanes get ``dsk_drop`` held high.
 
-*Aligning.* After core reset, and whenever a realignment starts, the controller first sends ``dsk_drop`` for
-one cycle to every enabled lane, so held markers are dropped and each lane discards to its next marker.
-It then waits for the first tick at which an expected lane holds a marker, and counts ticks from there.
+*Aligning.* After core reset, and whenever a realignment drops the lanes, each lane discards to its next
+marker. The controller judges the lanes once a tick, and skips the judgement right after a release or a
+drop, which still shows the lanes as they were. The window opens at the first judgement at which an
+expected lane holds a marker (count 0), and the count rises by one at each judgement after it. The measured
+skew is the count at the last judgement at which another lane started to hold a marker.
 
-* When every expected lane holds a marker, the skew is the count at the tick at which the last one was
-  seen. Once each of them holds at least two entries, the controller sends ``dsk_release`` to every lane.
-  The lanes holding a marker pop it at the next tick, R, and run. ``RELEASE_TICK`` takes R and ``SKEW``
-  the measured skew.
-* If 10 ticks pass after the first marker without every expected lane holding one, the controller sets
-  the skew error, sends ``dsk_drop`` to every lane, and waits for the next first marker.
+* The controller releases the lanes when every expected lane holds a marker and at least two entries. If
+  an enabled lane is not live yet (a lane still unframed after its reset), it waits for count 9 before it
+  releases, so that such a lane can still join the window. ``dsk_release`` goes to every lane, and the
+  lanes holding a marker pop it at the next tick, R, and run. ``RELEASE_TICK`` takes R and ``SKEW`` the
+  measured skew.
+* If the count reaches 10 and an expected lane holds no marker, or another lane starts to hold one then,
+  the controller drops every lane and waits for the next first marker. It sets the skew error, unless the
+  window opened within 10 ticks of the end of the previous drop or of a change of ``LANE_ENABLE``. Such a
+  marker may have been discarded on one lane and kept on another, which is no skew, so that attempt is
+  simply repeated.
+* A lane enabled while the controller aligns starts the attempt again.
 
 An 8-sample skew measures as 8 or 9 ticks, since the pointer synchronizers add up to one tick, and is
 accepted. A 10-sample skew measures as 10 or 11 ticks and is an error. With an 8-sample skew the earliest
@@ -347,6 +358,14 @@ lane holds at most 12 entries at the release, inside its 16.
 * the running lanes popped different marker bits at one tick (marker mismatch error), which catches a
   lane that slipped by a whole number of samples without an empty or full buffer;
 * no enabled lane runs any more.
+
+Strobes stop as soon as a realignment starts. The lanes are dropped only once every running lane has
+passed the marker in question, or else a running lane that still holds that marker in its buffer would stop
+at it while the returning lane goes on to the next one. For a returning lane, the running lanes have passed
+its marker when the ticks since their last marker pop plus their largest fill come to 10 or less, and the
+drop is then immediate. Otherwise the controller waits until every running lane has popped a marker, at
+most 12 ticks, and then drops. After a marker mismatch it waits until every running lane has popped a
+marker since the mismatch. Markers at least 20 samples apart keep these cases apart.
 
 A lane that leaves the running set for any other reason contributes zero while the others keep running.
 We realign every lane when one comes back, because a lane that returns later than the others cannot be

@@ -1,0 +1,60 @@
+// Route matrix, saturation and the tx output registers
+module dte_combiner (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [15:0]     route,
+  input  logic [3:0]      lane_enable,
+  input  logic [3:0][19:0] sum_i,
+  input  logic [3:0][19:0] sum_q,
+  input  logic [3:0]      sum_valid,
+  input  logic            output_aligned,
+  output logic [3:0][31:0] tx_data,
+  output logic [3:0]      tx_strobe
+);
+
+  logic [3:0][21:0] total_i;
+  logic [3:0][21:0] total_q;
+  logic [3:0][15:0] stream_i;
+  logic [3:0][15:0] stream_q;
+
+  function automatic logic [15:0] saturate(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -22'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // Selected lane sums, a disabled lane adds zero
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      total_i[stream] = '0;
+      total_q[stream] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (route[4 * stream + lane] && lane_enable[lane]) begin
+          total_i[stream] = total_i[stream] + 22'(signed'(sum_i[lane]));
+          total_q[stream] = total_q[stream] + 22'(signed'(sum_q[lane]));
+        end
+      end
+      stream_i[stream] = saturate(total_i[stream]);
+      stream_q[stream] = saturate(total_q[stream]);
+    end
+  end
+
+  // Output registers at the east pins. The partitions run in lockstep, so lane
+  // K's valid times stream K, and each strobe keeps a register of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+      tx_strobe <= '0;
+    end else begin
+      for (int stream = 0; stream < 4; stream++) begin
+        tx_data[stream] <= {stream_q[stream], stream_i[stream]};
+        tx_strobe[stream] <= sum_valid[stream] && output_aligned;
+      end
+    end
+  end
+
+endmodule
