@@ -1,0 +1,109 @@
+# dte_top, flow constraints for both modes
+
+# Clocks
+create_clock -name core_clk -period 8.138 [get_ports core_clk]
+foreach lane {0 1 2 3} {
+  create_clock -name lane_clk$lane -period 16.276 [get_ports lane_clk$lane]
+}
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.244 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.488 [get_clocks lane_clk*]
+set_clock_uncertainty -setup 0.6 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Test inputs
+# scan_en and test_mode stay free, unlike in the sign-off modes, so that scan shift paths and the
+# reset bypasses are timed and get hold repair. Both are static during a test, so a plain bound will do.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# Lanes, west edge, each against its own lane clock at the pin
+foreach lane {0 1 2 3} {
+  set lane_inputs [get_ports "lane${lane}_data* lane${lane}_marker"]
+  set_input_delay -clock lane_clk$lane -max 7.3 $lane_inputs
+  set_input_delay -clock lane_clk$lane -min 1.0 $lane_inputs
+}
+
+# Output streams, east edge, against the mean core_clk arrival
+set core_reference [at_mean_arrival core_clk]
+set_output_delay {*}$core_reference -max 3.3 [get_ports tx*]
+set_output_delay {*}$core_reference -min 0.0 [get_ports tx*]
+
+# APB3, south edge, against the mean pclk arrival
+set apb_reference [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_reference -max 10.0 $apb_inputs
+set_input_delay {*}$apb_reference -min 0.0 $apb_inputs
+set_output_delay {*}$apb_reference -max 10.0 $apb_outputs
+set_output_delay {*}$apb_reference -min 0.0 $apb_outputs
+
+# Scan chains
+# Chains 2N and 2N+1 pass through partition N on core_clk and lane_clkN, chain 8 holds the top's
+# core_clk flip-flops and chain 9 its pclk flip-flops.
+foreach lane {0 1 2 3} {
+  set core_chain [expr {2 * $lane}]
+  set lane_chain [expr {2 * $lane + 1}]
+  set lane_reference [at_mean_arrival lane_clk$lane]
+  set_input_delay {*}$core_reference -max 4.0 [get_ports "scan_in\[$core_chain\]"]
+  set_input_delay {*}$core_reference -min 0.0 [get_ports "scan_in\[$core_chain\]"]
+  set_output_delay {*}$core_reference -max 4.0 [get_ports "scan_out\[$core_chain\]"]
+  set_output_delay {*}$core_reference -min 0.0 [get_ports "scan_out\[$core_chain\]"]
+  set_input_delay {*}$lane_reference -max 4.0 [get_ports "scan_in\[$lane_chain\]"]
+  set_input_delay {*}$lane_reference -min 0.0 [get_ports "scan_in\[$lane_chain\]"]
+  set_output_delay {*}$lane_reference -max 4.0 [get_ports "scan_out\[$lane_chain\]"]
+  set_output_delay {*}$lane_reference -min 0.0 [get_ports "scan_out\[$lane_chain\]"]
+}
+set_input_delay {*}$core_reference -max 4.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$core_reference -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$core_reference -max 4.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay {*}$apb_reference -max 4.0 [get_ports {scan_in[9]}]
+set_input_delay {*}$apb_reference -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay {*}$apb_reference -max 4.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[9]}]
+
+# Resets
+# Every reset pin is asynchronous. It is released through a reset synchronizer in its own domain
+# and reaches the other domains through synchronized copies, inside the partitions too. We bound the
+# wire and drop the removal check, which has no clock to refer to.
+set reset_pins [get_ports {core_rst_n lane_rst_n* presetn}]
+set_max_delay 6.0 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# APB bridge crossings
+# Each crossing is bounded to 6.0 ns without clock latency. Its hold check stays here, because the
+# scan flip-flop checks hold on D in shift mode, where pclk and core_clk are timed together.
+
+# Request, into core_clk
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {u_apb_bridge.u_req_sync.stage1*/D}]
+
+# Held address
+# The pclk side loads it before the request rises and keeps it until the acknowledge has returned,
+# so the core side takes it two or more core_clk cycles after it settles.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {u_apb_bridge.access_address*/D}]
+
+# Held write data and direction, as the address
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {u_apb_bridge.access_write*/D}]
+
+# Acknowledge, into pclk
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_apb_bridge.u_ack_sync.stage1*/D}]
+
+# Held response data
+# The core side loads it before the acknowledge rises and keeps it until the request falls.
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_apb_bridge.apb_prdata*/D}]
+
+# Held response error, as the data
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_apb_bridge.apb_pslverr*/D}]
