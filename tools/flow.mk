@@ -1,0 +1,62 @@
+# Tool commands of the implementation flow, included by the top Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Versions go into the stage hashes, so a new tool build redoes its stages.
+SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>&1)
+LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>&1)
+PROOF_VERSION := $(shell $(EQCHECK) --version 2>&1)
+
+# Synthesis of one level, then a run for the figures by unit: $(1) results folder, $(2) log file
+run_synthesis = $(GATESYN) --run-record $(1)/synth_record.json tools/synth.tcl > $(2) 2>&1 \
+  || { tail -40 $(2); exit 1; }; \
+  SYNTH_UNITS=1 $(GATESYN) tools/synth.tcl > $(2:.log=_units.log) 2>&1 || { tail -40 $(2:.log=_units.log); exit 1; }
+
+# One layout script: $(1) script, $(2) log file
+LAYOUT = $(LAYPNR) -exit
+run_layout = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# Equivalence of the placed partition with its RTL
+# The scan outputs are taken off both sides and scan_en is held at 0, since the chains are
+# stitched after placement. eqcheck refuses a path through a symbolic link and inputs in its
+# working folder, so it runs in the real folder with the inputs one folder below.
+# $(1) working folder, $(2) placed netlist without scan outputs, $(3) synthesis stages,
+# $(4) Liberty files, $(5) RTL files, $(6) top module, $(7) clocks
+define run_proof
+rm -rf $(1) && mkdir -p $(1)/inputs
+$(GATESYN) ref --top $(6) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
+  --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(5) > $(1)/reference.log 2>&1 \
+  || { tail -20 $(1)/reference.log; exit 1; }
+cp $(2) $(1)/inputs/placed.v
+cp -r $(3) $(1)/inputs/stages
+{ echo "input_paths:"; \
+  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+  echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
+  echo "verilog_design1_top: '$(6)'"; \
+  echo "verilog_design2_top: '$(6)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(space),$(comma) ,$(7))]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['inputs/stages']"; \
+  echo "report_json: 'report.json'"; \
+  echo "budget_wall_s: 3600"; \
+  echo "threads: $(NUM_CORES)"; } > $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml > proof.log 2>&1 || { tail -40 proof.log; exit 1; }
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Every tool that the flow and the checks call must be installed
+TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad signoff verilator python3
+tools-check:
+	@missing=; for tool in $(TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
