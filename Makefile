@@ -1,0 +1,225 @@
+# Bandsaw-DTE implementation flow
+
+include tools/flow.mk
+
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+
+.PHONY: signoff-function signoff-early tools-check
+.PHONY: all FORCE lane-synth lane-floorplan lane-place lane-abstract lane-proof \
+  top-synth top-floorplan top-place images check-floorplan check-floorplan-faults check-flow-faults \
+  ci clean
+
+all: lane-place lane-abstract top-place images
+
+# Kit
+# Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
+# platform where it has them, else from the kit, so the flow takes the same.
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+CORNERS = slow fast typ
+CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_CORNER_slow = slow_1p08V_125C
+MACRO_CORNER_fast = fast_1p32V_m55C
+MACRO_CORNER_typ = typ_1p20V_25C
+macro_file = $(or $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(KIT)/sg13g2_sram/$(1))),$(error $(1) is in no kit folder))
+macro_libs = $(foreach macro,$(2),$(call macro_file,lib/$(macro)_$(MACRO_CORNER_$(1)).lib))
+macro_lefs = $(foreach macro,$(1),$(call macro_file,lef/$(macro).lef))
+
+# Cells that no step may use: clock gates and scan flops come from the RTL and the scan swap,
+# and the others are latches, three-state drivers, spares and physical cells.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+  sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_dlh* \
+  sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+
+# One run at 8 threads, or two at 4 each
+export NUM_CORES ?= 8
+
+OPENROAD ?= openroad
+RTL = $(sort $(wildcard rtl/*.sv))
+
+# The build folder is a link to a cache, which a new machine may not have yet.
+$(shell mkdir -p "$$(readlink -f build)")
+BUILD = build
+LANE = $(BUILD)/dte_lane
+TOP = $(BUILD)/dte_top
+
+# Content stamps
+# Each stage keeps its results under build/<block>/ and depends on a hash file, which is written
+# anew only when the hash of its input files and settings changes. A stage thus runs again when
+# the content of its inputs changes, whatever their dates. $(1) hash file, $(2) input files,
+# $(3) settings
+define hash_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed inputs: $$@"; fi
+endef
+
+FORCE:
+
+# Lane partition
+LANE_SDC = constraints/dte_lane_flow.sdc
+LANE_VIEW_SDC = constraints/dte_lane_func.sdc
+LANE_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
+LANE_LEFS = $(call macro_lefs,$(LANE_MACROS))
+LANE_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(LANE_MACROS))
+LANE_FLOW = flow/common.tcl flow/dte_lane/setup.tcl flow/dte_lane/scan.tcl
+lane_env = export DESIGN_NAME=dte_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) \
+  ADDITIONAL_LEFS="$(LANE_LEFS)"
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-place: $(LANE)/3_place.odb
+lane-abstract: $(LANE)/dte_lane.lef $(foreach corner,$(CORNERS),$(LANE)/dte_lane_$(corner).lib)
+
+$(eval $(call hash_rule,$(LANE)/1_synth.hash,$(RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk $(LANE_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/1_synth.v: $(LANE)/1_synth.hash
+	@mkdir -p $(LANE)/logs $(LANE)/reports
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" RTL_FILES="$(RTL)" BLACKBOXES=""; \
+	  $(call run_synthesis,$(LANE),$(LANE)/logs/1_synth.log)
+
+$(eval $(call hash_rule,$(LANE)/2_floorplan.hash,$(LANE)/1_synth.v $(LANE_SDC) $(LANE_FLOW) flow/scan_swap.tcl \
+  flow/dte_lane/floorplan.tcl flow/dte_lane/pdn.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.hash
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" SYNTH_NETLIST=$(LANE)/1_synth.v; \
+	  $(call run_layout,flow/dte_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
+
+$(eval $(call hash_rule,$(LANE)/3_place.hash,$(LANE)/2_floorplan.odb $(LANE_SDC) $(LANE_FLOW) flow/scan_stitch.tcl \
+  flow/place.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/3_place.odb: $(LANE)/3_place.hash
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)"; \
+	  $(call run_layout,flow/place.tcl,$(LANE)/logs/3_place.log)
+
+# Abstract of the placed partition, one session for each corner
+# The views are timed from a copy of the functional constraints without set_driving_cell, which
+# would otherwise count the slow library's driver into every arc of every corner.
+$(LANE)/abstract.sdc: $(LANE_VIEW_SDC)
+	@mkdir -p $(@D)
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/3_place.odb $(LANE)/abstract.sdc flow/common.tcl \
+  flow/abstract.tcl $(LANE_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(LANE_MACROS))),$(LAYOUT_VERSION)))
+$(LANE)/dte_lane.lef: $(LANE)/abstract.hash
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(LANE)/abstract.sdc; \
+	  $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_lef.log)
+$(LANE)/dte_lane_%.lib: $(LANE)/abstract.hash
+	$(lane_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(LANE_MACROS))" CORNER=$* \
+	  SDC_FILE=$(LANE)/abstract.sdc; $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_$*.log)
+
+# Placed netlist against the RTL
+lane-proof: $(LANE)/proof.log
+$(eval $(call hash_rule,$(LANE)/proof.hash,$(LANE)/3_place.odb $(RTL) tools/flow.mk $(LANE_SYNTH_LIBS),$(PROOF_VERSION)))
+$(LANE)/proof.log: $(LANE)/proof.hash
+	$(call run_proof,$(realpath $(BUILD))/dte_lane/proof,$(LANE)/3_place_proof.v,$(LANE)/stages,\
+	  $(LANE_SYNTH_LIBS),$(RTL),dte_lane,core_clk lane_clk)
+	cp $(LANE)/proof/proof.log $@
+
+# Top
+TOP_SDC = constraints/dte_top_flow.sdc
+TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(LANE)/dte_lane.lef
+TOP_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(TOP_MACROS)) $(LANE)/dte_lane_slow.lib
+TOP_FLOW = flow/common.tcl flow/dte_top/setup.tcl flow/dte_top/scan.tcl
+top_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
+  ADDITIONAL_LEFS="$(TOP_LEFS)"
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+$(eval $(call hash_rule,$(TOP)/1_synth.hash,$(RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" RTL_FILES="$(RTL)" BLACKBOXES="dte_lane"; \
+	  $(call run_synthesis,$(TOP),$(TOP)/logs/1_synth.log)
+
+$(eval $(call hash_rule,$(TOP)/2_floorplan.hash,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_FLOW) flow/scan_swap.tcl \
+  flow/dte_top/floorplan.tcl flow/dte_top/pdn.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$(TOP)/1_synth.v; \
+	  $(call run_layout,flow/dte_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+$(eval $(call hash_rule,$(TOP)/3_place.hash,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW) flow/scan_stitch.tcl \
+  flow/place.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/3_place.odb: $(TOP)/3_place.hash
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; \
+	  $(call run_layout,flow/place.tcl,$(TOP)/logs/3_place.log)
+
+# Pictures of the placed levels
+images: $(LANE)/dte_lane.png $(TOP)/dte_top.png
+draw = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS="$(2)" \
+  $(OPENROAD) -exit -no_init flow/image.tcl > $(1)/logs/image.log 2>&1 || { tail -20 $(1)/logs/image.log; exit 1; }
+$(LANE)/dte_lane.png: $(LANE)/3_place.odb flow/image.tcl
+	$(call draw,$(LANE),$(LANE_LEFS))
+$(TOP)/dte_top.png: $(TOP)/3_place.odb flow/image.tcl
+	$(call draw,$(TOP),$(TOP_LEFS))
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: $(LANE)/3_place.odb
+	DESIGN_NAME=dte_lane DEF_FILE=$(LANE)/3_place.def ADDITIONAL_LEFS="$(LANE_LEFS)" \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	if [ -f $(TOP)/3_place.def ]; then \
+	  DESIGN_NAME=dte_top DEF_FILE=$(TOP)/3_place.def ADDITIONAL_LEFS="$(TOP_LEFS)" \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; fi
+
+# The floorplan check must fail on each fault of tests/cases, and name the right items
+check-floorplan-faults: $(LANE)/3_place.odb
+	@mkdir -p $(LANE)/faults; passed=0; failed=0; \
+	while read -r fault settings expected; do \
+	  case "$$fault" in ''|\#*) continue;; esac; \
+	  bad=$(LANE)/faults/$$fault.def; log=$(LANE)/faults/$$fault.$${settings%.tcl}.log; \
+	  DEF_FILE=$(LANE)/3_place.def BAD_DEF=$$bad FAULT=$$fault ADDITIONAL_LEFS="$(LANE_LEFS)" \
+	    $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $$log.make 2>&1 \
+	    || { echo "fault $$fault: the bad input was not made"; failed=$$((failed + 1)); continue; }; \
+	  setup=; [ "$$settings" = - ] || setup=$$PWD/tests/cases/$$settings; \
+	  if env DESIGN_NAME=dte_lane DEF_FILE=$$bad ADDITIONAL_LEFS="$(LANE_LEFS)" $${setup:+SETUP_FILE=$$setup} \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "fault $$fault: the check passed"; failed=$$((failed + 1)); continue; fi; \
+	  missing=; IFS=';' read -ra items <<< "$$expected"; \
+	  for item in "$${items[@]}"; do grep -qF "FAIL: $$item:" $$log || missing="$$missing [$$item]"; done; \
+	  if [ -n "$$missing" ]; then echo "fault $$fault: not reported:$$missing"; failed=$$((failed + 1)); \
+	  else echo "fault $$fault: reported"; passed=$$((passed + 1)); fi; \
+	done < tests/cases/floorplan_faults.txt; \
+	echo "floorplan faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The flow's own checks must stop at each fault of tests/cases/flow_faults.tcl and pass on the
+# placed design as it is
+FLOW_FAULTS = unmatched_constraint unconstrained_endpoint macro_overlap open_supply
+check-flow-faults: $(LANE)/3_place.odb
+	@mkdir -p $(LANE)/faults; passed=0; failed=0; \
+	for fault in $(FLOW_FAULTS) none; do \
+	  log=$(LANE)/faults/flow_$$fault.log; \
+	  $(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" FAULT=$$fault; \
+	  if $(LAYOUT) tests/cases/flow_faults.tcl > $$log 2>&1; then stopped=no; else stopped=yes; fi; \
+	  if [ $$fault = none ]; then want=no; else want=yes; fi; \
+	  if [ $$stopped = $$want ] && { [ $$want = no ] || grep -q FLOW-ERROR $$log; }; then \
+	    echo "fault $$fault: as expected"; passed=$$((passed + 1)); \
+	  else echo "fault $$fault: stopped $$stopped, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "flow faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Sign-off checks that need no layout, at both levels, each in a folder of its own
+SIGNOFF_FUNCTION = lock,design,bench
+signoff-function:
+	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
+	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
+
+# Constraints and taps before routing: the placed partition, and the top's synthesized netlist
+signoff-early: $(LANE)/3_place.odb $(TOP)/1_synth.v
+	signoff run signoff/dte_lane.toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/dte_lane.early
+	signoff run signoff/dte_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff/dte_top.early
+
+# Continuous integration: the partition through placement, its checks and its proof, and the
+# sign-off checks above
+ci: lane-place check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+
+clean:
+	rm -rf $(LANE) $(TOP)

@@ -1,0 +1,17 @@
+# Abstract of a placed partition: its LEF, or its Liberty view at one corner
+# Each corner has a session of its own. With several corners loaded, every view would get the
+# slow corner's clock-to-output and hide hold misses at the top.
+
+source [file dirname [file normalize [info script]]]/common.tcl
+
+read_db $results/3_place.odb
+
+if {$::env(CORNER) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+} else {
+  read_constraints $::env(SDC_FILE)
+  set_wire_values
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design \
+    $results/${design}_$::env(CORNER).lib
+}

@@ -1,0 +1,40 @@
+# dte_top settings
+
+# Outline
+# The die is 2:1. Its height follows from the partitions and the margins, and the east strip
+# takes the width that is left.
+set die_aspect 2.0
+set west_margin 80.0
+set south_margin 50.0
+set north_margin 20.0
+set channel_limit 40.0
+set core_margin_rows 2
+
+# Partitions, stacked from u_lane0 in the south to u_lane3 in the north
+set partition_master dte_lane
+set partition_pattern {lane\D*(\d+)$}
+set partition_orientation R0
+
+# Trajectory table banks in the east strip, toward the south, pins facing the band between them
+set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_pattern {bank\D*(\d+)}
+set table_band_rows 30
+set macro_halo_rows 4
+
+# Pins
+set west_ports {lane0_* lane1_* lane2_* lane3_*}
+set east_ports {tx*}
+set south_west_ports {lane_clk* lane_rst_n*}
+set south_ports {apb_* core_clk core_rst_n pclk presetn scan_* test_mode}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Routing
+set signal_layers {Metal2 TopMetal1}
+set supply_pin_layer TopMetal2
+
+# Placement
+set place_density 0.6
+
+# Equivalence proof of the placed netlist
+set write_proof_netlist 0

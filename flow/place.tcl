@@ -1,0 +1,58 @@
+# Placement of one level
+
+source [file dirname [file normalize [info script]]]/common.tcl
+source $level_dir/setup.tcl
+source $level_dir/scan.tcl
+
+read_db $results/2_floorplan.odb
+read_constraints $::env(SDC_FILE)
+set_wire_values
+set_routing_layers -signal [join $signal_layers -]
+
+# First placement, which orders the scan chains
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+# A buffer at each port that switches, once the scan ports are wired
+buffer_ports
+
+# Timing-driven placement with the chains in place
+global_placement -timing_driven -incremental -density $place_density
+
+# Repair and legalization
+# -case_ports buffers scan_en and test_mode also under constraints that hold them by case analysis.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Checks
+# New cells of the stitching and repair join the supply nets by the rules of the floorplan.
+global_connect
+check_macros
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/place_grid_$net.rpt
+}
+estimate_parasitics -placement
+check_constraints $reports/place_check_setup.rpt
+
+# Figures
+report_clock_slack $reports/place_slack.rpt
+report_design_area
+report_cell_usage -verbose > $reports/place_cells.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/place_paths.rpt
+
+save_stage 3_place
+write_verilog $results/3_place.v
+
+# Netlist for the equivalence proof, without the scan outputs
+if {$write_proof_netlist} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+  write_verilog $results/3_place_proof.v
+}

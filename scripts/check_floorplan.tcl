@@ -1,0 +1,517 @@
+# Floorplan and scan targets of a placed level, from its DEF and the flow's settings
+#
+# Run in openroad with DESIGN_NAME, DEF_FILE, TECH_LEF, SC_LEF and ADDITIONAL_LEFS set.
+# SETUP_FILE may name another settings file than flow/<design>/setup.tcl.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set design $::env(DESIGN_NAME)
+set passed 0
+set failed 0
+
+proc check {name ok message} {
+  if {$ok} {
+    incr ::passed
+    puts "pass: $name"
+  } else {
+    incr ::failed
+    puts "FAIL: $name: $message"
+  }
+}
+
+# Targets of the specification
+set targets {
+  dte_lane {
+    utilization {0.52 0.02}
+    least_keep_out 10.0
+    macros {RM_IHPSG13_2P_512x32_c2_bm_bist 4 R0}
+    west {lane_*}
+    east {core_clk dsk_* seg_* sum_* sts_*}
+    south {scan_en test_mode}
+    signal_layer Metal5
+    supply_layer TopMetal1
+    chains {core_clk {scan_in[0] scan_out[0]} lane_clk {scan_in[1] scan_out[1]}}
+  }
+  dte_top {
+    partition {dte_lane 4 40.0}
+    margins {80.0 50.0 20.0}
+    aspect {2.0 0.02}
+    least_keep_out 10.0
+    macros {RM_IHPSG13_1P_256x64_c2_bm_bist 2 {}}
+    west {lane0_* lane1_* lane2_* lane3_*}
+    east {tx*}
+    south {apb_* core_clk core_rst_n pclk presetn lane_clk* lane_rst_n* scan_* test_mode}
+    signal_layer TopMetal1
+    supply_layer TopMetal2
+    chains {core_clk {scan_in[8] scan_out[8]} pclk {scan_in[9] scan_out[9]}}
+    partition_chains {0 {0 core_clk} 1 {1 lane_clk}}
+  }
+}
+if {![dict exists $targets $design]} {
+  puts "FAIL: no targets for $design"
+  exit 1
+}
+set target [dict get $targets $design]
+
+# Design and settings
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+if {![file exists $::env(DEF_FILE)]} {
+  puts "FAIL: $::env(DEF_FILE) does not exist"
+  exit 1
+}
+read_def $::env(DEF_FILE)
+
+set setup_file $root/flow/$design/setup.tcl
+if {[info exists ::env(SETUP_FILE)]} {
+  set setup_file $::env(SETUP_FILE)
+}
+source $root/flow/$design/scan.tcl
+source $setup_file
+
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc name_matches {name patterns} {
+  foreach pattern $patterns {
+    if {$pattern eq $name || [string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc layer_number {name} {
+  set layer [$::tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "no layer $name"
+  }
+  $layer getRoutingLevel
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Utilization of the core: cells, taps and macros
+if {[dict exists $target utilization]} {
+  lassign [dict get $target utilization] goal tolerance
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+  check utilization [expr {abs($utilization - $goal) <= $tolerance + 1e-9}] \
+    [format "%.1f %% of the core, target %.0f +- %.0f" [expr {100 * $utilization}] [expr {100 * $goal}] \
+      [expr {100 * $tolerance}]]
+  check "utilization setting" [expr {abs($target_utilization - $goal) < 1e-9}] \
+    "the flow sizes for $target_utilization"
+}
+
+# Macros: count, orientation, one row along the north edge in bank order
+lassign [dict get $target macros] macro_master macro_count macro_orientation
+set rams [lmap inst $macros {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set inst
+}]
+check "macro count" [expr {[llength $rams] == $macro_count}] \
+  "[llength $rams] instances of $macro_master, target $macro_count"
+
+if {$design eq "dte_lane"} {
+  set orientations [lsort -unique [lmap ram $rams {$ram getOrient}]]
+  check "macro orientation" [expr {$orientations eq $macro_orientation}] \
+    "orientations $orientations, target N ($macro_orientation)"
+  check "orientation setting" [expr {$bank_orientation eq $macro_orientation}] \
+    "the flow places banks in $bank_orientation"
+
+  set tops [lsort -unique [lmap ram $rams {[$ram getBBox] yMax}]]
+  set gap [expr {[$core yMax] - [lindex $tops 0]}]
+  check "macro row" [expr {[llength $tops] == 1 && $gap >= 0 && $gap < $row_height}] \
+    "top edges at [lmap top $tops {um $top}] um, core top at [um [$core yMax]] um"
+
+  set order {}
+  foreach ram $rams {
+    if {![regexp {bank\D*(\d+)} [$ram getName] -> index]} {
+      set index ?
+    }
+    lappend order [list [[$ram getBBox] xMin] $index]
+  }
+  set indices [lmap item [lsort -integer -index 0 $order] {lindex $item 1}]
+  check "bank order" [expr {$indices eq [lsort -integer $indices] && [lindex $indices 0] eq 0}] \
+    "banks from west to east: $indices"
+}
+
+# Keep-out around macros: no row and no cell within the halo
+set halo [expr {$macro_halo_rows * $row_height}]
+check "keep-out setting" [expr {[um $halo] >= [dict get $target least_keep_out]}] \
+  "halo of [um $halo] um, target at least [dict get $target least_keep_out] um"
+set intruders {}
+foreach ram $rams {
+  set box [$ram getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+      lappend intruders "[$inst getName] near [$ram getName]"
+    }
+  }
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < $x1 && [$rbox xMax] > $x0 && [$rbox yMin] < $y1 && [$rbox yMax] > $y0} {
+      lappend intruders "row [$row getName] near [$ram getName]"
+    }
+  }
+}
+check "keep-out" [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells or rows inside a halo, such as [lrange $intruders 0 2]"
+
+# Pin sides
+set wrong {}
+set sides {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } else {
+    set side none
+  }
+  dict set sides $name $side
+  foreach edge {west east south} {
+    if {[name_matches $name [dict get $target $edge]] && $side ne $edge} {
+      lappend wrong "$name on $side, target $edge"
+    }
+  }
+}
+check "pin sides" [expr {[llength $wrong] == 0}] "[llength $wrong] pins, such as [lrange $wrong 0 3]"
+
+# Routing layers: signal pins up to the top signal layer, supply pins on the supply layer
+set signal_top [layer_number [dict get $target signal_layer]]
+set supply_layer [dict get $target supply_layer]
+set high {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers $layer
+      } elseif {[layer_number $layer] > $signal_top} {
+        lappend high "[$bterm getName] on $layer"
+      }
+    }
+  }
+}
+check "signal pin layers" [expr {[llength $high] == 0}] "[llength $high] pins, such as [lrange $high 0 3]"
+check "supply pin layer" [expr {[lsort -unique $supply_layers] eq [list $supply_layer]}] \
+  "supply pins on [lsort -unique $supply_layers], target $supply_layer"
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [layer_number $supply_layer]} {
+        lappend wired [$layer getName]
+      }
+    }
+  }
+}
+check "grid layers" [expr {[llength $wired] == 0}] "supply wires on [lsort -unique $wired]"
+check "routing setting" [expr {[lindex $signal_layers end] eq [dict get $target signal_layer] &&
+                               [layer_number [lindex $signal_layers 0]] >= 1}] \
+  "the flow routes signals on [join $signal_layers -]"
+check "supply setting" [expr {$supply_pin_layer eq $supply_layer}] \
+  "the flow puts supply pins on $supply_pin_layer"
+
+# Scan chains
+# A chain runs from its input port through the scan data pins of its flops to its output port,
+# through buffers only, with every flop on the chain's clock and none left out.
+# The net that drives this one through buffers and inverters, and the number of inversions
+proc buffer_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "inv"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $net $inversions]
+}
+
+proc scan_loads {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if {$pin eq "SCD"} {
+      lappend found [list flop [$iterm getInst]]
+    } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block [$iterm getInst] $pin]
+    } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} [$master getName]]} {
+      set output [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]
+      foreach load [scan_loads [[[$iterm getInst] findITerm $output] getNet]] {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    switch -glob [[$driver getMaster] getName] {
+      sg13g2_slgcp_* { set net [[$driver findITerm CLK] getNet] }
+      sg13g2_buf_* - sg13g2_inv_* { set net [[$driver findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
+set scan_master sg13g2_sdfrbpq_1
+set plain {}
+set all_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {$master eq $scan_master} {
+    lappend all_flops $inst
+  } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl\[hl\]* $master] ||
+            [string match sg13g2_sdf* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+check "full scan" [expr {[llength $plain] == 0 && [llength $all_flops] > 0}] \
+  "[llength $plain] registers are no $scan_master, such as [lrange $plain 0 2]"
+
+set enable_port [$block findBTerm scan_en]
+set enables {}
+foreach flop $all_flops {
+  lassign [buffer_source [[$flop findITerm SCE] getNet]] net inversions
+  if {$net eq "NULL" || $enable_port eq "NULL" || [$enable_port getNet] ne $net || $inversions % 2} {
+    lappend enables [$flop getName]
+  }
+}
+check "scan enable" [expr {[llength $enables] == 0}] \
+  "[llength $enables] flops whose SCE is not scan_en, such as [lrange $enables 0 2]"
+
+check "chain setting" [expr {[lrange $scan_chains 0 end] eq [dict get $target chains]}] \
+  "the flow stitches [lrange $scan_chains 0 end]"
+
+set on_chain {}
+dict for {clock ports} [dict get $target chains] {
+  lassign $ports scan_in scan_out
+  set faults {}
+  set length 0
+  set port [$block findBTerm $scan_in]
+  set loads [expr {$port eq "NULL" ? {} : [scan_loads [$port getNet]]}]
+  set last ""
+  while 1 {
+    if {[llength $loads] != 1} {
+      lappend faults "after [expr {$last eq {} ? $scan_in : [$last getName]}] the chain goes to [llength $loads] places"
+      break
+    }
+    lassign [lindex $loads 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne $scan_out} {
+        lappend faults "the chain ends at $item"
+      }
+      break
+    }
+    if {$kind ne "flop"} {
+      lappend faults "the chain enters [$item getName]"
+      break
+    }
+    if {[dict exists $on_chain [$item getName]]} {
+      lappend faults "[$item getName] is stitched twice"
+      break
+    }
+    dict set on_chain [$item getName] $clock
+    set flop_clock [clock_port [[$item findITerm CLK] getNet]]
+    if {$flop_clock ne $clock} {
+      lappend faults "[$item getName] is on $flop_clock"
+    }
+    incr length
+    set last $item
+    set loads [scan_loads [[$item findITerm Q] getNet]]
+  }
+  if {$last ne "" && [string match *.stage1* [$last getName]]} {
+    lappend faults "the chain ends on the synchronizer stage [$last getName]"
+  }
+  check "chain $scan_in" [expr {[llength $faults] == 0 && $length > 0}] \
+    "$length flops; [lrange $faults 0 3]"
+}
+set missing [lmap flop $all_flops {
+  if {[dict exists $on_chain [$flop getName]]} continue
+  $flop getName
+}]
+check "chains complete" [expr {[llength $missing] == 0}] \
+  "[llength $missing] flops on no chain, such as [lrange $missing 0 2]"
+
+# Partitions at the top
+if {[dict exists $target partition]} {
+  lassign [dict get $target partition] part_master part_count channel_limit
+  set parts {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $part_master} {
+      if {![regexp {(\d+)$} [$inst getName] -> index]} {
+        set index ?
+      }
+      lappend parts [list $index $inst]
+    }
+  }
+  set parts [lmap item [lsort -index 0 $parts] {lindex $item 1}]
+  check "partition count" [expr {[llength $parts] == $part_count}] "[llength $parts] of $part_master"
+  set orientations [lsort -unique [lmap part $parts {$part getOrient}]]
+  check "partition orientation" [expr {[llength $orientations] == 1}] "orientations $orientations"
+
+  set stack {}
+  set previous ""
+  foreach part $parts {
+    set box [$part getBBox]
+    if {$previous ne ""} {
+      set channel [um [expr {[$box yMin] - [$previous yMax]}]]
+      if {$channel < 0 || $channel > $channel_limit} {
+        lappend stack "[$part getName] is $channel um above the one below"
+      }
+      if {[$box xMin] != [$previous xMin]} {
+        lappend stack "[$part getName] is not in line"
+      }
+    }
+    set previous $box
+  }
+  check "partition stack" [expr {[llength $stack] == 0}] [lrange $stack 0 3]
+
+  lassign [dict get $target margins] west_margin south_margin north_margin
+  set first [[lindex $parts 0] getBBox]
+  set last [[lindex $parts end] getBBox]
+  set margin_faults {}
+  foreach {name value goal} [list west [um [expr {[$first xMin] - [$die xMin]}]] $west_margin \
+                                  south [um [expr {[$first yMin] - [$die yMin]}]] $south_margin \
+                                  north [um [expr {[$die yMax] - [$last yMax]}]] $north_margin] {
+    if {abs($value - $goal) > [um $row_height]} {
+      lappend margin_faults "$name $value um, target $goal"
+    }
+  }
+  check "margins" [expr {[llength $margin_faults] == 0}] $margin_faults
+
+  lassign [dict get $target aspect] aspect tolerance
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  check "die aspect" [expr {abs($ratio - $aspect) <= $tolerance * $aspect}] "width over height $ratio"
+
+  set strip [$first xMax]
+  set misplaced [lmap ram $rams {
+    set box [$ram getBBox]
+    if {[$box xMin] >= $strip && [$box yMax] <= ([$die yMin] + [$die yMax]) / 2} continue
+    $ram getName
+  }]
+  check "table placement" [expr {[llength $misplaced] == 0}] "outside the south of the east strip: $misplaced"
+
+  # Lane pins at the height of their partition, lane clocks at the west end of the south edge
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^lane(\d)_} $name -> index] && $index < [llength $parts]} {
+      set box [[lindex $parts $index] getBBox]
+      set pin [$bterm getBBox]
+      if {[$pin yMin] < [$box yMin] || [$pin yMax] > [$box yMax]} {
+        lappend far $name
+      }
+    }
+    if {[string match lane_clk* $name] && [[$bterm getBBox] xMax] > [$first xMin] + [$die dx] / 10} {
+      lappend far $name
+    }
+  }
+  check "lane pins" [expr {[llength $far] == 0}] "[llength $far] pins off their place, such as [lrange $far 0 3]"
+
+  # Partition chains straight from and to the top's ports
+  set links {}
+  foreach part $parts {
+    regexp {(\d+)$} [$part getName] -> index
+    dict for {pin_index chain} [dict get $target partition_chains] {
+      lassign $chain offset clock
+      set chain_index [expr {2 * $index + $offset}]
+      set scan_in [$block findBTerm scan_in\[$chain_index\]]
+      set scan_out [$block findBTerm scan_out\[$chain_index\]]
+      set pin_in [$part findITerm scan_in\[$pin_index\]]
+      set pin_out [$part findITerm scan_out\[$pin_index\]]
+      if {"NULL" in [list $scan_in $scan_out $pin_in $pin_out] ||
+          [$scan_in getNet] ne [lindex [buffer_source [$pin_in getNet]] 0] ||
+          [$pin_out getNet] ne [lindex [buffer_source [$scan_out getNet]] 0]} {
+        lappend links "chain $chain_index at [$part getName]"
+      }
+    }
+  }
+  check "partition chains" [expr {[llength $links] == 0}] "not joined: [lrange $links 0 3]"
+}
+
+puts "$design: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

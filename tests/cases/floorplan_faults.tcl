@@ -1,0 +1,136 @@
+# Placed dte_lane with one fault, for the floorplan check: FAULT names it, BAD_DEF is written
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[regexp {bank\D*(\d+)} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    dict set banks $index $inst
+  }
+}
+
+# First flop of a chain, behind the buffers and inverters of its port
+proc flop_on {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $inst
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  error "no flop behind $port"
+}
+
+switch $::env(FAULT) {
+  utilization {
+    # About 5 % of the core in extra buffers
+    set buffer [$db findMaster sg13g2_buf_16]
+    set count [expr {int(0.05 * [$core dx] * double([$core dy]) / ([$buffer getWidth] * double([$buffer getHeight])))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block $buffer extra_$index]
+      $inst setLocation [$core xMin] [$core yMin]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  macro_orientation {
+    [dict get $banks 1] setOrient MX
+  }
+  bank_order {
+    set west [dict get $banks 0]
+    set east [dict get $banks 3]
+    lassign [$west getLocation] x0 y0
+    lassign [$east getLocation] x3 y3
+    $west setLocation $x3 $y3
+    $east setLocation $x0 $y0
+  }
+  macro_row {
+    set bank [dict get $banks 2]
+    lassign [$bank getLocation] x y
+    $bank setLocation $x [expr {$y - 10 * $row_height}]
+  }
+  keep_out {
+    set box [[dict get $banks 1] getBBox]
+    set cell [flop_on {scan_in[1]}]
+    $cell setLocation [expr {[$box xMin] + 1000}] [expr {[$box yMin] - $row_height}]
+  }
+  pin_side {
+    set bterm [$block findBTerm {lane_data[0]}]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set die [$block getDieArea]
+    odb::dbBox_create $bpin [[$db getTech] findLayer Metal3] [expr {[$die xMax] - 200}] 100000 [$die xMax] 100200
+    $bpin setPlacementStatus PLACED
+  }
+  signal_layer {
+    set bpin [lindex [[$block findBTerm {sum_i[0]}] getBPins] 0]
+    set die [$block getDieArea]
+    odb::dbBox_create $bpin [[$db getTech] findLayer TopMetal1] [expr {[$die xMax] - 2000}] 100000 [$die xMax] 102000
+  }
+  supply_layer {
+    set bpin [lindex [[$block findBTerm VDD] getBPins] 0]
+    odb::dbBox_create $bpin [[$db getTech] findLayer Metal5] 10000 10000 20000 12000
+  }
+  scan_break {
+    [[flop_on {scan_in[0]}] findITerm SCD] disconnect
+  }
+  scan_domain {
+    set flop [flop_on {scan_in[1]}]
+    set clock [[$block findBTerm core_clk] getNet]
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $clock
+  }
+  scan_end {
+    # The last flop of chain 0 takes the name of a synchronizer's first stage.
+    set net [[$block findBTerm {scan_out[0]}] getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {[[$driver getMaster] getName] eq "sg13g2_sdfrbpq_1"} break
+      set net [[$driver findITerm A] getNet]
+    }
+    $driver rename u_fault_sync.stage1
+  }
+  scan_enable {
+    [[flop_on {scan_in[0]}] findITerm SCE] disconnect
+  }
+  full_scan {
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] plain_flop]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+  }
+  none {
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+
+write_def $::env(BAD_DEF)
