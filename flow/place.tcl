@@ -24,6 +24,12 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# Setup repair on ideal clocks, mostly for the long test and reset nets that the 6.0 ns bound
+# holds across the die
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 improve_placement
 check_placement -verbose
 
