@@ -5,7 +5,7 @@ include tools/flow.mk
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
-.PHONY: signoff-function signoff-early tools-check
+.PHONY: signoff-function signoff-early tools-check model-test cases
 .PHONY: all FORCE lane-synth lane-floorplan lane-place lane-abstract lane-proof \
   top-synth top-floorplan top-place images check-floorplan check-floorplan-faults check-flow-faults \
   ci clean
@@ -206,6 +206,12 @@ check-flow-faults: $(LANE)/3_place.odb
 	done; \
 	echo "flow faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Reference model: its own tests, and the test inputs it writes into tests/cases
+model-test:
+	cd model && python3 -m unittest -q
+cases:
+	python3 model/make_cases.py
+
 # Sign-off checks that need no layout, at both levels, each in a folder of its own
 SIGNOFF_FUNCTION = lock,design,bench
 signoff-function:
@@ -219,7 +225,7 @@ signoff-early: $(LANE)/3_place.odb $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: lane-place check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+ci: model-test lane-place check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 clean:
 	rm -rf $(LANE) $(TOP)

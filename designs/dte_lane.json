@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_each",
-      "+test=reset_all",
+      "+test=resets",
       "+test=relock",
       "+test=clock_stop",
       "+test=segments",

@@ -1,0 +1,2347 @@
+`timescale 1ns / 1ps
+// Self-checking testbench of dte_top against the reference model in dte_tb_model
+module dte_tb;
+
+  import dte_tb_model::*;
+
+  localparam int INTERP_ORDER = 2;
+  localparam int FIRST_STROBE_CYCLES = 12 + INTERP_ORDER;
+  localparam int SAMPLES = 8192;
+  localparam int DELIVERED_DEPTH = 4096;
+  localparam int SUM_DEPTH = 128;
+  localparam int MAX_REPORTS = 25;
+  // A marker delivered this close to the release edge may miss the controller's judgement, which
+  // sees the partitions' heads through their pointer synchronizers and two port registers.
+  localparam int DOUBT_CYCLES = 24;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_LANE_ENABLE = 12'h004;
+  localparam logic [11:0] REG_CARRIER_RATIO = 12'h008;
+  localparam logic [11:0] REG_ROUTE = 12'h00C;
+  localparam logic [11:0] REG_START_TICK = 12'h010;
+  localparam logic [11:0] REG_LOADER_CONTROL = 12'h014;
+  localparam logic [11:0] REG_TABLE_ADDRESS = 12'h018;
+  localparam logic [11:0] REG_TABLE_DATA_LOW = 12'h01C;
+  localparam logic [11:0] REG_TABLE_DATA_HIGH = 12'h020;
+  localparam logic [11:0] REG_STATUS = 12'h030;
+  localparam logic [11:0] REG_ERRORS = 12'h034;
+  localparam logic [11:0] REG_LIMITS = 12'h038;
+  localparam logic [11:0] REG_SKEW = 12'h03C;
+  localparam logic [11:0] REG_TICK_COUNT = 12'h040;
+  localparam logic [11:0] REG_RELEASE_TICK = 12'h044;
+
+  localparam logic [31:0] ID_VALUE = 32'h4454_4531;
+  localparam logic [31:0] LOADER_START = 32'h1;
+  localparam logic [31:0] LOADER_STOP = 32'h4;
+  localparam logic [31:0] LOADER_SWAP = 32'h8;
+
+  localparam int KIND_STROBE = 0;
+  localparam int KIND_END = 1;
+  localparam int KIND_RESET = 2;
+
+  // Ports
+
+  logic        core_clk;
+  logic        core_rst_n = 0;
+  logic        lane_clock [4];
+  logic        lane_reset_n [4] = '{default: 0};
+  logic        pclk;
+  logic        presetn = 0;
+  logic [15:0] lane_data [4] = '{default: 0};
+  logic        lane_marker [4] = '{default: 0};
+  wire  [31:0] tx0_data;
+  wire  [31:0] tx1_data;
+  wire  [31:0] tx2_data;
+  wire  [31:0] tx3_data;
+  wire         tx0_strobe;
+  wire         tx1_strobe;
+  wire         tx2_strobe;
+  wire         tx3_strobe;
+  logic [11:0] paddr = '0;
+  logic        psel = 0;
+  logic        penable = 0;
+  logic        pwrite = 0;
+  logic [31:0] pwdata = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  wire  [9:0]  scan_out;
+
+  dte_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane_clk0   (lane_clock[0]),
+    .lane_clk1   (lane_clock[1]),
+    .lane_clk2   (lane_clock[2]),
+    .lane_clk3   (lane_clock[3]),
+    .lane_rst_n0 (lane_reset_n[0]),
+    .lane_rst_n1 (lane_reset_n[1]),
+    .lane_rst_n2 (lane_reset_n[2]),
+    .lane_rst_n3 (lane_reset_n[3]),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .lane0_data  (lane_data[0]),
+    .lane0_marker(lane_marker[0]),
+    .lane1_data  (lane_data[1]),
+    .lane1_marker(lane_marker[1]),
+    .lane2_data  (lane_data[2]),
+    .lane2_marker(lane_marker[2]),
+    .lane3_data  (lane_data[3]),
+    .lane3_marker(lane_marker[3]),
+    .tx0_data    (tx0_data),
+    .tx0_strobe  (tx0_strobe),
+    .tx1_data    (tx1_data),
+    .tx1_strobe  (tx1_strobe),
+    .tx2_data    (tx2_data),
+    .tx2_strobe  (tx2_strobe),
+    .tx3_data    (tx3_data),
+    .tx3_strobe  (tx3_strobe),
+    .apb_paddr   (paddr),
+    .apb_psel    (psel),
+    .apb_penable (penable),
+    .apb_pwrite  (pwrite),
+    .apb_pwdata  (pwdata),
+    .apb_prdata  (prdata),
+    .apb_pready  (pready),
+    .apb_pslverr (pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (10'd0),
+    .scan_out    (scan_out)
+  );
+
+  // Run control and reporting
+
+  string       test_name;
+  int unsigned random_state;
+  real         core_period;
+  real         lane_period;
+  real         lane_half [4];
+  bit          lane_clock_on [4] = '{default: 0};
+  real         stream_origin;
+  longint      core_cycle = 0;
+  int          error_count = 0;
+  longint      compared = 0;
+  bit          finishing = 0;
+
+  function automatic void finish_run();
+    finishing = 1;
+    if (error_count == 0 && compared == 0) begin
+      $display("ERROR: the run compared no output sample");
+      error_count++;
+    end
+    $display("compared %0d output samples, %0d errors", compared, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("dte_tb: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  // Too many errors end the run from a process of its own, so that fail stays small where it is inlined.
+  bit stop_requested = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_REPORTS)
+      $display("ERROR at %0.3f ns (%s): %s", $realtime, test_name, message);
+    if (error_count >= MAX_REPORTS)
+      stop_requested = 1;
+  endfunction
+
+  initial begin : error_limit
+    wait (stop_requested);
+    finish_run();
+  end
+
+  bit verbose = 0;
+
+  function automatic void note(string message);
+    if (verbose)
+      $display("  %0.3f ns cycle %0d: %s", $realtime, core_cycle, message);
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'((random_word() >> 8) % limit);
+  endfunction
+
+  // Clocks
+
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.138;
+    lane_period = 2.0 * core_period;
+    for (int lane = 0; lane < 4; lane++)
+      lane_half[lane] = core_period;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    forever begin
+      #10.0;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle = core_cycle + 1;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_port
+    initial begin
+      lane_clock[lane] = 0;
+      forever begin
+        wait (lane_clock_on[lane]);
+        lane_clock[lane] = 1;
+        #(lane_half[lane]);
+        lane_clock[lane] = 0;
+        #(lane_half[lane]);
+      end
+    end
+
+    always @(negedge lane_clock[lane])
+      drive_word(lane);
+
+    always @(posedge lane_clock[lane])
+      receive_word(lane);
+  end
+
+  // Lane streams, I of sample m in word 2m and Q in word 2m + 1
+
+  logic [31:0] lane_samples [4 * SAMPLES];
+  longint      lane_word [4] = '{default: 0};
+  bit          lane_slip [4] = '{default: 0};
+  longint      tag_sample [4];
+
+  function automatic logic [31:0] sample_value(int lane, longint sample);
+    return lane_samples[lane * SAMPLES + int'(sample % SAMPLES)];
+  endfunction
+
+  function automatic void drive_word(int lane);
+    longint      word;
+    longint      sample;
+    logic [31:0] value;
+    word = lane_word[lane];
+    sample = word >>> 1;
+    value = sample_value(lane, sample);
+    if (lane_slip[lane]) begin
+      // One extra word puts the next marker on a Q slot.
+      lane_slip[lane] = 0;
+      lane_data[lane] = value[15:0] ^ 16'h5A5A;
+      lane_marker[lane] = 0;
+      tag_sample[lane] = -1;
+      return;
+    end
+    lane_data[lane] = word[0] ? value[31:16] : value[15:0];
+    lane_marker[lane] = !word[0] && (sample % 64 == 0);
+    tag_sample[lane] = sample;
+    lane_word[lane] = word + 1;
+  endfunction
+
+  // Receiver model, keeping every pair that reaches the elastic buffer
+
+  bit          rx_framed [4] = '{default: 0};
+  bit          rx_pending [4] = '{default: 0};
+  bit          rx_marker [4];
+  logic [15:0] rx_word_i [4];
+  longint      rx_sample [4];
+  longint      delivered_count [4] = '{default: 0};
+  longint      delivered_sample [4][DELIVERED_DEPTH];
+  logic [15:0] delivered_i [4][DELIVERED_DEPTH];
+  logic [15:0] delivered_q [4][DELIVERED_DEPTH];
+  bit          delivered_marker [4][DELIVERED_DEPTH];
+  longint      delivered_stamp [4][DELIVERED_DEPTH];
+  longint      frame_error_cycle [4] = '{default: -1};
+
+  function automatic void receive_word(int lane);
+    int slot;
+    if (lane_reset_n[lane] !== 1'b1 || core_rst_n !== 1'b1) begin
+      rx_framed[lane] = 0;
+      rx_pending[lane] = 0;
+      return;
+    end
+    if (lane_marker[lane]) begin
+      if (rx_pending[lane] && rx_framed[lane])
+        frame_error_cycle[lane] = core_cycle;
+      rx_framed[lane] = 1;
+      rx_pending[lane] = 1;
+      rx_marker[lane] = 1;
+      rx_word_i[lane] = lane_data[lane];
+      rx_sample[lane] = tag_sample[lane];
+    end else if (rx_framed[lane]) begin
+      if (rx_pending[lane]) begin
+        slot = int'(delivered_count[lane] % DELIVERED_DEPTH);
+        delivered_sample[lane][slot] = rx_sample[lane];
+        delivered_i[lane][slot] = rx_word_i[lane];
+        delivered_q[lane][slot] = lane_data[lane];
+        delivered_marker[lane][slot] = rx_marker[lane];
+        delivered_stamp[lane][slot] = core_cycle;
+        delivered_count[lane]++;
+        rx_pending[lane] = 0;
+      end else begin
+        rx_pending[lane] = 1;
+        rx_marker[lane] = 0;
+        rx_word_i[lane] = lane_data[lane];
+        rx_sample[lane] = tag_sample[lane];
+      end
+    end
+  endfunction
+
+  // Lane L's clock rises at stream_origin + phase + k lane periods and then sends word k - 2 x skew,
+  // so two lanes differ by their skews in samples plus their phases.
+
+  real lane_phase [4];
+
+  task automatic lane_clock_stop(int lane);
+    @(posedge lane_clock[lane]);
+    lane_clock_on[lane] = 0;
+    @(negedge lane_clock[lane]);
+  endtask
+
+  task automatic lane_clock_start(int lane, real phase, int skew);
+    real    now;
+    longint period_number;
+    real    start_time;
+    now = $realtime;
+    lane_phase[lane] = phase;
+    lane_half[lane] = lane_period / 2.0;
+    period_number = longint'((now - stream_origin - phase) / lane_period) + 1;
+    start_time = stream_origin + phase + period_number * lane_period;
+    while (start_time < now + 0.01) begin
+      period_number++;
+      start_time = start_time + lane_period;
+    end
+    #(start_time - now);
+    lane_word[lane] = longint'(1048576) + period_number + 1 - 2 * longint'(skew);
+    note($sformatf("lane %0d clock starts, period %0d, skew %0d, word %0d", lane, period_number, skew, lane_word[lane]));
+    lane_clock_on[lane] = 1;
+  endtask
+
+  // A pause keeps the lane's phase and loses the samples that it covers.
+  task automatic lane_clock_pause(int lane, int samples);
+    lane_clock_stop(lane);
+    #(lane_period * (2 * samples + 1) - lane_half[lane]);
+    lane_word[lane] = lane_word[lane] + 2 * samples;
+    lane_clock_on[lane] = 1;
+  endtask
+
+  // One process performs every APB access, for the scenario in slot 0 and the output checker in slot 1.
+
+  bit          apb_request [2] = '{default: 0};
+  bit          apb_request_write [2];
+  logic [11:0] apb_request_address [2];
+  logic [31:0] apb_request_data [2];
+  bit          apb_request_now [2];
+  logic [31:0] apb_result_data [2];
+  bit          apb_result_error [2];
+  bit          apb_result_completed [2];
+  longint      apb_setup_cycle;
+  longint      apb_done_cycle;
+
+  initial begin : apb_master
+    int slot;
+    int waited;
+    forever begin
+      wait (apb_request[0] || apb_request[1]);
+      slot = apb_request[0] ? 0 : 1;
+      apb_result_completed[slot] = 0;
+      apb_result_error[slot] = 0;
+      apb_result_data[slot] = '0;
+      if (!apb_request_now[slot]) begin
+        @(posedge pclk);
+        #1;
+      end
+      paddr = apb_request_address[slot];
+      pwrite = apb_request_write[slot];
+      pwdata = apb_request_data[slot];
+      psel = 1;
+      penable = 0;
+      if (slot == 0)
+        apb_setup_cycle = core_cycle;
+      @(posedge pclk);
+      #1;
+      penable = 1;
+      waited = 0;
+      forever begin
+        @(negedge pclk);
+        if (presetn !== 1'b1)
+          break;
+        if (pready === 1'b1) begin
+          apb_result_completed[slot] = 1;
+          apb_result_data[slot] = prdata;
+          apb_result_error[slot] = (pslverr === 1'b1);
+          break;
+        end
+        waited++;
+        if (waited > 300) begin
+          fail($sformatf("APB access to 0x%03x gets no PREADY", apb_request_address[slot]));
+          break;
+        end
+      end
+      if (presetn === 1'b1)
+        @(posedge pclk);
+      if (slot == 0)
+        apb_done_cycle = core_cycle;
+      #1;
+      psel = 0;
+      penable = 0;
+      apb_request[slot] = 0;
+    end
+  end
+
+  task automatic apb_transfer(input int slot, input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit start_now, output logic [31:0] read_data, output bit error,
+                              output bit completed);
+    apb_request_write[slot] = write;
+    apb_request_address[slot] = address;
+    apb_request_data[slot] = data;
+    apb_request_now[slot] = start_now;
+    apb_request[slot] = 1;
+    wait (!apb_request[slot]);
+    read_data = apb_result_data[slot];
+    error = apb_result_error[slot];
+    completed = apb_result_completed[slot];
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, output bit error);
+    logic [31:0] ignored;
+    bit          completed;
+    apb_transfer(0, 1, address, data, 0, ignored, error, completed);
+    if (!completed)
+      fail($sformatf("APB write to 0x%03x did not complete", address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, output bit error);
+    bit completed;
+    apb_transfer(0, 0, address, 0, 0, data, error, completed);
+    if (!completed)
+      fail($sformatf("APB read of 0x%03x did not complete", address));
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error)
+      fail($sformatf("write of 0x%08x to 0x%03x ended with PSLVERR", data, address));
+  endtask
+
+  task automatic write_refused(logic [11:0] address, logic [31:0] data, string why);
+    bit error;
+    apb_write(address, data, error);
+    if (!error)
+      fail($sformatf("write of 0x%08x to 0x%03x should end with PSLVERR (%s)", data, address, why));
+  endtask
+
+  task automatic read_value(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_read(address, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03x ended with PSLVERR", address));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    read_value(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, address, data,
+                     expected, mask));
+  endtask
+
+  // Output monitor
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [63:0]  cycle;
+    logic [127:0] data;
+  } observed_t;
+
+  observed_t observed [$];
+  bit          monitor_in_burst = 0;
+  longint    monitor_last;
+  longint    burst_first_cycle;
+  longint    burst_strobes;
+  longint    longest_first_cycle;
+  longint    longest_last_cycle;
+  longint      longest_strobes = 0;
+
+  always @(negedge core_clk) begin
+    logic [3:0] strobes;
+    observed_t  entry;
+    strobes = {tx3_strobe, tx2_strobe, tx1_strobe, tx0_strobe};
+    if (core_rst_n === 1'b1) begin
+      if (strobes !== 4'b0000 && strobes !== 4'b1111 && strobes !== 4'bxxxx)
+        fail($sformatf("the four strobes differ: %b", strobes));
+      if (strobes === 4'b1111) begin
+        if (monitor_in_burst && core_cycle < monitor_last + 4)
+          fail($sformatf("strobes %0d cycles apart", core_cycle - monitor_last));
+        if (!monitor_in_burst) begin
+          burst_first_cycle = core_cycle;
+          burst_strobes = 0;
+        end
+        monitor_in_burst = 1;
+        monitor_last = core_cycle;
+        burst_strobes++;
+        if (burst_strobes > longest_strobes) begin
+          longest_strobes = burst_strobes;
+          longest_first_cycle = burst_first_cycle;
+          longest_last_cycle = core_cycle;
+        end
+        entry.kind = 2'(KIND_STROBE);
+        entry.cycle = 64'(core_cycle);
+        entry.data = {tx3_data, tx2_data, tx1_data, tx0_data};
+        observed.push_back(entry);
+      end else if (monitor_in_burst && core_cycle >= monitor_last + 4) begin
+        monitor_in_burst = 0;
+        entry.kind = 2'(KIND_END);
+        entry.cycle = 64'(monitor_last);
+        entry.data = '0;
+        observed.push_back(entry);
+      end
+    end else if (strobes === 4'b1111) begin
+      fail("strobe during core reset");
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    observed_t entry;
+    monitor_in_burst = 0;
+    entry.kind = 2'(KIND_RESET);
+    entry.cycle = 64'(core_cycle);
+    entry.data = '0;
+    observed.push_back(entry);
+  end
+
+  // Releases, windows and route around the engine
+
+  bit          grid_valid;
+  longint      grid_cycle;
+  longint      grid_tick;
+  bit          burst_active;
+  longint      burst_tick;
+  longint      release_tick;
+  longint      release_edge_cycle;
+  longint      release_count = 0;
+  longint      complete_count = 0;
+  longint      releases_in_epoch;
+  logic [31:0] release_skew;
+  logic [31:0] release_status;
+  logic [3:0]  released;
+  longint      lane_first [4];
+  bit          checker_busy = 0;
+  bit          skip_to_reset = 0;
+  longint      first_release_cycle;
+  longint      marker_strobe_cycle;
+
+  logic [3:0]  enabled_view;
+  logic [3:0]  combine_on;
+  logic [15:0] route_old;
+  logic [15:0] route_new;
+  longint      route_from;
+  longint      route_until;
+  longint      route_resolved;
+  longint      leave_from [4];
+  longint      leave_until [4];
+  longint      leave_resolved [4];
+  bit          leave_disables [4];
+  bit          lane_gone [4];
+  longint      stop_from;
+  longint      stop_until;
+  longint      stop_resolved;
+  bit          stop_done;
+  longint      realign_from;
+  longint      realign_until;
+  longint      start_apply_tick;
+  int          start_bank;
+  longint      start_tick_value;
+  bit          start_waiting;
+  bit          start_swap;
+  longint      sum_ring_i [SUM_DEPTH][4];
+  longint      sum_ring_q [SUM_DEPTH][4];
+  longint      hold_clear_from [16];
+  longint      hold_clear_until [16];
+
+  function automatic void reset_tracking();
+    reset_engine();
+    dte_tb_model::interp_order = INTERP_ORDER;
+    grid_valid = 0;
+    burst_active = 0;
+    releases_in_epoch = 0;
+    released = '0;
+    enabled_view = '0;
+    combine_on = '0;
+    route_old = 16'h8421;
+    route_new = 16'h8421;
+    route_from = -1;
+    route_until = -1;
+    route_resolved = -1;
+    stop_from = -1;
+    stop_until = -1;
+    stop_resolved = -1;
+    realign_from = -1;
+    realign_until = -1;
+    start_waiting = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      leave_from[lane] = -1;
+      leave_until[lane] = -1;
+      leave_resolved[lane] = -1;
+      leave_disables[lane] = 0;
+      lane_gone[lane] = 0;
+    end
+    for (int index = 0; index < 16; index++) begin
+      hold_clear_from[index] = -1000;
+      hold_clear_until[index] = -1000;
+    end
+  endfunction
+
+  function automatic longint tick_now();
+    return grid_tick + (core_cycle - (grid_cycle - FIRST_STROBE_CYCLES)) / 4;
+  endfunction
+
+  function automatic longint tick_edge_cycle(longint tick_number);
+    return grid_cycle - FIRST_STROBE_CYCLES + 4 * (tick_number - grid_tick);
+  endfunction
+
+  // One model tick
+  function automatic void model_step_one();
+    longint now;
+    now = dte_tb_model::tick;
+    if (stop_from >= 0 && !stop_done && (now >= stop_until || (stop_resolved >= 0 && now > stop_resolved))) begin
+      clear_paths();
+      stop_done = 1;
+    end
+    if (start_waiting && now >= start_apply_tick) begin
+      start_loader(start_bank, start_tick_value);
+      if (start_swap)
+        add_swap(start_tick_value);
+      start_waiting = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      longint index;
+      int     slot;
+      popped_valid[lane] = 0;
+      if (released[lane] && !lane_gone[lane] && now >= release_tick) begin
+        index = lane_first[lane] + (now - release_tick);
+        if (index < delivered_count[lane] && delivered_count[lane] - index < DELIVERED_DEPTH) begin
+          slot = int'(index % DELIVERED_DEPTH);
+          popped_valid[lane] = 1;
+          popped_i[lane] = sign_extend(longint'(delivered_i[lane][slot]), 16);
+          popped_q[lane] = sign_extend(longint'(delivered_q[lane][slot]), 16);
+        end
+      end
+    end
+    step();
+    for (int lane = 0; lane < 4; lane++) begin
+      sum_ring_i[now % SUM_DEPTH][lane] = lane_sum_i[lane];
+      sum_ring_q[now % SUM_DEPTH][lane] = lane_sum_q[lane];
+    end
+    if (width_error) begin
+      width_error = 0;
+      fail($sformatf("reference model: a value at tick %0d exceeds its width", now));
+    end
+  endfunction
+
+  function automatic void model_advance_to(longint target);
+    while (dte_tb_model::tick <= target)
+      model_step_one();
+  endfunction
+
+  // Swaps that still wait in the model have already happened in the design.
+  function automatic int owned_now();
+    int bank_number;
+    bank_number = dte_tb_model::owned_bank;
+    for (int number = 0; number < dte_tb_model::swap_count; number++)
+      if (dte_tb_model::swap_after[number] < tick_now())
+        bank_number = 1 - bank_number;
+    return bank_number;
+  endfunction
+
+  // A start acts in the model after any stop that is under way.
+  function automatic void model_start(int bank_number, longint start_tick, bit swap = 0);
+    start_bank = bank_number;
+    start_tick_value = start_tick;
+    start_swap = swap;
+    start_waiting = 1;
+    start_apply_tick = grid_valid ? tick_now() + 12 : dte_tb_model::tick;
+  endfunction
+
+  // Releases
+
+  task automatic read_release_registers(output bit ok, output logic [31:0] release_value);
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    ok = 0;
+    release_value = 0;
+    for (int attempt = 0; attempt < 20 && !ok; attempt++) begin
+      if (core_rst_n !== 1'b1)
+        return;
+      apb_transfer(1, 0, REG_RELEASE_TICK, 0, 0, release_value, error, completed);
+      if (completed && !error) begin
+        apb_transfer(1, 0, REG_SKEW, 0, 0, release_skew, error, completed);
+        if (completed && !error)
+          apb_transfer(1, 0, REG_STATUS, 0, 0, release_status, error, completed);
+        ok = completed && !error;
+      end
+      if (!ok)
+        repeat (10) @(posedge pclk);
+    end
+  endtask
+
+  task automatic handle_release(longint cycle);
+    bit          ok;
+    logic [31:0] release_value;
+    longint      first_tick;
+    longint      marker_sample;
+    bit          sample_known;
+    logic [3:0]  expected_running;
+    logic [3:0]  doubtful;
+    logic [3:0]  available;
+    doubtful = '0;
+    read_release_registers(ok, release_value);
+    if (!ok) begin
+      // Only a core reset may cut a release short, and its strobes are then not judged.
+      if (core_rst_n === 1'b1)
+        fail("RELEASE_TICK cannot be read after a release");
+      skip_to_reset = 1;
+      return;
+    end
+    if (grid_valid) begin
+      if ((cycle - grid_cycle) % 4 != 0)
+        fail($sformatf("first strobe of a release at cycle %0d is off the tick grid of the first release", cycle));
+      first_tick = grid_tick + (cycle - grid_cycle) / 4;
+      if (first_tick != longint'(release_value))
+        fail($sformatf("first strobe carries tick %0d by the latency of the first release, RELEASE_TICK is %0d",
+                       first_tick, release_value));
+    end else begin
+      grid_valid = 1;
+      grid_cycle = cycle;
+      grid_tick = longint'(release_value);
+      first_tick = grid_tick;
+      first_release_cycle = cycle;
+    end
+    model_advance_to(first_tick - 1);
+    release_tick = first_tick;
+    release_edge_cycle = cycle - FIRST_STROBE_CYCLES;
+    release_count++;
+    releases_in_epoch++;
+    burst_active = 1;
+    burst_tick = first_tick - 1;
+    realign_from = -1;
+    realign_until = -1;
+    sample_known = 0;
+    marker_sample = 0;
+    released = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      longint index;
+      int     slot;
+      lane_gone[lane] = 0;
+      leave_from[lane] = -1;
+      leave_until[lane] = -1;
+      leave_resolved[lane] = -1;
+      if (!enabled_view[lane] || !lane_clock_on[lane] || lane_reset_n[lane] !== 1'b1)
+        continue;
+      index = delivered_count[lane] - 1;
+      while (index >= 0 && delivered_count[lane] - index < 64) begin
+        slot = int'(index % DELIVERED_DEPTH);
+        if (delivered_stamp[lane][slot] < release_edge_cycle - 120)
+          break;
+        if (delivered_stamp[lane][slot] < release_edge_cycle && delivered_marker[lane][slot]) begin
+          released[lane] = 1;
+          doubtful[lane] = delivered_stamp[lane][slot] >= release_edge_cycle - DOUBT_CYCLES;
+          lane_first[lane] = index;
+          if (sample_known && delivered_sample[lane][slot] != marker_sample)
+            fail($sformatf("release at tick %0d: lane %0d pops marker sample %0d, another lane sample %0d",
+                           first_tick, lane, delivered_sample[lane][slot], marker_sample));
+          sample_known = 1;
+          marker_sample = delivered_sample[lane][slot];
+          note($sformatf("lane %0d marker %0d delivered %0d cycles before the release edge", lane,
+                         marker_sample, release_edge_cycle - delivered_stamp[lane][slot]));
+          break;
+        end
+        index--;
+      end
+    end
+    // A marker that reached the lane just before the release may or may not have been held, so STATUS decides.
+    expected_running = released & ~doubtful;
+    if ((release_status[3:0] & ~released) !== 4'b0000 || (release_status[3:0] & expected_running) !== expected_running)
+      fail($sformatf("release at tick %0d: STATUS running lanes %b, the lanes holding markers are %b (%b doubtful)",
+                     first_tick, release_status[3:0], released, doubtful));
+    released = released & (release_status[3:0] | ~doubtful);
+    available = '0;
+    for (int lane = 0; lane < 4; lane++)
+      available[lane] = enabled_view[lane] && lane_clock_on[lane] && lane_reset_n[lane] === 1'b1;
+    if (released == available) begin
+      complete_count++;
+    end else begin
+      // The lanes left out hold a marker within one marker period and start a realignment.
+      expect_realign(first_tick, first_tick + 100);
+    end
+    if (release_status[12] !== 1'b1)
+      fail($sformatf("release at tick %0d: STATUS aligned bit is low", first_tick));
+    if (longint'(release_skew[31:16]) != releases_in_epoch)
+      fail($sformatf("SKEW counts %0d releases, the outputs show %0d", release_skew[31:16], releases_in_epoch));
+    $display("release %0d at tick %0d (cycle %0d): lanes %b, marker sample %0d, skew %0d", release_count,
+             first_tick, cycle, released, marker_sample, release_skew[3:0]);
+  endtask
+
+  // Windows of doubt
+
+  function automatic int lane_state(int lane, longint tick_number);
+    // 0 off, 1 on, 2 either of them
+    if (!released[lane] || lane_gone[lane] || !combine_on[lane])
+      return 0;
+    if (leave_from[lane] < 0)
+      return 1;
+    if (leave_resolved[lane] >= 0 && tick_number >= leave_resolved[lane])
+      return 0;
+    if (tick_number >= leave_until[lane])
+      return 0;
+    if (tick_number >= leave_from[lane])
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic int stop_state(longint tick_number);
+    if (stop_from < 0 || tick_number >= stop_until + 8)
+      return 1;
+    if (stop_resolved >= 0 && tick_number >= stop_resolved)
+      return 0;
+    if (tick_number >= stop_until)
+      return 0;
+    if (tick_number >= stop_from)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic int route_state(longint tick_number);
+    // 1 old route, 0 new route, 2 either of them
+    if (route_from < 0)
+      return 1;
+    if (route_resolved >= 0 && tick_number >= route_resolved)
+      return 0;
+    if (tick_number >= route_until)
+      return 0;
+    if (tick_number >= route_from)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic void close_windows(longint tick_number);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (leave_from[lane] >= 0 && lane_state(lane, tick_number) == 0) begin
+        lane_gone[lane] = 1;
+        if (leave_disables[lane])
+          combine_on[lane] = 0;
+        leave_from[lane] = -1;
+      end
+    end
+    if (route_from >= 0 && route_state(tick_number) == 0) begin
+      route_old = route_new;
+      route_from = -1;
+    end
+  endfunction
+
+  function automatic void compare_tick(longint tick_number, logic [127:0] data);
+    int          maybe_lane [6];
+    int          maybe_count;
+    int          states [4];
+    int          stop_now;
+    int          route_now;
+    bit          matched;
+    bit          seen_on [6];
+    bit          seen_off [6];
+    logic [31:0] nominal [4];
+    longint      sum_i [4];
+    longint      sum_q [4];
+    maybe_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      states[lane] = lane_state(lane, tick_number);
+      if (states[lane] == 2)
+        maybe_lane[maybe_count++] = lane;
+    end
+    stop_now = stop_state(tick_number);
+    if (stop_now == 2)
+      maybe_lane[maybe_count++] = 4;
+    route_now = route_state(tick_number);
+    if (route_now == 2)
+      maybe_lane[maybe_count++] = 5;
+    matched = 0;
+    for (int item = 0; item < 6; item++) begin
+      seen_on[item] = 0;
+      seen_off[item] = 0;
+    end
+    for (int choice = 0; choice < (1 << maybe_count); choice++) begin
+      logic [3:0]  lane_on;
+      bit          stopped;
+      logic [15:0] route;
+      bit          equal;
+      logic [31:0] expected;
+      stopped = (stop_now == 0);
+      route = (route_now == 0) ? route_new : route_old;
+      for (int lane = 0; lane < 4; lane++)
+        lane_on[lane] = (states[lane] != 0);
+      for (int item = 0; item < maybe_count; item++) begin
+        bit on;
+        on = !choice[item];
+        if (maybe_lane[item] < 4)
+          lane_on[maybe_lane[item]] = on;
+        else if (maybe_lane[item] == 4)
+          stopped = !on;
+        else
+          route = on ? route_old : route_new;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        sum_i[lane] = stopped ? 0 : sum_ring_i[tick_number % SUM_DEPTH][lane];
+        sum_q[lane] = stopped ? 0 : sum_ring_q[tick_number % SUM_DEPTH][lane];
+      end
+      equal = 1;
+      for (int stream = 0; stream < 4; stream++) begin
+        expected = combine(stream, route, lane_on, sum_i, sum_q);
+        if (choice == 0)
+          nominal[stream] = expected;
+        if (expected !== data[32 * stream +: 32])
+          equal = 0;
+      end
+      if (equal) begin
+        matched = 1;
+        for (int item = 0; item < maybe_count; item++) begin
+          if (choice[item])
+            seen_off[item] = 1;
+          else
+            seen_on[item] = 1;
+        end
+      end
+    end
+    compared++;
+    if (!matched) begin
+      fail($sformatf("tick %0d (sample %0d after the marker): tx3..tx0 %08x %08x %08x %08x, model %08x %08x %08x %08x",
+                     tick_number, tick_number - release_tick, data[127:96], data[95:64], data[63:32], data[31:0],
+                     nominal[3], nominal[2], nominal[1], nominal[0]));
+      for (int lane = 0; lane < 4; lane++)
+        $display("    lane %0d sum I %0d Q %0d, state %0d", lane, sum_ring_i[tick_number % SUM_DEPTH][lane],
+                 sum_ring_q[tick_number % SUM_DEPTH][lane], states[lane]);
+      return;
+    end
+    for (int item = 0; item < maybe_count; item++) begin
+      if (seen_off[item] && !seen_on[item]) begin
+        note($sformatf("item %0d resolved off at tick %0d", maybe_lane[item], tick_number));
+        if (maybe_lane[item] < 4)
+          leave_resolved[maybe_lane[item]] = tick_number;
+        else if (maybe_lane[item] == 4)
+          stop_resolved = tick_number;
+        else
+          route_resolved = tick_number;
+      end else if (seen_on[item] && !seen_off[item]) begin
+        if (maybe_lane[item] < 4)
+          leave_from[maybe_lane[item]] = tick_number + 1;
+        else if (maybe_lane[item] == 4)
+          stop_from = tick_number + 1;
+        else
+          route_from = tick_number + 1;
+      end
+    end
+    close_windows(tick_number + 1);
+  endfunction
+
+  task automatic check_strobe(observed_t entry);
+    longint tick_number;
+    tick_number = burst_tick + 1;
+    burst_tick = tick_number;
+    if (dte_tb_model::tick - tick_number >= SUM_DEPTH) begin
+      fail("bench: the model ran too far ahead of the outputs");
+      return;
+    end
+    model_advance_to(tick_number);
+    if (realign_from >= 0 && tick_number > realign_until + 1) begin
+      fail($sformatf("strobes go on at tick %0d, a realignment was due by tick %0d", tick_number, realign_until));
+      realign_from = -1;
+    end
+    if (tick_number == release_tick + 1 && releases_in_epoch == 1)
+      marker_strobe_cycle = longint'(entry.cycle);
+    compare_tick(tick_number, entry.data);
+  endtask
+
+  task automatic handle_burst_end(longint cycle);
+    longint last_tick;
+    last_tick = burst_tick;
+    burst_active = 0;
+    note($sformatf("strobes end after tick %0d", last_tick));
+    if (realign_from >= 0 && last_tick + 1 >= realign_from && last_tick <= realign_until + 1) begin
+      realign_from = -1;
+      realign_until = -1;
+    end else begin
+      fail($sformatf("strobes stopped after tick %0d with no realignment due", last_tick));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      lane_gone[lane] = 1;
+  endtask
+
+  bit sync_request = 0;
+  bit setup_request = 0;
+
+  initial begin : output_checker
+    observed_t entry;
+    forever begin
+      @(posedge core_clk);
+      if (setup_request) begin
+        self_check_model();
+        reset_tracking();
+        setup_request = 0;
+      end
+      if (sync_request && observed.size() == 0) begin
+        if (grid_valid)
+          model_advance_to(tick_now() - 5);
+        sync_request = 0;
+      end
+      while (observed.size() > 0) begin
+        checker_busy = 1;
+        entry = observed.pop_front();
+        if (int'(entry.kind) == KIND_RESET) begin
+          skip_to_reset = 0;
+          reset_tracking();
+        end else if (skip_to_reset) begin
+          continue;
+        end else if (int'(entry.kind) == KIND_END) begin
+          handle_burst_end(longint'(entry.cycle));
+        end else begin
+          if (!burst_active)
+            handle_release(longint'(entry.cycle));
+          if (!skip_to_reset)
+            check_strobe(entry);
+        end
+      end
+      checker_busy = 0;
+    end
+  end
+
+  // Synchronization with the checker
+
+  task automatic checker_drain();
+    do
+      @(posedge core_clk);
+    while (observed.size() != 0 || checker_busy);
+  endtask
+
+  // The output checker advances the model, so that the engine is inlined in one process only.
+  task automatic model_sync();
+    sync_request = 1;
+    wait (!sync_request);
+  endtask
+
+  task automatic wait_ticks(int count);
+    repeat (4 * count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_until_tick(longint target);
+    while (tick_now() < target)
+      @(posedge core_clk);
+  endtask
+
+  // Waits for a release of every enabled lane that has a running clock and no reset
+  task automatic wait_release(int max_ticks, string what);
+    longint count_before;
+    int     waited;
+    count_before = complete_count;
+    waited = 0;
+    while (complete_count == count_before && waited < 4 * max_ticks) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (complete_count == count_before)
+      fail($sformatf("no release of every lane within %0d ticks (%s)", max_ticks, what));
+    checker_drain();
+  endtask
+
+  task automatic expect_no_release(int ticks, string what);
+    longint count_before;
+    count_before = release_count;
+    wait_ticks(ticks);
+    if (release_count != count_before)
+      fail($sformatf("unexpected release (%s)", what));
+  endtask
+
+  task automatic expect_no_complete_release(int ticks, string what);
+    longint count_before;
+    count_before = complete_count;
+    wait_ticks(ticks);
+    if (complete_count != count_before)
+      fail($sformatf("unexpected release of every lane (%s), skew %0d", what, release_skew[3:0]));
+  endtask
+
+  function automatic void expect_realign(longint from_tick, longint until_tick);
+    note($sformatf("realignment due in ticks %0d to %0d", from_tick, until_tick));
+    realign_from = from_tick;
+    realign_until = until_tick;
+  endfunction
+
+  function automatic void expect_leave(int lane, longint from_tick, longint until_tick, bit disables);
+    note($sformatf("lane %0d may leave in ticks %0d to %0d", lane, from_tick, until_tick));
+    leave_from[lane] = from_tick;
+    leave_until[lane] = until_tick;
+    leave_resolved[lane] = -1;
+    leave_disables[lane] = disables;
+  endfunction
+
+  // Register writes that keep the model in step
+
+  task automatic write_table(int bank_number, logic [63:0] words [256], int count);
+    write_ok(REG_TABLE_ADDRESS, 32'(bank_number << 8));
+    for (int index = 0; index < count; index++) begin
+      write_ok(REG_TABLE_DATA_HIGH, words[index][63:32]);
+      write_ok(REG_TABLE_DATA_LOW, words[index][31:0]);
+      dte_tb_model::bank[bank_number][index] = words[index];
+    end
+  endtask
+
+  task automatic set_ratio(logic [31:0] ratio);
+    write_ok(REG_CARRIER_RATIO, ratio);
+    dte_tb_model::carrier_ratio = longint'(ratio[23:0]);
+  endtask
+
+  // Windows are set before the write, because the design acts on it before PREADY returns.
+  task automatic set_enable(logic [3:0] mask);
+    longint now;
+    now = grid_valid ? tick_now() : 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (enabled_view[lane] && !mask[lane]) begin
+        if (grid_valid)
+          expect_leave(lane, now - 4, now + 10, 1);
+        else
+          combine_on[lane] = 0;
+      end
+      if (mask[lane])
+        combine_on[lane] = 1;
+    end
+    enabled_view = mask;
+    write_ok(REG_LANE_ENABLE, 32'(mask));
+  endtask
+
+  task automatic set_route(logic [15:0] route);
+    longint from_tick;
+    from_tick = grid_valid ? tick_now() - 4 : 0;
+    note($sformatf("route 0x%04x from tick %0d", route, from_tick));
+    if (grid_valid && burst_active) begin
+      route_new = route;
+      route_from = from_tick;
+      route_until = from_tick + 14;
+      route_resolved = -1;
+      write_ok(REG_ROUTE, 32'(route));
+    end else begin
+      write_ok(REG_ROUTE, 32'(route));
+      checker_drain();
+      route_old = route;
+      route_new = route;
+    end
+  endtask
+
+  task automatic start_play(int bank_number, int lead);
+    logic [31:0] count;
+    longint      start_tick;
+    read_value(REG_TICK_COUNT, count);
+    start_tick = longint'(count) + lead;
+    write_ok(REG_START_TICK, 32'(start_tick));
+    write_ok(REG_LOADER_CONTROL, LOADER_START | 32'(bank_number << 1));
+    model_start(bank_number, start_tick);
+  endtask
+
+  task automatic stop_play();
+    stop_from = tick_now() - 3;
+    stop_until = tick_now() + 10;
+    stop_resolved = -1;
+    stop_done = 0;
+    write_ok(REG_LOADER_CONTROL, LOADER_STOP);
+  endtask
+
+  task automatic check_errors(logic [31:0] must, logic [31:0] may, string what);
+    logic [31:0] value;
+    read_value(REG_ERRORS, value);
+    if ((value & must) !== must || (value & ~(must | may)) !== 0)
+      fail($sformatf("%s: ERRORS reads 0x%08x, expected 0x%08x with 0x%08x allowed", what, value, must, may));
+    if (value != 0)
+      write_ok(REG_ERRORS, value);
+  endtask
+
+  task automatic check_limits(string what);
+    logic [31:0] value;
+    longint      read_from;
+    longint      read_until;
+    read_from = tick_now();
+    read_value(REG_LIMITS, value);
+    read_until = tick_now();
+    wait_ticks(14);
+    model_sync();
+    for (int index = 0; index < 16; index++) begin
+      bit must;
+      bit may;
+      must = held_between(index, hold_clear_until[index] + 3, read_from - 3);
+      may = held_between(index, hold_clear_from[index] - 3, read_until + 3);
+      if ((must && !value[index]) || (value[index] && !may))
+        fail($sformatf("%s: LIMITS bit %0d reads %0d, model holds %0d to %0d", what, index, value[index], must,
+                       may));
+    end
+    if (value[31:16] != 0)
+      fail($sformatf("%s: LIMITS upper bits 0x%04x", what, value[31:16]));
+  endtask
+
+  task automatic clear_limits(logic [15:0] mask);
+    longint from_tick;
+    from_tick = tick_now();
+    write_ok(REG_LIMITS, 32'(mask));
+    for (int index = 0; index < 16; index++) begin
+      if (mask[index]) begin
+        hold_clear_from[index] = from_tick;
+        hold_clear_until[index] = tick_now();
+      end
+    end
+  endtask
+
+  // Test inputs
+
+  logic [63:0] table_image [512];
+  logic [63:0] bank_words [256];
+  logic [31:0] trace_parameters [10];
+  logic [287:0] trace_lines [2600];
+  logic [351:0] arithmetic_lines [4000];
+  logic [15:0] quarter_wave_image [257];
+
+  task automatic load_case(string table_name, string data_name);
+    $readmemh($sformatf("tests/cases/lanes_%s.hex", data_name), lane_samples);
+    $readmemh($sformatf("tests/cases/table_%s.hex", table_name), table_image);
+    $readmemh($sformatf("tests/cases/trace_%s_parameters.hex", table_name), trace_parameters);
+    $readmemh($sformatf("tests/cases/trace_%s.hex", table_name), trace_lines);
+    $readmemh("tests/cases/quarter_wave.hex", quarter_wave_image);
+    $readmemh("tests/cases/arithmetic.hex", arithmetic_lines);
+    for (int index = 0; index <= 256; index++)
+      quarter_wave[index] = int'(quarter_wave_image[index]);
+    if (trace_parameters[0] == 0 || table_image[0] == 0 || quarter_wave[256] != 32767)
+      fail("test inputs missing from tests/cases; run python3 model/make_cases.py");
+  endtask
+
+  function automatic int used_words(logic [63:0] words [256]);
+    int used;
+    used = 0;
+    for (int index = 0; index < 256; index++)
+      if (words[index] != 0)
+        used = index + 1;
+    return used;
+  endfunction
+
+  // Engine against the Python model
+  task automatic self_check_model();
+    int     errors;
+    longint ticks;
+    longint release_at;
+    longint first_sample;
+    errors = 0;
+    for (int vector = 0; vector < 4000; vector++) begin
+      logic [351:0] line;
+      longint       taps [8];
+      longint       mu;
+      longint       phase;
+      longint       gain;
+      longint       got [8];
+      line = arithmetic_lines[vector];
+      for (int tap = 0; tap < 8; tap++)
+        taps[tap] = sign_extend(longint'(line[336 - 16 * tap +: 16]), 16);
+      mu = longint'(line[208 +: 16]);
+      phase = longint'(line[176 +: 32]);
+      gain = longint'(line[160 +: 16]);
+      for (int order = 1; order <= 3; order++) begin
+        got[2 * order - 2] = interpolate(order, taps[0], taps[1], taps[2], taps[3], mu);
+        got[2 * order - 1] = interpolate(order, taps[4], taps[5], taps[6], taps[7], mu);
+      end
+      rotate(got[2], got[3], phase, gain, got[6], got[7]);
+      for (int result = 0; result < 8; result++) begin
+        if (got[result] != sign_extend(longint'(line[140 - 20 * result +: 20]), 20)) begin
+          errors++;
+          if (errors < 5)
+            $display("model self-check: vector %0d result %0d is %0d", vector, result, got[result]);
+        end
+      end
+    end
+    reset_engine();
+    interp_order = int'(trace_parameters[8]);
+    for (int index = 0; index < 512; index++)
+      dte_tb_model::bank[index / 256][index % 256] = table_image[index];
+    dte_tb_model::carrier_ratio = longint'(trace_parameters[5]);
+    start_loader(0, longint'(trace_parameters[2]));
+    ticks = longint'(trace_parameters[0]);
+    release_at = longint'(trace_parameters[3]);
+    first_sample = longint'(trace_parameters[4]);
+    while (dte_tb_model::tick < release_at + ticks) begin
+      longint age;
+      age = dte_tb_model::tick - release_at;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] value;
+        value = sample_value(lane, first_sample + age);
+        popped_valid[lane] = (age >= 0);
+        popped_i[lane] = sign_extend(longint'(value[15:0]), 16);
+        popped_q[lane] = sign_extend(longint'(value[31:16]), 16);
+      end
+      step();
+      if (age >= 0) begin
+        logic [287:0] line;
+        line = trace_lines[age];
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_sum_i[lane] != sign_extend(longint'(line[128 + 40 * lane +: 20]), 20) ||
+              lane_sum_q[lane] != sign_extend(longint'(line[148 + 40 * lane +: 20]), 20)) begin
+            errors++;
+            if (errors < 5)
+              $display("model self-check: tick %0d lane %0d sum %0d %0d", age, lane, lane_sum_i[lane],
+                       lane_sum_q[lane]);
+          end
+        end
+        for (int stream = 0; stream < 4; stream++) begin
+          logic [31:0] expected;
+          expected = combine(stream, trace_parameters[6][15:0], trace_parameters[7][3:0], lane_sum_i, lane_sum_q);
+          if (expected !== line[32 * stream +: 32]) begin
+            errors++;
+            if (errors < 5)
+              $display("model self-check: tick %0d stream %0d %08x", age, stream, expected);
+          end
+        end
+      end
+    end
+    if (width_error)
+      errors++;
+    if (limits != trace_parameters[9][15:0])
+      errors++;
+    if (errors != 0)
+      fail($sformatf("the bench model differs from model/dte_model.py in %0d values", errors));
+    reset_engine();
+  endtask
+
+  // Power-on
+
+  task automatic power_on(real phases [4], int skews [4]);
+    core_rst_n = 0;
+    presetn = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_reset_n[lane] = 0;
+      lane_clock_on[lane] = 0;
+    end
+    stream_origin = $realtime + 40.0;
+    fork
+      lane_clock_start(0, phases[0], skews[0]);
+      lane_clock_start(1, phases[1], skews[1]);
+      lane_clock_start(2, phases[2], skews[2]);
+      lane_clock_start(3, phases[3], skews[3]);
+    join
+    #300.0;
+    @(posedge pclk);
+    #1;
+    presetn = 1;
+    core_rst_n = 1;
+    for (int lane = 0; lane < 4; lane++)
+      lane_reset_n[lane] = 1;
+    repeat (4)
+      @(posedge pclk);
+  endtask
+
+  task automatic configure(string table_name, logic [31:0] ratio, logic [15:0] route, logic [3:0] enable,
+                           int lead);
+    int used;
+    for (int bank_number = 0; bank_number < 2; bank_number++) begin
+      used = 0;
+      for (int index = 0; index < 256; index++) begin
+        bank_words[index] = table_image[256 * bank_number + index];
+        if (bank_words[index] != 0)
+          used = index + 1;
+      end
+      if (used > 0)
+        write_table(bank_number, bank_words, used);
+    end
+    set_ratio(ratio);
+    set_route(route);
+    start_play(0, lead);
+    set_enable(enable);
+  endtask
+
+  function automatic void random_phases(output real phases [4]);
+    for (int lane = 0; lane < 4; lane++)
+      phases[lane] = 0.37 + 0.5 * real'(random_below(31));
+  endfunction
+
+  // Runs
+
+  // Common steps of the runs
+
+  // Returns just after a negedge, when the lane's next word lies words_ahead words before a marker
+  task automatic wait_before_marker(int lane, int words_ahead);
+    forever begin
+      @(negedge lane_clock[lane]);
+      #0.1;
+      if ((lane_word[lane] + words_ahead) % 128 == 0)
+        break;
+    end
+  endtask
+
+  task automatic restart_lane(int lane, real phase, int skew);
+    if (lane_clock_on[lane])
+      lane_clock_stop(lane);
+    lane_clock_start(lane, phase, skew);
+  endtask
+
+  // Lane resets with the clocks restarted at new phases and skews
+  task automatic relock_lanes(logic [3:0] mask, real phases [4], int skews [4]);
+    longint now;
+    bit     all_running;
+    now = tick_now();
+    all_running = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (mask[lane] && released[lane] && burst_active)
+        expect_leave(lane, now, now + 4, 0);
+      if (released[lane] && !lane_gone[lane] && !mask[lane])
+        all_running = 0;
+    end
+    if (burst_active)
+      expect_realign(now, all_running ? now + 10 : now + 96);
+    for (int lane = 0; lane < 4; lane++)
+      if (mask[lane])
+        lane_reset_n[lane] = 0;
+    fork
+      if (mask[0]) restart_lane(0, phases[0], skews[0]);
+      if (mask[1]) restart_lane(1, phases[1], skews[1]);
+      if (mask[2]) restart_lane(2, phases[2], skews[2]);
+      if (mask[3]) restart_lane(3, phases[3], skews[3]);
+    join
+    #100.0;
+    if (mask == 4'hF) begin
+      // The resets end after the last lane's marker has passed, so that every lane frames on the next one.
+      int earliest;
+      int spread;
+      earliest = 0;
+      for (int lane = 1; lane < 4; lane++)
+        if (skews[lane] < skews[earliest])
+          earliest = lane;
+      spread = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (skews[lane] - skews[earliest] > spread)
+          spread = skews[lane] - skews[earliest];
+      wait_before_marker(earliest, 0);
+      #(lane_period * real'(2 * spread + 4));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (mask[lane])
+        lane_reset_n[lane] = 1;
+    note($sformatf("lanes %b relocked, words %0d %0d %0d %0d", mask, lane_word[0], lane_word[1], lane_word[2],
+                   lane_word[3]));
+  endtask
+
+  task automatic check_skew(int low, int high, string what);
+    if (int'(release_skew[3:0]) < low || int'(release_skew[3:0]) > high)
+      fail($sformatf("%s: SKEW reads %0d ticks, expected %0d to %0d", what, release_skew[3:0], low, high));
+  endtask
+
+  task automatic bring_up(string table_name, string data_name, logic [31:0] ratio, logic [15:0] route,
+                          logic [3:0] enable, int skews [4]);
+    real phases [4];
+    random_phases(phases);
+    power_on(phases, skews);
+    checker_drain();
+    configure(table_name, ratio, route, enable, 40);
+    wait_release(500, "start-up");
+  endtask
+
+  task automatic core_reset_and_restart(string table_name, logic [31:0] ratio, logic [15:0] route,
+                                        logic [3:0] enable);
+    core_rst_n = 0;
+    #200.0;
+    core_rst_n = 1;
+    checker_drain();
+    repeat (4)
+      @(posedge pclk);
+    configure(table_name, ratio, route, enable, 40);
+  endtask
+
+  task automatic check_reset_values(string what);
+    read_expect(REG_ID, ID_VALUE, '1, what);
+    read_expect(REG_LANE_ENABLE, 0, '1, what);
+    read_expect(REG_CARRIER_RATIO, 0, '1, what);
+    read_expect(REG_ROUTE, 32'h8421, '1, what);
+    read_expect(REG_START_TICK, 0, '1, what);
+    read_expect(REG_TABLE_ADDRESS, 0, '1, what);
+    read_expect(REG_TABLE_DATA_HIGH, 0, '1, what);
+    read_expect(REG_STATUS, 0, 32'hFFFF_F00F, what);
+    read_expect(REG_ERRORS, 0, '1, what);
+    read_expect(REG_LIMITS, 0, '1, what);
+    read_expect(REG_SKEW, 0, '1, what);
+    read_expect(REG_RELEASE_TICK, 0, '1, what);
+    read_expect(REG_TICK_COUNT, 0, 32'hFFFF_F000, what);
+  endtask
+
+  // Workload
+
+  task automatic run_workload();
+    int     skews [4];
+    longint latency;
+    skews = '{1, 0, 2, 1};
+    bring_up("workload", "random", 29184, 16'h9C63, 4'hF, skews);
+    wait_ticks(8);
+    checker_drain();
+    latency = marker_strobe_cycle - first_release_cycle + FIRST_STROBE_CYCLES;
+    if (marker_strobe_cycle != first_release_cycle + 4)
+      fail($sformatf("the marker sample strobe comes %0d cycles after the first strobe, not 4",
+                     marker_strobe_cycle - first_release_cycle));
+    if (sum_ring_i[(release_tick + 1) % SUM_DEPTH][0] == 0 && sum_ring_q[(release_tick + 1) % SUM_DEPTH][0] == 0)
+      fail("the marker sample does not reach the output one strobe after the first");
+    wait_ticks(1800);
+    check_limits("workload");
+    wait_ticks(1700);
+    check_limits("workload end");
+    check_errors(0, 0, "workload");
+    checker_drain();
+    $display("FIGURE cycles_per_sample %0.3f",
+             real'(longest_last_cycle - longest_first_cycle) / real'(longest_strobes - 1));
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // Each reset alone
+
+  task automatic run_reset_each();
+    int          skews [4];
+    real         marker_time;
+    longint      now;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    skews = '{0, 1, 0, 2};
+    bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
+    wait_ticks(100);
+
+    // Lanes 0 and 2 get a marker in the first lane cycle after their reset. Lanes 1 and 3 get an ordinary
+    // word and their marker 30 samples later, so the other lanes must run on until then.
+    for (int lane = 0; lane < 4; lane++) begin
+      int ahead;
+      ahead = lane[0] ? 60 : 0;
+      wait_before_marker(lane, 8 + ahead);
+      marker_time = $realtime - 0.1 + 9 * lane_period;
+      #(marker_time + 0.2 - 100.0 - $realtime);
+      now = tick_now();
+      expect_leave(lane, now, now + 4, 0);
+      expect_realign(now + ahead / 2 - 2, now + 96);
+      lane_reset_n[lane] = 0;
+      #100.0;
+      lane_reset_n[lane] = 1;
+      wait_release(400, $sformatf("lane %0d back after its reset", lane));
+      check_skew(0, 3, "after a lane reset");
+      wait_ticks(60);
+      check_errors(0, 0, $sformatf("lane %0d reset", lane));
+    end
+
+    // APB reset
+    write_ok(REG_START_TICK, 32'h1357_9BDF);
+    @(posedge pclk);
+    #1;
+    presetn = 0;
+    #200.0;
+    presetn = 1;
+    apb_transfer(0, 1, REG_START_TICK, 32'h2468_ACE0, 1, data, error, completed);
+    if (!completed || error)
+      fail("the write in the first cycle after presetn did not complete with OKAY");
+    read_expect(REG_START_TICK, 32'h2468_ACE0, '1, "after presetn");
+    read_expect(REG_LANE_ENABLE, 32'hF, '1, "after presetn");
+    read_expect(REG_CARRIER_RATIO, 7000, '1, "after presetn");
+    read_expect(REG_ROUTE, 32'h8421, '1, "after presetn");
+    read_expect(REG_STATUS, 32'h0000_3F0F, 32'h0000_3F0F, "after presetn");
+    wait_ticks(40);
+    check_errors(0, 0, "presetn");
+
+    // Core reset, with lane 0's marker in the first lane cycle after it
+    wait_before_marker(0, 14);
+    marker_time = $realtime - 0.1 + 15 * lane_period;
+    #(marker_time + 0.2 - 200.0 - $realtime);
+    core_rst_n = 0;
+    #20.0;
+    begin
+      real access_start;
+      access_start = $realtime;
+      apb_transfer(0, 1, REG_START_TICK, 32'h0BAD_0BAD, 0, data, error, completed);
+      if (!completed || !error)
+        fail("a write during core reset ends without PSLVERR");
+      apb_transfer(0, 0, REG_ID, 0, 0, data, error, completed);
+      if (!completed || !error || data !== 0)
+        fail($sformatf("a read during core reset: PSLVERR %0d, data 0x%08x", error, data));
+      if ($realtime - access_start > 140.0)
+        fail($sformatf("two accesses during core reset took %0.1f ns", $realtime - access_start));
+    end
+    if (marker_time + 0.2 > $realtime)
+      #(marker_time + 0.2 - $realtime);
+    core_rst_n = 1;
+    apb_transfer(0, 0, REG_ID, 0, 1, data, error, completed);
+    if (!completed)
+      fail("the read in the first cycle after core reset did not complete");
+    else if (error && data !== 0)
+      fail($sformatf("a read refused during core reset returns 0x%08x", data));
+    else if (!error && data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08x right after core reset", data));
+    checker_drain();
+    check_reset_values("after core reset");
+    configure("general", 7000, 16'h8421, 4'hF, 40);
+    wait_release(500, "after core reset");
+    wait_ticks(150);
+    check_errors(0, 0, "core reset");
+  endtask
+
+  // All resets together
+
+  task automatic run_resets();
+    int          skews [4];
+    real         phases [4];
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    logic [31:0] before_start;
+    logic [31:0] before_high;
+    real         asserted;
+    skews = '{0, 0, 0, 0};
+    bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
+    wait_ticks(40);
+
+    // presetn in each cycle of a write
+    for (int step = 0; step < 12; step++) begin
+      logic [31:0] value;
+      logic [11:0] address;
+      read_value(REG_START_TICK, before_start);
+      read_value(REG_TABLE_DATA_HIGH, before_high);
+      value = random_word();
+      address = step[0] ? REG_TABLE_DATA_HIGH : REG_START_TICK;
+      fork
+        apb_transfer(0, 1, address, value, 0, data, error, completed);
+        begin
+          @(posedge pclk);
+          #(1.0 + 9.7 * step);
+          presetn = 0;
+          #200.0;
+          presetn = 1;
+        end
+      join
+      repeat (2)
+        @(posedge pclk);
+      read_value(REG_START_TICK, data);
+      if (data !== before_start && !(address == REG_START_TICK && data === value))
+        fail($sformatf("presetn %0d ns into a write: START_TICK 0x%08x, count_before 0x%08x, written 0x%08x",
+                       step * 97 / 10, data, before_start, value));
+      read_value(REG_TABLE_DATA_HIGH, data);
+      if (data !== before_high && !(address == REG_TABLE_DATA_HIGH && data === value))
+        fail($sformatf("presetn %0d ns into a write: TABLE_DATA_HIGH 0x%08x, count_before 0x%08x, written 0x%08x",
+                       step * 97 / 10, data, before_high, value));
+      read_expect(REG_ROUTE, 32'h8421, '1, "after presetn in a write");
+      read_expect(REG_LANE_ENABLE, 32'hF, '1, "after presetn in a write");
+    end
+    check_errors(0, 0, "presetn in writes");
+
+    // Every reset at once after random traffic
+    for (int step = 0; step < 12; step++) begin
+      logic [15:0] route;
+      for (int lane = 0; lane < 4; lane++) begin
+        phases[lane] = 0.37 + 0.5 * real'(random_below(31));
+        skews[lane] = random_below(5);
+      end
+      write_ok(REG_START_TICK, random_word());
+      write_ok(REG_TABLE_ADDRESS, 32'h100 | 32'(random_below(256)));
+      write_ok(REG_TABLE_DATA_HIGH, random_word());
+      write_ok(REG_TABLE_DATA_LOW, random_word());
+      route = 16'(random_word());
+      set_route(route);
+      wait_ticks(random_below(20));
+      route = 16'(random_word());
+      route_new = route;
+      route_from = tick_now() - 4;
+      route_until = tick_now() + 14;
+      route_resolved = -1;
+      fork
+        apb_transfer(0, 1, REG_ROUTE, 32'(route), 0, data, error, completed);
+        begin
+          @(posedge pclk);
+          #(1.0 + 10.3 * step);
+          asserted = $realtime;
+          core_rst_n = 0;
+          presetn = 0;
+          for (int lane = 0; lane < 4; lane++)
+            lane_reset_n[lane] = 0;
+          fork
+            restart_lane(0, phases[0], skews[0]);
+            restart_lane(1, phases[1], skews[1]);
+            restart_lane(2, phases[2], skews[2]);
+            restart_lane(3, phases[3], skews[3]);
+          join
+          #(asserted + 100.0 - $realtime);
+          for (int lane = 0; lane < 4; lane++)
+            lane_reset_n[lane] = 1;
+          #100.0;
+          core_rst_n = 1;
+          presetn = 1;
+        end
+      join
+      checker_drain();
+      repeat (4)
+        @(posedge pclk);
+      check_reset_values($sformatf("all resets %0d ns into a write", step * 103 / 10));
+      configure("general", 7000, 16'h8421, 4'hF, 40);
+      wait_release(500, "after all resets");
+      check_skew(0, 5, "after all resets");
+      wait_ticks(20);
+      check_errors(0, 0, "after all resets");
+    end
+  endtask
+
+  // Relock
+
+  task automatic run_relock();
+    int  skews [4];
+    real phases [4];
+    skews = '{0, 0, 0, 0};
+    bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
+    wait_ticks(40);
+
+    // Eight samples at every phase, then random skews
+    for (int step = 0; step < 12; step++) begin
+      int largest;
+      int smallest;
+      for (int lane = 0; lane < 4; lane++) begin
+        phases[lane] = 0.37 + 2.03 * real'((step + 3 * lane) % 8);
+        skews[lane] = 0;
+      end
+      if (step < 8) begin
+        skews[step % 4] = 8;
+      end else begin
+        for (int lane = 0; lane < 4; lane++)
+          skews[lane] = random_below(9);
+      end
+      largest = 0;
+      smallest = 8;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (skews[lane] > largest)
+          largest = skews[lane];
+        if (skews[lane] < smallest)
+          smallest = skews[lane];
+      end
+      relock_lanes(4'hF, phases, skews);
+      wait_release(400, $sformatf("skew %0d", largest - smallest));
+      check_skew(largest - smallest - 1, largest - smallest + 1, "relock");
+      check_skew(0, 9, "relock");
+      wait_ticks(30);
+      check_errors(0, 0, "relock");
+    end
+
+    // One lane back early or late
+    for (int lane = 0; lane < 4; lane++)
+      skews[lane] = 0;
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, "all lanes in line");
+    for (int step = 0; step < 16; step++) begin
+      int lane;
+      int shift;
+      lane = step % 4;
+      shift = (step < 8) ? step + 1 : 7 - step;
+      for (int other = 0; other < 4; other++)
+        skews[other] = 0;
+      skews[lane] = shift;
+      phases[lane] = 0.37 + 3.1 * real'(step);
+      relock_lanes((4'h1 << lane) | (step > 0 ? 4'h1 << ((step - 1) % 4) : 4'h0), phases, skews);
+      wait_release(400, $sformatf("lane %0d back %0d samples off", lane, shift));
+      check_skew((shift < 0 ? -shift : shift) - 1, (shift < 0 ? -shift : shift) + 1, "one lane relocked");
+      wait_ticks(30);
+      // The drop at the start of a realignment can leave the returning lane one marker behind a running
+      // lane that still holds that marker, which the specification reports as a skew error.
+      check_errors(0, 32'h1000, $sformatf("lane %0d relocked %0d samples off", lane, shift));
+    end
+
+    // Ten samples of skew, first with the other lanes running and then with every lane relocked
+    for (int lane = 0; lane < 4; lane++) begin
+      phases[lane] = 2.1;
+      skews[lane] = 0;
+    end
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, "all lanes in line");
+    phases[3] = 12.5;
+    skews[3] = 10;
+    relock_lanes(4'h8, phases, skews);
+    expect_no_release(300, "lane 3 back ten samples late");
+    check_errors(32'h1000, 0, "lane 3 back ten samples late");
+    skews[3] = 4;
+    relock_lanes(4'h8, phases, skews);
+    wait_release(400, "after the skew error");
+    check_skew(3, 5, "after the skew error");
+    wait_ticks(30);
+    check_errors(0, 32'h1000, "after the skew error");
+    skews[3] = 10;
+    relock_lanes(4'hF, phases, skews);
+    expect_no_complete_release(300, "every lane relocked, lane 3 ten samples late");
+    check_errors(32'h1000, 0, "every lane relocked, lane 3 ten samples late");
+    skews[3] = 4;
+    relock_lanes(4'h8, phases, skews);
+    wait_release(400, "after the second skew error");
+    wait_ticks(30);
+    check_errors(0, 32'h1000, "after the second skew error");
+  endtask
+
+  // Lane clock stops
+
+  task automatic run_clock_stop();
+    int          skews [4];
+    real         phases [4];
+    longint      now;
+    logic [31:0] status;
+    skews = '{0, 0, 0, 0};
+    bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
+    wait_ticks(40);
+
+    // Lane 2 stopped while lane 0 relocks
+    now = tick_now();
+    expect_leave(2, now, now + 24, 0);
+    lane_clock_stop(2);
+    wait_ticks(200);
+    read_value(REG_STATUS, status);
+    if (status[3:0] !== 4'b1011 || status[6] !== 1'b0)
+      fail($sformatf("lane 2 clock stopped: STATUS 0x%08x", status));
+    check_errors(32'h4, 0, "long stop");
+    for (int lane = 0; lane < 4; lane++)
+      phases[lane] = lane_phase[lane];
+    phases[0] = 5.5;
+    relock_lanes(4'h1, phases, skews);
+    wait_release(400, "lane 0 back while lane 2 is stopped");
+    if (released !== 4'b1011)
+      fail($sformatf("release with lane 2 stopped takes lanes %b", released));
+    wait_ticks(100);
+    now = tick_now();
+    expect_realign(now, now + 96);
+    lane_clock_start(2, 9.3, 0);
+    wait_release(400, "lane 2 back after its clock returned");
+    if (released !== 4'b1111)
+      fail($sformatf("release after lane 2 returned takes lanes %b", released));
+    wait_ticks(40);
+    check_errors(0, 32'h0400, "lane 2 back");
+
+    // Short stops of the earliest lane
+    for (int samples = 1; samples <= 10; samples++) begin
+      int lane;
+      lane = samples % 4;
+      for (int other = 0; other < 4; other++) begin
+        skews[other] = 0;
+        phases[other] = lane_phase[other];
+      end
+      skews[lane] = -8;
+      relock_lanes(4'hF, phases, skews);
+      wait_release(400, "earliest lane set up");
+      wait_ticks(20 + 3 * samples);
+      now = tick_now();
+      expect_realign(now, now + 80);
+      if (samples >= 9)
+        expect_leave(lane, now, now + 80, 0);
+      lane_clock_pause(lane, samples);
+      wait_release(400, $sformatf("after a stop of %0d samples", samples));
+      wait_ticks(20);
+      if (samples >= 9)
+        check_errors(0, 32'h2000 | (32'h1 << lane), "stop of 9 or 10 samples");
+      else
+        check_errors(32'h2000, 0, $sformatf("stop of %0d samples", samples));
+    end
+
+    // Fast lane clock
+    now = tick_now();
+    expect_leave(1, now, now + 60, 0);
+    expect_realign(now, now + 200);
+    lane_half[1] = lane_period * 0.3;
+    wait_ticks(50);
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = 0;
+      phases[lane] = lane_phase[lane];
+    end
+    restart_lane(1, phases[1], 0);
+    wait_release(500, "after the fast clock");
+    wait_ticks(30);
+    check_errors(32'h20, 32'h3202, "fast lane clock");
+  endtask
+
+  // Segments
+
+  task automatic owned_bank_access(int bank_number);
+    logic [31:0] data;
+    bit          error;
+    write_ok(REG_TABLE_DATA_HIGH, 32'hA5A5_0001);
+    write_ok(REG_TABLE_ADDRESS, 32'(bank_number << 8) | 32'h5);
+    write_refused(REG_TABLE_DATA_LOW, 32'h1234_5678, "table write to the bank the loader owns");
+    read_expect(REG_TABLE_ADDRESS, 32'(bank_number << 8) | 32'h5, '1, "refused table write");
+    apb_read(REG_TABLE_DATA_LOW, data, error);
+    if (!error || data !== 0)
+      fail($sformatf("table read of the owned bank: PSLVERR %0d, data 0x%08x", error, data));
+    write_ok(REG_TABLE_ADDRESS, 32'((1 - bank_number) << 8));
+    read_expect(REG_TABLE_DATA_HIGH, 32'hA5A5_0001, '1, "refused table read loads nothing");
+  endtask
+
+  task automatic check_table_word(int bank_number, int index);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_ok(REG_TABLE_ADDRESS, 32'(bank_number << 8 | index));
+    read_value(REG_TABLE_DATA_LOW, low);
+    read_value(REG_TABLE_DATA_HIGH, high);
+    if ({high, low} !== dte_tb_model::bank[bank_number][index])
+      fail($sformatf("table word %0d of bank %0d reads %016x, written %016x", index, bank_number, {high, low},
+                     dte_tb_model::bank[bank_number][index]));
+    read_expect(REG_TABLE_ADDRESS, 32'(bank_number << 8 | ((index + 1) & 255)), '1, "table read steps the word");
+  endtask
+
+  task automatic run_segments();
+    int          skews [4];
+    logic [31:0] status;
+    logic [31:0] count;
+    longint      boundary;
+    longint      commit_edge;
+    int          owned;
+    int          early;
+    int          late;
+    skews = '{0, 1, 2, 0};
+    bring_up("segments", "random", 1234, 16'h1248, 4'hF, skews);
+    wait_ticks(150);
+    write_refused(REG_LOADER_CONTROL, LOADER_START | 32'h2, "START while the loader plays");
+    read_expect(REG_STATUS, 32'h0000_A000, 32'h0003_E000, "playing bank 0");
+    owned_bank_access(0);
+    for (int index = 0; index < 8; index++)
+      check_table_word(1, index);
+
+    // SWAP around the staging
+    early = 0;
+    late = 0;
+    for (int step = 0; step < 14; step++) begin
+      int     offset;
+      longint setup_cycle;
+      longint done_cycle;
+      logic [31:0] written;
+      bit     error;
+      bit     completed;
+      offset = -30 + 4 * step + step % 3;
+      boundary = -1;
+      while (boundary < 0) begin
+        model_sync();
+        if (dte_tb_model::commit_tick - tick_now() >= 13)
+          boundary = dte_tb_model::commit_tick;
+        else if (dte_tb_model::commit_tick + dte_tb_model::staged_duration - tick_now() >= 13)
+          boundary = dte_tb_model::commit_tick + dte_tb_model::staged_duration;
+        else
+          wait_ticks(4);
+      end
+      owned = owned_now();
+      commit_edge = tick_edge_cycle(boundary);
+      while (core_cycle < commit_edge + offset - 12)
+        @(posedge core_clk);
+      apb_transfer(0, 1, REG_LOADER_CONTROL, LOADER_SWAP, 0, written, error, completed);
+      setup_cycle = apb_setup_cycle;
+      done_cycle = apb_done_cycle;
+      if (error || !completed)
+        fail("SWAP refused");
+      wait_until_tick(boundary + 7);
+      read_value(REG_STATUS, status);
+      model_sync();
+      if (dte_tb_model::tick <= boundary)
+        fail("bench: the model is not past the swept boundary");
+      note($sformatf("SWAP around commit %0d: setup %0d done %0d cycles from its edge, STATUS 0x%08x",
+                     boundary, setup_cycle - commit_edge, done_cycle - commit_edge, status));
+      if (int'(status[14]) != owned && status[16] == 1'b0) begin
+        add_swap(boundary);
+        early++;
+        if (setup_cycle > commit_edge + 3)
+          fail($sformatf("SWAP written %0d cycles after the commit commit_edge reaches the next boundary",
+                         setup_cycle - commit_edge));
+      end else if (int'(status[14]) == owned && status[16] == 1'b1) begin
+        add_swap(dte_tb_model::commit_tick);
+        late++;
+        if (done_cycle < commit_edge - 6)
+          fail($sformatf("SWAP done %0d cycles count_before the commit commit_edge waits a segment", commit_edge - done_cycle));
+      end else begin
+        fail($sformatf("STATUS 0x%08x after a SWAP: owned bank and pending bit disagree", status));
+      end
+      wait_until_tick(boundary + 70);
+      model_sync();
+      owned = owned_now();
+      read_expect(REG_STATUS, 32'(owned << 14) | 32'h0000_A000, 32'h0003_E000, "after a swap");
+      if (step % 4 == 0)
+        owned_bank_access(owned);
+      if (step % 4 == 1) begin
+        write_ok(REG_TABLE_ADDRESS, 32'((1 - owned) << 8 | 3));
+        write_ok(REG_TABLE_DATA_HIGH, dte_tb_model::bank[1 - owned][3][63:32]);
+        write_ok(REG_TABLE_DATA_LOW, dte_tb_model::bank[1 - owned][3][31:0] ^ 32'h0000_0800);
+        dte_tb_model::bank[1 - owned][3] = dte_tb_model::bank[1 - owned][3] ^ 64'h0000_0800;
+        check_table_word(1 - owned, 3);
+      end
+    end
+    if (early == 0 || late == 0)
+      fail($sformatf("the SWAP sweep reached %0d next and %0d later boundaries", early, late));
+
+    // SWAP while one is pending
+    boundary = -1;
+    while (boundary < 0) begin
+      model_sync();
+      if (dte_tb_model::commit_tick - tick_now() >= 25)
+        boundary = dte_tb_model::commit_tick;
+      else
+        wait_until_tick(dte_tb_model::commit_tick + 7);
+    end
+    owned = owned_now();
+    note($sformatf("two SWAPs before commit %0d, bank %0d owned, model at tick %0d commit %0d staged %0d swaps %0d",
+                   boundary, owned, dte_tb_model::tick, dte_tb_model::commit_tick, dte_tb_model::staged_duration,
+                   dte_tb_model::swap_count));
+    write_ok(REG_LOADER_CONTROL, LOADER_SWAP);
+    write_ok(REG_LOADER_CONTROL, LOADER_SWAP);
+    read_expect(REG_STATUS, 32'(owned << 14) | 32'h0001_A000, 32'h0003_E000, "two SWAPs pending");
+    add_swap(boundary);
+    wait_until_tick(boundary + 100);
+    model_sync();
+    read_expect(REG_STATUS, 32'((1 - owned) << 14) | 32'h0000_A000, 32'h0003_E000, "after two SWAPs");
+
+    // STOP and START_TICK cases
+    note("STOP");
+    stop_play();
+    wait_ticks(20);
+    read_expect(REG_STATUS, 0, 32'h0003_E000, "after STOP");
+    for (int index = 0; index < 8; index++) begin
+      check_table_word(0, index);
+      check_table_word(1, index);
+    end
+    write_ok(REG_LOADER_CONTROL, LOADER_SWAP);
+    read_expect(REG_STATUS, 0, 32'h0003_E000, "SWAP with no bank owned");
+    read_value(REG_TICK_COUNT, count);
+    write_ok(REG_START_TICK, count + 32'h7FFF_0000);
+    write_ok(REG_LOADER_CONTROL, LOADER_START);
+    wait_ticks(40);
+    read_expect(REG_STATUS, 32'h0002_8000, 32'h0003_C000, "START_TICK half a wrap ahead");
+    stop_play();
+    wait_ticks(20);
+    read_expect(REG_STATUS, 0, 32'h0003_E000, "STOP of a pending start");
+    set_route(16'h0000);
+    wait_ticks(10);
+    read_value(REG_TICK_COUNT, count);
+    write_ok(REG_START_TICK, count - 32'd5);
+    write_ok(REG_LOADER_CONTROL, LOADER_START | 32'h2);
+    wait_ticks(12);
+    read_expect(REG_STATUS, 32'h0000_E000, 32'h0003_E000, "START_TICK in the past");
+    stop_play();
+    wait_ticks(20);
+    set_route(16'h1248);
+
+    // Three commands in one write
+    note("START bank 1");
+    start_play(1, 60);
+    wait_ticks(100);
+    read_value(REG_TICK_COUNT, count);
+    write_ok(REG_START_TICK, count + 50);
+    note("STOP, START and SWAP");
+    stop_from = tick_now() - 3;
+    stop_until = tick_now() + 10;
+    stop_resolved = -1;
+    stop_done = 0;
+    write_ok(REG_LOADER_CONTROL, LOADER_STOP | LOADER_START | LOADER_SWAP);
+    model_start(0, longint'(count) + 50, 1);
+    wait_ticks(200);
+    model_sync();
+    read_expect(REG_STATUS, 32'h0000_E000, 32'h0003_E000, "STOP, START and SWAP in one write");
+    wait_ticks(100);
+    check_errors(0, 0, "segments");
+  endtask
+
+  // Delay limits
+
+  task automatic run_limits();
+    int     skews [4];
+    longint start;
+    skews = '{0, 0, 1, 0};
+    bring_up("limits", "random", 300000, 16'h8421, 4'hF, skews);
+    start = start_tick_value;
+    wait_until_tick(start + 300);
+    check_limits("early");
+    wait_until_tick(start + 700);
+    check_limits("both ends held");
+    wait_until_tick(start + 2460);
+    clear_limits(16'hFFFF);
+    wait_until_tick(start + 2500);
+    check_limits("after the rates turn");
+    wait_until_tick(start + 2850);
+    clear_limits(16'hFFFF);
+    check_limits("paths in place");
+    wait_ticks(100);
+    check_errors(0, 0, "limits");
+  endtask
+
+  // APB accesses
+
+  task automatic run_apb();
+    int          skews [4];
+    real         phases [4];
+    logic [31:0] data;
+    logic [31:0] count;
+    bit          error;
+    skews = '{0, 2, 1, 0};
+    random_phases(phases);
+    power_on(phases, skews);
+    checker_drain();
+    check_reset_values("after power-on");
+
+    // Register widths
+    write_ok(REG_LANE_ENABLE, '1);
+    read_expect(REG_LANE_ENABLE, 32'hF, '1, "LANE_ENABLE width");
+    write_ok(REG_LANE_ENABLE, 0);
+    write_ok(REG_CARRIER_RATIO, '1);
+    read_expect(REG_CARRIER_RATIO, 32'h00FF_FFFF, '1, "CARRIER_RATIO width");
+    write_ok(REG_ROUTE, '1);
+    read_expect(REG_ROUTE, 32'h0000_FFFF, '1, "ROUTE width");
+    write_ok(REG_ROUTE, 32'h8421);
+    write_ok(REG_START_TICK, 32'hDEAD_BEEF);
+    read_expect(REG_START_TICK, 32'hDEAD_BEEF, '1, "START_TICK");
+    write_ok(REG_TABLE_ADDRESS, '1);
+    read_expect(REG_TABLE_ADDRESS, 32'h1FF, '1, "TABLE_ADDRESS width");
+    write_ok(REG_TABLE_DATA_HIGH, 32'hCAFE_F00D);
+    read_expect(REG_TABLE_DATA_HIGH, 32'hCAFE_F00D, '1, "TABLE_DATA_HIGH");
+    read_expect(REG_TABLE_ADDRESS, 32'h100, '1, "reading TABLE_DATA_HIGH steps the word within its bank");
+    read_expect(REG_LOADER_CONTROL, 0, '1, "LOADER_CONTROL reads 0");
+
+    // Writes to read-only registers
+    apb_write(REG_ID, 0, error);
+    apb_write(REG_SKEW, '1, error);
+    apb_write(REG_RELEASE_TICK, '1, error);
+    apb_write(REG_STATUS, '1, error);
+    read_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    read_expect(REG_SKEW, 0, '1, "SKEW after a write");
+    read_expect(REG_RELEASE_TICK, 0, '1, "RELEASE_TICK after a write");
+
+    // Addresses off the map
+    for (int index = 0; index < 7; index++) begin
+      logic [11:0] address;
+      address = (index == 0) ? 12'h024 : (index == 1) ? 12'h028 : (index == 2) ? 12'h02C :
+                (index == 3) ? 12'h048 : (index == 4) ? 12'h100 : (index == 5) ? 12'hFFC : 12'h006;
+      apb_write(address, '1, error);
+      if (!error)
+        fail($sformatf("write to 0x%03x, not in the map, ends without PSLVERR", address));
+      apb_read(address, data, error);
+      if (!error || data !== 0)
+        fail($sformatf("read of 0x%03x, not in the map: PSLVERR %0d, data 0x%08x", address, error, data));
+    end
+    read_expect(REG_LANE_ENABLE, 0, '1, "after accesses off the map");
+    read_expect(REG_CARRIER_RATIO, 32'h00FF_FFFF, '1, "after accesses off the map");
+    read_expect(REG_ROUTE, 32'h8421, '1, "after accesses off the map");
+    read_expect(REG_START_TICK, 32'hDEAD_BEEF, '1, "after accesses off the map");
+
+    // Carrier ratio rule
+    set_ratio(5000);
+    for (int index = 0; index < 256; index++)
+      bank_words[index] = table_image[index];
+    write_table(0, bank_words, used_words(bank_words));
+    bank_words[0] = 64'h0000_0000_0000_00C8;
+    for (int index = 0; index < 17; index++)
+      bank_words[index + 1] = table_image[index];
+    bank_words[1][63] = 1'b1;
+    write_table(1, bank_words, 18);
+    read_value(REG_TICK_COUNT, count);
+    write_ok(REG_START_TICK, count + 300);
+    write_ok(REG_LOADER_CONTROL, LOADER_START);
+    model_start(0, longint'(count) + 300);
+    write_refused(REG_CARRIER_RATIO, 6000, "a start is pending");
+    set_enable(4'hF);
+    wait_release(500, "start-up");
+    read_expect(REG_CARRIER_RATIO, 5000, '1, "refused ratio write");
+    wait_until_tick(longint'(count) + 320);
+    write_refused(REG_CARRIER_RATIO, 6000, "paths are active");
+    stop_play();
+    wait_ticks(30);
+    model_sync();
+    set_ratio(7000);
+    read_expect(REG_CARRIER_RATIO, 7000, '1, "ratio with every path off");
+    start_play(1, 40);
+    wait_ticks(60);
+    write_refused(REG_CARRIER_RATIO, 6000, "records staged, every path off");
+    wait_ticks(200);
+    write_refused(REG_CARRIER_RATIO, 6000, "paths active after the staged births");
+    stop_play();
+    wait_ticks(30);
+    model_sync();
+    set_ratio(9000);
+    start_play(0, 40);
+    wait_ticks(150);
+
+    // W1C against new framing errors
+    for (int step = 0; step < 8; step++) begin
+      longint now;
+      longint raised;
+      longint setup_cycle;
+      longint done_cycle;
+      logic [31:0] value;
+      now = tick_now();
+      expect_leave(1, now, now + 80, 0);
+      expect_realign(now, now + 90);
+      frame_error_cycle[1] = -1;
+      lane_slip[1] = 1;
+      while (frame_error_cycle[1] < 0)
+        @(posedge core_clk);
+      raised = frame_error_cycle[1];
+      repeat (step)
+        @(posedge core_clk);
+      write_ok(REG_ERRORS, 32'h0200);
+      setup_cycle = apb_setup_cycle;
+      done_cycle = apb_done_cycle;
+      read_value(REG_ERRORS, value);
+      if (value[9] !== 1'b1 && raised + 2 > done_cycle)
+        fail("a framing error raised after the W1C write was lost");
+      if (value[9] === 1'b1 && raised + 20 < setup_cycle)
+        fail("W1C did not clear a framing error raised count_before it");
+      wait_release(400, "after a framing error");
+      wait_ticks(10);
+      write_ok(REG_ERRORS, 32'h0000);
+      check_errors(0, 32'h0200, "framing error");
+    end
+  endtask
+
+  // Full scale
+
+  task automatic run_fullscale();
+    int     skews [4];
+    longint largest;
+    longint clipped;
+    skews = '{0, 0, 0, 1};
+    bring_up("fullscale", "fullscale", 448, 16'h842F, 4'hF, skews);
+    largest = 0;
+    clipped = 0;
+    for (int round = 0; round < 1200; round++) begin
+      wait_ticks(1);
+      for (int lane = 0; lane < 4; lane++) begin
+        longint value;
+        value = sum_ring_q[(dte_tb_model::tick - 1) % SUM_DEPTH][lane];
+        if (value < 0)
+          value = -value;
+        if (value > largest)
+          largest = value;
+        if (value > 32767)
+          clipped++;
+      end
+    end
+    checker_drain();
+    if (largest < 200000 || clipped == 0)
+      fail($sformatf("full-scale run reached lane sums of %0d only", largest));
+    check_limits("full scale");
+    check_errors(0, 0, "full scale");
+  endtask
+
+  // Lane enables, routes and framing
+
+  task automatic run_lanes();
+    int          skews [4];
+    logic [31:0] status;
+    longint      now;
+    skews = '{0, 1, 3, 0};
+    bring_up("general", "random", 7000, 16'h8425, 4'b1011, skews);
+    if (released !== 4'b1011)
+      fail($sformatf("start with lane 2 disabled releases lanes %b", released));
+    read_expect(REG_STATUS, 32'h0000_3FFB, 32'h0000_3FFF, "lane 2 disabled with traffic");
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      longint      first_cycle;
+      read_value(REG_TICK_COUNT, first);
+      first_cycle = apb_done_cycle;
+      wait_ticks(50);
+      read_value(REG_TICK_COUNT, second);
+      if (second - first < 32'((apb_done_cycle - first_cycle) / 4 - 3) ||
+          second - first > 32'((apb_done_cycle - first_cycle) / 4 + 3))
+        fail($sformatf("TICK_COUNT steps by %0d in %0d cycles", second - first, apb_done_cycle - first_cycle));
+    end
+    wait_ticks(100);
+
+    now = tick_now();
+    expect_realign(now, now + 90);
+    set_enable(4'hF);
+    wait_release(400, "lane 2 enabled late");
+    wait_ticks(60);
+
+    set_enable(4'b0111);
+    wait_ticks(60);
+    read_value(REG_STATUS, status);
+    if (status[3:0] !== 4'b0111)
+      fail($sformatf("lane 3 disabled: STATUS running lanes %b", status[3:0]));
+    check_errors(0, 0, "lane 3 disabled");
+
+    set_route(16'h1248);
+    wait_ticks(40);
+    set_route(16'h0000);
+    wait_ticks(30);
+    set_route(16'hFFFF);
+    wait_ticks(30);
+    set_route(16'h3C5A);
+    wait_ticks(30);
+
+    now = tick_now();
+    expect_leave(1, now, now + 80, 0);
+    expect_realign(now, now + 90);
+    lane_slip[1] = 1;
+    wait_release(400, "after a framing error");
+    wait_ticks(40);
+    check_errors(32'h0200, 0, "framing error");
+
+    now = tick_now();
+    expect_realign(now, now + 90);
+    set_enable(4'hF);
+    set_route(16'h8421);
+    wait_release(400, "lane 3 enabled again");
+    wait_ticks(60);
+    check_errors(0, 0, "lanes");
+  endtask
+
+  task automatic run_test();
+    if (test_name == "workload" || test_name == "segments" || test_name == "limits")
+      load_case(test_name, "random");
+    else if (test_name == "fullscale")
+      load_case(test_name, "fullscale");
+    else
+      load_case("general", "random");
+    setup_request = 1;
+    wait (!setup_request);
+    case (test_name)
+      "workload": run_workload();
+      "reset_each": run_reset_each();
+      "resets": run_resets();
+      "relock": run_relock();
+      "clock_stop": run_clock_stop();
+      "segments": run_segments();
+      "limits": run_limits();
+      "apb": run_apb();
+      "fullscale": run_fullscale();
+      "lanes": run_lanes();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+  endtask
+
+  longint watchdog_ns = 400000;
+
+  // Variables that other processes change are set at their declarations and never here, because a
+  // simulator may otherwise take the value set in this process as constant.
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($test$plusargs("verbose"))
+      verbose = 1;
+    random_state = 32'(seed) * 32'd2654435761 + 32'd12345;
+    run_test();
+    finish_run();
+  end
+
+  initial begin : watchdog
+    #1.0;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: the run did not end within %0d ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
