@@ -219,7 +219,7 @@ signoff-function:
 	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
-signoff-early: $(LANE)/3_place.odb $(TOP)/1_synth.v
+signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 	signoff run signoff/dte_lane.toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/dte_lane.early
 	signoff run signoff/dte_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff/dte_top.early
 
