@@ -336,10 +336,10 @@ expected lane holds a marker (count 0), and the count rises by one at each judge
 skew is the count at the last judgement at which another lane started to hold a marker.
 
 * The controller releases the lanes when every expected lane holds a marker and at least two entries. If
-  an enabled lane is not live yet (a lane still unframed after its reset), it waits for count 9 before it
-  releases, so that such a lane can still join the window. ``dsk_release`` goes to every lane, and the
-  lanes holding a marker pop it at the next tick, R, and run. ``RELEASE_TICK`` takes R and ``SKEW`` the
-  measured skew.
+  an enabled lane is not live yet (a lane still unframed after its reset), it waits for count 10, at which
+  the window closes, before it releases, so that such a lane can still join the window. ``dsk_release``
+  goes to every lane, and the lanes holding a marker pop it at the next tick, R, and run. ``RELEASE_TICK``
+  takes R and ``SKEW`` the measured skew.
 * If the count reaches 10 and an expected lane holds no marker, or another lane starts to hold one then,
   the controller drops every lane and waits for the next first marker. It sets the skew error, unless the
   window opened within 10 ticks of the end of the previous drop or of a change of ``LANE_ENABLE``. Such a
@@ -359,13 +359,15 @@ lane holds at most 12 entries at the release, inside its 16.
   lane that slipped by a whole number of samples without an empty or full buffer;
 * no enabled lane runs any more.
 
-Strobes stop as soon as a realignment starts. The lanes are dropped only once every running lane has
-passed the marker in question, or else a running lane that still holds that marker in its buffer would stop
-at it while the returning lane goes on to the next one. For a returning lane, the running lanes have passed
-its marker when the ticks since their last marker pop plus their largest fill come to 10 or less, and the
-drop is then immediate. Otherwise the controller waits until every running lane has popped a marker, at
-most 12 ticks, and then drops. After a marker mismatch it waits until every running lane has popped a
-marker since the mismatch. Markers at least 20 samples apart keep these cases apart.
+Strobes stop as soon as a realignment starts. A lane that does not run and holds a marker gets
+``dsk_drop`` at the judgement that starts the realignment, so it discards that marker and its buffer
+cannot fill while the running lanes are waited for. The running lanes are dropped only once every running
+lane has passed the marker in question, or else a running lane that still holds that marker in its buffer
+would stop at it while the returning lane goes on to the next one. For a returning lane, the running lanes
+have passed its marker when the ticks since their last marker pop plus their largest fill come to 10 or
+less, and the drop is then immediate. Otherwise the controller waits until every running lane has popped a
+marker, at most 12 ticks, and then drops. After a marker mismatch it waits until every running lane has
+popped a marker since the mismatch. Markers at least 20 samples apart keep these cases apart.
 
 A lane that leaves the running set for any other reason contributes zero while the others keep running.
 We realign every lane when one comes back, because a lane that returns later than the others cannot be
@@ -510,6 +512,8 @@ domain's clock, so no flip-flop of that domain changes between its edges.
      - 100 ns
      - Resets lane N's receiver and write side, which become unframed. A synchronized copy resets the
        read side, so the lane leaves the running set without an error. The other lanes keep running.
+       The receiver takes words from the fifth ``lane_clk`` edge after ``lane_rst_nN`` rises, so a
+       marker in the first four lane cycles is lost and the lane frames on the next one.
    * - ``presetn``
      - 200 ns
      - Resets the APB slave and, through a synchronized copy, the core side of the handshake. Registers

@@ -3,10 +3,10 @@
 // the lane links registered them. While aligning it measures the skew from the
 // first held marker and releases every lane once each expected lane holds a
 // marker and two entries. While running it starts a realignment on a stray
-// marker, a marker mismatch or an empty running set, and drops the lanes once
-// every running lane has passed the marker in question. Decisions leave in slot
-// 1, the lane links send them in slot 2 with dsk_tick, and the partitions act at
-// the tick edge that ends slot 3.
+// marker, a marker mismatch or an empty running set. A stray lane drops its
+// marker at once, and the running lanes are dropped once each has passed the
+// marker in question. Decisions leave in slot 1, the lane links send them in
+// slot 2 with dsk_tick, and the partitions act at the tick edge that ends slot 3.
 module dte_deskew (
   input  logic            clk,
   input  logic            rst_n,
@@ -86,6 +86,7 @@ module dte_deskew (
   logic          release_now;
 
   logic          stray_marker;
+  logic [3:0]    stray_lanes;
   logic          marker_popped;
   logic          marker_mismatch;
   logic          none_running;
@@ -156,7 +157,7 @@ module dte_deskew (
   // reset, can join within the skew window. The release then waits for the end
   // of the window, so that such a lane is lined up with the others.
   assign release_now = judge && state == ALIGN && !newly_enabled && (expected != '0) && counting && all_holding
-                       && all_filled && !skew_fail && (expected == lane_enable || count_now >= SKEW_LIMIT - 4'd1);
+                       && all_filled && !skew_fail && (expected == lane_enable || count_now >= SKEW_LIMIT);
 
   // Running checks
   assign stray_marker = (lane_enable & ~running & head_marker) != '0;
@@ -183,6 +184,10 @@ module dte_deskew (
   assign stray_passed = 6'(marker_age_now) + 6'(running_fill) <= PASSED_LIMIT;
   assign popped_now = popped_since | (running_enabled & pop_marker);
   assign realign_start = judge && state == RUN && (stray_marker || marker_mismatch || none_running);
+
+  // A returning lane drops its marker at once, so that its buffer cannot fill while the running
+  // lanes are waited for, and it meets them at the next marker.
+  assign stray_lanes = (state == RUN && judge) ? (lane_enable & ~running & head_marker) : 4'd0;
   assign drop_now = judge && ((state == RUN && (none_running || (stray_marker && !marker_mismatch && stray_passed)))
                               || (state == WAIT_POP && (none_running || (running_enabled & ~popped_now) == '0
                                                         || wait_count >= WAIT_LIMIT)));
@@ -293,7 +298,7 @@ module dte_deskew (
     end else begin
       tick <= judge;
       release_lanes <= release_now;
-      drop <= ~lane_enable | {4{skew_fail || drop_now}};
+      drop <= ~lane_enable | {4{skew_fail || drop_now}} | stray_lanes;
       skew_error <= skew_fail && !doubtful_now;
       mismatch_error <= realign_start && marker_mismatch;
     end

@@ -13,6 +13,9 @@ module dte_tb;
   // A marker delivered this close to the release edge may miss the controller's judgement, which
   // sees the partitions' heads through their pointer synchronizers and two port registers.
   localparam int DOUBT_CYCLES = 24;
+  // A lane reset is released through synchronizers in the lane domain, so a marker this many lane
+  // cycles after lane_rst_n rises may come while the receiver is still in reset.
+  localparam int RESET_DOUBT_EDGES = 6;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_LANE_ENABLE = 12'h004;
@@ -262,6 +265,9 @@ module dte_tb;
   logic [15:0] delivered_q [4][DELIVERED_DEPTH];
   bit          delivered_marker [4][DELIVERED_DEPTH];
   longint      delivered_stamp [4][DELIVERED_DEPTH];
+  bit          delivered_doubt [4][DELIVERED_DEPTH];
+  bit          rx_doubt [4];
+  int          edges_since_reset [4] = '{default: 0};
   longint      frame_error_cycle [4] = '{default: -1};
 
   function automatic void receive_word(int lane);
@@ -269,11 +275,15 @@ module dte_tb;
     if (lane_reset_n[lane] !== 1'b1 || core_rst_n !== 1'b1) begin
       rx_framed[lane] = 0;
       rx_pending[lane] = 0;
+      edges_since_reset[lane] = 0;
       return;
     end
+    if (edges_since_reset[lane] <= RESET_DOUBT_EDGES)
+      edges_since_reset[lane]++;
     if (lane_marker[lane]) begin
       if (rx_pending[lane] && rx_framed[lane])
         frame_error_cycle[lane] = core_cycle;
+      rx_doubt[lane] = !rx_framed[lane] && edges_since_reset[lane] <= RESET_DOUBT_EDGES;
       rx_framed[lane] = 1;
       rx_pending[lane] = 1;
       rx_marker[lane] = 1;
@@ -286,6 +296,7 @@ module dte_tb;
         delivered_i[lane][slot] = rx_word_i[lane];
         delivered_q[lane][slot] = lane_data[lane];
         delivered_marker[lane][slot] = rx_marker[lane];
+        delivered_doubt[lane][slot] = rx_marker[lane] && rx_doubt[lane];
         delivered_stamp[lane][slot] = core_cycle;
         delivered_count[lane]++;
         rx_pending[lane] = 0;
@@ -758,7 +769,8 @@ module dte_tb;
           break;
         if (delivered_stamp[lane][slot] < release_edge_cycle && delivered_marker[lane][slot]) begin
           released[lane] = 1;
-          doubtful[lane] = delivered_stamp[lane][slot] >= release_edge_cycle - DOUBT_CYCLES;
+          doubtful[lane] = delivered_stamp[lane][slot] >= release_edge_cycle - DOUBT_CYCLES
+                           || delivered_doubt[lane][slot];
           lane_first[lane] = index;
           if (sample_known && delivered_sample[lane][slot] != marker_sample)
             fail($sformatf("release at tick %0d: lane %0d pops marker sample %0d, another lane sample %0d",
@@ -772,7 +784,8 @@ module dte_tb;
         index--;
       end
     end
-    // A marker that reached the lane just before the release may or may not have been held, so STATUS decides.
+    // A marker that reached the lane just before the release, or just after the lane's reset, may or may
+    // not have been held, so STATUS decides.
     expected_running = released & ~doubtful;
     if ((release_status[3:0] & ~released) !== 4'b0000 || (release_status[3:0] & expected_running) !== expected_running)
       fail($sformatf("release at tick %0d: STATUS running lanes %b, the lanes holding markers are %b (%b doubtful)",
