@@ -60,3 +60,17 @@ TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad signoff verilator pyth
 tools-check:
 	@missing=; for tool in $(TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
+
+# Four-state reset check in the simulator, which must also fail on its bad input
+reset-check:
+	@mkdir -p $(BUILD)/reset_check
+	$(POPPY) sim -f tests/reset/reset_x.f --timescale 1ns/1ps --top reset_x_tb > $(BUILD)/reset_check/clean.log 2>&1 \
+	  || { tail -20 $(BUILD)/reset_check/clean.log; exit 1; }
+	grep -q "^reset check: 1 passed, 0 failed" $(BUILD)/reset_check/clean.log
+	sed -f tests/cases/reset_fault.sed rtl/dte_deskew.sv > $(BUILD)/reset_check/dte_deskew.sv
+	cmp -s rtl/dte_deskew.sv $(BUILD)/reset_check/dte_deskew.sv && { echo "reset check: the bad input was not made"; exit 1; } || true
+	sed 's#^rtl/dte_deskew.sv#$(BUILD)/reset_check/dte_deskew.sv#' tests/reset/reset_x.f > $(BUILD)/reset_check/fault.f
+	if $(POPPY) sim -f $(BUILD)/reset_check/fault.f --timescale 1ns/1ps --top reset_x_tb > $(BUILD)/reset_check/fault.log 2>&1; \
+	  then echo "reset check: the bad input passed"; exit 1; fi
+	grep -q "^UNKNOWN tx0_strobe" $(BUILD)/reset_check/fault.log
+	@echo "reset check: clean design passed, bad input failed"
