@@ -562,6 +562,17 @@ beside its pin, so the west and south margins carry standard-cell rows of their 
    * - die (2:1)
      - about 4.70 x 2.35 mm, with a 0.90 mm east strip
 
+The floorplan scripts derive the outlines from the synthesized netlist. For the partition, 361,839 um2
+of cells (scan flip-flops counted at their own area) and 602,601 um2 of SRAM need a core of 1,854,700 um2
+at 52%. At the estimate's aspect of 3.70 to 0.54 and on whole rows (3.78 um) and sites (0.48 um), that is
+a core of 3555.36 x 521.64 um, and two rows of margin on each side give a die of 3570.72 x 536.76 um. The
+banks sit in one row under the north margin with 15.12 um halos, which leaves 369 um west of bank 0 for
+the receiver and elastic buffer. The top stacks four partitions with 37.80 um channels (10 rows) between
+49.14 um of south and 18.90 um of north margin, which makes the die 2328.48 um high, and twice that wide,
+4656.96 um. After the 80.16 um west margin and the partitions, the east strip is 998.40 um wide. The two
+784.48 um wide table SRAMs stand in it one above the other at the south end, bank 0 mirrored against the
+south edge, with a band of rows for the loader between them that both sets of pins face.
+
 The power grid has Metal1 rails, Metal5 straps over the SRAMs (whose supply pins run on Metal4) and the
 logic, and TopMetal1 straps in each partition, whose supply pins are on TopMetal1. The top adds its own
 Metal1 to TopMetal1 grid in the east strip and the west and south margins, and TopMetal2 straps across the
