@@ -4,17 +4,19 @@ Design review
 The plan was reviewed against the requirements by engineers who had no part in writing it. They worked
 concrete cases through it and reported only faults that they could show. A second review of the plan
 added cases 14 to 18. Each row gives the failing case, how bad it was, what changed, and the test or run
-that covers it. A row stays open until that test or run has landed and passes.
+that covers it. A row stays open until that test or run has landed and passes. Bench runs
+were last run at commit 86339ae, all ten passing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 4 34 7 28 19 8
 
    * - #
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - 1
      - A lane that relocks 1 to 8 samples after the running lanes never lines up with them. They pop
        their marker before its marker arrives, so it waits until its buffer passes the skew limit, drops
@@ -23,6 +25,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - A lane that comes back starts a realignment of every enabled lane at their next markers, as at
        start-up. The others run while it is out.
      - bench run ``relock``: each lane back 1 to 8 samples early and late, latency equal to start-up
+     - passes
    * - 2
      - A running lane's clock stops for about 1 us without a reset. The read side pops an empty buffer,
        the pointers slip by the stop length modulo 32, and the lane replays or skips samples while it
@@ -31,6 +34,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - Empty at a pop or full at a write takes the lane out of the running set with a sticky error. The
        latest lane is released only when it holds two entries.
      - bench run ``clock_stop``: long stop without a reset, restart at another phase
+     - passes
    * - 3
      - The release of a rejoining lane went through four port registers in a loop of four cycles per
        sample, so it popped its marker one tick after the other lanes.
@@ -38,6 +42,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - Rejoining alone is gone (row 1). ``dsk_release`` reaches every partition in the same cycle and
        acts at the next tick, and each partition discards heads itself.
      - bench run ``relock``: release at every lane phase, all markers in one output sample
+     - passes
    * - 4
      - The rule "fill above 12 means skew above 8" lets skews of 9 to 11 samples through, so a 9-sample
        error test fails and an 11-sample skew can fill the early lane's buffer.
@@ -45,6 +50,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - Skew is counted in ticks between the first and the last marker at a head. Up to 9 ticks (8 samples
        plus one tick of synchronizer uncertainty) is accepted, more is an error.
      - bench run ``relock``: 8 samples at every phase aligns, 10 samples gives the skew error
+     - passes
    * - 5
      - After a skew error, discards ordered by the top come at most one every five cycles against one
        sample every four, so the buffer overflows and the lane never rejoins.
@@ -52,6 +58,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - The partition discards head entries itself, one a cycle, while its lane does not run. The
        controller only releases and drops.
      - bench run ``relock``: skew error, then alignment at the next markers
+     - passes
    * - 6
      - Full-scale input on four unity-gain paths at 45 degrees gives 46,340 a path and 185,360 in all,
        which wraps an 18-bit lane sum, and the combiner then saturates to the wrong sign. The quadratic
@@ -60,13 +67,15 @@ that covers it. A row stays open until that test or run has landed and passes.
      - Rotated paths are 18 bits and lane sums 20 bits. The combiner's saturation is the only clip, and the
        model uses the same widths.
      - bench run ``fullscale``: four paths in phase, and (-FS, +FS, +FS, -FS) at mu = 0.5
+     - passes
    * - 7
      - With 2.0 ns of insertion at the top and 3.1 ns in a partition, 5% OCV on about 4.8 ns of unshared
        latency adds 0.48 ns to the reported skew, leaving 0.32 ns of the 0.8 ns limit for real spread.
      - high
      - Insertion budgets cut to 1.0 ns at the top and 2.2 ns in a partition, real spread under 0.3 ns in
        a partition and 0.45 ns overall, lane insertion at most 1.5 ns.
-     - run: flat clock skew and insertion at slow with OCV, both levels (not yet run)
+     - run: flat clock skew and insertion at slow with OCV, both levels
+     - open
    * - 8
      - Output timing against the pin with 4.3 ns of clock latency misses the 3.3 ns output delay.
        Checked: the output and APB budgets count from the mean clock arrival at the port registers, so the
@@ -74,7 +83,8 @@ that covers it. A row stays open until that test or run has landed and passes.
      - none
      - The specification says which budgets count from the mean arrival, and output registers sit at the
        east pins within 300 ps of it.
-     - run: sign-off ``clocks`` and ``slack`` on the tx ports (not yet run)
+     - run: sign-off ``clocks`` and ``slack`` on the tx ports
+     - open
    * - 9
      - In shift mode a partition timed alone sees ``core_clk`` and ``lane_clk`` aligned at its pins, but
        in the top they differ by 0.5 to 2 ns, so hold on the lane-to-core D pins (FIFO data, Gray bits)
@@ -82,7 +92,8 @@ that covers it. A row stays open until that test or run has landed and passes.
      - medium
      - The partition's shift constraints give both clocks the spread of source latencies that the top
        presents, and hold is repaired for the worst offset.
-     - run: flat timing in shift mode across the hierarchy (not yet run)
+     - run: flat timing in shift mode across the hierarchy
+     - open
    * - 10
      - Every switching top port needs a top buffer, but the top had rows only in the east strip. Lane
        buffers in the west margin would have no supply, and placed in the east strip their nets would
@@ -90,7 +101,8 @@ that covers it. A row stays open until that test or run has landed and passes.
      - medium
      - The top gets rows and its Metal1 to TopMetal1 grid in the west and south margins, for port buffers,
        lane-clock repeaters and hold cells.
-     - run: top placement with no unconnected supply; sign-off ``electrical`` at the top (not yet run)
+     - run: top placement with no unconnected supply; sign-off ``electrical`` at the top
+     - open
    * - 11
      - The fallback for a slow multiply-add, a signed array multiplier, has 15 rows of adders, about 8 ns
        at the slow corner, and cannot fit 7.9 ns.
@@ -98,6 +110,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - The fallback is a split into a partial-product tree stage and a final-adder stage (21 cycles
        quadratic, 23 cubic). The reference document serves for sign handling and the final adder only.
      - run: placed timing at slow of the interpolator and rotator stages
+     - passes at placement
    * - 12
      - The loader reads the new table bank one segment before the swap boundary while the host may still
        write it, so a host write and a loader read meet on one single-port SRAM and a half-written record
@@ -107,6 +120,7 @@ that covers it. A row stays open until that test or run has landed and passes.
        shows it, and host writes to an owned bank end with PSLVERR. The specification states which
        boundary a swap reaches for each arrival time.
      - bench run ``segments``: SWAP at each point of staging, table writes to an owned bank
+     - passes
    * - 13
      - A delay rate drives the delay past 2,040 or below 0. With the delay held, the phase integrator keeps
        adding minus rate times carrier, so the output carries Doppler with no delay change, or the
@@ -114,6 +128,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - medium
      - At either limit the whole delay and the carrier phase stop together, and a sticky bit is set.
      - bench run ``limits``: rates that drive a path past both ends
+     - passes
    * - 14
      - A lane clock stops for 8 samples and returns without a reset. The buffer does not empty and an even
        number of words is lost, so there is no framing error, and the lane plays 8 samples ahead of the
@@ -122,6 +137,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - The deskew controller compares the marker bits that the running lanes pop at each tick. A
        difference sets the marker-mismatch error and realigns every enabled lane.
      - bench run ``clock_stop``: stops of 1 to 10 samples
+     - passes
    * - 15
      - With markers 64 samples apart, lanes 0 to 2 running and lane 3 relocking 8 samples late, the skew
        from first to last marker measures 56 at every attempt, so every marker is dropped and the outputs
@@ -131,6 +147,7 @@ that covers it. A row stays open until that test or run has landed and passes.
        all lanes meet at their next markers. The window closes at count 10 with a skew error. Markers
        must be at least 20 samples apart.
      - bench run ``relock``: a lane back 8 samples late with markers 64 apart
+     - passes
    * - 16
      - A lane clock stops for good. The receiver keeps its framed state, since it has no clock to clear
        it, so a controller that waits for that lane silences all four outputs.
@@ -138,6 +155,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - A lane counts for alignment only while it is live (its write pointer moved in the last 16 core
        cycles), and it rejoins when a new marker reaches the head of its buffer, seen on ``core_clk``.
      - bench run ``clock_stop``: one lane clock stopped for good, then restarted
+     - passes
    * - 17
      - ``presetn`` alone clears the APB bridge's address and data registers while a write is crossing,
        so the core side can write a mixed address or mixed data.
@@ -145,6 +163,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - No reset clears the bridge's address, data and direction registers. Reset copies assert
        synchronously in the other domain, and ``presetn``'s minimum length covers a request already sent.
      - bench run ``resets``: ``presetn`` in each cycle of a write transfer
+     - passes
    * - 18
      - A write to the carrier ratio leaves running paths on the old Doppler, because a segment carries
        records only for the paths that it changes.
@@ -152,6 +171,7 @@ that covers it. A row stays open until that test or run has landed and passes.
      - ``CARRIER_RATIO`` takes a write only while every path is off, nothing is staged and no start is
        pending. Otherwise the write ends with PSLVERR.
      - bench run ``apb``: ratio writes with paths active, staged and off
+     - passes
 
 Checked and found sound: the history port A and port B collision rule at the largest delay, the 18-cycle
 latency count, the history read path (6.62 ns plus 5% OCV and setup within 7.894 ns), the partition area
