@@ -74,3 +74,22 @@ reset-check:
 	  then echo "reset check: the bad input passed"; exit 1; fi
 	grep -q "^UNKNOWN tx0_strobe" $(BUILD)/reset_check/fault.log
 	@echo "reset check: clean design passed, bad input failed"
+
+# Scan shift through every chain of the stitched partition in the simulator. The chain lengths
+# come from the stitching's log; a run with the core chain one flop short must fail.
+SCAN_MODELS = +define+FUNCTIONAL $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+scan_length = $$(sed -n 's/^scan: chain $(2) on .*, \([0-9]*\) flops.*/\1/p' $(1) | tail -1)
+lane-scan-check:
+	@mkdir -p $(BUILD)/scan_check
+	core=$(call scan_length,$(LANE)/logs/3_place.log,0); lane=$(call scan_length,$(LANE)/logs/3_place.log,1); \
+	[ -n "$$core" ] && [ -n "$$lane" ] || { echo "scan check: no chain lengths in the stitching log"; exit 1; }; \
+	$(POPPY) sim $(SCAN_MODELS) $(LANE)/3_place.v tests/scan/lane_shift_tb.sv -nospecify --timescale 1ns/1ps \
+	  --top lane_shift_tb +core_chain=$$core +lane_chain=$$lane > $(BUILD)/scan_check/lane.log 2>&1 \
+	  || { tail -20 $(BUILD)/scan_check/lane.log; exit 1; }; \
+	grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/lane.log; \
+	if $(POPPY) sim $(SCAN_MODELS) $(LANE)/3_place.v tests/scan/lane_shift_tb.sv -nospecify --timescale 1ns/1ps \
+	  --top lane_shift_tb +core_chain=$$((core - 1)) +lane_chain=$$lane > $(BUILD)/scan_check/lane_short.log 2>&1; \
+	  then echo "scan check: a chain one flop short passed"; exit 1; fi; \
+	echo "scan check: chains of $$core and $$lane flops shift, a short chain fails"
