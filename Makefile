@@ -5,7 +5,7 @@ include tools/flow.mk
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
-.PHONY: signoff-function signoff-early tools-check model-test cases
+.PHONY: signoff-function signoff-early tools-check model-test cases reset-check lane-scan-check
 .PHONY: all FORCE lane-synth lane-floorplan lane-place lane-abstract lane-proof \
   top-synth top-floorplan top-place images check-floorplan check-floorplan-faults check-flow-faults \
   ci clean
@@ -213,7 +213,7 @@ cases:
 	python3 model/make_cases.py
 
 # Sign-off checks that need no layout, at both levels, each in a folder of its own
-SIGNOFF_FUNCTION = lock,design,bench
+SIGNOFF_FUNCTION = lock,design,bench,mutants
 signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
 	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
@@ -225,7 +225,7 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test lane-place check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+ci: model-test reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 clean:
 	rm -rf $(LANE) $(TOP)
