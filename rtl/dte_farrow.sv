@@ -15,7 +15,7 @@ module dte_farrow #(
 );
 
   // mu follows its taps
-  logic [15:0] mu_stage [INTERP_ORDER+1];
+  logic [INTERP_ORDER:0][15:0] mu_stage;
 
   always_ff @(posedge clk) begin
     mu_stage[0] <= mu;
@@ -28,7 +28,7 @@ module dte_farrow #(
   // ((a * mu + 2^15) >>> 16) + v equals (a * mu + {v, 1'b1, 15'b0}) >>> 16.
   // With v0 = 2 t1, the last step and the final (a + 1) >>> 1 together give
   // (a * mu + {t1, 2'b11, 15'b0}) >>> 17.
-  logic signed [Y_WIDTH-1:0] y [2];
+  logic [1:0][Y_WIDTH-1:0] y;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     // The linear form reads only t1 and t2.

@@ -55,8 +55,8 @@ module dte_path_state (
     logic [10:0] ramp;
   } shadow_t;
 
-  record_t    record [4];
-  shadow_t    shadow [4];
+  record_t [3:0] record;
+  shadow_t [3:0] shadow;
   logic [3:0] staged;
 
   // Commit and clear wait for the tick

@@ -13,8 +13,8 @@ module dte_sincos #(
 );
 
   // Wait for the interpolator
-  logic [9:0]  phase_stage [WAIT_STAGES];
-  logic [15:0] gain_stage [WAIT_STAGES+1];
+  logic [WAIT_STAGES-1:0][9:0] phase_stage;
+  logic [WAIT_STAGES:0][15:0]  gain_stage;
 
   always_ff @(posedge clk) begin
     phase_stage[0] <= phase;

@@ -5,528 +5,268 @@ module dte_sine_table (
   output logic [14:0] mirror_sine
 );
 
-  // Q(index)
-  always_comb begin
-    case (index)
-      8'd0: sine = 15'd0;
-      8'd1: sine = 15'd201;
-      8'd2: sine = 15'd402;
-      8'd3: sine = 15'd603;
-      8'd4: sine = 15'd804;
-      8'd5: sine = 15'd1005;
-      8'd6: sine = 15'd1206;
-      8'd7: sine = 15'd1407;
-      8'd8: sine = 15'd1608;
-      8'd9: sine = 15'd1809;
-      8'd10: sine = 15'd2009;
-      8'd11: sine = 15'd2210;
-      8'd12: sine = 15'd2410;
-      8'd13: sine = 15'd2611;
-      8'd14: sine = 15'd2811;
-      8'd15: sine = 15'd3012;
-      8'd16: sine = 15'd3212;
-      8'd17: sine = 15'd3412;
-      8'd18: sine = 15'd3612;
-      8'd19: sine = 15'd3811;
-      8'd20: sine = 15'd4011;
-      8'd21: sine = 15'd4210;
-      8'd22: sine = 15'd4410;
-      8'd23: sine = 15'd4609;
-      8'd24: sine = 15'd4808;
-      8'd25: sine = 15'd5007;
-      8'd26: sine = 15'd5205;
-      8'd27: sine = 15'd5404;
-      8'd28: sine = 15'd5602;
-      8'd29: sine = 15'd5800;
-      8'd30: sine = 15'd5998;
-      8'd31: sine = 15'd6195;
-      8'd32: sine = 15'd6393;
-      8'd33: sine = 15'd6590;
-      8'd34: sine = 15'd6786;
-      8'd35: sine = 15'd6983;
-      8'd36: sine = 15'd7179;
-      8'd37: sine = 15'd7375;
-      8'd38: sine = 15'd7571;
-      8'd39: sine = 15'd7767;
-      8'd40: sine = 15'd7962;
-      8'd41: sine = 15'd8157;
-      8'd42: sine = 15'd8351;
-      8'd43: sine = 15'd8545;
-      8'd44: sine = 15'd8739;
-      8'd45: sine = 15'd8933;
-      8'd46: sine = 15'd9126;
-      8'd47: sine = 15'd9319;
-      8'd48: sine = 15'd9512;
-      8'd49: sine = 15'd9704;
-      8'd50: sine = 15'd9896;
-      8'd51: sine = 15'd10087;
-      8'd52: sine = 15'd10278;
-      8'd53: sine = 15'd10469;
-      8'd54: sine = 15'd10659;
-      8'd55: sine = 15'd10849;
-      8'd56: sine = 15'd11039;
-      8'd57: sine = 15'd11228;
-      8'd58: sine = 15'd11417;
-      8'd59: sine = 15'd11605;
-      8'd60: sine = 15'd11793;
-      8'd61: sine = 15'd11980;
-      8'd62: sine = 15'd12167;
-      8'd63: sine = 15'd12353;
-      8'd64: sine = 15'd12539;
-      8'd65: sine = 15'd12725;
-      8'd66: sine = 15'd12910;
-      8'd67: sine = 15'd13094;
-      8'd68: sine = 15'd13279;
-      8'd69: sine = 15'd13462;
-      8'd70: sine = 15'd13645;
-      8'd71: sine = 15'd13828;
-      8'd72: sine = 15'd14010;
-      8'd73: sine = 15'd14191;
-      8'd74: sine = 15'd14372;
-      8'd75: sine = 15'd14553;
-      8'd76: sine = 15'd14732;
-      8'd77: sine = 15'd14912;
-      8'd78: sine = 15'd15090;
-      8'd79: sine = 15'd15269;
-      8'd80: sine = 15'd15446;
-      8'd81: sine = 15'd15623;
-      8'd82: sine = 15'd15800;
-      8'd83: sine = 15'd15976;
-      8'd84: sine = 15'd16151;
-      8'd85: sine = 15'd16325;
-      8'd86: sine = 15'd16499;
-      8'd87: sine = 15'd16673;
-      8'd88: sine = 15'd16846;
-      8'd89: sine = 15'd17018;
-      8'd90: sine = 15'd17189;
-      8'd91: sine = 15'd17360;
-      8'd92: sine = 15'd17530;
-      8'd93: sine = 15'd17700;
-      8'd94: sine = 15'd17869;
-      8'd95: sine = 15'd18037;
-      8'd96: sine = 15'd18204;
-      8'd97: sine = 15'd18371;
-      8'd98: sine = 15'd18537;
-      8'd99: sine = 15'd18703;
-      8'd100: sine = 15'd18868;
-      8'd101: sine = 15'd19032;
-      8'd102: sine = 15'd19195;
-      8'd103: sine = 15'd19357;
-      8'd104: sine = 15'd19519;
-      8'd105: sine = 15'd19680;
-      8'd106: sine = 15'd19841;
-      8'd107: sine = 15'd20000;
-      8'd108: sine = 15'd20159;
-      8'd109: sine = 15'd20317;
-      8'd110: sine = 15'd20475;
-      8'd111: sine = 15'd20631;
-      8'd112: sine = 15'd20787;
-      8'd113: sine = 15'd20942;
-      8'd114: sine = 15'd21096;
-      8'd115: sine = 15'd21250;
-      8'd116: sine = 15'd21403;
-      8'd117: sine = 15'd21554;
-      8'd118: sine = 15'd21705;
-      8'd119: sine = 15'd21856;
-      8'd120: sine = 15'd22005;
-      8'd121: sine = 15'd22154;
-      8'd122: sine = 15'd22301;
-      8'd123: sine = 15'd22448;
-      8'd124: sine = 15'd22594;
-      8'd125: sine = 15'd22739;
-      8'd126: sine = 15'd22884;
-      8'd127: sine = 15'd23027;
-      8'd128: sine = 15'd23170;
-      8'd129: sine = 15'd23311;
-      8'd130: sine = 15'd23452;
-      8'd131: sine = 15'd23592;
-      8'd132: sine = 15'd23731;
-      8'd133: sine = 15'd23870;
-      8'd134: sine = 15'd24007;
-      8'd135: sine = 15'd24143;
-      8'd136: sine = 15'd24279;
-      8'd137: sine = 15'd24413;
-      8'd138: sine = 15'd24547;
-      8'd139: sine = 15'd24680;
-      8'd140: sine = 15'd24811;
-      8'd141: sine = 15'd24942;
-      8'd142: sine = 15'd25072;
-      8'd143: sine = 15'd25201;
-      8'd144: sine = 15'd25329;
-      8'd145: sine = 15'd25456;
-      8'd146: sine = 15'd25582;
-      8'd147: sine = 15'd25708;
-      8'd148: sine = 15'd25832;
-      8'd149: sine = 15'd25955;
-      8'd150: sine = 15'd26077;
-      8'd151: sine = 15'd26198;
-      8'd152: sine = 15'd26319;
-      8'd153: sine = 15'd26438;
-      8'd154: sine = 15'd26556;
-      8'd155: sine = 15'd26674;
-      8'd156: sine = 15'd26790;
-      8'd157: sine = 15'd26905;
-      8'd158: sine = 15'd27019;
-      8'd159: sine = 15'd27133;
-      8'd160: sine = 15'd27245;
-      8'd161: sine = 15'd27356;
-      8'd162: sine = 15'd27466;
-      8'd163: sine = 15'd27575;
-      8'd164: sine = 15'd27683;
-      8'd165: sine = 15'd27790;
-      8'd166: sine = 15'd27896;
-      8'd167: sine = 15'd28001;
-      8'd168: sine = 15'd28105;
-      8'd169: sine = 15'd28208;
-      8'd170: sine = 15'd28310;
-      8'd171: sine = 15'd28411;
-      8'd172: sine = 15'd28510;
-      8'd173: sine = 15'd28609;
-      8'd174: sine = 15'd28706;
-      8'd175: sine = 15'd28803;
-      8'd176: sine = 15'd28898;
-      8'd177: sine = 15'd28992;
-      8'd178: sine = 15'd29085;
-      8'd179: sine = 15'd29177;
-      8'd180: sine = 15'd29268;
-      8'd181: sine = 15'd29358;
-      8'd182: sine = 15'd29447;
-      8'd183: sine = 15'd29534;
-      8'd184: sine = 15'd29621;
-      8'd185: sine = 15'd29706;
-      8'd186: sine = 15'd29791;
-      8'd187: sine = 15'd29874;
-      8'd188: sine = 15'd29956;
-      8'd189: sine = 15'd30037;
-      8'd190: sine = 15'd30117;
-      8'd191: sine = 15'd30195;
-      8'd192: sine = 15'd30273;
-      8'd193: sine = 15'd30349;
-      8'd194: sine = 15'd30424;
-      8'd195: sine = 15'd30498;
-      8'd196: sine = 15'd30571;
-      8'd197: sine = 15'd30643;
-      8'd198: sine = 15'd30714;
-      8'd199: sine = 15'd30783;
-      8'd200: sine = 15'd30852;
-      8'd201: sine = 15'd30919;
-      8'd202: sine = 15'd30985;
-      8'd203: sine = 15'd31050;
-      8'd204: sine = 15'd31113;
-      8'd205: sine = 15'd31176;
-      8'd206: sine = 15'd31237;
-      8'd207: sine = 15'd31297;
-      8'd208: sine = 15'd31356;
-      8'd209: sine = 15'd31414;
-      8'd210: sine = 15'd31470;
-      8'd211: sine = 15'd31526;
-      8'd212: sine = 15'd31580;
-      8'd213: sine = 15'd31633;
-      8'd214: sine = 15'd31685;
-      8'd215: sine = 15'd31736;
-      8'd216: sine = 15'd31785;
-      8'd217: sine = 15'd31833;
-      8'd218: sine = 15'd31880;
-      8'd219: sine = 15'd31926;
-      8'd220: sine = 15'd31971;
-      8'd221: sine = 15'd32014;
-      8'd222: sine = 15'd32057;
-      8'd223: sine = 15'd32098;
-      8'd224: sine = 15'd32137;
-      8'd225: sine = 15'd32176;
-      8'd226: sine = 15'd32213;
-      8'd227: sine = 15'd32250;
-      8'd228: sine = 15'd32285;
-      8'd229: sine = 15'd32318;
-      8'd230: sine = 15'd32351;
-      8'd231: sine = 15'd32382;
-      8'd232: sine = 15'd32412;
-      8'd233: sine = 15'd32441;
-      8'd234: sine = 15'd32469;
-      8'd235: sine = 15'd32495;
-      8'd236: sine = 15'd32521;
-      8'd237: sine = 15'd32545;
-      8'd238: sine = 15'd32567;
-      8'd239: sine = 15'd32589;
-      8'd240: sine = 15'd32609;
-      8'd241: sine = 15'd32628;
-      8'd242: sine = 15'd32646;
-      8'd243: sine = 15'd32663;
-      8'd244: sine = 15'd32678;
-      8'd245: sine = 15'd32692;
-      8'd246: sine = 15'd32705;
-      8'd247: sine = 15'd32717;
-      8'd248: sine = 15'd32728;
-      8'd249: sine = 15'd32737;
-      8'd250: sine = 15'd32745;
-      8'd251: sine = 15'd32752;
-      8'd252: sine = 15'd32757;
-      8'd253: sine = 15'd32761;
-      8'd254: sine = 15'd32765;
-      8'd255: sine = 15'd32766;
-    endcase
-  end
+  // Q(i) for i = 256 down to 0
+  localparam logic [256:0][14:0] QUARTER_SINE = {
+    15'd32767,
+    15'd32766,
+    15'd32765,
+    15'd32761,
+    15'd32757,
+    15'd32752,
+    15'd32745,
+    15'd32737,
+    15'd32728,
+    15'd32717,
+    15'd32705,
+    15'd32692,
+    15'd32678,
+    15'd32663,
+    15'd32646,
+    15'd32628,
+    15'd32609,
+    15'd32589,
+    15'd32567,
+    15'd32545,
+    15'd32521,
+    15'd32495,
+    15'd32469,
+    15'd32441,
+    15'd32412,
+    15'd32382,
+    15'd32351,
+    15'd32318,
+    15'd32285,
+    15'd32250,
+    15'd32213,
+    15'd32176,
+    15'd32137,
+    15'd32098,
+    15'd32057,
+    15'd32014,
+    15'd31971,
+    15'd31926,
+    15'd31880,
+    15'd31833,
+    15'd31785,
+    15'd31736,
+    15'd31685,
+    15'd31633,
+    15'd31580,
+    15'd31526,
+    15'd31470,
+    15'd31414,
+    15'd31356,
+    15'd31297,
+    15'd31237,
+    15'd31176,
+    15'd31113,
+    15'd31050,
+    15'd30985,
+    15'd30919,
+    15'd30852,
+    15'd30783,
+    15'd30714,
+    15'd30643,
+    15'd30571,
+    15'd30498,
+    15'd30424,
+    15'd30349,
+    15'd30273,
+    15'd30195,
+    15'd30117,
+    15'd30037,
+    15'd29956,
+    15'd29874,
+    15'd29791,
+    15'd29706,
+    15'd29621,
+    15'd29534,
+    15'd29447,
+    15'd29358,
+    15'd29268,
+    15'd29177,
+    15'd29085,
+    15'd28992,
+    15'd28898,
+    15'd28803,
+    15'd28706,
+    15'd28609,
+    15'd28510,
+    15'd28411,
+    15'd28310,
+    15'd28208,
+    15'd28105,
+    15'd28001,
+    15'd27896,
+    15'd27790,
+    15'd27683,
+    15'd27575,
+    15'd27466,
+    15'd27356,
+    15'd27245,
+    15'd27133,
+    15'd27019,
+    15'd26905,
+    15'd26790,
+    15'd26674,
+    15'd26556,
+    15'd26438,
+    15'd26319,
+    15'd26198,
+    15'd26077,
+    15'd25955,
+    15'd25832,
+    15'd25708,
+    15'd25582,
+    15'd25456,
+    15'd25329,
+    15'd25201,
+    15'd25072,
+    15'd24942,
+    15'd24811,
+    15'd24680,
+    15'd24547,
+    15'd24413,
+    15'd24279,
+    15'd24143,
+    15'd24007,
+    15'd23870,
+    15'd23731,
+    15'd23592,
+    15'd23452,
+    15'd23311,
+    15'd23170,
+    15'd23027,
+    15'd22884,
+    15'd22739,
+    15'd22594,
+    15'd22448,
+    15'd22301,
+    15'd22154,
+    15'd22005,
+    15'd21856,
+    15'd21705,
+    15'd21554,
+    15'd21403,
+    15'd21250,
+    15'd21096,
+    15'd20942,
+    15'd20787,
+    15'd20631,
+    15'd20475,
+    15'd20317,
+    15'd20159,
+    15'd20000,
+    15'd19841,
+    15'd19680,
+    15'd19519,
+    15'd19357,
+    15'd19195,
+    15'd19032,
+    15'd18868,
+    15'd18703,
+    15'd18537,
+    15'd18371,
+    15'd18204,
+    15'd18037,
+    15'd17869,
+    15'd17700,
+    15'd17530,
+    15'd17360,
+    15'd17189,
+    15'd17018,
+    15'd16846,
+    15'd16673,
+    15'd16499,
+    15'd16325,
+    15'd16151,
+    15'd15976,
+    15'd15800,
+    15'd15623,
+    15'd15446,
+    15'd15269,
+    15'd15090,
+    15'd14912,
+    15'd14732,
+    15'd14553,
+    15'd14372,
+    15'd14191,
+    15'd14010,
+    15'd13828,
+    15'd13645,
+    15'd13462,
+    15'd13279,
+    15'd13094,
+    15'd12910,
+    15'd12725,
+    15'd12539,
+    15'd12353,
+    15'd12167,
+    15'd11980,
+    15'd11793,
+    15'd11605,
+    15'd11417,
+    15'd11228,
+    15'd11039,
+    15'd10849,
+    15'd10659,
+    15'd10469,
+    15'd10278,
+    15'd10087,
+    15'd9896,
+    15'd9704,
+    15'd9512,
+    15'd9319,
+    15'd9126,
+    15'd8933,
+    15'd8739,
+    15'd8545,
+    15'd8351,
+    15'd8157,
+    15'd7962,
+    15'd7767,
+    15'd7571,
+    15'd7375,
+    15'd7179,
+    15'd6983,
+    15'd6786,
+    15'd6590,
+    15'd6393,
+    15'd6195,
+    15'd5998,
+    15'd5800,
+    15'd5602,
+    15'd5404,
+    15'd5205,
+    15'd5007,
+    15'd4808,
+    15'd4609,
+    15'd4410,
+    15'd4210,
+    15'd4011,
+    15'd3811,
+    15'd3612,
+    15'd3412,
+    15'd3212,
+    15'd3012,
+    15'd2811,
+    15'd2611,
+    15'd2410,
+    15'd2210,
+    15'd2009,
+    15'd1809,
+    15'd1608,
+    15'd1407,
+    15'd1206,
+    15'd1005,
+    15'd804,
+    15'd603,
+    15'd402,
+    15'd201,
+    15'd0
+  };
 
-  // Q(256 - index)
-  always_comb begin
-    case (index)
-      8'd0: mirror_sine = 15'd32767;
-      8'd1: mirror_sine = 15'd32766;
-      8'd2: mirror_sine = 15'd32765;
-      8'd3: mirror_sine = 15'd32761;
-      8'd4: mirror_sine = 15'd32757;
-      8'd5: mirror_sine = 15'd32752;
-      8'd6: mirror_sine = 15'd32745;
-      8'd7: mirror_sine = 15'd32737;
-      8'd8: mirror_sine = 15'd32728;
-      8'd9: mirror_sine = 15'd32717;
-      8'd10: mirror_sine = 15'd32705;
-      8'd11: mirror_sine = 15'd32692;
-      8'd12: mirror_sine = 15'd32678;
-      8'd13: mirror_sine = 15'd32663;
-      8'd14: mirror_sine = 15'd32646;
-      8'd15: mirror_sine = 15'd32628;
-      8'd16: mirror_sine = 15'd32609;
-      8'd17: mirror_sine = 15'd32589;
-      8'd18: mirror_sine = 15'd32567;
-      8'd19: mirror_sine = 15'd32545;
-      8'd20: mirror_sine = 15'd32521;
-      8'd21: mirror_sine = 15'd32495;
-      8'd22: mirror_sine = 15'd32469;
-      8'd23: mirror_sine = 15'd32441;
-      8'd24: mirror_sine = 15'd32412;
-      8'd25: mirror_sine = 15'd32382;
-      8'd26: mirror_sine = 15'd32351;
-      8'd27: mirror_sine = 15'd32318;
-      8'd28: mirror_sine = 15'd32285;
-      8'd29: mirror_sine = 15'd32250;
-      8'd30: mirror_sine = 15'd32213;
-      8'd31: mirror_sine = 15'd32176;
-      8'd32: mirror_sine = 15'd32137;
-      8'd33: mirror_sine = 15'd32098;
-      8'd34: mirror_sine = 15'd32057;
-      8'd35: mirror_sine = 15'd32014;
-      8'd36: mirror_sine = 15'd31971;
-      8'd37: mirror_sine = 15'd31926;
-      8'd38: mirror_sine = 15'd31880;
-      8'd39: mirror_sine = 15'd31833;
-      8'd40: mirror_sine = 15'd31785;
-      8'd41: mirror_sine = 15'd31736;
-      8'd42: mirror_sine = 15'd31685;
-      8'd43: mirror_sine = 15'd31633;
-      8'd44: mirror_sine = 15'd31580;
-      8'd45: mirror_sine = 15'd31526;
-      8'd46: mirror_sine = 15'd31470;
-      8'd47: mirror_sine = 15'd31414;
-      8'd48: mirror_sine = 15'd31356;
-      8'd49: mirror_sine = 15'd31297;
-      8'd50: mirror_sine = 15'd31237;
-      8'd51: mirror_sine = 15'd31176;
-      8'd52: mirror_sine = 15'd31113;
-      8'd53: mirror_sine = 15'd31050;
-      8'd54: mirror_sine = 15'd30985;
-      8'd55: mirror_sine = 15'd30919;
-      8'd56: mirror_sine = 15'd30852;
-      8'd57: mirror_sine = 15'd30783;
-      8'd58: mirror_sine = 15'd30714;
-      8'd59: mirror_sine = 15'd30643;
-      8'd60: mirror_sine = 15'd30571;
-      8'd61: mirror_sine = 15'd30498;
-      8'd62: mirror_sine = 15'd30424;
-      8'd63: mirror_sine = 15'd30349;
-      8'd64: mirror_sine = 15'd30273;
-      8'd65: mirror_sine = 15'd30195;
-      8'd66: mirror_sine = 15'd30117;
-      8'd67: mirror_sine = 15'd30037;
-      8'd68: mirror_sine = 15'd29956;
-      8'd69: mirror_sine = 15'd29874;
-      8'd70: mirror_sine = 15'd29791;
-      8'd71: mirror_sine = 15'd29706;
-      8'd72: mirror_sine = 15'd29621;
-      8'd73: mirror_sine = 15'd29534;
-      8'd74: mirror_sine = 15'd29447;
-      8'd75: mirror_sine = 15'd29358;
-      8'd76: mirror_sine = 15'd29268;
-      8'd77: mirror_sine = 15'd29177;
-      8'd78: mirror_sine = 15'd29085;
-      8'd79: mirror_sine = 15'd28992;
-      8'd80: mirror_sine = 15'd28898;
-      8'd81: mirror_sine = 15'd28803;
-      8'd82: mirror_sine = 15'd28706;
-      8'd83: mirror_sine = 15'd28609;
-      8'd84: mirror_sine = 15'd28510;
-      8'd85: mirror_sine = 15'd28411;
-      8'd86: mirror_sine = 15'd28310;
-      8'd87: mirror_sine = 15'd28208;
-      8'd88: mirror_sine = 15'd28105;
-      8'd89: mirror_sine = 15'd28001;
-      8'd90: mirror_sine = 15'd27896;
-      8'd91: mirror_sine = 15'd27790;
-      8'd92: mirror_sine = 15'd27683;
-      8'd93: mirror_sine = 15'd27575;
-      8'd94: mirror_sine = 15'd27466;
-      8'd95: mirror_sine = 15'd27356;
-      8'd96: mirror_sine = 15'd27245;
-      8'd97: mirror_sine = 15'd27133;
-      8'd98: mirror_sine = 15'd27019;
-      8'd99: mirror_sine = 15'd26905;
-      8'd100: mirror_sine = 15'd26790;
-      8'd101: mirror_sine = 15'd26674;
-      8'd102: mirror_sine = 15'd26556;
-      8'd103: mirror_sine = 15'd26438;
-      8'd104: mirror_sine = 15'd26319;
-      8'd105: mirror_sine = 15'd26198;
-      8'd106: mirror_sine = 15'd26077;
-      8'd107: mirror_sine = 15'd25955;
-      8'd108: mirror_sine = 15'd25832;
-      8'd109: mirror_sine = 15'd25708;
-      8'd110: mirror_sine = 15'd25582;
-      8'd111: mirror_sine = 15'd25456;
-      8'd112: mirror_sine = 15'd25329;
-      8'd113: mirror_sine = 15'd25201;
-      8'd114: mirror_sine = 15'd25072;
-      8'd115: mirror_sine = 15'd24942;
-      8'd116: mirror_sine = 15'd24811;
-      8'd117: mirror_sine = 15'd24680;
-      8'd118: mirror_sine = 15'd24547;
-      8'd119: mirror_sine = 15'd24413;
-      8'd120: mirror_sine = 15'd24279;
-      8'd121: mirror_sine = 15'd24143;
-      8'd122: mirror_sine = 15'd24007;
-      8'd123: mirror_sine = 15'd23870;
-      8'd124: mirror_sine = 15'd23731;
-      8'd125: mirror_sine = 15'd23592;
-      8'd126: mirror_sine = 15'd23452;
-      8'd127: mirror_sine = 15'd23311;
-      8'd128: mirror_sine = 15'd23170;
-      8'd129: mirror_sine = 15'd23027;
-      8'd130: mirror_sine = 15'd22884;
-      8'd131: mirror_sine = 15'd22739;
-      8'd132: mirror_sine = 15'd22594;
-      8'd133: mirror_sine = 15'd22448;
-      8'd134: mirror_sine = 15'd22301;
-      8'd135: mirror_sine = 15'd22154;
-      8'd136: mirror_sine = 15'd22005;
-      8'd137: mirror_sine = 15'd21856;
-      8'd138: mirror_sine = 15'd21705;
-      8'd139: mirror_sine = 15'd21554;
-      8'd140: mirror_sine = 15'd21403;
-      8'd141: mirror_sine = 15'd21250;
-      8'd142: mirror_sine = 15'd21096;
-      8'd143: mirror_sine = 15'd20942;
-      8'd144: mirror_sine = 15'd20787;
-      8'd145: mirror_sine = 15'd20631;
-      8'd146: mirror_sine = 15'd20475;
-      8'd147: mirror_sine = 15'd20317;
-      8'd148: mirror_sine = 15'd20159;
-      8'd149: mirror_sine = 15'd20000;
-      8'd150: mirror_sine = 15'd19841;
-      8'd151: mirror_sine = 15'd19680;
-      8'd152: mirror_sine = 15'd19519;
-      8'd153: mirror_sine = 15'd19357;
-      8'd154: mirror_sine = 15'd19195;
-      8'd155: mirror_sine = 15'd19032;
-      8'd156: mirror_sine = 15'd18868;
-      8'd157: mirror_sine = 15'd18703;
-      8'd158: mirror_sine = 15'd18537;
-      8'd159: mirror_sine = 15'd18371;
-      8'd160: mirror_sine = 15'd18204;
-      8'd161: mirror_sine = 15'd18037;
-      8'd162: mirror_sine = 15'd17869;
-      8'd163: mirror_sine = 15'd17700;
-      8'd164: mirror_sine = 15'd17530;
-      8'd165: mirror_sine = 15'd17360;
-      8'd166: mirror_sine = 15'd17189;
-      8'd167: mirror_sine = 15'd17018;
-      8'd168: mirror_sine = 15'd16846;
-      8'd169: mirror_sine = 15'd16673;
-      8'd170: mirror_sine = 15'd16499;
-      8'd171: mirror_sine = 15'd16325;
-      8'd172: mirror_sine = 15'd16151;
-      8'd173: mirror_sine = 15'd15976;
-      8'd174: mirror_sine = 15'd15800;
-      8'd175: mirror_sine = 15'd15623;
-      8'd176: mirror_sine = 15'd15446;
-      8'd177: mirror_sine = 15'd15269;
-      8'd178: mirror_sine = 15'd15090;
-      8'd179: mirror_sine = 15'd14912;
-      8'd180: mirror_sine = 15'd14732;
-      8'd181: mirror_sine = 15'd14553;
-      8'd182: mirror_sine = 15'd14372;
-      8'd183: mirror_sine = 15'd14191;
-      8'd184: mirror_sine = 15'd14010;
-      8'd185: mirror_sine = 15'd13828;
-      8'd186: mirror_sine = 15'd13645;
-      8'd187: mirror_sine = 15'd13462;
-      8'd188: mirror_sine = 15'd13279;
-      8'd189: mirror_sine = 15'd13094;
-      8'd190: mirror_sine = 15'd12910;
-      8'd191: mirror_sine = 15'd12725;
-      8'd192: mirror_sine = 15'd12539;
-      8'd193: mirror_sine = 15'd12353;
-      8'd194: mirror_sine = 15'd12167;
-      8'd195: mirror_sine = 15'd11980;
-      8'd196: mirror_sine = 15'd11793;
-      8'd197: mirror_sine = 15'd11605;
-      8'd198: mirror_sine = 15'd11417;
-      8'd199: mirror_sine = 15'd11228;
-      8'd200: mirror_sine = 15'd11039;
-      8'd201: mirror_sine = 15'd10849;
-      8'd202: mirror_sine = 15'd10659;
-      8'd203: mirror_sine = 15'd10469;
-      8'd204: mirror_sine = 15'd10278;
-      8'd205: mirror_sine = 15'd10087;
-      8'd206: mirror_sine = 15'd9896;
-      8'd207: mirror_sine = 15'd9704;
-      8'd208: mirror_sine = 15'd9512;
-      8'd209: mirror_sine = 15'd9319;
-      8'd210: mirror_sine = 15'd9126;
-      8'd211: mirror_sine = 15'd8933;
-      8'd212: mirror_sine = 15'd8739;
-      8'd213: mirror_sine = 15'd8545;
-      8'd214: mirror_sine = 15'd8351;
-      8'd215: mirror_sine = 15'd8157;
-      8'd216: mirror_sine = 15'd7962;
-      8'd217: mirror_sine = 15'd7767;
-      8'd218: mirror_sine = 15'd7571;
-      8'd219: mirror_sine = 15'd7375;
-      8'd220: mirror_sine = 15'd7179;
-      8'd221: mirror_sine = 15'd6983;
-      8'd222: mirror_sine = 15'd6786;
-      8'd223: mirror_sine = 15'd6590;
-      8'd224: mirror_sine = 15'd6393;
-      8'd225: mirror_sine = 15'd6195;
-      8'd226: mirror_sine = 15'd5998;
-      8'd227: mirror_sine = 15'd5800;
-      8'd228: mirror_sine = 15'd5602;
-      8'd229: mirror_sine = 15'd5404;
-      8'd230: mirror_sine = 15'd5205;
-      8'd231: mirror_sine = 15'd5007;
-      8'd232: mirror_sine = 15'd4808;
-      8'd233: mirror_sine = 15'd4609;
-      8'd234: mirror_sine = 15'd4410;
-      8'd235: mirror_sine = 15'd4210;
-      8'd236: mirror_sine = 15'd4011;
-      8'd237: mirror_sine = 15'd3811;
-      8'd238: mirror_sine = 15'd3612;
-      8'd239: mirror_sine = 15'd3412;
-      8'd240: mirror_sine = 15'd3212;
-      8'd241: mirror_sine = 15'd3012;
-      8'd242: mirror_sine = 15'd2811;
-      8'd243: mirror_sine = 15'd2611;
-      8'd244: mirror_sine = 15'd2410;
-      8'd245: mirror_sine = 15'd2210;
-      8'd246: mirror_sine = 15'd2009;
-      8'd247: mirror_sine = 15'd1809;
-      8'd248: mirror_sine = 15'd1608;
-      8'd249: mirror_sine = 15'd1407;
-      8'd250: mirror_sine = 15'd1206;
-      8'd251: mirror_sine = 15'd1005;
-      8'd252: mirror_sine = 15'd804;
-      8'd253: mirror_sine = 15'd603;
-      8'd254: mirror_sine = 15'd402;
-      8'd255: mirror_sine = 15'd201;
-    endcase
-  end
+  assign sine = QUARTER_SINE[index];
+  assign mirror_sine = QUARTER_SINE[9'd256 - {1'b0, index}];
 
 endmodule

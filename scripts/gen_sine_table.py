@@ -32,25 +32,17 @@ def table_text(script_name):
         "  output logic [14:0] mirror_sine",
         ");",
         "",
-        "  // Q(index)",
-        "  always_comb begin",
-        "    case (index)",
+        "  // Q(i) for i = 256 down to 0",
+        f"  localparam logic [{QUARTER}:0][14:0] QUARTER_SINE = {{",
     ]
-    for index in range(QUARTER):
-        lines.append(f"      8'd{index}: sine = 15'd{table[index]};")
+    for index in range(QUARTER, -1, -1):
+        separator = "," if index > 0 else ""
+        lines.append(f"    15'd{table[index]}{separator}")
     lines += [
-        "    endcase",
-        "  end",
+        "  };",
         "",
-        "  // Q(256 - index)",
-        "  always_comb begin",
-        "    case (index)",
-    ]
-    for index in range(QUARTER):
-        lines.append(f"      8'd{index}: mirror_sine = 15'd{table[QUARTER - index]};")
-    lines += [
-        "    endcase",
-        "  end",
+        "  assign sine = QUARTER_SINE[index];",
+        f"  assign mirror_sine = QUARTER_SINE[9'd{QUARTER} - {{1'b0, index}}];",
         "",
         "endmodule",
     ]
