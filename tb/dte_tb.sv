@@ -1453,6 +1453,59 @@ module dte_tb;
                    lane_word[3]));
   endtask
 
+  // Full buffer of a running lane
+
+  // Core clock edges before a time, numbered as core_cycle numbers them
+  function automatic longint core_edges_before(real time_ns);
+    longint half_ps;
+    longint time_ps;
+    half_ps = longint'(core_period * 500.0);
+    time_ps = longint'(time_ns * 1000.0);
+    if (time_ps <= 0)
+      return 0;
+    return ((time_ps - 1) / half_ps + 1) / 2;
+  endfunction
+
+  // Pops of the last release made before a time, one at every tick edge from tick R
+  function automatic longint pops_before(real time_ns);
+    longint edges;
+    edges = core_edges_before(time_ns);
+    if (edges < release_edge_cycle)
+      return 0;
+    return (edges - release_edge_cycle) / 4 + 1;
+  endfunction
+
+  // Follows the write side of a running lane until a pair finds 16 entries, and returns the first tick
+  // without a pop. The write side takes a pair one lane edge after its Q word is registered and sees the
+  // pops made before the lane edge two edges earlier, and the full error takes three core cycles back.
+  task automatic predict_full(int lane, output longint leave_tick);
+    real    edge_time [3];
+    longint seen;
+    longint pair;
+    bit     pending;
+    longint stop_edge;
+    edge_time = '{-1.0, -1.0, -1.0};
+    seen = delivered_count[lane];
+    pending = 0;
+    pair = 0;
+    forever begin
+      @(posedge lane_clock[lane]);
+      edge_time[2] = edge_time[1];
+      edge_time[1] = edge_time[0];
+      edge_time[0] = $realtime;
+      #0.01;
+      if (pending && edge_time[2] >= 0.0 && pair - lane_first[lane] - pops_before(edge_time[2]) >= 16)
+        break;
+      pending = delivered_count[lane] > seen;
+      pair = delivered_count[lane] - 1;
+      seen = delivered_count[lane];
+    end
+    stop_edge = core_edges_before(edge_time[0] + 0.001) + 4;
+    leave_tick = release_tick + (stop_edge - release_edge_cycle + 3) / 4;
+    note($sformatf("lane %0d drops pair %0d at %0.3f ns, no pop from tick %0d", lane, pair, edge_time[0],
+                   leave_tick));
+  endtask
+
   task automatic check_skew(int low, int high, string what);
     if (int'(release_skew[3:0]) < low || int'(release_skew[3:0]) > high)
       fail($sformatf("%s: SKEW reads %0d ticks, expected %0d to %0d", what, release_skew[3:0], low, high));
@@ -1808,6 +1861,10 @@ module dte_tb;
     int          skews [4];
     real         phases [4];
     longint      now;
+    longint      leave_tick;
+    longint      gap_index;
+    longint      early_tick;
+    bit          marker_found;
     logic [31:0] status;
     skews = '{0, 0, 0, 0};
     bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
@@ -1829,6 +1886,7 @@ module dte_tb;
     wait_release(400, "lane 0 back while lane 2 is stopped");
     if (released !== 4'b1011)
       fail($sformatf("release with lane 2 stopped takes lanes %b", released));
+    check_skew(0, 1, "release at the end of the window");
     wait_ticks(100);
     now = tick_now();
     expect_realign(now, now + 96);
@@ -1850,6 +1908,7 @@ module dte_tb;
       skews[lane] = -8;
       relock_lanes(4'hF, phases, skews);
       wait_release(400, "earliest lane set up");
+      check_skew(7, 9, "earliest lane eight samples ahead");
       wait_ticks(20 + 3 * samples);
       now = tick_now();
       expect_realign(now, now + 80);
@@ -1857,12 +1916,79 @@ module dte_tb;
         expect_leave(lane, now, now + 80, 0);
       lane_clock_pause(lane, samples);
       wait_release(400, $sformatf("after a stop of %0d samples", samples));
+      check_skew(7, 9, "a pause keeps the lane eight samples ahead");
       wait_ticks(20);
       if (samples >= 9)
         check_errors(0, 32'h2000 | (32'h1 << lane), "stop of 9 or 10 samples");
       else
         check_errors(32'h2000, 0, $sformatf("stop of %0d samples", samples));
     end
+
+    // Marker mismatch between lanes 1 and 3 alone. Lane 1 runs 8 samples ahead and loses 6 samples, so
+    // it pops its next marker 6 ticks before lane 3, and both must stay in the running set until lane 3
+    // has popped that marker as well.
+    set_enable(4'b1010);
+    wait_ticks(20);
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = 0;
+      phases[lane] = lane_phase[lane];
+    end
+    skews[1] = -8;
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, "lanes 1 and 3");
+    if (released !== 4'b1010)
+      fail($sformatf("release with lanes 1 and 3 enabled takes lanes %b", released));
+    wait_ticks(20);
+    now = tick_now();
+    expect_realign(now, now + 100);
+    lane_clock_pause(1, 6);
+    gap_index = delivered_count[1];
+    marker_found = 0;
+    while (!marker_found) begin
+      @(posedge core_clk);
+      for (longint index = gap_index; index < delivered_count[1] && !marker_found; index++) begin
+        if (delivered_marker[1][index % DELIVERED_DEPTH]) begin
+          marker_found = 1;
+          early_tick = release_tick + index - lane_first[1];
+        end
+      end
+    end
+    note($sformatf("lane 1 pops its marker at tick %0d, 6 ticks before lane 3", early_tick));
+    wait_until_tick(early_tick + 3);
+    read_value(REG_STATUS, status);
+    if (status[3:0] !== 4'b1010)
+      fail($sformatf("lane 3 has not popped the mismatched marker yet: STATUS running lanes %b", status[3:0]));
+    wait_release(400, "after the mismatch of lanes 1 and 3");
+    wait_ticks(20);
+    check_errors(32'h2000, 0, "mismatch of lanes 1 and 3");
+    now = tick_now();
+    expect_realign(now, now + 90);
+    set_enable(4'hF);
+    wait_release(400, "every lane enabled again");
+    wait_ticks(20);
+    check_errors(0, 0, "every lane enabled again");
+
+    // Lane 0 slightly fast. It runs 8 samples ahead of the others, so its buffer gains one entry about
+    // every 40 ticks, and the first pair that finds 16 entries must be the first one dropped.
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = 0;
+      phases[lane] = lane_phase[lane];
+    end
+    skews[0] = -8;
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, "lane 0 ahead");
+    check_skew(7, 9, "lane 0 eight samples ahead");
+    if (!released[0])
+      fail("lane 0 is not in the release that it leads");
+    lane_half[0] = lane_period * 0.4875;
+    predict_full(0, leave_tick);
+    expect_leave(0, leave_tick - 2, leave_tick + 3, 0);
+    expect_realign(leave_tick, leave_tick + 200);
+    wait_until_tick(leave_tick + 4);
+    restart_lane(0, phases[0], 0);
+    wait_release(500, "after lane 0 overflowed");
+    wait_ticks(30);
+    check_errors(32'h10, 32'h3101, "lane 0 full");
 
     // Fast lane clock
     now = tick_now();
@@ -2084,7 +2210,13 @@ module dte_tb;
     wait_until_tick(start + 2850);
     clear_limits(16'hFFFF);
     check_limits("paths in place");
-    wait_ticks(100);
+
+    // Path 1 of every lane is still held at delay 0, and a stopped path reports no limit
+    stop_play();
+    wait_ticks(20);
+    clear_limits(16'hFFFF);
+    wait_ticks(10);
+    check_limits("paths stopped at a limit");
     check_errors(0, 0, "limits");
   endtask
 
