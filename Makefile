@@ -6,11 +6,11 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: signoff-function signoff-early tools-check model-test cases reset-check lane-scan-check
-.PHONY: all FORCE lane-synth lane-floorplan lane-place lane-abstract lane-proof \
-  top-synth top-floorplan top-place images check-floorplan check-floorplan-faults check-flow-faults \
+.PHONY: all FORCE lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+  top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-faults check-flow-faults \
   ci clean
 
-all: lane-place lane-abstract top-place images
+all: lane-gds lane-abstract top-gds images
 
 # Kit
 # Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
@@ -32,6 +32,29 @@ MACRO_CORNER_typ = typ_1p20V_25C
 macro_file = $(or $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(KIT)/sg13g2_sram/$(1))),$(error $(1) is in no kit folder))
 macro_libs = $(foreach macro,$(2),$(call macro_file,lib/$(macro)_$(MACRO_CORNER_$(1)).lib))
 macro_lefs = $(foreach macro,$(1),$(call macro_file,lef/$(macro).lef))
+macro_gds = $(foreach macro,$(1),$(call macro_file,gds/$(macro).gds))
+
+# Corners of the stages from the clock tree on, which repair setup and hold at both ends in one
+# session. $(1) macros, $(2) further views with CORNER in their names
+REPAIR_CORNERS = slow fast
+corner_libs = TIMING_CORNERS="$(REPAIR_CORNERS)" $(foreach corner,$(REPAIR_CORNERS),LIB_FILES_$(corner)="$(CELL_LIB_$(corner)) \
+  $(call macro_libs,$(corner),$(1)) $(subst CORNER,$(corner),$(2))")
+corner_lib_files = $(foreach corner,$(REPAIR_CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(1)) \
+  $(subst CORNER,$(corner),$(2)))
+
+# Layout streaming: the platform's technology and layer map, and the cells' own GDS
+LAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+LAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KLAYOUT ?= klayout
+# The SRAMs' GDS hold empty cells of their bit kit.
+EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Stream a level's final DEF: $(1) results folder, $(2) top cell, $(3) macro LEFs, $(4) macro GDS
+stream = $(KLAYOUT) -zz -rd def_file=$(1)/6_final.def -rd gds_file=$(1)/6_final.gds -rd top_cell=$(2) \
+  -rd tech_file=$(LAYOUT_TECH) -rd map_file=$(LAYOUT_MAP) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(3))" \
+  -rd cell_gds="$(abspath $(CELL_GDS) $(4))" -rd allow_empty='$(EMPTY_CELLS)' -r flow/gds.py \
+  > $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
 
 # Cells that no step may use: clock gates and scan flops come from the RTL and the scan swap,
 # and the others are latches, three-state drivers, spares and physical cells.
@@ -78,6 +101,9 @@ lane_env = export DESIGN_NAME=dte_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/r
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/3_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
 lane-abstract: $(LANE)/dte_lane.lef $(foreach corner,$(CORNERS),$(LANE)/dte_lane_$(corner).lib)
 
 $(eval $(call hash_rule,$(LANE)/1_synth.hash,$(RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk $(LANE_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
@@ -98,14 +124,44 @@ $(LANE)/3_place.odb: $(LANE)/3_place.hash
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)"; \
 	  $(call run_layout,flow/place.tcl,$(LANE)/logs/3_place.log)
 
-# Abstract of the placed partition, one session for each corner
+# Clock tree, routing and the final database
+LANE_CORNER_LIBS = $(call corner_lib_files,$(LANE_MACROS))
+lane_corners = $(call corner_libs,$(LANE_MACROS))
+
+$(eval $(call hash_rule,$(LANE)/4_cts.hash,$(LANE)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/cts.tcl \
+  flow/dte_lane/cts_banks.tcl $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/4_cts.odb: $(LANE)/4_cts.hash
+	$(lane_env) $(lane_corners); $(call run_layout,flow/cts.tcl,$(LANE)/logs/4_cts.log)
+
+$(eval $(call hash_rule,$(LANE)/5_1_grt.hash,$(LANE)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/global_route.tcl \
+  $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.hash
+	$(lane_env) $(lane_corners); $(call run_layout,flow/global_route.tcl,$(LANE)/logs/5_1_grt.log)
+
+$(eval $(call hash_rule,$(LANE)/5_2_route.hash,$(LANE)/5_1_grt.odb $(LANE_SDC) $(LANE_FLOW) flow/detail_route.tcl \
+  $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
+	$(lane_env) $(lane_corners); $(call run_layout,flow/detail_route.tcl,$(LANE)/logs/5_2_route.log)
+
+$(eval $(call hash_rule,$(LANE)/6_final.hash,$(LANE)/5_2_route.odb $(LANE_SDC) $(LANE_FLOW) flow/final.tcl \
+  $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(LANE)/6_final.odb: $(LANE)/6_final.hash
+	$(lane_env) $(lane_corners); $(call run_layout,flow/final.tcl,$(LANE)/logs/6_final.log)
+
+# GDS of the partition
+$(eval $(call hash_rule,$(LANE)/6_final_gds.hash,$(LANE)/6_final.odb flow/gds.py $(LAYOUT_TECH) $(LAYOUT_MAP) \
+  $(CELL_GDS) $(call macro_gds,$(LANE_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
+$(LANE)/6_final.gds: $(LANE)/6_final_gds.hash
+	$(call stream,$(LANE),dte_lane,$(LANE_LEFS),$(call macro_gds,$(LANE_MACROS)))
+
+# Abstract of the routed partition, one session for each corner
 # The views are timed from a copy of the functional constraints without set_driving_cell, which
 # would otherwise count the slow library's driver into every arc of every corner.
 $(LANE)/abstract.sdc: $(LANE_VIEW_SDC)
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/3_place.odb $(LANE)/abstract.sdc flow/common.tcl \
+$(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/6_final.odb $(LANE)/abstract.sdc flow/common.tcl \
   flow/abstract.tcl $(LANE_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(LANE_MACROS))),$(LAYOUT_VERSION)))
 $(LANE)/dte_lane.lef: $(LANE)/abstract.hash
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(LANE)/abstract.sdc; \
@@ -134,6 +190,9 @@ top_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/repor
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 $(eval $(call hash_rule,$(TOP)/1_synth.hash,$(RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
@@ -152,6 +211,36 @@ $(eval $(call hash_rule,$(TOP)/3_place.hash,$(TOP)/2_floorplan.odb $(TOP_SDC) $(
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; \
 	  $(call run_layout,flow/place.tcl,$(TOP)/logs/3_place.log)
+
+# Clock tree, routing and the final database, on the routed partition's abstract
+TOP_CORNER_LIBS = $(call corner_lib_files,$(TOP_MACROS),$(LANE)/dte_lane_CORNER.lib)
+top_corners = $(call corner_libs,$(TOP_MACROS),$(LANE)/dte_lane_CORNER.lib)
+
+$(eval $(call hash_rule,$(TOP)/4_cts.hash,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/cts.tcl \
+  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(top_env) $(top_corners); $(call run_layout,flow/cts.tcl,$(TOP)/logs/4_cts.log)
+
+$(eval $(call hash_rule,$(TOP)/5_1_grt.hash,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/global_route.tcl \
+  flow/dte_top/antennas.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
+	$(top_env) $(top_corners); $(call run_layout,flow/global_route.tcl,$(TOP)/logs/5_1_grt.log)
+
+$(eval $(call hash_rule,$(TOP)/5_2_route.hash,$(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_route.tcl \
+  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
+	$(top_env) $(top_corners); $(call run_layout,flow/detail_route.tcl,$(TOP)/logs/5_2_route.log)
+
+$(eval $(call hash_rule,$(TOP)/6_final.hash,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl \
+  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(TOP)/6_final.odb: $(TOP)/6_final.hash
+	$(top_env) $(top_corners); $(call run_layout,flow/final.tcl,$(TOP)/logs/6_final.log)
+
+# GDS of the top, with the partition's GDS merged in
+$(eval $(call hash_rule,$(TOP)/6_final_gds.hash,$(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py $(LAYOUT_TECH) \
+  $(LAYOUT_MAP) $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
+$(TOP)/6_final.gds: $(TOP)/6_final_gds.hash
+	$(call stream,$(TOP),dte_top,$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
 
 # Pictures of the placed levels
 images: $(LANE)/dte_lane.png $(TOP)/dte_top.png

@@ -16,8 +16,19 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Stages from the clock tree on repair the slow and the fast corner in one session, each with
+# its own libraries, so that hold is repaired where it is tightest.
+if {[info exists ::env(TIMING_CORNERS)]} {
+  define_corners {*}$::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach lib $::env(LIB_FILES_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -253,11 +264,13 @@ proc check_supplies {} {
   }
 }
 
-# Slack per clock at the loaded corner, by the clock of the endpoint
+# Slack per clock, setup (max) or hold (min), at one corner or the worst of those loaded, by the
+# clock of the endpoint
 # Paths from scan_en and test_mode are counted apart: only the flow constraints time them, for
 # the scan modes, and the clock tree and timing repair still change them most.
-proc report_clock_slack {report} {
-  set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+proc report_clock_slack {report {delay max} {corner ""}} {
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set ends [find_timing_paths {*}$scope -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
   set figures {}
   foreach end $ends {
     set clock [get_property $end endpoint_clock]
@@ -293,4 +306,251 @@ proc report_clock_slack {report} {
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
+}
+
+# Name of a database instance as the timer gives it, without the escapes of its brackets
+proc timing_name {name} {
+  string map {\\[ [ \\] ]} $name
+}
+
+# Timing pin of a full name, whose brackets are no pattern
+proc pin_named {name} {
+  get_pins [string map {[ \\[ ] \\]} $name]
+}
+
+# Clock arrival at a pin and corner, early and late, from the clock's rising edge; empty where
+# the clock does not reach the pin
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  list $early $late
+}
+
+proc clock_arrival_at {pin corner clock} {
+  set arrival [clock_arrival $pin $corner $clock]
+  if {![llength $arrival]} {
+    flow_error "no arrival of $clock at [get_full_name $pin] ($corner)"
+  }
+  return $arrival
+}
+
+# Markers of the router's own check, which must print its count
+proc router_violations {report} {
+  with_output_to_variable text {detailed_route -check_only -output_drc $report}
+  if {![regexp {Number of violations = (\d+)} $text -> count]} {
+    flow_error "the router's check printed no count of violations"
+  }
+  return $count
+}
+
+# Clock tree figures by corner and clock
+# Insertion runs from the clock port to the register clock pins, on the late edge with derates.
+# Spread is that of the midpoints of early and late, which leaves the derates out and is the
+# tree's own. Each check is a list {kind name clock registers macro_pins}: kind macro holds
+# the registers against the macro clock pins, which must come no later, and kind port holds
+# them against the mean arrival of their clock.
+proc report_clock_tree {report checks} {
+  set handle [open $report w]
+  puts $handle [format "%-7s %-10s %6s %10s %10s %10s %10s" corner clock sinks "min (ns)" "max (ns)" "mean (ns)" "spread"]
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  set block_masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isBlock]} {
+        lappend block_masters [$master getName]
+      }
+    }
+  }
+  foreach corner $corners {
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+      set port [get_property [get_clocks $clock] sources]
+      lassign [clock_arrival_at $port $corner $clock] port_early port_late
+      dict set origin $corner $clock [list $port_early $port_late]
+      set early {}
+      set late {}
+      set middle {}
+      set blocks {}
+      foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] ref_name] in $block_masters} {
+          # A block's view can list a pin of another clock among this clock's
+          set arrival [clock_arrival $pin $corner $clock]
+          if {[llength $arrival]} {
+            dict lappend blocks [get_property [$pin instance] ref_name] [expr {[lindex $arrival 1] - $port_late}]
+          }
+          continue
+        }
+        lassign [clock_arrival_at $pin $corner $clock] pin_early pin_late
+        lappend early [expr {$pin_early - $port_early}]
+        lappend late [expr {$pin_late - $port_late}]
+        dict set middle [get_full_name $pin] [expr {($pin_early - $port_early + $pin_late - $port_late) / 2}]
+      }
+      dict for {master times} $blocks {
+        puts $handle [format "%-7s %-10s %6d %10.3f %10.3f   late, at the clock pins of %s" $corner $clock \
+          [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $master]
+      }
+      if {![llength $late]} {
+        if {![llength $blocks]} {
+          flow_error "clock $clock reaches no register"
+        }
+        continue
+      }
+      set values [dict values $middle]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $handle [format "%-7s %-10s %6d %10.3f %10.3f %10.3f %10.3f" $corner $clock [llength $late] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $mean \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+      dict set means $corner $clock $mean
+      dict set arrivals $corner $clock $middle
+    }
+  }
+  puts $handle ""
+  foreach check $checks {
+    lassign $check kind name clock registers macro_pins
+    foreach corner $corners {
+      lassign [dict get $origin $corner $clock] port_early port_late
+      set worst ""
+      foreach register $registers {
+        set key $register/CLK
+        if {![dict exists $arrivals $corner $clock $key]} {
+          flow_error "$key is no register of $clock"
+        }
+        set time [dict get $arrivals $corner $clock $key]
+        if {$kind eq "macro"} {
+          foreach macro_pin $macro_pins {
+            lassign [clock_arrival_at [pin_named $macro_pin] $corner $clock] pin_early pin_late
+            set value [expr {$time - ($pin_early - $port_early + $pin_late - $port_late) / 2}]
+            if {$worst eq "" || $value < $worst} { set worst $value }
+          }
+        } else {
+          set value [expr {abs($time - [dict get $means $corner $clock])}]
+          if {$worst eq "" || $value > $worst} { set worst $value }
+        }
+      }
+      if {$worst eq ""} {
+        flow_error "check $name has no registers"
+      }
+      if {$kind eq "macro"} {
+        puts $handle [format "%-7s %-26s registers follow the macro clock by %7.3f ns or more" $corner $name $worst]
+      } else {
+        puts $handle [format "%-7s %-26s registers lie within %7.3f ns of the mean arrival" $corner $name $worst]
+      }
+    }
+  }
+  close $handle
+  puts [read [set handle [open $report]]]
+  close $handle
+}
+
+# Checks of the clock tree for report_clock_tree: the registers that take the read data of each
+# macro whose master matches the pattern, against the macro's clock pins, and the registers of
+# the ports, by clock. Ports in the list given are left out.
+proc clock_checks {free_ports macro_pattern} {
+  set block [ord::get_db_block]
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set clock_pins [get_full_name $pin] [get_name $clock]
+    }
+  }
+  set checks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $macro_pattern [[$inst getMaster] getName]]} continue
+    set registers {}
+    set macro_pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set name [timing_name [$inst getName]]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        lappend registers {*}[lmap register [registers_on $net] {timing_name [$register getName]}]
+      } elseif {[dict exists $clock_pins $name]} {
+        lappend macro_pins $name
+      }
+    }
+    if {[llength $registers] && [llength $macro_pins]} {
+      lappend checks [list macro [timing_name [$inst getName]] [dict get $clock_pins [lindex $macro_pins 0]] \
+        [lsort -unique $registers] $macro_pins]
+    }
+  }
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $free_ports || $name in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      lappend port_registers {*}[registers_on $net]
+    }
+  }
+  set by_clock {}
+  foreach inst [lsort -unique $port_registers] {
+    set name [timing_name [$inst getName]]
+    if {[dict exists $clock_pins $name/CLK]} {
+      dict lappend by_clock [dict get $clock_pins $name/CLK] $name
+    }
+  }
+  dict for {clock registers} $by_clock {
+    lappend checks [list port "$clock ports" $clock $registers {}]
+  }
+  return $checks
+}
+
+# Nets of the crossings that hold repair leaves alone: those on the way from the registers of
+# a clock to the given pins, found backwards through the logic from the pins. Each is kept as it
+# is wired, so repairs add no cells on it.
+proc keep_crossings_unpadded {patterns clock} {
+  set ::crossing_launch {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set ::crossing_launch [file dirname [get_full_name $pin]] 1
+  }
+  set ::crossing_nets {}
+  set ::crossing_seen {}
+  set ends 0
+  foreach pin [get_pins $patterns] {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name [get_property $pin instance]]]]
+    if {$inst eq "NULL"} {
+      flow_error "no instance for [get_full_name $pin]"
+    }
+    crossing_cone [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    incr ends
+  }
+  set nets [dict keys [dict filter $::crossing_nets value 1]]
+  if {!$ends || ![llength $nets]} {
+    flow_error "no net runs from $clock to $patterns"
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "crossing nets kept unpadded: [llength $nets] to $ends pins"
+}
+
+# Whether a net is driven from a launching register, through logic alone
+proc crossing_cone {net} {
+  if {[dict exists $::crossing_nets $net]} {
+    return [dict get $::crossing_nets $net]
+  }
+  if {[dict exists $::crossing_seen $net]} {
+    return 0
+  }
+  dict set ::crossing_seen $net 1
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $::crossing_launch [timing_name [$inst getName]]]} {
+      set found 1
+    } elseif {![string match sg13g2_*df* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [crossing_cone [$input getNet]]} {
+          set found 1
+        }
+      }
+    }
+  }
+  dict set ::crossing_nets $net $found
+  return $found
 }

@@ -34,3 +34,37 @@ set place_density 0.62
 
 # Equivalence proof of the placed netlist
 set write_proof_netlist 1
+
+# Clock tree and repair
+# core_clk enters at the east edge and crosses 3.5 mm of partition. With 160 um between buffers
+# its tree took 29 to 32 levels and 2.4 ns, over the 2.2 ns budget. A strong root buffer at the
+# pin takes about 0.2 ns off both trees.
+set cts_cluster_size 8
+set cts_buffer_distance 400
+set cts_max_skew 0.2
+set cts_options {-root_buf sg13g2_buf_16 -max_sink_slew 0.15}
+set cts_after_tree cts_banks.tcl
+set hold_margin 0.05
+set free_ports {core_rst_n lane_rst_n scan_en test_mode}
+set sram_pattern RM_IHPSG13_*
+
+# Crossings from lane_clk into core_clk that hold repair leaves alone
+# In shift mode the constraints put core_clk up to 2.0 ns after lane_clk, so hold on these D pins
+# asks for about 2.2 ns of delay at the fast corner. That delay comes to over 5 ns at the slow
+# corner, beyond the 6.0 ns bound of each crossing in the functional mode, so padding them would
+# only cost setup. The scan flip-flop shifts from SI, not D, in that mode.
+set unpadded_crossings {u_read.head*/D u_read.u_wptr_sync.stage1*/D u_read.u_overflow_sync.stage1*/D
+  u_read.u_frame_error_sync.stage1*/D u_read.u_framed_sync.stage1*/D u_resets.u_lane_reset_copy.stage1*/D}
+set unpadded_from lane_clk
+
+# Routing
+# Global-route adjustments by layer: Metal2 is kept freest, since crowding it slows the detailed
+# route most. Clock nets keep to Metal4 and Metal5, whose lower resistance takes about 0.2 ns off
+# the core_clk insertion across the partition, against Metal3 to Metal5.
+set clock_layers {Metal4 Metal5}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+# 5% of the core_clk period
+set grt_slack_limit -0.4
+set route_setup_margin 0.15
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -38,3 +38,25 @@ set place_density 0.6
 
 # Equivalence proof of the placed netlist
 set write_proof_netlist 0
+
+# Clock tree and repair
+# The partitions' clock pins carry their own insertion in the partition's view, so the tree
+# balances the top's registers and table banks to it. The spine up the east strip has to reach
+# the highest partition within 1.0 ns, hence the long distance between buffers and the strong root.
+set cts_cluster_size 8
+set cts_buffer_distance 800
+set cts_max_skew 0.2
+set cts_options {-root_buf sg13g2_buf_16}
+set hold_margin 0.05
+set free_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 presetn scan_en test_mode}
+set sram_pattern RM_IHPSG13_*
+
+# Routing
+set clock_layers {Metal3 TopMetal1}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 10
+# 5% of the core_clk period
+set grt_slack_limit -0.4
+set route_setup_margin 0.15
+set antenna_script antennas.tcl
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,29 @@
+# Detailed route of one level
+
+source [file dirname [file normalize [info script]]]/common.tcl
+source $level_dir/setup.tcl
+
+read_db $results/5_1_grt.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# Repair on extracted wires, which routes the changed nets again
+# The setup margin covers sign-off's slow corner, which takes 12% more wire capacitance than the
+# rules, and its own extraction.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin -repair_args {-skip_pin_swap} \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Checks
+set violations [router_violations $reports/route_drc.rpt]
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+set wiring [check_wiring]
+puts "route figures: $violations violations, $antennas antenna violations, $wiring wiring faults"
+
+save_stage 5_2_route
