@@ -5,7 +5,7 @@ include tools/flow.mk
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
-.PHONY: signoff-function signoff-early tools-check model-test cases reset-check lane-scan-check
+.PHONY: signoff signoff-function signoff-early tools-check model-test cases reset-check lane-scan-check
 .PHONY: all FORCE lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-faults check-flow-faults \
   ci clean
@@ -315,6 +315,12 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
 ci: model-test reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+
+# Whole sign-off of both levels from the routed databases, the partition first, then the project's own
+# checks. Each level's run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending.
+signoff: all reset-check lane-scan-check
+	signoff run signoff/dte_lane.toml --out $(BUILD)/signoff/dte_lane
+	signoff run signoff/dte_top.toml --out $(BUILD)/signoff/dte_top
 
 clean:
 	rm -rf $(LANE) $(TOP)

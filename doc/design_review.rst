@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by engineers who had no part in w
 concrete cases through it and reported only faults that they could show. A second review of the plan
 added cases 14 to 18. Each row gives the failing case, how bad it was, what changed, and the test or run
 that covers it. A row stays open until that test or run has landed and passes. Bench runs
-were last run at commit 86339ae, all ten passing.
+were last run at commit 16afd90, all ten passing at both levels, and the runs are recorded in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ were last run at commit 86339ae, all ten passing.
      - The specification says which budgets count from the mean arrival, and output registers sit at the
        east pins within 300 ps of it.
      - run: sign-off ``clocks`` and ``slack`` on the tx ports
-     - open
+     - passes at the top, sign-off timing alone
    * - 9
      - In shift mode a partition timed alone sees ``core_clk`` and ``lane_clk`` aligned at its pins, but
        in the top they differ by 0.5 to 2 ns, so hold on the lane-to-core D pins (FIFO data, Gray bits)
@@ -93,7 +94,7 @@ were last run at commit 86339ae, all ten passing.
      - The partition's shift constraints give both clocks the spread of source latencies that the top
        presents, and hold is repaired for the worst offset.
      - run: flat timing in shift mode across the hierarchy
-     - open
+     - open: the partition misses it alone
    * - 10
      - Every switching top port needs a top buffer, but the top had rows only in the east strip. Lane
        buffers in the west margin would have no supply, and placed in the east strip their nets would
@@ -102,7 +103,7 @@ were last run at commit 86339ae, all ten passing.
      - The top gets rows and its Metal1 to TopMetal1 grid in the west and south margins, for port buffers,
        lane-clock repeaters and hold cells.
      - run: top placement with no unconnected supply; sign-off ``electrical`` at the top
-     - open
+     - passes at the top, sign-off electrical alone
    * - 11
      - The fallback for a slow multiply-add, a signed array multiplier, has 15 rows of adders, about 8 ns
        at the slow corner, and cannot fit 7.9 ns.
@@ -110,7 +111,7 @@ were last run at commit 86339ae, all ten passing.
      - The fallback is a split into a partial-product tree stage and a final-adder stage (21 cycles
        quadratic, 23 cubic). The reference document serves for sign handling and the final adder only.
      - run: placed timing at slow of the interpolator and rotator stages
-     - passes at placement
+     - passes, routed partition
    * - 12
      - The loader reads the new table bank one segment before the swap boundary while the host may still
        write it, so a host write and a loader read meet on one single-port SRAM and a half-written record

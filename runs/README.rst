@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with
-5% OCV derates and the specification's uncertainties, on ideal clocks before the clock tree, and is the
-worst of every path group, reset and test paths included. Cells are the synthesized netlist's at
-synthesis and the placed instances (ties and repair buffers included) at placement. Cell area leaves out
-the SRAMs and, at the top, the partitions. Hold, global-route overflow and DRC are not measured before
-routing. Each run's record is the file named in its first column.
+Each row is one run of the flow that decided something. Setup slack is the worst of every path group at
+the slow corner (1.08 V, 125 C), reset and test paths included, with 5% OCV derates and the
+specification's uncertainties: on ideal clocks up to placement, on extracted wires after routing. Hold is
+the worst at the fast corner. Cells are the synthesized netlist's at synthesis and the placed instances
+(ties, repair buffers and clock buffers included) after it. Cell area leaves out the SRAMs and, at the
+top, the partitions. Hold, overflow and DRC are not measured before routing. Overflow counts edges left
+without a free track after the layer adjustments, and DRC is the router's count (the sign-off DRC deck
+passed in run 05). Each run's record is the file named in its first column.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +90,47 @@ routing. Each run's record is the file named in its first column.
      - not run
      - not run
      - 186,916
+   * - :doc:`r04_clock_tree_and_route`
+     - 48b4f9e
+     - dte_lane
+     - GDS
+     - 26,964
+     - +0.147
+     - 0.000
+     - +0.05 outside crossings
+     - 0
+     - 0
+     - 399,743
+   * - :doc:`r04_clock_tree_and_route`
+     - 48b4f9e
+     - dte_top
+     - GDS
+     - 13,415
+     - +0.838
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`r05_lane_signoff`
+     - 48b4f9e
+     - dte_lane
+     - sign-off
+     - 26,964
+     - +0.122
+     - 0.000
+     - -2.429 (shift)
+     - 0
+     - 0
+     - 399,740
+   * - :doc:`r06_shift_offset_trial`
+     - scratch of 48b4f9e
+     - dte_lane
+     - sign-off slack
+     - not recorded
+     - -0.025
+     - -0.035
+     - -0.670 (shift)
+     - 0
+     - not run
+     - not recorded
