@@ -33,8 +33,17 @@ crossings were handed back to hold repair.
      - -0.025
 
 The smaller offset takes most of the miss away, but hold repair still took its padding back on the 42
-crossing endpoints ("endpoints that miss hold take setup slack, which setup repair has to win back"),
-although 0.7 ns at the fast corner should fit the 6.0 ns bound. Why setup repair cannot win that slack
-back was not found in this session. The next step is to read those endpoints' setup paths in the flow's
-own constraints, then revise the offset in the constraints together with a lane-clock tree at the top
-that is balanced to core_clk at the partition pins.
+crossing endpoints ("endpoints that miss hold take setup slack, which setup repair has to win back").
+A second trial let hold repair take setup (``-allow_setup_violations``, then a setup repair): it inserted
+173 hold buffers, functional setup stayed at +0.058 ns in the flow, and the flow's own hold report still
+read -0.674 ns on core_clk at the fast corner, with the warning that not all hold checks could be
+repaired within the margin.
+
+A timing report of one such endpoint shows why the padding is large. core_clk enters the partition at
+its east edge and reaches the read side of the elastic buffer, at the west end, through 2.9 ns of tree,
+while lane_clk reaches the write side in 2.1 ns from the west edge. The crossing's data path is 1.37 ns
+against its 6.0 ns bound, and the core path into the head register has 2.97 ns of setup slack, so there
+is room for the padding; the repair does not place it. The next step is a scripted insertion of delay
+cells on the 41 crossing nets, sized at the fast corner and checked against the 6.0 ns bound at the
+slow corner, together with the offset revision above and a lane-clock tree at the top balanced to
+core_clk at the partition pins.
