@@ -100,10 +100,20 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 reason = "held response, stable from before the acknowledge rises until the request falls"
 
+# Raw resets into the partitions
+# Each partition takes its raw reset pins and releases them through its own reset synchronizers, which
+# its own crossings check verifies; the top cannot see inside the hardened block.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+modes = ["func"]
+reason = "raw resets into the hardened partitions, released inside each by its own reset synchronizers"
+
 # Resets in the functional mode
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "presetn", "lane_rst_n*"]
+from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through dte_reset_sync in each domain; the copies between core_clk and pclk take the pins through plain synchronizers"
 
