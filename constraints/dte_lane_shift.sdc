@@ -8,13 +8,14 @@ set_clock_uncertainty -setup 1.2 [get_clocks {core_clk lane_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk lane_clk}]
 
 # Clock offset at the partition pins
-# The top's floorplan brings core_clk to the partition pins 0.5 to 2.0 ns after lane_clk. The scan
-# flip-flop keeps its D-pin hold check in shift, so we give both clocks the source latency that the top
-# presents and repair hold between the domains here for the worst offset. The spread sits on lane_clk
-# alone, which keeps the many core_clk port paths free of min/max pessimism.
-set_clock_latency -source 2.0 [get_clocks core_clk]
+# The routed top brings core_clk to the partition pins 0.15 to 0.53 ns after lane_clk at the slow
+# corner and 0.06 to 0.22 ns after it at the fast one. We take 0 to 0.8 ns, which keeps 0.27 ns of
+# margin over the latest and 0.06 ns under the earliest. The scan flip-flop keeps its D-pin hold check
+# in shift, so hold between the domains is repaired here for the worst offset. The spread sits on
+# lane_clk alone, which keeps the many core_clk port paths free of min/max pessimism.
+set_clock_latency -source 0.8 [get_clocks core_clk]
 set_clock_latency -source -min 0.0 [get_clocks lane_clk]
-set_clock_latency -source -max 1.5 [get_clocks lane_clk]
+set_clock_latency -source -max 0.8 [get_clocks lane_clk]
 
 # Test inputs
 # Scan flip-flops shift from their scan inputs.

@@ -103,13 +103,17 @@ Shift-mode clock offset
 -----------------------
 
 In shift mode the top drives ``core_clk`` and ``lane_clk`` from their pins at the same time, but they
-reach a partition by different routes. The floorplan puts ``core_clk`` at the partition pins 0.5 to 2.0 ns
-after ``lane_clk``, an estimate that flat timing of the shift mode has to confirm. The scan flip-flop
+reach a partition by different routes. On the routed top, ``core_clk`` reaches the partition pins 0.15 to
+0.53 ns after ``lane_clk`` at the slow corner and 0.06 to 0.22 ns after it at the fast corner, because
+``core_clk`` comes up a spine in the east strip (0.70 to 0.72 ns) and the lane clocks from the west margin
+(0.19 to 0.55 ns). Flat timing of the shift mode has yet to confirm these figures. The scan flip-flop
 keeps its hold check on D while it shifts, so the functional paths between the two domains (FIFO data
 words, Gray pointer bits, the synchronizer inputs) are checked for hold at that offset. A partition timed
 alone with both clocks aligned at its pins would miss it.
 
-The partition's shift SDC therefore gives the clocks source latencies that reproduce the offset.
+The partition's shift SDC therefore gives the clocks source latencies that reproduce the offset, widened
+to 0 to 0.8 ns. The upper end keeps 0.27 ns of margin over the latest measured offset, so the top's
+clock trees can move a little when the top is routed again. The lower end is 0.06 ns under the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -117,16 +121,25 @@ The partition's shift SDC therefore gives the clocks source latencies that repro
    * - clock
      - source latency (ns)
    * - ``core_clk``
-     - 2.0
+     - 0.8
    * - ``lane_clk``
-     - 0.0 to 1.5
+     - 0.0 to 0.8
 
-A path from ``lane_clk`` to ``core_clk`` is then checked for hold with 2.0 ns of offset, and a path the
-other way with -0.5 ns, which are the worst cases of the range in each direction. Paths within one clock
+A path from ``lane_clk`` to ``core_clk`` is then checked for hold with 0.8 ns of offset, and a path the
+other way with none, which are the worst cases of the range in each direction. Paths within one clock
 lose the spread again to clock reconvergence pessimism removal. We put the spread on ``lane_clk``
 because a port timed against a clock with a spread keeps the whole spread as hold pessimism. On
 ``core_clk`` that would pad the 100 east inputs. On ``lane_clk`` it pads the 17 lane inputs and one
-scan input by another 1.5 ns, which costs a few delay cells and leaves their setup slack large.
+scan input by another 0.8 ns, which costs a few delay cells and leaves their setup slack large.
+
+The offset has to stay small. Inside the partition ``core_clk`` also reaches the read side of the
+elastic buffer later than ``lane_clk`` reaches the write side (by about 0.25 ns at the fast corner), so
+with 0.8 ns at the pins a crossing into ``core_clk`` needs about 1 ns of delay cells at the fast corner
+for hold. That is
+about 2.6 ns at the slow corner, and the longest crossing then takes 4.1 ns against its 6.0 ns bound. The
+core paths into the head register share those delay cells and keep 0.9 ns of setup slack. The first
+estimate of 2.0 ns asked for over 5 ns at the slow corner, which hold repair could not place without
+breaking setup.
 
 Flow constraints
 ----------------

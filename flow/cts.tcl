@@ -29,9 +29,6 @@ estimate_parasitics -placement
 # Repair
 # Hold into the SRAMs needs a margin, because their hold times grow with the slew of the address
 # and data wires once routed.
-if {[info exists unpadded_crossings]} {
-  keep_crossings_unpadded $unpadded_crossings $unpadded_from
-}
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

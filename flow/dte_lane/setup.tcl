@@ -48,15 +48,6 @@ set hold_margin 0.05
 set free_ports {core_rst_n lane_rst_n scan_en test_mode}
 set sram_pattern RM_IHPSG13_*
 
-# Crossings from lane_clk into core_clk that hold repair leaves alone
-# In shift mode the constraints put core_clk up to 2.0 ns after lane_clk, so hold on these D pins
-# asks for about 2.2 ns of delay at the fast corner. That delay comes to over 5 ns at the slow
-# corner, beyond the 6.0 ns bound of each crossing in the functional mode, so padding them would
-# only cost setup. The scan flip-flop shifts from SI, not D, in that mode.
-set unpadded_crossings {u_read.head*/D u_read.u_wptr_sync.stage1*/D u_read.u_overflow_sync.stage1*/D
-  u_read.u_frame_error_sync.stage1*/D u_read.u_framed_sync.stage1*/D u_resets.u_lane_reset_copy.stage1*/D}
-set unpadded_from lane_clk
-
 # Routing
 # Global-route adjustments by layer: Metal2 is kept freest, since crowding it slows the detailed
 # route most. Clock nets keep to Metal4 and Metal5, whose lower resistance takes about 0.2 ns off
