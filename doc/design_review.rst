@@ -94,7 +94,7 @@ were last run at commit 16afd90, all ten passing at both levels, and the runs ar
      - The partition's shift constraints give both clocks the spread of source latencies that the top
        presents, and hold is repaired for the worst offset.
      - run: flat timing in shift mode across the hierarchy
-     - open: the partition misses it alone
+     - open: flat shift timing not run; the partition passes alone (runs/r07)
    * - 10
      - Every switching top port needs a top buffer, but the top had rows only in the east strip. Lane
        buffers in the west margin would have no supply, and placed in the east strip their nets would
