@@ -145,3 +145,14 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - not run
      - not recorded
+   * - :doc:`r07_shift_offset`
+     - 903cc01
+     - dte_lane
+     - whole sign-off: SIGNOFF PASS
+     - not recorded
+     - +0.134
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     - 400,530

@@ -43,3 +43,7 @@ end) were not reproduced: core_clk reaches these flip-flops in 1.54 ns and lane_
 The worst shift-hold endpoints are now an SRAM's data and address pins, not crossings. The clock,
 electrical, constrained, sdc and exceptions groups pass. Flat timing of the shift mode across both
 levels was not run, and the top was not rebuilt on this partition in the main tree.
+
+The whole sign-off run that followed, ``signoff run signoff/dte_lane.toml --record`` on the same layout
+(19 minutes at 8 cores), ended in ``SIGNOFF PASS dte_lane: 28 passed``, with setup +0.134 ns, hold
++0.029 ns, 41.4 mW and DRC and LVS clean. Its figures are in ``runs/signoff.csv``.
