@@ -75,21 +75,60 @@ reset-check:
 	grep -q "^UNKNOWN tx0_strobe" $(BUILD)/reset_check/fault.log
 	@echo "reset check: clean design passed, bad input failed"
 
-# Scan shift through every chain of the stitched partition in the simulator. The chain lengths
-# come from the stitching's log; a run with the core chain one flop short must fail.
+# Scan shift through every chain in the simulator, on the placed or routed netlists. The chain
+# lengths come from the stitching logs, and a run with one chain one flop short must fail.
 SCAN_MODELS = +define+FUNCTIONAL $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SCAN_THREADS ?= 4
+SCAN_SIM = $(POPPY) sim $(SCAN_MODELS) -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) \
+  --build-threads $(SCAN_THREADS)
 scan_length = $$(sed -n 's/^scan: chain $(2) on .*, \([0-9]*\) flops.*/\1/p' $(1) | tail -1)
+
+# Partition chains: $(1) netlist, $(2) log name
+define lane_scan
+@mkdir -p $(BUILD)/scan_check
+[ -f $(1) ] || { echo "scan check: $(1) is missing"; exit 1; }; \
+core=$(call scan_length,$(LANE)/logs/3_place.log,0); lane=$(call scan_length,$(LANE)/logs/3_place.log,1); \
+[ -n "$$core" ] && [ -n "$$lane" ] || { echo "scan check: no chain lengths in the stitching log"; exit 1; }; \
+$(SCAN_SIM) $(1) tests/scan/lane_shift_tb.sv --top lane_shift_tb +core_chain=$$core +lane_chain=$$lane \
+  > $(BUILD)/scan_check/$(2).log 2>&1 || { tail -20 $(BUILD)/scan_check/$(2).log; exit 1; }; \
+grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/$(2).log \
+  || { echo "scan check: no pass line in $(BUILD)/scan_check/$(2).log"; exit 1; }; \
+if $(SCAN_SIM) $(1) tests/scan/lane_shift_tb.sv --top lane_shift_tb +core_chain=$$((core - 1)) +lane_chain=$$lane \
+  > $(BUILD)/scan_check/$(2)_short.log 2>&1; then echo "scan check: a chain one flop short passed"; exit 1; fi; \
+grep -q "^chain 0: [0-9]* flops, [0-9]* bits compared, [1-9][0-9]* mismatches" $(BUILD)/scan_check/$(2)_short.log \
+  || { echo "scan check: the short chain failed for another reason"; tail -20 $(BUILD)/scan_check/$(2)_short.log; exit 1; }; \
+echo "scan check: chains of $$core and $$lane flops shift in $(1), a short chain fails"
+endef
+
 lane-scan-check:
+	$(call lane_scan,$(LANE)/3_place.v,lane)
+
+lane-scan-check-routed:
+	$(call lane_scan,$(LANE)/6_final.v,lane_routed)
+
+# Top chains 2i and 2i+1 are chains 0 and 1 of partition u_lane<i>, joined in the RTL with no flop of
+# the top on the way, so they take the partition's lengths. Chains 8 and 9 are stitched in the top.
+TOP_SCAN_NETLISTS = $(LANE)/6_final.v $(TOP)/6_final.v
+top-scan-check:
 	@mkdir -p $(BUILD)/scan_check
+	for netlist in $(TOP_SCAN_NETLISTS); do [ -f $$netlist ] || { echo "scan check: $$netlist is missing"; exit 1; }; done; \
 	core=$(call scan_length,$(LANE)/logs/3_place.log,0); lane=$(call scan_length,$(LANE)/logs/3_place.log,1); \
-	[ -n "$$core" ] && [ -n "$$lane" ] || { echo "scan check: no chain lengths in the stitching log"; exit 1; }; \
-	$(POPPY) sim $(SCAN_MODELS) $(LANE)/3_place.v tests/scan/lane_shift_tb.sv -nospecify --timescale 1ns/1ps \
-	  --top lane_shift_tb +core_chain=$$core +lane_chain=$$lane > $(BUILD)/scan_check/lane.log 2>&1 \
-	  || { tail -20 $(BUILD)/scan_check/lane.log; exit 1; }; \
-	grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/lane.log; \
-	if $(POPPY) sim $(SCAN_MODELS) $(LANE)/3_place.v tests/scan/lane_shift_tb.sv -nospecify --timescale 1ns/1ps \
-	  --top lane_shift_tb +core_chain=$$((core - 1)) +lane_chain=$$lane > $(BUILD)/scan_check/lane_short.log 2>&1; \
+	top_core=$(call scan_length,$(TOP)/logs/3_place.log,8); top_apb=$(call scan_length,$(TOP)/logs/3_place.log,9); \
+	[ -n "$$core" ] && [ -n "$$lane" ] && [ -n "$$top_core" ] && [ -n "$$top_apb" ] \
+	  || { echo "scan check: no chain lengths in the stitching logs"; exit 1; }; \
+	lengths=; for index in 0 1 2 3; do lengths="$$lengths +chain$$((2 * index))=$$core +chain$$((2 * index + 1))=$$lane"; done; \
+	$(SCAN_SIM) $(TOP_SCAN_NETLISTS) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
+	  +chain8=$$top_core +chain9=$$top_apb > $(BUILD)/scan_check/top.log 2>&1 \
+	  || { tail -20 $(BUILD)/scan_check/top.log; exit 1; }; \
+	grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/top.log \
+	  || { echo "scan check: no pass line in $(BUILD)/scan_check/top.log"; exit 1; }; \
+	if $(SCAN_SIM) $(TOP_SCAN_NETLISTS) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
+	  +chain8=$$((top_core - 1)) +chain9=$$top_apb > $(BUILD)/scan_check/top_short.log 2>&1; \
 	  then echo "scan check: a chain one flop short passed"; exit 1; fi; \
-	echo "scan check: chains of $$core and $$lane flops shift, a short chain fails"
+	grep -q "^chain 8: [0-9]* flops, [0-9]* bits compared, [1-9][0-9]* mismatches" $(BUILD)/scan_check/top_short.log \
+	  || { echo "scan check: the short chain failed for another reason"; tail -20 $(BUILD)/scan_check/top_short.log; exit 1; }; \
+	echo "scan check: top chains of $$core, $$lane, $$top_core and $$top_apb flops shift, a short chain fails"
