@@ -16,7 +16,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Diodes beside the pins of hardened blocks, whose abstracts carry no antenna values
+# Diodes at the pins between the levels
 if {[info exists antenna_script]} {
   source $level_dir/$antenna_script
 }

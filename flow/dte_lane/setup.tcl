@@ -58,4 +58,5 @@ set antenna_margin 10
 # 5% of the core_clk period
 set grt_slack_limit -0.4
 set route_setup_margin 0.15
+set antenna_script antennas.tcl
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

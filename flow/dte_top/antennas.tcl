@@ -1,8 +1,7 @@
 # Diodes at the partitions' pins
-# The partition's abstract carries no antenna values, so the checker cannot see the gates behind
-# its inputs, nor count the top's wires into the gates that its outputs drive. A diode goes beside
-# each input pin of each partition and beside each top gate that a partition drives, and the
-# legalization below moves it into the nearest row.
+# A diode goes beside each input pin of each partition and beside each top gate that a partition
+# drives, so that the top's long wires across the partition edges are protected on every layer.
+# The legalization below moves each diode into the nearest row.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0

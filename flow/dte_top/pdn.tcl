@@ -11,9 +11,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rows in the margins and the east strip, and straps across the die
-# The TopMetal2 straps reach the west and east die edges, where the supply is fed, and they are
-# the top's supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+# The TopMetal2 straps reach the west and east die edges, where the supply is fed.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6
 add_pdn_stripe -grid core -layer $supply_pin_layer -width 5.0 -pitch 60.48 -offset 15.12 -extend_to_boundary
@@ -31,3 +30,40 @@ add_pdn_connect -grid tables -layers {Metal4 Metal5}
 add_pdn_connect -grid tables -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Supply pins at the strap ends
+# Only the last few microns at each die edge are pins, so that the supply enters where the package
+# feeds it and the drop along the straps counts.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pin_length 10.0
+set pin_dbu [expr {round($pin_length * [$block getDbUnitsPerMicron])}]
+foreach {net_name signal_type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType $signal_type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set ends 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[[$wire getTechLayer] getName] ne $supply_pin_layer} continue
+      foreach {edge x1 x2} [list [$die xMin] [$die xMin] [expr {[$die xMin] + $pin_dbu}] \
+                                 [$die xMax] [expr {[$die xMax] - $pin_dbu}] [$die xMax]] {
+        if {[$wire xMin] != $edge && [$wire xMax] != $edge} continue
+        set pin [odb::dbBPin_create $bterm]
+        $pin setPlacementStatus FIRM
+        odb::dbBox_create $pin [$wire getTechLayer] $x1 [$wire yMin] $x2 [$wire yMax]
+        incr ends
+      }
+    }
+  }
+  if {$ends == 0} {
+    error "no $supply_pin_layer strap of $net_name reaches the die edge"
+  }
+  puts "supply pins: $net_name at $ends strap ends"
+}
