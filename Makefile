@@ -4,13 +4,16 @@ include tools/flow.mk
 
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 
-.PHONY: signoff signoff-function signoff-early tools-check model-test cases reset-check lane-scan-check
-.PHONY: all FORCE lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
-  top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-faults check-flow-faults \
+.PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
+  lane-scan-check-routed top-scan-check flat-timing flat-faults
+.PHONY: all FORCE views lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+  top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
+  check-flow-faults \
   ci clean
 
-all: lane-gds lane-abstract top-gds images
+all: lane-gds lane-abstract top-gds images views
 
 # Kit
 # Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
@@ -133,7 +136,7 @@ $(eval $(call hash_rule,$(LANE)/4_cts.hash,$(LANE)/3_place.odb $(LANE_SDC) $(LAN
 $(LANE)/4_cts.odb: $(LANE)/4_cts.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/cts.tcl,$(LANE)/logs/4_cts.log)
 
-$(eval $(call hash_rule,$(LANE)/5_1_grt.hash,$(LANE)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/global_route.tcl \
+$(eval $(call hash_rule,$(LANE)/5_1_grt.hash,$(LANE)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/global_route.tcl flow/dte_lane/antennas.tcl \
   $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/global_route.tcl,$(LANE)/logs/5_1_grt.log)
@@ -242,42 +245,155 @@ $(eval $(call hash_rule,$(TOP)/6_final_gds.hash,$(TOP)/6_final.odb $(LANE)/6_fin
 $(TOP)/6_final.gds: $(TOP)/6_final_gds.hash
 	$(call stream,$(TOP),dte_top,$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
 
-# Pictures of the placed levels
-images: $(LANE)/dte_lane.png $(TOP)/dte_top.png
-draw = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1)/3_place.def IMAGE_FILE=$@ ADDITIONAL_LEFS="$(2)" \
-  $(OPENROAD) -exit -no_init flow/image.tcl > $(1)/logs/image.log 2>&1 || { tail -20 $(1)/logs/image.log; exit 1; }
+# Abstract of the routed top, one session for each corner, as for the partition
+$(TOP)/abstract.sdc: constraints/dte_top_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(eval $(call hash_rule,$(TOP)/abstract.hash,$(TOP)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl \
+  flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
+  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib),$(LAYOUT_VERSION)))
+$(TOP)/dte_top.lef: $(TOP)/abstract.hash
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(TOP)/abstract.sdc; \
+	  $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_lef.log)
+$(TOP)/dte_top_%.lib: $(TOP)/abstract.hash
+	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
+	  SDC_FILE=$(TOP)/abstract.sdc; $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_$*.log)
+
+# Extracted parasitics of each routed level
+$(LANE)/6_final.spef: $(LANE)/6_final.odb flow/spef.tcl
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)"; $(call run_layout,flow/spef.tcl,$(LANE)/logs/7_spef.log)
+$(TOP)/6_final.spef: $(TOP)/6_final.odb flow/spef.tcl
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/spef.tcl,$(TOP)/logs/7_spef.log)
+
+# Flat timing of the top with the partitions' full netlists, one session for each mode and corner
+FLAT = $(BUILD)/flat
+FLAT_SESSIONS = func.slow shift.slow func.fast shift.fast
+flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
+  ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
+FLAT_INPUTS = $(LANE)/6_final.spef $(TOP)/6_final.spef $(LANE)/6_final.v $(TOP)/6_final.v scripts/flat_timing.tcl \
+  scripts/check_flat.py constraints/dte_flat_func.sdc constraints/dte_flat_shift.sdc constraints/dte_top_func.sdc \
+  constraints/dte_top_shift.sdc
+
+flat-timing: $(FLAT_INPUTS)
+	@for session in $(FLAT_SESSIONS); do \
+	  mkdir -p $(FLAT)/$$session; \
+	  $(flat_env) MODE=$${session%.*} CORNER=$${session#*.} RESULTS_DIR=$(FLAT)/$$session \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT)/$$session/session.log 2>&1 \
+	    || { tail -20 $(FLAT)/$$session/session.log; exit 1; }; \
+	done
+	python3 scripts/check_flat.py $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/figures.txt)
+
+# The flat timing check must fail on each fault of tests/cases/flat_faults.txt, and name the items
+# listed there. Faults of the figures file are made from the clean session of flat-timing.
+flat-faults: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT)/faults; passed=0; failed=0; \
+	while read -r fault mode corner constraints expected; do \
+	  case "$$fault" in ''|\#*) continue;; esac; \
+	  name=$$fault.$$mode.$$corner; \
+	  if [ "$$constraints" = - ]; then constraints=; else name=$$name.$$(basename $$constraints .sdc); fi; \
+	  dir=$(FLAT)/faults/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  case $$fault in \
+	  file_*) \
+	    clean=$(FLAT)/$$mode.$$corner/figures.txt; \
+	    [ -f $$clean ] || { echo "fault $$name: no clean figures, run flat-timing first"; failed=$$((failed + 1)); continue; }; \
+	    case $$fault in \
+	    file_truncated) sed '$$d' $$clean > $$dir/figures.txt;; \
+	    file_garbled) sed '5s/=/ /' $$clean > $$dir/figures.txt;; \
+	    file_missing) ;; \
+	    *) echo "fault $$name: unknown"; failed=$$((failed + 1)); continue;; \
+	    esac;; \
+	  *) \
+	    if ! $(flat_env) MODE=$$mode CORNER=$$corner RESULTS_DIR=$$dir FAULT=$$fault SDC_FILE=$$constraints \
+	      $(LAYOUT) scripts/flat_timing.tcl > $$dir/session.log 2>&1; then \
+	      echo "fault $$name: the session failed, see $$dir/session.log"; failed=$$((failed + 1)); continue; fi;; \
+	  esac; \
+	  if python3 scripts/check_flat.py $$dir/figures.txt > $$dir/check.log 2>&1; then \
+	    echo "fault $$name: the check passed"; failed=$$((failed + 1)); continue; fi; \
+	  missing=; IFS=';' read -ra items <<< "$$expected"; \
+	  for item in "$${items[@]}"; do grep '^FAIL: ' $$dir/check.log | grep -qF " $$item: " || missing="$$missing [$$item]"; done; \
+	  if [ -n "$$missing" ]; then echo "fault $$name: not reported:$$missing"; failed=$$((failed + 1)); \
+	  else echo "fault $$name: reported"; passed=$$((passed + 1)); fi; \
+	done < tests/cases/flat_faults.txt; \
+	echo "flat timing faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF, and the SDC of both
+# modes with the routed level's clock-arrival references written out
+VIEWS = $(BUILD)/views
+MODES = func shift
+view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) \
+  $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).spef $(foreach mode,$(MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
+views: $(call view_files,dte_lane) $(call view_files,dte_top)
+
+$(VIEWS)/%.gds: $(BUILD)/$$(*D)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.v: $(BUILD)/$$(*D)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.spef: $(BUILD)/$$(*D)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.lef: $(BUILD)/$$(*D)/$$(*F).lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.lib: $(BUILD)/$$(*D)/$$(*F).lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/dte_lane/dte_lane_%.sdc: $(LANE)/6_final.odb constraints/dte_lane_%.sdc flow/sdc_view.tcl
+	@mkdir -p $(@D)
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" MODE_SDC=constraints/dte_lane_$*.sdc VIEW_SDC=$@; \
+	  $(call run_layout,flow/sdc_view.tcl,$(LANE)/logs/7_sdc_$*.log)
+$(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flow/sdc_view.tcl
+	@mkdir -p $(@D)
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
+	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
+
+# Pictures of the placed levels and of the routed top
+images: $(LANE)/dte_lane.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png
+draw = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$@ ADDITIONAL_LEFS="$(2)" \
+  $(OPENROAD) -exit -no_init flow/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 $(LANE)/dte_lane.png: $(LANE)/3_place.odb flow/image.tcl
-	$(call draw,$(LANE),$(LANE_LEFS))
+	$(call draw,$(LANE)/3_place.def,$(LANE_LEFS))
 $(TOP)/dte_top.png: $(TOP)/3_place.odb flow/image.tcl
-	$(call draw,$(TOP),$(TOP_LEFS))
+	$(call draw,$(TOP)/3_place.def,$(TOP_LEFS))
+$(TOP)/dte_top_routed.png: $(TOP)/6_final.odb flow/image.tcl
+	$(call draw,$(TOP)/6_final.def,$(TOP_LEFS))
 
-# Floorplan and scan targets of the placed levels
+# Floorplan and scan targets of the placed levels, and of the routed ones
+floorplan_check = DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 check-floorplan: $(LANE)/3_place.odb
-	DESIGN_NAME=dte_lane DEF_FILE=$(LANE)/3_place.def ADDITIONAL_LEFS="$(LANE_LEFS)" \
-	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
-	if [ -f $(TOP)/3_place.def ]; then \
-	  DESIGN_NAME=dte_top DEF_FILE=$(TOP)/3_place.def ADDITIONAL_LEFS="$(TOP_LEFS)" \
-	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl; fi
+	$(call floorplan_check,$(LANE)/3_place.def,dte_lane,$(LANE_LEFS))
+	if [ -f $(TOP)/3_place.def ]; then $(call floorplan_check,$(TOP)/3_place.def,dte_top,$(TOP_LEFS)); fi
+check-floorplan-routed: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	$(call floorplan_check,$(LANE)/6_final.def,dte_lane,$(LANE_LEFS))
+	$(call floorplan_check,$(TOP)/6_final.def,dte_top,$(TOP_LEFS))
 
-# The floorplan check must fail on each fault of tests/cases, and name the right items
-check-floorplan-faults: $(LANE)/3_place.odb
-	@mkdir -p $(LANE)/faults; passed=0; failed=0; \
+# The floorplan check must fail on each fault of a list in tests/cases, and name the right items:
+# $(1) results folder, $(2) design, $(3) LEFs, $(4) list of faults
+define floorplan_faults
+	@mkdir -p $(1)/faults; passed=0; failed=0; \
 	while read -r fault settings expected; do \
 	  case "$$fault" in ''|\#*) continue;; esac; \
-	  bad=$(LANE)/faults/$$fault.def; log=$(LANE)/faults/$$fault.$${settings%.tcl}.log; \
-	  DEF_FILE=$(LANE)/3_place.def BAD_DEF=$$bad FAULT=$$fault ADDITIONAL_LEFS="$(LANE_LEFS)" \
+	  bad=$(1)/faults/$$fault.def; log=$(1)/faults/$$fault.$${settings%.tcl}.log; \
+	  DEF_FILE=$(1)/3_place.def BAD_DEF=$$bad FAULT=$$fault ADDITIONAL_LEFS="$(3)" \
 	    $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $$log.make 2>&1 \
 	    || { echo "fault $$fault: the bad input was not made"; failed=$$((failed + 1)); continue; }; \
 	  setup=; [ "$$settings" = - ] || setup=$$PWD/tests/cases/$$settings; \
-	  if env DESIGN_NAME=dte_lane DEF_FILE=$$bad ADDITIONAL_LEFS="$(LANE_LEFS)" $${setup:+SETUP_FILE=$$setup} \
+	  if env DESIGN_NAME=$(2) DEF_FILE=$$bad ADDITIONAL_LEFS="$(3)" $${setup:+SETUP_FILE=$$setup} \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "fault $$fault: the check passed"; failed=$$((failed + 1)); continue; fi; \
 	  missing=; IFS=';' read -ra items <<< "$$expected"; \
 	  for item in "$${items[@]}"; do grep -qF "FAIL: $$item:" $$log || missing="$$missing [$$item]"; done; \
 	  if [ -n "$$missing" ]; then echo "fault $$fault: not reported:$$missing"; failed=$$((failed + 1)); \
 	  else echo "fault $$fault: reported"; passed=$$((passed + 1)); fi; \
-	done < tests/cases/floorplan_faults.txt; \
-	echo "floorplan faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	done < $(4); \
+	echo "floorplan faults of $(2): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+check-floorplan-faults: $(LANE)/3_place.odb
+	$(call floorplan_faults,$(LANE),dte_lane,$(LANE_LEFS),tests/cases/floorplan_faults.txt)
+check-floorplan-top-faults: $(TOP)/3_place.odb
+	$(call floorplan_faults,$(TOP),dte_top,$(TOP_LEFS),tests/cases/floorplan_faults_top.txt)
 
 # The flow's own checks must stop at each fault of tests/cases/flow_faults.tcl and pass on the
 # placed design as it is

@@ -42,6 +42,7 @@ set targets {
     south {apb_* core_clk core_rst_n pclk presetn lane_clk* lane_rst_n* scan_* test_mode}
     signal_layer TopMetal1
     supply_layer TopMetal2
+    supply_feed 10.0
     chains {core_clk {scan_in[8] scan_out[8]} pclk {scan_in[9] scan_out[9]}}
     partition_chains {0 {0 core_clk} 1 {1 lane_clk}}
   }
@@ -110,15 +111,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization of the core: cells, taps and macros
+# Utilization of the core: cells, taps and macros, without filler
 if {[dict exists $target utilization]} {
   lassign [dict get $target utilization] goal tolerance
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+  puts [format "figure: utilization %.1f %%" [expr {100 * $utilization}]]
   check utilization [expr {abs($utilization - $goal) <= $tolerance + 1e-9}] \
     [format "%.1f %% of the core, target %.0f +- %.0f" [expr {100 * $utilization}] [expr {100 * $goal}] \
       [expr {100 * $tolerance}]]
@@ -439,6 +442,7 @@ if {[dict exists $target partition]} {
     set box [$part getBBox]
     if {$previous ne ""} {
       set channel [um [expr {[$box yMin] - [$previous yMax]}]]
+      puts "figure: channel under [$part getName] $channel um"
       if {$channel < 0 || $channel > $channel_limit} {
         lappend stack "[$part getName] is $channel um above the one below"
       }
@@ -511,6 +515,29 @@ if {[dict exists $target partition]} {
     }
   }
   check "partition chains" [expr {[llength $links] == 0}] "not joined: [lrange $links 0 3]"
+}
+
+# Supply fed at the strap ends on the west and east die edges only
+if {[dict exists $target supply_feed]} {
+  set reach [expr {round([dict get $target supply_feed] * $dbu)}]
+  set inner {}
+  set ends 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set west [expr {[$box xMin] == [$die xMin] && [$box xMax] <= [$die xMin] + $reach}]
+        set east [expr {[$box xMax] == [$die xMax] && [$box xMin] >= [$die xMax] - $reach}]
+        if {$west || $east} {
+          incr ends
+        } else {
+          lappend inner "[$bterm getName] at [um [$box xMin]] [um [$box yMin]]"
+        }
+      }
+    }
+  }
+  check "supply feed" [expr {[llength $inner] == 0 && $ends > 0}] \
+    "$ends pins at the die edges, [llength $inner] elsewhere, such as [lrange $inner 0 1]"
 }
 
 puts "$design: $passed passed, $failed failed"

@@ -1,4 +1,5 @@
-# Placed dte_lane with one fault, for the floorplan check: FAULT names it, BAD_DEF is written
+# A placed level with one fault, for the floorplan check: FAULT names it, BAD_DEF is written.
+# Faults named top_* apply to dte_top, the others to dte_lane.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -125,6 +126,23 @@ switch $::env(FAULT) {
     set inst [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] plain_flop]
     $inst setLocation [$core xMin] [$core yMin]
     $inst setPlacementStatus PLACED
+  }
+  top_channel {
+    # The northern partition 10 um further up, so that its channel is 47.8 um wide
+    set partition [$block findInst u_lane3]
+    $partition setPlacementStatus PLACED
+    lassign [$partition getLocation] x y
+    $partition setLocation $x [expr {$y + 10 * [$block getDbUnitsPerMicron]}]
+  }
+  top_supply_feed {
+    # A supply pin in the middle of the die, on a strap, as if the whole strap were a pin
+    set bterm [$block findBTerm VDD]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$box getTechLayer] $middle [$box yMin] [expr {$middle + 10000}] [$box yMax]
+    $bpin setPlacementStatus FIRM
   }
   none {
   }
