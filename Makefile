@@ -260,6 +260,10 @@ $(TOP)/dte_top_%.lib: $(TOP)/abstract.hash
 	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
 	  SDC_FILE=$(TOP)/abstract.sdc; $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_$*.log)
 
+# The final stage writes the netlist and the DEF with its database
+$(LANE)/6_final.v $(LANE)/6_final.def: $(LANE)/6_final.odb ;
+$(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb ;
+
 # Extracted parasitics of each routed level
 $(LANE)/6_final.spef: $(LANE)/6_final.odb flow/spef.tcl
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)"; $(call run_layout,flow/spef.tcl,$(LANE)/logs/7_spef.log)
@@ -418,7 +422,7 @@ cases:
 	python3 model/make_cases.py
 
 # Sign-off checks that need no layout, at both levels, each in a folder of its own
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
 	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
@@ -432,11 +436,16 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 # sign-off checks above
 ci: model-test reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
+# The project's own checks of the routed levels, which the sign-off command does not make
+signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorplan-routed check-floorplan-top-faults \
+  flat-timing flat-faults
+
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks. Each level's run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending.
-signoff: all reset-check lane-scan-check
+signoff: all
 	signoff run signoff/dte_lane.toml --out $(BUILD)/signoff/dte_lane
 	signoff run signoff/dte_top.toml --out $(BUILD)/signoff/dte_top
+	$(MAKE) signoff-scripts
 
 clean:
 	rm -rf $(LANE) $(TOP)

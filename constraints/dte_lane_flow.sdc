@@ -60,7 +60,9 @@ set_output_delay {*}$lane_reference -min 0.0 [get_ports {scan_out[1]}]
 # Resets
 # Both reset pins are asynchronous and are released inside through reset synchronizers. We bound the
 # wire to the synchronizers and drop the removal check, which has no clock to refer to.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+# The 6.0 ns bound on the top's reset pins is shared: 1.2 ns of top wire to the partition pins
+# and 4.8 ns from there, since with test_mode at 1 both run in series into the flip-flops.
+set_max_delay 4.8 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 
 # Crossings

@@ -81,6 +81,9 @@ set_output_delay {*}$apb_reference -min 0.0 [get_ports {scan_out[9]}]
 # wire and drop the removal check, which has no clock to refer to.
 set reset_pins [get_ports {core_rst_n lane_rst_n* presetn}]
 set_max_delay 6.0 -ignore_clock_latency -from $reset_pins
+# The partitions take 4.8 ns of the 6.0 ns behind their reset pins, which leaves the top 1.2 ns
+# of wire to them.
+set_max_delay 1.2 -ignore_clock_latency -from $reset_pins -to [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n}]
 set_false_path -hold -from $reset_pins
 
 # APB bridge crossings

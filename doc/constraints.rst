@@ -103,17 +103,17 @@ Shift-mode clock offset
 -----------------------
 
 In shift mode the top drives ``core_clk`` and ``lane_clk`` from their pins at the same time, but they
-reach a partition by different routes. On the routed top, ``core_clk`` reaches the partition pins 0.15 to
-0.53 ns after ``lane_clk`` at the slow corner and 0.06 to 0.22 ns after it at the fast corner, because
-``core_clk`` comes up a spine in the east strip (0.70 to 0.72 ns) and the lane clocks from the west margin
-(0.19 to 0.55 ns). Flat timing of the shift mode has yet to confirm these figures. The scan flip-flop
-keeps its hold check on D while it shifts, so the functional paths between the two domains (FIFO data
-words, Gray pointer bits, the synchronizer inputs) are checked for hold at that offset. A partition timed
-alone with both clocks aligned at its pins would miss it.
+reach a partition by different routes. ``core_clk`` comes up a spine in the east strip (0.73 to 0.81 ns
+at the slow corner) and the lane clocks up the west margin (0.21 to 0.54 ns), so in flat timing of the
+routed design ``core_clk`` reaches the partition pins 0.25 to 0.60 ns after ``lane_clk`` at the slow
+corner and 0.11 to 0.25 ns after it at the fast corner. The scan flip-flop keeps its hold check on D
+while it shifts, so the functional paths between the two domains (FIFO data words, Gray pointer bits,
+the synchronizer inputs) are checked for hold at that offset. A partition timed alone with both clocks
+aligned at its pins would miss it.
 
 The partition's shift SDC therefore gives the clocks source latencies that reproduce the offset, widened
-to 0 to 0.8 ns. The upper end keeps 0.27 ns of margin over the latest measured offset, so the top's
-clock trees can move a little when the top is routed again. The lower end is 0.06 ns under the earliest.
+to 0 to 0.8 ns. The upper end keeps 0.20 ns of margin over the latest offset measured flat, so the top's
+clock trees can move a little when the top is routed again.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,12 @@ path and no false path inside one clock.
      - all
      - the resets are asynchronous and are released through synchronizers, so the wire is bounded and the
        removal check, which has no clock to refer to, is dropped
+   * - ``set_max_delay 1.2 -ignore_clock_latency`` from the top's reset pins to the partitions' reset pins,
+       and 4.8 ns from the partition's reset pins
+     - both
+     - all
+     - with ``test_mode`` at 1 the top's wire and the partition's reset tree run in series into the
+       flip-flops, so the 6.0 ns bound is shared between the levels
    * - write pointer into ``u_read.u_wptr_sync.stage1``
      - ``dte_lane``
      - ``func``
@@ -231,3 +237,207 @@ found by the names of their synchronizers (``u_wptr_sync``, ``u_rptr_sync``) whe
 measured. The reset copies between ``core_clk`` and ``pclk`` at the top take the reset pins themselves,
 so the bound on the reset pins covers them. In the shift mode the clocks are timed together, so the
 crossings need no exception there.
+
+Flat timing
+-----------
+
+Sign-off times each level on its own: the partition against its port budgets, and the top against
+the partition's timing view. Flat timing joins the two. The top's routed netlist is linked with every
+``u_laneN`` as the partition's full routed netlist, and the extracted parasitics of the top and of the
+partition (read once for each instance) are annotated. This shows what neither level sees alone: the
+clock trees from the top pins to every register, the offset between ``core_clk`` and the lane clocks
+at the partition pins in the shift mode, the Gray pointer buses, and the paths across the partition
+boundary. Each session times one corner and one mode, so four sessions cover slow and fast in
+``func`` and ``shift``. A session takes about ten seconds on four threads and 1.4 GB.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/dte_flat_func.sdc`` and ``constraints/dte_flat_shift.sdc`` source the top's SDC of the
+mode. The top's file defines the clocks at the top ports, the port budgets, the derates and the top's
+own exceptions. The functional file then adds the partition's crossing exceptions for each instance,
+with ``lane_clkN`` in place of ``lane_clk`` and the pins under ``u_laneN/``, each with the reason that
+the partition's SDC gives. The partition's port delays, driving cells and reset bounds stay out,
+because the top's ports, clocks and reset pins reach every partition pin in the flat netlist. The
+partition's shift SDC has no exception inside the partition, and its source latencies only stand in
+for the top's clock routes, which flat timing sees as they are. The shift file therefore adds nothing
+to the top's.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - how it is measured
+   * - slack
+     - WNS, TNS and failing endpoints by capturing clock, with the recovery and removal checks of the
+       reset pins counted apart from the data checks
+   * - unconstrained endpoints
+     - endpoints that check_setup lists and that have no timed path at all (an endpoint whose only
+       bound is the delay exception on a reset pin is counted as bounded)
+   * - crossing hold
+     - worst hold slack at the D pins inside each partition, for launch on ``lane_clkN`` and
+       capture on ``core_clk`` and the other way round. The functional mode cuts these checks, so
+       there must be none. The shift mode times them at the offset that the top's trees give.
+   * - Gray bus delay
+     - late arrival at the synchronizer's D pin less the late clock arrival at the launching
+       register, which is the path that ``set_max_delay -ignore_clock_latency`` bounds
+   * - Gray bus skew
+     - the window in which the bus's five bits can change at the D pins: the latest late arrival
+       less the earliest early arrival, from the launch clock edge with clock latency and derates
+   * - insertion
+     - late arrival at the sinks less the late arrival at the clock port. It is also split at each
+       partition, at the first cells inside it.
+   * - skew with OCV
+     - the worst pair of sinks, late arrival of one less early arrival of the other, less the
+       pessimism that their last common driver removes (its late less its early arrival)
+   * - spread
+     - the range of the sinks' arrivals midway between early and late, which leaves the derates out
+
+The sinks of a tree are the registers and the SRAM clock pins. Clock gates are nodes of the tree,
+not sinks, because they sit one gate and a subtree ahead of the registers behind them by design.
+``report_clock_skew`` counts a clock gate as the target of its enable check. On the routed top it
+reads 0.89 ns for ``core_clk`` (0.65 ns without the 0.24 ns of uncertainty) where the registers'
+own worst pair is 0.46 ns, so its figure is kept in the session's reports only. The skew figures
+above were checked against an exhaustive search over all pairs of sinks of one partition and of
+the top's own sinks.
+
+Results
+~~~~~~~
+
+``make flat-timing`` on the routed levels of the tree that ends in the SDC's reset budget split (the
+commit that adds this section). Targets in brackets are the clock plan's budgets, the others the
+specification's limits. Both corners use the one extraction of the flow's rules, where sign-off takes
+maximum and minimum RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - ``func`` slow
+     - ``shift`` slow
+     - ``func`` fast
+     - ``shift`` fast
+   * - setup WNS, data (ns)
+     - 0
+     - 0.171
+     - 1.297
+     - 2.673
+     - 4.004
+   * - setup WNS, reset pins (ns)
+     - 0
+     - 1.007
+     - 1.536
+     - 4.927
+     - 4.077
+   * - hold WNS (ns)
+     - 0
+     - 0.137
+     - 0.137
+     - 0.063
+     - 0.063
+   * - unconstrained endpoints
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold at crossing D pins, lane to core / core to lane (ns)
+     - 0
+     - cut
+     - 1.660 / 1.148
+     - cut
+     - 0.681 / 0.459
+   * - Gray write pointer, delay / skew (ns)
+     - 6.0 / 1.0
+     - 3.32 / 0.60
+     - 3.32 / 0.60
+     - 1.42 / 0.26
+     - 1.42 / 0.26
+   * - Gray read pointer, delay / skew (ns)
+     - 6.0 / 1.0
+     - 0.39 / 0.31
+     - 0.39 / 0.31
+     - 0.16 / 0.13
+     - 0.16 / 0.13
+   * - ``core_clk`` insertion (ns)
+     - 5.1
+     - 2.61
+     -
+     - 1.12
+     -
+   * - ``core_clk`` to the partition pins / inside (ns)
+     - (1.0) / (2.2)
+     - 0.73 to 0.81 / 1.80
+     -
+     - 0.31 to 0.35 / 0.77
+     -
+   * - ``core_clk`` skew with OCV, all / in a partition (ns)
+     - 0.8 / 0.6
+     - 0.599 / 0.442
+     -
+     - 0.257 / 0.190
+     -
+   * - ``core_clk`` spread, all / in a partition (ns)
+     - (0.45) / (0.3)
+     - 0.429 / 0.355
+     -
+     - 0.184 / 0.152
+     -
+   * - lane clocks to the partition pin / inside (ns)
+     - \- / 2.7 (1.5)
+     - 0.21 to 0.54 / 1.22
+     -
+     - 0.09 to 0.23 / 0.53
+     -
+   * - lane clock skew with OCV (ns)
+     - 0.5
+     - 0.195
+     -
+     - 0.090
+     -
+
+Clock figures are the same in both modes. They are judged at the slow corner and shown at the fast
+one.
+
+The partition's ``core_clk`` spread misses the plan's 0.3 ns budget. The history banks are clocked one
+tree level ahead of the registers on purpose (about 0.3 ns, see the partition's clock-tree stage), so
+that the read registers behind them are not clocked before the bank. The earliest sinks are the bank
+clock pins at 1.53 to 1.60 ns and the latest the elastic buffer's read registers at the west end at
+1.91 ns, so the flip-flops alone spread by 0.22 ns. The skew that the specification limits, with OCV,
+is 0.442 ns against 0.6 ns. The miss stands in ``signoff/pending``.
+
+Reset pins in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 the reset pins reach the flip-flops through the bypass multiplexers, so the
+top's 6.0 ns bound from its pins covers the top's wire and the partition's reset tree in series. Each
+level met 6.0 ns alone, but flat timing found 171 recovery checks failing by up to 0.88 ns in the
+shift mode at the slow corner (the core reset enters the partition at its east edge, is released at a
+third of its length and runs back to the east end). The bound is now shared: 1.2 ns of top wire to
+the partition pins and 4.8 ns inside, in every SDC of both levels. Flat timing then keeps 1.54 ns of
+recovery slack.
+
+Faults
+~~~~~~
+
+The check is seen to fail on each fault of ``tests/cases/flat_faults.txt``, which names the items
+that must fail. The session's own faults load a Gray bit's net with 1 pF, put a wire of 3.0 ns into
+one partition's ``core_clk`` tree and of 0.7 ns or 1.5 ns to one leaf of a ``core_clk`` or lane
+clock tree, cut a lane clock at its root, and delay ``core_clk`` by 2.0 ns at its source in the shift
+mode, where the partitions are padded for 0.8 ns. Two runs take the wrong constraints: the top's
+alone, which leaves the partition crossings' hold checks in the functional mode, and the functional
+file in the shift mode, which cuts the hold checks that the shift mode must time. Three more spoil
+the figures file itself (cut short, an unreadable line, no file).
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The clock trees are judged at the slow corner only. The checks "at least one sink" for the whole
+``core_clk`` tree and for each partition, the reset hold groups and a missing header line of the
+figures file were not seen to fail. The fault modes find clock nets by the names that the clock-tree
+stage gives them, so a rebuild that renames them makes the fault run fail as a session, not pass.
