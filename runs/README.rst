@@ -156,3 +156,69 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 400,530
+   * - :doc:`r08_top_signoff`
+     - 2796d53
+     - dte_top
+     - whole sign-off: antenna fails on one net
+     - not recorded
+     - +0.284
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 204,040
+   * - :doc:`r08_top_signoff`
+     - 2796d53
+     - dte_lane
+     - whole sign-off: SIGNOFF PASS (diodes at the inputs)
+     - 27,010
+     - +0.145
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 401,855
+   * - :doc:`r08_top_signoff`
+     - 2796d53
+     - dte_top
+     - whole sign-off: SIGNOFF PASS
+     - 12,903
+     - +0.343
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 204,276
+   * - :doc:`r09_flat_timing`
+     - 1671da1
+     - both, flat
+     - flat timing: shift-mode reset recovery fails
+     - not recorded
+     - -0.878 (shift)
+     - -68.7
+     - +0.059
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`r09_flat_timing`
+     - f1e7158
+     - dte_lane
+     - whole sign-off: SIGNOFF PASS
+     - 27,200
+     - +0.046
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 403,300
+   * - :doc:`r09_flat_timing`
+     - f1e7158
+     - dte_top
+     - whole sign-off: SIGNOFF PASS
+     - 12,877
+     - +0.054
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 201,860
