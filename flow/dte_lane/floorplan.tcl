@@ -43,14 +43,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core was sized for the target utilization from the synthesized area at RTL freeze, and is
-# held at that size since, because the top and the limits take the partition's outline as fixed.
-# The size that the current netlist would give is printed for comparison.
+# The target utilization counts the clock tree, repair buffers, diodes and taps, which the routed
+# partition adds to the synthesized area. The core is held at a size between the two: the placed
+# partition fills 52% of it and the routed one 53%, 2% wider than the synthesized area alone would
+# ask for. A core sized for 52% when routed left the top's east strip too narrow for its clock tree
+# and deskew paths. The size that the synthesized area gives is printed for comparison.
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set sized_height [expr {round(sqrt($core_target / $outline_aspect) / $row_height) * $row_height}]
 set sized_width [expr {round($core_target / $sized_height / $site_width) * $site_width}]
-puts [format "outline: core sized for the target would be %.2f x %.2f um" $sized_width $sized_height]
-set core_width 3564.96
+puts [format "outline: core sized for the synthesized area would be %.2f x %.2f um" $sized_width $sized_height]
+set core_width 3634.56
 set core_height 521.64
 set margin_y [expr {$core_margin_rows * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
