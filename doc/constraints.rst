@@ -103,17 +103,18 @@ Shift-mode clock offset
 -----------------------
 
 In shift mode the top drives ``core_clk`` and ``lane_clk`` from their pins at the same time, but they
-reach a partition by different routes. ``core_clk`` comes up a spine in the east strip (0.73 to 0.81 ns
-at the slow corner) and the lane clocks up the west margin (0.21 to 0.54 ns), so in flat timing of the
-routed design ``core_clk`` reaches the partition pins 0.25 to 0.60 ns after ``lane_clk`` at the slow
-corner and 0.11 to 0.25 ns after it at the fast corner. The scan flip-flop keeps its hold check on D
+reach a partition by different routes. ``core_clk`` comes up a spine in the east strip (0.98 to 1.04 ns
+at the slow corner) and the lane clocks up the west margin (0.20 to 0.56 ns), so in flat timing of the
+routed design ``core_clk`` reaches the partition pins 0.47 to 0.78 ns after ``lane_clk`` at the slow
+corner and 0.18 to 0.31 ns after it at the fast corner. The scan flip-flop keeps its hold check on D
 while it shifts, so the functional paths between the two domains (FIFO data words, Gray pointer bits,
 the synchronizer inputs) are checked for hold at that offset. A partition timed alone with both clocks
 aligned at its pins would miss it.
 
 The partition's shift SDC therefore gives the clocks source latencies that reproduce the offset, widened
-to 0 to 0.8 ns. The upper end keeps 0.20 ns of margin over the latest offset measured flat, so the top's
-clock trees can move a little when the top is routed again.
+to 0 to 0.8 ns. The upper end keeps only 0.02 ns of margin over the latest offset measured flat (lane 0 at
+the slow corner), so a top whose ``core_clk`` spine grows must widen this range and repair the partition
+again. Flat timing judges the real offset in every build.
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +309,8 @@ the top's own sinks.
 Results
 ~~~~~~~
 
-``make flat-timing`` on the routed levels of the tree that ends in the SDC's reset budget split (the
-commit that adds this section). Targets in brackets are the clock plan's budgets, the others the
+``make flat-timing`` on the routed levels of the commit that holds the partition's outline at 3634.56 um
+of core width (runs/r10). Targets in brackets are the clock plan's budgets, the others the
 specification's limits. Both corners use the one extraction of the flow's rules, where sign-off takes
 maximum and minimum RC.
 
@@ -324,92 +325,91 @@ maximum and minimum RC.
      - ``shift`` fast
    * - setup WNS, data (ns)
      - 0
-     - 0.171
-     - 1.297
-     - 2.673
-     - 4.004
+     - 0.351
+     - 1.821
+     - 2.683
+     - 4.217
    * - setup WNS, reset pins (ns)
      - 0
-     - 1.007
-     - 1.536
-     - 4.927
-     - 4.077
+     - 2.884
+     - 1.151
+     - 4.928
+     - 3.925
    * - hold WNS (ns)
      - 0
-     - 0.137
-     - 0.137
-     - 0.063
-     - 0.063
+     - 0.194
+     - 0.194
+     - 0.073
+     - 0.073
    * - unconstrained endpoints
      - 0
      - 0
      - 0
      - 0
      - 0
-   * - hold at crossing D pins, lane to core / core to lane (ns)
+   * - hold at crossing D pins, worst (ns)
      - 0
      - cut
-     - 1.660 / 1.148
+     - 0.876
      - cut
-     - 0.681 / 0.459
+     - 0.335
    * - Gray write pointer, delay / skew (ns)
      - 6.0 / 1.0
-     - 3.32 / 0.60
-     - 3.32 / 0.60
-     - 1.42 / 0.26
-     - 1.42 / 0.26
+     - 2.71 / 0.65
+     - 2.71 / 0.65
+     - 1.15 / 0.27
+     - 1.15 / 0.27
    * - Gray read pointer, delay / skew (ns)
      - 6.0 / 1.0
-     - 0.39 / 0.31
-     - 0.39 / 0.31
-     - 0.16 / 0.13
-     - 0.16 / 0.13
+     - 0.56 / 0.54
+     - 0.56 / 0.54
+     - 0.23 / 0.23
+     - 0.23 / 0.23
    * - ``core_clk`` insertion (ns)
      - 5.1
-     - 2.61
+     - 3.05
      -
-     - 1.12
+     - 1.26
      -
    * - ``core_clk`` to the partition pins / inside (ns)
      - (1.0) / (2.2)
-     - 0.73 to 0.81 / 1.80
+     - 0.98 to 1.04 / 1.86
      -
-     - 0.31 to 0.35 / 0.77
+     - 0.41 to 0.43 / 0.80
      -
    * - ``core_clk`` skew with OCV, all / in a partition (ns)
      - 0.8 / 0.6
-     - 0.599 / 0.442
+     - 0.674 / 0.394
      -
-     - 0.257 / 0.190
+     - 0.245 / 0.158
      -
    * - ``core_clk`` spread, all / in a partition (ns)
      - (0.45) / (0.3)
-     - 0.429 / 0.355
+     - 0.486 / 0.289
      -
-     - 0.184 / 0.152
+     - 0.165 / 0.114
      -
    * - lane clocks to the partition pin / inside (ns)
      - \- / 2.7 (1.5)
-     - 0.21 to 0.54 / 1.22
+     - 0.20 to 0.56 / 1.69
      -
-     - 0.09 to 0.23 / 0.53
+     - 0.09 to 0.25 / 0.72
      -
    * - lane clock skew with OCV (ns)
      - 0.5
-     - 0.195
+     - 0.245
      -
-     - 0.090
+     - 0.101
      -
 
 Clock figures are the same in both modes. They are judged at the slow corner and shown at the fast
 one.
 
-The partition's ``core_clk`` spread misses the plan's 0.3 ns budget. The history banks are clocked one
-tree level ahead of the registers on purpose (about 0.3 ns, see the partition's clock-tree stage), so
-that the read registers behind them are not clocked before the bank. The earliest sinks are the bank
-clock pins at 1.53 to 1.60 ns and the latest the elastic buffer's read registers at the west end at
-1.91 ns, so the flip-flops alone spread by 0.22 ns. The skew that the specification limits, with OCV,
-is 0.442 ns against 0.6 ns. The miss stands in ``signoff/pending``.
+Every limit of the specification is met. Three budgets of the clock plan are not, and they stand in
+``signoff/pending``: ``core_clk`` reaches partitions 1 to 3 in 1.03 to 1.04 ns against 1.0 ns, the
+overall spread is 0.486 ns against 0.45 ns, and the lane clocks take 1.69 ns inside a partition against
+1.5 ns. With the narrower partition of runs/r09 the top's spine took 0.73 to 0.81 ns and the lane
+clocks 1.22 ns, but the partition then filled 54.1% when routed, against the 52% of the specification.
 
 Reset pins in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +419,7 @@ top's 6.0 ns bound from its pins covers the top's wire and the partition's reset
 level met 6.0 ns alone, but flat timing found 171 recovery checks failing by up to 0.88 ns in the
 shift mode at the slow corner (the core reset enters the partition at its east edge, is released at a
 third of its length and runs back to the east end). The bound is now shared: 1.2 ns of top wire to
-the partition pins and 4.8 ns inside, in every SDC of both levels. Flat timing then keeps 1.54 ns of
+the partition pins and 4.8 ns inside, in every SDC of both levels. Flat timing then keeps 1.15 ns of
 recovery slack.
 
 Faults

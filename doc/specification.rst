@@ -261,7 +261,7 @@ The gain scales them first: gc = (gain x cos + 2^14) >>> 15 and gs = (gain x sin
 * r_i = (y_i gc - y_q gs + 2^14) >>> 15
 * r_q = (y_i gs + y_q gc + 2^14) >>> 15
 
-An inactive path has r = 0. The rotated path fits 18 bits, since |y| is at most 1.5 full scale and the
+An inactive path has r = 0. The rotated path fits 18 bits, since ``|y|`` is at most 1.5 full scale and the
 rotation adds at most the square root of 2.
 
 The multipliers are signed. Each multiply-add is one pipeline stage, written as a signed product plus the
@@ -562,15 +562,17 @@ beside its pin, so the west and south margins carry standard-cell rows of their 
    * - die (2:1)
      - about 4.70 x 2.35 mm, with a 0.90 mm east strip
 
-The floorplan scripts derive the outlines from the synthesized netlist. For the partition, 361,839 um2
-of cells (scan flip-flops counted at their own area) and 602,601 um2 of SRAM need a core of 1,854,700 um2
-at 52%. At the estimate's aspect of 3.70 to 0.54 and on whole rows (3.78 um) and sites (0.48 um), that is
-a core of 3555.36 x 521.64 um, and two rows of margin on each side give a die of 3570.72 x 536.76 um. The
-banks sit in one row under the north margin with 15.12 um halos, which leaves 369 um west of bank 0 for
-the receiver and elastic buffer. The top stacks four partitions with 37.80 um channels (10 rows) between
-49.14 um of south and 18.90 um of north margin, which makes the die 2328.48 um high, and twice that wide,
-4656.96 um. After the 80.16 um west margin and the partitions, the east strip is 998.40 um wide. The two
-784.48 um wide table SRAMs stand in it one above the other at the south end, bank 0 mirrored against the
+The partition's outline follows from the synthesized netlist and is then held. The first netlist's 361,839 um2 of cells
+(scan flip-flops counted at their own area) and 602,601 um2 of SRAM need a core of 1,854,700 um2 at 52%,
+which at the estimate's aspect and on whole rows (3.78 um) and sites (0.48 um) is 3555.36 x 521.64 um
+(3564.96 um wide for the frozen netlist).
+The clock tree, repair buffers, input diodes and taps add about 4% of the core, so the core is held
+2% wider than that, at 3634.56 x 521.64 um, where the placed partition fills 52.0% and the routed one
+52.9%. Two rows of margin on each side give a die of 3649.92 x 536.76 um. The banks sit in one row under
+the north margin with 15.12 um halos. The top stacks four partitions with 37.80 um channels (10 rows)
+between 49.14 um of south and 18.90 um of north margin, which makes the die 2328.48 um high, and twice
+that wide, 4656.96 um. After the 80.16 um west margin and the partitions, the east strip is 926.88 um
+wide. The two 784.48 um wide table SRAMs stand in it one above the other at the south end, bank 0 mirrored against the
 south edge, with a band of rows for the loader between them that both sets of pins face.
 
 The power grid has Metal1 rails, Metal5 straps over the SRAMs (whose supply pins run on Metal4) and the

@@ -29,7 +29,11 @@ foreach corner $::env(TIMING_CORNERS) {
 }
 
 # Repair on the global routes
-repair_design
+if {[info exists slew_margin]} {
+  repair_design -slew_margin $slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 

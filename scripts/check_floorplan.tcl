@@ -276,7 +276,8 @@ proc buffer_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+    # Hold repair puts delay cells on the same nets
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$driver getMaster] getName] -> kind]} {
       break
     }
     if {$kind eq "inv"} {

@@ -55,8 +55,13 @@ set sram_pattern RM_IHPSG13_*
 set clock_layers {Metal3 TopMetal1}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 10
+# Global routes read slews below the extracted ones on the long east-strip nets, where one weak gate
+# drove 160 um at 2.57 ns against the 2.51 ns limit, so repair keeps 20% of the limit free.
+set slew_margin 20
 # 5% of the core_clk period
 set grt_slack_limit -0.4
-set route_setup_margin 0.15
+# The sign-off extraction reads the long east-strip nets up to 0.36 ns slower than the router
+# does, so repair on the routed design keeps 0.5 ns.
+set route_setup_margin 0.5
 set antenna_script antennas.tcl
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
