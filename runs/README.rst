@@ -222,3 +222,36 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 201,860
+   * - :doc:`r10_partition_outline`
+     - scratch of f1e7158
+     - dte_top
+     - global route: setup -1.18 (core 3708.48 um)
+     - not recorded
+     - -1.466 (tree)
+     - -4.838
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`r10_partition_outline`
+     - d93d7cb
+     - dte_lane
+     - whole sign-off: SIGNOFF PASS
+     - 27,019
+     - +0.120
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 401,000
+   * - :doc:`r10_partition_outline`
+     - 5af223c
+     - dte_top
+     - whole sign-off: SIGNOFF PASS
+     - 13,390
+     - +0.223
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 207,250
