@@ -32,3 +32,8 @@ ir_drop_pct = 2.0                  # partition share of the 3% per rail; the top
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze: 3649.92 x 536.76 um, the partition at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1960000

@@ -89,3 +89,8 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: 4656.96 x 2328.48 um (2:1), four partitions with 37.80 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 10850000
