@@ -220,7 +220,7 @@ TOP_CORNER_LIBS = $(call corner_lib_files,$(TOP_MACROS),$(LANE)/dte_lane_CORNER.
 top_corners = $(call corner_libs,$(TOP_MACROS),$(LANE)/dte_lane_CORNER.lib)
 
 $(eval $(call hash_rule,$(TOP)/4_cts.hash,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/cts.tcl \
-  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/dte_top/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/cts.tcl,$(TOP)/logs/4_cts.log)
 

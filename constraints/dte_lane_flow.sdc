@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 0.488 [get_clocks lane_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk lane_clk}]
 
 # Clock offset at the partition pins
-# Shift mode sees core_clk 0 to 0.8 ns after lane_clk at these pins, the routed top's 0.06 to 0.53 ns
-# with margin. The same source latencies here make placement and repair pad the crossings for it.
-set_clock_latency -source 0.8 [get_clocks core_clk]
+# Shift mode sees core_clk from 0.4 ns before to 0.4 ns after lane_clk at these pins. The same source
+# latencies here make placement and repair pad the crossings for it.
+set_clock_latency -source 0.4 [get_clocks core_clk]
 set_clock_latency -source -min 0.0 [get_clocks lane_clk]
 set_clock_latency -source -max 0.8 [get_clocks lane_clk]
 

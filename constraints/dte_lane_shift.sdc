@@ -8,12 +8,12 @@ set_clock_uncertainty -setup 1.2 [get_clocks {core_clk lane_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk lane_clk}]
 
 # Clock offset at the partition pins
-# The routed top brings core_clk to the partition pins 0.15 to 0.53 ns after lane_clk at the slow
-# corner and 0.06 to 0.22 ns after it at the fast one. We take 0 to 0.8 ns, which keeps 0.27 ns of
-# margin over the latest and 0.06 ns under the earliest. The scan flip-flop keeps its D-pin hold check
+# The top delays each lane clock to meet core_clk at these pins, where the routed top brings core_clk
+# within 0.15 ns of lane_clk at both corners. We pad for core_clk from 0.4 ns before to 0.4 ns after
+# lane_clk, which flat timing holds to 0.2 ns of margin. The scan flip-flop keeps its D-pin hold check
 # in shift, so hold between the domains is repaired here for the worst offset. The spread sits on
 # lane_clk alone, which keeps the many core_clk port paths free of min/max pessimism.
-set_clock_latency -source 0.8 [get_clocks core_clk]
+set_clock_latency -source 0.4 [get_clocks core_clk]
 set_clock_latency -source -min 0.0 [get_clocks lane_clk]
 set_clock_latency -source -max 0.8 [get_clocks lane_clk]
 

@@ -103,18 +103,21 @@ Shift-mode clock offset
 -----------------------
 
 In shift mode the top drives ``core_clk`` and ``lane_clk`` from their pins at the same time, but they
-reach a partition by different routes. ``core_clk`` comes up a spine in the east strip (0.98 to 1.04 ns
-at the slow corner) and the lane clocks up the west margin (0.20 to 0.56 ns), so in flat timing of the
-routed design ``core_clk`` reaches the partition pins 0.47 to 0.78 ns after ``lane_clk`` at the slow
-corner and 0.18 to 0.31 ns after it at the fast corner. The scan flip-flop keeps its hold check on D
-while it shifts, so the functional paths between the two domains (FIFO data words, Gray pointer bits,
-the synchronizer inputs) are checked for hold at that offset. A partition timed alone with both clocks
-aligned at its pins would miss it.
+reach a partition by different routes. ``core_clk`` comes up a spine in the east strip, and the lane
+clocks come up the west margin, which is shorter. The scan flip-flop keeps its hold check on D while it
+shifts, so the functional paths between the two domains (FIFO data words, Gray pointer bits, the
+synchronizer inputs) are checked for hold at the offset between the two clocks at the partition pins. A
+partition timed alone with both clocks aligned at its pins would miss it.
 
-The partition's shift SDC therefore gives the clocks source latencies that reproduce the offset, widened
-to 0 to 0.8 ns. The upper end keeps only 0.02 ns of margin over the latest offset measured flat (lane 0 at
-the slow corner), so a top whose ``core_clk`` spine grows must widen this range and repair the partition
-again. Flat timing judges the real offset in every build.
+The top therefore delays each lane clock to meet ``core_clk`` at the partition pins. After the clock tree
+is built, a chain of ``sg13g2_buf_2`` goes in front of each partition's ``lane_clk`` pin until the lane
+clock arrives with ``core_clk`` at the slow corner (``flow/dte_top/lane_clock_delay.tcl``). Buffers and
+wire make up the spine too, so the two routes scale alike from corner to corner. The lane clock route
+stays inside its budget of 1.0 ns, because the spine does.
+
+The partition's shift SDC gives the clocks source latencies that pad the crossings for ``core_clk`` from
+0.4 ns before to 0.4 ns after ``lane_clk``. Flat timing measures the real offset at every partition in
+every build and fails when it comes within 0.2 ns of either end.
 
 .. list-table::
    :header-rows: 1
@@ -122,25 +125,22 @@ again. Flat timing judges the real offset in every build.
    * - clock
      - source latency (ns)
    * - ``core_clk``
-     - 0.8
+     - 0.4
    * - ``lane_clk``
      - 0.0 to 0.8
 
-A path from ``lane_clk`` to ``core_clk`` is then checked for hold with 0.8 ns of offset, and a path the
-other way with none, which are the worst cases of the range in each direction. Paths within one clock
-lose the spread again to clock reconvergence pessimism removal. We put the spread on ``lane_clk``
-because a port timed against a clock with a spread keeps the whole spread as hold pessimism. On
-``core_clk`` that would pad the 100 east inputs. On ``lane_clk`` it pads the 17 lane inputs and one
-scan input by another 0.8 ns, which costs a few delay cells and leaves their setup slack large.
+A path from ``lane_clk`` to ``core_clk`` is then checked for hold with ``core_clk`` 0.4 ns late, and a path
+the other way with ``core_clk`` 0.4 ns early, which are the worst cases of the range in each direction.
+Paths within one clock lose the spread again to clock reconvergence pessimism removal. We put the spread
+on ``lane_clk`` because a port timed against a clock with a spread keeps the whole spread as hold
+pessimism. On ``core_clk`` that would pad the 100 east inputs. On ``lane_clk`` it pads the 17 lane inputs
+and one scan input by another 0.8 ns, which costs a few delay cells and leaves their setup slack large.
 
-The offset has to stay small. Inside the partition ``core_clk`` also reaches the read side of the
-elastic buffer later than ``lane_clk`` reaches the write side (by about 0.25 ns at the fast corner), so
-with 0.8 ns at the pins a crossing into ``core_clk`` needs about 1 ns of delay cells at the fast corner
-for hold. That is
-about 2.6 ns at the slow corner, and the longest crossing then takes 4.1 ns against its 6.0 ns bound. The
-core paths into the head register share those delay cells and keep 0.9 ns of setup slack. The first
-estimate of 2.0 ns asked for over 5 ns at the slow corner, which hold repair could not place without
-breaking setup.
+The padding used to cover 0 to 0.8 ns, when the lane clocks went straight up the west margin and
+``core_clk`` reached the partitions 0.47 to 0.78 ns after them at the slow corner. The crossings into
+``core_clk`` then needed about 1 ns of delay cells at the fast corner, and the partition's clock tree
+builder made the lane clock's tree end up to 0.33 ns later to spare some of them. That wait took the lane
+clock's insertion to 1.69 ns, over its budget of 1.5 ns (runs/r11).
 
 Flow constraints
 ----------------

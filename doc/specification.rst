@@ -543,7 +543,9 @@ east end.
 The east strip holds the deskew controller beside the partitions' east edges at mid height, the combiner
 against the east pins at mid height, and the two table SRAMs with the segment loader and APB bridge toward
 the south, near the APB pins. The lane clock pins sit at the west end of the south edge, and each lane clock
-runs up the west margin to its partition's ``lane_clk`` pin. Every top port that switches gets a top buffer
+runs up the west margin to its partition's ``lane_clk`` pin. A short buffer chain in front of that pin
+delays the lane clock to arrive with ``core_clk``, so that the scan shift sees both clocks together at
+every partition. Every top port that switches gets a top buffer
 beside its pin, so the west and south margins carry standard-cell rows of their own.
 
 .. list-table:: First sizes

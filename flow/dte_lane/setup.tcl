@@ -38,11 +38,13 @@ set write_proof_netlist 1
 # Clock tree and repair
 # core_clk enters at the east edge and crosses 3.5 mm of partition. With 160 um between buffers
 # its tree took 29 to 32 levels and 2.4 ns, over the 2.2 ns budget. A strong root buffer at the
-# pin takes about 0.2 ns off both trees.
+# pin takes about 0.2 ns off both trees. Unless the cells are listed, the tree builder may keep to the
+# buffers alone, which took core_clk to 2.27 ns. Inverters in the list keep it near 1.9 ns.
 set cts_cluster_size 8
 set cts_buffer_distance 400
 set cts_max_skew 0.2
-set cts_options {-root_buf sg13g2_buf_16 -max_sink_slew 0.15}
+set cts_options {-root_buf sg13g2_buf_16 -max_sink_slew 0.15 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+  sg13g2_buf_2 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2}}
 set cts_after_tree cts_banks.tcl
 set hold_margin 0.05
 set free_ports {core_rst_n lane_rst_n scan_en test_mode}
