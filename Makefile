@@ -275,9 +275,11 @@ FLAT = $(BUILD)/flat
 FLAT_SESSIONS = func.slow shift.slow func.fast shift.fast
 flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
+# The check reads the offsets that the partition is padded for from its shift SDC.
+FLAT_PADDING = constraints/dte_lane_shift.sdc
 FLAT_INPUTS = $(LANE)/6_final.spef $(TOP)/6_final.spef $(LANE)/6_final.v $(TOP)/6_final.v scripts/flat_timing.tcl \
   scripts/check_flat.py constraints/dte_flat_func.sdc constraints/dte_flat_shift.sdc constraints/dte_top_func.sdc \
-  constraints/dte_top_shift.sdc
+  constraints/dte_top_shift.sdc $(FLAT_PADDING)
 
 flat-timing: $(FLAT_INPUTS)
 	@for session in $(FLAT_SESSIONS); do \
@@ -286,17 +288,18 @@ flat-timing: $(FLAT_INPUTS)
 	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT)/$$session/session.log 2>&1 \
 	    || { tail -20 $(FLAT)/$$session/session.log; exit 1; }; \
 	done
-	python3 scripts/check_flat.py $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/figures.txt)
+	python3 scripts/check_flat.py --padding $(FLAT_PADDING) $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/figures.txt)
 
 # The flat timing check must fail on each fault of tests/cases/flat_faults.txt, and name the items
-# listed there. Faults of the figures file are made from the clean session of flat-timing.
+# listed there. Faults of the figures file and of the padding are made from the clean session of
+# flat-timing.
 flat-faults: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/faults; passed=0; failed=0; \
 	while read -r fault mode corner constraints expected; do \
 	  case "$$fault" in ''|\#*) continue;; esac; \
 	  name=$$fault.$$mode.$$corner; \
 	  if [ "$$constraints" = - ]; then constraints=; else name=$$name.$$(basename $$constraints .sdc); fi; \
-	  dir=$(FLAT)/faults/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  dir=$(FLAT)/faults/$$name; rm -rf $$dir; mkdir -p $$dir; padding=$(FLAT_PADDING); \
 	  case $$fault in \
 	  file_*) \
 	    clean=$(FLAT)/$$mode.$$corner/figures.txt; \
@@ -305,6 +308,9 @@ flat-faults: $(FLAT_INPUTS)
 	    file_truncated) sed '$$d' $$clean > $$dir/figures.txt;; \
 	    file_garbled) sed '5s/=/ /' $$clean > $$dir/figures.txt;; \
 	    file_missing) ;; \
+	    file_headless) sed '1d' $$clean > $$dir/figures.txt;; \
+	    file_padding) cp $$clean $$dir/figures.txt; padding=$$dir/$$(basename $(FLAT_PADDING)); \
+	      sed '/^set_clock_latency .*core_clk/d' $(FLAT_PADDING) > $$padding;; \
 	    *) echo "fault $$name: unknown"; failed=$$((failed + 1)); continue;; \
 	    esac;; \
 	  *) \
@@ -312,7 +318,7 @@ flat-faults: $(FLAT_INPUTS)
 	      $(LAYOUT) scripts/flat_timing.tcl > $$dir/session.log 2>&1; then \
 	      echo "fault $$name: the session failed, see $$dir/session.log"; failed=$$((failed + 1)); continue; fi;; \
 	  esac; \
-	  if python3 scripts/check_flat.py $$dir/figures.txt > $$dir/check.log 2>&1; then \
+	  if python3 scripts/check_flat.py --padding $$padding $$dir/figures.txt > $$dir/check.log 2>&1; then \
 	    echo "fault $$name: the check passed"; failed=$$((failed + 1)); continue; fi; \
 	  missing=; IFS=';' read -ra items <<< "$$expected"; \
 	  for item in "$${items[@]}"; do grep '^FAIL: ' $$dir/check.log | grep -qF " $$item: " || missing="$$missing [$$item]"; done; \

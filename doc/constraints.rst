@@ -297,6 +297,11 @@ Figures
        pessimism that their last common driver removes (its late less its early arrival)
    * - spread
      - the range of the sinks' arrivals midway between early and late, which leaves the derates out
+   * - clock offset
+     - in the shift mode, the arrival of ``core_clk`` less that of the lane clock at each partition,
+       taken at the first cells inside it. The latest offset is the late ``core_clk`` arrival less the
+       early lane clock arrival, and the earliest is the early ``core_clk`` arrival less the late lane
+       clock arrival.
 
 The sinks of a tree are the registers and the SRAM clock pins. Clock gates are nodes of the tree,
 not sinks, because they sit one gate and a subtree ahead of the registers behind them by design.
@@ -305,6 +310,14 @@ reads 0.89 ns for ``core_clk`` (0.65 ns without the 0.24 ns of uncertainty) wher
 own worst pair is 0.46 ns, so its figure is kept in the session's reports only. The skew figures
 above were checked against an exhaustive search over all pairs of sinks of one partition and of
 the top's own sinks.
+
+The clock offset is judged against the range that the partition is padded for. The check reads that
+range from the ``set_clock_latency -source`` lines of ``constraints/dte_lane_shift.sdc``, from the
+``core_clk`` minimum less the ``lane_clk`` maximum up to the ``core_clk`` maximum less the ``lane_clk``
+minimum (0 to 0.8 ns with the latencies of the section Shift-mode clock offset). At both corners the
+earliest and the latest offset of every partition must stay at least 0.2 ns inside that range, which
+leaves room for a rebuilt top before the partition's hold repair runs out. A latency line that the check
+cannot read fails it, as does a missing bound on either clock.
 
 Results
 ~~~~~~~
@@ -401,15 +414,28 @@ maximum and minimum RC.
      -
      - 0.101
      -
+   * - clock offset at the partition pins, earliest to latest (ns)
+     - 0.2 to 0.6
+     -
+     - 0.37 to 0.80
+     -
+     - 0.14 to 0.32
 
-Clock figures are the same in both modes. They are judged at the slow corner and shown at the fast
-one.
+The clock tree figures are the same in both modes. They are judged at the slow corner and shown at
+the fast one.
 
 Every limit of the specification is met. Three budgets of the clock plan are not, and they stand in
 ``signoff/pending``: ``core_clk`` reaches partitions 1 to 3 in 1.03 to 1.04 ns against 1.0 ns, the
 overall spread is 0.486 ns against 0.45 ns, and the lane clocks take 1.69 ns inside a partition against
 1.5 ns. With the narrower partition of runs/r09 the top's spine took 0.73 to 0.81 ns and the lane
 clocks 1.22 ns, but the partition then filled 54.1% when routed, against the 52% of the specification.
+
+The clock offset row comes from the same routed levels, timed again once the offset check was added,
+and the check fails there. At the slow corner lanes 0, 1 and 2 reach 0.80, 0.72 and 0.69 ns, which
+leaves them 0.005, 0.075 and 0.107 ns below the upper end of the padding. At the fast corner lane 3
+starts at 0.14 ns, 0.137 ns above the lower end. Lane 3 at the slow corner and lanes 0 to 2 at the fast
+one keep the margin. Hold still passes at every crossing (0.876 ns at the slow corner and 0.335 ns at
+the fast one), so the failure is the lost margin, not a hold violation.
 
 Reset pins in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,16 +454,24 @@ Faults
 The check is seen to fail on each fault of ``tests/cases/flat_faults.txt``, which names the items
 that must fail. The session's own faults load a Gray bit's net with 1 pF, put a wire of 3.0 ns into
 one partition's ``core_clk`` tree and of 0.7 ns or 1.5 ns to one leaf of a ``core_clk`` or lane
-clock tree, cut a lane clock at its root, and delay ``core_clk`` by 2.0 ns at its source in the shift
-mode, where the partitions are padded for 0.8 ns. Two runs take the wrong constraints: the top's
+clock tree, and cut a lane clock at its root, the ``core_clk`` tree at the top's root buffer and one
+partition's ``core_clk`` tree at its root. One gives every register with a reset pin a removal time
+of 3.0 ns. Two delay ``core_clk`` at its source in the shift mode: by 2.0 ns, where the partitions are
+padded for 0.8 ns, and by 0.15 ns at the slow corner, which leaves lane 3 only 0.127 ns below the upper
+end of the padding while every hold check still passes. Two runs take the wrong constraints: the top's
 alone, which leaves the partition crossings' hold checks in the functional mode, and the functional
-file in the shift mode, which cuts the hold checks that the shift mode must time. Three more spoil
-the figures file itself (cut short, an unreadable line, no file).
+file in the shift mode, which cuts the hold checks that the shift mode must time. Four more spoil the
+figures file itself (cut short, an unreadable line, no header line, no file), and one takes the
+``core_clk`` latency out of a copy of the partition's shift SDC, so that the padding cannot be read.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-The clock trees are judged at the slow corner only. The checks "at least one sink" for the whole
-``core_clk`` tree and for each partition, the reset hold groups and a missing header line of the
-figures file were not seen to fail. The fault modes find clock nets by the names that the clock-tree
-stage gives them, so a rebuild that renames them makes the fault run fail as a session, not pass.
+The clock trees are judged at the slow corner only. The clock offset is taken at the first cells
+inside a partition, because the timer gives no arrival at the partition's own pin, so it includes the
+few picoseconds of wire from the pin to those cells. The check reads the padding from the partition's
+shift SDC alone. The flow SDC holds the same latencies, which the partition's hold repair used, and it
+is not compared with the shift SDC. The reset hold groups are judged where a session finds them (the
+functional mode), so a session that lost them altogether would not fail. The fault modes find clock
+nets by the names that the clock-tree stage gives them, so a rebuild that renames them makes the fault
+run fail as a session, not pass.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Judge the figures of flat timing sessions against the targets of the specification."""
 
+import argparse
 import re
 import sys
 
@@ -21,8 +22,40 @@ LANE_INSERTION_NS = 2.7
 LANE_IN_PARTITION_NS = 1.5
 LANE_SKEW_NS = 0.5
 
+# Least distance of the shift-mode clock offset from either end of the partition's padding
+OFFSET_MARGIN_NS = 0.2
+
 HEADER = re.compile(r"^session corner=(slow|fast) mode=(func|shift) fault=(\S+) constraints=(\S+)$")
 LINE = re.compile(r"^([A-Za-z0-9_.]+)=(-?\d+(?:\.\d+)?)$")
+LATENCY = re.compile(r"^set_clock_latency -source (?:-(min|max) )?(-?\d+(?:\.\d+)?) \[get_clocks \{?(\w+)\}?\]$")
+
+
+def read_padding(path):
+    """Offsets of core_clk after lane_clk that the source latencies of the partition's shift SDC
+    pad for, or None and the reason they cannot be read"""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return None, f"cannot read: {error.strerror}"
+    latency = {}
+    for number, line in enumerate(lines, start=1):
+        line = line.strip()
+        if not line.startswith("set_clock_latency"):
+            continue
+        match = LATENCY.match(line)
+        if not match:
+            return None, f"line {number} not understood: {line!r}"
+        bound, value, clock = match.groups()
+        for end in [bound] if bound else ["min", "max"]:
+            latency[clock, end] = float(value)
+    missing = [f"{clock} -{end}" for clock in ("core_clk", "lane_clk") for end in ("min", "max")
+               if (clock, end) not in latency]
+    if missing:
+        return None, "no source latency for " + ", ".join(missing)
+    low = latency["core_clk", "min"] - latency["lane_clk", "max"]
+    high = latency["core_clk", "max"] - latency["lane_clk", "min"]
+    return (low, high), None
 
 
 class Session:
@@ -83,7 +116,21 @@ class Session:
         if value is not None:
             self.results.append((value == wanted, key, f"{value:g}, must be {wanted}"))
 
-    def judge(self):
+    def offset(self, name, padding):
+        earliest = self.get(name + ".earliest")
+        latest = self.get(name + ".latest")
+        if earliest is None or latest is None:
+            return
+        if padding is None:
+            self.fail(name, "no padding to judge against")
+            return
+        low, high = padding
+        spare = min(earliest - low, high - latest)
+        text = (f"{earliest:.3f} to {latest:.3f} ns, padded {low:.3f} to {high:.3f}, {spare:.3f} ns to spare, "
+                f"margin {OFFSET_MARGIN_NS}")
+        self.results.append((spare >= OFFSET_MARGIN_NS, name, text))
+
+    def judge(self, padding):
         if self.corner is None:
             return
 
@@ -109,6 +156,12 @@ class Session:
                 else:
                     self.at_least(name + ".endpoints", 1, "endpoints")
                     self.at_least(name + ".worst", 0.0)
+
+        # Clock offset at the partition pins in the shift mode, within the padding of the
+        # partition's shift SDC and the margin, every corner
+        if self.mode == "shift":
+            for lane in LANES:
+                self.offset(f"offset.lane{lane}", padding)
 
         # Gray pointer buses, every corner
         for lane in LANES:
@@ -140,14 +193,22 @@ class Session:
             self.at_most(clock + ".all.skew", LANE_SKEW_NS, judged)
 
 
-def main(paths):
-    if not paths:
-        print("usage: check_flat.py FIGURES...")
-        return 2
+def main(argv):
+    parser = argparse.ArgumentParser(description="Judge the figures of flat timing sessions.")
+    parser.add_argument("--padding", required=True, help="the partition's shift SDC")
+    parser.add_argument("figures", nargs="+")
+    options = parser.parse_args(argv)
     passed = failed = 0
-    for path in paths:
+    padding, problem = read_padding(options.padding)
+    if padding is None:
+        print(f"FAIL: {options.padding} padding: {problem}")
+        failed += 1
+    else:
+        print(f"info: {options.padding} padding: offset {padding[0]:.3f} to {padding[1]:.3f} ns, "
+              f"margin {OFFSET_MARGIN_NS} ns")
+    for path in options.figures:
         session = Session(path)
-        session.judge()
+        session.judge(padding)
         label = f"{session.corner}/{session.mode}" if session.corner else path
         if session.corner and (session.fault != "none" or session.constraints != f"dte_flat_{session.mode}.sdc"):
             label += f" ({session.fault}, {session.constraints})"

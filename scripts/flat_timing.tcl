@@ -84,6 +84,25 @@ switch $fault {
     # lane 0's clock tree cut at its root, which leaves its lane registers unclocked
     set_disable_timing [get_cells u_lane0/clkbuf_0_lane_clk]
   }
+  core_clock_cut {
+    # The top's core_clk root buffer disabled, which leaves every core_clk register unclocked
+    set_disable_timing [get_cells clkbuf_0_core_clk]
+  }
+  partition_clock_cut {
+    # lane 2's core_clk tree cut at its root
+    set_disable_timing [get_cells u_lane2/clkbuf_0_core_clk]
+  }
+  offset_margin {
+    # core_clk 0.15 ns later at every partition in the shift mode. Lane 3 then comes within the
+    # margin of the padding's upper end, while every hold check still passes.
+    set_clock_latency -source 0.15 [get_clocks core_clk]
+  }
+  reset_removal {
+    # A removal time of 3.0 ns on every register with a reset pin, where the library gives about 0.2
+    foreach pin [all_registers -async_pins] {
+      set_assigned_check -removal -from [get_pins [get_full_name [$pin instance]]/CLK] -to $pin 3.0
+    }
+  }
   default {
     error "unknown fault $fault"
   }
@@ -392,6 +411,37 @@ foreach clock [concat core_clk [lmap lane $lanes {string cat lane_clk $lane}]] {
     set entry [tcl::mathfunc::max {*}[join $entry]]
     figure clock.$clock.u_lane$lane.to_partition [expr {$entry - $port_late}]
     figure clock.$clock.u_lane$lane.in_partition [expr {[tcl::mathfunc::max {*}$late] - $entry}]
+  }
+}
+
+# Clock offset at the partition pins, shift mode
+# The latest offset is late core_clk less the early lane clock, the earliest the other way round.
+# Arrivals are taken at the first cells inside, since the timer gives none at a hierarchical pin.
+proc entry_arrival {net clock} {
+  set early {}
+  set late {}
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set found [arrival $load $clock]
+    if {[llength $found]} {
+      lappend early [lindex $found 0]
+      lappend late [lindex $found 1]
+    }
+  }
+  if {![llength $early]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+if {$mode eq "shift"} {
+  foreach lane $lanes {
+    set core [entry_arrival u_lane$lane/core_clk core_clk]
+    set lane_clock [entry_arrival u_lane$lane/lane_clk lane_clk$lane]
+    if {![llength $core] || ![llength $lane_clock]} continue
+    lassign $core core_early core_late
+    lassign $lane_clock lane_early lane_late
+    figure offset.lane$lane.latest [expr {$core_late - $lane_early}]
+    figure offset.lane$lane.earliest [expr {$core_early - $lane_late}]
   }
 }
 
