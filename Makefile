@@ -8,6 +8,7 @@ SHELL = /bin/bash
 
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
+.PHONY: correlation correlation-faults rules-faults
 .PHONY: all FORCE views lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
@@ -91,6 +92,22 @@ endef
 
 FORCE:
 
+# Extraction rules of each corner
+# Sign-off extracts each level once with the platform's rules and scales every capacitance by 1.12
+# at the slow corner and by 0.88 at the fast one (the C_UNIT of its SPEF files). Each corner's copy
+# of the rules carries that factor, so that the flow times a corner on the wires that sign-off sees.
+RULES = $(BUILD)/rules
+PLATFORM_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+CAPACITANCE_SCALE_slow = 1.12
+CAPACITANCE_SCALE_fast = 0.88
+CAPACITANCE_SCALE_typ = 1
+CORNER_RULES = $(foreach corner,$(CORNERS),$(RULES)/$(corner).rules)
+corner_rules = $(foreach corner,$(CORNERS),EXTRACTION_RULES_$(corner)=$(RULES)/$(corner).rules)
+
+$(RULES)/%.rules: $(PLATFORM_RULES) scripts/corner_rules.py
+	@mkdir -p $(@D)
+	python3 scripts/corner_rules.py $< $(CAPACITANCE_SCALE_$*) $@
+
 # Lane partition
 LANE_SDC = constraints/dte_lane_flow.sdc
 LANE_VIEW_SDC = constraints/dte_lane_func.sdc
@@ -142,14 +159,14 @@ $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/global_route.tcl,$(LANE)/logs/5_1_grt.log)
 
 $(eval $(call hash_rule,$(LANE)/5_2_route.hash,$(LANE)/5_1_grt.odb $(LANE_SDC) $(LANE_FLOW) flow/detail_route.tcl \
-  $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  $(LANE_LEFS) $(LANE_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/5_2_route.odb: $(LANE)/5_2_route.hash
-	$(lane_env) $(lane_corners); $(call run_layout,flow/detail_route.tcl,$(LANE)/logs/5_2_route.log)
+	$(lane_env) $(lane_corners) $(corner_rules); $(call run_layout,flow/detail_route.tcl,$(LANE)/logs/5_2_route.log)
 
 $(eval $(call hash_rule,$(LANE)/6_final.hash,$(LANE)/5_2_route.odb $(LANE_SDC) $(LANE_FLOW) flow/final.tcl \
-  $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  $(LANE_LEFS) $(LANE_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/6_final.odb: $(LANE)/6_final.hash
-	$(lane_env) $(lane_corners); $(call run_layout,flow/final.tcl,$(LANE)/logs/6_final.log)
+	$(lane_env) $(lane_corners) $(corner_rules); $(call run_layout,flow/final.tcl,$(LANE)/logs/6_final.log)
 
 # GDS of the partition
 $(eval $(call hash_rule,$(LANE)/6_final_gds.hash,$(LANE)/6_final.odb flow/gds.py $(LAYOUT_TECH) $(LAYOUT_MAP) \
@@ -165,13 +182,15 @@ $(LANE)/abstract.sdc: $(LANE_VIEW_SDC)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/6_final.odb $(LANE)/abstract.sdc flow/common.tcl \
-  flow/abstract.tcl $(LANE_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(LANE_MACROS))),$(LAYOUT_VERSION)))
+  flow/abstract.tcl $(LANE_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(LANE_MACROS))) \
+  $(CORNER_RULES),$(LAYOUT_VERSION)))
 $(LANE)/dte_lane.lef: $(LANE)/abstract.hash
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(LANE)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_lef.log)
 $(LANE)/dte_lane_%.lib: $(LANE)/abstract.hash
 	$(lane_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(LANE_MACROS))" CORNER=$* \
-	  SDC_FILE=$(LANE)/abstract.sdc; $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_$*.log)
+	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(LANE)/abstract.sdc; \
+	  $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_$*.log)
 
 # Placed netlist against the RTL
 lane-proof: $(LANE)/proof.log
@@ -230,14 +249,14 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/global_route.tcl,$(TOP)/logs/5_1_grt.log)
 
 $(eval $(call hash_rule,$(TOP)/5_2_route.hash,$(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_route.tcl \
-  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  $(TOP_LEFS) $(TOP_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
-	$(top_env) $(top_corners); $(call run_layout,flow/detail_route.tcl,$(TOP)/logs/5_2_route.log)
+	$(top_env) $(top_corners) $(corner_rules); $(call run_layout,flow/detail_route.tcl,$(TOP)/logs/5_2_route.log)
 
 $(eval $(call hash_rule,$(TOP)/6_final.hash,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl \
-  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  $(TOP_LEFS) $(TOP_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	$(top_env) $(top_corners); $(call run_layout,flow/final.tcl,$(TOP)/logs/6_final.log)
+	$(top_env) $(top_corners) $(corner_rules); $(call run_layout,flow/final.tcl,$(TOP)/logs/6_final.log)
 
 # GDS of the top, with the partition's GDS merged in
 $(eval $(call hash_rule,$(TOP)/6_final_gds.hash,$(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py $(LAYOUT_TECH) \
@@ -252,30 +271,34 @@ $(TOP)/abstract.sdc: constraints/dte_top_func.sdc
 
 $(eval $(call hash_rule,$(TOP)/abstract.hash,$(TOP)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl \
   flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
-  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib),$(LAYOUT_VERSION)))
+  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
 $(TOP)/dte_top.lef: $(TOP)/abstract.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(TOP)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_lef.log)
 $(TOP)/dte_top_%.lib: $(TOP)/abstract.hash
 	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
-	  SDC_FILE=$(TOP)/abstract.sdc; $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_$*.log)
+	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(TOP)/abstract.sdc; \
+	  $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_$*.log)
 
 # The final stage writes the netlist and the DEF with its database
 $(LANE)/6_final.v $(LANE)/6_final.def: $(LANE)/6_final.odb ;
 $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb ;
 
-# Extracted parasitics of each routed level
-$(LANE)/6_final.spef: $(LANE)/6_final.odb flow/spef.tcl
-	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)"; $(call run_layout,flow/spef.tcl,$(LANE)/logs/7_spef.log)
-$(TOP)/6_final.spef: $(TOP)/6_final.odb flow/spef.tcl
-	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/spef.tcl,$(TOP)/logs/7_spef.log)
+# Extracted parasitics of each routed level, one file for each corner on that corner's rules
+$(LANE)/6_final_%.spef: $(LANE)/6_final.odb $(RULES)/%.rules flow/spef.tcl
+	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
+	  $(call run_layout,flow/spef.tcl,$(LANE)/logs/7_spef_$*.log)
+$(TOP)/6_final_%.spef: $(TOP)/6_final.odb $(RULES)/%.rules flow/spef.tcl
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
+	  $(call run_layout,flow/spef.tcl,$(TOP)/logs/7_spef_$*.log)
 
 # Flat timing of the top with the partitions' full netlists, one session for each mode and corner
 FLAT = $(BUILD)/flat
 FLAT_SESSIONS = func.slow shift.slow func.fast shift.fast
 flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
-FLAT_INPUTS = $(LANE)/6_final.spef $(TOP)/6_final.spef $(LANE)/6_final.v $(TOP)/6_final.v scripts/flat_timing.tcl \
+FLAT_INPUTS = $(foreach corner,slow fast,$(LANE)/6_final_$(corner).spef $(TOP)/6_final_$(corner).spef) \
+  $(LANE)/6_final.v $(TOP)/6_final.v scripts/flat_timing.tcl \
   scripts/check_flat.py constraints/dte_flat_func.sdc constraints/dte_flat_shift.sdc constraints/dte_top_func.sdc \
   constraints/dte_top_shift.sdc
 
@@ -321,12 +344,99 @@ flat-faults: $(FLAT_INPUTS)
 	done < tests/cases/flat_faults.txt; \
 	echo "flat timing faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF, and the SDC of both
+# Correlation with sign-off
+# Each routed level is timed in the flow's timer as sign-off times it, one corner a session on that
+# corner's rules and with the level's functional sign-off SDC: setup at the slow corner, hold at the
+# fast one. The worst slack of each endpoint is then set beside sign-off's own, for the 20 endpoints
+# that sign-off reads worst. The sign-off folders are those of a run of its timing checks.
+CORRELATION = $(BUILD)/correlation
+LANE_SIGNOFF ?= $(BUILD)/signoff/dte_lane
+TOP_SIGNOFF ?= $(BUILD)/signoff/dte_top
+signoff_corner = $(patsubst sg13g2_stdcell_%,%,$(basename $(notdir $(CELL_LIB_$(1)))))
+correlation_libs_dte_lane = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(LANE_MACROS))
+correlation_libs_dte_top = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/dte_lane_$(1).lib
+
+# Endpoint slacks of a level at one corner: $(1) level, $(2) its environment, $(3) corner
+correlation_session = $(2) LIB_FILES="$(call correlation_libs_$(1),$(3))" CORNER=$(3) \
+  EXTRACTION_RULES=$(RULES)/$(3).rules MODE_SDC=constraints/$(1)_func.sdc REPORTS_DIR=$(CORRELATION) \
+  SLACK_FILE=$(CORRELATION)/$(1)_$(3).tsv; $(call run_layout,scripts/correlation.tcl,$(CORRELATION)/$(1)_$(3).log)
+
+# Tables of a level: $(1) level, $(2) its sign-off folder, $(3) slow slacks, $(4) fast slacks
+correlation_table = python3 scripts/correlation.py $(1) $(3) $(2)/timing/func/$(call signoff_corner,slow)/sta.tsv \
+  $(4) $(2)/timing/func/$(call signoff_corner,fast)/sta.tsv
+
+correlation: $(LANE)/6_final.odb $(TOP)/6_final.odb $(LANE)/dte_lane_slow.lib $(LANE)/dte_lane_fast.lib \
+  $(RULES)/slow.rules $(RULES)/fast.rules scripts/correlation.tcl scripts/correlation.py
+	@mkdir -p $(CORRELATION)
+	$(call correlation_session,dte_lane,$(lane_env),slow)
+	$(call correlation_session,dte_lane,$(lane_env),fast)
+	$(call correlation_session,dte_top,$(top_env),slow)
+	$(call correlation_session,dte_top,$(top_env),fast)
+	$(call correlation_table,dte_lane,$(LANE_SIGNOFF),$(CORRELATION)/dte_lane_slow.tsv,$(CORRELATION)/dte_lane_fast.tsv) \
+	  > $(CORRELATION)/dte_lane.txt
+	$(call correlation_table,dte_top,$(TOP_SIGNOFF),$(CORRELATION)/dte_top_slow.tsv,$(CORRELATION)/dte_top_fast.tsv) \
+	  > $(CORRELATION)/dte_top.txt
+	@cat $(CORRELATION)/dte_lane.txt $(CORRELATION)/dte_top.txt
+
+# The correlation must stop on a missing sign-off report, a row that it cannot read, a file cut
+# short and an endpoint that the flow does not time. The bad inputs are made from the partition's
+# files of the last correlation run.
+CORRELATION_FAULTS = missing_report garbled_row cut_short untimed_endpoint
+correlation-faults:
+	@mkdir -p $(CORRELATION)/faults; passed=0; failed=0; \
+	slow=$(CORRELATION)/dte_lane_slow.tsv; fast=$(CORRELATION)/dte_lane_fast.tsv; \
+	signoff_slow=$(LANE_SIGNOFF)/timing/func/$(call signoff_corner,slow)/sta.tsv; \
+	signoff_fast=$(LANE_SIGNOFF)/timing/func/$(call signoff_corner,fast)/sta.tsv; \
+	for file in $$slow $$fast $$signoff_slow $$signoff_fast; do \
+	  [ -f $$file ] || { echo "correlation faults: no $$file, run the correlation first"; exit 1; }; done; \
+	for fault in $(CORRELATION_FAULTS); do \
+	  dir=$(CORRELATION)/faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  flow=$$slow; signoff=$$signoff_slow; \
+	  case $$fault in \
+	  missing_report) signoff=$$dir/sta.tsv; expected="cannot read";; \
+	  garbled_row) signoff=$$dir/sta.tsv; expected="is no number"; \
+	    awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && !done { $$5 = $$5 " ns"; done = 1 } { print }' \
+	      $$signoff_slow > $$signoff;; \
+	  cut_short) flow=$$dir/slow.tsv; expected="cut short"; sed '$$d' $$slow > $$flow;; \
+	  untimed_endpoint) flow=$$dir/slow.tsv; expected="not timed in the flow"; \
+	    worst=$$(awk -F'\t' '$$1 == "slack" && $$2 == "max" { print $$5 "\t" $$6 }' $$signoff_slow | sort -g | head -1 | cut -f2); \
+	    grep -v -F "	$$worst	" $$slow > $$flow;; \
+	  esac; \
+	  if python3 scripts/correlation.py dte_lane $$flow $$signoff $$fast $$signoff_fast > $$dir/check.log 2>&1; then \
+	    echo "fault $$fault: the correlation passed"; failed=$$((failed + 1)); \
+	  elif grep -q "^correlation: .*$$expected" $$dir/check.log; then \
+	    echo "fault $$fault: reported"; passed=$$((passed + 1)); \
+	  else echo "fault $$fault: failed for another reason, see $$dir/check.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "correlation faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The rules generator must stop on a rules file that it cannot read
+RULES_FAULTS = cut_short short_row unknown_table
+rules-faults:
+	@mkdir -p $(RULES)/faults; passed=0; failed=0; \
+	for fault in $(RULES_FAULTS); do \
+	  bad=$(RULES)/faults/$$fault.rules; rm -f $$bad.out; \
+	  case $$fault in \
+	  cut_short) sed '/^END DIST$$/,$$d' $(PLATFORM_RULES) > $$bad;; \
+	  short_row) sed '0,/^0 0 0 /s//0 0 /' $(PLATFORM_RULES) > $$bad;; \
+	  unknown_table) sed '0,/^Metal 1 OVER$$/s//Metal 1 ABOVE/' $(PLATFORM_RULES) > $$bad;; \
+	  esac; \
+	  if cmp -s $$bad $(PLATFORM_RULES); then echo "fault $$fault: the bad input was not made"; failed=$$((failed + 1)); \
+	  elif python3 scripts/corner_rules.py $$bad 1.12 $$bad.out > $$bad.log 2>&1; then \
+	    echo "fault $$fault: the generator passed"; failed=$$((failed + 1)); \
+	  elif [ -e $$bad.out ] || ! grep -q "^corner_rules: $$bad: " $$bad.log; then \
+	    echo "fault $$fault: failed for another reason, see $$bad.log"; failed=$$((failed + 1)); \
+	  else echo "fault $$fault: reported"; passed=$$((passed + 1)); fi; \
+	done; \
+	echo "rules faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF of each corner, netlist, and the SDC of both
 # modes with the routed level's clock-arrival references written out
 VIEWS = $(BUILD)/views
 MODES = func shift
-view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib) \
-  $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).spef $(foreach mode,$(MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
+view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).spef) \
+  $(VIEWS)/$(1)/$(1).v $(foreach mode,$(MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
 views: $(call view_files,dte_lane) $(call view_files,dte_top)
 
 $(VIEWS)/%.gds: $(BUILD)/$$(*D)/6_final.gds
@@ -335,7 +445,7 @@ $(VIEWS)/%.gds: $(BUILD)/$$(*D)/6_final.gds
 $(VIEWS)/%.v: $(BUILD)/$$(*D)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/%.spef: $(BUILD)/$$(*D)/6_final.spef
+$(VIEWS)/%.spef: $(BUILD)/$$(*D)/6_final_$$(subst $$(*D)_,,$$(*F)).spef
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEWS)/%.lef: $(BUILD)/$$(*D)/$$(*F).lef

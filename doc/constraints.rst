@@ -239,6 +239,74 @@ measured. The reset copies between ``core_clk`` and ``pclk`` at the top take the
 so the bound on the reset pins covers them. In the shift mode the clocks are timed together, so the
 crossings need no exception there.
 
+Parasitics
+----------
+
+Sign-off extracts each level once with the platform's OpenRCX rules. It times the slow corner with
+every capacitance 1.12 times the extracted one and the fast corner with 0.88 times, which is the
+``C_UNIT`` of its SPEF files. The flow does the same with a copy of the rules for each corner.
+``scripts/corner_rules.py`` writes them into ``build/rules/`` with the coupling and fringe columns of
+every capacitance table (``OVER``, ``UNDER``, ``OVERUNDER``, ``DIAGUNDER``) scaled, and the
+resistance tables as they are. It stops on any line of the rules that it cannot place
+(``make rules-faults``). On the routed partition the slow copy gave every one of the 27,145 nets
+1.1200 times the wire capacitance of the platform's rules (runs/r11).
+
+The timer holds one extraction for all corners of a session. Repair after routing therefore runs
+twice, first for setup on the slow copy and then for hold on the fast copy. The final stage extracts
+each corner in turn and writes that corner's reports only. The SPEF views (``6_final_slow.spef``,
+``6_final_fast.spef``, ``6_final_typ.spef``), the Liberty views of the abstracts and flat timing
+each take the corner's own copy.
+
+The extractions are not the same otherwise. On the same routed partition sign-off's typical SPEF
+holds 3% less wire capacitance in total than the router's, and about four times the resistance. Its
+vias and pin contacts carry the technology LEF's 20 ohm a cut, where the router's carry about 2 ohm.
+Both show in the residuals below.
+
+Correlation
+~~~~~~~~~~~
+
+``make correlation`` times each routed level in the flow's timer as sign-off does: one corner a
+session on that corner's rules, with the level's functional sign-off SDC, setup at slow and hold at
+fast. It sets the worst slack of every endpoint beside sign-off's own (``sta.tsv`` of the timing
+folders named by ``LANE_SIGNOFF`` and ``TOP_SIGNOFF``) for the 20 endpoints that sign-off reads
+worst. The residual is the flow's slack less sign-off's, so a positive residual is the flow's
+optimism. The script stops on a missing report, a row that it cannot read, a file cut short and an
+endpoint of the 20 that the flow does not time (``make correlation-faults``).
+
+.. list-table:: Residuals of the 20 worst endpoints, layouts and sign-off timing of runs/r11 (ns)
+   :header-rows: 1
+
+   * - level
+     - check
+     - worst
+     - mean
+     - least
+   * - ``dte_lane``
+     - setup, slow
+     - +0.006
+     - +0.002
+     - -0.005
+   * - ``dte_lane``
+     - hold, fast
+     - +0.011
+     - +0.008
+     - +0.006
+   * - ``dte_top``
+     - setup, slow
+     - +0.036
+     - -0.072
+     - -0.124
+   * - ``dte_top``
+     - hold, fast
+     - +0.017
+     - +0.002
+     - -0.006
+
+The partition agrees within 11 ps. At the top the flow reads the long east-strip paths 0.07 to
+0.12 ns worse than sign-off, and only the four ``core_rst_n`` pins of the partitions better, by up
+to 0.036 ns. The setup margins of repair after routing (0.15 ns in the partition, 0.5 ns at the
+top) and the hold margin of 0.05 ns predate these figures and have not been derived from them yet.
+
 Flat timing
 -----------
 
@@ -311,8 +379,8 @@ Results
 
 ``make flat-timing`` on the routed levels of the commit that holds the partition's outline at 3634.56 um
 of core width (runs/r10). Targets in brackets are the clock plan's budgets, the others the
-specification's limits. Both corners use the one extraction of the flow's rules, where sign-off takes
-maximum and minimum RC.
+specification's limits. In that run both corners still used the one extraction of the platform's
+rules.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +478,12 @@ Every limit of the specification is met. Three budgets of the clock plan are not
 overall spread is 0.486 ns against 0.45 ns, and the lane clocks take 1.69 ns inside a partition against
 1.5 ns. With the narrower partition of runs/r09 the top's spine took 0.73 to 0.81 ns and the lane
 clocks 1.22 ns, but the partition then filled 54.1% when routed, against the 52% of the specification.
+
+On each corner's own parasitics (runs/r11) the slow corner reads the clock trees later. ``core_clk``
+then reaches the partitions in 1.04 to 1.11 ns, its overall spread is 0.479 ns and its spread in a
+partition 0.315 ns, against the budget of 0.3 ns, which is a fourth miss. The lane clocks take
+1.74 ns inside. Functional setup falls to +0.265 ns, hold at fast to +0.048 ns and the shift-mode
+reset recovery to +0.883 ns, and every limit is still met.
 
 Reset pins in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

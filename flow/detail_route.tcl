@@ -14,11 +14,16 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex 
   -top_routing_layer [lindex $signal_layers end] -verbose 1
 
 # Repair on extracted wires, which routes the changed nets again
-# The setup margin covers sign-off's slow corner, which takes 12% more wire capacitance than the
-# rules, and its own extraction.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Each call extracts one set of rules for both corners, so setup is repaired first on the slow
+# corner's rules and hold then on the fast corner's. The second call keeps the setup margin too,
+# though it reads slow setup on the lighter wires of the fast rules.
+set_extraction_rules_file $::env(EXTRACTION_RULES_slow)
+repair_routed_timing -setup_margin $route_setup_margin -skip_hold -repair_args {-skip_pin_swap} \
+  -extract_args [list -ext_model_file $::env(EXTRACTION_RULES_slow)]
+
+set_extraction_rules_file $::env(EXTRACTION_RULES_fast)
 repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin -repair_args {-skip_pin_swap} \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  -extract_args [list -ext_model_file $::env(EXTRACTION_RULES_fast)]
 
 # Checks
 set violations [router_violations $reports/route_drc.rpt]

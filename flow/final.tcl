@@ -35,19 +35,37 @@ save_stage 6_final
 write_verilog $results/6_final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-check_constraints $reports/final_check_setup.rpt
-report_clock_tree $reports/final_tree.rpt [clock_checks $free_ports $sram_pattern]
+# The timer holds one extraction for all corners, so each corner is extracted on its own rules in
+# turn and only its figures are reported then. The tree report lists every corner, so only the
+# lines of the corner extracted are kept.
+set tree_checks [clock_checks $free_ports $sram_pattern]
 foreach corner $::env(TIMING_CORNERS) {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_$corner) -for_timing
+  report_clock_tree $reports/final_tree_$corner.rpt $tree_checks
+  set handle [open $reports/final_tree_$corner.rpt]
+  set lines [split [string trimright [read $handle]] \n]
+  close $handle
+  set handle [open $reports/final_tree_$corner.rpt w]
+  foreach line $lines {
+    if {![regexp {^(\S+) } $line -> first] || $first ni $::env(TIMING_CORNERS) || $first eq $corner} {
+      puts $handle $line
+    }
+  }
+  close $handle
+
   report_clock_slack $reports/final_setup_$corner.rpt max $corner
   report_clock_slack $reports/final_hold_$corner.rpt min $corner
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $reports/final_paths_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $reports/final_hold_paths_$corner.rpt
+  report_clock_skew -corner $corner > $reports/final_skew_$corner.rpt
+  report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/final_limits_$corner.rpt
 }
+check_constraints $reports/final_check_setup.rpt
 report_design_area
 report_cell_usage -verbose > $reports/final_cells.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold_paths.rpt
-report_clock_skew > $reports/final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 
 # A final database with markers stops the flow, once its reports are written.
 foreach count [list $violations $antennas $wiring] name {"router violations" "antenna violations" "wiring faults"} {

@@ -255,3 +255,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 207,250
+   * - :doc:`r12_corner_parasitics`
+     - scratch of 90f4ae8
+     - dte_lane
+     - sign-off timing: 8 passed
+     - 27,019
+     - +0.120
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 401,000
+   * - :doc:`r12_corner_parasitics`
+     - scratch of 90f4ae8
+     - dte_top
+     - global route from synthesis: setup -1.50; sign-off timing on the route of r10: 8 passed
+     - 13,418
+     - +0.306
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 207,520

@@ -31,9 +31,9 @@ read_verilog $::env(TOP_RESULTS)/6_final.v
 link_design -hier dte_top
 
 # Parasitics of the top, and of each partition under its instance
-read_spef $::env(TOP_RESULTS)/6_final.spef
+read_spef $::env(TOP_RESULTS)/6_final_$corner.spef
 foreach lane $lanes {
-  read_spef -path u_lane$lane $::env(LANE_RESULTS)/6_final.spef
+  read_spef -path u_lane$lane $::env(LANE_RESULTS)/6_final_$corner.spef
 }
 
 # Drivers without parasitics, counted for the record: tie cells left without loads, and the unused
