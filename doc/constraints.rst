@@ -249,7 +249,7 @@ every capacitance 1.12 times the extracted one and the fast corner with 0.88 tim
 every capacitance table (``OVER``, ``UNDER``, ``OVERUNDER``, ``DIAGUNDER``) scaled, and the
 resistance tables as they are. It stops on any line of the rules that it cannot place
 (``make rules-faults``). On the routed partition the slow copy gave every one of the 27,145 nets
-1.1200 times the wire capacitance of the platform's rules (runs/r11).
+1.1200 times the wire capacitance of the platform's rules (runs/r12).
 
 The timer holds one extraction for all corners of a session. Repair after routing therefore runs
 twice, first for setup on the slow copy and then for hold on the fast copy. The final stage extracts
@@ -273,7 +273,7 @@ worst. The residual is the flow's slack less sign-off's, so a positive residual 
 optimism. The script stops on a missing report, a row that it cannot read, a file cut short and an
 endpoint of the 20 that the flow does not time (``make correlation-faults``).
 
-.. list-table:: Residuals of the 20 worst endpoints, layouts and sign-off timing of runs/r11 (ns)
+.. list-table:: Residuals of the 20 worst endpoints, layouts and sign-off timing of runs/r12 (ns)
    :header-rows: 1
 
    * - level
@@ -479,7 +479,7 @@ overall spread is 0.486 ns against 0.45 ns, and the lane clocks take 1.69 ns ins
 1.5 ns. With the narrower partition of runs/r09 the top's spine took 0.73 to 0.81 ns and the lane
 clocks 1.22 ns, but the partition then filled 54.1% when routed, against the 52% of the specification.
 
-On each corner's own parasitics (runs/r11) the slow corner reads the clock trees later. ``core_clk``
+On each corner's own parasitics (runs/r12) the slow corner reads the clock trees later. ``core_clk``
 then reaches the partitions in 1.04 to 1.11 ns, its overall spread is 0.479 ns and its spread in a
 partition 0.315 ns, against the budget of 0.3 ns, which is a fourth miss. The lane clocks take
 1.74 ns inside. Functional setup falls to +0.265 ns, hold at fast to +0.048 ns and the shift-mode
