@@ -59,6 +59,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 10
 # 5% of the core_clk period
 set grt_slack_limit -0.4
-set route_setup_margin 0.15
+# On each corner's own parasitics, sign-off read the 20 worst endpoints at most 0.006 ns worse than the
+# flow (runs/r12), so repair after routing keeps 0.05 ns.
+set route_setup_margin 0.05
 set antenna_script antennas.tcl
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

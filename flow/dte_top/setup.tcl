@@ -61,8 +61,8 @@ set antenna_margin 10
 set slew_margin 20
 # 5% of the core_clk period
 set grt_slack_limit -0.4
-# The sign-off extraction reads the long east-strip nets up to 0.36 ns slower than the router
-# does, so repair on the routed design keeps 0.5 ns.
-set route_setup_margin 0.5
+# On each corner's own parasitics, sign-off read the 20 worst endpoints at most 0.036 ns worse than the
+# flow (runs/r12), so repair after routing keeps 0.1 ns.
+set route_setup_margin 0.1
 set antenna_script antennas.tcl
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
