@@ -550,11 +550,11 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
 signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorplan-routed check-floorplan-top-faults \
-  flat-timing flat-faults
+  flat-timing flat-faults correlation correlation-faults
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks. Each level's run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending.

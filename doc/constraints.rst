@@ -304,8 +304,11 @@ endpoint of the 20 that the flow does not time (``make correlation-faults``).
 
 The partition agrees within 11 ps. At the top the flow reads the long east-strip paths 0.07 to
 0.12 ns worse than sign-off, and only the four ``core_rst_n`` pins of the partitions better, by up
-to 0.036 ns. The setup margins of repair after routing (0.15 ns in the partition, 0.5 ns at the
-top) and the hold margin of 0.05 ns predate these figures and have not been derived from them yet.
+to 0.036 ns. The setup margins of repair after routing follow from the worst residual, with room for
+a rebuild to move it: 0.05 ns in the partition and 0.1 ns at the top, where the top used to keep 0.5 ns
+to cover the 12% of capacitance that the flow did not count. The hold margin of 0.05 ns covers the
+worst hold residual, 0.017 ns, as it stands. ``make signoff`` runs the correlation again on its own
+sign-off reports (runs/r13).
 
 Flat timing
 -----------

@@ -255,6 +255,28 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 207,250
+   * - :doc:`r11_clock_plan`
+     - 6a44c66
+     - dte_lane
+     - whole sign-off: SIGNOFF FAIL on record alone (wire length 2% under runs/signoff.csv)
+     - not recorded
+     - +0.070
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 401,960
+   * - :doc:`r11_clock_plan`
+     - 5bbf704
+     - dte_top
+     - whole sign-off: SIGNOFF FAIL on levels alone (the partition's run above)
+     - not recorded
+     - +0.282
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 203,440
    * - :doc:`r12_corner_parasitics`
      - scratch of 90f4ae8
      - dte_lane

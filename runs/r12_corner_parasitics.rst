@@ -86,7 +86,8 @@ on each corner's own. The residuals of the 20 worst endpoints were:
 At the top the flow now reads the long paths worse than sign-off, not better. Sign-off's own
 extraction gives 3% less wire capacitance than the router's in total, with about four times the
 resistance. Only the partitions' ``core_rst_n`` pins read better in the flow, by up to 0.036 ns.
-The margins after routing were left as they were.
+The margins after routing were left as they were in this run. The next commit sets them from the
+worst residuals, 0.05 ns in the partition and 0.1 ns at the top.
 
 Flat timing reads each corner's SPEF now. It misses four budgets of the clock plan at slow, the
 three of ``signoff/pending`` and the spread of ``core_clk`` inside a partition (0.315 ns against
