@@ -1,31 +1,31 @@
 name,figure,value
 dte_lane,bench_cycles_per_sample,4
 dte_lane,bench_latency_cycles,18
-dte_lane,cell_area_um2,400995
+dte_lane,cell_area_um2,402138
 dte_lane,core_area_um2,1.89593e+06
 dte_lane,die_area_um2,1.95913e+06
 dte_lane,excepted_endpoints,2224
 dte_lane,exceptions,24
-dte_lane,hold_slack_ns,0.038141
+dte_lane,hold_slack_ns,0.079314
 dte_lane,max_delays_ns,10.8
 dte_lane,period_ns,8.138
-dte_lane,power_mw,41.3102
-dte_lane,setup_slack_ns,0.12013
-dte_lane,synth_cells,20936
+dte_lane,power_mw,41.9236
+dte_lane,setup_slack_ns,0.055224
+dte_lane,synth_cells,20910
 dte_lane,timed_endpoints,13544
-dte_lane,wire_length_um,1.59665e+06
+dte_lane,wire_length_um,1.56476e+06
 dte_top,bench_cycles_per_sample,4
 dte_top,bench_latency_cycles,18
-dte_top,cell_area_um2,207250
+dte_top,cell_area_um2,207547
 dte_top,core_area_um2,1.07377e+07
 dte_top,die_area_um2,1.08436e+07
 dte_top,excepted_endpoints,3334
 dte_top,exceptions,22
-dte_top,hold_slack_ns,0.061023
+dte_top,hold_slack_ns,0.094727
 dte_top,max_delays_ns,7.2
 dte_top,period_ns,8.138
-dte_top,power_mw,174.589
-dte_top,setup_slack_ns,0.222871
-dte_top,synth_cells,9441
+dte_top,power_mw,177.5
+dte_top,setup_slack_ns,0.203452
+dte_top,synth_cells,9426
 dte_top,timed_endpoints,10842
-dte_top,wire_length_um,1.14108e+06
+dte_top,wire_length_um,1.15945e+06
