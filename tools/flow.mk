@@ -16,7 +16,9 @@ run_synthesis = $(GATESYN) --run-record $(1)/synth_record.json tools/synth.tcl >
   SYNTH_UNITS=1 $(GATESYN) tools/synth.tcl > $(2:.log=_units.log) 2>&1 || { tail -40 $(2:.log=_units.log); exit 1; }
 
 # One layout script: $(1) script, $(2) log file
+# The scripts reach the layout tool's own commands through the procedures of LAYOUT_COMMANDS.
 LAYOUT = $(LAYPNR) -exit
+export LAYOUT_COMMANDS = tools/layout.tcl
 run_layout = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # Equivalence of the placed partition with its RTL
