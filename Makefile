@@ -114,7 +114,7 @@ LANE_VIEW_SDC = constraints/dte_lane_func.sdc
 LANE_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 LANE_LEFS = $(call macro_lefs,$(LANE_MACROS))
 LANE_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(LANE_MACROS))
-LANE_FLOW = flow/common.tcl flow/dte_lane/setup.tcl flow/dte_lane/scan.tcl
+LANE_FLOW = flow/common.tcl $(LAYOUT_COMMANDS) flow/dte_lane/setup.tcl flow/dte_lane/scan.tcl
 lane_env = export DESIGN_NAME=dte_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) \
   ADDITIONAL_LEFS="$(LANE_LEFS)"
 
@@ -205,7 +205,7 @@ TOP_SDC = constraints/dte_top_flow.sdc
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(LANE)/dte_lane.lef
 TOP_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(TOP_MACROS)) $(LANE)/dte_lane_slow.lib
-TOP_FLOW = flow/common.tcl flow/dte_top/setup.tcl flow/dte_top/scan.tcl
+TOP_FLOW = flow/common.tcl $(LAYOUT_COMMANDS) flow/dte_top/setup.tcl flow/dte_top/scan.tcl
 top_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
   ADDITIONAL_LEFS="$(TOP_LEFS)"
 
@@ -372,7 +372,7 @@ correlation_table = python3 scripts/correlation.py $(1) $(3) $(2)/timing/func/$(
   $(4) $(2)/timing/func/$(call signoff_corner,fast)/sta.tsv
 
 correlation: $(LANE)/6_final.odb $(TOP)/6_final.odb $(LANE)/dte_lane_slow.lib $(LANE)/dte_lane_fast.lib \
-  $(RULES)/slow.rules $(RULES)/fast.rules scripts/correlation.tcl scripts/correlation.py
+  $(RULES)/slow.rules $(RULES)/fast.rules scripts/correlation.tcl scripts/correlation.py $(LAYOUT_COMMANDS)
 	@mkdir -p $(CORRELATION)
 	$(call correlation_session,dte_lane,$(lane_env),slow)
 	$(call correlation_session,dte_lane,$(lane_env),fast)

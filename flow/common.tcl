@@ -8,6 +8,7 @@ set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 set_thread_count $::env(NUM_CORES)
+source $::env(LAYOUT_COMMANDS)
 
 # Technology, cells and macros
 read_lef $::env(TECH_LEF)

@@ -23,7 +23,7 @@ foreach net {VDD VSS} {
 }
 set violations [router_violations $reports/final_drc.rpt]
 set antennas [check_antennas -report_file $reports/final_antennas.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 set handle [open $reports/final_checks.rpt w]
 puts $handle "router violations   $violations"
 puts $handle "antenna violations  $antennas"
@@ -40,7 +40,7 @@ write_verilog $results/6_final.v
 # lines of the corner extracted are kept.
 set tree_checks [clock_checks $free_ports $sram_pattern]
 foreach corner $::env(TIMING_CORNERS) {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES_$corner) -for_timing
+  extract_for_timing $::env(EXTRACTION_RULES_$corner)
   report_clock_tree $reports/final_tree_$corner.rpt $tree_checks
   set handle [open $reports/final_tree_$corner.rpt]
   set lines [split [string trimright [read $handle]] \n]

@@ -8,7 +8,7 @@ set delay [dict get {slow max fast min} $corner]
 read_db $results/6_final.odb
 
 # Parasitics first, so that the port references of the constraints follow the extracted tree
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+extract_for_timing $::env(EXTRACTION_RULES)
 set ::clock_tree_built 1
 read_constraints $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
