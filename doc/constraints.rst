@@ -385,7 +385,7 @@ the top's own sinks.
 The clock offset is judged against the range that the partition is padded for. The check reads that
 range from the ``set_clock_latency -source`` lines of ``constraints/dte_lane_shift.sdc``, from the
 ``core_clk`` minimum less the ``lane_clk`` maximum up to the ``core_clk`` maximum less the ``lane_clk``
-minimum (0 to 0.8 ns with the latencies of the section Shift-mode clock offset). At both corners the
+minimum (-0.4 to 0.4 ns with the latencies of the section Shift-mode clock offset). At both corners the
 earliest and the latest offset of every partition must stay at least 0.2 ns inside that range, which
 leaves room for a rebuilt top before the partition's hold repair runs out. A latency line that the check
 cannot read fails it, as does a missing bound on either clock.
@@ -393,10 +393,8 @@ cannot read fails it, as does a missing bound on either clock.
 Results
 ~~~~~~~
 
-``make flat-timing`` on the routed levels of the commit that holds the partition's outline at 3634.56 um
-of core width (runs/r10). Targets in brackets are the clock plan's budgets, the others the
-specification's limits. In that run both corners still used the one extraction of the platform's
-rules.
+``make flat-timing`` in the clean run of runs/r13 (commit 4edfea7), each corner on its own parasitics.
+Targets in brackets are the clock plan's budgets, the others the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -409,22 +407,22 @@ rules.
      - ``shift`` fast
    * - setup WNS, data (ns)
      - 0
-     - 0.351
-     - 1.821
-     - 2.683
-     - 4.217
+     - 0.172
+     - 1.541
+     - 2.795
+     - 4.221
    * - setup WNS, reset pins (ns)
      - 0
-     - 2.884
-     - 1.151
-     - 4.928
-     - 3.925
+     - 2.973
+     - 0.800
+     - 5.178
+     - 3.911
    * - hold WNS (ns)
      - 0
-     - 0.194
-     - 0.194
-     - 0.073
-     - 0.073
+     - 0.236
+     - 0.236
+     - 0.094
+     - 0.094
    * - unconstrained endpoints
      - 0
      - 0
@@ -434,73 +432,71 @@ rules.
    * - hold at crossing D pins, worst (ns)
      - 0
      - cut
-     - 0.876
+     - 1.157
      - cut
-     - 0.335
+     - 0.463
    * - Gray write pointer, delay / skew (ns)
      - 6.0 / 1.0
-     - 2.71 / 0.65
-     - 2.71 / 0.65
-     - 1.15 / 0.27
-     - 1.15 / 0.27
+     - 2.65 / 0.80
+     - 2.65 / 0.80
+     - 1.08 / 0.32
+     - 1.08 / 0.32
    * - Gray read pointer, delay / skew (ns)
      - 6.0 / 1.0
-     - 0.56 / 0.54
-     - 0.56 / 0.54
-     - 0.23 / 0.23
-     - 0.23 / 0.23
+     - 0.98 / 0.64
+     - 0.98 / 0.64
+     - 0.41 / 0.27
+     - 0.41 / 0.27
    * - ``core_clk`` insertion (ns)
      - 5.1
-     - 3.05
+     - 2.77
      -
-     - 1.26
+     - 1.11
      -
    * - ``core_clk`` to the partition pins / inside (ns)
      - (1.0) / (2.2)
-     - 0.98 to 1.04 / 1.86
+     - 0.80 to 0.83 / 1.86
      -
-     - 0.41 to 0.43 / 0.80
+     - 0.31 to 0.32 / 0.76
      -
    * - ``core_clk`` skew with OCV, all / in a partition (ns)
      - 0.8 / 0.6
-     - 0.674 / 0.394
+     - 0.550 / 0.357
      -
-     - 0.245 / 0.158
+     - 0.203 / 0.143
      -
    * - ``core_clk`` spread, all / in a partition (ns)
      - (0.45) / (0.3)
-     - 0.486 / 0.289
+     - 0.362 / 0.243
      -
-     - 0.165 / 0.114
+     - 0.127 / 0.097
      -
    * - lane clocks to the partition pin / inside (ns)
      - \- / 2.7 (1.5)
-     - 0.20 to 0.56 / 1.69
+     - 0.75 to 0.84 / 1.22
      -
-     - 0.09 to 0.25 / 0.72
+     - 0.30 to 0.33 / 0.49
      -
    * - lane clock skew with OCV (ns)
      - 0.5
-     - 0.245
+     - 0.259
      -
-     - 0.101
+     - 0.111
      -
    * - clock offset at the partition pins, earliest to latest (ns)
-     - 0.2 to 0.6
+     - -0.2 to 0.2
      -
-     - 0.37 to 0.80
+     - -0.11 to 0.13
      -
-     - 0.14 to 0.32
+     - -0.06 to 0.04
 
 The clock tree figures are the same in both modes. They are judged at the slow corner and shown at
-the fast one.
+the fast one. The lane clock's figure to the partition pin is the top's own, from its final reports.
 
-Every limit of the specification is met. Three budgets of the clock plan are not, and they stand in
-``signoff/pending``: ``core_clk`` reaches partitions 1 to 3 in 1.03 to 1.04 ns against 1.0 ns, the
-overall spread is 0.486 ns against 0.45 ns, and the lane clocks take 1.69 ns inside a partition against
-1.5 ns. With the narrower partition of runs/r09 the top's spine took 0.73 to 0.81 ns and the lane
-clocks 1.22 ns, but the partition then filled 54.1% when routed, against the 52% of the specification.
-
+Every limit of the specification and every budget of the clock plan is met. The thinnest figures are
+the Gray write pointer's skew (0.80 ns against 1.0 ns) and the shift-mode reset recovery (0.80 ns).
+The offset keeps at least 0.274 ns to either end of the partition's padding, against the 0.2 ns that
+the check asks for.
 
 Reset pins in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,8 +518,8 @@ one partition's ``core_clk`` tree and of 0.7 ns or 1.5 ns to one leaf of a ``cor
 clock tree, and cut a lane clock at its root, the ``core_clk`` tree at the top's root buffer and one
 partition's ``core_clk`` tree at its root. One gives every register with a reset pin a removal time
 of 3.0 ns. Two delay ``core_clk`` at its source in the shift mode: by 2.0 ns, where the partitions are
-padded for 0.8 ns, and by 0.15 ns at the slow corner, which leaves lane 3 only 0.127 ns below the upper
-end of the padding while every hold check still passes. Two runs take the wrong constraints: the top's
+padded for 0.4 ns, and by 0.15 ns at the slow corner, which leaves lanes 1 to 3 0.124 to 0.139 ns
+below the upper end of the padding while every hold check still passes (runs/r13). Two runs take the wrong constraints: the top's
 alone, which leaves the partition crossings' hold checks in the functional mode, and the functional
 file in the shift mode, which cuts the hold checks that the shift mode must time. Four more spoil the
 figures file itself (cut short, an unreadable line, no header line, no file), and one takes the

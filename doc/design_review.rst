@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by engineers who had no part in w
 concrete cases through it and reported only faults that they could show. A second review of the plan
 added cases 14 to 18. Each row gives the failing case, how bad it was, what changed, and the test or run
 that covers it. A row stays open until that test or run has landed and passes. Bench runs
-were last run in the whole sign-off runs of both levels (runs/r10), all ten passing at both levels.
+were last run in the whole sign-off runs of both levels (runs/r13), all ten passing at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +75,9 @@ were last run in the whole sign-off runs of both levels (runs/r10), all ten pass
      - Insertion budgets cut to 1.0 ns at the top and 2.2 ns in a partition, real spread under 0.3 ns in
        a partition and 0.45 ns overall, lane insertion at most 1.5 ns.
      - run: flat clock skew and insertion at slow with OCV, both levels
-     - passes the limits in flat timing (runs/r10): skew 0.674 ns overall and 0.394 ns in a partition,
-       insertion 3.05 ns; three budgets are missed and listed (spine 1.04 ns, overall spread 0.486 ns,
-       lane insertion 1.69 ns)
+     - passes in flat timing (runs/r13): skew 0.550 ns overall and 0.357 ns in a partition, insertion
+       2.77 ns, and every budget met (spine 0.80 to 0.83 ns, overall spread 0.362 ns, spread in a
+       partition 0.243 ns, lane insertion 1.22 ns)
    * - 8
      - Output timing against the pin with 4.3 ns of clock latency misses the 3.3 ns output delay.
        Checked: the output and APB budgets count from the mean clock arrival at the port registers, so the
@@ -86,17 +86,18 @@ were last run in the whole sign-off runs of both levels (runs/r10), all ten pass
      - The specification says which budgets count from the mean arrival, and output registers sit at the
        east pins within 300 ps of it.
      - run: sign-off ``clocks`` and ``slack`` on the tx ports
-     - passes, whole sign-off of the top (runs/r10)
+     - passes, whole sign-off of the top (runs/r13)
    * - 9
      - In shift mode a partition timed alone sees ``core_clk`` and ``lane_clk`` aligned at its pins, but
        in the top they differ by 0.5 to 2 ns, so hold on the lane-to-core D pins (FIFO data, Gray bits)
        fails in the assembled design only.
      - medium
-     - The partition's shift constraints give both clocks the spread of source latencies that the top
-       presents, and hold is repaired for the worst offset.
+     - The top delays each lane clock to meet ``core_clk`` at the partition pins. The partition's shift
+       constraints pad the crossings for 0.4 ns of offset either way, and flat timing fails when the
+       real offset comes within 0.2 ns of that.
      - run: flat timing in shift mode across the hierarchy
-     - passes in flat timing (runs/r10): ``core_clk`` arrives 0.47 to 0.78 ns after the lane clocks,
-       crossing hold 0.88 ns at slow and 0.34 ns at fast
+     - passes in flat timing (runs/r13): offset -0.11 to 0.13 ns at slow and -0.06 to 0.04 ns at fast,
+       crossing hold 1.16 ns at slow and 0.46 ns at fast
    * - 10
      - Every switching top port needs a top buffer, but the top had rows only in the east strip. Lane
        buffers in the west margin would have no supply, and placed in the east strip their nets would
@@ -105,7 +106,7 @@ were last run in the whole sign-off runs of both levels (runs/r10), all ten pass
      - The top gets rows and its Metal1 to TopMetal1 grid in the west and south margins, for port buffers,
        lane-clock repeaters and hold cells.
      - run: top placement with no unconnected supply; sign-off ``electrical`` at the top
-     - passes, whole sign-off of the top (runs/r10)
+     - passes, whole sign-off of the top (runs/r13)
    * - 11
      - The fallback for a slow multiply-add, a signed array multiplier, has 15 rows of adders, about 8 ns
        at the slow corner, and cannot fit 7.9 ns.

@@ -299,3 +299,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 207,520
+   * - :doc:`r13_clean_signoff`
+     - 4edfea7
+     - dte_lane
+     - clean full run, whole sign-off: SIGNOFF PASS
+     - 27,128
+     - +0.055
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 402,140
+   * - :doc:`r13_clean_signoff`
+     - 4edfea7
+     - dte_top
+     - clean full run, whole sign-off: SIGNOFF PASS
+     - 13,365
+     - +0.203
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 207,550
