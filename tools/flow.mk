@@ -87,6 +87,7 @@ SCAN_MODELS = +define+FUNCTIONAL $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_b
 SCAN_THREADS ?= 4
 SCAN_SIM = $(POPPY) sim $(SCAN_MODELS) -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) \
   --build-threads $(SCAN_THREADS)
+SCAN_SHIFT = tests/scan/scan_shift.sv
 scan_length = $$(sed -n 's/^scan: chain $(2) on .*, \([0-9]*\) flops.*/\1/p' $(1) | tail -1)
 
 # Partition chains: $(1) netlist, $(2) log name
@@ -95,11 +96,11 @@ define lane_scan
 [ -f $(1) ] || { echo "scan check: $(1) is missing"; exit 1; }; \
 core=$(call scan_length,$(LANE)/logs/3_place.log,0); lane=$(call scan_length,$(LANE)/logs/3_place.log,1); \
 [ -n "$$core" ] && [ -n "$$lane" ] || { echo "scan check: no chain lengths in the stitching log"; exit 1; }; \
-$(SCAN_SIM) $(1) tests/scan/lane_shift_tb.sv --top lane_shift_tb +core_chain=$$core +lane_chain=$$lane \
+$(SCAN_SIM) $(1) $(SCAN_SHIFT) tests/scan/lane_shift_tb.sv --top lane_shift_tb +core_chain=$$core +lane_chain=$$lane \
   > $(BUILD)/scan_check/$(2).log 2>&1 || { tail -20 $(BUILD)/scan_check/$(2).log; exit 1; }; \
 grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/$(2).log \
   || { echo "scan check: no pass line in $(BUILD)/scan_check/$(2).log"; exit 1; }; \
-if $(SCAN_SIM) $(1) tests/scan/lane_shift_tb.sv --top lane_shift_tb +core_chain=$$((core - 1)) +lane_chain=$$lane \
+if $(SCAN_SIM) $(1) $(SCAN_SHIFT) tests/scan/lane_shift_tb.sv --top lane_shift_tb +core_chain=$$((core - 1)) +lane_chain=$$lane \
   > $(BUILD)/scan_check/$(2)_short.log 2>&1; then echo "scan check: a chain one flop short passed"; exit 1; fi; \
 grep -q "^chain 0: [0-9]* flops, [0-9]* bits compared, [1-9][0-9]* mismatches" $(BUILD)/scan_check/$(2)_short.log \
   || { echo "scan check: the short chain failed for another reason"; tail -20 $(BUILD)/scan_check/$(2)_short.log; exit 1; }; \
@@ -123,12 +124,12 @@ top-scan-check:
 	[ -n "$$core" ] && [ -n "$$lane" ] && [ -n "$$top_core" ] && [ -n "$$top_apb" ] \
 	  || { echo "scan check: no chain lengths in the stitching logs"; exit 1; }; \
 	lengths=; for index in 0 1 2 3; do lengths="$$lengths +chain$$((2 * index))=$$core +chain$$((2 * index + 1))=$$lane"; done; \
-	$(SCAN_SIM) $(TOP_SCAN_NETLISTS) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
+	$(SCAN_SIM) $(TOP_SCAN_NETLISTS) $(SCAN_SHIFT) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
 	  +chain8=$$top_core +chain9=$$top_apb > $(BUILD)/scan_check/top.log 2>&1 \
 	  || { tail -20 $(BUILD)/scan_check/top.log; exit 1; }; \
 	grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/top.log \
 	  || { echo "scan check: no pass line in $(BUILD)/scan_check/top.log"; exit 1; }; \
-	if $(SCAN_SIM) $(TOP_SCAN_NETLISTS) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
+	if $(SCAN_SIM) $(TOP_SCAN_NETLISTS) $(SCAN_SHIFT) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
 	  +chain8=$$((top_core - 1)) +chain9=$$top_apb > $(BUILD)/scan_check/top_short.log 2>&1; \
 	  then echo "scan check: a chain one flop short passed"; exit 1; fi; \
 	grep -q "^chain 8: [0-9]* flops, [0-9]* bits compared, [1-9][0-9]* mismatches" $(BUILD)/scan_check/top_short.log \
