@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults
-.PHONY: all FORCE views lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
@@ -468,6 +468,34 @@ $(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flo
 	@mkdir -p $(@D)
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
+
+# Hand-off of both levels: the views above, the Gray buses and clock trees of flat timing, and a
+# manifest with the size and SHA-256 of every file and the commit they were collected at
+HANDOFF = $(BUILD)/handoff
+HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
+HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
+HANDOFF_FILES = $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
+HANDOFF_FIGURES = $(FLAT)/func.slow/figures.txt $(FLAT)/func.fast/figures.txt
+
+handoff: $(HANDOFF)/manifest.tsv
+
+$(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Only flat-timing writes the figures, every session at once. A figures file that is missing or
+# older than the netlists and parasitics stops the hand-off, so that stale figures never go out.
+$(HANDOFF_FIGURES): $(FLAT_INPUTS)
+	@echo "handoff: $@ is missing or older than its inputs, run make flat-timing first"; exit 1
+
+$(HANDOFF_FLAT) &: $(HANDOFF_FIGURES) scripts/flat_report.py scripts/check_flat.py
+	@mkdir -p $(HANDOFF)/flat
+	python3 scripts/flat_report.py --slow $(FLAT)/func.slow/figures.txt --fast $(FLAT)/func.fast/figures.txt \
+	  --gray $(HANDOFF)/flat/gray_buses.txt --clocks $(HANDOFF)/flat/clock_trees.txt
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	rm -f $@
+	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
 
 # Pictures of the placed levels and of the routed top
 images: $(LANE)/dte_lane.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png

@@ -1,21 +1,16 @@
 `timescale 1ns / 1ps
-// Scan shift through both chains of the stitched dte_lane netlist. A random stream goes into each
-// scan_in at 25 MHz on both clocks, and each scan_out must give it back exactly its chain's length
-// of cycles later. The lengths come from the stitching report as +core_chain=N +lane_chain=N.
+// Scan shift through both chains of the stitched dte_lane netlist, lengths as +core_chain=N +lane_chain=N
 module lane_shift_tb;
 
-  localparam real PERIOD_NS = 40.0;
-  localparam int MARGIN = 256;
+  logic       clock;
+  logic [1:0] scan_in;
+  logic [1:0] scan_out;
 
-  logic        clock = 1'b0;
-  logic [1:0]  scan_in = 2'b00;
-  logic [1:0]  scan_out;
-  logic [1:0]  sent [$];
-  int          length [2];
-  int          mismatches [2];
-  int          compared [2];
-
-  always #(PERIOD_NS / 2) clock = ~clock;
+  scan_shift #(.CHAINS(2)) shifter (
+    .clock   (clock),
+    .scan_in (scan_in),
+    .scan_out(scan_out)
+  );
 
   // Both clocks from one source, as in the shift mode
   dte_lane dut (
@@ -59,50 +54,7 @@ module lane_shift_tb;
   );
 
   initial begin
-    int cycles;
-    if (!$value$plusargs("core_chain=%d", length[0]) || !$value$plusargs("lane_chain=%d", length[1])) begin
-      $error("chain lengths missing: +core_chain=N +lane_chain=N");
-      $finish;
-    end
-    cycles = (length[0] > length[1] ? length[0] : length[1]) + MARGIN;
-    for (int chain = 0; chain < 2; chain++) begin
-      mismatches[chain] = 0;
-      compared[chain] = 0;
-    end
-
-    // Data change half a period after the edge
-    @(negedge clock);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      logic [1:0] bits;
-      bits = 2'($urandom);
-      scan_in = bits;
-      sent.push_back(bits);
-      @(posedge clock);
-      #(PERIOD_NS / 4);
-      for (int chain = 0; chain < 2; chain++) begin
-        // After cycle c's edge the output holds the bit sent length cycles before it
-        if (cycle + 1 >= length[chain]) begin
-          logic expected;
-          expected = sent[cycle + 1 - length[chain]][chain];
-          compared[chain]++;
-          if (scan_out[chain] !== expected) begin
-            mismatches[chain]++;
-          end
-        end
-      end
-      @(negedge clock);
-    end
-
-    for (int chain = 0; chain < 2; chain++) begin
-      $display("chain %0d: %0d flops, %0d bits compared, %0d mismatches", chain, length[chain], compared[chain],
-               mismatches[chain]);
-    end
-    if (mismatches[0] + mismatches[1] != 0 || compared[0] == 0 || compared[1] == 0) begin
-      $error("scan shift failed");
-      $display("scan shift: 0 passed, 1 failed");
-    end else begin
-      $display("scan shift: 1 passed, 0 failed");
-    end
+    shifter.run('{"core_chain", "lane_chain"});
     $finish;
   end
 
