@@ -8,7 +8,7 @@ SHELL = /bin/bash
 
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
-.PHONY: correlation correlation-faults rules-faults
+.PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
 .PHONY: all FORCE views lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
@@ -416,6 +416,66 @@ correlation-faults:
 	done; \
 	echo "correlation faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Partition's timing view against flat timing
+# The top is timed on the partition's Liberty view, as sign-off and the top's flow time it, and
+# again flat on the partition's routed netlist, both on the top's own parasitics of the corner:
+# setup at slow, hold at fast. The worst slack through every data pin of every partition is set
+# side by side for the 20 pins that the view reads worst.
+TIMING_MODEL = $(BUILD)/timing_model
+TIMING_MODEL_INPUTS = $(foreach corner,slow fast,$(LANE)/6_final_$(corner).spef $(TOP)/6_final_$(corner).spef \
+  $(LANE)/dte_lane_$(corner).lib) $(LANE)/dte_lane.lef $(LANE)/6_final.v $(TOP)/6_final.v \
+  scripts/timing_model.tcl scripts/timing_model.py constraints/dte_top_func.sdc constraints/dte_flat_func.sdc
+model_view_env = ADDITIONAL_LEFS="$(TOP_LEFS)" MODE_SDC=constraints/dte_top_func.sdc \
+  LIB_FILES="$(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/dte_lane_$(1).lib"
+flat_view_env = ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))" MODE_SDC=constraints/dte_flat_func.sdc \
+  LIB_FILES="$(CELL_LIB_$(1)) $(call macro_libs,$(1),$(LANE_MACROS) $(TOP_MACROS))"
+TIMING_MODEL_FILES = $(foreach corner,slow fast,$(TIMING_MODEL)/model_$(corner).tsv $(TIMING_MODEL)/flat_$(corner).tsv)
+
+# Pin slacks of one session: $(1) model or flat, $(2) corner
+timing_model_session = $(call $(1)_view_env,$(2)) VIEW=$(1) CORNER=$(2) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
+  SLACK_FILE=$(TIMING_MODEL)/$(1)_$(2).tsv $(call run_layout,scripts/timing_model.tcl,$(TIMING_MODEL)/$(1)_$(2).log)
+
+timing-model-check: $(TIMING_MODEL_INPUTS)
+	@mkdir -p $(TIMING_MODEL)
+	$(call timing_model_session,model,slow)
+	$(call timing_model_session,flat,slow)
+	$(call timing_model_session,model,fast)
+	$(call timing_model_session,flat,fast)
+	python3 scripts/timing_model.py $(TIMING_MODEL_FILES) > $(TIMING_MODEL)/table.txt; status=$$?; \
+	  cat $(TIMING_MODEL)/table.txt; exit $$status
+
+# The comparison must stop on a missing session file, a file cut short, a row that it cannot read,
+# a pin of the view that flat timing does not time and a pin that one session leaves out. The bad
+# inputs are made from the files of the last timing-model-check.
+TIMING_MODEL_FAULTS = missing_file cut_short garbled_row untimed_pin missing_pin
+timing-model-faults:
+	@mkdir -p $(TIMING_MODEL)/faults; passed=0; failed=0; \
+	for file in $(TIMING_MODEL_FILES); do \
+	  [ -f $$file ] || { echo "timing model faults: no $$file, run timing-model-check first"; exit 1; }; done; \
+	for fault in $(TIMING_MODEL_FAULTS); do \
+	  dir=$(TIMING_MODEL)/faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  model=$(TIMING_MODEL)/model_slow.tsv; flat=$(TIMING_MODEL)/flat_slow.tsv; \
+	  case $$fault in \
+	  missing_file) flat=$$dir/flat_slow.tsv; expected="cannot read";; \
+	  cut_short) flat=$$dir/flat_slow.tsv; expected="cut short"; sed '$$d' $(TIMING_MODEL)/flat_slow.tsv > $$flat;; \
+	  garbled_row) flat=$$dir/flat_slow.tsv; expected="is no number"; \
+	    awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && !done { $$4 = $$4 " ns"; done = 1 } { print }' \
+	      $(TIMING_MODEL)/flat_slow.tsv > $$flat;; \
+	  untimed_pin|missing_pin) flat=$$dir/flat_slow.tsv; \
+	    worst=$$(awk -F'\t' '$$1 == "slack" { print $$4 "\t" $$2 }' $$model | sort -g | head -1 | cut -f2); \
+	    if [ $$fault = untimed_pin ]; then expected="no flat path through"; \
+	      awk -F'\t' -v pin="$$worst" 'BEGIN { OFS = "\t" } $$2 == pin { print "untimed", $$2, $$3; next } { print }' \
+	        $(TIMING_MODEL)/flat_slow.tsv > $$flat; \
+	    else expected="list different partition pins"; grep -v -F "	$$worst	" $(TIMING_MODEL)/flat_slow.tsv > $$flat; fi;; \
+	  esac; \
+	  if python3 scripts/timing_model.py $$model $$flat $(TIMING_MODEL)/model_fast.tsv $(TIMING_MODEL)/flat_fast.tsv \
+	    > $$dir/check.log 2>&1; then echo "fault $$fault: the comparison passed"; failed=$$((failed + 1)); \
+	  elif grep -q "^timing model: .*$$expected" $$dir/check.log; then \
+	    echo "fault $$fault: reported"; passed=$$((passed + 1)); \
+	  else echo "fault $$fault: failed for another reason, see $$dir/check.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "timing model faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # The rules generator must stop on a rules file that it cannot read
 RULES_FAULTS = cut_short short_row unknown_table
 rules-faults:
@@ -469,12 +529,14 @@ $(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flo
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
 
-# Pictures of the placed levels and of the routed top
-images: $(LANE)/dte_lane.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png
+# Pictures of the placed and the routed levels
+images: $(LANE)/dte_lane.png $(LANE)/dte_lane_routed.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png
 draw = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$@ ADDITIONAL_LEFS="$(2)" \
   $(OPENROAD) -exit -no_init flow/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 $(LANE)/dte_lane.png: $(LANE)/3_place.odb flow/image.tcl
 	$(call draw,$(LANE)/3_place.def,$(LANE_LEFS))
+$(LANE)/dte_lane_routed.png: $(LANE)/6_final.odb flow/image.tcl
+	$(call draw,$(LANE)/6_final.def,$(LANE_LEFS))
 $(TOP)/dte_top.png: $(TOP)/3_place.odb flow/image.tcl
 	$(call draw,$(TOP)/3_place.def,$(TOP_LEFS))
 $(TOP)/dte_top_routed.png: $(TOP)/6_final.odb flow/image.tcl

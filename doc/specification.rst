@@ -540,6 +540,14 @@ orientation N, so that their pins face the logic band below. The receiver and el
 west end, the path engine under banks 1 and 2, and the path sum with the ``seg_`` and ``sum_`` pins at the
 east end.
 
+.. image:: images/dte_lane_routed.png
+   :width: 800
+
+The picture is the routed partition, north up, with the four banks along the north edge and the cells
+shown by their placement density. It is a generated file, drawn by ``make images`` from the final DEF of
+the partition signed off at commit 4edfea7 and copied here, so it must be drawn and copied again after a
+new layout.
+
 The east strip holds the deskew controller beside the partitions' east edges at mid height, the combiner
 against the east pins at mid height, and the two table SRAMs with the segment loader and APB bridge toward
 the south, near the APB pins. The lane clock pins sit at the west end of the south edge, and each lane clock

@@ -321,3 +321,14 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 207,550
+   * - :doc:`r14_timing_model`
+     - adf9153
+     - both, view and flat
+     - partition view against flat timing at the boundary: within 0.005 ns
+     - not recorded
+     - +4.795 (boundary pins)
+     -
+     - +0.271 (boundary pins)
+     - not run
+     - not run
+     - not recorded

@@ -1,0 +1,323 @@
+Integration
+===========
+
+``dte_top`` goes into the chip as one hard block. It holds four placements of the hardened lane partition
+``dte_lane`` (``u_lane0`` to ``u_lane3``, lane 0 to the south), the east strip with the deskew
+controller, the loader and its two table SRAMs, the combiner and the APB3 port, and its own clock trees,
+port buffers and power grid. The die is 4656.96 x 2328.48 um. This page gives what the chip must provide
+at the block's edge and what the block's views assume. The figures come from the clean run at commit
+4edfea7 (run record Clean full run) unless another run is named.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels under ``build/views/dte_top/`` and
+``build/views/dte_lane/``. The chip needs the top's views. The partition's views are what the top was
+built and signed off on, and they are handed over so that the top's own timing can be repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - how it is made
+   * - ``dte_top.gds``
+     - streamed from the final DEF, with the cells' and SRAMs' own GDS and the routed partition's GDS
+       merged in
+   * - ``dte_top.lef``
+     - abstract of the routed top, with the occupied layers blocked
+   * - ``dte_top_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - timing model of the routed top, one session for each corner on that corner's extraction
+       (see Timing model below)
+   * - ``dte_top_slow.spef``, ``_fast.spef``, ``_typ.spef``
+     - extracted parasitics of the top's own wires at each corner
+   * - ``dte_top.v``
+     - routed netlist, with ``u_laneN`` as instances of ``dte_lane``
+   * - ``dte_top_func.sdc``, ``dte_top_shift.sdc``
+     - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
+       register clock pin whose mean arrival it counts from
+
+``make handoff`` collects these views together with the reports of flat timing and a manifest of the
+files. Every view is made again whenever the layout it comes from changes, so the views must be taken
+from one build.
+
+Pins and budgets
+----------------
+
+Lanes enter on the west edge, the output streams leave on the east edge, and APB, clocks, resets and test
+ports sit on the south edge. The budgets are those of the top's SDC (Timing constraints). An input delay
+is the latest or earliest time after the reference edge at which the chip may change the pin, and an
+output delay is the time that the chip needs after the pin. Every input is timed as driven by
+``sg13g2_buf_2`` and every output as loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 22 12 12 12
+
+   * - edge
+     - pins
+     - reference
+     - max (ns)
+     - min (ns)
+     - period (ns)
+   * - west
+     - ``laneN_data[15:0]``, ``laneN_marker`` (inputs)
+     - ``lane_clkN`` at its pin
+     - 7.3
+     - 1.0
+     - 16.276
+   * - east
+     - ``txN_data[31:0]``, ``txN_strobe`` (outputs)
+     - mean ``core_clk`` arrival at the port registers
+     - 3.3
+     - 0.0
+     - 8.138
+   * - south
+     - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]`` (inputs)
+     - mean ``pclk`` arrival
+     - 10.0
+     - 0.0
+     - 20.0
+   * - south
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` (outputs)
+     - mean ``pclk`` arrival
+     - 10.0
+     - 0.0
+     - 20.0
+   * - south
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - mean arrival of the chain's clock
+     - 4.0
+     - 0.0
+     - that of the clock
+   * - south
+     - ``core_rst_n``, ``lane_rst_n0`` to ``lane_rst_n3``, ``presetn``
+     - asynchronous
+     - 6.0 from the pin
+     -
+     -
+   * - south
+     - ``scan_en``, ``test_mode``
+     - static
+     -
+     -
+     -
+   * - south
+     - ``core_clk``, ``lane_clk0`` to ``lane_clk3``, ``pclk``
+     - clock pins
+     -
+     -
+     -
+
+The setup uncertainty is 3% of each period (0.244 ns on ``core_clk``, 0.488 ns on the lane clocks and
+0.6 ns on ``pclk``) and the hold uncertainty is 0.05 ns. The reset bound of 6.0 ns from the pin is shared
+with the partitions, which take 4.8 ns behind their own reset pins and leave the top 1.2 ns of wire to
+them. It is taken without clock latency and with no removal check, because the resets are released
+through synchronizers.
+
+Inside the block, every ``dte_lane`` pin except the clocks, resets, ``scan_en``, ``test_mode`` and the
+scan chains is registered on both sides. The partition's ``core_clk`` pins on its east edge count 6.9 ns
+maximum and 0.0 ns minimum, and its lane inputs on the west edge 7.7 ns and 0.0 ns against ``lane_clk``
+at its own pin (Timing constraints, section Partition port budgets). These concern the chip only if the
+top is rebuilt.
+
+Clocks
+------
+
+All five clocks are asynchronous to each other and enter on the south edge. The block builds its own trees
+from its pins, so the chip delivers each clock to one pin and does not balance it against the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - pin
+     - frequency
+     - inside the block (flat timing, slow corner)
+   * - ``core_clk``
+     - 122.88 MHz
+     - 0.80 to 0.83 ns to the partition pins and 1.86 ns inside, 2.77 ns in all against the limit of
+       5.1 ns, and a skew with OCV of 0.550 ns against 0.8 ns
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 61.44 MHz
+     - 0.75 to 0.84 ns up the west margin, then 1.22 ns inside against 2.7 ns, and a skew with OCV
+       of 0.259 ns against 0.5 ns
+   * - ``pclk``
+     - 50 MHz
+     - the APB bridge's tree only
+   * - all, in ``shift``
+     - 25 MHz
+     - every clock timed together
+
+The jitter and any other error of the chip's clocks at these pins must fit in the uncertainties above.
+The output and APB budgets count from the mean arrival at the block's port registers, so the chip must add
+the block's insertion to its own when it times those ports. The block's Liberty view does this by itself,
+because its arcs start at the clock pin and include the tree.
+
+In the shift mode ``core_clk`` and every lane clock must reach their pins together. The top delays each
+lane clock to meet ``core_clk`` at the partition pins on the assumption that both leave their pins at the
+same time. Each partition is padded for ``core_clk`` from 0.4 ns before to 0.4 ns after its lane clock,
+and the block itself uses -0.11 to 0.13 ns of that at the slow corner (Timing constraints, section Flat
+timing). The chip's own skew between ``core_clk`` and any ``lane_clkN`` at the pins must therefore stay
+below 0.27 ns in the shift mode, or hold on the crossings inside the partitions can fail. In the
+functional mode the clocks have no relation and need no alignment.
+
+Resets
+------
+
+Every reset is asserted asynchronously in its own domain and released through a synchronizer there.
+Domains on the other side of a crossing get synchronized copies. The specification sets no order between
+the three resets, and each acts alone as below (specification, section Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - reset
+     - minimum
+     - effect
+   * - ``core_rst_n``
+     - 200 ns
+     - every ``core_clk`` flip-flop, the register file included, and through copies each lane's receiver
+       and write side and the APB bridge's ``pclk`` side, which answers every access with PSLVERR until
+       the core reset has ended
+   * - ``lane_rst_nN``
+     - 100 ns
+     - lane N's receiver and write side, and through a copy its read side. The other lanes keep running.
+   * - ``presetn``
+     - 200 ns
+     - the APB slave and, through a copy, the core side of the handshake. Registers keep their values.
+
+Each minimum covers four cycles of the slowest clock that holds a copy of the reset, plus the
+synchronizer, so those clocks must run while the reset is low. After ``lane_rst_nN`` rises the receiver
+takes words from the fifth lane clock edge, so a marker in the first four lane cycles is lost and the
+lane frames on the next one. Software should wait for ``core_rst_n`` to end before its first APB access.
+
+Test
+----
+
+The block has full scan on ``sg13g2_sdfrbpq_1`` and clock gates with a test enable. Each of the ten
+chains stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+   * - 0, 2, 4, 6
+     - ``core_clk``, through ``u_lane0`` to ``u_lane3``
+     - 2,120 each
+   * - 1, 3, 5, 7
+     - ``lane_clk0`` to ``lane_clk3``, through the same partitions
+     - 590 each
+   * - 8
+     - ``core_clk``, the top's own
+     - 1,486
+   * - 9
+     - ``pclk``
+     - 89
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - behaviour
+   * - functional
+     - 0
+     - 0
+     - resets come from their synchronizers and clock gates follow their enables
+   * - shift
+     - 1
+     - 1
+     - chains shift at 25 MHz on every clock pin, resets come straight from their pins and the clock
+       gates are open
+
+Both inputs are static during a test and are held by case analysis in each mode's SDC. The chain
+lengths come from the stitching logs. Scan shift through every chain of the routed top has been simulated
+(``make signoff``), and a chain one flip-flop short fails there.
+
+Supply
+------
+
+The top's grid ends in TopMetal2 straps that run across the die and are joined to the TopMetal1 supply
+pins of each partition. The straps are fed at their ends on the west and east die edges, and the chip
+must connect both ends of every strap, 152 pin shapes of VDD and 156 of VSS. Sign-off's static IR
+analysis takes ideal supplies at exactly these shapes.
+
+The block's budget for static IR drop is 3% of each rail, 2% inside a partition and 1% at the top,
+counted from the strap ends. The chip's own grid must bring the supply to the strap ends with whatever
+drop the chip's budget leaves after those 3%. The measured worst drop is 0.036% in the partition and
+0.26% at the top (3.17 mV on VDD in ``u_lane2``), for 177.5 mW of the whole block.
+
+Timing model
+------------
+
+Each Liberty view is written from the routed level with its functional sign-off SDC, one session a
+corner on that corner's extraction. The clocks are propagated, so every arc includes the level's own
+clock tree. ``set_driving_cell`` is taken out of the SDC for the views, because it would put the slow
+library's driver into the arcs of every corner. The input arcs are therefore tables over the input
+transition, and the output arcs tables over the load (from 0.014 pF to 0.6 pF in the partition's view).
+The chip should keep its drive and load near those of the budgets (``sg13g2_buf_2`` and 20 fF) at pins
+that are close to their limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times the extracted value
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - as extracted
+
+The views model the functional mode alone. The SDC adds 5% early and late derates on cells and nets.
+
+We checked the partition's view against flat timing, where each ``u_laneN`` is its full routed netlist
+with its parasitics, on every one of the 716 data pins of the four partitions, setup at slow and hold at
+fast (``make timing-model-check``, run record Partition timing view against flat timing). The largest
+difference, view less flat, is -0.0050 ns, on a hold path out of ``u_lane0/dsk_fill[0]``, and the view
+is never more than 3.9 ps optimistic. The top's own view was not compared in this way.
+
+What was not checked
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - reason
+   * - the top's Liberty view against the top's netlist
+     - no level above the top exists here to time it in. The partition's view, made by the same steps, was
+       compared.
+   * - timing through the views in the shift mode
+     - the views are written in the functional mode only. Flat timing covers the shift mode inside the
+       block.
+   * - the capture cycle (``scan_en`` at 0, ``test_mode`` at 1)
+     - it has no sign-off mode. Only the flow's own SDC, which leaves both inputs free, times it.
+   * - the partition's view at the typical corner, and setup at fast or hold at slow
+     - the comparison covers the corners where each check is tightest
+   * - the reset, clock and scan pins of the partition in that comparison
+     - their paths belong to the reset bounds and the clock plan, which flat timing checks
+   * - skew between ``core_clk`` and the lane clocks at the block's pins
+     - the chip's clock network is not part of this project
+   * - the chip's IR drop up to the strap ends
+     - the chip's grid is not part of this project
+   * - scan shift with cell delays
+     - the scan benches run without them
+   * - the kit's extra DRC rules at the top
+     - a release run at this size leaves them out
