@@ -644,7 +644,7 @@ ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorpl
 
 # The project's own checks of the routed levels, which the sign-off command does not make
 signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorplan-routed check-floorplan-top-faults \
-  flat-timing flat-faults correlation correlation-faults
+  flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks. Each level's run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending.
