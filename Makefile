@@ -648,9 +648,10 @@ signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorpl
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks. Each level's run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending.
+# RELEASE=1 holds both runs to the release bars, where nothing may be open.
 signoff: all
-	signoff run signoff/dte_lane.toml --out $(BUILD)/signoff/dte_lane
-	signoff run signoff/dte_top.toml --out $(BUILD)/signoff/dte_top
+	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_lane
+	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_top
 	$(MAKE) signoff-scripts
 
 clean:
