@@ -537,11 +537,12 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Sign-off checks that need no layout, at both levels, each in a folder of its own
+# Sign-off checks that need no layout, at both levels, each in a folder of its own. Only the top
+# lists faults, and those need the sources alone.
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
-	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
+	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION),faults --out $(BUILD)/signoff/dte_top.function
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v

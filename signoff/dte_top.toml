@@ -129,3 +129,8 @@ scheme = "other"
 from = ["core_rst_n", "presetn", "lane_rst_n*"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset pins bypass the synchronizers, so scan controls every reset"
+
+# Faults
+[[fault]]
+patch = "tests/faults/tx_output_stage.patch"
+fails = "bench"

@@ -6,6 +6,10 @@ module dte_tb;
 
   localparam int INTERP_ORDER = 2;
   localparam int FIRST_STROBE_CYCLES = 12 + INTERP_ORDER;
+  localparam int LATENCY_CYCLES = FIRST_STROBE_CYCLES + 4;
+  // Core reset ends at the second core_clk edge that sees core_rst_n high, where the reset
+  // synchronizer releases, and tick t is the edge 4 t cycles after that.
+  localparam int RESET_RELEASE_EDGES = 2;
   localparam int SAMPLES = 8192;
   localparam int DELIVERED_DEPTH = 4096;
   localparam int SUM_DEPTH = 128;
@@ -41,6 +45,7 @@ module dte_tb;
   localparam int KIND_STROBE = 0;
   localparam int KIND_END = 1;
   localparam int KIND_RESET = 2;
+  localparam int KIND_RESET_END = 3;
 
   // Ports
 
@@ -132,6 +137,14 @@ module dte_tb;
     if (error_count == 0 && compared == 0) begin
       $display("ERROR: the run compared no output sample");
       error_count++;
+    end
+    if (latency_count == 0) begin
+      $display("ERROR: no release reached the strobe of its marker sample, so no latency was measured");
+      error_count++;
+    end else begin
+      $display("latency measured at %0d of %0d releases", latency_count, release_count);
+      $display("FIGURE latency_cycles %0d", latency_largest);
+      $display("FIGURE latency_releases %0d", latency_count);
     end
     $display("compared %0d output samples, %0d errors", compared, error_count);
     if (error_count == 0) begin
@@ -360,9 +373,22 @@ module dte_tb;
   longint      apb_setup_cycle;
   longint      apb_done_cycle;
 
+  // A TICK_COUNT read must fall between the counts of the tick grid at the ends of its access.
+  function automatic longint ticks_at(longint cycle);
+    return cycle < reset_end_cycle + 4 ? 0 : (cycle - reset_end_cycle) / 4;
+  endfunction
+
+  function automatic void check_tick_count(logic [31:0] value, longint from_cycle, longint until_cycle);
+    if (longint'(value) < ticks_at(from_cycle - 1) || longint'(value) > ticks_at(until_cycle))
+      fail($sformatf("TICK_COUNT reads %0d in cycles %0d to %0d, the ticks from the end of core reset are %0d to %0d",
+                     value, from_cycle, until_cycle, ticks_at(from_cycle - 1), ticks_at(until_cycle)));
+  endfunction
+
   initial begin : apb_master
-    int slot;
-    int waited;
+    int     slot;
+    int     waited;
+    longint access_from;
+    longint access_reset_end;
     forever begin
       wait (apb_request[0] || apb_request[1]);
       slot = apb_request[0] ? 0 : 1;
@@ -378,6 +404,8 @@ module dte_tb;
       pwdata = apb_request_data[slot];
       psel = 1;
       penable = 0;
+      access_from = core_cycle;
+      access_reset_end = reset_end_valid ? reset_end_cycle : -1;
       if (slot == 0)
         apb_setup_cycle = core_cycle;
       @(posedge pclk);
@@ -404,6 +432,9 @@ module dte_tb;
         @(posedge pclk);
       if (slot == 0)
         apb_done_cycle = core_cycle;
+      if (apb_result_completed[slot] && !apb_result_error[slot] && !apb_request_write[slot]
+          && apb_request_address[slot] == REG_TICK_COUNT && reset_end_valid && access_reset_end == reset_end_cycle)
+        check_tick_count(apb_result_data[slot], access_from, core_cycle);
       #1;
       psel = 0;
       penable = 0;
@@ -524,11 +555,30 @@ module dte_tb;
     end
   end
 
+  longint reset_end_cycle = 0;
+  bit     reset_end_valid = 0;
+
   always @(negedge core_rst_n) begin
     observed_t entry;
     monitor_in_burst = 0;
+    reset_end_valid = 0;
     entry.kind = 2'(KIND_RESET);
     entry.cycle = 64'(core_cycle);
+    entry.data = '0;
+    observed.push_back(entry);
+  end
+
+  // End of core reset
+  always @(posedge core_rst_n) begin
+    observed_t entry;
+    longint    edges;
+    edges = core_edges_before($realtime);
+    if (core_edges_before($realtime + 0.001) != edges)
+      fail("core_rst_n rises on a core_clk edge, so the end of core reset is not known");
+    reset_end_cycle = edges + RESET_RELEASE_EDGES;
+    reset_end_valid = 1;
+    entry.kind = 2'(KIND_RESET_END);
+    entry.cycle = 64'(reset_end_cycle);
     entry.data = '0;
     observed.push_back(entry);
   end
@@ -536,8 +586,7 @@ module dte_tb;
   // Releases, windows and route around the engine
 
   bit          grid_valid;
-  longint      grid_cycle;
-  longint      grid_tick;
+  longint      tick_origin;
   bit          burst_active;
   longint      burst_tick;
   longint      release_tick;
@@ -551,8 +600,9 @@ module dte_tb;
   longint      lane_first [4];
   bit          checker_busy = 0;
   bit          skip_to_reset = 0;
-  longint      first_release_cycle;
-  longint      marker_strobe_cycle;
+  longint      latency_first;
+  longint      latency_largest;
+  longint      latency_count = 0;
 
   logic [3:0]  enabled_view;
   logic [3:0]  combine_on;
@@ -616,11 +666,29 @@ module dte_tb;
   endfunction
 
   function automatic longint tick_now();
-    return grid_tick + (core_cycle - (grid_cycle - FIRST_STROBE_CYCLES)) / 4;
+    return (core_cycle - tick_origin) / 4;
   endfunction
 
   function automatic longint tick_edge_cycle(longint tick_number);
-    return grid_cycle - FIRST_STROBE_CYCLES + 4 * (tick_number - grid_tick);
+    return tick_origin + 4 * tick_number;
+  endfunction
+
+  // Release latency, from the release tick edge to the strobe of tick R + 1, the first whose taps
+  // of a path at zero delay hold the marker sample
+  function automatic void record_latency(longint cycles);
+    if (latency_count == 0) begin
+      latency_first = cycles;
+      latency_largest = cycles;
+      if (cycles != LATENCY_CYCLES)
+        fail($sformatf("release at tick %0d: latency %0d cycles, the specification's schedule gives %0d",
+                       release_tick, cycles, LATENCY_CYCLES));
+    end else if (cycles != latency_first) begin
+      fail($sformatf("release at tick %0d: latency %0d cycles, the first release of the run had %0d",
+                     release_tick, cycles, latency_first));
+    end
+    if (cycles > latency_largest)
+      latency_largest = cycles;
+    latency_count++;
   endfunction
 
   // One model tick
@@ -727,23 +795,14 @@ module dte_tb;
       skip_to_reset = 1;
       return;
     end
-    if (grid_valid) begin
-      if ((cycle - grid_cycle) % 4 != 0)
-        fail($sformatf("first strobe of a release at cycle %0d is off the tick grid of the first release", cycle));
-      first_tick = grid_tick + (cycle - grid_cycle) / 4;
-      if (first_tick != longint'(release_value))
-        fail($sformatf("first strobe carries tick %0d by the latency of the first release, RELEASE_TICK is %0d",
-                       first_tick, release_value));
-    end else begin
-      grid_valid = 1;
-      grid_cycle = cycle;
-      grid_tick = longint'(release_value);
-      first_tick = grid_tick;
-      first_release_cycle = cycle;
-    end
+    first_tick = longint'(release_value);
+    release_edge_cycle = tick_edge_cycle(first_tick);
+    if (cycle - release_edge_cycle != FIRST_STROBE_CYCLES)
+      fail($sformatf("release at tick %0d: first strobe %0d cycles after its tick edge, not %0d", first_tick,
+                     cycle - release_edge_cycle, FIRST_STROBE_CYCLES));
+    grid_valid = 1;
     model_advance_to(first_tick - 1);
     release_tick = first_tick;
-    release_edge_cycle = cycle - FIRST_STROBE_CYCLES;
     release_count++;
     releases_in_epoch++;
     burst_active = 1;
@@ -980,8 +1039,8 @@ module dte_tb;
       fail($sformatf("strobes go on at tick %0d, a realignment was due by tick %0d", tick_number, realign_until));
       realign_from = -1;
     end
-    if (tick_number == release_tick + 1 && releases_in_epoch == 1)
-      marker_strobe_cycle = longint'(entry.cycle);
+    if (tick_number == release_tick + 1)
+      record_latency(longint'(entry.cycle) - release_edge_cycle);
     compare_tick(tick_number, entry.data);
   endtask
 
@@ -1023,6 +1082,8 @@ module dte_tb;
         if (int'(entry.kind) == KIND_RESET) begin
           skip_to_reset = 0;
           reset_tracking();
+        end else if (int'(entry.kind) == KIND_RESET_END) begin
+          tick_origin = longint'(entry.cycle);
         end else if (skip_to_reset) begin
           continue;
         end else if (int'(entry.kind) == KIND_END) begin
@@ -1552,15 +1613,10 @@ module dte_tb;
 
   task automatic run_workload();
     int     skews [4];
-    longint latency;
     skews = '{1, 0, 2, 1};
     bring_up("workload", "random", 29184, 16'h9C63, 4'hF, skews);
     wait_ticks(8);
     checker_drain();
-    latency = marker_strobe_cycle - first_release_cycle + FIRST_STROBE_CYCLES;
-    if (marker_strobe_cycle != first_release_cycle + 4)
-      fail($sformatf("the marker sample strobe comes %0d cycles after the first strobe, not 4",
-                     marker_strobe_cycle - first_release_cycle));
     if (sum_ring_i[(release_tick + 1) % SUM_DEPTH][0] == 0 && sum_ring_q[(release_tick + 1) % SUM_DEPTH][0] == 0)
       fail("the marker sample does not reach the output one strobe after the first");
     wait_ticks(1800);
@@ -1571,7 +1627,6 @@ module dte_tb;
     checker_drain();
     $display("FIGURE cycles_per_sample %0.3f",
              real'(longest_last_cycle - longest_first_cycle) / real'(longest_strobes - 1));
-    $display("FIGURE latency_cycles %0d", latency);
   endtask
 
   // Each reset alone
