@@ -115,7 +115,8 @@
       "+test=limits",
       "+test=apb",
       "+test=fullscale",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=special"
     ]
   },
   "spec": "doc/specification.rst",

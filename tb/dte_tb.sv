@@ -69,6 +69,7 @@ module dte_tb;
   wire         pready;
   wire         pslverr;
   wire  [9:0]  scan_out;
+  logic        test_mode = 0;
 
   dte_top dut (
     .core_clk    (core_clk),
@@ -108,7 +109,7 @@ module dte_tb;
     .apb_pready  (pready),
     .apb_pslverr (pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (10'd0),
     .scan_out    (scan_out)
   );
@@ -190,10 +191,12 @@ module dte_tb;
     end
   end
 
+  real pclk_half = 10.0;
+
   initial begin
     pclk = 0;
     forever begin
-      #10.0;
+      #(pclk_half);
       pclk = ~pclk;
     end
   end
@@ -2441,6 +2444,179 @@ module dte_tb;
     check_errors(0, 0, "lanes");
   endtask
 
+  // Special cases
+
+  // Register access with test_mode high, where every reset comes straight from its pin
+  task automatic special_test_mode();
+    int  skews [4];
+    real phases [4];
+    skews = '{0, 0, 0, 0};
+    random_phases(phases);
+    test_mode = 1;
+    power_on(phases, skews);
+    read_expect(REG_ID, ID_VALUE, '1, "test mode");
+    write_ok(REG_ROUTE, 32'h1248);
+    read_expect(REG_ROUTE, 32'h1248, '1, "ROUTE in test mode");
+    write_ok(REG_START_TICK, 32'h0F0F_1234);
+    read_expect(REG_START_TICK, 32'h0F0F_1234, '1, "START_TICK in test mode");
+    test_mode = 0;
+  endtask
+
+  // A framing error on every lane that the lanes run leaves out
+  task automatic special_framing();
+    longint now;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == 1)
+        continue;
+      now = tick_now();
+      expect_leave(lane, now, now + 80, 0);
+      expect_realign(now, now + 90);
+      lane_slip[lane] = 1;
+      wait_release(400, $sformatf("after a framing error on lane %0d", lane));
+      wait_ticks(40);
+      check_errors(32'h100 << lane, 0, $sformatf("framing error on lane %0d", lane));
+    end
+  endtask
+
+  // One pair dropped on lane 1, then a reset of lane 1 alone. The dropped pair leaves the overflow
+  // toggle high, and its reset must not count as another full buffer.
+  task automatic special_full_then_reset();
+    int     skews [4];
+    real    phases [4];
+    longint leave_tick;
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = 0;
+      phases[lane] = lane_phase[lane];
+    end
+    skews[1] = -8;
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, "lane 1 ahead");
+    if (!released[1])
+      fail("lane 1 is not in the release that it leads");
+    lane_half[1] = lane_period * 0.4875;
+    predict_full(1, leave_tick);
+    expect_leave(1, leave_tick - 2, leave_tick + 3, 0);
+    expect_realign(leave_tick, leave_tick + 200);
+    wait_until_tick(leave_tick + 4);
+    restart_lane(1, phases[1], 0);
+    wait_release(500, "after lane 1 overflowed");
+    wait_ticks(30);
+    check_errors(32'h20, 32'h3202, "lane 1 full");
+
+    skews[1] = 0;
+    relock_lanes(4'h2, phases, skews);
+    wait_release(400, "lane 1 back after its reset");
+    wait_ticks(60);
+    check_errors(0, 32'h3202, "lane 1 reset after a full buffer");
+  endtask
+
+  // Releases at the end of the skew window, with lane 2 stopped and lane 0 relocked 1 to 3 samples
+  // late. The controller then reports the skew it measured at the last arrival, and the three delays
+  // put that arrival at both parities of the judgement count.
+  task automatic special_window_skew();
+    int     skews [4];
+    real    phases [4];
+    longint now;
+    now = tick_now();
+    expect_leave(2, now, now + 24, 0);
+    lane_clock_stop(2);
+    wait_ticks(200);
+    check_errors(32'h4, 0, "lane 2 stopped");
+    for (int late = 1; late <= 3; late++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        skews[lane] = 0;
+        phases[lane] = lane_phase[lane];
+      end
+      skews[0] = late;
+      relock_lanes(4'h1, phases, skews);
+      wait_release(400, $sformatf("lane 0 back %0d samples late while lane 2 is stopped", late));
+      if (released !== 4'b1011)
+        fail($sformatf("release with lane 2 stopped takes lanes %b", released));
+      check_skew(late - 1, late + 1, $sformatf("lane 0 %0d samples late, release at the end of the window", late));
+      wait_ticks(60);
+    end
+    now = tick_now();
+    expect_realign(now, now + 96);
+    lane_clock_start(2, 9.3, 0);
+    wait_release(400, "lane 2 back after its clock returned");
+    if (released !== 4'b1111)
+      fail($sformatf("release after lane 2 returned takes lanes %b", released));
+    wait_ticks(40);
+    check_errors(0, 32'h3407, "lane 2 back");
+  endtask
+
+  // More than 4,096 ticks after one release, which takes the history fill counter past its saturation
+  task automatic special_long_run();
+    int  skews [4];
+    real phases [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = 0;
+      phases[lane] = lane_phase[lane];
+    end
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, "before the long run");
+    wait_ticks(4200);
+    checker_drain();
+    check_errors(0, 0, "long run");
+  endtask
+
+  // Back-to-back accesses with pclk at four times its rate, so that each access starts while the
+  // acknowledge of the one before is still high on the pclk side
+  task automatic special_fast_pclk();
+    @(posedge pclk);
+    pclk_half = 2.5;
+    repeat (4)
+      @(posedge pclk);
+    for (int round = 0; round < 4; round++) begin
+      write_ok(REG_START_TICK, 32'h1357_0000 + 32'(round));
+      read_expect(REG_ID, ID_VALUE, '1, "ID with a fast pclk");
+      read_expect(REG_START_TICK, 32'h1357_0000 + 32'(round), '1, "START_TICK with a fast pclk");
+      read_expect(REG_ROUTE, 32'h8421, '1, "ROUTE with a fast pclk");
+    end
+    @(posedge pclk);
+    pclk_half = 10.0;
+    repeat (4)
+      @(posedge pclk);
+  endtask
+
+  // Lane 0 stopped just after the pair of a marker, so that it pops that marker last and then runs
+  // empty. The held marker is gone with the pop, and the other lanes must run on.
+  task automatic special_marker_last();
+    longint now;
+    real    phase;
+    phase = lane_phase[0];
+    wait_before_marker(0, 0);
+    repeat (3)
+      @(posedge lane_clock[0]);
+    now = tick_now();
+    expect_leave(0, now, now + 40, 0);
+    lane_clock_stop(0);
+    wait_ticks(200);
+    check_errors(32'h1, 0, "lane 0 stopped after a marker");
+    now = tick_now();
+    expect_realign(now, now + 96);
+    lane_clock_start(0, phase, 0);
+    wait_release(400, "lane 0 back after its clock returned");
+    if (released !== 4'b1111)
+      fail($sformatf("release after lane 0 returned takes lanes %b", released));
+    wait_ticks(40);
+    check_errors(0, 32'h3107, "lane 0 back");
+  endtask
+
+  task automatic run_special();
+    int skews [4];
+    special_test_mode();
+    skews = '{0, 1, 2, 0};
+    bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
+    special_fast_pclk();
+    wait_ticks(40);
+    special_marker_last();
+    special_framing();
+    special_full_then_reset();
+    special_window_skew();
+    special_long_run();
+  endtask
+
   task automatic run_test();
     if (test_name == "workload" || test_name == "segments" || test_name == "limits")
       load_case(test_name, "random");
@@ -2461,6 +2637,7 @@ module dte_tb;
       "apb": run_apb();
       "fullscale": run_fullscale();
       "lanes": run_lanes();
+      "special": run_special();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
