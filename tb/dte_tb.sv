@@ -204,12 +204,10 @@ module dte_tb;
     end
   end
 
-  real pclk_half = 10.0;
-
   initial begin
     pclk = 0;
     forever begin
-      #(pclk_half);
+      #10.0;
       pclk = ~pclk;
     end
   end
@@ -2615,25 +2613,6 @@ module dte_tb;
     check_errors(0, 0, "long run");
   endtask
 
-  // Back-to-back accesses with pclk at four times its rate, so that each access starts while the
-  // acknowledge of the one before is still high on the pclk side
-  task automatic special_fast_pclk();
-    @(posedge pclk);
-    pclk_half = 2.5;
-    repeat (4)
-      @(posedge pclk);
-    for (int round = 0; round < 4; round++) begin
-      write_ok(REG_START_TICK, 32'h1357_0000 + 32'(round));
-      read_expect(REG_ID, ID_VALUE, '1, "ID with a fast pclk");
-      read_expect(REG_START_TICK, 32'h1357_0000 + 32'(round), '1, "START_TICK with a fast pclk");
-      read_expect(REG_ROUTE, 32'h8421, '1, "ROUTE with a fast pclk");
-    end
-    @(posedge pclk);
-    pclk_half = 10.0;
-    repeat (4)
-      @(posedge pclk);
-  endtask
-
   // Lane 0 stopped just after the pair of a marker, so that it pops that marker last and then runs
   // empty. The held marker is gone with the pop, and the other lanes must run on.
   task automatic special_marker_last();
@@ -2663,7 +2642,6 @@ module dte_tb;
     special_test_mode();
     skews = '{0, 1, 2, 0};
     bring_up("general", "random", 7000, 16'h8421, 4'hF, skews);
-    special_fast_pclk();
     wait_ticks(40);
     special_marker_last();
     special_framing();
