@@ -332,3 +332,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - not run
      - not run
      - not recorded
+   * - :doc:`r15_release_bars`
+     - adf9153
+     - dte_lane
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - 27,128
+     - +0.055
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 402,140
+   * - :doc:`r15_release_bars`
+     - adf9153
+     - dte_top
+     - whole sign-off with the release bars: SIGNOFF PASS
+     - 13,365
+     - +0.203
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 207,550
