@@ -1,6 +1,7 @@
 name,figure,value
 dte_lane,bench_cycles_per_sample,4
 dte_lane,bench_latency_cycles,18
+dte_lane,bench_latency_releases,1
 dte_lane,cell_area_um2,402138
 dte_lane,core_area_um2,1.89593e+06
 dte_lane,die_area_um2,1.95913e+06
@@ -16,6 +17,7 @@ dte_lane,timed_endpoints,13544
 dte_lane,wire_length_um,1.56476e+06
 dte_top,bench_cycles_per_sample,4
 dte_top,bench_latency_cycles,18
+dte_top,bench_latency_releases,1
 dte_top,cell_area_um2,207547
 dte_top,core_area_um2,1.07377e+07
 dte_top,die_area_um2,1.08436e+07
