@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by engineers who had no part in w
 concrete cases through it and reported only faults that they could show. A second review of the plan
 added cases 14 to 18. Each row gives the failing case, how bad it was, what changed, and the test or run
 that covers it. A row stays open until that test or run has landed and passes. Bench runs
-were last run in the whole sign-off runs of both levels (runs/r13), all ten passing at both levels.
+were last run in the whole sign-off runs of both levels of release 1.0 (runs/r16), all eleven passing
+at both levels. Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same.
 
 .. list-table::
    :header-rows: 1

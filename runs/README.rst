@@ -354,3 +354,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 207,550
+   * - :doc:`r16_release_1_0`
+     - 1932de7
+     - dte_lane
+     - release 1.0, clean checkout, release bars: SIGNOFF PASS
+     - 27,128
+     - +0.055
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 402,140
+   * - :doc:`r16_release_1_0`
+     - 1932de7
+     - dte_top
+     - release 1.0, clean checkout, release bars: SIGNOFF PASS
+     - 13,365
+     - +0.203
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 207,550
