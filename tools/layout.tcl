@@ -23,3 +23,28 @@ proc extract_for_timing {rules} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# The design takes on a new netlist: cells that still serve stay, new ones are placed nearby but
+# not legally. Returns the number of nets with other pins.
+proc take_netlist {netlist} {
+  update_netlist $netlist
+}
+
+# Setup repair of an ECO on extracted wires: cells are sized and buffered where they stand, and
+# hold is left alone
+proc repair_setup_on_extracted_wires {setup_margin rules {moves {}}} {
+  set_extraction_rules_file $rules
+  set options {-skip_pin_swap -skip_cell_moves -skip_gate_cloning}
+  if {[llength $moves]} {
+    lappend options -sequence [join $moves ,]
+  }
+  repair_routed_timing -setup_margin $setup_margin -skip_hold -repair_args $options \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# Hold repair of an ECO on extracted wires
+proc repair_hold_on_extracted_wires {hold_margin rules} {
+  set_extraction_rules_file $rules
+  repair_routed_timing -hold_margin $hold_margin -repair_args {-skip_pin_swap -skip_cell_moves} \
+    -extract_args [list -ext_model_file $rules]
+}
