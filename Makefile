@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
-.PHONY: all FORCE views handoff lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff eco-src eco-synth eco-route eco-final eco-gds lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
@@ -495,6 +495,76 @@ rules-faults:
 	  else echo "fault $$fault: reported"; passed=$$((passed + 1)); fi; \
 	done; \
 	echo "rules faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Release 1.1: the top's functional ECO
+# The RTL and bench changes are patches under eco/, applied to a copy of rtl/ and tb/ under the build
+# folder; rtl/ and tb/ stay as released. The patched copy is synthesized with the top's script and
+# settings, and that netlist is the reference of the ECO.
+ECO = $(BUILD)/dte_top_eco1
+ECO_SRC = $(ECO)/src
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_TB = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(wildcard tb/*.sv))
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+
+eco-src: $(ECO_SRC)/patched
+$(eval $(call hash_rule,$(ECO_SRC)/patched.hash,$(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES),))
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.hash
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+$(ECO_RTL) $(ECO_TB): $(ECO_SRC)/patched ;
+
+eco-synth: $(ECO)/1_synth.v
+$(eval $(call hash_rule,$(ECO)/1_synth.hash,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
+$(ECO)/1_synth.v: $(ECO)/1_synth.hash
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	export DESIGN_NAME=dte_top RESULTS_DIR=$(ECO) REPORTS_DIR=$(ECO)/reports SDC_FILE=$(TOP_SDC) \
+	  LIB_FILES="$(TOP_SYNTH_LIBS)" RTL_FILES="$(ECO_RTL)" BLACKBOXES="dte_lane"; \
+	  $(call run_synthesis,$(ECO),$(ECO)/logs/1_synth.log)
+
+# The ECO on release 1.0's routed top before fill: the start's scan order, the target netlist with
+# the start's scan, then the ECO stage, whose routed database the top's final stage fills and checks
+ECO_FLOW = $(TOP_FLOW) flow/eco/settings.tcl
+eco_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(ECO) REPORTS_DIR=$(ECO)/reports SDC_FILE=$(TOP_SDC) \
+  ADDITIONAL_LEFS="$(TOP_LEFS)" START_ODB=$(TOP)/5_2_route.odb SCAN_ORDER=$(ECO)/scan_order.tsv \
+  ECO_NETLIST=$(ECO)/1_synth.v ECO_TARGET=$(ECO)/target.v
+
+eco-route: $(ECO)/5_2_route.odb
+eco-final: $(ECO)/6_final.odb
+eco-gds: $(ECO)/6_final.gds
+
+$(eval $(call hash_rule,$(ECO)/scan_order.hash,$(TOP)/5_2_route.odb $(ECO_FLOW) flow/eco/scan_order.tcl \
+  $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION)))
+$(ECO)/scan_order.tsv: $(ECO)/scan_order.hash
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/eco/scan_order.tcl,$(ECO)/logs/5_3_scan_order.log)
+
+$(eval $(call hash_rule,$(ECO)/target.hash,$(ECO)/1_synth.v $(ECO)/scan_order.tsv $(ECO_FLOW) flow/scan_swap.tcl \
+  flow/eco/target.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(ECO)/target.v: $(ECO)/target.hash
+	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/eco/target.tcl,$(ECO)/logs/5_3_target.log)
+
+$(eval $(call hash_rule,$(ECO)/5_2_route.hash,$(TOP)/5_2_route.odb $(ECO)/target.v $(TOP_SDC) $(ECO_FLOW) \
+  flow/eco/eco.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(ECO)/5_2_route.odb: $(ECO)/5_2_route.hash
+	$(eco_env) $(top_corners) $(corner_rules); $(call run_layout,flow/eco/eco.tcl,$(ECO)/logs/5_3_eco.log)
+
+$(eval $(call hash_rule,$(ECO)/6_final.hash,$(ECO)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl \
+  $(TOP_LEFS) $(TOP_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+$(ECO)/6_final.odb: $(ECO)/6_final.hash
+	$(eco_env) $(top_corners) $(corner_rules); $(call run_layout,flow/final.tcl,$(ECO)/logs/6_final.log)
+$(ECO)/6_final.v $(ECO)/6_final.def: $(ECO)/6_final.odb ;
+
+$(eval $(call hash_rule,$(ECO)/6_final_gds.hash,$(ECO)/6_final.odb $(LANE)/6_final.gds flow/gds.py $(LAYOUT_TECH) \
+  $(LAYOUT_MAP) $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
+$(ECO)/6_final.gds: $(ECO)/6_final_gds.hash
+	$(call stream,$(ECO),dte_top,$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
+
+$(ECO)/6_final_%.spef: $(ECO)/6_final.odb $(RULES)/%.rules flow/spef.tcl
+	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
+	  $(call run_layout,flow/spef.tcl,$(ECO)/logs/7_spef_$*.log)
 
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF of each corner, netlist, and the SDC of both
 # modes with the routed level's clock-arrival references written out
