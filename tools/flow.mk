@@ -63,19 +63,25 @@ tools-check:
 	@missing=; for tool in $(TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
 
-# Four-state reset check in the simulator, which must also fail on its bad input
+# Four-state reset check in the simulator, which must also fail on its bad input: $(1) folder,
+# $(2) file list, $(3) file that the bad input changes, $(4) its sed script, $(5) line that the bad
+# input must print
+define reset_check
+@mkdir -p $(1)
+$(POPPY) sim -f $(2) --timescale 1ns/1ps --top reset_x_tb > $(1)/clean.log 2>&1 \
+  || { tail -20 $(1)/clean.log; exit 1; }
+grep -q "^reset check: 1 passed, 0 failed" $(1)/clean.log
+sed -f $(4) $(3) > $(1)/$(notdir $(3))
+cmp -s $(3) $(1)/$(notdir $(3)) && { echo "reset check: the bad input was not made"; exit 1; } || true
+sed 's#^$(3)#$(1)/$(notdir $(3))#' $(2) > $(1)/fault.f
+if $(POPPY) sim -f $(1)/fault.f --timescale 1ns/1ps --top reset_x_tb > $(1)/fault.log 2>&1; \
+  then echo "reset check: the bad input passed"; exit 1; fi
+grep -q "^$(5)" $(1)/fault.log || { echo "reset check: the bad input failed for another reason"; exit 1; }
+@echo "reset check: clean design passed, bad input failed"
+endef
+
 reset-check:
-	@mkdir -p $(BUILD)/reset_check
-	$(POPPY) sim -f tests/reset/reset_x.f --timescale 1ns/1ps --top reset_x_tb > $(BUILD)/reset_check/clean.log 2>&1 \
-	  || { tail -20 $(BUILD)/reset_check/clean.log; exit 1; }
-	grep -q "^reset check: 1 passed, 0 failed" $(BUILD)/reset_check/clean.log
-	sed -f tests/cases/reset_fault.sed rtl/dte_deskew.sv > $(BUILD)/reset_check/dte_deskew.sv
-	cmp -s rtl/dte_deskew.sv $(BUILD)/reset_check/dte_deskew.sv && { echo "reset check: the bad input was not made"; exit 1; } || true
-	sed 's#^rtl/dte_deskew.sv#$(BUILD)/reset_check/dte_deskew.sv#' tests/reset/reset_x.f > $(BUILD)/reset_check/fault.f
-	if $(POPPY) sim -f $(BUILD)/reset_check/fault.f --timescale 1ns/1ps --top reset_x_tb > $(BUILD)/reset_check/fault.log 2>&1; \
-	  then echo "reset check: the bad input passed"; exit 1; fi
-	grep -q "^UNKNOWN tx0_strobe" $(BUILD)/reset_check/fault.log
-	@echo "reset check: clean design passed, bad input failed"
+	$(call reset_check,$(BUILD)/reset_check,tests/reset/reset_x.f,rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
 
 # Scan shift through every chain in the simulator, on the placed or routed netlists. The chain
 # lengths come from the stitching logs, and a run with one chain one flop short must fail.
@@ -115,23 +121,27 @@ lane-scan-check-routed:
 
 # Top chains 2i and 2i+1 are chains 0 and 1 of partition u_lane<i>, joined in the RTL with no flop of
 # the top on the way, so they take the partition's lengths. Chains 8 and 9 are stitched in the top.
-TOP_SCAN_NETLISTS = $(LANE)/6_final.v $(TOP)/6_final.v
+# $(1) top netlist, $(2) log that gives the top's chain lengths, $(3) log name
+define top_scan
+@mkdir -p $(BUILD)/scan_check
+for netlist in $(LANE)/6_final.v $(1); do [ -f $$netlist ] || { echo "scan check: $$netlist is missing"; exit 1; }; done; \
+core=$(call scan_length,$(LANE)/logs/3_place.log,0); lane=$(call scan_length,$(LANE)/logs/3_place.log,1); \
+top_core=$(call scan_length,$(2),8); top_apb=$(call scan_length,$(2),9); \
+[ -n "$$core" ] && [ -n "$$lane" ] && [ -n "$$top_core" ] && [ -n "$$top_apb" ] \
+  || { echo "scan check: no chain lengths in the stitching logs"; exit 1; }; \
+lengths=; for index in 0 1 2 3; do lengths="$$lengths +chain$$((2 * index))=$$core +chain$$((2 * index + 1))=$$lane"; done; \
+$(SCAN_SIM) $(LANE)/6_final.v $(1) $(SCAN_SHIFT) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
+  +chain8=$$top_core +chain9=$$top_apb > $(BUILD)/scan_check/$(3).log 2>&1 \
+  || { tail -20 $(BUILD)/scan_check/$(3).log; exit 1; }; \
+grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/$(3).log \
+  || { echo "scan check: no pass line in $(BUILD)/scan_check/$(3).log"; exit 1; }; \
+if $(SCAN_SIM) $(LANE)/6_final.v $(1) $(SCAN_SHIFT) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
+  +chain8=$$((top_core - 1)) +chain9=$$top_apb > $(BUILD)/scan_check/$(3)_short.log 2>&1; \
+  then echo "scan check: a chain one flop short passed"; exit 1; fi; \
+grep -q "^chain 8: [0-9]* flops, [0-9]* bits compared, [1-9][0-9]* mismatches" $(BUILD)/scan_check/$(3)_short.log \
+  || { echo "scan check: the short chain failed for another reason"; tail -20 $(BUILD)/scan_check/$(3)_short.log; exit 1; }; \
+echo "scan check: top chains of $$core, $$lane, $$top_core and $$top_apb flops shift in $(1), a short chain fails"
+endef
+
 top-scan-check:
-	@mkdir -p $(BUILD)/scan_check
-	for netlist in $(TOP_SCAN_NETLISTS); do [ -f $$netlist ] || { echo "scan check: $$netlist is missing"; exit 1; }; done; \
-	core=$(call scan_length,$(LANE)/logs/3_place.log,0); lane=$(call scan_length,$(LANE)/logs/3_place.log,1); \
-	top_core=$(call scan_length,$(TOP)/logs/3_place.log,8); top_apb=$(call scan_length,$(TOP)/logs/3_place.log,9); \
-	[ -n "$$core" ] && [ -n "$$lane" ] && [ -n "$$top_core" ] && [ -n "$$top_apb" ] \
-	  || { echo "scan check: no chain lengths in the stitching logs"; exit 1; }; \
-	lengths=; for index in 0 1 2 3; do lengths="$$lengths +chain$$((2 * index))=$$core +chain$$((2 * index + 1))=$$lane"; done; \
-	$(SCAN_SIM) $(TOP_SCAN_NETLISTS) $(SCAN_SHIFT) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
-	  +chain8=$$top_core +chain9=$$top_apb > $(BUILD)/scan_check/top.log 2>&1 \
-	  || { tail -20 $(BUILD)/scan_check/top.log; exit 1; }; \
-	grep -q "^scan shift: 1 passed, 0 failed" $(BUILD)/scan_check/top.log \
-	  || { echo "scan check: no pass line in $(BUILD)/scan_check/top.log"; exit 1; }; \
-	if $(SCAN_SIM) $(TOP_SCAN_NETLISTS) $(SCAN_SHIFT) tests/scan/top_shift_tb.sv --top top_shift_tb $$lengths \
-	  +chain8=$$((top_core - 1)) +chain9=$$top_apb > $(BUILD)/scan_check/top_short.log 2>&1; \
-	  then echo "scan check: a chain one flop short passed"; exit 1; fi; \
-	grep -q "^chain 8: [0-9]* flops, [0-9]* bits compared, [1-9][0-9]* mismatches" $(BUILD)/scan_check/top_short.log \
-	  || { echo "scan check: the short chain failed for another reason"; tail -20 $(BUILD)/scan_check/top_short.log; exit 1; }; \
-	echo "scan check: top chains of $$core, $$lane, $$top_core and $$top_apb flops shift, a short chain fails"
+	$(call top_scan,$(TOP)/6_final.v,$(TOP)/logs/3_place.log,top)
