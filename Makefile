@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
-.PHONY: all FORCE views handoff eco-src eco-synth eco-route eco-final eco-gds lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff eco-src eco-synth eco-route eco-final eco-gds eco-drc-extra eco-reset-check eco-scan-check eco-flat-timing eco-floorplan-check lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
@@ -304,14 +304,19 @@ FLAT_INPUTS = $(foreach corner,slow fast,$(LANE)/6_final_$(corner).spef $(TOP)/6
   scripts/check_flat.py constraints/dte_flat_func.sdc constraints/dte_flat_shift.sdc constraints/dte_top_func.sdc \
   constraints/dte_top_shift.sdc $(FLAT_PADDING)
 
+# Every session of flat timing and the check of its figures: $(1) top's results, $(2) folder
+define flat_timing
+@for session in $(FLAT_SESSIONS); do \
+  mkdir -p $(2)/$$session; \
+  $(flat_env) TOP_RESULTS=$(1) MODE=$${session%.*} CORNER=$${session#*.} RESULTS_DIR=$(2)/$$session \
+    $(LAYOUT) scripts/flat_timing.tcl > $(2)/$$session/session.log 2>&1 \
+    || { tail -20 $(2)/$$session/session.log; exit 1; }; \
+done
+python3 scripts/check_flat.py --padding $(FLAT_PADDING) $(foreach session,$(FLAT_SESSIONS),$(2)/$(session)/figures.txt)
+endef
+
 flat-timing: $(FLAT_INPUTS)
-	@for session in $(FLAT_SESSIONS); do \
-	  mkdir -p $(FLAT)/$$session; \
-	  $(flat_env) MODE=$${session%.*} CORNER=$${session#*.} RESULTS_DIR=$(FLAT)/$$session \
-	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT)/$$session/session.log 2>&1 \
-	    || { tail -20 $(FLAT)/$$session/session.log; exit 1; }; \
-	done
-	python3 scripts/check_flat.py --padding $(FLAT_PADDING) $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/figures.txt)
+	$(call flat_timing,$(TOP),$(FLAT))
 
 # The flat timing check must fail on each fault of tests/cases/flat_faults.txt, and name the items
 # listed there. Faults of the figures file and of the padding are made from the clean session of
@@ -504,14 +509,15 @@ ECO = $(BUILD)/dte_top_eco1
 ECO_SRC = $(ECO)/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_TB = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(wildcard tb/*.sv))
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/reset.patch
 
 eco-src: $(ECO_SRC)/patched
-$(eval $(call hash_rule,$(ECO_SRC)/patched.hash,$(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES),))
+$(eval $(call hash_rule,$(ECO_SRC)/patched.hash,$(RTL) $(wildcard tb/*.sv) tests/reset/reset_x_tb.sv $(ECO_PATCHES),))
 $(ECO_SRC)/patched: $(ECO_SRC)/patched.hash
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	mkdir -p $(ECO_SRC)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/reset $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 $(ECO_RTL) $(ECO_TB): $(ECO_SRC)/patched ;
@@ -565,6 +571,40 @@ $(ECO)/6_final.gds: $(ECO)/6_final_gds.hash
 $(ECO)/6_final_%.spef: $(ECO)/6_final.odb $(RULES)/%.rules flow/spef.tcl
 	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
 	  $(call run_layout,flow/spef.tcl,$(ECO)/logs/7_spef_$*.log)
+
+# The project's own checks on the ECO top
+# The four-state reset check runs on the patched RTL and checks the new registers too. Its bad input
+# takes the capture registers' reset away, which leaves the sticky flags unknown.
+eco-reset-check: $(ECO_SRC)/patched
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tests/reset/#$(ECO_SRC)/tests/reset/#' tests/reset/reset_x.f \
+	  > $(ECO_SRC)/reset_x.f
+	$(call reset_check,$(BUILD)/reset_check_eco,$(ECO_SRC)/reset_x.f,$(ECO_SRC)/rtl/dte_combiner.sv,\
+	  tests/cases/eco_reset_fault.sed,UNKNOWN u_regfile.errors)
+
+# Scan shift through every chain of the routed partition and the ECO top, with the top's chain lengths
+# from the ECO's target netlist
+eco-scan-check: $(ECO)/6_final.v
+	$(call top_scan,$(ECO)/6_final.v,$(ECO)/logs/5_3_target.log,top_eco)
+
+# Flat timing of the ECO top with the partitions' full netlists, as for release 1.0
+ECO_FLAT = $(BUILD)/flat_eco
+ECO_FLAT_INPUTS = $(subst $(TOP)/,$(ECO)/,$(FLAT_INPUTS))
+eco-flat-timing: $(ECO_FLAT_INPUTS)
+	$(call flat_timing,$(ECO),$(ECO_FLAT))
+
+# Floorplan and scan targets of the routed ECO top
+eco-floorplan-check: $(ECO)/6_final.odb
+	$(call floorplan_check,$(ECO)/6_final.def,dte_top,$(TOP_LEFS))
+
+# The kit's extra DRC rules on the ECO top, which a release run of this size leaves out. The run's
+# configuration is the ECO's own with those rules turned on and four times the tools' time-outs.
+ECO_DRC = $(BUILD)/signoff/dte_top_eco1.drc_extra
+eco-drc-extra: $(ECO)/6_final.gds signoff/dte_top_eco1.toml
+	@mkdir -p $(ECO)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 4' signoff/dte_top_eco1.toml \
+	  > $(ECO)/drc_extra.toml
+	grep -q '^extra_rules = true$$' $(ECO)/drc_extra.toml || { echo "eco-drc-extra: no extra_rules line turned on"; exit 1; }
+	signoff run $(ECO)/drc_extra.toml --only drc --out $(ECO_DRC)
 
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF of each corner, netlist, and the SDC of both
 # modes with the routed level's clock-arrival references written out
