@@ -9,12 +9,12 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
-.PHONY: all FORCE views handoff eco-src eco-synth eco-route eco-final eco-gds eco-drc-extra eco-reset-check eco-scan-check eco-flat-timing eco-floorplan-check lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff eco-src eco-synth eco-route eco-final eco-gds eco-views eco-abstract eco-images eco-scripts eco-signoff-function eco-drc-extra eco-reset-check eco-scan-check eco-flat-timing eco-floorplan-check lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
 
-all: lane-gds lane-abstract top-gds images views
+all: lane-gds lane-abstract top-gds images views eco-gds eco-abstract eco-views eco-images
 
 # Kit
 # Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
@@ -572,6 +572,18 @@ $(ECO)/6_final_%.spef: $(ECO)/6_final.odb $(RULES)/%.rules flow/spef.tcl
 	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
 	  $(call run_layout,flow/spef.tcl,$(ECO)/logs/7_spef_$*.log)
 
+# Abstract, timing views and SDC of the ECO top, as for release 1.0's top
+$(eval $(call hash_rule,$(ECO)/abstract.hash,$(ECO)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl \
+  flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
+  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
+$(ECO)/dte_top.lef: $(ECO)/abstract.hash
+	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(TOP)/abstract.sdc; \
+	  $(call run_layout,flow/abstract.tcl,$(ECO)/logs/7_abstract_lef.log)
+$(ECO)/dte_top_%.lib: $(ECO)/abstract.hash
+	$(eco_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
+	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(TOP)/abstract.sdc; \
+	  $(call run_layout,flow/abstract.tcl,$(ECO)/logs/7_abstract_$*.log)
+
 # The project's own checks on the ECO top
 # The four-state reset check runs on the patched RTL and checks the new registers too. Its bad input
 # takes the capture registers' reset away, which leaves the sticky flags unknown.
@@ -639,28 +651,61 @@ $(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flo
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
 
-# Hand-off of both levels: the views above, the Gray buses and clock trees of flat timing, and a
-# manifest with the size and SHA-256 of every file and the commit they were collected at
+# Hand-off views of the ECO top
+ECO_VIEWS = $(VIEWS)/dte_top_eco1
+eco_view_files = $(ECO_VIEWS)/dte_top.gds $(ECO_VIEWS)/dte_top.lef \
+  $(foreach corner,$(CORNERS),$(ECO_VIEWS)/dte_top_$(corner).lib $(ECO_VIEWS)/dte_top_$(corner).spef) \
+  $(ECO_VIEWS)/dte_top.v $(foreach mode,$(MODES),$(ECO_VIEWS)/dte_top_$(mode).sdc)
+eco-views: $(eco_view_files)
+eco-abstract: $(ECO)/dte_top.lef $(foreach corner,$(CORNERS),$(ECO)/dte_top_$(corner).lib $(ECO)/6_final_$(corner).spef)
+$(ECO_VIEWS)/dte_top.%: $(ECO)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_VIEWS)/dte_top.lef: $(ECO)/dte_top.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_VIEWS)/dte_top_%.lib: $(ECO)/dte_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_VIEWS)/dte_top_%.spef: $(ECO)/6_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_VIEWS)/dte_top_%.sdc: $(ECO)/6_final.odb constraints/dte_top_%.sdc flow/sdc_view.tcl
+	@mkdir -p $(@D)
+	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
+	  $(call run_layout,flow/sdc_view.tcl,$(ECO)/logs/7_sdc_$*.log)
+
+# Hand-off of release 1.1: the partition's views, the ECO top's views as the top's, the patched RTL,
+# the Gray buses and clock trees of the ECO top's flat timing, and a manifest with the size and
+# SHA-256 of every file and the commit they were collected at
 HANDOFF = $(BUILD)/handoff
-HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
+HANDOFF_LANE = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane))
+HANDOFF_TOP = $(patsubst $(ECO_VIEWS)/%,$(HANDOFF)/dte_top/%,$(eco_view_files))
+HANDOFF_RTL = $(patsubst $(ECO_SRC)/%,$(HANDOFF)/%,$(ECO_RTL))
 HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
-HANDOFF_FILES = $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
-HANDOFF_FIGURES = $(FLAT)/func.slow/figures.txt $(FLAT)/func.fast/figures.txt
+HANDOFF_FILES = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_RTL) $(HANDOFF_FLAT)
+HANDOFF_FIGURES = $(ECO_FLAT)/func.slow/figures.txt $(ECO_FLAT)/func.fast/figures.txt
 
 handoff: $(HANDOFF)/manifest.tsv
 
-$(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
+$(HANDOFF_LANE): $(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_TOP): $(HANDOFF)/dte_top/%: $(ECO_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_RTL): $(HANDOFF)/%: $(ECO_SRC)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Only flat-timing writes the figures, every session at once. A figures file that is missing or
+# Only eco-flat-timing writes the figures, every session at once. A figures file that is missing or
 # older than the netlists and parasitics stops the hand-off, so that stale figures never go out.
-$(HANDOFF_FIGURES): $(FLAT_INPUTS)
-	@echo "handoff: $@ is missing or older than its inputs, run make flat-timing first"; exit 1
+$(HANDOFF_FIGURES): $(ECO_FLAT_INPUTS)
+	@echo "handoff: $@ is missing or older than its inputs, run make eco-flat-timing first"; exit 1
 
 $(HANDOFF_FLAT) &: $(HANDOFF_FIGURES) scripts/flat_report.py scripts/check_flat.py
 	@mkdir -p $(HANDOFF)/flat
-	python3 scripts/flat_report.py --slow $(FLAT)/func.slow/figures.txt --fast $(FLAT)/func.fast/figures.txt \
+	python3 scripts/flat_report.py --slow $(ECO_FLAT)/func.slow/figures.txt --fast $(ECO_FLAT)/func.fast/figures.txt \
 	  --gray $(HANDOFF)/flat/gray_buses.txt --clocks $(HANDOFF)/flat/clock_trees.txt
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
@@ -679,6 +724,14 @@ $(TOP)/dte_top.png: $(TOP)/3_place.odb flow/image.tcl
 	$(call draw,$(TOP)/3_place.def,$(TOP_LEFS))
 $(TOP)/dte_top_routed.png: $(TOP)/6_final.odb flow/image.tcl
 	$(call draw,$(TOP)/6_final.def,$(TOP_LEFS))
+
+# The ECO top, routed, and its east strip with the cells that the ECO added marked
+eco-images: $(ECO)/dte_top_routed.png $(ECO)/dte_top_east.png
+$(ECO)/dte_top_routed.png: $(ECO)/6_final.odb flow/image.tcl
+	$(call draw,$(ECO)/6_final.def,$(TOP_LEFS))
+$(ECO)/dte_top_east.png: $(ECO)/6_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --lef $(SC_LEF) $(TOP_LEFS) \
+	  --added $(ECO)/reports/eco_cells.rpt --out $@
 
 # Floorplan and scan targets of the placed levels, and of the routed ones
 floorplan_check = DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -744,6 +797,10 @@ signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
 	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION),faults --out $(BUILD)/signoff/dte_top.function
 
+# The ECO level's checks that need no layout: its lock, the patched sources and the patched bench
+eco-signoff-function: $(ECO_SRC)/patched
+	signoff run signoff/dte_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/dte_top_eco1.function
+
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 	signoff run signoff/dte_lane.toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/dte_lane.early
@@ -751,19 +808,22 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function \
+  eco-signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
 signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorplan-routed check-floorplan-top-faults \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
+eco-scripts: eco-reset-check eco-scan-check eco-floorplan-check eco-flat-timing
 
-# Whole sign-off of both levels from the routed databases, the partition first, then the project's own
-# checks. Each level's run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending.
-# RELEASE=1 holds both runs to the release bars, where nothing may be open.
+# Whole sign-off of release 1.0's two levels and of the ECO top, from the routed databases, the partition
+# first, then the project's own checks. Each run must end in SIGNOFF PASS, or OPEN with every miss in
+# signoff/pending. RELEASE=1 holds the runs to the release bars, where nothing may be open.
 signoff: all
 	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_lane
 	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_top
-	$(MAKE) signoff-scripts
+	signoff run signoff/dte_top_eco1.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_top_eco1
+	$(MAKE) signoff-scripts eco-scripts
 
 clean:
 	rm -rf $(LANE) $(TOP)
