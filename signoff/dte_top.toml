@@ -6,6 +6,12 @@ synth = "build/dte_top/1_synth.v"
 def = "build/dte_top/6_final.def"
 gds = "build/dte_top/6_final.gds"
 
+# Decks
+# The kit's extra rules are left out at this size, as a release run of over 10,000 cells leaves them
+# out; the main rules run in full over the whole die.
+[decks]
+extra_rules = false
+
 # Faults
 [[fault]]
 patch = "tests/faults/tx_output_stage.patch"

@@ -1,11 +1,5 @@
 # Settings of the top that release 1.0 and its ECO share
 
-# Decks
-# The kit's extra rules are left out at this size, as a release run of over 10,000 cells leaves them
-# out; the main rules run in full over the whole die.
-[decks]
-extra_rules = false
-
 # Modes
 [[mode]]
 name = "func"

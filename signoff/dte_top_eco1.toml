@@ -7,6 +7,12 @@ synth = "build/dte_top_eco1/1_synth.v"
 def = "build/dte_top_eco1/6_final.def"
 gds = "build/dte_top_eco1/6_final.gds"
 
+# Decks
+# The kit's extra rules are left out at this size, as a release run of over 10,000 cells leaves them
+# out; the main rules run in full over the whole die.
+[decks]
+extra_rules = false
+
 # The ECO's start is release 1.0's routed top as it stands before fill. Two gates of the read-data
 # multiplexer go, since bits 16 and 17 of that multiplexer now carry ERRORS flags too.
 [frozen]
