@@ -305,7 +305,8 @@ has no effect. W1C bits are cleared by writing 1.
      - W1C
      - 0x0
      - [3:0] empty at a pop, [7:4] full at a write, [11:8] framing error, each per lane;
-       [12] skew error; [13] marker mismatch between running lanes
+       [12] skew error; [13] marker mismatch between running lanes; [17:14] saturation of stream K in
+       bit 14 + K (release 1.1)
    * - 0x038
      - ``LIMITS``
      - W1C
@@ -320,7 +321,7 @@ has no effect. W1C bits are cleared by writing 1.
      - ``TICK_COUNT``
      - RO
      - 0x0
-     - [31:0] ticks since the end of core reset
+     - [31:0] tick edges since the end of core reset (specification, section Sample timing)
    * - 0x044
      - ``RELEASE_TICK``
      - RO
@@ -329,6 +330,12 @@ has no effect. W1C bits are cleared by writing 1.
 
 ``ID`` reads 0x4454_4531. The loader commands in ``LOADER_CONTROL`` are taken in the order STOP, START,
 SWAP when several are written at once.
+
+The saturation flags in ``ERRORS`` [17:14] are new in release 1.1, and release 1.0 reads 0 there. Bit
+14 + K is set 1 ``core_clk`` cycle after the cycle in which ``txK_strobe`` marks a sample whose I or Q sum
+clipped, and no other sample sets it (specification, section Combiner). A read sees the flag when its access
+cycle (specification, section APB port) comes after the strobed cycle. As for the other ``ERRORS`` bits, a
+W1C write in the cycle of a set leaves the bit set, and core reset clears the bits.
 
 Requests that meet on one address or resource
 ---------------------------------------------
@@ -365,3 +372,12 @@ Requests that meet on one address or resource
      - PSLVERR at once, returns 0, no effect
    * - W1C write to ``ERRORS`` or ``LIMITS`` in the cycle an error is raised
      - the new error stays set
+   * - W1C write to ``ERRORS`` bit 14 + K whose access cycle is the cycle in which ``txK_strobe`` marks a
+       clipped sample
+     - the flag stays set, and a W1C write one cycle later clears it
+   * - ``ROUTE`` or ``LANE_ENABLE`` write between two strobes, with sums that clip under the new value
+     - the output registers carry the clipped words without a strobe, which sets no flag, and the next
+       strobed sample is judged under the new value
+   * - core reset while a saturation flag is set, or in the cycle it is set
+     - the reset clears the flag and stops the strobes, so the flag reads 0 until a strobed sample clips
+       after the next release

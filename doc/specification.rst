@@ -79,6 +79,15 @@ A sample period is four ``core_clk`` cycles. The deskew controller in the top co
 partition writes a sample into its history is a *tick edge*. ``TICK_COUNT`` counts tick edges from the end
 of core reset, and tick *t* is the tick edge after which it reads *t*.
 
+Core reset ends at the second ``core_clk`` edge that sees ``core_rst_n`` high, where the reset synchronizer
+releases the core. The slot counter leaves slot 0 at the next edge, and the first tick edge, tick 1, is the
+fourth ``core_clk`` edge after the end of core reset. Tick *t* therefore falls 4 *t* cycles after the end
+of core reset, and ``TICK_COUNT`` reads *t* from tick edge *t* until tick edge *t* + 1. For example, if core
+reset ends at edge *r*, a read whose access cycle (section APB port) begins at edge *r* + 9 returns 2. With
+``test_mode`` at 1 the reset comes straight from its pin, and core reset ends where ``core_rst_n`` rises.
+On silicon a rise of ``core_rst_n`` close to an edge can pass the synchronizer one edge later, which moves
+the whole grid by one cycle.
+
 At every tick each lane writes one sample into its history: the entry that its elastic buffer pops while
 the lane runs, and zero while it does not. Every path of every lane then computes one output from the
 history and from its path state, whether or not the lane runs.
@@ -457,14 +466,45 @@ leaves as ``txK_data`` = {Q, I} with ``txK_strobe``. A disabled lane adds zero. 
 multipliers, because the latency budget has no room for them, and its saturation is the only clip in the
 data path.
 
+Each stream has a sticky saturation flag, ``ERRORS`` bit 14 + K. It is set when a sample that
+``txK_strobe`` marks had its I or Q sum outside the 16-bit range before saturation, and a clip of I alone or
+of Q alone is enough. A sum of exactly 32,767 or -32,768 is not a clip and sets no flag, while 32,768 and
+-32,769 are clips.
+
+Only the strobed sample counts. The output registers load the combiner in every cycle, so between strobes
+they can carry words that clipped, for example the held lane sums under a ``ROUTE`` or ``LANE_ENABLE`` value
+written after the last strobe, or the sums of running lanes while strobes are off for a realignment. None of
+these loads sets a flag. A disabled lane adds zero to the sum that is judged, as it does to the output.
+
+A capture register beside the output registers takes each stream's clip together with its strobe, so it is
+high in exactly the cycle in which ``txK_strobe`` is high with a clipped sample on ``txK_data``. The register
+file sets the flag from it at the edge that ends that cycle. The flag is therefore set 1 ``core_clk`` cycle
+after the cycle in which ``txK_strobe`` is high: with the strobe high in cycle *n*, the flag is high from
+cycle *n* + 1. A read whose access cycle is *n* returns 0 for the flag, and one whose access cycle is *n* + 1
+or later returns 1. A W1C write whose access cycle is *n* leaves the flag set, because the set and the clear
+come at the same edge, and one whose access cycle is *n* + 1 clears it. Core reset clears the flags with the
+other ``ERRORS`` bits. Release 1.0 has no flags and reads 0 in ``ERRORS`` [17:14].
+
 APB port
 ~~~~~~~~
 
 The APB3 slave runs on ``pclk`` and passes one access at a time to the register file on ``core_clk``, with
 a request and acknowledge handshake. Address, write data and direction are held in registers that no reset
 clears, and they stay stable while the request crosses, so an access either completes whole or has no
-effect. ``pready`` is low until the response returns. An access takes about 4 ``pclk`` and 4 ``core_clk``
-cycles.
+effect. ``pready`` is low until the response returns.
+
+The slave raises the request at the ``pclk`` edge that ends the setup phase, or, if it still sees the
+acknowledge of the previous access there, at the first later edge at which it does not. The request passes a
+two-stage synchronizer, and the register file takes the access in the ``core_clk`` cycle that begins at the
+third edge after the request rose, the *access cycle*. A read returns the registers as they stand in the
+access cycle, and a write acts at the edge that ends it. The acknowledge rises at that edge too, or one cycle
+later for a table read, whose data comes from the SRAM. It passes a two-stage synchronizer back, and
+``pready`` rises at the third ``pclk`` edge after it. At the specified clocks the acknowledge of a register
+access rises 24.4 to 32.6 ns after the request, inside the second ``pclk`` period, so ``pready`` rises
+exactly four ``pclk`` cycles after the request and the access cycle follows from ``pready`` alone. These
+counts take each synchronizer to pass a change at the first edge after it. On silicon a change close to an
+edge can pass one edge later, so the access cycle can come one ``core_clk`` cycle later and ``pready`` one
+``pclk`` cycle later.
 
 Clocks, resets and modes
 ------------------------

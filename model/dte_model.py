@@ -37,6 +37,10 @@ def saturate16(value):
     return max(-32768, min(32767, value))
 
 
+def clips16(value):
+    return not -32768 <= value <= 32767
+
+
 # Sine table
 
 def quarter_wave_table():
@@ -292,6 +296,25 @@ class Loader:
         return records
 
 
+# Combiner
+
+def combine(route, lane_enable, sums):
+    """Returns the four output words and a mask with bit K set where stream K's I or Q word clipped."""
+    streams = []
+    saturated = 0
+    for stream in range(4):
+        total_i = 0
+        total_q = 0
+        for lane in range(4):
+            if route >> (4 * stream + lane) & 1 and lane_enable >> lane & 1:
+                total_i += sums[lane][0]
+                total_q += sums[lane][1]
+        streams.append((saturate16(total_q) & 0xFFFF) << 16 | (saturate16(total_i) & 0xFFFF))
+        if clips16(total_i) or clips16(total_q):
+            saturated |= 1 << stream
+    return streams, saturated
+
+
 # Whole engine
 
 class Engine:
@@ -307,13 +330,18 @@ class Engine:
         self.paths = [[Path() for _ in range(4)] for _ in range(4)]
         self.histories = [History() for _ in range(4)]
         self.limits = 0
+        self.saturated = 0
         self.clear_at = None
 
     def start(self, bank, start_tick):
         self.loader.start(bank, start_tick, self.carrier_ratio)
 
     def step(self, popped):
-        """Runs one tick. popped[lane] is the sample (I, Q) that the lane pops, or None."""
+        """Runs one tick. popped[lane] is the sample (I, Q) that the lane pops, or None.
+
+        Returns the lane sums, the output words and the streams that clipped, as a mask. The mask is
+        also collected in saturated, as ERRORS[17:14] collects it in release 1.1.
+        """
         tick = self.tick
         if self.clear_at == tick:
             self.loader.stop()
@@ -337,18 +365,11 @@ class Engine:
                 total_i += r_i
                 total_q += r_q
             sums.append((check_width(total_i, 20, "lane sum I"), check_width(total_q, 20, "lane sum Q")))
-        streams = []
-        for stream in range(4):
-            total_i = 0
-            total_q = 0
-            for lane in range(4):
-                if self.route >> (4 * stream + lane) & 1 and self.lane_enable >> lane & 1:
-                    total_i += sums[lane][0]
-                    total_q += sums[lane][1]
-            streams.append((saturate16(total_q) & 0xFFFF) << 16 | (saturate16(total_i) & 0xFFFF))
+        streams, saturated = combine(self.route, self.lane_enable, sums)
+        self.saturated |= saturated
         for lane in range(4):
             for number in range(4):
                 if self.paths[lane][number].advance():
                     self.limits |= 1 << (4 * lane + number)
         self.tick += 1
-        return sums, streams
+        return sums, streams, saturated

@@ -73,6 +73,38 @@ def fullscale_lanes():
     return lanes
 
 
+# Saturation events, one every 16 samples in blocks of 128 samples. Block b puts its events on lanes
+# K and K + 1 (mod 4), K = b mod 4, which ROUTE 0x9C63 adds into stream K alone. At zero delay and
+# unity gain a path gives (32767 x + 2^14) >>> 15, which is x for -16384 < x <= 16384 and x + 1 for
+# x <= -16384, so the pairs below give sums of exactly 32768, 32767, -32768 and -32769.
+SATURATION_EVENTS = {
+    8: ("I high", (16384, 16384), None),
+    24: ("edges", (16384, 16383), (-16385, -16385)),
+    40: ("I low", (-16385, -16386), None),
+    56: ("edges", (-16385, -16385), (16383, 16384)),
+    72: ("Q high", None, (16384, 16384)),
+    88: ("both", (30000, 30000), (-30000, -30000)),
+    104: ("Q low", None, (-16386, -16385)),
+}
+
+
+def saturation_lanes(seed):
+    generator = random.Random(seed)
+    lanes = [[] for _ in range(4)]
+    for index in range(SAMPLES):
+        values = [[generator.randint(-1000, 1000), generator.randint(-1000, 1000)] for _ in range(4)]
+        event = SATURATION_EVENTS.get(index % 128)
+        if event is not None:
+            first = (index // 128) % 4
+            for part, pair in ((0, event[1]), (1, event[2])):
+                if pair is not None:
+                    values[first][part] = pair[0]
+                    values[(first + 1) % 4][part] = pair[1]
+        for lane in range(4):
+            lanes[lane].append(tuple(values[lane]))
+    return lanes
+
+
 def lane_words(lanes):
     return [(q & 0xFFFF) << 16 | (i & 0xFFFF) for samples in lanes for (i, q) in samples]
 
@@ -183,6 +215,12 @@ def fullscale_table():
     return [bank.image(), [0] * 256]
 
 
+def saturation_table():
+    bank = Bank()
+    bank.segment(1 << 20, [(BIRTH, lane, 0, 0, 0, 0x800, 0) for lane in range(4)], last=True)
+    return [bank.image(), [0] * 256]
+
+
 # Reference traces
 
 class Scenario:
@@ -206,13 +244,14 @@ def trace(scenario, order=2):
     engine.lane_enable = scenario.lane_enable
     engine.start(0, scenario.start_tick)
     lines = []
+    flags = []
     while engine.tick < scenario.release_tick + scenario.ticks:
         age = engine.tick - scenario.release_tick
         if age < 0:
             popped = [None] * 4
         else:
             popped = [scenario.lanes[lane][(MARKER_SAMPLE + age) % SAMPLES] for lane in range(4)]
-        sums, streams = engine.step(popped)
+        sums, streams, saturated = engine.step(popped)
         if age >= 0:
             value = 0
             for lane in (3, 2, 1, 0):
@@ -220,15 +259,19 @@ def trace(scenario, order=2):
             for stream in (3, 2, 1, 0):
                 value = value << 32 | streams[stream]
             lines.append(value)
-    return lines, engine.limits
+            flags.append(saturated)
+    return lines, flags, engine.limits
 
 
+# The flags of each tick go to a file of their own, so that release 1.0's bench reads its traces as
+# before.
 def write_scenario(folder, scenario, order=2):
-    lines, limits = trace(scenario, order)
+    lines, flags, limits = trace(scenario, order)
     parameters = [scenario.ticks, 0, scenario.start_tick, scenario.release_tick, MARKER_SAMPLE,
                   scenario.carrier_ratio, scenario.route, scenario.lane_enable, order, limits]
     write_words(folder / f"trace_{scenario.name}_parameters.hex", parameters, 8)
     write_words(folder / f"trace_{scenario.name}.hex", lines, 72)
+    write_words(folder / f"trace_{scenario.name}_flags.hex", flags, 1)
     write_words(folder / f"table_{scenario.name}.hex", scenario.banks[0] + scenario.banks[1], 16)
 
 
@@ -270,8 +313,10 @@ def main():
 
     random_data = random_lanes(7)
     fullscale_data = fullscale_lanes()
+    saturation_data = saturation_lanes(5)
     write_words(folder / "lanes_random.hex", lane_words(random_data), 8)
     write_words(folder / "lanes_fullscale.hex", lane_words(fullscale_data), 8)
+    write_words(folder / "lanes_saturation.hex", lane_words(saturation_data), 8)
     write_words(folder / "quarter_wave.hex", model.QUARTER_WAVE, 4)
     write_words(folder / "arithmetic.hex", arithmetic_vectors(4000, 11), 88)
 
@@ -281,6 +326,7 @@ def main():
         Scenario("segments", segments_table(), random_data, 1234, 0x1248, 0xF, 20, 10, 400),
         Scenario("limits", limits_table(), random_data, 300000, model.RESET_ROUTE, 0xF, 20, 100, TICKS),
         Scenario("fullscale", fullscale_table(), fullscale_data, 448, 0x842F, 0xF, 20, 60, 1200),
+        Scenario("saturation", saturation_table(), saturation_data, 7000, 0x9C63, 0xF, 20, 60, 1200),
     ]
     for scenario in scenarios:
         write_scenario(folder, scenario)

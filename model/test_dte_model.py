@@ -171,9 +171,52 @@ class EngineTest(unittest.TestCase):
         for lane in range(4):
             bank[1 + lane] = model.encode_record(model.OP_BIRTH, lane, 0, 0, 0, 0x800, 0)
         engine.start(0, 0)
+        masks = []
         for tick in range(3):
-            streams = engine.step([(30000, -30000)] * 4)[1]
+            _, streams, saturated = engine.step([(30000, -30000)] * 4)
+            masks.append(saturated)
         self.assertEqual(streams[0], 0x80007FFF)
+        self.assertEqual(masks, [0, 1, 1])
+        self.assertEqual(engine.saturated, 1)
+
+    def test_saturation_at_the_edges(self):
+        # (32767 x + 2^14) >>> 15 at unity gain: 16384 stays, -16385 becomes -16384
+        engine = model.Engine()
+        engine.lane_enable = 0xF
+        engine.route = 0x0003
+        bank = engine.loader.banks[0]
+        bank[0] = model.encode_header(100, 2, True)
+        for lane in range(2):
+            bank[1 + lane] = model.encode_record(model.OP_BIRTH, lane, 0, 0, 0, 0x800, 0)
+        engine.start(0, 0)
+        pairs = [((0, 0), (0, 0)), ((0, 0), (0, 0)), ((16384, -16385), (16383, -16385)),
+                 ((16384, -16385), (16384, -16386)), ((0, 0), (0, 0))]
+        results = []
+        for first, second in pairs:
+            _, streams, saturated = engine.step([first, second, None, None])
+            results.append((streams[0], saturated))
+        self.assertEqual(results[3], (0x80007FFF, 0))
+        self.assertEqual(results[4], (0x80007FFF, 1))
+
+
+class CombinerTest(unittest.TestCase):
+    def test_edges_do_not_clip(self):
+        sums = [(32767, -32768), (0, 0), (-32768, 32767), (0, 0)]
+        streams, saturated = model.combine(0x0401, 0xF, sums)
+        self.assertEqual((streams[0], streams[2], saturated), (0x80007FFF, 0x7FFF8000, 0))
+
+    def test_one_past_the_edges(self):
+        for sum_i, sum_q, word in ((32768, 0, 0x00007FFF), (-32769, 0, 0x00008000), (0, 32768, 0x7FFF0000),
+                                   (0, -32769, 0x80000000)):
+            streams, saturated = model.combine(0x0001, 0xF, [(sum_i, sum_q), (0, 0), (0, 0), (0, 0)])
+            self.assertEqual((streams[0], saturated), (word, 1))
+
+    def test_stream_bits(self):
+        sums = [(16384, 0), (16384, 0), (0, 0), (0, 0)]
+        self.assertEqual(model.combine(0x3000, 0xF, sums)[1], 0x8)
+        self.assertEqual(model.combine(0x3300, 0xF, sums)[1], 0xC)
+        # a disabled lane adds nothing, so the sum stays at 16384
+        self.assertEqual(model.combine(0x3000, 0xD, sums)[1], 0)
 
 
 if __name__ == "__main__":

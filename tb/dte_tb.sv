@@ -10,6 +10,13 @@ module dte_tb;
   // Core reset ends at the second core_clk edge that sees core_rst_n high, where the reset
   // synchronizer releases, and tick t is the edge 4 t cycles after that.
   localparam int RESET_RELEASE_EDGES = 2;
+  localparam int FIRST_TICK_EDGES = 4;
+  localparam int TICK_CYCLES = 4;
+  localparam real PCLK_PERIOD = 20.0;
+  // The bridge raises PREADY at the fourth pclk edge after its request, and the register file takes
+  // the access in the cycle that begins at the third core_clk edge after the request.
+  localparam int READY_PCLK_EDGES = 4;
+  localparam int ACCESS_CORE_EDGES = 3;
   localparam int SAMPLES = 8192;
   localparam int DELIVERED_DEPTH = 4096;
   localparam int SUM_DEPTH = 128;
@@ -196,6 +203,8 @@ module dte_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.138;
     lane_period = 2.0 * core_period;
+    if (3.0 * core_period <= PCLK_PERIOD || 4.0 * core_period >= 2.0 * PCLK_PERIOD)
+      fail($sformatf("a core period of %0.3f ns puts the access cycle out of the bench's reach", core_period));
     for (int lane = 0; lane < 4; lane++)
       lane_half[lane] = core_period;
     forever begin
@@ -207,7 +216,7 @@ module dte_tb;
   initial begin
     pclk = 0;
     forever begin
-      #10.0;
+      #(PCLK_PERIOD / 2.0);
       pclk = ~pclk;
     end
   end
@@ -371,24 +380,35 @@ module dte_tb;
   logic [31:0] apb_result_data [2];
   bit          apb_result_error [2];
   bit          apb_result_completed [2];
+  longint      apb_result_cycle [2];
   longint      apb_setup_cycle;
   longint      apb_done_cycle;
+  longint      apb_access_cycle;
 
-  // A TICK_COUNT read must fall between the counts of the tick grid at the ends of its access.
+  // TICK_COUNT in a core cycle, counted from the first tick edge after the end of core reset
   function automatic longint ticks_at(longint cycle);
-    return cycle < reset_end_cycle + 4 ? 0 : (cycle - reset_end_cycle) / 4;
+    if (cycle < reset_end_cycle + FIRST_TICK_EDGES)
+      return 0;
+    return (cycle - reset_end_cycle - FIRST_TICK_EDGES) / TICK_CYCLES + 1;
   endfunction
 
-  function automatic void check_tick_count(logic [31:0] value, longint from_cycle, longint until_cycle);
-    if (longint'(value) < ticks_at(from_cycle - 1) || longint'(value) > ticks_at(until_cycle))
-      fail($sformatf("TICK_COUNT reads %0d in cycles %0d to %0d, the ticks from the end of core reset are %0d to %0d",
-                     value, from_cycle, until_cycle, ticks_at(from_cycle - 1), ticks_at(until_cycle)));
+  // Cycle in which the register file took an access, from the time of the pclk edge that raised
+  // PREADY. Both synchronizers of the handshake take a change at the first edge after it, and with
+  // the core period between a third and a half of the pclk period the request and PREADY edges lie
+  // exactly READY_PCLK_EDGES pclk periods apart.
+  function automatic longint access_cycle_from_ready(real ready_time);
+    return core_edges_before(ready_time - READY_PCLK_EDGES * PCLK_PERIOD) + ACCESS_CORE_EDGES;
+  endfunction
+
+  function automatic void check_tick_count(logic [31:0] value, longint access_cycle);
+    if (longint'(value) != ticks_at(access_cycle))
+      fail($sformatf("TICK_COUNT reads %0d in access cycle %0d, %0d cycles after the end of core reset, expected %0d",
+                     value, access_cycle, access_cycle - reset_end_cycle, ticks_at(access_cycle)));
   endfunction
 
   initial begin : apb_master
     int     slot;
     int     waited;
-    longint access_from;
     longint access_reset_end;
     forever begin
       wait (apb_request[0] || apb_request[1]);
@@ -405,7 +425,6 @@ module dte_tb;
       pwdata = apb_request_data[slot];
       psel = 1;
       penable = 0;
-      access_from = core_cycle;
       access_reset_end = reset_end_valid ? reset_end_cycle : -1;
       if (slot == 0)
         apb_setup_cycle = core_cycle;
@@ -421,6 +440,7 @@ module dte_tb;
           apb_result_completed[slot] = 1;
           apb_result_data[slot] = prdata;
           apb_result_error[slot] = (pslverr === 1'b1);
+          apb_result_cycle[slot] = access_cycle_from_ready($realtime - PCLK_PERIOD / 2.0);
           break;
         end
         waited++;
@@ -431,11 +451,13 @@ module dte_tb;
       end
       if (presetn === 1'b1)
         @(posedge pclk);
-      if (slot == 0)
+      if (slot == 0) begin
         apb_done_cycle = core_cycle;
+        apb_access_cycle = apb_result_cycle[slot];
+      end
       if (apb_result_completed[slot] && !apb_result_error[slot] && !apb_request_write[slot]
           && apb_request_address[slot] == REG_TICK_COUNT && reset_end_valid && access_reset_end == reset_end_cycle)
-        check_tick_count(apb_result_data[slot], access_from, core_cycle);
+        check_tick_count(apb_result_data[slot], apb_result_cycle[slot]);
       #1;
       psel = 0;
       penable = 0;
@@ -2444,17 +2466,19 @@ module dte_tb;
     if (released !== 4'b1011)
       fail($sformatf("start with lane 2 disabled releases lanes %b", released));
     read_expect(REG_STATUS, 32'h0000_3FFB, 32'h0000_3FFF, "lane 2 disabled with traffic");
+
+    // TICK_COUNT read in every cycle of a tick, each read checked against the tick grid
     begin
-      logic [31:0] first;
-      logic [31:0] second;
-      longint      first_cycle;
-      read_value(REG_TICK_COUNT, first);
-      first_cycle = apb_done_cycle;
-      wait_ticks(50);
-      read_value(REG_TICK_COUNT, second);
-      if (second - first < 32'((apb_done_cycle - first_cycle) / 4 - 3) ||
-          second - first > 32'((apb_done_cycle - first_cycle) / 4 + 3))
-        fail($sformatf("TICK_COUNT steps by %0d in %0d cycles", second - first, apb_done_cycle - first_cycle));
+      logic [31:0] count;
+      bit          phase_seen [TICK_CYCLES];
+      phase_seen = '{default: 0};
+      for (int index = 0; index < 16; index++) begin
+        read_value(REG_TICK_COUNT, count);
+        phase_seen[int'((apb_access_cycle - reset_end_cycle) % TICK_CYCLES)] = 1;
+      end
+      for (int phase = 0; phase < TICK_CYCLES; phase++)
+        if (!phase_seen[phase])
+          fail($sformatf("no TICK_COUNT read fell in cycle %0d of a tick", phase));
     end
     wait_ticks(100);
 
