@@ -207,20 +207,18 @@
        bit          stopped;
        logic [15:0] route;
        bit          equal;
-@@ -1007,9 +1117,12 @@
-           nominal[stream] = expected;
-         if (expected !== data[32 * stream +: 32])
-           equal = 0;
-+        clips[stream] = combine_clips(stream, route, lane_on, sum_i, sum_q);
+@@ -1010,6 +1120,10 @@
        end
        if (equal) begin
          matched = 1;
++        for (int stream = 0; stream < 4; stream++)
++          clips[stream] = combine_clips(stream, route, lane_on, sum_i, sum_q);
 +        strobe_clip_certain &= clips;
 +        strobe_clip_possible |= clips;
          for (int item = 0; item < maybe_count; item++) begin
            if (choice[item])
              seen_off[item] = 1;
-@@ -1020,6 +1133,8 @@
+@@ -1020,6 +1134,8 @@
      end
      compared++;
      if (!matched) begin
@@ -229,7 +227,7 @@
        fail($sformatf("tick %0d (sample %0d after the marker): tx3..tx0 %08x %08x %08x %08x, model %08x %08x %08x %08x",
                       tick_number, tick_number - release_tick, data[127:96], data[95:64], data[63:32], data[31:0],
                       nominal[3], nominal[2], nominal[1], nominal[0]));
-@@ -1055,6 +1170,7 @@
+@@ -1055,6 +1171,7 @@
      burst_tick = tick_number;
      if (dte_tb_model::tick - tick_number >= SUM_DEPTH) begin
        fail("bench: the model ran too far ahead of the outputs");
@@ -237,7 +235,7 @@
        return;
      end
      model_advance_to(tick_number);
-@@ -1065,6 +1181,7 @@
+@@ -1065,6 +1182,7 @@
      if (tick_number == release_tick + 1)
        record_latency(longint'(entry.cycle) - release_edge_cycle);
      compare_tick(tick_number, entry.data);
@@ -245,7 +243,7 @@
    endtask
  
    task automatic handle_burst_end(longint cycle);
-@@ -1105,9 +1222,17 @@
+@@ -1105,9 +1223,17 @@
          if (int'(entry.kind) == KIND_RESET) begin
            skip_to_reset = 0;
            reset_tracking();
@@ -263,7 +261,7 @@
            continue;
          end else if (int'(entry.kind) == KIND_END) begin
            handle_burst_end(longint'(entry.cycle));
-@@ -1116,6 +1241,8 @@
+@@ -1116,6 +1242,8 @@
              handle_release(longint'(entry.cycle));
            if (!skip_to_reset)
              check_strobe(entry);
@@ -272,7 +270,7 @@
          end
        end
        checker_busy = 0;
-@@ -1264,7 +1391,7 @@
+@@ -1264,7 +1392,7 @@
    task automatic check_errors(logic [31:0] must, logic [31:0] may, string what);
      logic [31:0] value;
      read_value(REG_ERRORS, value);
@@ -281,7 +279,7 @@
        fail($sformatf("%s: ERRORS reads 0x%08x, expected 0x%08x with 0x%08x allowed", what, value, must, may));
      if (value != 0)
        write_ok(REG_ERRORS, value);
-@@ -1310,6 +1437,7 @@
+@@ -1310,6 +1438,7 @@
    logic [63:0] bank_words [256];
    logic [31:0] trace_parameters [10];
    logic [287:0] trace_lines [2600];
@@ -289,7 +287,7 @@
    logic [351:0] arithmetic_lines [4000];
    logic [15:0] quarter_wave_image [257];
  
-@@ -1318,6 +1446,7 @@
+@@ -1318,6 +1447,7 @@
      $readmemh($sformatf("tests/cases/table_%s.hex", table_name), table_image);
      $readmemh($sformatf("tests/cases/trace_%s_parameters.hex", table_name), trace_parameters);
      $readmemh($sformatf("tests/cases/trace_%s.hex", table_name), trace_lines);
@@ -297,7 +295,7 @@
      $readmemh("tests/cases/quarter_wave.hex", quarter_wave_image);
      $readmemh("tests/cases/arithmetic.hex", arithmetic_lines);
      for (int index = 0; index <= 256; index++)
-@@ -1408,6 +1537,12 @@
+@@ -1408,6 +1538,12 @@
              if (errors < 5)
                $display("model self-check: tick %0d stream %0d %08x", age, stream, expected);
            end
@@ -310,7 +308,7 @@
          end
        end
      end
-@@ -2453,6 +2588,9 @@
+@@ -2453,6 +2589,9 @@
        fail($sformatf("full-scale run reached lane sums of %0d only", largest));
      check_limits("full scale");
      check_errors(0, 0, "full scale");
@@ -320,7 +318,7 @@
    endtask
  
    // Lane enables, routes and framing
-@@ -2674,11 +2812,267 @@
+@@ -2674,11 +2813,268 @@
      special_long_run();
    endtask
  
@@ -454,9 +452,10 @@
 +      fail($sformatf("W1C writes reached %0d%0d%0d of the three cycles around a set", done[0], done[1], done[2]));
 +  endtask
 +
-+  // A route change between two strobes. Sample m adds 16384 on lanes 0 and 2, which route 0x9C63 keeps
-+  // apart and route 0xA5A5 adds into streams 0 and 2. The route changes after the strobe of m and before
-+  // the next one, so the output register loads m's clipped sums without a strobe.
++  // A route change between two strobes. The marked sample adds 16384 on lanes 0 and 2, which route
++  // 0x9C63 keeps apart and route 0xA5A5 adds into streams 0 and 2. The write lands after the marked
++  // sample's strobe and before the next one, so the output registers load its clipped sums without a
++  // strobe.
 +  task automatic saturation_route_change();
 +    longint      sample;
 +    longint      strobe;
@@ -588,7 +587,7 @@
      else
        load_case("general", "random");
      setup_request = 1;
-@@ -2695,6 +3089,7 @@
+@@ -2695,6 +3091,7 @@
        "fullscale": run_fullscale();
        "lanes": run_lanes();
        "special": run_special();
@@ -596,7 +595,7 @@
        default: fail($sformatf("no run named %s", test_name));
      endcase
    endtask
-@@ -2713,6 +3108,8 @@
+@@ -2713,6 +3110,8 @@
        verbose = 1;
      random_state = 32'(seed) * 32'd2654435761 + 32'd12345;
      run_test();

@@ -33,3 +33,12 @@ max = 60
 [[goal]]
 figure = "nets_rerouted"
 max = 300
+
+# Faults of the flags, planted in the patched copy of the RTL
+[[fault]]
+patch = "tests/faults/eco_capture_unstrobed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_flag_tied_low.patch"
+fails = "bench"
