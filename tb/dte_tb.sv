@@ -540,6 +540,14 @@ module dte_tb;
   longint    longest_last_cycle;
   longint      longest_strobes = 0;
 
+  // From a random or all-ones start the outputs keep their start values until the reset has acted at
+  // the first core_clk edge of core reset, so strobes in reset are judged from there on.
+  bit          reset_acted = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b0)
+      reset_acted <= 1;
+
   always @(negedge core_clk) begin
     logic [3:0] strobes;
     observed_t  entry;
@@ -573,7 +581,7 @@ module dte_tb;
         entry.data = '0;
         observed.push_back(entry);
       end
-    end else if (strobes === 4'b1111) begin
+    end else if (strobes === 4'b1111 && reset_acted) begin
       fail("strobe during core reset");
     end
   end
