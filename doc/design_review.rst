@@ -182,3 +182,68 @@ Checked and found sound: the history port A and port B collision rule at the lar
 latency count, the history read path (6.62 ns plus 5% OCV and setup within 7.894 ns), the partition area
 (1.99 mm2 at 52%), the 132 east pins at a 17.7 um pitch, the lane input window and the sign of the Doppler
 phase rate.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation flags as a functional ECO on the routed top of release 1.0, and its plan
+was reviewed the same way. The cases below are numbered on from the first table. Each is covered by the
+ECO level's sign-off (``signoff/dte_top_eco1.toml``) in runs/r17 and again in the release run of 1.1,
+runs/r18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 19 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 19
+     - With one register a stream, the stated lag needs a second register anyway, or the flag rises
+       with the strobe and its next state differs from the patched RTL. The set logic would also put two
+       or three gates and about 0.8 mm of wire behind the saturation compare, on the combiner's path at
+       +0.203 ns.
+     - high
+     - Two registers a stream: a capture register beside the output registers, loaded with the strobed
+       sample's saturation, and the sticky flag in the register file. Eight flops in all, and chain 8
+       grows from 1,486 to 1,494.
+     - sign-off ``slack`` and ``equiv`` of the ECO level; bench run ``saturation``, whose timed W1C
+       writes before, in and after the strobed cycle hold the lag of 1 cycle
+     - passes
+   * - 20
+     - Nothing synthesizes the patched RTL, so ``files.synth`` of the ECO level can only be 1.0's
+       netlist, which has no flags. Equivalence and the size check then fail or judge the wrong design.
+     - medium
+     - ``make eco-synth`` synthesizes the patched copy with 1.0's script and settings, keeping register
+       names, and the ECO configuration reads that netlist.
+     - sign-off ``equiv``, ``rtl`` and ``size`` of the ECO level
+     - passes
+   * - 21
+     - 1.0's final database is filled, so the new cells can only go in by removing fillers, which the
+       ``placement`` keep counts as removed start cells. Legalizing after repair can move neighbours too.
+     - medium
+     - The ``[frozen]`` start is 1.0's routed database before fill, fill is added after the ECO, and every
+       start cell is locked while the new cells are legalized and while repair runs.
+     - sign-off ``frozen`` of the ECO level, with ``cells_moved`` 0
+     - passes
+   * - 22
+     - The nearest ``core_clk`` leaf may sit behind the clock gate of an APB-written bank, so the flag
+       clocks only on writes to that bank. A saturated sample then sets nothing, and equivalence sees an
+       enable that the RTL lacks.
+     - medium
+     - New flops hang only on leaves with no clock gate between them and the root: the leaves of the
+       tx data registers for the capture registers, the leaf of the sticky errors for the flags. The ECO
+       stage traces each leaf to the ``core_clk`` port through buffers and inverters and stops otherwise.
+       A leaf at the fanout limit of 8 gets a twin buffer on its own branch.
+     - sign-off ``gatesim`` (the bench on the ECO netlist) and ``equiv`` of the ECO level
+     - passes
+   * - 23
+     - An ECO configuration under another name would need a locked limits file of its own name, so
+       ``lock`` fails.
+     - none
+     - No change. The ECO configuration includes the locked ``dte_top.limits.toml``.
+     - sign-off ``lock`` of the ECO level in CI (``make eco-signoff-function``)
+     - passes

@@ -31,3 +31,19 @@ dte_top,setup_slack_ns,0.203452
 dte_top,synth_cells,9426
 dte_top,timed_endpoints,10842
 dte_top,wire_length_um,1.15945e+06
+dte_top_eco1,bench_cycles_per_sample,4
+dte_top_eco1,bench_latency_cycles,18
+dte_top_eco1,bench_latency_releases,1
+dte_top_eco1,cell_area_um2,208467
+dte_top_eco1,core_area_um2,1.07377e+07
+dte_top_eco1,die_area_um2,1.08436e+07
+dte_top_eco1,excepted_endpoints,3350
+dte_top_eco1,exceptions,22
+dte_top_eco1,hold_slack_ns,0.094727
+dte_top_eco1,max_delays_ns,7.2
+dte_top_eco1,period_ns,8.138
+dte_top_eco1,power_mw,177.589
+dte_top_eco1,setup_slack_ns,0.203452
+dte_top_eco1,synth_cells,9445
+dte_top_eco1,timed_endpoints,10890
+dte_top_eco1,wire_length_um,1.17011e+06
