@@ -11,9 +11,11 @@ at the block's edge and what the block's views assume. The figures come from the
 Views
 -----
 
-``make views`` writes the hand-off views of both levels under ``build/views/dte_top/`` and
-``build/views/dte_lane/``. The chip needs the top's views. The partition's views are what the top was
-built and signed off on, and they are handed over so that the top's own timing can be repeated.
+``make views`` writes the hand-off views of release 1.0's levels under ``build/views/dte_top/`` and
+``build/views/dte_lane/``, and ``make eco-views`` those of the release 1.1 top, the ECO of 1.0's routed
+top with the saturation flags, under ``build/views/dte_top_eco1/``. The chip needs the top's views. The
+partition's views are what the top was built and signed off on, and they are handed over so that the
+top's own timing can be repeated. The partition is the same in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +39,11 @@ built and signed off on, and they are handed over so that the top's own timing c
      - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
        register clock pin whose mean arrival it counts from
 
-``make handoff`` collects these views together with the reports of flat timing and a manifest of the
-files. Every view is made again whenever the layout it comes from changes, so the views must be taken
-from one build.
+``make handoff`` collects the views of release 1.1: the partition's, the ECO top's under
+``dte_top/`` with the same file names as above, the patched RTL under ``rtl/``, the reports of the ECO
+top's flat timing and a manifest of the files. The ports, pins, outline and budgets of the two releases
+are the same, so everything below holds for both. Every view is made again whenever the layout it comes
+from changes, so the views must be taken from one build.
 
 Pins and budgets
 ----------------
@@ -319,5 +323,6 @@ What was not checked
      - the chip's grid is not part of this project
    * - scan shift with cell delays
      - the scan benches run without them
-   * - the kit's extra DRC rules at the top
-     - a release run at this size leaves them out
+   * - the kit's extra DRC rules at release 1.0's top
+     - a release run at this size leaves them out. They ran once on the release 1.1 top
+       (``make eco-drc-extra``, runs/r18), whose cells outside the ECO are 1.0's.

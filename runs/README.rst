@@ -376,3 +376,14 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 207,550
+   * - :doc:`r17_eco_flags`
+     - c6fd1b8
+     - dte_top_eco1
+     - ECO of the saturation flags on 1.0's routed top, whole sign-off: SIGNOFF PASS
+     - 13,409
+     - +0.203
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 208,467
