@@ -1,6 +1,6 @@
 --- a/tb/dte_tb.sv
 +++ b/tb/dte_tb.sv
-@@ -48,11 +48,15 @@
+@@ -49,11 +49,15 @@
    localparam logic [31:0] LOADER_START = 32'h1;
    localparam logic [31:0] LOADER_STOP = 32'h4;
    localparam logic [31:0] LOADER_SWAP = 32'h8;
@@ -16,7 +16,7 @@
  
    // Ports
  
-@@ -154,6 +158,8 @@
+@@ -157,6 +161,8 @@
        $display("FIGURE latency_cycles %0d", latency_largest);
        $display("FIGURE latency_releases %0d", latency_count);
      end
@@ -25,7 +25,7 @@
      $display("compared %0d output samples, %0d errors", compared, error_count);
      if (error_count == 0) begin
        $display("BENCH PASS");
-@@ -458,6 +464,10 @@
+@@ -553,6 +559,10 @@
        if (apb_result_completed[slot] && !apb_result_error[slot] && !apb_request_write[slot]
            && apb_request_address[slot] == REG_TICK_COUNT && reset_end_valid && access_reset_end == reset_end_cycle)
          check_tick_count(apb_result_data[slot], apb_result_cycle[slot]);
@@ -36,7 +36,7 @@
        #1;
        psel = 0;
        penable = 0;
-@@ -526,7 +536,7 @@
+@@ -621,7 +631,7 @@
    // Output monitor
  
    typedef struct packed {
@@ -45,7 +45,7 @@
      logic [63:0]  cycle;
      logic [127:0] data;
    } observed_t;
-@@ -570,13 +580,13 @@
+@@ -665,13 +675,13 @@
            longest_first_cycle = burst_first_cycle;
            longest_last_cycle = core_cycle;
          end
@@ -61,7 +61,7 @@
          entry.cycle = 64'(monitor_last);
          entry.data = '0;
          observed.push_back(entry);
-@@ -593,7 +603,7 @@
+@@ -688,7 +698,7 @@
      observed_t entry;
      monitor_in_burst = 0;
      reset_end_valid = 0;
@@ -70,7 +70,7 @@
      entry.cycle = 64'(core_cycle);
      entry.data = '0;
      observed.push_back(entry);
-@@ -608,12 +618,107 @@
+@@ -703,12 +713,107 @@
        fail("core_rst_n rises on a core_clk edge, so the end of core reset is not known");
      reset_end_cycle = edges + RESET_RELEASE_EDGES;
      reset_end_valid = 1;
@@ -179,7 +179,7 @@
    // Releases, windows and route around the engine
  
    bit          grid_valid;
-@@ -622,6 +727,7 @@
+@@ -717,6 +822,7 @@
    longint      burst_tick;
    longint      release_tick;
    longint      release_edge_cycle;
@@ -187,7 +187,7 @@
    longint      release_count = 0;
    longint      complete_count = 0;
    longint      releases_in_epoch;
-@@ -881,6 +987,7 @@
+@@ -976,6 +1082,7 @@
        fail($sformatf("release at tick %0d: STATUS running lanes %b, the lanes holding markers are %b (%b doubtful)",
                       first_tick, release_status[3:0], released, doubtful));
      released = released & (release_status[3:0] | ~doubtful);
@@ -195,7 +195,7 @@
      available = '0;
      for (int lane = 0; lane < 4; lane++)
        available[lane] = enabled_view[lane] && lane_clock_on[lane] && lane_reset_n[lane] === 1'b1;
-@@ -984,8 +1091,11 @@
+@@ -1079,8 +1186,11 @@
        seen_on[item] = 0;
        seen_off[item] = 0;
      end
@@ -207,7 +207,7 @@
        bit          stopped;
        logic [15:0] route;
        bit          equal;
-@@ -1018,6 +1128,10 @@
+@@ -1113,6 +1223,10 @@
        end
        if (equal) begin
          matched = 1;
@@ -218,7 +218,7 @@
          for (int item = 0; item < maybe_count; item++) begin
            if (choice[item])
              seen_off[item] = 1;
-@@ -1028,6 +1142,8 @@
+@@ -1123,6 +1237,8 @@
      end
      compared++;
      if (!matched) begin
@@ -227,7 +227,7 @@
        fail($sformatf("tick %0d (sample %0d after the marker): tx3..tx0 %08x %08x %08x %08x, model %08x %08x %08x %08x",
                       tick_number, tick_number - release_tick, data[127:96], data[95:64], data[63:32], data[31:0],
                       nominal[3], nominal[2], nominal[1], nominal[0]));
-@@ -1063,6 +1179,7 @@
+@@ -1158,6 +1274,7 @@
      burst_tick = tick_number;
      if (dte_tb_model::tick - tick_number >= SUM_DEPTH) begin
        fail("bench: the model ran too far ahead of the outputs");
@@ -235,7 +235,7 @@
        return;
      end
      model_advance_to(tick_number);
-@@ -1073,6 +1190,7 @@
+@@ -1168,6 +1285,7 @@
      if (tick_number == release_tick + 1)
        record_latency(longint'(entry.cycle) - release_edge_cycle);
      compare_tick(tick_number, entry.data);
@@ -243,7 +243,7 @@
    endtask
  
    task automatic handle_burst_end(longint cycle);
-@@ -1113,9 +1231,17 @@
+@@ -1208,9 +1326,17 @@
          if (int'(entry.kind) == KIND_RESET) begin
            skip_to_reset = 0;
            reset_tracking();
@@ -261,7 +261,7 @@
            continue;
          end else if (int'(entry.kind) == KIND_END) begin
            handle_burst_end(longint'(entry.cycle));
-@@ -1124,6 +1250,8 @@
+@@ -1219,6 +1345,8 @@
              handle_release(longint'(entry.cycle));
            if (!skip_to_reset)
              check_strobe(entry);
@@ -270,7 +270,7 @@
          end
        end
        checker_busy = 0;
-@@ -1272,7 +1400,7 @@
+@@ -1367,7 +1495,7 @@
    task automatic check_errors(logic [31:0] must, logic [31:0] may, string what);
      logic [31:0] value;
      read_value(REG_ERRORS, value);
@@ -279,7 +279,7 @@
        fail($sformatf("%s: ERRORS reads 0x%08x, expected 0x%08x with 0x%08x allowed", what, value, must, may));
      if (value != 0)
        write_ok(REG_ERRORS, value);
-@@ -1318,6 +1446,7 @@
+@@ -1413,6 +1541,7 @@
    logic [63:0] bank_words [256];
    logic [31:0] trace_parameters [10];
    logic [287:0] trace_lines [2600];
@@ -287,7 +287,7 @@
    logic [351:0] arithmetic_lines [4000];
    logic [15:0] quarter_wave_image [257];
  
-@@ -1326,6 +1455,7 @@
+@@ -1421,6 +1550,7 @@
      $readmemh($sformatf("tests/cases/table_%s.hex", table_name), table_image);
      $readmemh($sformatf("tests/cases/trace_%s_parameters.hex", table_name), trace_parameters);
      $readmemh($sformatf("tests/cases/trace_%s.hex", table_name), trace_lines);
@@ -295,7 +295,7 @@
      $readmemh("tests/cases/quarter_wave.hex", quarter_wave_image);
      $readmemh("tests/cases/arithmetic.hex", arithmetic_lines);
      for (int index = 0; index <= 256; index++)
-@@ -1416,6 +1546,12 @@
+@@ -1511,6 +1641,12 @@
              if (errors < 5)
                $display("model self-check: tick %0d stream %0d %08x", age, stream, expected);
            end
@@ -308,7 +308,7 @@
          end
        end
      end
-@@ -2461,6 +2597,9 @@
+@@ -2584,6 +2720,9 @@
        fail($sformatf("full-scale run reached lane sums of %0d only", largest));
      check_limits("full scale");
      check_errors(0, 0, "full scale");
@@ -318,7 +318,7 @@
    endtask
  
    // Lane enables, routes and framing
-@@ -2682,11 +2821,268 @@
+@@ -2805,11 +2944,268 @@
      special_long_run();
    endtask
  
@@ -587,7 +587,7 @@
      else
        load_case("general", "random");
      setup_request = 1;
-@@ -2703,6 +3099,7 @@
+@@ -2826,6 +3222,7 @@
        "fullscale": run_fullscale();
        "lanes": run_lanes();
        "special": run_special();
@@ -595,7 +595,7 @@
        default: fail($sformatf("no run named %s", test_name));
      endcase
    endtask
-@@ -2721,6 +3118,8 @@
+@@ -2844,6 +3241,8 @@
        verbose = 1;
      random_state = 32'(seed) * 32'd2654435761 + 32'd12345;
      run_test();

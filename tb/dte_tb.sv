@@ -17,6 +17,7 @@ module dte_tb;
   // the access in the cycle that begins at the third core_clk edge after the request.
   localparam int READY_PCLK_EDGES = 4;
   localparam int ACCESS_CORE_EDGES = 3;
+  localparam int ACKNOWLEDGE_PCLK_EDGES = 3;
   localparam int SAMPLES = 8192;
   localparam int DELIVERED_DEPTH = 4096;
   localparam int SUM_DEPTH = 128;
@@ -146,6 +147,8 @@ module dte_tb;
       $display("ERROR: the run compared no output sample");
       error_count++;
     end
+    $display("APB timing checked at %0d of %0d accesses, %0d with the request held for the previous acknowledge, %0d of them for two pclk edges",
+             timing_checked, timing_accesses, timing_held, timing_held_two);
     if (latency_count == 0) begin
       $display("ERROR: no release reached the strobe of its marker sample, so no latency was measured");
       error_count++;
@@ -406,10 +409,93 @@ module dte_tb;
                      value, access_cycle, access_cycle - reset_end_cycle, ticks_at(access_cycle)));
   endfunction
 
+  // Handshake timing
+
+  // Time of the count-th rising edge after a time, in ps
+  function automatic longint core_edge_after(longint time_ps, int count);
+    longint half_ps;
+    longint edges;
+    half_ps = longint'(core_period * 500.0);
+    edges = (time_ps / half_ps + 1) / 2;
+    return (2 * (edges + count) - 1) * half_ps;
+  endfunction
+
+  function automatic longint pclk_edge_after(longint time_ps, int count);
+    longint period_ps;
+    longint edges;
+    period_ps = longint'(PCLK_PERIOD * 1000.0);
+    edges = (time_ps + period_ps / 2) / period_ps;
+    return period_ps / 2 + (edges + count - 1) * period_ps;
+  endfunction
+
+  // A reset or a test_mode change leaves the handshake in a state that the ports do not show, so an
+  // access is judged only when its setup edge comes HANDSHAKE_SETTLE_NS or more after the last such
+  // change and no change comes before its PREADY. By then every acknowledge has fallen and passed
+  // back, so no access before the change holds up the request.
+  localparam real HANDSHAKE_SETTLE_NS = 10 * PCLK_PERIOD;
+
+  longint handshake_epoch = 0;
+  real    handshake_settled = 1.0e15;
+  longint previous_epoch = -1;
+  bit     previous_known = 0;
+  longint previous_ready_ps;
+  longint timing_accesses = 0;
+  longint timing_checked = 0;
+  longint timing_held = 0;
+  longint timing_held_two = 0;
+
+  always @(presetn or core_rst_n or test_mode) begin
+    handshake_epoch++;
+    handshake_settled = $realtime + HANDSHAKE_SETTLE_NS;
+  end
+
+  // The request falls at the PREADY edge, and the core side clears the acknowledge at the third
+  // core_clk edge after it, as it starts the access cycle at the third edge after a rise. The pclk
+  // side acts on a change of the acknowledge at the third pclk edge after it, so the next request
+  // rises at the setup edge or at that edge, whichever comes later. The acknowledge rises at the end
+  // of the access cycle, or a cycle later for a table read.
+  function automatic void check_access_timing(logic [11:0] address, bit write, bit error, real setup_time,
+                                              longint setup_epoch, bit settled, real ready_time);
+    longint setup_ps;
+    longint ready_ps;
+    longint free_ps;
+    longint request_ps;
+    longint expected_ps;
+    bit     table_read;
+    timing_accesses++;
+    setup_ps = longint'(setup_time * 1000.0);
+    ready_ps = longint'(ready_time * 1000.0);
+    free_ps = 0;
+    if (previous_epoch == setup_epoch)
+      free_ps = pclk_edge_after(core_edge_after(previous_ready_ps, ACCESS_CORE_EDGES), ACKNOWLEDGE_PCLK_EDGES);
+    settled = settled && handshake_epoch == setup_epoch;
+    if (settled && (previous_known || previous_epoch != setup_epoch || free_ps <= setup_ps)) begin
+      request_ps = (free_ps > setup_ps) ? free_ps : setup_ps;
+      table_read = !write && !error && address == REG_TABLE_DATA_LOW;
+      expected_ps = pclk_edge_after(core_edge_after(request_ps, ACCESS_CORE_EDGES + (table_read ? 2 : 1)),
+                                    ACKNOWLEDGE_PCLK_EDGES);
+      timing_checked++;
+      if (request_ps > setup_ps)
+        timing_held++;
+      if (request_ps > setup_ps + longint'(PCLK_PERIOD * 1000.0))
+        timing_held_two++;
+      if (ready_ps != expected_ps)
+        fail($sformatf("APB access to 0x%03x (write %0d): setup edge at %0.3f ns, PREADY at %0.3f ns, expected at %0.3f ns from a request at %0.3f ns",
+                       address, write, setup_time, ready_time, expected_ps / 1000.0, request_ps / 1000.0));
+    end
+    previous_epoch = handshake_epoch;
+    previous_known = settled;
+    previous_ready_ps = ready_ps;
+  endfunction
+
   initial begin : apb_master
     int     slot;
     int     waited;
     longint access_reset_end;
+    real    setup_time;
+    longint setup_epoch;
+    bit     setup_settled;
+    real    ready_time;
     forever begin
       wait (apb_request[0] || apb_request[1]);
       slot = apb_request[0] ? 0 : 1;
@@ -429,6 +515,9 @@ module dte_tb;
       if (slot == 0)
         apb_setup_cycle = core_cycle;
       @(posedge pclk);
+      setup_time = $realtime;
+      setup_epoch = handshake_epoch;
+      setup_settled = presetn === 1'b1 && core_rst_n === 1'b1 && $realtime >= handshake_settled;
       #1;
       penable = 1;
       waited = 0;
@@ -440,7 +529,8 @@ module dte_tb;
           apb_result_completed[slot] = 1;
           apb_result_data[slot] = prdata;
           apb_result_error[slot] = (pslverr === 1'b1);
-          apb_result_cycle[slot] = access_cycle_from_ready($realtime - PCLK_PERIOD / 2.0);
+          ready_time = $realtime - PCLK_PERIOD / 2.0;
+          apb_result_cycle[slot] = access_cycle_from_ready(ready_time);
           break;
         end
         waited++;
@@ -449,6 +539,11 @@ module dte_tb;
           break;
         end
       end
+      if (apb_result_completed[slot])
+        check_access_timing(apb_request_address[slot], apb_request_write[slot], apb_result_error[slot], setup_time,
+                            setup_epoch, setup_settled, ready_time);
+      else
+        previous_known = 0;
       if (presetn === 1'b1)
         @(posedge pclk);
       if (slot == 0) begin
@@ -2363,6 +2458,34 @@ module dte_tb;
     read_expect(REG_CARRIER_RATIO, 32'h00FF_FFFF, '1, "after accesses off the map");
     read_expect(REG_ROUTE, 32'h8421, '1, "after accesses off the map");
     read_expect(REG_START_TICK, 32'hDEAD_BEEF, '1, "after accesses off the map");
+
+    // Back-to-back accesses
+    // Each setup phase follows the previous access phase at once, so the previous acknowledge is still
+    // seen at the setup edge. The core_clk phase there changes from one access to the next, and in
+    // several of them the request must wait two pclk edges, which a request that rises while the
+    // acknowledge is still seen cuts to one.
+    begin
+      longint      held_before;
+      logic [31:0] value;
+      bit          completed;
+      held_before = timing_held_two;
+      for (int index = 0; index < 8; index++) begin
+        value = 32'hA5C3_0F00 ^ (32'h0101_0101 * index);
+        apb_transfer(0, 1, REG_START_TICK, value, 1, data, error, completed);
+        if (!completed || error)
+          fail("a back-to-back write did not complete with OKAY");
+        apb_transfer(0, 0, REG_START_TICK, 0, 1, data, error, completed);
+        if (!completed || error || data !== value)
+          fail($sformatf("a back-to-back read of START_TICK returns 0x%08x, expected 0x%08x", data, value));
+      end
+      for (int index = 0; index < 2; index++) begin
+        apb_transfer(0, 0, REG_TABLE_DATA_LOW, 0, 1, data, error, completed);
+        if (!completed || error)
+          fail("a back-to-back table read did not complete with OKAY");
+      end
+      if (timing_held_two == held_before)
+        fail("no back-to-back access held its request two pclk edges past the setup edge");
+    end
 
     // Carrier ratio rule
     set_ratio(5000);
