@@ -387,3 +387,36 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 208,467
+   * - :doc:`r18_release_1_1`
+     - dd76e2a
+     - dte_lane
+     - release 1.1, clean checkout, release bars: SIGNOFF PASS
+     - 27,128
+     - +0.055
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 402,138
+   * - :doc:`r18_release_1_1`
+     - dd76e2a
+     - dte_top
+     - release 1.1, clean checkout, release bars: SIGNOFF PASS
+     - 13,365
+     - +0.203
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 207,547
+   * - :doc:`r18_release_1_1`
+     - dd76e2a
+     - dte_top_eco1
+     - release 1.1, clean checkout, release bars: SIGNOFF PASS
+     - 13,409
+     - +0.203
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 208,467
