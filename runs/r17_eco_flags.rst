@@ -25,13 +25,9 @@ target netlist: the patched RTL synthesized with the top's script (9,445 cells a
 start's scan flops and its chain order, the eight new flops stitched behind their neighbours. The
 netlist change found that 45 of 9,173 register, block and port inputs get another signal, proved 744
 nets of the start equal to nets of the target, and added 22 gates of the target and a few more to mend
-two signals::
-
-   [INFO ECO-0020] Of 9173 inputs of registers, blocks and output ports 45 get another signal. 22 gates of
-   the new netlist come, 2 signals are mended by a few gates, 7 inputs of gates move. The solver proved 744
-   nets equal and gave up on 0.
-   [INFO ECO-0023] Of 13371 cells 2 go and 41 come; 13 pins of cells that stay change nets; 109 nets have
-   other pins.
+two signals. In all, 41 cells came (the 8 flops among them) and 2 went, 13 pins of cells that stayed
+changed nets, and 109 nets got other pins. The layout tool's own lines are in the tool notes
+(``tools/README.rst``, section Log excerpts).
 
 Every ``core_clk`` leaf beside the new flops had 8 sinks, the kit's fanout limit, so the stage added a
 twin of three leaf buffers on their own branches (``eco_clkbuf_leaf_122``, ``_131`` and ``_60``), each
