@@ -39,6 +39,13 @@ start cell locked, and the 111 nets on new cells were routed again. The router e
 0 antenna violations and 0 wiring faults, and the flow read setup +0.107 ns at slow and hold +0.094 ns at
 fast, so no repair ran. Fill, extraction and the GDS followed in the top's own final stage.
 
+.. image:: ../doc/images/dte_top_eco1_east.png
+   :width: 450
+
+The picture is the east strip of the ECO top (``make eco-images``), with the 46 new cells in red: the
+flags and their clock buffer beside the register file about 480 um north, and the capture registers
+with their gates and two clock buffers among the combiner's output registers, 940 to 1,010 um north.
+
 Sign-off's ``frozen`` check compared the final DEF with the start's::
 
    cells_added 46 (goal at most 60), cells_removed 2, cells_resized 0, cells_moved 0,
