@@ -116,7 +116,8 @@
       "+test=apb",
       "+test=fullscale",
       "+test=lanes",
-      "+test=special"
+      "+test=special",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,13 +9,15 @@ module dte_combiner (
   input  logic [3:0]      sum_valid,
   input  logic            output_aligned,
   output logic [3:0][31:0] tx_data,
-  output logic [3:0]      tx_strobe
+  output logic [3:0]      tx_strobe,
+  output logic [3:0]      tx_saturated
 );
 
   logic [3:0][21:0] total_i;
   logic [3:0][21:0] total_q;
   logic [3:0][15:0] stream_i;
   logic [3:0][15:0] stream_q;
+  logic [3:0]       stream_clips;
 
   function automatic logic [15:0] saturate(input logic signed [21:0] value);
     if (value > 22'sd32767) begin
@@ -25,6 +27,11 @@ module dte_combiner (
     end else begin
       return value[15:0];
     end
+  endfunction
+
+  // A sum outside the 16-bit range is clipped; 32,767 and -32,768 themselves are not
+  function automatic logic clips(input logic signed [21:0] value);
+    return (value > 22'sd32767) || (value < -22'sd32768);
   endfunction
 
   // Selected lane sums, a disabled lane adds zero
@@ -40,19 +47,24 @@ module dte_combiner (
       end
       stream_i[stream] = saturate(total_i[stream]);
       stream_q[stream] = saturate(total_q[stream]);
+      stream_clips[stream] = clips(total_i[stream]) || clips(total_q[stream]);
     end
   end
 
   // Output registers at the east pins. The partitions run in lockstep, so lane
-  // K's valid times stream K, and each strobe keeps a register of its own.
+  // K's valid times stream K, and each strobe keeps a register of its own. The
+  // capture register beside them marks a strobed sample whose I or Q word was
+  // clipped, so that the compare drives one more register input alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= '0;
       tx_strobe <= '0;
+      tx_saturated <= '0;
     end else begin
       for (int stream = 0; stream < 4; stream++) begin
         tx_data[stream] <= {stream_q[stream], stream_i[stream]};
         tx_strobe[stream] <= sum_valid[stream] && output_aligned;
+        tx_saturated[stream] <= stream_clips[stream] && sum_valid[stream] && output_aligned;
       end
     end
   end

@@ -59,6 +59,7 @@ module dte_regfile (
   input  logic [3:0]  empty_error,
   input  logic [3:0]  full_error,
   input  logic [3:0]  frame_error,
+  input  logic [3:0]  saturated,
   input  logic [15:0] limit,
   input  logic [15:0] active
 );
@@ -83,7 +84,7 @@ module dte_regfile (
 
   logic [8:0]  table_address;
   logic [31:0] table_data_high;
-  logic [13:0] errors;
+  logic [17:0] errors;
   logic [15:0] limits;
   logic        table_read_pending;
 
@@ -202,15 +203,18 @@ module dte_regfile (
   end
 
   // Sticky errors and limits. A W1C write never clears a bit raised in its own cycle.
+  // Bits 17:14 are the streams' saturation flags, set from the combiner's capture
+  // registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       errors <= '0;
       limits <= '0;
     end else begin
       if (write_strobe && access_address == ADDRESS_ERRORS) begin
-        errors <= (errors & ~access_write_data[13:0]) | {mismatch_error, skew_error, frame_error, full_error, empty_error};
+        errors <= (errors & ~access_write_data[17:0])
+                  | {saturated, mismatch_error, skew_error, frame_error, full_error, empty_error};
       end else begin
-        errors <= errors | {mismatch_error, skew_error, frame_error, full_error, empty_error};
+        errors <= errors | {saturated, mismatch_error, skew_error, frame_error, full_error, empty_error};
       end
 
       if (write_strobe && access_address == ADDRESS_LIMITS) begin
@@ -235,7 +239,7 @@ module dte_regfile (
       ADDRESS_TABLE_ADDRESS:   register_data = {23'd0, table_address};
       ADDRESS_TABLE_DATA_HIGH: register_data = table_data_high;
       ADDRESS_STATUS:          register_data = status;
-      ADDRESS_ERRORS:          register_data = {18'd0, errors};
+      ADDRESS_ERRORS:          register_data = {14'd0, errors};
       ADDRESS_LIMITS:          register_data = {16'd0, limits};
       ADDRESS_SKEW:            register_data = {release_count, 12'd0, skew};
       ADDRESS_TICK_COUNT:      register_data = tick_count;

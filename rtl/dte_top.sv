@@ -150,6 +150,7 @@ module dte_top (
   logic [3:0]       empty_error;
   logic [3:0]       full_error;
   logic [3:0]       frame_error;
+  logic [3:0]       tx_saturated;
   logic [3:0][3:0]  limit;
   logic [3:0][3:0]  active;
 
@@ -197,6 +198,7 @@ module dte_top (
     .empty_error      (empty_error),
     .full_error       (full_error),
     .frame_error      (frame_error),
+    .saturated        (tx_saturated),
     .limit            (limit),
     .active           (active)
   );
@@ -289,7 +291,8 @@ module dte_top (
     .sum_valid     (lane_sum_valid),
     .output_aligned(output_aligned),
     .tx_data       (tx_data),
-    .tx_strobe     (tx_strobe)
+    .tx_strobe     (tx_strobe),
+    .tx_saturated  (tx_saturated)
   );
 
   assign tx0_data = tx_data[0];

@@ -418,6 +418,22 @@ package dte_tb_model;
     return {out_q, out_i};
   endfunction
 
+  // A stream clips when its I or Q sum lies outside the 16-bit range before saturation
+  function automatic bit combine_clips(int stream, logic [15:0] route, logic [3:0] lane_on,
+                                       longint sum_i [4], longint sum_q [4]);
+    longint total_i;
+    longint total_q;
+    total_i = 0;
+    total_q = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (route[4 * stream + lane] && lane_on[lane]) begin
+        total_i += sum_i[lane];
+        total_q += sum_q[lane];
+      end
+    end
+    return total_i != saturate16(total_i) || total_q != saturate16(total_q);
+  endfunction
+
   // Path state summaries for the carrier-ratio rule
   function automatic bit any_path_active();
     for (int index = 0; index < 16; index++)
