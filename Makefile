@@ -133,7 +133,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.hash
 	  $(call run_synthesis,$(LANE),$(LANE)/logs/1_synth.log)
 
 $(eval $(call hash_rule,$(LANE)/2_floorplan.hash,$(LANE)/1_synth.v $(LANE_SDC) $(LANE_FLOW) flow/scan_swap.tcl \
-  flow/dte_lane/floorplan.tcl flow/dte_lane/pdn.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/dte_lane/floorplan.tcl flow/dte_lane/pdn.tcl flow/spares.tcl flow/dte_lane/spare_plan.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.hash
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" SYNTH_NETLIST=$(LANE)/1_synth.v; \
 	  $(call run_layout,flow/dte_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
@@ -223,7 +223,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	  $(call run_synthesis,$(TOP),$(TOP)/logs/1_synth.log)
 
 $(eval $(call hash_rule,$(TOP)/2_floorplan.hash,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_FLOW) flow/scan_swap.tcl \
-  flow/dte_top/floorplan.tcl flow/dte_top/pdn.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/dte_top/floorplan.tcl flow/dte_top/pdn.tcl flow/spares.tcl flow/dte_top/spare_plan.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$(TOP)/1_synth.v; \
 	  $(call run_layout,flow/dte_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)

@@ -47,6 +47,8 @@ estimate_parasitics -global_routing
 foreach corner $::env(TIMING_CORNERS) {
   foreach path [find_timing_paths -corner $corner -path_delay max -group_path_count 1] {
     if {[get_property $path slack] < $grt_slack_limit} {
+      report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+        > $reports/grt_guard_paths_$corner.rpt
       flow_error "setup slack at $corner is [get_property $path slack] ns on the global routes, below $grt_slack_limit ns"
     }
   }

@@ -119,11 +119,17 @@ source $flow_dir/scan_swap.tcl
 # Regions, once the scan flops are in
 # The receiver and elastic buffer take the room west of bank 0, next to the lane pins. Their
 # registers are held there, and the logic between them, which has no names of its own, follows.
+# So are the lane_clk stages of the reset block, which the top reaches from lane_rst_n within 1.2 ns.
 set core [$block getCoreArea]
-set west_insts [lmap inst [$block getInsts] {
-  if {[lindex [split [$inst getName] .] 0] ni $west_units} continue
-  set inst
-}]
+set west_insts {}
+foreach inst [$block getInsts] {
+  foreach unit $west_units {
+    if {[string first $unit. [$inst getName]] == 0} {
+      lappend west_insts $inst
+      break
+    }
+  }
+}
 hold_in_region west_end [list [um [$core xMin]] [um [$core yMin]] [expr {$bank_x - $halo}] [um [$core yMax]]] \
   $west_insts
 
@@ -159,6 +165,10 @@ set strip [expr {ceil($port_area / (0.5 * ($band_top - [um [$core yMin]])) / $si
 hold_in_region east_ports [list [expr {[um [$core xMax]] - $strip}] [um [$core yMin]] [um [$core xMax]] $band_top] \
   $port_registers
 
+# Spare groups
+source $level_dir/spare_plan.tcl
+source $flow_dir/spares.tcl
+
 read_constraints $::env(SDC_FILE)
 set_wire_values
 # The scan inputs of the flops stay open until the chains are stitched after placement, so
@@ -174,16 +184,26 @@ foreach net {VDD VSS} {
 
 # Figures
 set placed_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 set handle [open $reports/floorplan.rpt w]
 puts $handle [format "die            %.2f x %.2f um" $die_width $die_height]
 puts $handle [format "core           %.2f x %.2f um" $core_width $core_height]
 puts $handle [format "cell area      %.0f um2 (scan flops counted)" $cell_area]
 puts $handle [format "macro area     %.0f um2" $macro_area]
-puts $handle [format "utilization    %.1f %% of the core" [expr {100 * $placed_area / ($core_width * $core_height)}]]
+puts $handle [format "spare cells    %d, %.0f um2" $spare_cells $spare_area]
+puts $handle [format "utilization    %.1f %% of the core, %.1f %% without spares" \
+  [expr {100 * $placed_area / ($core_width * $core_height)}] \
+  [expr {100 * ($placed_area - $spare_area) / ($core_width * $core_height)}]]
 puts $handle [format "bank halo      %.2f um" $halo]
 dict for {index inst} $banks {
   lassign [$inst getLocation] x y

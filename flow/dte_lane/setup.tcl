@@ -14,8 +14,15 @@ set bank_orientation R0
 set macro_halo_rows 4
 
 # Units and registers held in place
-set west_units {u_receiver u_write u_read}
+set west_units {u_receiver u_write u_read u_resets.u_lane_reset_sync u_resets.u_core_reset_copy}
 set read_register_rows 4
+
+# Spare groups
+# SPARE_GROUPS sets another count for a trial.
+set spare_groups 12
+if {[info exists ::env(SPARE_GROUPS)]} {
+  set spare_groups $::env(SPARE_GROUPS)
+}
 
 # Pins
 set west_ports {lane_* scan_in[1] scan_out[1]}

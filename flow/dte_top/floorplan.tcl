@@ -106,6 +106,10 @@ repair_tie_fanout -separation $site_width sg13g2_tielo/L_LO
 source $level_dir/scan.tcl
 source $flow_dir/scan_swap.tcl
 
+# Spare groups
+source $level_dir/spare_plan.tcl
+source $flow_dir/spares.tcl
+
 read_constraints $::env(SDC_FILE)
 set_wire_values
 # The scan inputs of the flops stay open until the chains are stitched after placement, so
@@ -125,6 +129,16 @@ puts $handle [format "die            %.2f x %.2f um" $die_width $die_height]
 puts $handle [format "margins        west %.2f, south %.2f, north %.2f um" $west $south $north]
 puts $handle [format "channels       %.2f um" $channel]
 puts $handle [format "east strip     %.2f um" $strip]
+set spare_cells [lmap inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set inst
+}]
+set spare_area 0.0
+foreach inst $spare_cells {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $handle [format "spare cells    %d, %.0f um2" [llength $spare_cells] $spare_area]
 foreach {name instances} [list partition $partitions table $tables] {
   dict for {index inst} $instances {
     lassign [$inst getLocation] x y

@@ -21,6 +21,10 @@ set table_pattern {bank\D*(\d+)}
 set table_band_rows 30
 set macro_halo_rows 4
 
+# Spare groups
+# Three groups to each region of the top's own logic, whose bands of the east strip are this tall
+set spare_band_height 150.0
+
 # Pins
 set west_ports {lane0_* lane1_* lane2_* lane3_*}
 set east_ports {tx*}
@@ -34,7 +38,10 @@ set signal_layers {Metal2 TopMetal1}
 set supply_pin_layer TopMetal2
 
 # Placement
-set place_density 0.6
+# At 0.6 the cells round the table banks were packed too tightly once the spare groups were in. The
+# repair at global route then legalized the register file's read multiplexer into long nets, and its
+# paths read 1.5 ns short of setup there.
+set place_density 0.55
 
 # Equivalence proof of the placed netlist
 set write_proof_netlist 0
