@@ -39,12 +39,20 @@ set_input_delay -clock lane_clk -min 0.0 $lane_inputs
 
 # Deskew, segment and sum ports, east edge, against the mean core_clk arrival
 set core_reference [at_mean_arrival core_clk]
-set east_inputs [get_ports {dsk_tick dsk_release dsk_drop seg_*}]
+set east_inputs [get_ports {dsk_tick dsk_release dsk_drop}]
 set east_outputs [get_ports {dsk_head_marker dsk_fill* dsk_framed dsk_live dsk_running dsk_pop_marker sum_* sts_*}]
 set_input_delay {*}$core_reference -max 6.9 $east_inputs
 set_input_delay {*}$core_reference -min 0.0 $east_inputs
 set_output_delay {*}$core_reference -max 6.9 $east_outputs
 set_output_delay {*}$core_reference -min 0.0 $east_outputs
+
+# Segment inputs
+# The top's link registers beside the east edge deliver them within 1.4 ns of the mean arrival at the
+# slow corner and no earlier than 0.17 ns at the fast one (flat timing of release 1.1), so the
+# partition takes the rest of the cycle and needs no hold buffers on them.
+set segment_inputs [get_ports seg_*]
+set_input_delay {*}$core_reference -max 4.0 $segment_inputs
+set_input_delay {*}$core_reference -min 0.1 $segment_inputs
 
 # Scan chains: chain 0 on core_clk, chain 1 on lane_clk
 set lane_reference [at_mean_arrival lane_clk]

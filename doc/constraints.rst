@@ -65,6 +65,14 @@ Both maxima count from the mean ``core_clk`` arrival at the partition's port reg
 can pad its own short wires. The top's budget for these wires is the 5.894 ns above, and the top's
 registers count the same 1.0 ns.
 
+The segment inputs (``seg_*``) take a split of their own, read from flat timing of release 1.1. Their
+top registers (the loader's link stages) stand beside the partition's east edge, so the segment words
+arrive within 1.4 ns of the mean ``core_clk`` arrival at the slow corner and no earlier than 0.17 ns at
+the fast one. The partition counts them at 4.0 ns maximum and 0.1 ns minimum, which leaves the top 2.6 ns
+of margin on the late side and 0.07 ns on the early side. The partition then has 3.9 ns from its pin to
+the port register and needs no hold buffers on these inputs. With the shared 6.9 and 0.0 ns they had
+been the partition's thinnest paths (+0.055 ns at sign-off), two hold buffers deep.
+
 The lane inputs follow from the top's budget of 7.3 ns maximum and 1.0 ns minimum against the lane clock
 at the top's west pin. Between that pin and the partition, the data pass a port buffer and the 80 um west
 margin, and the lane clock runs from its south pin up the west margin to the partition's ``lane_clk``

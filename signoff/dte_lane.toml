@@ -33,7 +33,7 @@ output_ns = [0.0, 6.9]
 
 [[timing.port]]
 name = "seg_*"
-input_ns = [0.0, 6.9]
+input_ns = [0.1, 4.0]
 
 [[timing.port]]
 name = "sum_*"
