@@ -9,12 +9,12 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
-.PHONY: all FORCE views handoff eco-src eco-synth eco-route eco-final eco-gds eco-views eco-abstract eco-images eco-scripts eco-signoff-function eco-drc-extra eco-reset-check eco-scan-check eco-flat-timing eco-floorplan-check lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
 
-all: lane-gds lane-abstract top-gds images views eco-gds eco-abstract eco-views eco-images
+all: lane-gds lane-abstract top-gds images views
 
 # Kit
 # Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
@@ -501,123 +501,6 @@ rules-faults:
 	done; \
 	echo "rules faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Release 1.1: the top's functional ECO
-# The RTL and bench changes are patches under eco/, applied to a copy of rtl/ and tb/ under the build
-# folder; rtl/ and tb/ stay as released. The patched copy is synthesized with the top's script and
-# settings, and that netlist is the reference of the ECO.
-ECO = $(BUILD)/dte_top_eco1
-ECO_SRC = $(ECO)/src
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_TB = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(wildcard tb/*.sv))
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/reset.patch
-
-eco-src: $(ECO_SRC)/patched
-$(eval $(call hash_rule,$(ECO_SRC)/patched.hash,$(RTL) $(wildcard tb/*.sv) tests/reset/reset_x_tb.sv $(ECO_PATCHES),))
-$(ECO_SRC)/patched: $(ECO_SRC)/patched.hash
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/reset $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-$(ECO_RTL) $(ECO_TB): $(ECO_SRC)/patched ;
-
-eco-synth: $(ECO)/1_synth.v
-$(eval $(call hash_rule,$(ECO)/1_synth.hash,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
-$(ECO)/1_synth.v: $(ECO)/1_synth.hash
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	export DESIGN_NAME=dte_top RESULTS_DIR=$(ECO) REPORTS_DIR=$(ECO)/reports SDC_FILE=$(TOP_SDC) \
-	  LIB_FILES="$(TOP_SYNTH_LIBS)" RTL_FILES="$(ECO_RTL)" BLACKBOXES="dte_lane"; \
-	  $(call run_synthesis,$(ECO),$(ECO)/logs/1_synth.log)
-
-# The ECO on release 1.0's routed top before fill: the start's scan order, the target netlist with
-# the start's scan, then the ECO stage, whose routed database the top's final stage fills and checks
-ECO_FLOW = $(TOP_FLOW) flow/eco/settings.tcl
-eco_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(ECO) REPORTS_DIR=$(ECO)/reports SDC_FILE=$(TOP_SDC) \
-  ADDITIONAL_LEFS="$(TOP_LEFS)" START_ODB=$(TOP)/5_2_route.odb SCAN_ORDER=$(ECO)/scan_order.tsv \
-  ECO_NETLIST=$(ECO)/1_synth.v ECO_TARGET=$(ECO)/target.v
-
-eco-route: $(ECO)/5_2_route.odb
-eco-final: $(ECO)/6_final.odb
-eco-gds: $(ECO)/6_final.gds
-
-$(eval $(call hash_rule,$(ECO)/scan_order.hash,$(TOP)/5_2_route.odb $(ECO_FLOW) flow/eco/scan_order.tcl \
-  $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION)))
-$(ECO)/scan_order.tsv: $(ECO)/scan_order.hash
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/eco/scan_order.tcl,$(ECO)/logs/5_3_scan_order.log)
-
-$(eval $(call hash_rule,$(ECO)/target.hash,$(ECO)/1_synth.v $(ECO)/scan_order.tsv $(ECO_FLOW) flow/scan_swap.tcl \
-  flow/eco/target.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
-$(ECO)/target.v: $(ECO)/target.hash
-	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/eco/target.tcl,$(ECO)/logs/5_3_target.log)
-
-$(eval $(call hash_rule,$(ECO)/5_2_route.hash,$(TOP)/5_2_route.odb $(ECO)/target.v $(TOP_SDC) $(ECO_FLOW) \
-  flow/eco/eco.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
-$(ECO)/5_2_route.odb: $(ECO)/5_2_route.hash
-	$(eco_env) $(top_corners) $(corner_rules); $(call run_layout,flow/eco/eco.tcl,$(ECO)/logs/5_3_eco.log)
-
-$(eval $(call hash_rule,$(ECO)/6_final.hash,$(ECO)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl \
-  $(TOP_LEFS) $(TOP_CORNER_LIBS) $(CORNER_RULES),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
-$(ECO)/6_final.odb: $(ECO)/6_final.hash
-	$(eco_env) $(top_corners) $(corner_rules); $(call run_layout,flow/final.tcl,$(ECO)/logs/6_final.log)
-$(ECO)/6_final.v $(ECO)/6_final.def: $(ECO)/6_final.odb ;
-
-$(eval $(call hash_rule,$(ECO)/6_final_gds.hash,$(ECO)/6_final.odb $(LANE)/6_final.gds flow/gds.py $(LAYOUT_TECH) \
-  $(LAYOUT_MAP) $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
-$(ECO)/6_final.gds: $(ECO)/6_final_gds.hash
-	$(call stream,$(ECO),dte_top,$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
-
-$(ECO)/6_final_%.spef: $(ECO)/6_final.odb $(RULES)/%.rules flow/spef.tcl
-	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
-	  $(call run_layout,flow/spef.tcl,$(ECO)/logs/7_spef_$*.log)
-
-# Abstract, timing views and SDC of the ECO top, as for release 1.0's top
-$(eval $(call hash_rule,$(ECO)/abstract.hash,$(ECO)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl \
-  flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
-  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
-$(ECO)/dte_top.lef: $(ECO)/abstract.hash
-	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(TOP)/abstract.sdc; \
-	  $(call run_layout,flow/abstract.tcl,$(ECO)/logs/7_abstract_lef.log)
-$(ECO)/dte_top_%.lib: $(ECO)/abstract.hash
-	$(eco_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
-	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(TOP)/abstract.sdc; \
-	  $(call run_layout,flow/abstract.tcl,$(ECO)/logs/7_abstract_$*.log)
-
-# The project's own checks on the ECO top
-# The four-state reset check runs on the patched RTL and checks the new registers too. Its bad input
-# takes the capture registers' reset away, which leaves the sticky flags unknown.
-eco-reset-check: $(ECO_SRC)/patched
-	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tests/reset/#$(ECO_SRC)/tests/reset/#' tests/reset/reset_x.f \
-	  > $(ECO_SRC)/reset_x.f
-	$(call reset_check,$(BUILD)/reset_check_eco,$(ECO_SRC)/reset_x.f,$(ECO_SRC)/rtl/dte_combiner.sv,\
-	  tests/cases/eco_reset_fault.sed,UNKNOWN u_regfile.errors)
-
-# Scan shift through every chain of the routed partition and the ECO top, with the top's chain lengths
-# from the ECO's target netlist
-eco-scan-check: $(ECO)/6_final.v
-	$(call top_scan,$(ECO)/6_final.v,$(ECO)/logs/5_3_target.log,top_eco)
-
-# Flat timing of the ECO top with the partitions' full netlists, as for release 1.0
-ECO_FLAT = $(BUILD)/flat_eco
-ECO_FLAT_INPUTS = $(subst $(TOP)/,$(ECO)/,$(FLAT_INPUTS))
-eco-flat-timing: $(ECO_FLAT_INPUTS)
-	$(call flat_timing,$(ECO),$(ECO_FLAT))
-
-# Floorplan and scan targets of the routed ECO top
-eco-floorplan-check: $(ECO)/6_final.odb
-	$(call floorplan_check,$(ECO)/6_final.def,dte_top,$(TOP_LEFS))
-
-# The kit's extra DRC rules on the ECO top, which a release run of this size leaves out. The run's
-# configuration is the ECO's own with those rules turned on and four times the tools' time-outs.
-ECO_DRC = $(BUILD)/signoff/dte_top_eco1.drc_extra
-eco-drc-extra: $(ECO)/6_final.gds signoff/dte_top_eco1.toml
-	@mkdir -p $(ECO)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 4' signoff/dte_top_eco1.toml \
-	  > $(ECO)/drc_extra.toml
-	grep -q '^extra_rules = true$$' $(ECO)/drc_extra.toml || { echo "eco-drc-extra: no extra_rules line turned on"; exit 1; }
-	signoff run $(ECO)/drc_extra.toml --only drc --out $(ECO_DRC)
-
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF of each corner, netlist, and the SDC of both
 # modes with the routed level's clock-arrival references written out
 VIEWS = $(BUILD)/views
@@ -651,61 +534,32 @@ $(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flo
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
 
-# Hand-off views of the ECO top
-ECO_VIEWS = $(VIEWS)/dte_top_eco1
-eco_view_files = $(ECO_VIEWS)/dte_top.gds $(ECO_VIEWS)/dte_top.lef \
-  $(foreach corner,$(CORNERS),$(ECO_VIEWS)/dte_top_$(corner).lib $(ECO_VIEWS)/dte_top_$(corner).spef) \
-  $(ECO_VIEWS)/dte_top.v $(foreach mode,$(MODES),$(ECO_VIEWS)/dte_top_$(mode).sdc)
-eco-views: $(eco_view_files)
-eco-abstract: $(ECO)/dte_top.lef $(foreach corner,$(CORNERS),$(ECO)/dte_top_$(corner).lib $(ECO)/6_final_$(corner).spef)
-$(ECO_VIEWS)/dte_top.%: $(ECO)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top.lef: $(ECO)/dte_top.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top_%.lib: $(ECO)/dte_top_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top_%.spef: $(ECO)/6_final_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top_%.sdc: $(ECO)/6_final.odb constraints/dte_top_%.sdc flow/sdc_view.tcl
-	@mkdir -p $(@D)
-	$(eco_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
-	  $(call run_layout,flow/sdc_view.tcl,$(ECO)/logs/7_sdc_$*.log)
-
-# Hand-off of release 1.1: the partition's views, the ECO top's views as the top's, the patched RTL,
-# the Gray buses and clock trees of the ECO top's flat timing, and a manifest with the size and
-# SHA-256 of every file and the commit they were collected at
+# Hand-off: both levels' views, the RTL, the Gray buses and clock trees of flat timing, and a manifest
+# with the size and SHA-256 of every file and the commit they were collected at
 HANDOFF = $(BUILD)/handoff
-HANDOFF_LANE = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane))
-HANDOFF_TOP = $(patsubst $(ECO_VIEWS)/%,$(HANDOFF)/dte_top/%,$(eco_view_files))
-HANDOFF_RTL = $(patsubst $(ECO_SRC)/%,$(HANDOFF)/%,$(ECO_RTL))
+HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
+HANDOFF_RTL = $(patsubst %,$(HANDOFF)/%,$(RTL))
 HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
-HANDOFF_FILES = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_RTL) $(HANDOFF_FLAT)
-HANDOFF_FIGURES = $(ECO_FLAT)/func.slow/figures.txt $(ECO_FLAT)/func.fast/figures.txt
+HANDOFF_FILES = $(HANDOFF_VIEWS) $(HANDOFF_RTL) $(HANDOFF_FLAT)
+HANDOFF_FIGURES = $(FLAT)/func.slow/figures.txt $(FLAT)/func.fast/figures.txt
 
 handoff: $(HANDOFF)/manifest.tsv
 
-$(HANDOFF_LANE): $(HANDOFF)/%: $(VIEWS)/%
+$(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP): $(HANDOFF)/dte_top/%: $(ECO_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_RTL): $(HANDOFF)/%: $(ECO_SRC)/%
+$(HANDOFF_RTL): $(HANDOFF)/%: %
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Only eco-flat-timing writes the figures, every session at once. A figures file that is missing or
+# Only flat-timing writes the figures, every session at once. A figures file that is missing or
 # older than the netlists and parasitics stops the hand-off, so that stale figures never go out.
-$(HANDOFF_FIGURES): $(ECO_FLAT_INPUTS)
-	@echo "handoff: $@ is missing or older than its inputs, run make eco-flat-timing first"; exit 1
+$(HANDOFF_FIGURES): $(FLAT_INPUTS)
+	@echo "handoff: $@ is missing or older than its inputs, run make flat-timing first"; exit 1
 
 $(HANDOFF_FLAT) &: $(HANDOFF_FIGURES) scripts/flat_report.py scripts/check_flat.py
 	@mkdir -p $(HANDOFF)/flat
-	python3 scripts/flat_report.py --slow $(ECO_FLAT)/func.slow/figures.txt --fast $(ECO_FLAT)/func.fast/figures.txt \
+	python3 scripts/flat_report.py --slow $(FLAT)/func.slow/figures.txt --fast $(FLAT)/func.fast/figures.txt \
 	  --gray $(HANDOFF)/flat/gray_buses.txt --clocks $(HANDOFF)/flat/clock_trees.txt
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
@@ -713,7 +567,8 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
 
 # Pictures of the placed and the routed levels
-images: $(LANE)/dte_lane.png $(LANE)/dte_lane_routed.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png
+images: $(LANE)/dte_lane.png $(LANE)/dte_lane_routed.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png \
+  $(LANE)/dte_lane_spares.png $(TOP)/dte_top_spares.png
 draw = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$@ ADDITIONAL_LEFS="$(2)" \
   $(OPENROAD) -exit -no_init flow/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 $(LANE)/dte_lane.png: $(LANE)/3_place.odb flow/image.tcl
@@ -725,13 +580,11 @@ $(TOP)/dte_top.png: $(TOP)/3_place.odb flow/image.tcl
 $(TOP)/dte_top_routed.png: $(TOP)/6_final.odb flow/image.tcl
 	$(call draw,$(TOP)/6_final.def,$(TOP_LEFS))
 
-# The ECO top, routed, and its east strip with the cells that the ECO added marked
-eco-images: $(ECO)/dte_top_routed.png $(ECO)/dte_top_east.png
-$(ECO)/dte_top_routed.png: $(ECO)/6_final.odb flow/image.tcl
-	$(call draw,$(ECO)/6_final.def,$(TOP_LEFS))
-$(ECO)/dte_top_east.png: $(ECO)/6_final.odb scripts/eco_picture.py
-	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --lef $(SC_LEF) $(TOP_LEFS) \
-	  --added $(ECO)/reports/eco_cells.rpt --out $@
+# The routed levels with their spare groups marked
+$(LANE)/dte_lane_spares.png: $(LANE)/6_final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(LANE)/6_final.def --lef $(SC_LEF) $(LANE_LEFS) --out $@
+$(TOP)/dte_top_spares.png: $(TOP)/6_final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(TOP)/6_final.def --lef $(SC_LEF) $(TOP_LEFS) --width 1200 --out $@
 
 # Floorplan and scan targets of the placed levels, and of the routed ones
 floorplan_check = DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -797,10 +650,6 @@ signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
 	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION),faults --out $(BUILD)/signoff/dte_top.function
 
-# The ECO level's checks that need no layout: its lock, the patched sources and the patched bench
-eco-signoff-function: $(ECO_SRC)/patched
-	signoff run signoff/dte_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/dte_top_eco1.function
-
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 	signoff run signoff/dte_lane.toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/dte_lane.early
@@ -808,22 +657,19 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function \
-  eco-signoff-function
+ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
 signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorplan-routed check-floorplan-top-faults \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
-eco-scripts: eco-reset-check eco-scan-check eco-floorplan-check eco-flat-timing
 
-# Whole sign-off of release 1.0's two levels and of the ECO top, from the routed databases, the partition
-# first, then the project's own checks. Each run must end in SIGNOFF PASS, or OPEN with every miss in
-# signoff/pending. RELEASE=1 holds the runs to the release bars, where nothing may be open.
+# Whole sign-off of both levels from the routed databases, the partition first, then the project's own
+# checks. Each run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending. RELEASE=1 holds
+# the runs to the release bars, where nothing may be open.
 signoff: all
 	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_lane
 	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_top
-	signoff run signoff/dte_top_eco1.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_top_eco1
-	$(MAKE) signoff-scripts eco-scripts
+	$(MAKE) signoff-scripts
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the ECO top's east strip: placed cells in grey, macros in green, the ECO's cells in red."""
+"""Picture of a placed or routed level: cells in grey, macros in green, partitions in blue, spare groups in red."""
 
 import argparse
 import re
@@ -11,7 +11,7 @@ BACKGROUND = (16, 16, 16)
 CELL = (110, 110, 110)
 MACRO = (120, 170, 90)
 PARTITION = (60, 60, 90)
-ADDED = (230, 40, 40)
+SPARE = (230, 40, 40)
 FILL_PREFIXES = ("FILLER", "TAP", "PHY_")
 
 
@@ -53,18 +53,6 @@ def read_def(path):
     return [int(value) / scale for value in die.groups()], components
 
 
-def read_added(path):
-    added = set()
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split(" ")
-            if fields[0] == "added" and len(fields) > 1:
-                added.add(fields[1])
-    if not added:
-        raise PictureError(f"{path}: no added cell")
-    return added
-
-
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
@@ -82,30 +70,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--added", required=True, help="the ECO's cell report")
-    parser.add_argument("--west", default="u_lane0", help="the strip starts east of this instance")
-    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--prefix", default="spare_", help="cells whose names begin so are marked")
+    parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     try:
         sizes = read_sizes(arguments.lef)
         die, components = read_def(arguments.def_file)
-        added = read_added(arguments.added)
     except (OSError, PictureError) as error:
-        sys.exit(f"eco picture: {error}")
+        sys.exit(f"spare picture: {error}")
 
-    by_name = {name: (master, x, y, orient) for name, master, x, y, orient in components}
-    missing = sorted(added - by_name.keys())
-    if missing:
-        sys.exit(f"eco picture: {len(missing)} added cells are not placed in the DEF, such as {missing[0]}")
-    if arguments.west not in by_name or by_name[arguments.west][0] not in sizes:
-        sys.exit(f"eco picture: no placed {arguments.west} of known size")
-    master, x, y, orient = by_name[arguments.west]
-    west = x + sizes[master][1 if orient in ("E", "W", "FE", "FW") else 0]
-    east = die[2]
-    north = min(die[3], max(by_name[name][2] + 50.0 for name in added))
-    south = die[1]
+    west, south, east, north = die
     per_pixel = (east - west) / arguments.width
     width = arguments.width
     height = int((north - south) / per_pixel) + 1
@@ -121,28 +97,38 @@ def main():
             for column in range(max(0, left), min(width, right)):
                 pixels[(line + column) * 3:(line + column) * 3 + 3] = bytes(colour)
 
+    def extent(master, x, y, orient):
+        size_x, size_y = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        return x, y, x + size_x, y + size_y
+
     unknown = set()
+    marked = []
     for name, master, x, y, orient in components:
-        if master.startswith(FILL_PREFIXES) or "fill" in master or name in added:
+        if master.startswith(FILL_PREFIXES) or "fill" in master:
             continue
         if master not in sizes:
             unknown.add(master)
             continue
-        size_x, size_y = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            size_x, size_y = size_y, size_x
-        colour = PARTITION if master == "dte_lane" else MACRO if size_y > 20 else CELL
-        paint(x, y, x + size_x, y + size_y, colour)
+        if name.startswith(arguments.prefix):
+            marked.append(extent(master, x, y, orient))
+            continue
+        x0, y0, x1, y1 = extent(master, x, y, orient)
+        colour = PARTITION if master == "dte_lane" else MACRO if y1 - y0 > 20 else CELL
+        paint(x0, y0, x1, y1, colour)
     if unknown:
-        sys.exit(f"eco picture: no size for {', '.join(sorted(unknown))}")
-    for name in sorted(added):
-        master, x, y, orient = by_name[name]
-        size_x, size_y = sizes.get(master, (1.0, 1.0))
-        paint(x - 3.0, y - 3.0, x + size_x + 3.0, y + size_y + 3.0, ADDED, least=4)
+        sys.exit(f"spare picture: no size for {', '.join(sorted(unknown))}")
+    if not marked:
+        sys.exit(f"spare picture: no cell named {arguments.prefix}* in {arguments.def_file}")
+
+    # Each spare cell is drawn with a margin of four pixels, so that a group shows at any width.
+    margin = 4 * per_pixel
+    for x0, y0, x1, y1 in marked:
+        paint(x0 - margin, y0 - margin, x1 + margin, y1 + margin, SPARE)
 
     write_png(arguments.out, width, height, pixels)
-    print(f"eco picture: {arguments.out}, {width} x {height}, {len(added)} added cells marked, "
-          f"{west:.0f} to {east:.0f} um east and {south:.0f} to {north:.0f} um north")
+    print(f"spare picture: {arguments.out}, {width} x {height}, {len(marked)} spare cells marked")
 
 
 if __name__ == "__main__":
