@@ -16,3 +16,15 @@ extra_rules = false
 [[fault]]
 patch = "tests/faults/tx_output_stage.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_capture_unstrobed.patch"
+fails = "bench:run/test=saturation"
+
+[[fault]]
+patch = "tests/faults/flag_tied_low.patch"
+fails = "bench:run/test=saturation"
+
+[[fault]]
+patch = "tests/faults/strobe_in_reset.patch"
+fails = "bench"

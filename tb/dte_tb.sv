@@ -646,7 +646,8 @@ module dte_tb;
   longint      longest_strobes = 0;
 
   // From a random or all-ones start the outputs keep their start values until the reset has acted at
-  // the first core_clk edge of core reset, so strobes in reset are judged from there on.
+  // the first core_clk edge of core reset, so no strobe is judged before that edge. From there on a
+  // strobe bit that is 1 or unknown in core reset fails, and so does an unknown one out of it.
   bit          reset_acted = 0;
 
   always @(posedge core_clk)
@@ -657,8 +658,10 @@ module dte_tb;
     logic [3:0] strobes;
     observed_t  entry;
     strobes = {tx3_strobe, tx2_strobe, tx1_strobe, tx0_strobe};
-    if (core_rst_n === 1'b1) begin
-      if (strobes !== 4'b0000 && strobes !== 4'b1111 && strobes !== 4'bxxxx)
+    if (reset_acted && core_rst_n === 1'b1) begin
+      if ($isunknown(strobes))
+        fail($sformatf("unknown strobe out of core reset: %b", strobes));
+      else if (strobes !== 4'b0000 && strobes !== 4'b1111)
         fail($sformatf("the four strobes differ: %b", strobes));
       if (strobes === 4'b1111) begin
         if (monitor_in_burst && core_cycle < monitor_last + 4)
@@ -686,8 +689,8 @@ module dte_tb;
         entry.data = '0;
         observed.push_back(entry);
       end
-    end else if (strobes === 4'b1111 && reset_acted) begin
-      fail("strobe during core reset");
+    end else if (reset_acted && strobes !== 4'b0000) begin
+      fail($sformatf("strobe during core reset: %b", strobes));
     end
   end
 
