@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
-.PHONY: all FORCE views handoff lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff spare-trial lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
@@ -191,6 +191,22 @@ $(LANE)/dte_lane_%.lib: $(LANE)/abstract.hash
 	$(lane_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(LANE_MACROS))" CORNER=$* \
 	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(LANE)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_$*.log)
+
+# Trial of the spare cells' form: one group in the partition through floorplan, stitching and placement,
+# then sign-off's early checks on the placed layout and its logic checks on the placed netlist. The
+# trial's configuration is the partition's own with the placed DEF as its layout.
+TRIAL = $(BUILD)/trial/dte_lane
+spare-trial: $(LANE)/1_synth.v $(LANE_FLOW) flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl flow/spares.tcl \
+  flow/dte_lane/floorplan.tcl flow/dte_lane/spare_plan.tcl flow/dte_lane/pdn.tcl signoff/dte_lane.toml
+	rm -rf $(TRIAL) && mkdir -p $(TRIAL)/logs $(TRIAL)/reports
+	export DESIGN_NAME=dte_lane RESULTS_DIR=$(TRIAL) REPORTS_DIR=$(TRIAL)/reports SDC_FILE=$(LANE_SDC) \
+	  ADDITIONAL_LEFS="$(LANE_LEFS)" LIB_FILES="$(LANE_SYNTH_LIBS)" SYNTH_NETLIST=$(LANE)/1_synth.v SPARE_GROUPS=1; \
+	  $(call run_layout,flow/dte_lane/floorplan.tcl,$(TRIAL)/logs/2_floorplan.log); \
+	  $(call run_layout,flow/place.tcl,$(TRIAL)/logs/3_place.log)
+	sed -e 's#^def = .*#def = "$(TRIAL)/3_place.def"#' signoff/dte_lane.toml > $(TRIAL)/dte_lane_trial.toml
+	grep -q '^def = "$(TRIAL)/3_place.def"$$' $(TRIAL)/dte_lane_trial.toml || { echo "spare trial: no def line"; exit 1; }
+	signoff run $(TRIAL)/dte_lane_trial.toml --early $(TRIAL)/3_place.def --out $(BUILD)/signoff/trial.early
+	signoff run $(TRIAL)/dte_lane_trial.toml --only structure,equiv,rtl,crossings,gatesim --out $(BUILD)/signoff/trial.logic
 
 # Placed netlist against the RTL
 lane-proof: $(LANE)/proof.log
@@ -606,7 +622,7 @@ define floorplan_faults
 	    $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $$log.make 2>&1 \
 	    || { echo "fault $$fault: the bad input was not made"; failed=$$((failed + 1)); continue; }; \
 	  setup=; [ "$$settings" = - ] || setup=$$PWD/tests/cases/$$settings; \
-	  if env DESIGN_NAME=$(2) DEF_FILE=$$bad ADDITIONAL_LEFS="$(3)" $${setup:+SETUP_FILE=$$setup} \
+	  if env DESIGN_NAME=$(2) DEF_FILE=$$bad FLOORPLAN_DEF=$(1)/2_floorplan.def ADDITIONAL_LEFS="$(3)" $${setup:+SETUP_FILE=$$setup} \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "fault $$fault: the check passed"; failed=$$((failed + 1)); continue; fi; \
 	  missing=; IFS=';' read -ra items <<< "$$expected"; \

@@ -1,7 +1,8 @@
 # Floorplan and scan targets of a placed level, from its DEF and the flow's settings
 #
 # Run in openroad with DESIGN_NAME, DEF_FILE, TECH_LEF, SC_LEF and ADDITIONAL_LEFS set.
-# SETUP_FILE may name another settings file than flow/<design>/setup.tcl.
+# SETUP_FILE may name another settings file than flow/<design>/setup.tcl, and FLOORPLAN_DEF
+# another floorplan DEF than the 2_floorplan.def beside DEF_FILE.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set design $::env(DESIGN_NAME)
@@ -30,6 +31,8 @@ set targets {
     signal_layer Metal5
     supply_layer TopMetal1
     chains {core_clk {scan_in[0] scan_out[0]} lane_clk {scan_in[1] scan_out[1]}}
+    spare_groups 12
+    spare_reach 150.0
   }
   dte_top {
     partition {dte_lane 4 40.0}
@@ -45,6 +48,7 @@ set targets {
     supply_feed 10.0
     chains {core_clk {scan_in[8] scan_out[8]} pclk {scan_in[9] scan_out[9]}}
     partition_chains {0 {0 core_clk} 1 {1 lane_clk}}
+    spare_groups 16
   }
 }
 if {![dict exists $targets $design]} {
@@ -52,6 +56,15 @@ if {![dict exists $targets $design]} {
   exit 1
 }
 set target [dict get $targets $design]
+
+# Cells of a spare group by role, and the most loads on one of its tie cells
+set spare_masters {
+  flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1
+  nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
+  aoi sg13g2_a21oi_1 mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_1
+  tie0 sg13g2_tielo tie1 sg13g2_tielo tie2 sg13g2_tielo
+}
+set spare_tie_loads 8
 
 # Design and settings
 read_lef $::env(TECH_LEF)
@@ -112,16 +125,27 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization of the core: cells, taps and macros, without filler
+set area 0.0
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set inst_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {$area + $inst_area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $inst_area}]
+    incr spare_count
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {$area / $core_area}]
+puts [format "figure: utilization with spares %.2f %%" [expr {100 * $utilization}]]
+puts [format "figure: utilization without spares %.2f %%" [expr {100 * ($area - $spare_area) / $core_area}]]
+puts [format "figure: spare area %.0f um2" [expr {$spare_area / $dbu / $dbu}]]
+puts "figure: spare cells $spare_count"
 if {[dict exists $target utilization]} {
   lassign [dict get $target utilization] goal tolerance
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-  puts [format "figure: utilization %.1f %%" [expr {100 * $utilization}]]
   check utilization [expr {abs($utilization - $goal) <= $tolerance + 1e-9}] \
     [format "%.1f %% of the core, target %.0f +- %.0f" [expr {100 * $utilization}] [expr {100 * $goal}] \
       [expr {100 * $tolerance}]]
@@ -375,6 +399,7 @@ dict for {clock ports} [dict get $target chains] {
   lassign $ports scan_in scan_out
   set faults {}
   set length 0
+  set spare_length 0
   set port [$block findBTerm $scan_in]
   set loads [expr {$port eq "NULL" ? {} : [scan_loads [$port getNet]]}]
   set last ""
@@ -404,12 +429,16 @@ dict for {clock ports} [dict get $target chains] {
       lappend faults "[$item getName] is on $flop_clock"
     }
     incr length
+    if {[string match spare_* [$item getName]]} {
+      incr spare_length
+    }
     set last $item
     set loads [scan_loads [[$item findITerm Q] getNet]]
   }
   if {$last ne "" && [string match *.stage1* [$last getName]]} {
     lappend faults "the chain ends on the synchronizer stage [$last getName]"
   }
+  puts "figure: chain $scan_in $length flops, $spare_length of them spare"
   check "chain $scan_in" [expr {[llength $faults] == 0 && $length > 0}] \
     "$length flops; [lrange $faults 0 3]"
 }
@@ -419,6 +448,382 @@ set missing [lmap flop $all_flops {
 }]
 check "chains complete" [expr {[llength $missing] == 0}] \
   "[llength $missing] flops on no chain, such as [lrange $missing 0 2]"
+
+# Spare groups, by number and role
+set groups {}
+set stray {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {[regexp {^spare_(\d\d)_([a-z]+\d?)$} $name -> number role] && [dict exists $spare_masters $role]} {
+    dict set groups [scan $number %d] $role $inst
+  } else {
+    lappend stray $name
+  }
+}
+
+# The flow's plan gives each group its region and clock. The plan calls two procs of the flow's
+# common file, which would read the LEFs again, so small stand-ins are defined here.
+proc port_names {patterns} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![name_matches [$bterm getName] $patterns]} continue
+    $bterm getName
+  }
+}
+
+proc flow_error {message} {
+  error $message
+}
+
+set plan {}
+set plan_error ""
+if {[catch {
+  source $root/flow/$design/spare_plan.tcl
+  foreach entry [spare_plan] {
+    dict set plan [lindex $entry 0] [list [lindex $entry 1] [lindex $entry 2] [lindex $entry end]]
+  }
+} message]} {
+  set plan {}
+  set plan_error "no plan, $message"
+}
+
+set group_count [dict get $target spare_groups]
+set faults {}
+if {$plan_error ne ""} {
+  lappend faults $plan_error
+} elseif {[dict size $plan] != $group_count} {
+  lappend faults "the plan has [dict size $plan] groups"
+}
+for {set number 0} {$number < $group_count} {incr number} {
+  if {![dict exists $groups $number]} {
+    lappend faults "group $number is missing"
+    continue
+  }
+  dict for {role master} $spare_masters {
+    set name [format spare_%02d_%s $number $role]
+    if {![dict exists $groups $number $role]} {
+      lappend faults "$name is missing"
+    } elseif {[set found [[[dict get $groups $number $role] getMaster] getName]] ne $master} {
+      lappend faults "$name is $found"
+    }
+  }
+}
+foreach number [dict keys $groups] {
+  if {$number >= $group_count} {
+    lappend faults "group $number is beyond the count"
+  }
+}
+foreach name $stray {
+  lappend faults "$name is in no group"
+}
+puts "figure: spare groups [dict size $groups]"
+check "spare groups" [expr {[llength $faults] == 0}] \
+  "[dict size $groups] groups, target $group_count; [lrange $faults 0 3]"
+
+# Regions
+set outside {}
+dict for {number roles} $groups {
+  if {![dict exists $plan $number]} {
+    lappend outside "group $number has no region"
+    continue
+  }
+  lassign [dict get $plan $number] region box
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  dict for {role inst} $roles {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x0 || [$cell yMin] < $y0 || [$cell xMax] > $x1 || [$cell yMax] > $y1} {
+      lappend outside "[$inst getName] outside the $region region"
+    }
+  }
+}
+if {$plan_error ne ""} {
+  set outside [list $plan_error]
+}
+check "spare regions" [expr {[llength $outside] == 0}] "[llength $outside] faults, such as [lrange $outside 0 2]"
+
+# Fixed where the floorplan put them
+set def_orients {N R0 W R90 S R180 E R270 FN MY FW MXR90 FS MX FE MYR90}
+
+# Spare cells of a DEF's components, with places in this block's units
+proc spare_places {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    error "no units in $file"
+  }
+  set start [string first "\nCOMPONENTS " $text]
+  set end [string first "\nEND COMPONENTS" $text]
+  if {$start < 0 || $end < $start} {
+    error "no components in $file"
+  }
+  set scale [expr {$::dbu / double($units)}]
+  set places {}
+  foreach line [split [string range $text $start $end] \n] {
+    if {![regexp {^\s*-\s+spare_} $line]} continue
+    if {![regexp {^\s*-\s+(\S+)\s+\S+\s.*\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line \
+          -> name x y orient] || ![dict exists $::def_orients $orient]} {
+      error "cannot read [string trim $line]"
+    }
+    dict set places $name [list [expr {round($x * $scale)}] [expr {round($y * $scale)}] \
+      [dict get $::def_orients $orient]]
+  }
+  return $places
+}
+
+set floorplan_def [file join [file dirname $::env(DEF_FILE)] 2_floorplan.def]
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set floorplan_def $::env(FLOORPLAN_DEF)
+}
+set moved {}
+if {[catch {spare_places $floorplan_def} floorplan_places]} {
+  lappend moved "floorplan unread, $floorplan_places"
+} else {
+  dict for {number roles} $groups {
+    dict for {role inst} $roles {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend moved "$name is [$inst getPlacementStatus]"
+      }
+      if {![dict exists $floorplan_places $name]} {
+        lappend moved "$name is not in the floorplan"
+        continue
+      }
+      lassign [dict get $floorplan_places $name] x y orient
+      lassign [$inst getLocation] inst_x inst_y
+      if {$inst_x != $x || $inst_y != $y || [$inst getOrient] ne $orient} {
+        lappend moved "$name at [um $inst_x] [um $inst_y] [$inst getOrient], in the floorplan [um $x] [um $y] $orient"
+      }
+    }
+  }
+  foreach name [dict keys $floorplan_places] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend moved "$name is gone"
+    }
+  }
+}
+check "spares fixed" [expr {[llength $moved] == 0}] "[llength $moved] faults, such as [lrange $moved 0 2]"
+
+# Wiring
+# Spare flops must be on the ungated tree of their clock port. The reset of a domain is the source,
+# past buffers, that most of the other flops on that tree share, leaving out tie cells.
+proc tree_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc reset_source {flop} {
+  lassign [buffer_source [[$flop findITerm RESET_B] getNet]] net inversions
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return ""
+    }
+  }
+  list [$net getName] [expr {$inversions % 2}]
+}
+
+proc tied_low {net ties} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[$iterm getInst] in $ties}]
+    }
+  }
+  return 0
+}
+
+set reset_counts {}
+foreach flop $all_flops {
+  if {[string match spare_* [$flop getName]]} continue
+  set port [tree_port [[$flop findITerm CLK] getNet]]
+  set source [reset_source $flop]
+  if {$port ne "" && $source ne ""} {
+    dict incr reset_counts [list $port $source]
+  }
+}
+set domain_resets {}
+dict for {key count} $reset_counts {
+  lassign $key port source
+  if {![dict exists $domain_resets $port] || $count > [lindex [dict get $domain_resets $port] 1]} {
+    dict set domain_resets $port [list $source $count]
+  }
+}
+
+set enable_net [expr {$enable_port eq "NULL" ? "NULL" : [$enable_port getNet]}]
+set wiring {}
+set most_loads 0
+dict for {number roles} $groups {
+  set clock [expr {[dict exists $plan $number] ? [lindex [dict get $plan $number] 2] : ""}]
+  set ties {}
+  dict for {role inst} $roles {
+    if {[string match tie* $role]} {
+      lappend ties $inst
+    }
+  }
+
+  foreach tie $ties {
+    set net [[$tie findITerm L_LO] getNet]
+    if {$net eq "NULL"} continue
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set most_loads [expr {max($most_loads, $loads)}]
+    if {$loads > $spare_tie_loads} {
+      lappend wiring "[$net getName] has $loads loads"
+    }
+  }
+
+  dict for {role inst} $roles {
+    if {[string match tie* $role]} continue
+    set name [$inst getName]
+    set flop [string match flop* $role]
+    if {$flop} {
+      set flop_clock [tree_port [[$inst findITerm CLK] getNet]]
+      if {$clock eq "" || $flop_clock ne $clock} {
+        lappend wiring "$name on the ungated tree of '$flop_clock', planned '$clock'"
+      }
+      set source [reset_source $inst]
+      set domain {}
+      if {[dict exists $domain_resets $clock]} {
+        set domain [lindex [dict get $domain_resets $clock] 0]
+      }
+      if {$source eq "" || $source ne $domain} {
+        lappend wiring "$name reset from '[lindex $source 0]', its domain from '[lindex $domain 0]'"
+      }
+      lassign [buffer_source [[$inst findITerm SCE] getNet]] net inversions
+      if {$net eq "NULL" || $net ne $enable_net || $inversions % 2} {
+        lappend wiring "$name SCE is not on scan_en"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$flop && $pin in {CLK RESET_B SCE SCD}} continue
+        if {![tied_low [$iterm getNet] $ties]} {
+          lappend wiring "$name $pin is not tied low in its group"
+        }
+      } elseif {[$iterm isOutputSignal] && !$flop} {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend wiring "$name $pin drives [$net getName]"
+        }
+      }
+    }
+  }
+}
+puts "figure: spare tie net loads at most $most_loads"
+check "spare wiring" [expr {[llength $wiring] == 0}] "[llength $wiring] faults, such as [lrange $wiring 0 2]"
+
+# Reach over the logic band, from the core's south edge up to the halo of the banks
+# The planar figure is sampled on a 1 um grid. It is not held to the limit, because one row of
+# groups in a band 283 um tall cannot bring it under 150 um.
+proc planar_reach {band boxes step} {
+  lassign $band x0 y0 x1 y1
+  set row_distances {}
+  for {set row 0} {$y0 + ($row - 1) * $step < $y1} {incr row} {
+    set y [expr {min($y0 + $row * $step, $y1)}]
+    lappend row_distances [lmap box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      expr {max($by0 - $y, 0.0, $y - $by1) ** 2}
+    }]
+  }
+  set worst 0.0
+  for {set column 0} {$x0 + ($column - 1) * $step < $x1} {incr column} {
+    set x [expr {min($x0 + $column * $step, $x1)}]
+    set order {}
+    set index 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      lappend order [list [expr {max($bx0 - $x, 0.0, $x - $bx1) ** 2}] $index]
+      incr index
+    }
+    set order [lsort -real -index 0 $order]
+    foreach distances $row_distances {
+      set best 1e30
+      foreach item $order {
+        lassign $item across index
+        if {$across >= $best} break
+        set best [expr {min($best, $across + [lindex $distances $index])}]
+      }
+      set worst [expr {max($worst, $best)}]
+    }
+  }
+  expr {sqrt($worst)}
+}
+
+if {[dict exists $target spare_reach]} {
+  set limit [dict get $target spare_reach]
+  set band_top [$core yMax]
+  foreach ram $rams {
+    set band_top [expr {min($band_top, [[$ram getBBox] yMin] - $halo)}]
+  }
+  set band [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um $band_top]]
+  lassign $band band_x0 band_y0 band_x1 band_y1
+
+  set boxes {}
+  dict for {number roles} $groups {
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    dict for {role inst} $roles {
+      set cell [$inst getBBox]
+      set x0 [expr {min($x0, [um [$cell xMin]])}]
+      set y0 [expr {min($y0, [um [$cell yMin]])}]
+      set x1 [expr {max($x1, [um [$cell xMax]])}]
+      set y1 [expr {max($y1, [um [$cell yMax]])}]
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+
+  # Along the band, the longest stretch from an end to a group or half the widest gap between two
+  set reach [expr {$band_x1 - $band_x0}]
+  if {[llength $boxes]} {
+    set reach 0.0
+    set edge ""
+    foreach box [lsort -real -index 0 $boxes] {
+      lassign $box x0 y0 x1 y1
+      if {$edge eq ""} {
+        set reach [expr {max($reach, $x0 - $band_x0)}]
+        set edge $x1
+      } else {
+        set reach [expr {max($reach, ($x0 - $edge) / 2.0)}]
+        set edge [expr {max($edge, $x1)}]
+      }
+    }
+    set reach [expr {max($reach, $band_x1 - $edge)}]
+  }
+  puts [format "figure: spare reach along the band %.1f um" $reach]
+  if {[llength $boxes]} {
+    puts [format "figure: spare reach in the plane %.0f um" [planar_reach $band $boxes 1.0]]
+  }
+  check "spare reach" [expr {[llength $boxes] > 0 && $reach <= $limit + 1e-9}] \
+    [format "%.1f um along the band to the nearest group, target at most %.0f um" $reach $limit]
+}
 
 # Partitions at the top
 if {[dict exists $target partition]} {

@@ -44,6 +44,38 @@ proc flop_on {port} {
   error "no flop behind $port"
 }
 
+proc spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no spare cell $name"
+  }
+  return $inst
+}
+
+# One pin of a spare cell onto another net
+proc rewire {name pin net} {
+  set iterm [[spare $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc net_of {name pin} {
+  [[spare $name] findITerm $pin] getNet
+}
+
+# Spare cells are fixed, and the database moves no fixed cell, so each move is made while placed.
+proc move {name x y} {
+  set inst [spare $name]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+proc shift {name dx dy} {
+  lassign [[spare $name] getLocation] x y
+  move $name [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
 switch $::env(FAULT) {
   utilization {
     # About 5 % of the core in extra buffers
@@ -127,6 +159,56 @@ switch $::env(FAULT) {
     $inst setLocation [$core xMin] [$core yMin]
     $inst setPlacementStatus PLACED
   }
+  spare_missing {
+    odb::dbInst_destroy [spare spare_03_mux]
+  }
+  spare_master {
+    [spare spare_02_buf] swapMaster [$db findMaster sg13g2_buf_2]
+  }
+  spare_stray {
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] spare_extra]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus FIRM
+  }
+  spare_moved {
+    shift spare_04_nand0 9600 0
+  }
+  spare_unfixed {
+    [spare spare_04_xor] setPlacementStatus PLACED
+  }
+  spare_outside {
+    # The receiver's inverter under bank 0, in the band but out of the receiver's region
+    lassign [[spare spare_00_inv0] getLocation] x y
+    move spare_00_inv0 [[[dict get $banks 0] getBBox] xMin] $y
+  }
+  spare_tie_load {
+    rewire spare_06_nor0 A [net_of spare_06_tie0 L_LO]
+  }
+  spare_untied {
+    [[spare spare_08_xor] findITerm A] disconnect
+  }
+  spare_output {
+    set net [odb::dbNet_create $block fault_output]
+    rewire spare_07_nand0 Y $net
+    rewire spare_07_inv0 A $net
+  }
+  spare_clock {
+    rewire spare_00_flop0 CLK [[$block findBTerm core_clk] getNet]
+  }
+  spare_reset {
+    rewire spare_06_flop0 RESET_B [net_of spare_00_flop0 RESET_B]
+  }
+  spare_enable {
+    rewire spare_05_flop1 SCE [net_of spare_05_tie2 L_LO]
+  }
+  spare_reach {
+    # Without group 5 the gap between groups 4 and 6 is about 570 um.
+    foreach inst [$block getInsts] {
+      if {[string match spare_05_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
   top_channel {
     # The northern partition 10 um further up, so that its channel is 47.8 um wide
     set partition [$block findInst u_lane3]
@@ -143,6 +225,26 @@ switch $::env(FAULT) {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$box getTechLayer] $middle [$box yMin] [expr {$middle + 10000}] [$box yMax]
     $bpin setPlacementStatus FIRM
+  }
+  top_spare_missing {
+    odb::dbInst_destroy [spare spare_10_tie2]
+  }
+  top_spare_moved {
+    shift spare_02_flop1 4800 0
+  }
+  top_spare_outside {
+    # A loader cell east of the table banks, clear of their halos
+    lassign [[spare spare_01_aoi] getLocation] x y
+    move spare_01_aoi [expr {[$core xMax] - 20000}] $y
+  }
+  top_spare_tie_load {
+    rewire spare_12_nor0 A [net_of spare_12_tie0 L_LO]
+  }
+  top_spare_enable {
+    rewire spare_13_flop0 SCE [net_of spare_13_tie2 L_LO]
+  }
+  top_spare_clock {
+    rewire spare_09_flop1 CLK [[$block findBTerm pclk] getNet]
   }
   none {
   }
