@@ -340,7 +340,8 @@ proc scan_loads {net} {
   return $found
 }
 
-proc clock_port {net} {
+# Clock port behind buffers and inverters, and behind clock gates unless gates is 0
+proc clock_port {net {gates 1}} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -357,7 +358,12 @@ proc clock_port {net} {
       return ""
     }
     switch -glob [[$driver getMaster] getName] {
-      sg13g2_slgcp_* { set net [[$driver findITerm CLK] getNet] }
+      sg13g2_slgcp_* {
+        if {!$gates} {
+          return ""
+        }
+        set net [[$driver findITerm CLK] getNet]
+      }
       sg13g2_buf_* - sg13g2_inv_* { set net [[$driver findITerm A] getNet] }
       default { return "" }
     }
@@ -608,24 +614,7 @@ check "spares fixed" [expr {[llength $moved] == 0}] "[llength $moved] faults, su
 # Spare flops must be on the ungated tree of their clock port. The reset of a domain is the source,
 # past buffers, that most of the other flops on that tree share, leaving out tie cells.
 proc tree_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
+  clock_port $net 0
 }
 
 proc reset_source {flop} {
