@@ -48,3 +48,8 @@ proc repair_hold_on_extracted_wires {hold_margin rules} {
   repair_routed_timing -hold_margin $hold_margin -repair_args {-skip_pin_swap -skip_cell_moves} \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Option of the tree builder that keeps every tree from waiting for a later one to spare hold cells
+proc trees_never_wait {} {
+  list -no_tree_balance
+}
