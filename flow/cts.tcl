@@ -12,8 +12,12 @@ estimate_parasitics -placement
 # Tree
 # The libraries allow a fanout of 8, on clock nets too, so leaf clusters hold 8 sinks at most.
 # The skew bound keeps the tree from spending skew on timing, which the budgets leave no room for.
+set tree_options $cts_options
+if {[info exists cts_trees_wait] && !$cts_trees_wait} {
+  lappend tree_options {*}[trees_never_wait]
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew {*}$cts_options
+  -max_skew $cts_max_skew {*}$tree_options
 if {[info exists cts_after_tree]} {
   source $level_dir/$cts_after_tree
 }

@@ -162,6 +162,17 @@ foreach inst $port_registers {
   set port_area [expr {$port_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set strip [expr {ceil($port_area / (0.5 * ($band_top - [um [$core yMin]])) / $site_width) * $site_width}]
+
+# The core_clk stages of the reset block join them beside core_rst_n. Left free, they followed the
+# lane_clk stages west, and core_rst_n crossed the partition twice on its way to the port registers.
+foreach inst [$block getInsts] {
+  foreach unit $east_units {
+    if {[string first $unit. [$inst getName]] == 0} {
+      lappend port_registers $inst
+      break
+    }
+  }
+}
 hold_in_region east_ports [list [expr {[um [$core xMax]] - $strip}] [um [$core yMin]] [um [$core xMax]] $band_top] \
   $port_registers
 

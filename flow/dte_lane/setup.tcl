@@ -15,6 +15,7 @@ set macro_halo_rows 4
 
 # Units and registers held in place
 set west_units {u_receiver u_write u_read u_resets.u_lane_reset_sync u_resets.u_core_reset_copy}
+set east_units {u_resets.u_core_reset_sync u_resets.u_lane_reset_copy}
 set read_register_rows 4
 
 # Spare groups
@@ -46,12 +47,18 @@ set write_proof_netlist 1
 # core_clk enters at the east edge and crosses 3.5 mm of partition. With 160 um between buffers
 # its tree took 29 to 32 levels and 2.4 ns, over the 2.2 ns budget. A strong root buffer at the
 # pin takes about 0.2 ns off both trees. Unless the cells are listed, the tree builder may keep to the
-# buffers alone, which took core_clk to 2.27 ns. Inverters in the list keep it near 1.9 ns.
+# buffers alone, which took core_clk to 2.27 ns. Inverters in the list keep it near 1.9 ns. With the
+# smaller sizes listed too, the builder made the trunk of inv_2 and inv_4 cells in some layouts, up to
+# 0.6 ns slower, so the list holds sizes 8 and 16 alone.
+# The builder may also hold one tree back for another to spare hold cells on the paths between them.
+# It held lane_clk back by up to 0.5 ns for the crossings into core_clk, over its 1.5 ns budget, so
+# the trees here end where they can and the crossings take hold cells.
 set cts_cluster_size 8
 set cts_buffer_distance 400
 set cts_max_skew 0.2
-set cts_options {-root_buf sg13g2_buf_16 -max_sink_slew 0.15 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
-  sg13g2_buf_2 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2}}
+set cts_options {-root_buf sg13g2_buf_16 -max_sink_slew 0.15 -buf_list {sg13g2_buf_16 sg13g2_buf_8
+  sg13g2_inv_16 sg13g2_inv_8}}
+set cts_trees_wait 0
 set cts_after_tree cts_banks.tcl
 set hold_margin 0.05
 set free_ports {core_rst_n lane_rst_n scan_en test_mode}
