@@ -7,7 +7,7 @@ SHELL = /bin/bash
 .SECONDEXPANSION:
 
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
-  lane-scan-check-routed top-scan-check flat-timing flat-faults
+  lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
 .PHONY: all FORCE views handoff spare-trial lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
@@ -307,6 +307,29 @@ $(LANE)/6_final_%.spef: $(LANE)/6_final.odb $(RULES)/%.rules flow/spef.tcl
 $(TOP)/6_final_%.spef: $(TOP)/6_final.odb $(RULES)/%.rules flow/spef.tcl
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
 	  $(call run_layout,flow/spef.tcl,$(TOP)/logs/7_spef_$*.log)
+
+# Delays of each routed level in the scan shift mode, one SDF for each corner
+$(SCAN_TIMED)/dte_lane_shift_%.sdf: $(LANE)/6_final.odb $(LANE)/6_final_%.spef constraints/dte_lane_shift.sdc flow/sdf.tcl
+	@mkdir -p $(SCAN_TIMED)/logs
+	$(lane_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(LANE_MACROS))" CORNER=$* \
+	  SDC_FILE=constraints/dte_lane_shift.sdc SDF_FILE=$@ NUM_CORES=$(SCAN_THREADS); \
+	  $(call run_layout,flow/sdf.tcl,$(SCAN_TIMED)/logs/dte_lane_sdf_$*.log)
+$(SCAN_TIMED)/dte_top_shift_%.sdf: $(TOP)/6_final.odb $(TOP)/6_final_%.spef $(LANE)/dte_lane_%.lib \
+  constraints/dte_top_shift.sdc flow/sdf.tcl
+	@mkdir -p $(SCAN_TIMED)/logs
+	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
+	  SDC_FILE=constraints/dte_top_shift.sdc SDF_FILE=$@ SDF_PARTITIONS=dte_lane NUM_CORES=$(SCAN_THREADS); \
+	  $(call run_layout,flow/sdf.tcl,$(SCAN_TIMED)/logs/dte_top_sdf_$*.log)
+
+# Scan shift through every chain of the routed levels with the delays of the slow and the fast corner
+lane-scan-check-timed: $(SCAN_TIMED)/dte_lane_shift_slow.sdf $(SCAN_TIMED)/dte_lane_shift_fast.sdf
+	$(call lane_scan_timed,slow)
+	$(call lane_scan_timed,fast)
+
+top-scan-check-timed: $(foreach corner,slow fast,$(SCAN_TIMED)/dte_lane_shift_$(corner).sdf \
+  $(SCAN_TIMED)/dte_top_shift_$(corner).sdf)
+	$(call top_scan_timed,slow)
+	$(call top_scan_timed,fast)
 
 # Flat timing of the top with the partitions' full netlists, one session for each mode and corner
 FLAT = $(BUILD)/flat
@@ -676,7 +699,8 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check lane-scan-check-routed top-scan-check check-floorplan-routed check-floorplan-top-faults \
+signoff-scripts: reset-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
+  check-floorplan-routed check-floorplan-top-faults \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
