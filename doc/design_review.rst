@@ -1,12 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part in writing it. They worked
-concrete cases through it and reported only faults that they could show. A second review of the plan
-added cases 14 to 18. Each row gives the failing case, how bad it was, what changed, and the test or run
-that covers it. A row stays open until that test or run has landed and passes. Bench runs
-were last run in the whole sign-off runs of both levels of release 1.0 (runs/r16), all eleven passing
-at both levels. Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same.
+The plan was reviewed against the requirements by working concrete cases through it, and only faults
+that could be shown are reported. Rows 1 to 13 come from the first review of the plan and rows 14 to 18
+from a second one. Rows 19 to 23 come from the review of release 1.1's plan and rows 24 to 28 from that of
+release 1.2. Each row gives the failing case, how bad it was, what changed, and the test or run that
+covers it. A row stays open until that test or run has landed and passes.
+
+The bench now has 12 runs, since the ``saturation`` run of release 1.1 joined it. The last whole
+sign-off runs on record are those of the release run of 1.1 (runs/r18). There the 11 runs of release
+1.0's bench passed at both levels of 1.0, and the 12 runs of the patched bench passed on the ECO top.
+Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same. No whole sign-off run of
+release 1.2's layouts, which carry the spare cells, is on record yet.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +192,10 @@ Release 1.1
 -----------
 
 Release 1.1 adds the saturation flags as a functional ECO on the routed top of release 1.0, and its plan
-was reviewed the same way. The cases below are numbered on from the first table. Each is covered by the
-ECO level's sign-off (``signoff/dte_top_eco1.toml``) in runs/r17 and again in the release run of 1.1,
-runs/r18.
+was reviewed the same way. The cases below are numbered on from the first table. Each was covered by the
+ECO level's sign-off in runs/r17 and again in the release run of 1.1, runs/r18. From release 1.2 on the
+flags are in the RTL and the ECO level is no longer built from the current tree, so these rows rest on
+those runs, and the ECO's make targets and sign-off configuration are found at commit dd76e2a.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +216,9 @@ runs/r18.
      - Two registers a stream: a capture register beside the output registers, loaded with the strobed
        sample's saturation, and the sticky flag in the register file. Eight flops in all, and chain 8
        grows from 1,486 to 1,494.
-     - sign-off ``slack`` and ``equiv`` of the ECO level; bench run ``saturation``, whose timed W1C
-       writes before, in and after the strobed cycle hold the lag of 1 cycle
+     - run at release 1.1 (runs/r18): sign-off ``slack`` and ``equiv`` of the ECO level, and bench run
+       ``saturation``, whose timed W1C writes before, in and after the strobed cycle hold the lag of
+       1 cycle
      - passes
    * - 20
      - Nothing synthesizes the patched RTL, so ``files.synth`` of the ECO level can only be 1.0's
@@ -219,7 +226,7 @@ runs/r18.
      - medium
      - ``make eco-synth`` synthesizes the patched copy with 1.0's script and settings, keeping register
        names, and the ECO configuration reads that netlist.
-     - sign-off ``equiv``, ``rtl`` and ``size`` of the ECO level
+     - run at release 1.1 (runs/r18): sign-off ``equiv``, ``rtl`` and ``size`` of the ECO level
      - passes
    * - 21
      - 1.0's final database is filled, so the new cells can only go in by removing fillers, which the
@@ -227,7 +234,7 @@ runs/r18.
      - medium
      - The ``[frozen]`` start is 1.0's routed database before fill, fill is added after the ECO, and every
        start cell is locked while the new cells are legalized and while repair runs.
-     - sign-off ``frozen`` of the ECO level, with ``cells_moved`` 0
+     - run at release 1.1 (runs/r18): sign-off ``frozen`` of the ECO level, with ``cells_moved`` 0
      - passes
    * - 22
      - The nearest ``core_clk`` leaf may sit behind the clock gate of an APB-written bank, so the flag
@@ -238,12 +245,81 @@ runs/r18.
        tx data registers for the capture registers, the leaf of the sticky errors for the flags. The ECO
        stage traces each leaf to the ``core_clk`` port through buffers and inverters and stops otherwise.
        A leaf at the fanout limit of 8 gets a twin buffer on its own branch.
-     - sign-off ``gatesim`` (the bench on the ECO netlist) and ``equiv`` of the ECO level
+     - run at release 1.1 (runs/r18): sign-off ``gatesim`` (the bench on the ECO netlist) and
+       ``equiv`` of the ECO level
      - passes
    * - 23
      - An ECO configuration under another name would need a locked limits file of its own name, so
        ``lock`` fails.
      - none
      - No change. The ECO configuration includes the locked ``dte_top.limits.toml``.
-     - sign-off ``lock`` of the ECO level in CI (``make eco-signoff-function``)
+     - run at release 1.1 (runs/r18): sign-off ``lock`` of the ECO level, which CI also ran while the
+       ECO level was built
      - passes
+
+Release 1.2
+-----------
+
+Release 1.2 takes release 1.1's saturation flags into the RTL and the bench, and adds spare cells at
+both levels for later metal-only changes (specification, section Spare cells). Its plan was reviewed the
+same way, and the cases below are numbered on from the release 1.1 table. The form of the spares, physical
+instances added by the floorplan script rather than a spare module in the RTL, was chosen in a trial
+(runs/r19). One group went through floorplan, stitching and placement in the partition, and sign-off's
+early run on the placed DEF (``lock``, ``constrained``, ``sdc``, ``exceptions``) and its ``structure``,
+``equiv``, ``rtl``, ``crossings`` and ``gatesim`` checks on the placed netlist all passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 19 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 24
+     - Spare flops with their clock tied low are unclocked registers, 24 clock pins in the partition and
+       32 at the top. The flow's constraint check at floorplan stops on them, and sign-off's
+       ``constrained`` check fails at both levels.
+     - high
+     - Each spare flop is a sink of its region's ungated clock tree and is reset from that domain's
+       synchronized reset. Its D is tied low. The trial takes one group through placement and the early
+       checks.
+     - the spare trial (runs/r19); sign-off ``constrained`` and ``clocks`` at both levels
+     - trial passes; open until the release 1.2 run
+   * - 25
+     - The scan stitcher stops on a flop whose clock traces to no chain, and on a flop whose scan input is
+       already tied. Spares off the chains would fail full scan, and a spare taken into use could not be
+       tested.
+     - high
+     - SCE on ``scan_en``, and each spare flop stitched into its domain's chain. The partition's chains
+       grow by 24 flops (22 on chain 0 and 2 on chain 1), and the top's chain 8 by 32.
+     - scan shift through every chain at the new lengths, with a chain one flop short failing; the
+       floorplan check's chain items
+     - open until the release 1.2 run
+   * - 26
+     - One tie cell for a group's 21 inputs is a net far over the kit's fanout limit of 8. It fails
+       sign-off ``electrical``, and the flow's tie repair splits it with tie cells that are not fixed.
+     - medium
+     - Three tie cells a group, with at most 8 loads each.
+     - sign-off ``electrical`` at both levels; the floorplan check's tie-load item
+     - open until the release 1.2 run
+   * - 27
+     - A metal-only change started from the routed database before fill fails ``base_layers``, which
+       compares the fill too.
+     - medium
+     - The metal-only change starts from the filled final database, the one the GDS comes from, and adds
+       no fill.
+     - sign-off ``frozen`` of the metal-only change's level in a later release, with ``cells_added`` and
+       ``cells_moved`` 0
+     - open, for the next release
+   * - 28
+     - The goal that release 1.1's figures are kept or bettered cannot hold for area, utilization, placed
+       cells and leakage, which the spares raise by design.
+     - low
+     - Every target holds. A slack, skew, insertion, Gray-bus or IR figure worse than release 1.1's gets
+       its cause in the run record. Area, utilization and cell counts are compared with the spares left
+       out.
+     - the before-and-after table of the release 1.2 run record
+     - open until the release 1.2 run

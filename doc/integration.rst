@@ -6,16 +6,22 @@ Integration
 controller, the loader and its two table SRAMs, the combiner and the APB3 port, and its own clock trees,
 port buffers and power grid. The die is 4656.96 x 2328.48 um. This page gives what the chip must provide
 at the block's edge and what the block's views assume. The figures come from the clean run at commit
-4edfea7 (run record Clean full run) unless another run is named.
+4edfea7 (run record Clean full run) unless another run is named. They were measured on layouts without
+the spare cells of release 1.2.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.0's levels under ``build/views/dte_top/`` and
-``build/views/dte_lane/``, and ``make eco-views`` those of the release 1.1 top, the ECO of 1.0's routed
-top with the saturation flags, under ``build/views/dte_top_eco1/``. The chip needs the top's views. The
-partition's views are what the top was built and signed off on, and they are handed over so that the
-top's own timing can be repeated. The partition is the same in both releases.
+The views are those of release 1.2, which has release 1.1's saturation flags in its RTL and spare cells
+at both levels for later metal-only changes (section Spare cells below). The top's ports, outline and
+budgets are those of releases 1.0 and 1.1. Releases 1.0 and 1.1 are built from their release commits,
+1932de7 and dd76e2a (tags ``v1.0`` and ``v1.1``), and release 1.1's ECO top is no longer built from the
+current tree.
+
+``make views`` writes the hand-off views of both levels, the partition's under ``build/views/dte_lane/``
+and the top's under ``build/views/dte_top/``. The chip needs the top's views. The partition's views are
+what the top was built and signed off on, and they are handed over so that the top's own timing can be
+repeated. The partition's files have the same form as the top's below, under its own name.
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +45,18 @@ top's own timing can be repeated. The partition is the same in both releases.
      - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
        register clock pin whose mean arrival it counts from
 
-``make handoff`` collects the views of release 1.1: the partition's, the ECO top's under
-``dte_top/`` with the same file names as above, the patched RTL under ``rtl/``, the reports of the ECO
-top's flat timing and a manifest of the files. The ports, pins, outline and budgets of the two releases
-are the same, so everything below holds for both. Every view is made again whenever the layout it comes
-from changes, so the views must be taken from one build.
+``make handoff`` collects release 1.2 under ``build/handoff/``:
+
+* both levels' views, under ``dte_lane/`` and ``dte_top/`` with the file names above;
+* the RTL (``rtl/*.sv``) under ``rtl/``;
+* the tables of the Gray pointer buses and the clock trees from flat timing of the routed top at the slow
+  and fast corners (``flat/gray_buses.txt`` and ``flat/clock_trees.txt``);
+* ``manifest.tsv``, with the path, size and SHA-256 of every file and the commit that was checked out
+  when the files were collected.
+
+The hand-off stops on flat timing figures older than the netlists and parasitics, so ``make flat-timing``
+must run first after a new layout. Every view is made again whenever the layout it comes from changes, so
+the views must be taken from one build.
 
 Pins and budgets
 ----------------
@@ -121,9 +134,11 @@ through synchronizers.
 
 Inside the block, every ``dte_lane`` pin except the clocks, resets, ``scan_en``, ``test_mode`` and the
 scan chains is registered on both sides. The partition's ``core_clk`` pins on its east edge count 6.9 ns
-maximum and 0.0 ns minimum, and its lane inputs on the west edge 7.7 ns and 0.0 ns against ``lane_clk``
-at its own pin (Timing constraints, section Partition port budgets). These concern the chip only if the
-top is rebuilt.
+maximum and 0.0 ns minimum from the mean ``core_clk`` arrival, except the segment inputs (``seg_*``),
+which count 4.0 ns maximum and 0.1 ns minimum from release 1.2 on. Their drivers at the top, the loader's
+link stages, stand beside the partition's east edge. The lane inputs on the west edge count 7.7 ns and
+0.0 ns against ``lane_clk`` at the partition's own pin (Timing constraints, section Partition port
+budgets). These budgets concern the chip only if the top is rebuilt.
 
 Clocks
 ------
@@ -202,7 +217,7 @@ Test
 ----
 
 The block has full scan on ``sg13g2_sdfrbpq_1`` and clock gates with a test enable. Each of the ten
-chains stays in one clock domain.
+chains stays in one clock domain, and the spare flops are on the chains of their domains.
 
 .. list-table::
    :header-rows: 1
@@ -210,18 +225,23 @@ chains stays in one clock domain.
    * - chain
      - clock
      - flip-flops
+     - spare among them
    * - 0, 2, 4, 6
      - ``core_clk``, through ``u_lane0`` to ``u_lane3``
-     - 2,120 each
+     - 2,142 each
+     - 22 each
    * - 1, 3, 5, 7
      - ``lane_clk0`` to ``lane_clk3``, through the same partitions
-     - 590 each
+     - 592 each
+     - 2 each
    * - 8
      - ``core_clk``, the top's own
-     - 1,486
+     - 1,526
+     - 32
    * - 9
      - ``pclk``
      - 89
+     - none
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +261,8 @@ chains stays in one clock domain.
        gates are open
 
 Both inputs are static during a test and are held by case analysis in each mode's SDC. The chain
-lengths come from the stitching logs. Scan shift through every chain of the routed top has been simulated
-(``make signoff``), and a chain one flip-flop short fails there.
+lengths come from the stitching logs. ``make signoff`` simulates scan shift through every chain of the
+routed top, and a chain one flip-flop short must fail there.
 
 Supply
 ------
@@ -296,6 +316,41 @@ fast (``make timing-model-check``, run record Partition timing view against flat
 difference, view less flat, is -0.0050 ns, on a hold path out of ``u_lane0/dsk_fill[0]``, and the view
 is never more than 3.9 ps optimistic. The top's own view was not compared in this way.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, 12 groups in the partition and 16 at the top. A
+group is two abutted rows of 15 fixed cells named ``spare_NN_<role>``: two scan flops (``flop0``,
+``flop1``), two inverters, two NAND2, two NOR2, an AOI21, a 2:1 mux, an XOR2, a buffer and three tie-low
+cells. The tie nets ``spare_NN_low0`` to ``spare_NN_low2`` hold every gate input and both flops' D, with
+at most 8 loads each, and the gate outputs are open. The cells and the place of every group are listed in
+the specification, section Spare cells.
+
+In the partition, group 00 sits at the receiver on ``lane_clk``, reset by ``lane_reset_n`` and on chain 1.
+Groups 01 to 11 stand along the logic band on ``core_clk``, reset by ``core_reset_n`` and on chain 0. At
+the top, all 16 groups are on ``core_clk``, reset by the core domain's synchronized reset and on chain 8.
+They sit between the table banks, in the register file, deskew and combiner bands of the east strip, and
+beside the port buffers in the west and south margins. Each spare flop is a sink of its domain's ungated
+clock tree, so it can take logic of that domain only. In the partition that means group 00 for the lane
+side and groups 01 to 11 for the core side.
+
+A metal-only change starts from the level's filled final database (``6_final``), the one the GDS comes
+from, and adds no fill. Its sign-off ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``
+and ``outline``, with the goals ``cells_added`` and ``cells_moved`` held at 0. A routed database before
+fill would fail ``base_layers``, which compares the fill too. The spares are used as follows:
+
+* A gate input is cut off its tie net and wired to the new logic, and a gate output gets a new net.
+* A spare flop keeps its clock, reset and scan enable, and its Q keeps driving the next flop's SCD, so
+  the chain lengths of section Test stay as they are. Its D is cut off the tie and takes the new logic,
+  and its Q also drives the new logic.
+* A flop that needs an enable takes its group's mux as a hold mux, for example X to D, Q back to A0, the
+  new data on A1 and the enable on S.
+* A change of the partition is made once in ``dte_lane``, so it reaches all four lane instances. The top
+  then takes the new partition views.
+
+The scan chains of a routed level as they stand, with the place of every spare flop in them, can be read
+from its database with the flow's scan-order reader (``flow/eco/scan_order.tcl``).
+
 What was not checked
 --------------------
 
@@ -323,6 +378,8 @@ What was not checked
      - the chip's grid is not part of this project
    * - scan shift with cell delays
      - the scan benches run without them
-   * - the kit's extra DRC rules at release 1.0's top
-     - a release run at this size leaves them out. They ran once on the release 1.1 top
-       (``make eco-drc-extra``, runs/r18), whose cells outside the ECO are 1.0's.
+   * - the kit's extra DRC rules at the top
+     - a release run at this size leaves them out. They ran once, on the ECO top of release 1.1
+       (runs/r18).
+   * - a metal-only change on the spare cells
+     - none has been made yet. The first is planned for the release after 1.2.

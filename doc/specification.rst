@@ -663,3 +663,157 @@ Partitions route signals on Metal1 to Metal5, the top up to TopMetal1.
 The output and APB budgets count from the mean clock arrival at the port registers, so the output
 registers sit at the east pins, within 300 ps of the mean ``core_clk`` arrival. The lane inputs count from
 the lane clock at its pin.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later change of the logic can be made in the metal
+layers alone. A group is 15 cells in two abutted rows, 33.6 x 7.56 um, with 237.7 um2 of cells. Its
+instances are named ``spare_NN_<role>``, with NN counted from 00.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 10 22 24 44
+
+   * - row
+     - roles
+     - cell
+     - inputs
+   * - lower
+     - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - D tied low, the clock, reset and scan pins live
+   * - upper
+     - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+     - tied low
+   * - upper
+     - ``nand0``, ``nand1``
+     - ``sg13g2_nand2_1``
+     - tied low
+   * - upper
+     - ``nor0``, ``nor1``
+     - ``sg13g2_nor2_1``
+     - tied low
+   * - upper
+     - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - tied low
+   * - upper
+     - ``mux``
+     - ``sg13g2_mux2_1``
+     - tied low
+   * - upper
+     - ``xor``
+     - ``sg13g2_xor2_1``
+     - tied low
+   * - upper
+     - ``buf``
+     - ``sg13g2_buf_1``
+     - tied low
+   * - upper
+     - ``tie0`` to ``tie2``
+     - ``sg13g2_tielo``
+     - drive the nets ``spare_NN_low0`` to ``spare_NN_low2``
+
+The 21 tied inputs of a group, every gate input and both flops' D, are spread over the three tie nets
+with at most 8 on each, the kit's fanout limit. Gate outputs are left unconnected.
+
+The floorplan script adds the groups after the macros and pins and before global placement. Each group
+goes to the nearest free rows to an aim point inside its region, found by a query of the rows, and is
+fixed, so the placer works around it and no later stage moves it.
+
+In the partition, group 00 stands at the receiver and groups 01 to 11 along the logic band under the SRAM
+row. All 12 sit at the band's mid height, on the rows at y 143.64 and 147.42 um, at even steps of
+302.9 um from the core's west edge.
+
+.. list-table:: Spare groups of ``dte_lane``
+   :header-rows: 1
+   :widths: 10 22 30 12 14 12
+
+   * - group
+     - region
+     - lower left x (um)
+     - clock
+     - reset
+     - chain
+   * - 00
+     - receiver, the west end beside bank 0 (x below 393 um)
+     - 142.56
+     - ``lane_clk``
+     - ``lane_reset_n``
+     - 1
+   * - 01 to 11
+     - logic band
+     - 445.44, 748.32, 1051.20, 1354.08, 1656.96, 1959.84, 2262.72, 2565.60, 2868.48, 3171.36, 3474.24
+     - ``core_clk``
+     - ``core_reset_n``
+     - 0
+
+Along the band every point lies within 150 um of a group (about 134 um at most, counted in x). The band
+is 283 um tall, so across its height the farthest point is about 190 um from a group, which a single row
+of 12 groups cannot bring under 150 um. The partition's 180 spare cells take 2,852 um2 and raise the
+utilization in the flow's floorplan report from 51.0% to 51.1%.
+
+At the top the 16 groups stand where the top's own logic and port buffers sit. The bands of the east strip
+are 150 um tall, and in the loader band and in each band of the strip the three groups stand at quarter
+steps of the band's width.
+
+.. list-table:: Spare groups of ``dte_top``
+   :header-rows: 1
+   :widths: 10 36 30 12 12
+
+   * - group
+     - region
+     - lower left (um)
+     - clock
+     - chain
+   * - 00 to 02
+     - loader band between the two table banks
+     - x 3980.64, 4176.48 and 4372.80, y 181.44
+     - ``core_clk``
+     - 8
+   * - 03 to 05
+     - register file band above table bank 1
+     - x 3954.24, 4180.32 and 4406.40, y 446.04
+     - ``core_clk``
+     - 8
+   * - 06 to 08
+     - deskew band above it
+     - y 597.24
+     - ``core_clk``
+     - 8
+   * - 09 to 11
+     - combiner band above that
+     - y 748.44
+     - ``core_clk``
+     - 8
+   * - 12, 13
+     - west margin, beside the port buffers of lanes 0 and 1 and of lanes 2 and 3
+     - x 7.68, y 476.28 and 1625.40
+     - ``core_clk``
+     - 8
+   * - 14, 15
+     - south margin, beside the buffers of the lane clock and reset ports and of the test ports
+     - x 63.84 and 2953.44, y 7.56
+     - ``core_clk``
+     - 8
+
+Every top group is reset from the core domain's synchronized reset. The top's 240 spare cells take
+3,803 um2.
+
+The flops are live. A flop with its clock tied low is an unclocked register, which would stop the
+flow's constraint check at floorplan and fail sign-off's ``constrained`` check. Each spare flop is
+therefore a sink of the ungated clock tree of its domain, like any other flop, and is reset from that
+domain's synchronized reset, the net that the domain's other flops use after the ``test_mode`` bypass.
+SCE is on ``scan_en``, and the scan stitcher puts the flop on its domain's chain by location, with Q
+driving the next flop's SCD. In functional operation an unused spare flop holds 0, and one taken into
+use is already clocked, reset and testable. The spares add 22 flops to the partition's chain 0 (2,142
+in all), 2 to its chain 1 (592) and 32 to the top's chain 8 (1,526).
+
+A metal-only change starts from the level's filled final database, the one that the GDS comes from, and
+adds no fill. No cell is added or moved. A spare gate is taken into use by cutting its inputs off their tie
+nets and wiring them, and its output gets a new net. A spare flop keeps its clock, reset and scan
+connections, takes a new D in place of the tie, and its Q drives the new logic as well as the next flop's
+SCD. A flop that needs an enable takes its group's mux as a hold mux. A change of the partition is made
+once in ``dte_lane``, so it reaches all four lanes, and the top then takes the new partition views.
