@@ -705,10 +705,11 @@ signoff-scripts: reset-check lane-scan-check-routed top-scan-check lane-scan-che
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks. Each run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending. RELEASE=1 holds
-# the runs to the release bars, where nothing may be open.
+# the runs to the release bars, where nothing may be open. RECORD=1 writes the runs' figures to
+# runs/signoff.csv, against which the next runs' record check compares them.
 signoff: all
-	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_lane
-	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) --out $(BUILD)/signoff/dte_top
+	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_lane
+	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top
 	$(MAKE) signoff-scripts
 
 clean:

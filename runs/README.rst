@@ -420,3 +420,36 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 208,467
+   * - :doc:`r19_spare_trial`
+     - d68f5a4
+     - dte_lane
+     - one spare group, placement; early and logic checks passed
+     - 25,920
+     - +0.413
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 383,073
+   * - :doc:`r20_spare_build`
+     - d68f5a4
+     - dte_lane
+     - 12 spare groups, whole sign-off: SIGNOFF PASS
+     - 27,034
+     - +0.120
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 404,027
+   * - :doc:`r20_spare_build`
+     - d68f5a4
+     - dte_top
+     - 16 spare groups, whole sign-off: SIGNOFF PASS
+     - 13,826
+     - +0.330
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 213,016
