@@ -585,8 +585,8 @@ east end.
 
 The picture is the routed partition, north up, with the four banks along the north edge and the cells
 shown by their placement density. It is a generated file, drawn by ``make images`` from the final DEF of
-the partition signed off at commit 4edfea7 and copied here, so it must be drawn and copied again after a
-new layout.
+the partition signed off at commit d68f5a4 (runs/r20) and copied here, so it must be drawn and copied
+again after a new layout.
 
 The east strip holds the deskew controller beside the partitions' east edges at mid height, the combiner
 against the east pins at mid height, and the two table SRAMs with the segment loader and APB bridge toward
@@ -722,6 +722,13 @@ with at most 8 on each, the kit's fanout limit. Gate outputs are left unconnecte
 The floorplan script adds the groups after the macros and pins and before global placement. Each group
 goes to the nearest free rows to an aim point inside its region, found by a query of the rows, and is
 fixed, so the placer works around it and no later stage moves it.
+
+.. image:: images/dte_lane_spares.png
+   :width: 800
+
+The picture is the routed partition with its spare groups in red, drawn by ``make images`` at commit
+d68f5a4 (``scripts/spare_picture.py``, runs/r20). Each group is drawn with a margin of four pixels so that
+it shows at this width.
 
 In the partition, group 00 stands at the receiver and groups 01 to 11 along the logic band under the SRAM
 row. All 12 sit at the band's mid height, on the rows at y 143.64 and 147.42 um, at even steps of
