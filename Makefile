@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .PHONY: signoff signoff-function signoff-early signoff-scripts tools-check model-test cases reset-check lane-scan-check \
   lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed flat-timing flat-faults
 .PHONY: correlation correlation-faults rules-faults timing-model-check timing-model-faults
-.PHONY: all FORCE views handoff spare-trial lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
+.PHONY: all FORCE views handoff drc-extra spare-trial lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-abstract lane-proof \
   top-synth top-floorplan top-place top-cts top-route top-gds images check-floorplan check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
   check-flow-faults \
   ci clean
@@ -539,6 +539,14 @@ rules-faults:
 	  else echo "fault $$fault: reported"; passed=$$((passed + 1)); fi; \
 	done; \
 	echo "rules faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The kit's extra DRC rules on the top, which a release run of this size leaves out. The run's
+# configuration is the top's own with those rules turned on and four times the tools' time-outs.
+DRC_EXTRA = $(BUILD)/signoff/dte_top.drc_extra
+drc-extra: $(TOP)/6_final.gds signoff/dte_top.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 4' signoff/dte_top.toml > $(TOP)/drc_extra.toml
+	grep -q '^extra_rules = true$$' $(TOP)/drc_extra.toml || { echo "drc-extra: no extra_rules line turned on"; exit 1; }
+	signoff run $(TOP)/drc_extra.toml --only drc --out $(DRC_EXTRA)
 
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF of each corner, netlist, and the SDC of both
 # modes with the routed level's clock-arrival references written out
