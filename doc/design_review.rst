@@ -7,11 +7,11 @@ from a second one. Rows 19 to 23 come from the review of release 1.1's plan and 
 release 1.2. Each row gives the failing case, how bad it was, what changed, and the test or run that
 covers it. A row stays open until that test or run has landed and passes.
 
-The bench now has 12 runs, since the ``saturation`` run of release 1.1 joined it. The last whole
-sign-off runs on record are those of the release run of 1.1 (runs/r18). There the 11 runs of release
+The top's bench now has 12 runs, since the ``saturation`` run of release 1.1 joined it, and the
+partition's keeps 11. The last whole sign-off runs on record are those of the release run of 1.2
+(runs/r21), where every run passed at both levels. At release 1.1 (runs/r18) the 11 runs of release
 1.0's bench passed at both levels of 1.0, and the 12 runs of the patched bench passed on the ECO top.
-Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same. No whole sign-off run of
-release 1.2's layouts, which carry the spare cells, is on record yet.
+Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ early run on the placed DEF (``lock``, ``constrained``, ``sdc``, ``exceptions``)
        synchronized reset. Its D is tied low. The trial takes one group through placement and the early
        checks.
      - the spare trial (runs/r19); sign-off ``constrained`` and ``clocks`` at both levels
-     - trial passes; open until the release 1.2 run
+     - passes (runs/r19, r21)
    * - 25
      - The scan stitcher stops on a flop whose clock traces to no chain, and on a flop whose scan input is
        already tied. Spares off the chains would fail full scan, and a spare taken into use could not be
@@ -297,14 +297,14 @@ early run on the placed DEF (``lock``, ``constrained``, ``sdc``, ``exceptions``)
        grow by 24 flops (22 on chain 0 and 2 on chain 1), and the top's chain 8 by 32.
      - scan shift through every chain at the new lengths, with a chain one flop short failing; the
        floorplan check's chain items
-     - open until the release 1.2 run
+     - passes (runs/r21)
    * - 26
      - One tie cell for a group's 21 inputs is a net far over the kit's fanout limit of 8. It fails
        sign-off ``electrical``, and the flow's tie repair splits it with tie cells that are not fixed.
      - medium
      - Three tie cells a group, with at most 8 loads each.
      - sign-off ``electrical`` at both levels; the floorplan check's tie-load item
-     - open until the release 1.2 run
+     - passes (runs/r21)
    * - 27
      - A metal-only change started from the routed database before fill fails ``base_layers``, which
        compares the fill too.
@@ -322,4 +322,4 @@ early run on the placed DEF (``lock``, ``constrained``, ``sdc``, ``exceptions``)
        its cause in the run record. Area, utilization and cell counts are compared with the spares left
        out.
      - the before-and-after table of the release 1.2 run record
-     - open until the release 1.2 run
+     - passes (runs/r20, r21)

@@ -453,3 +453,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 213,016
+   * - :doc:`r21_release_1_2`
+     - 7c317ad
+     - dte_lane
+     - release 1.2, clean checkout, release bars: SIGNOFF PASS
+     - 27,034
+     - +0.120
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 404,027
+   * - :doc:`r21_release_1_2`
+     - 7c317ad
+     - dte_top
+     - release 1.2, clean checkout, release bars: SIGNOFF PASS
+     - 13,826
+     - +0.330
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 213,016
