@@ -5,9 +5,8 @@ Integration
 ``dte_lane`` (``u_lane0`` to ``u_lane3``, lane 0 to the south), the east strip with the deskew
 controller, the loader and its two table SRAMs, the combiner and the APB3 port, and its own clock trees,
 port buffers and power grid. The die is 4656.96 x 2328.48 um. This page gives what the chip must provide
-at the block's edge and what the block's views assume. The figures come from the clean run at commit
-4edfea7 (run record Clean full run) unless another run is named. They were measured on layouts without
-the spare cells of release 1.2.
+at the block's edge and what the block's views assume. The figures come from the release run of 1.2 at
+commit 7c317ad (runs/r21) unless another run is named.
 
 Views
 -----
@@ -156,12 +155,12 @@ registers.
      - inside the block (flat timing, slow corner)
    * - ``core_clk``
      - 122.88 MHz
-     - 0.80 to 0.83 ns to the partition pins and 1.86 ns inside, 2.77 ns in all against the limit of
-       5.1 ns, and a skew with OCV of 0.550 ns against 0.8 ns
+     - 0.85 to 0.90 ns to the partition pins and 1.57 ns inside, 2.56 ns in all against the limit of
+       5.1 ns, and a skew with OCV of 0.597 ns against 0.8 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - 61.44 MHz
-     - 0.75 to 0.84 ns up the west margin, then 1.22 ns inside against 2.7 ns, and a skew with OCV
-       of 0.259 ns against 0.5 ns
+     - 0.78 to 0.92 ns up the west margin, then 1.34 ns inside against 2.7 ns, and a skew with OCV
+       of 0.227 ns against 0.5 ns
    * - ``pclk``
      - 50 MHz
      - the APB bridge's tree only
@@ -177,9 +176,9 @@ because its arcs start at the clock pin and include the tree.
 In the shift mode ``core_clk`` and every lane clock must reach their pins together. The top delays each
 lane clock to meet ``core_clk`` at the partition pins on the assumption that both leave their pins at the
 same time. Each partition is padded for ``core_clk`` from 0.4 ns before to 0.4 ns after its lane clock,
-and the block itself uses -0.11 to 0.13 ns of that at the slow corner (Timing constraints, section Flat
+and the block itself uses -0.10 to 0.14 ns of that at the slow corner (Timing constraints, section Flat
 timing). The chip's own skew between ``core_clk`` and any ``lane_clkN`` at the pins must therefore stay
-below 0.27 ns in the shift mode, or hold on the crossings inside the partitions can fail. In the
+below 0.26 ns in the shift mode, or hold on the crossings inside the partitions can fail. In the
 functional mode the clocks have no relation and need no alignment.
 
 Resets
@@ -274,8 +273,8 @@ analysis takes ideal supplies at exactly these shapes.
 
 The block's budget for static IR drop is 3% of each rail, 2% inside a partition and 1% at the top,
 counted from the strap ends. The chip's own grid must bring the supply to the strap ends with whatever
-drop the chip's budget leaves after those 3%. The measured worst drop is 0.036% in the partition and
-0.26% at the top (3.17 mV on VDD in ``u_lane2``), for 177.5 mW of the whole block.
+drop the chip's budget leaves after those 3%. The measured worst drop is 0.034% in the partition and
+0.27% at the top (3.21 mV on VDD in ``u_lane2``), for 180.5 mW of the whole block.
 
 Timing model
 ------------
@@ -312,9 +311,9 @@ The views model the functional mode alone. The SDC adds 5% early and late derate
 
 We checked the partition's view against flat timing, where each ``u_laneN`` is its full routed netlist
 with its parasitics, on every one of the 716 data pins of the four partitions, setup at slow and hold at
-fast (``make timing-model-check``, run record Partition timing view against flat timing). The largest
-difference, view less flat, is -0.0050 ns, on a hold path out of ``u_lane0/dsk_fill[0]``, and the view
-is never more than 3.9 ps optimistic. The top's own view was not compared in this way.
+fast (``make timing-model-check``, runs/r21). The largest difference, view less flat, is -0.0055 ns, on a
+setup path into ``u_lane2/lane_data[2]``, and the view is at most 0.7 ps optimistic among the 20 worst
+pins of each table. The top's own view was not compared in this way.
 
 Spare cells
 -----------
@@ -376,8 +375,9 @@ What was not checked
      - the chip's clock network is not part of this project
    * - the chip's IR drop up to the strap ends
      - the chip's grid is not part of this project
-   * - scan shift with cell delays
-     - the scan benches run without them
+   * - scan shift with on-chip variation, and with the clocks apart
+     - the timed scan shift takes each corner's delays without derates, and one source drives every
+       clock pin, so the padding of the shift offset is not exercised there
    * - the kit's extra DRC rules at the top
      - a release run at this size leaves them out. They ran once, on the ECO top of release 1.1
        (runs/r18).
