@@ -378,8 +378,8 @@ What was not checked
    * - scan shift with on-chip variation, and with the clocks apart
      - the timed scan shift takes each corner's delays without derates, and one source drives every
        clock pin, so the padding of the shift offset is not exercised there
-   * - the kit's extra DRC rules at the top
-     - a release run at this size leaves them out. They ran once, on the ECO top of release 1.1
-       (runs/r18).
+   * - the kit's extra DRC rules at the top, in the release run
+     - a release run at this size leaves them out. They ran apart on the top of release 1.2 (runs/r21),
+       with two markers of the deck at the partition's black-box edge, which sign-off does not count.
    * - a metal-only change on the spare cells
      - none has been made yet. The first is planned for the release after 1.2.

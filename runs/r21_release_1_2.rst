@@ -82,8 +82,20 @@ the SDC of both modes, the 28 RTL files and the two flat tables, with ``manifest
 7c317ad and no uncommitted change.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on another clean clone of 7c317ad at ``NUM_CORES=4``,
-beside this run: 11 passed, 0 failed, in 15 minutes 31 seconds.
+beside this run: 11 passed, 0 failed, in 15 minutes 31 seconds. It passed again on a clean clone of
+cfcf4c3, after the records of this run had landed: 11 passed, 0 failed, in 13 minutes 18 seconds.
 
-Left out of the run: the kit's extra DRC rules on the top, which a release run of this size leaves out
-(``make drc-extra`` runs them apart); the metal-only change that is to use the spares, which is the next
-release's.
+The kit's extra DRC rules, which a release run of the top's size leaves out, ran apart on the main
+tree's top, whose final DEF is byte-identical with this run's (``make NUM_CORES=8 drc-extra`` at commit
+21452f7, 12 minutes 32 seconds)::
+
+   PASS  drc          3 of 3 items passed, 748 s
+           note: black boxes, not checked inside: dte_lane (passed in .../signoff/dte_lane/report.json)
+
+The deck ran 862 rules. It left two markers of rule M4.d, each a 0.20 x 0.52 um piece of Metal4 at
+x 80.54 to 80.74 um, 0.38 um inside the west edge of ``u_lane1`` (y 767.2 um) and ``u_lane3``
+(y 1916.3 um). They are pieces of partition wires cut where sign-off's black box of the partition ends,
+as the one marker of release 1.1's run was (runs/r18), and sign-off does not count them. The partition's
+own run, with the extra rules, is clean.
+
+Left out of the run: the metal-only change that is to use the spares, which is the next release's.
