@@ -1,8 +1,9 @@
 # Floorplan and scan targets of a placed level, from its DEF and the flow's settings
 #
 # Run in openroad with DESIGN_NAME, DEF_FILE, TECH_LEF, SC_LEF and ADDITIONAL_LEFS set.
-# SETUP_FILE may name another settings file than flow/<design>/setup.tcl, and FLOORPLAN_DEF
-# another floorplan DEF than the 2_floorplan.def beside DEF_FILE.
+# SETUP_FILE may name another settings file than flow/<design>/setup.tcl, FLOORPLAN_DEF another
+# floorplan DEF than the 2_floorplan.def beside DEF_FILE, and SPARE_MAPPING the spares that a
+# metal-only change used (SPARE_BITS, its bits).
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set design $::env(DESIGN_NAME)
@@ -630,6 +631,15 @@ proc reset_source {flop} {
   list [$net getName] [expr {$inversions % 2}]
 }
 
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc tied_low {net ties} {
   if {$net eq "NULL"} {
     return 0
@@ -657,6 +667,22 @@ dict for {key count} $reset_counts {
   if {![dict exists $domain_resets $port] || $count > [lindex [dict get $domain_resets $port] 1]} {
     dict set domain_resets $port [list $source $count]
   }
+}
+
+# Spares that a metal-only change used, from its mapping: rows of the bits in SPARE_BITS, or of
+# every bit, and the rows of all bits
+set used {}
+if {[info exists ::env(SPARE_MAPPING)]} {
+  set handle [open $::env(SPARE_MAPPING)]
+  while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [string match bit\t* $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] bit cell
+    if {$bit eq "all" || ![info exists ::env(SPARE_BITS)] || $bit in $::env(SPARE_BITS)} {
+      dict set used $cell 1
+    }
+  }
+  close $handle
+  puts "figure: spare cells used [dict size $used]"
 }
 
 set enable_net [expr {$enable_port eq "NULL" ? "NULL" : [$enable_port getNet]}]
@@ -708,16 +734,23 @@ dict for {number roles} $groups {
         lappend wiring "$name SCE is not on scan_en"
       }
     }
+    # A used spare keeps clock, reset and scan enable, and its other inputs and its output are in use
+    set in_use [dict exists $used $name]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
         if {$flop && $pin in {CLK RESET_B SCE SCD}} continue
-        if {![tied_low [$iterm getNet] $ties]} {
+        if {$in_use && ($net eq "NULL" || [tie_driven $net])} {
+          lappend wiring "$name $pin is used but tied low or open"
+        } elseif {!$in_use && ![tied_low $net $ties]} {
           lappend wiring "$name $pin is not tied low in its group"
         }
       } elseif {[$iterm isOutputSignal] && !$flop} {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$in_use && $loads == 0} {
+          lappend wiring "$name $pin is used but drives nothing"
+        } elseif {!$in_use && $loads > 0} {
           lappend wiring "$name $pin drives [$net getName]"
         }
       }
