@@ -602,13 +602,15 @@ $(ECO_POINTS): $(TOP)/6_final.v flow/eco/points.py $(CELL_LIB_slow)
 
 # The change on release 1.2's filled final top, then the timing of both modes at every corner:
 # $(1) level folder, $(2) STATUS bits
-ECO_FLOW = $(TOP_FLOW) flow/eco/eco.tcl flow/eco/base_digest.py eco/base_layers.txt eco/mapping.tsv
+ECO_FLOW = $(TOP_FLOW) flow/eco/eco.tcl flow/eco/final.tcl flow/eco/base_digest.py flow/eco/splice.py \
+  eco/base_layers.txt eco/mapping.tsv
 eco_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports SDC_FILE=$(TOP_SDC) \
   ADDITIONAL_LEFS="$(TOP_LEFS)" START_ODB=$(TOP)/6_final.odb START_DEF=$(TOP)/6_final.def \
   BASE_DIGEST=eco/base_layers.txt ECO_POINTS=$(ECO_POINTS) ECO_MAPPING=eco/mapping.tsv ECO_BITS="$(2)"
 define eco_stage
 @mkdir -p $(1)/logs $(1)/reports
 $(call eco_env,$(1),$(2)) $(top_corners); $(call run_layout,flow/eco/eco.tcl,$(1)/logs/6_eco.log)
+$(call eco_env,$(1),$(2)) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/eco/final.tcl,$(1)/logs/6_final.log)
 endef
 ECO_TIMING = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode).$(corner)))
 eco_timing_libs = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/dte_lane_$(1).lib

@@ -172,7 +172,6 @@ puts "eco: [llength $rows] spare cells for STATUS bits $bits"
 # Netlist change
 # Every input that a spare takes was tied low and every output was open: any other start pin
 # stops the stage, so that no live pin of a spare, such as a flop's clock, is rewired by mistake.
-global_route -start_incremental
 set added_nets {}
 set touched_nets {}
 set used {}
@@ -244,9 +243,93 @@ foreach net $touched_nets {
   }
 }
 puts "eco: [llength $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+write_def $results/eco_connected.def
+
+# Every other net is held where it lies
+# The router rips up and reroutes neighbours to clear its markers, and one such detour took a
+# table bank's write data over the slew limit of the SRAM pin. So each other net's wires become
+# fixed special wiring for this session alone, the router sees them as obstacles only, and the
+# stage's DEF takes their wiring from the start again.
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+
+# Nets with wires over a pin of the change on the lower layers are routed again too, or they shut
+# the pin in: the router found no access to a spare mux's output under a neighbour's Metal2 wire.
+set pin_margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set windows {}
+set new_pins [lmap join [dict values $joins] {pin_of [lindex $join 0]}]
+foreach cell [dict keys $used] {
+  lappend new_pins {*}[lmap iterm [[$block findInst $cell] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set iterm
+  }]
+}
+foreach iterm $new_pins {
+  set box [$iterm getBBox]
+  lappend windows [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+    [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
+}
+proc over_windows {x0 y0 x1 y1} {
+  foreach window $::windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set lower_layers {Metal1 Metal2}
+set released {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $rerouted} continue
+  set box [[$net getWire] getBBox]
+  if {![over_windows [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    set layer [expr {[$shape isVia] ? "Metal1" : [[$shape getTechLayer] getName]}]
+    if {$layer in $lower_layers && [over_windows [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      lappend released $net
+      break
+    }
+  }
+}
+foreach net $released {
+  odb::dbWire_destroy [$net getWire]
+  lappend rerouted $net
+}
+puts "eco: [llength $released] neighbours with wires over the change's pins routed again: [lmap net $released {$net getName}]"
+
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $rerouted} continue
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      # A special wire may not be odd in both directions, so a patch of odd size grows by one unit
+      set x1 [expr {[$shape xMax] + ([$shape xMax] - [$shape xMin]) % 2}]
+      set y1 [expr {[$shape yMax] + ([$shape yMax] - [$shape yMin]) % 2}]
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] $x1 $y1 NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco: $held nets held as fixed wiring"
+
+global_route -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] -verbose 1
+write_def $results/eco_routed.def
 
 # Cells: nothing added, removed, moved or resized
 set changed {}
@@ -271,12 +354,6 @@ if {[llength $changed]} {
   flow_error "the change altered the base layers: [lrange $changed 0 9]"
 }
 
-# Checks
-set violations [router_violations $reports/eco_route_drc.rpt]
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-set wiring [wiring_faults]
-puts "route figures: $violations violations, $antennas antenna violations, $wiring wiring faults"
-
 # Mapping as built
 set handle [open $reports/eco_mapping.rpt w]
 puts $handle "# cell\tfunction\tpins and nets"
@@ -293,12 +370,9 @@ foreach name $freed {
 }
 close $handle
 
-global_connect
-save_stage 6_final
-write_verilog $results/6_final.v
+# The stage's DEF: the start's nets as they were and the change's nets as routed here. The router's
+# check, the antenna check and the wiring check run on it in the next session, since the held
+# wiring of this one is no faithful copy for them.
+exec python3 $flow_dir/eco/splice.py --connected $results/eco_connected.def --routed $results/eco_routed.def \
+  --nets $reports/eco_nets.rpt --out $results/6_final.def
 
-foreach count [list $violations $antennas $wiring] name {"router violations" "antenna violations" "wiring faults"} {
-  if {$count > 0} {
-    flow_error "$count $name after the change"
-  }
-}
