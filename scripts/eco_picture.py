@@ -5,9 +5,8 @@ import argparse
 import re
 import sys
 
-from spare_picture import CELL, FILL_PREFIXES, MACRO, PARTITION, PictureError, read_def, read_sizes, write_png
+from spare_picture import CELL, FILL_PREFIXES, MACRO, PARTITION, Canvas, PictureError, place_box, read_def, read_sizes
 
-BACKGROUND = (16, 16, 16)
 SPARE = (110, 40, 40)
 USED = (240, 40, 40)
 NEW_WIRE = (250, 220, 40)
@@ -76,26 +75,12 @@ def main():
     east = die[2]
     south = die[1]
     north = min(die[3], max(by_name[name][2] for name in used) + 80.0)
-    per_pixel = (east - west) / arguments.width
-    width = arguments.width
-    height = int((north - south) / per_pixel) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def paint(x0, y0, x1, y1, colour, least=1):
-        left = int((x0 - west) / per_pixel)
-        right = max(left + least, int((x1 - west) / per_pixel) + 1)
-        bottom = int((y0 - south) / per_pixel)
-        top = max(bottom + least, int((y1 - south) / per_pixel) + 1)
-        for row in range(max(0, bottom), min(height, top)):
-            line = (height - 1 - row) * width
-            for column in range(max(0, left), min(width, right)):
-                pixels[(line + column) * 3:(line + column) * 3 + 3] = bytes(colour)
+    canvas = Canvas(west, south, east, north, arguments.width)
+    paint = canvas.paint
+    per_pixel = canvas.per_pixel
 
     def extent(master, x, y, orient):
-        size_x, size_y = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            size_x, size_y = size_y, size_x
-        return x, y, x + size_x, y + size_y
+        return place_box(sizes, master, x, y, orient)
 
     for name, master, x, y, orient in components:
         if master.startswith(FILL_PREFIXES) or "fill" in master or name in used:
@@ -122,8 +107,8 @@ def main():
         x0, y0, x1, y1 = extent(*by_name[name])
         paint(x0 - margin, y0 - margin, x1 + margin, y1 + margin, USED)
 
-    write_png(arguments.out, width, height, pixels)
-    print(f"eco picture: {arguments.out}, {width} x {height}, {len(used)} used spares and {len(wires)} nets marked, "
+    canvas.write(arguments.out)
+    print(f"eco picture: {arguments.out}, {canvas.width} x {canvas.height}, {len(used)} used spares and {len(wires)} nets marked, "
           f"{west:.0f} to {east:.0f} um east and {south:.0f} to {north:.0f} um north")
 
 

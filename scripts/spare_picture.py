@@ -66,6 +66,38 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def place_box(sizes, master, x, y, orient):
+    """Box of a placed instance, in microns."""
+    size_x, size_y = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        size_x, size_y = size_y, size_x
+    return x, y, x + size_x, y + size_y
+
+
+class Canvas:
+    """Pixels over a window of the die, north up."""
+
+    def __init__(self, west, south, east, north, width):
+        self.west, self.south = west, south
+        self.per_pixel = (east - west) / width
+        self.width = width
+        self.height = int((north - south) / self.per_pixel) + 1
+        self.pixels = bytearray(BACKGROUND * (self.width * self.height))
+
+    def paint(self, x0, y0, x1, y1, colour, least=1):
+        left = int((x0 - self.west) / self.per_pixel)
+        right = max(left + least, int((x1 - self.west) / self.per_pixel) + 1)
+        bottom = int((y0 - self.south) / self.per_pixel)
+        top = max(bottom + least, int((y1 - self.south) / self.per_pixel) + 1)
+        for row in range(max(0, bottom), min(self.height, top)):
+            line = (self.height - 1 - row) * self.width
+            for column in range(max(0, left), min(self.width, right)):
+                self.pixels[(line + column) * 3:(line + column) * 3 + 3] = bytes(colour)
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -82,26 +114,12 @@ def main():
         sys.exit(f"spare picture: {error}")
 
     west, south, east, north = die
-    per_pixel = (east - west) / arguments.width
-    width = arguments.width
-    height = int((north - south) / per_pixel) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def paint(x0, y0, x1, y1, colour, least=1):
-        left = int((x0 - west) / per_pixel)
-        right = max(left + least, int((x1 - west) / per_pixel) + 1)
-        bottom = int((y0 - south) / per_pixel)
-        top = max(bottom + least, int((y1 - south) / per_pixel) + 1)
-        for row in range(max(0, bottom), min(height, top)):
-            line = (height - 1 - row) * width
-            for column in range(max(0, left), min(width, right)):
-                pixels[(line + column) * 3:(line + column) * 3 + 3] = bytes(colour)
+    canvas = Canvas(west, south, east, north, arguments.width)
+    paint = canvas.paint
+    per_pixel = canvas.per_pixel
 
     def extent(master, x, y, orient):
-        size_x, size_y = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            size_x, size_y = size_y, size_x
-        return x, y, x + size_x, y + size_y
+        return place_box(sizes, master, x, y, orient)
 
     unknown = set()
     marked = []
@@ -127,8 +145,8 @@ def main():
     for x0, y0, x1, y1 in marked:
         paint(x0 - margin, y0 - margin, x1 + margin, y1 + margin, SPARE)
 
-    write_png(arguments.out, width, height, pixels)
-    print(f"spare picture: {arguments.out}, {width} x {height}, {len(marked)} spare cells marked")
+    canvas.write(arguments.out)
+    print(f"spare picture: {arguments.out}, {canvas.width} x {canvas.height}, {len(marked)} spare cells marked")
 
 
 if __name__ == "__main__":
