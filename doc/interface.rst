@@ -299,7 +299,8 @@ has no effect. W1C bits are cleared by writing 1.
      - 0x0
      - [3:0] running lanes, [7:4] live lanes, [11:8] framed lanes, [12] aligned (strobes on),
        [13] loader playing, [14] bank owned by the loader, [15] a bank is owned, [16] swap pending,
-       [17] start pending
+       [17] start pending, [21:18] clip state of the last strobed sample of stream K in bit 18 + K
+       (release 1.2.1)
    * - 0x034
      - ``ERRORS``
      - W1C
@@ -336,6 +337,13 @@ The saturation flags in ``ERRORS`` [17:14] are new in release 1.1, and release 1
 clipped, and no other sample sets it (specification, section Combiner). A read sees the flag when its access
 cycle (specification, section APB port) comes after the strobed cycle. As for the other ``ERRORS`` bits, a
 W1C write in the cycle of a set leaves the bit set, and core reset clears the bits.
+
+The clip bits in ``STATUS`` [21:18] are new in release 1.2.1, and release 1.2 reads 0 there. Bit 18 + K
+is 1 when the last sample that ``txK_strobe`` marked had its I or Q sum clipped and 0 when it did not
+(specification, section Combiner). It takes the state of each strobed sample 1 ``core_clk`` cycle after
+the strobe, at the edge that sets the sample's flag, and holds it until the next strobe. A read sees the new
+state when its access cycle comes after the strobed cycle, as for the flags. Core reset clears the bits,
+and they read 0 until the first strobed sample after the next release.
 
 Requests that meet on one address or resource
 ---------------------------------------------
@@ -381,3 +389,13 @@ Requests that meet on one address or resource
    * - core reset while a saturation flag is set, or in the cycle it is set
      - the reset clears the flag and stops the strobes, so the flag reads 0 until a strobed sample clips
        after the next release
+   * - ``STATUS`` read whose access cycle is the cycle in which ``txK_strobe`` marks a sample (release
+       1.2.1)
+     - bit 18 + K returns the state of the sample strobed before, and a read one cycle later returns the
+       new one. A strobe after the access cycle, while the acknowledge crosses back, leaves the read's
+       value as it was.
+   * - ``ROUTE`` or ``LANE_ENABLE`` write between two strobes (release 1.2.1)
+     - ``STATUS`` [21:18] hold the state of the last strobed sample, clipped words without a strobe
+       included, until the next strobe loads the state of its sample under the new value
+   * - core reset while a clip bit of ``STATUS`` is 1 (release 1.2.1)
+     - the reset clears the bit, which reads 0 until the first strobed sample after the next release

@@ -485,6 +485,22 @@ or later returns 1. A W1C write whose access cycle is *n* leaves the flag set, b
 come at the same edge, and one whose access cycle is *n* + 1 clears it. Core reset clears the flags with the
 other ``ERRORS`` bits. Release 1.0 has no flags and reads 0 in ``ERRORS`` [17:14].
 
+Release 1.2.1 also shows each stream's clip state in ``STATUS`` bit 18 + K. It is 1 when the last sample
+that ``txK_strobe`` marked had its I or Q sum clipped, by the same rule as the flag, and 0 when it did not.
+A clip status register beside the capture register loads the capture in every cycle in which
+``txK_strobe`` is high and holds its value in every other cycle. The state of a strobed sample therefore
+arrives at the same edge as its flag, the one that ends the strobed cycle. With the strobe high in cycle
+*n*, a read whose access cycle is *n* returns the state of the sample strobed before, and one whose access
+cycle is *n* + 1 returns the state of the sample strobed in cycle *n*. While strobes run, that state lasts
+until the next strobe, in cycle *n* + 4, has been loaded, so reads in cycles *n* + 1 to *n* + 4 return it.
+A read takes its data in the access cycle and the bridge holds it while the acknowledge crosses back, so a
+strobe after the access cycle never changes the value that the read returns.
+
+Unlike the flag, the clip state is not sticky and has no clear. A strobed sample that does not clip sets it
+to 0. Between strobes it holds, across a ``ROUTE`` or ``LANE_ENABLE`` write and while a realignment keeps
+the strobes off, even when the output registers carry words that clipped. Core reset clears it, and it
+reads 0 until the first strobed sample after the next release. Release 1.2 reads 0 in ``STATUS`` [21:18].
+
 APB port
 ~~~~~~~~
 
