@@ -25,7 +25,8 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # adds, 18 of the start that gain or lose pins (the decode, the table read flag, the four capture and
 # four strobe registers, the four spare flops' scan outputs and the four joined read-data nets) and
 # at most 18 tie nets of the six spare groups it takes from. The allowance is two neighbours for
-# each of those, which the router moves out of its way: the one-bit trial's layout moved 23 for 16.
+# each of those, which the router moves out of its way: the one-bit trial's first layout, routed in
+# full, moved 23 for 16.
 [[goal]]
 figure = "cells_added"
 max = 0

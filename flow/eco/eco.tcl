@@ -253,16 +253,16 @@ write_def $results/eco_connected.def
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 
-# Nets with wires over a pin of the change on the lower layers are routed again too, or they shut
-# the pin in: the router found no access to a spare mux's output under a neighbour's Metal2 wire.
+# Nets with wires over a pin that the change connects, on the lower layers, are routed again too, or
+# they shut the pin in: the router found no access to a spare mux's output under a neighbour's Metal2
+# wire. Clock nets stay held, so that the tree keeps its wires and its skew.
 set pin_margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
 set windows {}
 set new_pins [lmap join [dict values $joins] {pin_of [lindex $join 0]}]
-foreach cell [dict keys $used] {
-  lappend new_pins {*}[lmap iterm [[$block findInst $cell] getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-    set iterm
-  }]
+dict for {cell pins} $connections {
+  foreach connection $pins {
+    lappend new_pins [pin_of $cell/[lindex [split $connection =] 0]]
+  }
 }
 foreach iterm $new_pins {
   set box [$iterm getBBox]
@@ -281,7 +281,7 @@ proc over_windows {x0 y0 x1 y1} {
 set lower_layers {Metal1 Metal2}
 set released {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $rerouted} continue
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $rerouted || [$net getSigType] eq "CLOCK"} continue
   set box [[$net getWire] getBBox]
   if {![over_windows [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
   $shapes begin [$net getWire]
@@ -299,6 +299,22 @@ foreach net $released {
 }
 puts "eco: [llength $released] neighbours with wires over the change's pins routed again: [lmap net $released {$net getName}]"
 
+# A clock net keeps the track beside each of its held wires free above Metal2, so that no new wire
+# runs at the least spacing along the tree: one TopMetal1 wire of bit 19's term ran 152 um on the
+# track next to the core_clk root and added 12 fF to it. On the lower layers that would shut pins in.
+# A net with a non-default rule keeps that rule's spacing at least.
+proc held_growth {net layer} {
+  set growth 0
+  if {[$net getSigType] eq "CLOCK" && [$layer getName] ni $::lower_layers} {
+    set growth [$layer getPitch]
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+    set growth [expr {max($growth, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+  }
+  return $growth
+}
+
 set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $rerouted} continue
@@ -315,9 +331,15 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
     } else {
       # A special wire may not be odd in both directions, so a patch of odd size grows by one unit
-      set x1 [expr {[$shape xMax] + ([$shape xMax] - [$shape xMin]) % 2}]
-      set y1 [expr {[$shape yMax] + ([$shape yMax] - [$shape yMin]) % 2}]
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] $x1 $y1 NONE
+      set layer [$shape getTechLayer]
+      set growth [held_growth $net $layer]
+      set x0 [expr {[$shape xMin] - $growth}]
+      set y0 [expr {[$shape yMin] - $growth}]
+      set x1 [expr {[$shape xMax] + $growth}]
+      set y1 [expr {[$shape yMax] + $growth}]
+      incr x1 [expr {($x1 - $x0) % 2}]
+      incr y1 [expr {($y1 - $y0) % 2}]
+      odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
     }
   }
   odb::dbWire_destroy $wire

@@ -3,7 +3,11 @@
 source [file dirname [file dirname [file normalize [info script]]]]/common.tcl
 source $level_dir/setup.tcl
 
+# The platform's layer values go into the database as in every stage of the flow. The extraction takes
+# the via resistance from there, and with the technology LEF's own values (ten times as high) flat
+# timing read the core_clk spread 0.026 ns higher than on release 1.2's extraction.
 read_def $results/6_final.def
+set_wire_values
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set violations [router_violations $reports/eco_final_drc.rpt]
