@@ -14,7 +14,7 @@ SHELL = /bin/bash
   check-flow-faults \
   ci clean
 
-all: lane-gds lane-abstract top-gds images views eco-synth eco-gds eco-views eco-timing
+all: lane-gds lane-abstract top-gds images views eco-synth eco-gds eco-views eco-timing eco-images
 
 # Kit
 # Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
@@ -77,6 +77,8 @@ $(shell mkdir -p "$$(readlink -f build)")
 BUILD = build
 LANE = $(BUILD)/dte_lane
 TOP = $(BUILD)/dte_top
+VIEWS = $(BUILD)/views
+MODES = func shift
 
 # Content stamps
 # Each stage keeps its results under build/<block>/ and depends on a hash file, which is written
@@ -641,6 +643,13 @@ eco-timing: $(ECO)/6_final.odb $(CORNER_RULES) flow/eco/timing.tcl
 eco-trial-timing: $(ECO_TRIAL)/6_final.odb $(CORNER_RULES) flow/eco/timing.tcl
 	$(call eco_timing,$(ECO_TRIAL),18)
 
+# The changed top's east strip with the used spares and the change's wires marked
+.PHONY: eco-images
+eco-images: $(ECO)/dte_top_eco2_east.png
+$(ECO)/dte_top_eco2_east.png: $(ECO)/6_final.odb scripts/eco_picture.py scripts/spare_picture.py
+	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --lef $(SC_LEF) $(TOP_LEFS) \
+	  --mapping $(ECO)/reports/eco_mapping.rpt --nets $(ECO)/reports/eco_nets.rpt --out $@
+
 # Trial of one bit: clip_status[0] and STATUS bit 18 through the change and routing, then sign-off's
 # logic, frozen and slack checks on the ECO level's configuration with the trial's files
 .PHONY: eco-trial
@@ -789,8 +798,6 @@ drc-extra: $(TOP)/6_final.gds signoff/dte_top.toml
 
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF of each corner, netlist, and the SDC of both
 # modes with the routed level's clock-arrival references written out
-VIEWS = $(BUILD)/views
-MODES = func shift
 view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
   $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).spef) \
   $(VIEWS)/$(1)/$(1).v $(foreach mode,$(MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
@@ -820,32 +827,38 @@ $(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flo
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
 
-# Hand-off: both levels' views, the RTL, the Gray buses and clock trees of flat timing, and a manifest
-# with the size and SHA-256 of every file and the commit they were collected at
+# Hand-off of release 1.2.1: the partition's views, the changed top's views as the top's, the patched
+# RTL, the Gray buses and clock trees of the changed top's flat timing, and a manifest with the size and
+# SHA-256 of every file and the commit they were collected at. Release 1.2's hand-off is made from its
+# release commit.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
-HANDOFF_RTL = $(patsubst %,$(HANDOFF)/%,$(RTL))
+HANDOFF_LANE = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane))
+HANDOFF_TOP = $(patsubst $(ECO_VIEWS)/%,$(HANDOFF)/dte_top/%,$(eco_view_files))
+HANDOFF_RTL = $(patsubst $(ECO)/src/%,$(HANDOFF)/%,$(call eco_rtl,$(ECO)))
 HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
-HANDOFF_FILES = $(HANDOFF_VIEWS) $(HANDOFF_RTL) $(HANDOFF_FLAT)
-HANDOFF_FIGURES = $(FLAT)/func.slow/figures.txt $(FLAT)/func.fast/figures.txt
+HANDOFF_FILES = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_RTL) $(HANDOFF_FLAT)
+HANDOFF_FIGURES = $(ECO_FLAT)/func.slow/figures.txt $(ECO_FLAT)/func.fast/figures.txt
 
 handoff: $(HANDOFF)/manifest.tsv
 
-$(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
+$(HANDOFF_LANE): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_RTL): $(HANDOFF)/%: %
+$(HANDOFF_TOP): $(HANDOFF)/dte_top/%: $(ECO_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_RTL): $(HANDOFF)/%: $(ECO)/src/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Only flat-timing writes the figures, every session at once. A figures file that is missing or
+# Only eco-flat-timing writes the figures, every session at once. A figures file that is missing or
 # older than the netlists and parasitics stops the hand-off, so that stale figures never go out.
-$(HANDOFF_FIGURES): $(FLAT_INPUTS)
-	@echo "handoff: $@ is missing or older than its inputs, run make flat-timing first"; exit 1
+$(HANDOFF_FIGURES): $(ECO_FLAT_INPUTS)
+	@echo "handoff: $@ is missing or older than its inputs, run make eco-flat-timing first"; exit 1
 
 $(HANDOFF_FLAT) &: $(HANDOFF_FIGURES) scripts/flat_report.py scripts/check_flat.py
 	@mkdir -p $(HANDOFF)/flat
-	python3 scripts/flat_report.py --slow $(FLAT)/func.slow/figures.txt --fast $(FLAT)/func.fast/figures.txt \
+	python3 scripts/flat_report.py --slow $(ECO_FLAT)/func.slow/figures.txt --fast $(ECO_FLAT)/func.fast/figures.txt \
 	  --gray $(HANDOFF)/flat/gray_buses.txt --clocks $(HANDOFF)/flat/clock_trees.txt
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE

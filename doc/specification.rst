@@ -840,3 +840,42 @@ nets and wiring them, and its output gets a new net. A spare flop keeps its cloc
 connections, takes a new D in place of the tie, and its Q drives the new logic as well as the next flop's
 SCD. A flop that needs an enable takes its group's mux as a hold mux. A change of the partition is made
 once in ``dte_lane``, so it reaches all four lanes, and the top then takes the new partition views.
+
+Release 1.2.1 is such a change on the top. Its live clip bits (section Combiner) take 18 of the top's
+240 spare cells, from six groups, and nothing else: the mapping is ``eco/mapping.tsv``. Each clip status
+register is a spare flop with its group's mux as the hold mux, in the deskew and combiner bands near the
+capture and strobe registers. The read term of each bit joins ``access_read_data`` bit 18 + K ahead of the
+bridge's response mux, so the held response never follows the live bit while the acknowledge crosses.
+Where the table data joins the read data in a gate of its own (bits 19 and 21), the term joins on the
+register side of that gate, so table reads keep their paths. The select comes from the netlist's own
+inverted ``STATUS`` decode and the table-read flag through one spare NOR.
+
+.. list-table:: Spares of release 1.2.1
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - group
+     - cells
+     - function
+   * - 00
+     - ``nand0``, ``inv1``, ``nand1``, ``xor``, ``mux``, ``aoi``, ``inv0``
+     - the read terms of bits 18 to 21, beside the read multiplexer in the loader band
+   * - 03
+     - ``nor0``, ``nand0``, ``inv0``
+     - the ``STATUS`` select, and bit 19's term
+   * - 07
+     - ``flop0``, ``mux``
+     - ``clip_status[0]``
+   * - 10
+     - ``flop0``, ``mux``
+     - ``clip_status[1]``
+   * - 09
+     - ``flop0``, ``mux``
+     - ``clip_status[2]``
+   * - 11
+     - ``flop0``, ``mux``
+     - ``clip_status[3]``
+
+The read data of a bit is 0 whenever the select is 1, since ``STATUS`` bits 21:18 read 0 in release 1.2,
+so bit 20 joins through the group's mux (select on S) and bit 19 through its XOR gate, each passing exactly
+the OR of the read data and the term. The other 222 spares stay as built.
