@@ -47,3 +47,19 @@ dte_top_eco1,setup_slack_ns,0.203452
 dte_top_eco1,synth_cells,9445
 dte_top_eco1,timed_endpoints,10890
 dte_top_eco1,wire_length_um,1.17011e+06
+dte_top_eco2,bench_cycles_per_sample,4
+dte_top_eco2,bench_latency_cycles,18
+dte_top_eco2,bench_latency_releases,1
+dte_top_eco2,cell_area_um2,213016
+dte_top_eco2,core_area_um2,1.07377e+07
+dte_top_eco2,die_area_um2,1.08436e+07
+dte_top_eco2,excepted_endpoints,3414
+dte_top_eco2,exceptions,22
+dte_top_eco2,hold_slack_ns,0.085671
+dte_top_eco2,max_delays_ns,7.2
+dte_top_eco2,period_ns,8.138
+dte_top_eco2,power_mw,180.49
+dte_top_eco2,setup_slack_ns,0.32998
+dte_top_eco2,synth_cells,9486
+dte_top_eco2,timed_endpoints,11026
+dte_top_eco2,wire_length_um,1.24901e+06
