@@ -777,6 +777,14 @@ eco-scan-check-timed: $(foreach corner,slow fast,$(SCAN_TIMED)/dte_lane_shift_$(
 	$(call top_scan_timed,slow,$(ECO)/6_final.v,$(SCAN_TIMED)/dte_top_eco2_shift_slow.sdf,$(TOP)/logs/3_place.log,top_eco_slow)
 	$(call top_scan_timed,fast,$(ECO)/6_final.v,$(SCAN_TIMED)/dte_top_eco2_shift_fast.sdf,$(TOP)/logs/3_place.log,top_eco_fast)
 
+# Sign-off's setup and hold at the endpoints of the change's new paths, against release 1.2's, from the
+# sign-off folders of both tops
+.PHONY: eco-pin-slacks
+eco-pin-slacks: flow/eco/pin_slacks.py eco/mapping.tsv
+	python3 flow/eco/pin_slacks.py --before $(TOP_SIGNOFF) --after $(BUILD)/signoff/dte_top_eco2 --mapping eco/mapping.tsv \
+	  > $(ECO)/reports/pin_slacks.md
+	@cat $(ECO)/reports/pin_slacks.md
+
 # Every own check of the changed top
 eco-signoff-scripts: eco-reset-check eco-guard-fault eco-scan-check eco-scan-check-timed eco-floorplan-check \
   eco-flat-timing eco-flat-faults
@@ -972,7 +980,7 @@ signoff: all
 	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_lane
 	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top
 	signoff run signoff/dte_top_eco2.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top_eco2
-	$(MAKE) signoff-scripts eco-signoff-scripts
+	$(MAKE) eco-pin-slacks signoff-scripts eco-signoff-scripts
 
 clean:
 	rm -rf $(LANE) $(TOP)
