@@ -3,13 +3,14 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it, and only faults
 that could be shown are reported. Rows 1 to 13 come from the first review of the plan and rows 14 to 18
-from a second one. Rows 19 to 23 come from the review of release 1.1's plan and rows 24 to 28 from that of
-release 1.2. Each row gives the failing case, how bad it was, what changed, and the test or run that
+from a second one. Rows 19 to 23 come from the review of release 1.1's plan, rows 24 to 28 from that of
+release 1.2 and rows 29 to 33 from that of release 1.2.1. Each row gives the failing case, how bad it was, what changed, and the test or run that
 covers it. A row stays open until that test or run has landed and passes.
 
 The top's bench now has 12 runs, since the ``saturation`` run of release 1.1 joined it, and the
-partition's keeps 11. The last whole sign-off runs on record are those of the release run of 1.2
-(runs/r21), where every run passed at both levels. At release 1.1 (runs/r18) the 11 runs of release
+partition's keeps 11. The ECO level of release 1.2.1 runs 12 too, with its ``clip`` run in place of
+``saturation``. The last whole sign-off runs on record are those of the release run of 1.2.1 (runs/r23),
+where every run passed at all three levels, and before them those of 1.2 (runs/r21). At release 1.1 (runs/r18) the 11 runs of release
 1.0's bench passed at both levels of 1.0, and the 12 runs of the patched bench passed on the ECO top.
 Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same.
 
@@ -311,9 +312,9 @@ early run on the placed DEF (``lock``, ``constrained``, ``sdc``, ``exceptions``)
      - medium
      - The metal-only change starts from the filled final database, the one the GDS comes from, and adds
        no fill.
-     - sign-off ``frozen`` of the metal-only change's level in a later release, with ``cells_added`` and
-       ``cells_moved`` 0
-     - open, for the next release
+     - sign-off ``frozen`` of release 1.2.1's level ``dte_top_eco2``, which starts from the filled
+       ``6_final``, with ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0
+     - passes (runs/r23)
    * - 28
      - The goal that release 1.1's figures are kept or bettered cannot hold for area, utilization, placed
        cells and leakage, which the spares raise by design.
@@ -323,3 +324,72 @@ early run on the placed DEF (``lock``, ``constrained``, ``sdc``, ``exceptions``)
        out.
      - the before-and-after table of the release 1.2 run record
      - passes (runs/r20, r21)
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds a live clip bit per output stream to ``STATUS`` [21:18] and makes it on release 1.2's
+filled final top, in the metal layers alone, on the top's spare cells (specification, sections Combiner
+and Spare cells). Its plan was reviewed the same way, and the cases below are numbered on from the release 1.2
+table. The last row rested on a wrong premise and is kept with its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 19 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 29
+     - The bridge's response register loads only when an access completes and holds through a mux in
+       front of D otherwise. A read term joined behind that mux makes the held response follow
+       ``clip_status`` while the acknowledge crosses to ``pclk``, so a clipping strobe in that window
+       changes data that the ``pclk`` side takes as stable, and ``equiv`` fails.
+     - medium
+     - The term joins the read data of bit 18 + K ahead of the load mux, at the pin that the stage finds
+       by simulating the released netlist.
+     - sign-off ``equiv`` of the ECO level; the bench's read of ``STATUS`` with a clipping strobe in the
+       crossing
+     - passes (runs/r23)
+   * - 30
+     - The term puts two more gates and the wire to a fixed spare site on every path into D[21:18], the
+       table-data reads included, and no cell may be resized or added to repair a setup miss there.
+     - high
+     - The joining point follows 1.2's slow path report of the four D pins. Bits 19 and 21 join on the
+       register side, where the table data has a gate of its own, and bits 18 and 20, which have none,
+       join at the load mux's data pin, where the table data had +0.93 and +1.00 ns.
+     - the one-bit trial with ``slack`` (runs/r22); sign-off ``slack`` of the ECO level in both modes and
+       the endpoint table of its run record
+     - passes (runs/r22, r23)
+   * - 31
+     - ``make signoff`` rebuilds 1.2's ``6_final`` before the change, and ``frozen`` compares the ECO
+       layout with that rebuild. A rebuild that differs from the released base (one moved fill cell is
+       enough) would still pass ``base_layers``, and the 1.2.1 GDS would need new base masks with no
+       check saying so.
+     - medium
+     - A digest of the released base layers (every instance's master, place and orientation, fill
+       included) is committed from the 1.2 release build, and the stage stops before the change when the
+       rebuilt start differs from it.
+     - the stage on the rebuilt start; ``make eco-guard-fault``, which moves one fill cell of the start by
+       one site and must stop the stage
+     - passes (runs/r23)
+   * - 32
+     - A one-bit trial against the four-bit patched RTL leaves ``clip_status[1]`` to ``[3]`` unmatched
+       and read bits 19 to 21 different, so ``equiv`` fails and the trial shows nothing.
+     - low
+     - The trial runs against a one-bit version of the patch (``eco/trial/rtl.patch``), synthesized the
+       same way.
+     - the trial record (runs/r22)
+     - passes (runs/r22)
+   * - 33
+     - The select was taken to be launched by a ``pclk`` register, which would fail shift-mode hold at
+       the response register by the clock gap. The bridge captures the access address into
+       ``access_address`` on ``core_clk``, so the select path is ``core_clk`` to ``core_clk``.
+     - none
+     - No change.
+     - the trial's shift-mode hold at the new paths (runs/r22); sign-off ``slack`` of the ECO level in
+       shift mode
+     - passes (runs/r22, r23)

@@ -6,19 +6,24 @@ Integration
 controller, the loader and its two table SRAMs, the combiner and the APB3 port, and its own clock trees,
 port buffers and power grid. The die is 4656.96 x 2328.48 um. This page gives what the chip must provide
 at the block's edge and what the block's views assume. The figures come from the release run of 1.2 at
-commit 7c317ad (runs/r21) unless another run is named.
+commit 7c317ad (runs/r21) unless another run is named. Release 1.2.1 changes the top in its metal
+layers alone, and its figures are given where they differ (runs/r23).
 
 Views
 -----
 
-The views are those of release 1.2, which has release 1.1's saturation flags in its RTL and spare cells
-at both levels for later metal-only changes (section Spare cells below). The top's ports, outline and
-budgets are those of releases 1.0 and 1.1. Releases 1.0 and 1.1 are built from their release commits,
+The views are those of release 1.2.1: the partition of release 1.2 and the top of release 1.2 after a
+metal-only change, which adds a live clip bit per output stream to ``STATUS`` [21:18] (interface,
+register map). Release 1.2 has release 1.1's saturation flags in its RTL and spare cells at both levels
+for metal-only changes (section Spare cells below). The top's ports, outline and budgets are those of
+releases 1.0 and 1.1, and release 1.2.1 keeps 1.2's base layers, clock tree and pins. Release 1.2 is
+built from its release commit, 7c317ad (tag ``v1.2``). Releases 1.0 and 1.1 are built from their release commits,
 1932de7 and dd76e2a (tags ``v1.0`` and ``v1.1``), and release 1.1's ECO top is no longer built from the
 current tree.
 
 ``make views`` writes the hand-off views of both levels, the partition's under ``build/views/dte_lane/``
-and the top's under ``build/views/dte_top/``. The chip needs the top's views. The partition's views are
+and release 1.2's top under ``build/views/dte_top/``, and ``make eco-views`` those of the changed top
+under ``build/views/dte_top_eco2/``. The chip needs the top's views. The partition's views are
 what the top was built and signed off on, and they are handed over so that the top's own timing can be
 repeated. The partition's files have the same form as the top's below, under its own name.
 
@@ -44,17 +49,18 @@ repeated. The partition's files have the same form as the top's below, under its
      - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
        register clock pin whose mean arrival it counts from
 
-``make handoff`` collects release 1.2 under ``build/handoff/``:
+``make handoff`` collects release 1.2.1 under ``build/handoff/``:
 
-* both levels' views, under ``dte_lane/`` and ``dte_top/`` with the file names above;
-* the RTL (``rtl/*.sv``) under ``rtl/``;
-* the tables of the Gray pointer buses and the clock trees from flat timing of the routed top at the slow
+* the partition's views under ``dte_lane/`` and the changed top's under ``dte_top/``, with the file names
+  above;
+* the patched RTL (``rtl/`` with ``eco/rtl.patch`` applied) under ``rtl/``;
+* the tables of the Gray pointer buses and the clock trees from flat timing of the changed top at the slow
   and fast corners (``flat/gray_buses.txt`` and ``flat/clock_trees.txt``);
 * ``manifest.tsv``, with the path, size and SHA-256 of every file and the commit that was checked out
   when the files were collected.
 
-The hand-off stops on flat timing figures older than the netlists and parasitics, so ``make flat-timing``
-must run first after a new layout. Every view is made again whenever the layout it comes from changes, so
+The hand-off stops on flat timing figures older than the netlists and parasitics, so ``make
+eco-flat-timing`` must run first after a new layout. Every view is made again whenever the layout it comes from changes, so
 the views must be taken from one build.
 
 Pins and budgets
@@ -350,6 +356,12 @@ fill would fail ``base_layers``, which compares the fill too. The spares are use
 The scan chains of a routed level as they stand, with the place of every spare flop in them, can be read
 from its database with the flow's scan-order reader (``flow/eco/scan_order.tcl``).
 
+Release 1.2.1 is the first such change. It takes 18 of the top's 240 spares, from groups 00, 03, 07, 09,
+10 and 11, and routes its own 49 nets and 29 neighbours whose wires lay over the pins it connects, with
+every other net held as it was (specification, section Spare cells). The other 222 spares stay as
+built, so a later change can use them. ``eco/mapping.tsv`` lists each used spare, its function and its
+nets, and the floorplan check holds the layout to it.
+
 What was not checked
 --------------------
 
@@ -379,7 +391,8 @@ What was not checked
      - the timed scan shift takes each corner's delays without derates, and one source drives every
        clock pin, so the padding of the shift offset is not exercised there
    * - the kit's extra DRC rules at the top, in the release run
-     - a release run at this size leaves them out. They ran apart on the top of release 1.2 (runs/r21),
-       with two markers of the deck at the partition's black-box edge, which sign-off does not count.
-   * - a metal-only change on the spare cells
-     - none has been made yet. The first is planned for the release after 1.2.
+     - a release run at this size leaves them out. They ran apart on the top of release 1.2 (runs/r21) and
+       on the changed top (runs/r23), each with the same two markers of the deck at the partition's
+       black-box edge, which sign-off does not count.
+   * - spares of the partition in use
+     - release 1.2.1 changes the top alone, so the partition's spares are still as built.

@@ -475,3 +475,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 213,016
+   * - :doc:`r22_clip_trial`
+     - 9c6c668
+     - dte_top_eco2
+     - one-bit trial of the metal-only change: structure, equiv, rtl, frozen and slack pass
+     - 13,826
+     - +0.331
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 213,016
+   * - :doc:`r23_release_1_2_1`
+     - 0f7fa00
+     - dte_top_eco2
+     - release 1.2.1, clean checkout, release bars: SIGNOFF PASS at all three levels
+     - 13,826
+     - +0.330
+     - 0.000
+     - +0.086
+     - 0
+     - 0
+     - 213,016
