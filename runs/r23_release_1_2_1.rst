@@ -74,6 +74,34 @@ Spares used
 Left as built: the other 222 of the top's 240 spares, groups 01, 02, 04 to 06, 08 and 12 to 15 whole,
 and the partition's 180.
 
+The joining points that the stage found by simulating the released netlist, and the mapping as built,
+from ``build/dte_top_eco2/points.log`` and ``reports/eco_mapping.rpt`` of this run::
+
+   decode select_n _01204_
+   join 18 _14938_/A2 _07027_        join 19 _14951_/C1 net4001
+   join 20 _14960_/A1 _07049_        join 21 _14976_/C1 _07064_
+
+   spare_03_nor0   A=_01204_ B=u_regfile.table_read_pending Y=eco_status_select
+   spare_07_mux    A0=spare_07_flop0_scan A1=u_combiner.tx_saturated\[0\] S=net750 X=eco_clip_next_0
+   spare_07_flop0  D=eco_clip_next_0
+   spare_00_nand0  A=eco_status_select B=spare_07_flop0_scan Y=eco_clip_term_n_18
+   spare_00_inv1   A=_07027_ Y=eco_read_data_n_18
+   spare_00_nand1  A=eco_clip_term_n_18 B=eco_read_data_n_18 Y=eco_join_18
+   spare_10_mux    A0=spare_10_flop0_scan A1=u_combiner.tx_saturated\[1\] S=net783 X=eco_clip_next_1
+   spare_10_flop0  D=eco_clip_next_1
+   spare_03_nand0  A=eco_status_select B=spare_10_flop0_scan Y=eco_clip_term_n_19
+   spare_03_inv0   A=eco_clip_term_n_19 Y=eco_clip_term_19
+   spare_00_xor    A=net4001 B=eco_clip_term_19 X=eco_join_19
+   spare_09_mux    A0=spare_09_flop0_scan A1=u_combiner.tx_saturated\[2\] S=net816 X=eco_clip_next_2
+   spare_09_flop0  D=eco_clip_next_2
+   spare_00_mux    S=eco_status_select A0=_07049_ A1=spare_09_flop0_scan X=eco_join_20
+   spare_11_mux    A0=spare_11_flop0_scan A1=u_combiner.tx_saturated\[3\] S=net849 X=eco_clip_next_3
+   spare_11_flop0  D=eco_clip_next_3
+   spare_00_aoi    A1=eco_status_select A2=spare_11_flop0_scan B1=_07064_ Y=eco_read_data_n_21
+   spare_00_inv0   A=eco_read_data_n_21 Y=eco_join_21
+
+The ``S`` nets of the hold muxes (``net750`` and so on) are the strobe registers' outputs.
+
 Before and after
 ----------------
 
