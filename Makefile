@@ -14,7 +14,7 @@ SHELL = /bin/bash
   check-flow-faults \
   ci clean
 
-all: lane-gds lane-abstract top-gds images views eco-synth eco-gds eco-views eco-timing eco-images
+all: lane-gds lane-abstract top-gds images views
 
 # Kit
 # Sign-off reads the LEF and Liberty files of the flow platform, and a macro's files from the
@@ -546,256 +546,6 @@ rules-faults:
 	done; \
 	echo "rules faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Release 1.2.1: live clip status as a metal-only change on the top's spare cells
-# The RTL and bench changes are patches under eco/, applied to a copy of rtl/ and tb/ under the build
-# folder; rtl/ and tb/ stay as released, so the two levels above still build release 1.2. The patched
-# copy is synthesized with the top's script and settings, and that netlist is the ECO's reference.
-# The trial takes the one-bit patch of eco/trial/ instead.
-ECO = $(BUILD)/dte_top_eco2
-ECO_TRIAL = $(BUILD)/dte_top_eco2_trial
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/reset.patch
-ECO_TRIAL_PATCHES = eco/trial/rtl.patch
-eco_rtl = $(patsubst rtl/%,$(1)/src/rtl/%,$(RTL))
-
-# Patched copy of the sources: $(1) level folder, $(2) patches
-define patched_sources
-rm -rf $(1)/src && mkdir -p $(1)/src/tests
-cp -r rtl tb $(1)/src/
-cp -r tests/reset $(1)/src/tests/
-for patch in $(2); do patch -p1 --no-backup-if-mismatch -s -d $(1)/src < $$patch || exit 1; done
-touch $(1)/src/patched
-endef
-
-.PHONY: eco-src eco-trial-src eco-synth eco-trial-synth
-eco-src: $(ECO)/src/patched
-eco-trial-src: $(ECO_TRIAL)/src/patched
-$(eval $(call hash_rule,$(ECO)/patched.hash,$(RTL) $(wildcard tb/*.sv) $(wildcard tests/reset/*) $(ECO_PATCHES),))
-$(ECO)/src/patched: $(ECO)/patched.hash
-	$(call patched_sources,$(ECO),$(ECO_PATCHES))
-$(eval $(call hash_rule,$(ECO_TRIAL)/patched.hash,$(RTL) $(wildcard tb/*.sv) $(wildcard tests/reset/*) $(ECO_TRIAL_PATCHES),))
-$(ECO_TRIAL)/src/patched: $(ECO_TRIAL)/patched.hash
-	$(call patched_sources,$(ECO_TRIAL),$(ECO_TRIAL_PATCHES))
-$(call eco_rtl,$(ECO)): $(ECO)/src/patched ;
-$(call eco_rtl,$(ECO_TRIAL)): $(ECO_TRIAL)/src/patched ;
-
-# Synthesis of a patched copy: $(1) level folder
-define eco_synthesis
-@mkdir -p $(1)/logs $(1)/reports
-export DESIGN_NAME=dte_top RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports SDC_FILE=$(TOP_SDC) \
-  LIB_FILES="$(TOP_SYNTH_LIBS)" RTL_FILES="$(call eco_rtl,$(1))" BLACKBOXES="dte_lane"; \
-  $(call run_synthesis,$(1),$(1)/logs/1_synth.log)
-endef
-eco-synth: $(ECO)/1_synth.v
-eco-trial-synth: $(ECO_TRIAL)/1_synth.v
-$(eval $(call hash_rule,$(ECO)/1_synth.hash,$(call eco_rtl,$(ECO)) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
-$(ECO)/1_synth.v: $(ECO)/1_synth.hash
-	$(call eco_synthesis,$(ECO))
-$(eval $(call hash_rule,$(ECO_TRIAL)/1_synth.hash,$(call eco_rtl,$(ECO_TRIAL)) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
-$(ECO_TRIAL)/1_synth.v: $(ECO_TRIAL)/1_synth.hash
-	$(call eco_synthesis,$(ECO_TRIAL))
-
-# Joining points of the change in release 1.2's top netlist
-ECO_POINTS = $(ECO)/points.tsv
-$(ECO_POINTS): $(TOP)/6_final.v flow/eco/points.py $(CELL_LIB_slow)
-	@mkdir -p $(@D)
-	python3 flow/eco/points.py --netlist $(TOP)/6_final.v --liberty $(CELL_LIB_slow) --out $@ > $(@:.tsv=.log) \
-	  || { cat $(@:.tsv=.log); exit 1; }
-	@cat $(@:.tsv=.log)
-
-# The change on release 1.2's filled final top, then the timing of both modes at every corner:
-# $(1) level folder, $(2) STATUS bits
-ECO_FLOW = $(TOP_FLOW) flow/eco/eco.tcl flow/eco/final.tcl flow/eco/base_digest.py flow/eco/splice.py \
-  eco/base_layers.txt eco/mapping.tsv
-eco_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports SDC_FILE=$(TOP_SDC) \
-  ADDITIONAL_LEFS="$(TOP_LEFS)" START_ODB=$(TOP)/6_final.odb START_DEF=$(TOP)/6_final.def \
-  BASE_DIGEST=eco/base_layers.txt ECO_POINTS=$(ECO_POINTS) ECO_MAPPING=eco/mapping.tsv ECO_BITS="$(2)"
-define eco_stage
-@mkdir -p $(1)/logs $(1)/reports
-$(call eco_env,$(1),$(2)) $(top_corners); $(call run_layout,flow/eco/eco.tcl,$(1)/logs/6_eco.log)
-$(call eco_env,$(1),$(2)) LIB_FILES="$(TOP_SYNTH_LIBS)"; $(call run_layout,flow/eco/final.tcl,$(1)/logs/6_final.log)
-endef
-ECO_TIMING = $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode).$(corner)))
-eco_timing_libs = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/dte_lane_$(1).lib
-define eco_timing_session
-$(call eco_env,$(1),$(2)) CORNER=$(4) MODE=$(3) MODE_SDC=constraints/dte_top_$(3).sdc \
-  EXTRACTION_RULES=$(RULES)/$(4).rules LIB_FILES="$(call eco_timing_libs,$(4))"; \
-  $(call run_layout,flow/eco/timing.tcl,$(1)/logs/7_timing_$(3).$(4).log)
-
-endef
-eco_timing = $(foreach session,$(ECO_TIMING),$(call eco_timing_session,$(1),$(2),$(basename $(session)),$(subst .,,$(suffix $(session)))))
-
-.PHONY: eco-route eco-trial-route eco-timing eco-trial-timing eco-gds
-eco-route: $(ECO)/6_final.odb
-eco-trial-route: $(ECO_TRIAL)/6_final.odb
-$(eval $(call hash_rule,$(ECO)/6_final.hash,$(TOP)/6_final.odb $(TOP)/6_final.def $(ECO_POINTS) $(ECO_FLOW) \
-  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) 18 19 20 21))
-$(ECO)/6_final.odb: $(ECO)/6_final.hash
-	$(call eco_stage,$(ECO),18 19 20 21)
-$(eval $(call hash_rule,$(ECO_TRIAL)/6_final.hash,$(TOP)/6_final.odb $(TOP)/6_final.def $(ECO_POINTS) $(ECO_FLOW) \
-  $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) 18))
-$(ECO_TRIAL)/6_final.odb: $(ECO_TRIAL)/6_final.hash
-	$(call eco_stage,$(ECO_TRIAL),18)
-$(ECO)/6_final.v $(ECO)/6_final.def: $(ECO)/6_final.odb ;
-$(ECO_TRIAL)/6_final.v $(ECO_TRIAL)/6_final.def: $(ECO_TRIAL)/6_final.odb ;
-
-eco-timing: $(ECO)/6_final.odb $(CORNER_RULES) flow/eco/timing.tcl
-	$(call eco_timing,$(ECO),18 19 20 21)
-eco-trial-timing: $(ECO_TRIAL)/6_final.odb $(CORNER_RULES) flow/eco/timing.tcl
-	$(call eco_timing,$(ECO_TRIAL),18)
-
-# The changed top's east strip with the used spares and the change's wires marked
-.PHONY: eco-images
-eco-images: $(ECO)/dte_top_eco2_east.png
-$(ECO)/dte_top_eco2_east.png: $(ECO)/6_final.odb scripts/eco_picture.py scripts/spare_picture.py
-	python3 scripts/eco_picture.py --def $(ECO)/6_final.def --lef $(SC_LEF) $(TOP_LEFS) \
-	  --mapping $(ECO)/reports/eco_mapping.rpt --nets $(ECO)/reports/eco_nets.rpt --out $@
-
-# Trial of one bit: clip_status[0] and STATUS bit 18 through the change and routing, then sign-off's
-# logic, frozen and slack checks on the ECO level's configuration with the trial's files
-.PHONY: eco-trial
-eco-trial: $(ECO_TRIAL)/6_final.odb $(ECO_TRIAL)/1_synth.v signoff/dte_top_eco2.toml eco/trial/design.json
-	$(call eco_timing,$(ECO_TRIAL),18)
-	sed -e 's#build/dte_top_eco2/#$(ECO_TRIAL)/#' -e 's#^design = "eco/design.json"#design = "eco/trial/design.json"#' \
-	  signoff/dte_top_eco2.toml > $(ECO_TRIAL)/dte_top_eco2_trial.toml
-	[ "$$(grep -c '$(ECO_TRIAL)/\|eco/trial/design.json' $(ECO_TRIAL)/dte_top_eco2_trial.toml)" = 4 ] \
-	  || { echo "eco trial: the configuration does not name the trial's files"; exit 1; }
-	signoff run $(ECO_TRIAL)/dte_top_eco2_trial.toml --only structure,equiv,rtl,frozen,slack --out $(BUILD)/signoff/dte_top_eco2_trial
-
-# GDS, parasitics and timing views of the changed top, as for release 1.2's top
-.PHONY: eco-abstract eco-views
-eco-gds: $(ECO)/6_final.gds
-$(eval $(call hash_rule,$(ECO)/6_final_gds.hash,$(ECO)/6_final.odb $(LANE)/6_final.gds flow/gds.py $(LAYOUT_TECH) \
-  $(LAYOUT_MAP) $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
-$(ECO)/6_final.gds: $(ECO)/6_final_gds.hash
-	$(call stream,$(ECO),dte_top,$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
-
-$(ECO)/6_final_%.spef: $(ECO)/6_final.odb $(RULES)/%.rules flow/spef.tcl
-	$(call eco_env,$(ECO),) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
-	  $(call run_layout,flow/spef.tcl,$(ECO)/logs/7_spef_$*.log)
-
-$(eval $(call hash_rule,$(ECO)/abstract.hash,$(ECO)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl \
-  flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
-  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
-$(ECO)/dte_top.lef: $(ECO)/abstract.hash
-	$(call eco_env,$(ECO),) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(TOP)/abstract.sdc; \
-	  $(call run_layout,flow/abstract.tcl,$(ECO)/logs/7_abstract_lef.log)
-$(ECO)/dte_top_%.lib: $(ECO)/abstract.hash
-	$(call eco_env,$(ECO),) LIB_FILES="$(call eco_timing_libs,$*)" CORNER=$* \
-	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(TOP)/abstract.sdc; \
-	  $(call run_layout,flow/abstract.tcl,$(ECO)/logs/7_abstract_$*.log)
-eco-abstract: $(ECO)/dte_top.lef $(foreach corner,$(CORNERS),$(ECO)/dte_top_$(corner).lib $(ECO)/6_final_$(corner).spef)
-
-ECO_VIEWS = $(VIEWS)/dte_top_eco2
-eco_view_files = $(ECO_VIEWS)/dte_top.gds $(ECO_VIEWS)/dte_top.lef \
-  $(foreach corner,$(CORNERS),$(ECO_VIEWS)/dte_top_$(corner).lib $(ECO_VIEWS)/dte_top_$(corner).spef) \
-  $(ECO_VIEWS)/dte_top.v $(foreach mode,$(MODES),$(ECO_VIEWS)/dte_top_$(mode).sdc)
-eco-views: $(eco_view_files)
-$(ECO_VIEWS)/dte_top.gds $(ECO_VIEWS)/dte_top.v: $(ECO_VIEWS)/dte_top.%: $(ECO)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top.lef: $(ECO)/dte_top.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top_%.lib: $(ECO)/dte_top_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top_%.spef: $(ECO)/6_final_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_VIEWS)/dte_top_%.sdc: $(ECO)/6_final.odb constraints/dte_top_%.sdc flow/sdc_view.tcl
-	@mkdir -p $(@D)
-	$(call eco_env,$(ECO),) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
-	  $(call run_layout,flow/sdc_view.tcl,$(ECO)/logs/7_sdc_$*.log)
-
-# The project's own checks on the changed top
-# The four-state reset check runs on the patched RTL and checks the new registers too. Its bad input
-# takes the clip registers' reset away.
-.PHONY: eco-reset-check eco-guard-fault eco-floorplan-check eco-flat-timing eco-flat-faults eco-drc-extra eco-scan-check \
-  eco-scan-check-timed eco-signoff-scripts
-eco-reset-check: $(ECO)/src/patched
-	sed -e 's#^rtl/#$(ECO)/src/rtl/#' -e 's#^tests/reset/#$(ECO)/src/tests/reset/#' tests/reset/reset_x.f \
-	  > $(ECO)/src/reset_x.f
-	$(call reset_check,$(BUILD)/reset_check_eco,$(ECO)/src/reset_x.f,$(ECO)/src/rtl/dte_combiner.sv,\
-	  tests/cases/eco_clip_reset_fault.sed,UNKNOWN u_combiner.clip_status)
-
-# The stage must stop before the change on a start whose base layers differ from release 1.2's:
-# here one fill cell of the start, moved by one site
-ECO_GUARD = $(ECO)/faults/guard
-eco-guard-fault: $(TOP)/6_final.def $(ECO_POINTS)
-	@rm -rf $(ECO_GUARD) && mkdir -p $(ECO_GUARD)/reports
-	python3 -c 'import re,sys; text=open(sys.argv[1]).read(); \
-	  match=re.search(r"(- FILLER_\S+ sg13g2_fill_1 .*?PLACED \( )(\d+)", text); \
-	  sys.stdout.write(text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):])' \
-	  $(TOP)/6_final.def > $(ECO_GUARD)/6_final.def
-	! cmp -s $(TOP)/6_final.def $(ECO_GUARD)/6_final.def || { echo "guard fault: the bad start was not made"; exit 1; }
-	if $(call eco_env,$(ECO_GUARD),18 19 20 21) START_DEF=$(ECO_GUARD)/6_final.def $(top_corners); \
-	  $(LAYOUT) flow/eco/eco.tcl > $(ECO_GUARD)/eco.log 2>&1; then echo "guard fault: the stage ran on a changed start"; exit 1; fi
-	grep -q "FLOW-ERROR: the start is not release 1.2's base" $(ECO_GUARD)/eco.log \
-	  || { echo "guard fault: the stage failed for another reason"; tail -5 $(ECO_GUARD)/eco.log; exit 1; }
-	@echo "guard fault: the stage stopped on a start with one fill cell moved"
-
-# Floorplan check of the changed top with the spares of the mapping in use. A mapping that leaves
-# out one used spare, and one that names an unused spare instead, must fail its spare wiring item.
-eco-floorplan-check: $(ECO)/6_final.odb eco/mapping.tsv
-	@mkdir -p $(ECO)/faults
-	env FLOORPLAN_DEF=$(TOP)/2_floorplan.def SPARE_MAPPING=eco/mapping.tsv $(call floorplan_check,$(ECO)/6_final.def,dte_top,$(TOP_LEFS))
-	@for fault in dropped swapped; do \
-	  case $$fault in \
-	  dropped) sed '/^21\tspare_00_inv0\t/d' eco/mapping.tsv > $(ECO)/faults/mapping_$$fault.tsv;; \
-	  swapped) sed 's/^21\tspare_11_flop0\t/21\tspare_11_flop1\t/' eco/mapping.tsv > $(ECO)/faults/mapping_$$fault.tsv;; \
-	  esac; \
-	  cmp -s eco/mapping.tsv $(ECO)/faults/mapping_$$fault.tsv && { echo "floorplan fault $$fault: the bad mapping was not made"; exit 1; }; \
-	  if env FLOORPLAN_DEF=$(TOP)/2_floorplan.def SPARE_MAPPING=$(ECO)/faults/mapping_$$fault.tsv \
-	    $(call floorplan_check,$(ECO)/6_final.def,dte_top,$(TOP_LEFS)) > $(ECO)/faults/mapping_$$fault.log 2>&1; then \
-	    echo "floorplan fault $$fault: the check passed"; exit 1; fi; \
-	  grep -q "^FAIL: spare wiring:" $(ECO)/faults/mapping_$$fault.log \
-	    || { echo "floorplan fault $$fault: failed for another reason"; exit 1; }; \
-	  echo "floorplan fault $$fault: reported"; \
-	done
-
-# Flat timing of the changed top with the partitions' full netlists, as for release 1.2, and its faults
-ECO_FLAT = $(BUILD)/flat_eco
-ECO_FLAT_INPUTS = $(subst $(TOP)/,$(ECO)/,$(FLAT_INPUTS))
-eco-flat-timing: $(ECO_FLAT_INPUTS)
-	$(call flat_timing,$(ECO),$(ECO_FLAT))
-eco-flat-faults: $(ECO_FLAT_INPUTS)
-	$(call flat_faults,$(ECO),$(ECO_FLAT))
-
-# Scan shift through every chain of the routed partition and the changed top, at zero delay and with
-# the routed delays of the slow and the fast corner. The change stitched nothing, so the top's chain
-# lengths are those of release 1.2's stitching.
-$(SCAN_TIMED)/dte_top_eco2_shift_%.sdf: $(ECO)/6_final.odb $(ECO)/6_final_%.spef $(LANE)/dte_lane_%.lib \
-  constraints/dte_top_shift.sdc flow/sdf.tcl
-	@mkdir -p $(SCAN_TIMED)/logs
-	$(call eco_env,$(ECO),) LIB_FILES="$(call eco_timing_libs,$*)" CORNER=$* \
-	  SDC_FILE=constraints/dte_top_shift.sdc SDF_FILE=$@ SDF_PARTITIONS=dte_lane NUM_CORES=$(SCAN_THREADS); \
-	  $(call run_layout,flow/sdf.tcl,$(SCAN_TIMED)/logs/dte_top_eco2_sdf_$*.log)
-eco-scan-check: $(ECO)/6_final.v
-	$(call top_scan,$(ECO)/6_final.v,$(TOP)/logs/3_place.log,top_eco)
-eco-scan-check-timed: $(foreach corner,slow fast,$(SCAN_TIMED)/dte_lane_shift_$(corner).sdf \
-  $(SCAN_TIMED)/dte_top_eco2_shift_$(corner).sdf)
-	$(call top_scan_timed,slow,$(ECO)/6_final.v,$(SCAN_TIMED)/dte_top_eco2_shift_slow.sdf,$(TOP)/logs/3_place.log,top_eco_slow)
-	$(call top_scan_timed,fast,$(ECO)/6_final.v,$(SCAN_TIMED)/dte_top_eco2_shift_fast.sdf,$(TOP)/logs/3_place.log,top_eco_fast)
-
-# Sign-off's setup and hold at the endpoints of the change's new paths, against release 1.2's, from the
-# sign-off folders of both tops
-.PHONY: eco-pin-slacks
-eco-pin-slacks: flow/eco/pin_slacks.py eco/mapping.tsv
-	python3 flow/eco/pin_slacks.py --before $(TOP_SIGNOFF) --after $(BUILD)/signoff/dte_top_eco2 --mapping eco/mapping.tsv \
-	  > $(ECO)/reports/pin_slacks.md
-	@cat $(ECO)/reports/pin_slacks.md
-
-# Every own check of the changed top
-eco-signoff-scripts: eco-reset-check eco-guard-fault eco-scan-check eco-scan-check-timed eco-floorplan-check \
-  eco-flat-timing eco-flat-faults
-
-# The kit's extra DRC rules on the changed top, run apart as for release 1.2's top
-ECO_DRC = $(BUILD)/signoff/dte_top_eco2.drc_extra
-eco-drc-extra: $(ECO)/6_final.gds signoff/dte_top_eco2.toml
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 4' signoff/dte_top_eco2.toml > $(ECO)/drc_extra.toml
-	grep -q '^extra_rules = true$$' $(ECO)/drc_extra.toml || { echo "eco-drc-extra: no extra_rules line turned on"; exit 1; }
-	signoff run $(ECO)/drc_extra.toml --only drc --out $(ECO_DRC)
-
 # The kit's extra DRC rules on the top, which a release run of this size leaves out. The run's
 # configuration is the top's own with those rules turned on and four times the tools' time-outs.
 DRC_EXTRA = $(BUILD)/signoff/dte_top.drc_extra
@@ -835,38 +585,32 @@ $(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flo
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
 
-# Hand-off of release 1.2.1: the partition's views, the changed top's views as the top's, the patched
-# RTL, the Gray buses and clock trees of the changed top's flat timing, and a manifest with the size and
-# SHA-256 of every file and the commit they were collected at. Release 1.2's hand-off is made from its
-# release commit.
+# Hand-off: both levels' views, the RTL, the Gray buses and clock trees of flat timing, and a manifest
+# with the size and SHA-256 of every file and the commit they were collected at
 HANDOFF = $(BUILD)/handoff
-HANDOFF_LANE = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane))
-HANDOFF_TOP = $(patsubst $(ECO_VIEWS)/%,$(HANDOFF)/dte_top/%,$(eco_view_files))
-HANDOFF_RTL = $(patsubst $(ECO)/src/%,$(HANDOFF)/%,$(call eco_rtl,$(ECO)))
+HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
+HANDOFF_RTL = $(patsubst %,$(HANDOFF)/%,$(RTL))
 HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
-HANDOFF_FILES = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_RTL) $(HANDOFF_FLAT)
-HANDOFF_FIGURES = $(ECO_FLAT)/func.slow/figures.txt $(ECO_FLAT)/func.fast/figures.txt
+HANDOFF_FILES = $(HANDOFF_VIEWS) $(HANDOFF_RTL) $(HANDOFF_FLAT)
+HANDOFF_FIGURES = $(FLAT)/func.slow/figures.txt $(FLAT)/func.fast/figures.txt
 
 handoff: $(HANDOFF)/manifest.tsv
 
-$(HANDOFF_LANE): $(HANDOFF)/%: $(VIEWS)/%
+$(HANDOFF_VIEWS): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP): $(HANDOFF)/dte_top/%: $(ECO_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF_RTL): $(HANDOFF)/%: $(ECO)/src/%
+$(HANDOFF_RTL): $(HANDOFF)/%: %
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Only eco-flat-timing writes the figures, every session at once. A figures file that is missing or
+# Only flat-timing writes the figures, every session at once. A figures file that is missing or
 # older than the netlists and parasitics stops the hand-off, so that stale figures never go out.
-$(HANDOFF_FIGURES): $(ECO_FLAT_INPUTS)
-	@echo "handoff: $@ is missing or older than its inputs, run make eco-flat-timing first"; exit 1
+$(HANDOFF_FIGURES): $(FLAT_INPUTS)
+	@echo "handoff: $@ is missing or older than its inputs, run make flat-timing first"; exit 1
 
 $(HANDOFF_FLAT) &: $(HANDOFF_FIGURES) scripts/flat_report.py scripts/check_flat.py
 	@mkdir -p $(HANDOFF)/flat
-	python3 scripts/flat_report.py --slow $(ECO_FLAT)/func.slow/figures.txt --fast $(ECO_FLAT)/func.fast/figures.txt \
+	python3 scripts/flat_report.py --slow $(FLAT)/func.slow/figures.txt --fast $(FLAT)/func.fast/figures.txt \
 	  --gray $(HANDOFF)/flat/gray_buses.txt --clocks $(HANDOFF)/flat/clock_trees.txt
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
@@ -951,12 +695,11 @@ cases:
 	python3 model/make_cases.py
 
 # Sign-off checks that need no layout, at both levels, each in a folder of its own. Only the top
-# lists faults, and those need the sources alone. The ECO level's bench runs on the patched RTL.
+# lists faults, and those need the sources alone.
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
-signoff-function: $(ECO)/src/patched
+signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
 	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION),faults --out $(BUILD)/signoff/dte_top.function
-	signoff run signoff/dte_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/dte_top_eco2.function
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
@@ -972,15 +715,14 @@ signoff-scripts: reset-check lane-scan-check-routed top-scan-check lane-scan-che
   check-floorplan-routed check-floorplan-top-faults \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
-# Whole sign-off of release 1.2's two levels from the routed databases, the partition first, then of
-# release 1.2.1's changed top, then the project's own checks of all three. Each run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending. RELEASE=1 holds
+# Whole sign-off of both levels from the routed databases, the partition first, then the project's own
+# checks. Each run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending. RELEASE=1 holds
 # the runs to the release bars, where nothing may be open. RECORD=1 writes the runs' figures to
 # runs/signoff.csv, against which the next runs' record check compares them.
 signoff: all
 	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_lane
 	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top
-	signoff run signoff/dte_top_eco2.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top_eco2
-	$(MAKE) eco-pin-slacks signoff-scripts eco-signoff-scripts
+	$(MAKE) signoff-scripts
 
 clean:
 	rm -rf $(LANE) $(TOP)

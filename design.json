@@ -117,7 +117,7 @@
       "+test=fullscale",
       "+test=lanes",
       "+test=special",
-      "+test=saturation"
+      "+test=clip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,8 @@ module dte_combiner (
   input  logic            output_aligned,
   output logic [3:0][31:0] tx_data,
   output logic [3:0]      tx_strobe,
-  output logic [3:0]      tx_saturated
+  output logic [3:0]      tx_saturated,
+  output logic [3:0]      clip_status
 );
 
   logic [3:0][21:0] total_i;
@@ -54,17 +55,22 @@ module dte_combiner (
   // Output registers at the east pins. The partitions run in lockstep, so lane
   // K's valid times stream K, and each strobe keeps a register of its own. The
   // capture register beside them marks a strobed sample whose I or Q word was
-  // clipped, so that the compare drives one more register input alone.
+  // clipped, so that the compare drives one more register input alone. The clip
+  // status takes the capture at each strobe and holds it until the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= '0;
       tx_strobe <= '0;
       tx_saturated <= '0;
+      clip_status <= '0;
     end else begin
       for (int stream = 0; stream < 4; stream++) begin
         tx_data[stream] <= {stream_q[stream], stream_i[stream]};
         tx_strobe[stream] <= sum_valid[stream] && output_aligned;
         tx_saturated[stream] <= stream_clips[stream] && sum_valid[stream] && output_aligned;
+        if (tx_strobe[stream]) begin
+          clip_status[stream] <= tx_saturated[stream];
+        end
       end
     end
   end

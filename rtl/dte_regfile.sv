@@ -60,6 +60,7 @@ module dte_regfile (
   input  logic [3:0]  full_error,
   input  logic [3:0]  frame_error,
   input  logic [3:0]  saturated,
+  input  logic [3:0]  clip_status,
   input  logic [15:0] limit,
   input  logic [15:0] active
 );
@@ -226,8 +227,8 @@ module dte_regfile (
   end
 
   // Read data
-  assign status = {14'd0, start_pending, swap_pending, loader_owned, loader_owned && loader_owner, loader_playing, aligned,
-                   framed, live, running};
+  assign status = {10'd0, clip_status, start_pending, swap_pending, loader_owned, loader_owned && loader_owner,
+                   loader_playing, aligned, framed, live, running};
 
   always_comb begin
     case (access_address)

@@ -151,6 +151,7 @@ module dte_top (
   logic [3:0]       full_error;
   logic [3:0]       frame_error;
   logic [3:0]       tx_saturated;
+  logic [3:0]       clip_status;
   logic [3:0][3:0]  limit;
   logic [3:0][3:0]  active;
 
@@ -199,6 +200,7 @@ module dte_top (
     .full_error       (full_error),
     .frame_error      (frame_error),
     .saturated        (tx_saturated),
+    .clip_status      (clip_status),
     .limit            (limit),
     .active           (active)
   );
@@ -292,7 +294,8 @@ module dte_top (
     .output_aligned(output_aligned),
     .tx_data       (tx_data),
     .tx_strobe     (tx_strobe),
-    .tx_saturated  (tx_saturated)
+    .tx_saturated  (tx_saturated),
+    .clip_status   (clip_status)
   );
 
   assign tx0_data = tx_data[0];

@@ -33,7 +33,10 @@ ir_drop_pct = 2.0                  # partition share of the 3% per rail; the top
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Outline at RTL freeze: 3649.92 x 536.76 um, the partition at 52% utilization
+# Outline: the partition at 52% utilization, at most as wide as the top's
+# outline allows. At the released height of 536.76 um, the top's east strip
+# keeps the table SRAMs (784.48 um) and their 4-row halos only up to a
+# partition width of 3762.24 um (release 1.2.1: 3649.92 um).
 [[goal]]
 figure = "die_area_um2"
-max = 1960000
+max = 2020000

@@ -19,12 +19,20 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/flag_capture_unstrobed.patch"
-fails = "bench:run/test=saturation"
+fails = "bench:run/test=clip"
 
 [[fault]]
 patch = "tests/faults/flag_tied_low.patch"
-fails = "bench:run/test=saturation"
+fails = "bench:run/test=clip"
 
 [[fault]]
 patch = "tests/faults/strobe_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_unstrobed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_stuck_low.patch"
 fails = "bench"
