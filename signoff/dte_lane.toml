@@ -6,6 +6,12 @@ synth = "build/dte_lane/1_synth.v"
 def = "build/dte_lane/6_final.def"
 gds = "build/dte_lane/6_final.gds"
 
+# Power on the workload run, at most 34.0 mW: release 1.2.1's 42.54 mW less 20 %, by tap reuse in
+# the history reads
+[[goal]]
+figure = "power_mw"
+max = 34.0
+
 # Modes
 [[mode]]
 name = "func"

@@ -6,6 +6,12 @@ synth = "build/dte_top/1_synth.v"
 def = "build/dte_top/6_final.def"
 gds = "build/dte_top/6_final.gds"
 
+# Power on the workload run, at most 147.0 mW: four partitions at their goal of 34.0 mW and the top's
+# own 10.32 mW of release 1.2.1, with 0.68 mW to spare
+[[goal]]
+figure = "power_mw"
+max = 147.0
+
 # Decks
 # The kit's extra rules are left out at this size, as a release run of over 10,000 cells leaves them
 # out; the main rules run in full over the whole die.
