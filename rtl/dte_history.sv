@@ -4,15 +4,30 @@
 // and port B reads the taps of the path that the engine serves. The words are
 // registered at the macro pins and put in tap order in the next cycle, where
 // taps older than the fill counter read as zero.
+//
+// Tap reuse. With its integer delay unchanged from one tick to the next, a
+// path's taps 1 to 3 are its taps 0 to 2 of the tick before, and its new tap 0
+// lies in the bank of the tap that left, one row on. Each path keeps the three
+// newest raw words of its last read in a store, and at its slot only the bank
+// of the new word is read. All four banks are read on a miss: after the path's
+// integer delay moved at its write-back, at a birth or any commit at the tick
+// edge, after a tick without a pop, and after reset. The raw words are kept
+// ahead of the fill mask, which still decides every tap, so the taps equal
+// those of a full read in every cycle.
 module dte_history (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             tick,
+  input  logic [3:0]       serve,
+  input  logic [3:0]       stage,
   input  logic             pop_valid,
   input  logic [15:0]      pop_i,
   input  logic [15:0]      pop_q,
-  input  logic             read_enable,
   input  logic [10:0]      read_delay,
+  input  logic [3:0][1:0]  path_delay_low,
+  input  logic [3:0]       delay_moved,
+  input  logic             commit_now,
   output logic [3:0][15:0] taps_i,
   output logic [3:0][15:0] taps_q
 );
@@ -62,6 +77,66 @@ module dte_history (
     end
   end
 
+  // Miss flags, kept as cached[p]: path p's store holds the three newest raw
+  // words of its last read, taken at its present integer delay. A flag is
+  // set in the cycle ahead of the path's slot, since the read that follows
+  // loads the store, and cleared by a write-back that moves the integer
+  // delay, by a birth, by a tick without a pop and by reset. The cycle ahead
+  // of path 0's slot is the tick cycle, whose edge a birth or a tick without
+  // a pop acts on, so that read is a full read of its own accord.
+  logic [3:0] ahead;
+  logic [3:0] cached;
+  logic       empty_tick;
+
+  assign ahead = {serve[2:0], tick};
+  assign empty_tick = tick && !pop_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cached <= '0;
+    end else begin
+      for (int path = 0; path < 4; path++) begin
+        if (ahead[path]) begin
+          cached[path] <= 1'b1;
+        end else if (delay_moved[path] || empty_tick) begin
+          cached[path] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Bank enables, formed a cycle ahead of the slot and registered, so that
+  // B_MEN and B_REN come from flops. A hit reads only the bank of the new
+  // tap 0, which is sample write_count - 1 - delay at the slot; in the tick
+  // cycle write_count is one short of its value at path 0's slot.
+  logic       full_read;
+  logic [1:0] ahead_delay_low;
+  logic [1:0] new_bank;
+  logic [3:0] bank_enable;
+  logic       slot_hit;
+
+  always_comb begin
+    full_read = 1'b0;
+    ahead_delay_low = '0;
+    for (int path = 0; path < 4; path++) begin
+      full_read = full_read || (ahead[path] && !cached[path]);
+      ahead_delay_low = ahead_delay_low | (ahead[path] ? path_delay_low[path] : 2'd0);
+    end
+    full_read = full_read || commit_now || empty_tick;
+  end
+
+  assign new_bank = write_count[1:0] - ahead_delay_low - {1'b0, !tick};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= '0;
+      slot_hit <= 1'b0;
+    end else begin
+      bank_enable <= !(|ahead) ? 4'd0 : full_read ? 4'hF : 4'd1 << new_bank;
+      slot_hit <= |ahead && !full_read;
+    end
+  end
+
   // Banks
   logic [31:0] write_data;
   logic [3:0][31:0] read_data;
@@ -74,19 +149,28 @@ module dte_history (
       .write_enable (tick && write_count[1:0] == 2'(bank)),
       .write_address(write_count[10:2]),
       .write_data   (write_data),
-      .read_enable  (read_enable),
+      .read_enable  (bank_enable[bank]),
       .read_address (wrapped[bank] ? next_row : oldest_row),
       .read_data    (read_data[bank])
     );
   end
 
-  // Read cycle
+  // Read cycle. The hit flag travels with the read.
   logic [1:0] oldest_bank;
   logic [3:0] read_valid;
+  logic       read_hit;
 
   always_ff @(posedge clk) begin
     oldest_bank <= oldest_tap[1:0];
     read_valid <= tap_valid;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_hit <= 1'b0;
+    end else begin
+      read_hit <= slot_hit;
+    end
   end
 
   // Registers at the macro pins. Nothing may sit between B_DOUT and these,
@@ -94,6 +178,7 @@ module dte_history (
   logic [3:0][31:0] bank_word;
   logic [1:0]       word_oldest_bank;
   logic [3:0]       word_valid;
+  logic             word_hit;
 
   always_ff @(posedge clk) begin
     bank_word <= read_data;
@@ -101,11 +186,58 @@ module dte_history (
     word_valid <= read_valid;
   end
 
-  // Tap order and mask
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_hit <= 1'b0;
+    end else begin
+      word_hit <= read_hit;
+    end
+  end
+
+  // Tap order. stage[p] is high while path p's words are here. On a hit,
+  // taps 1 to 3 come from the path's store and tap 0 from the bank read.
+  logic [3:0][2:0][31:0] store;
+  logic [2:0][31:0]      stored;
+  logic [3:0][31:0]      raw_tap;
+
+  always_comb begin
+    stored = '0;
+    for (int path = 0; path < 4; path++) begin
+      stored = stored | (stage[path] ? store[path] : '0);
+    end
+  end
+
+  always_comb begin
+    raw_tap[0] = bank_word[word_oldest_bank + 2'd3];
+    for (int tap = 1; tap < 4; tap++) begin
+      raw_tap[tap] = word_hit ? stored[tap-1] : bank_word[word_oldest_bank + 2'(3 - tap)];
+    end
+  end
+
+  // Stores, loaded while their path's words are in this stage
+  for (genvar path = 0; path < 4; path++) begin : g_store
+    logic             store_clk;
+    logic [2:0][31:0] words;
+
+    dte_clock_gate u_store_gate (
+      .clk        (clk),
+      .enable     (stage[path]),
+      .test_enable(scan_en),
+      .gated_clk  (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      words <= raw_tap[2:0];
+    end
+
+    assign store[path] = words;
+  end
+
+  // Mask
   always_comb begin
     for (int tap = 0; tap < 4; tap++) begin
-      taps_i[tap] = word_valid[tap] ? bank_word[word_oldest_bank + 2'(3 - tap)][15:0] : 16'd0;
-      taps_q[tap] = word_valid[tap] ? bank_word[word_oldest_bank + 2'(3 - tap)][31:16] : 16'd0;
+      taps_i[tap] = word_valid[tap] ? raw_tap[tap][15:0] : 16'd0;
+      taps_q[tap] = word_valid[tap] ? raw_tap[tap][31:16] : 16'd0;
     end
   end
 

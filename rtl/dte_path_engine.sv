@@ -51,6 +51,9 @@ module dte_path_engine #(
 
   // Path state
   logic [10:0] read_delay;
+  logic [3:0][1:0] delay_low;
+  logic [3:0]  delay_moved;
+  logic        commit_edge;
   logic [15:0] mu;
   logic [9:0]  phase;
   logic [15:0] gain;
@@ -72,6 +75,9 @@ module dte_path_engine #(
     .seg_commit    (seg_commit),
     .seg_clear     (seg_clear),
     .read_delay    (read_delay),
+    .delay_low     (delay_low),
+    .delay_moved   (delay_moved),
+    .commit_edge   (commit_edge),
     .mu            (mu),
     .phase         (phase),
     .gain          (gain),
@@ -79,21 +85,27 @@ module dte_path_engine #(
     .active        (active)
   );
 
-  // History
+  // History. Path p's words are in its tap-order stage while tick_delay[p + 3]
+  // is high.
   logic [3:0][15:0] taps_i;
   logic [3:0][15:0] taps_q;
 
   dte_history u_history (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .tick       (tick),
-    .pop_valid  (pop_valid),
-    .pop_i      (pop_i),
-    .pop_q      (pop_q),
-    .read_enable(|tick_delay[4:1]),
-    .read_delay (read_delay),
-    .taps_i     (taps_i),
-    .taps_q     (taps_q)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .tick          (tick),
+    .serve         (tick_delay[4:1]),
+    .stage         (tick_delay[6:3]),
+    .pop_valid     (pop_valid),
+    .pop_i         (pop_i),
+    .pop_q         (pop_q),
+    .read_delay    (read_delay),
+    .path_delay_low(delay_low),
+    .delay_moved   (delay_moved),
+    .commit_now    (commit_edge),
+    .taps_i        (taps_i),
+    .taps_q        (taps_q)
   );
 
   // Interpolator

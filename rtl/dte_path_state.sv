@@ -3,6 +3,9 @@
 // hands path p's delay to the history read, captures the path's fraction, phase
 // and gain for the datapath, and writes back the path's state for the next
 // tick. Commit and clear act on the records at the tick edge, after that write.
+// For the history's tap reuse it gives each path's integer delay bits 1:0, a
+// pulse when a write-back or a birth moves a path's integer delay, and the
+// commit at the tick edge.
 module dte_path_state (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +23,9 @@ module dte_path_state (
   input  logic        seg_commit,
   input  logic        seg_clear,
   output logic [10:0] read_delay,
+  output logic [3:0][1:0] delay_low,
+  output logic [3:0]  delay_moved,
+  output logic        commit_edge,
   output logic [15:0] mu,
   output logic [9:0]  phase,
   output logic [15:0] gain,
@@ -67,6 +73,7 @@ module dte_path_state (
 
   assign commit_now = tick && (seg_commit || commit_pending);
   assign clear_now = tick && (seg_clear || clear_pending);
+  assign commit_edge = commit_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,6 +176,11 @@ module dte_path_state (
   assign stepped_phase = in_range ? served.phase + served.phase_rate : served.phase;
   assign stepped_active = !(served.dying && next_gain == 16'd0);
 
+  // The served path's integer delay moves at this write-back
+  logic step_moves;
+
+  assign step_moves = in_range && next_delay[42:32] != served.delay[42:32];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       limit <= '0;
@@ -199,6 +211,7 @@ module dte_path_state (
     assign birth = commit && shadow[path].op == OP_BIRTH;
     assign adopt = birth || (commit && shadow[path].op == OP_CHANGE);
     assign death = commit && shadow[path].op == OP_DEATH;
+    assign delay_moved[path] = birth || (step && step_moves);
 
     // Delay and phase
     logic        motion_clk;
@@ -295,6 +308,8 @@ module dte_path_state (
         end
       end
     end
+
+    assign delay_low[path] = path_delay[33:32];
 
     assign record[path] = '{
       active:     path_active,
