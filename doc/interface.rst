@@ -300,7 +300,6 @@ has no effect. W1C bits are cleared by writing 1.
      - [3:0] running lanes, [7:4] live lanes, [11:8] framed lanes, [12] aligned (strobes on),
        [13] loader playing, [14] bank owned by the loader, [15] a bank is owned, [16] swap pending,
        [17] start pending, [21:18] clip state of the last strobed sample of stream K in bit 18 + K
-       (release 1.2.1)
    * - 0x034
      - ``ERRORS``
      - W1C
@@ -338,7 +337,7 @@ clipped, and no other sample sets it (specification, section Combiner). A read s
 cycle (specification, section APB port) comes after the strobed cycle. As for the other ``ERRORS`` bits, a
 W1C write in the cycle of a set leaves the bit set, and core reset clears the bits.
 
-The clip bits in ``STATUS`` [21:18] are new in release 1.2.1, and release 1.2 reads 0 there. Bit 18 + K
+The clip bits in ``STATUS`` [21:18] exist from release 1.2.1 on, and release 1.2 reads 0 there. Bit 18 + K
 is 1 when the last sample that ``txK_strobe`` marked had its I or Q sum clipped and 0 when it did not
 (specification, section Combiner). It takes the state of each strobed sample 1 ``core_clk`` cycle after
 the strobe, at the edge that sets the sample's flag, and holds it until the next strobe. A read sees the new
@@ -384,18 +383,15 @@ Requests that meet on one address or resource
        clipped sample
      - the flag stays set, and a W1C write one cycle later clears it
    * - ``ROUTE`` or ``LANE_ENABLE`` write between two strobes, with sums that clip under the new value
-     - the output registers carry the clipped words without a strobe, which sets no flag, and the next
-       strobed sample is judged under the new value
+     - the output registers carry the clipped words without a strobe, which sets no flag and leaves
+       ``STATUS`` [21:18] at the state of the last strobed sample. The next strobe judges its sample, and
+       loads its state, under the new value.
    * - core reset while a saturation flag is set, or in the cycle it is set
      - the reset clears the flag and stops the strobes, so the flag reads 0 until a strobed sample clips
        after the next release
-   * - ``STATUS`` read whose access cycle is the cycle in which ``txK_strobe`` marks a sample (release
-       1.2.1)
+   * - ``STATUS`` read whose access cycle is the cycle in which ``txK_strobe`` marks a sample
      - bit 18 + K returns the state of the sample strobed before, and a read one cycle later returns the
        new one. A strobe after the access cycle, while the acknowledge crosses back, leaves the read's
        value as it was.
-   * - ``ROUTE`` or ``LANE_ENABLE`` write between two strobes (release 1.2.1)
-     - ``STATUS`` [21:18] hold the state of the last strobed sample, clipped words without a strobe
-       included, until the next strobe loads the state of its sample under the new value
-   * - core reset while a clip bit of ``STATUS`` is 1 (release 1.2.1)
+   * - core reset while a clip bit of ``STATUS`` is 1
      - the reset clears the bit, which reads 0 until the first strobed sample after the next release

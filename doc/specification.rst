@@ -148,18 +148,92 @@ History holds 2,048 complex samples in four two-port 512x32 SRAMs. Let *w* count
 modulo 2,048. Sample *w* lives in bank *w* mod 4 at address *w* div 4, so four consecutive samples lie in
 four different banks.
 
-Port A writes at every tick edge. Port B reads the four taps of path *p* at the edge *p* + 1 cycles after
-the tick edge, so path 3 reads at the next tick edge, while port A writes the next sample. The read data of
-each bank is registered in flip-flops at the SRAM pins, and the four words are rotated into tap order in the
-next cycle.
+Port A writes at every tick edge. Port B serves one path in each of the four cycles after it. We number
+the cycles from the tick edge, so cycle *k* ends *k* cycles after it, cycle 0 is the tick cycle and cycle 4
+is the next tick cycle. The address and bank enables of path *p* are presented in its read slot, cycle
+*p* + 1, and the SRAMs read at the edge that ends it. The read data of each bank is registered in
+flip-flops at the SRAM pins in the next cycle, and in the cycle after that, the path's tap-order stage, the
+words are rotated into tap order and masked.
 
-The SRAMs have no collision logic, so port B must never read the word that port A writes in the same
-cycle. At path 3's read, port A writes sample *n* + 1, whose word otherwise holds sample *n* - 2,047. The
-oldest tap read is *n* - 2,043 at the largest delay, so the two never meet.
+.. list-table:: History read of path p
+   :header-rows: 1
+
+   * - path
+     - bank enables formed
+     - read slot
+     - tap-order stage
+   * - 0
+     - cycle 0, the tick cycle
+     - cycle 1
+     - cycle 3
+   * - 1
+     - cycle 1
+     - cycle 2
+     - cycle 4
+   * - 2
+     - cycle 2
+     - cycle 3
+     - cycle 5
+   * - 3
+     - cycle 3
+     - cycle 4, the next tick cycle
+     - cycle 6, cycle 2 of the next tick
+
+Path 3 therefore reads at the next tick edge, while port A writes the next sample. The SRAMs have no
+collision logic, so port B must never read the word that port A writes in the same cycle. At path 3's
+read, port A writes sample *n* + 1, whose word held sample *n* - 2,047. The oldest tap read is
+*n* - 2,043 at the largest delay of 2,040, so the two never meet.
 
 A fill counter, updated at every tick edge, counts the samples popped since the lane started running,
-saturating at 2,048, and is cleared at a tick at which the lane pops nothing. A tap *n* - *k'* (*k'* = *D* + *k* below) reads as zero unless *k'* is less
-than the fill counter. The output therefore never depends on what the SRAMs held before the release.
+saturating at 2,048, and is cleared at a tick at which the lane pops nothing. A tap *n* - *k'*
+(*k'* = *D* + *k* below) reads as zero unless *k'* is less than the fill counter. The output therefore
+never depends on what the SRAMs held before the release.
+
+*Tap reuse.* While the integer delay *D* of a path holds from one tick to the next, its taps 1 to 3 are
+its taps 0 to 2 of the tick before, and only tap 0 is new. The new tap 0, x(*n* + 1 - *D*), is four
+samples newer than the tap that left, x(*n* - *D* - 3), so it lies in the same bank one row on. Each path
+has a store that keeps the three newest raw words of its last read, taps 0 to 2 as they came from the
+banks and before the mask. On a hit the slot reads only the bank of the new tap 0, and taps 1 to 3 come
+from the store. On a miss the slot reads all four banks, as every read did before release 1.3. Either way
+the store then takes the new taps 0 to 2.
+
+For example, take a path born at delay 100, with a rate that holds its integer delay, at the tick edge that
+writes sample 1,000. Its taps are samples 900, 899, 898 and 897, in banks 0, 3, 2 and 1, and the birth
+makes this read a miss, so all four banks are read. At the next tick the taps are 901 to 898. Only bank 1
+is read, at row 225, where sample 897 was at row 224, and samples 900 to 898 come from the store. At the
+tick after that only bank 2 is read, for sample 902.
+
+A flag for each path records that its store holds the words of its last read at its present integer delay.
+The flag is set when the bank enables of the path's read are formed. Any of these clears it:
+
+* a write-back that moves the path's integer delay, at the step in the path's slot
+* a birth of the path
+* a tick without a pop
+* reset
+
+A read with its flag cleared is a miss. Path 0's enables are formed in the tick cycle, before a birth or
+a missing pop at that tick edge could clear its flag, so path 0 reads all four banks after any commit at
+its tick edge and at every tick without a pop. A change, a death or a clear keeps the delay and leaves the
+flags of paths 1 to 3 as they were. While a lane does not run, every tick is one without a pop and every
+read is a miss. This holds from reset to the first release, and from a drop to the next release. The
+reads of the release tick itself can be hits on the words of those full reads, which is safe because the
+fill mask still decides their taps. The delay rate is at most 2^-9 sample per sample in magnitude, so the
+integer delay of a path moves at most once in 512 ticks.
+
+The bank enables of a slot are formed in the cycle ahead of it and registered, so that the SRAM enable pins
+are driven from flip-flops. They are formed from the path's flag, bits 1:0 of its integer delay and the
+write counter, and the tick edge's commit and pop also decide path 0's. The new tap 0 is sample *n* - *D*
+for the newest sample *n* at the slot. In the tick cycle the write counter has not yet counted the sample
+of the coming edge, which the bank of path 0's new tap allows for. A hit flag travels with the read through
+the SRAM pin registers into the tap-order stage, where it selects taps 1 to 3 from the store. Each store is
+three 32-bit words, loaded through a clock gate of its own that opens only while its path's words are in
+the tap-order stage.
+
+The fill mask is still applied after the raw words, to every tap whether it came from a bank or from the
+store. A stored word is never stale. Between a path's read at the tick of sample *n* and its next read,
+port A writes only sample *n* + 1, into the word that held *n* - 2,047, and every word that the path keeps
+or reads is *n* - 2,043 or newer. The taps are therefore those of a full read in every cycle, and latency,
+throughput and every output are unchanged.
 
 Path state
 ~~~~~~~~~~
@@ -485,10 +559,10 @@ or later returns 1. A W1C write whose access cycle is *n* leaves the flag set, b
 come at the same edge, and one whose access cycle is *n* + 1 clears it. Core reset clears the flags with the
 other ``ERRORS`` bits. Release 1.0 has no flags and reads 0 in ``ERRORS`` [17:14].
 
-Release 1.2.1 also shows each stream's clip state in ``STATUS`` bit 18 + K. It is 1 when the last sample
-that ``txK_strobe`` marked had its I or Q sum clipped, by the same rule as the flag, and 0 when it did not.
-A clip status register beside the capture register loads the capture in every cycle in which
-``txK_strobe`` is high and holds its value in every other cycle. The state of a strobed sample therefore
+Each stream's clip state is shown in ``STATUS`` bit 18 + K. It is 1 when the last sample that
+``txK_strobe`` marked had its I or Q sum clipped, by the same rule as the flag, and 0 when it did not. A
+clip status register (``clip_status``) beside the capture register loads the capture in every cycle in
+which ``txK_strobe`` is high and holds its value in every other cycle. The state of a strobed sample therefore
 arrives at the same edge as its flag, the one that ends the strobed cycle. With the strobe high in cycle
 *n*, a read whose access cycle is *n* returns the state of the sample strobed before, and one whose access
 cycle is *n* + 1 returns the state of the sample strobed in cycle *n*. While strobes run, that state lasts
@@ -499,7 +573,8 @@ strobe after the access cycle never changes the value that the read returns.
 Unlike the flag, the clip state is not sticky and has no clear. A strobed sample that does not clip sets it
 to 0. Between strobes it holds, across a ``ROUTE`` or ``LANE_ENABLE`` write and while a realignment keeps
 the strobes off, even when the output registers carry words that clipped. Core reset clears it, and it
-reads 0 until the first strobed sample after the next release. Release 1.2 reads 0 in ``STATUS`` [21:18].
+reads 0 until the first strobed sample after the next release. The clip bits exist from release 1.2.1 on,
+and release 1.2 reads 0 in ``STATUS`` [21:18].
 
 APB port
 ~~~~~~~~
@@ -831,8 +906,8 @@ therefore a sink of the ungated clock tree of its domain, like any other flop, a
 domain's synchronized reset, the net that the domain's other flops use after the ``test_mode`` bypass.
 SCE is on ``scan_en``, and the scan stitcher puts the flop on its domain's chain by location, with Q
 driving the next flop's SCD. In functional operation an unused spare flop holds 0, and one taken into
-use is already clocked, reset and testable. The spares add 22 flops to the partition's chain 0 (2,142
-in all), 2 to its chain 1 (592) and 32 to the top's chain 8 (1,526).
+use is already clocked, reset and testable. The spares add 22 flops to the partition's chain 0, 2 to its
+chain 1 and 32 to the top's chain 8, which in release 1.2's run held 2,142, 592 and 1,526 flops.
 
 A metal-only change starts from the level's filled final database, the one that the GDS comes from, and
 adds no fill. No cell is added or moved. A spare gate is taken into use by cutting its inputs off their tie
@@ -841,14 +916,12 @@ connections, takes a new D in place of the tie, and its Q drives the new logic a
 SCD. A flop that needs an enable takes its group's mux as a hold mux. A change of the partition is made
 once in ``dte_lane``, so it reaches all four lanes, and the top then takes the new partition views.
 
-Release 1.2.1 is such a change on the top. Its live clip bits (section Combiner) take 18 of the top's
-240 spare cells, from six groups, and nothing else: the mapping is ``eco/mapping.tsv``. Each clip status
-register is a spare flop with its group's mux as the hold mux, in the deskew and combiner bands near the
-capture and strobe registers. The read term of each bit joins ``access_read_data`` bit 18 + K ahead of the
-bridge's response mux, so the held response never follows the live bit while the acknowledge crosses.
-Where the table data joins the read data in a gate of its own (bits 19 and 21), the term joins on the
-register side of that gate, so table reads keep their paths. The select comes from the netlist's own
-inverted ``STATUS`` decode and the table-read flag through one spare NOR.
+Release 1.2.1 made the live clip bits (section Combiner) as such a change on the top, with 18 of the
+top's 240 spare cells from six groups and no other cell. Each clip status register was a spare flop with
+its group's mux as the hold mux, in the deskew and combiner bands. Gates of groups 00 and 03 formed the
+``STATUS`` select and joined each bit's read term to the read data ahead of the bridge's response mux.
+The mapping, with each used spare, its function and its nets, is ``eco/mapping.tsv`` at release 1.2.1's
+commit, 0f7fa00.
 
 .. list-table:: Spares of release 1.2.1
    :header-rows: 1
@@ -876,6 +949,5 @@ inverted ``STATUS`` decode and the table-read flag through one spare NOR.
      - ``flop0``, ``mux``
      - ``clip_status[3]``
 
-The read data of a bit is 0 whenever the select is 1, since ``STATUS`` bits 21:18 read 0 in release 1.2,
-so bit 20 joins through the group's mux (select on S) and bit 19 through its XOR gate, each passing exactly
-the OR of the read data and the term. The other 222 spares stay as built.
+From release 1.3 the clip bits are part of the RTL and are synthesized with the rest of the top, so
+every spare cell of both levels is as built again.

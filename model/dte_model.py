@@ -331,16 +331,18 @@ class Engine:
         self.histories = [History() for _ in range(4)]
         self.limits = 0
         self.saturated = 0
+        self.clip_status = 0
         self.clear_at = None
 
     def start(self, bank, start_tick):
         self.loader.start(bank, start_tick, self.carrier_ratio)
 
-    def step(self, popped):
+    def step(self, popped, strobed=True):
         """Runs one tick. popped[lane] is the sample (I, Q) that the lane pops, or None.
 
-        Returns the lane sums, the output words and the streams that clipped, as a mask. The mask is
-        also collected in saturated, as ERRORS[17:14] collects it in release 1.1.
+        Returns the lane sums, the output words and the streams that clipped, as a mask. The mask of a
+        strobed tick is collected in saturated, as ERRORS[17:14] collects it, and replaces clip_status,
+        as STATUS[21:18] shows it. A tick without a strobe leaves both as they are.
         """
         tick = self.tick
         if self.clear_at == tick:
@@ -366,7 +368,9 @@ class Engine:
                 total_q += r_q
             sums.append((check_width(total_i, 20, "lane sum I"), check_width(total_q, 20, "lane sum Q")))
         streams, saturated = combine(self.route, self.lane_enable, sums)
-        self.saturated |= saturated
+        if strobed:
+            self.saturated |= saturated
+            self.clip_status = saturated
         for lane in range(4):
             for number in range(4):
                 if self.paths[lane][number].advance():

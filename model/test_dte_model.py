@@ -198,6 +198,27 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(results[3], (0x80007FFF, 0))
         self.assertEqual(results[4], (0x80007FFF, 1))
 
+    def test_clip_status_follows_strobes(self):
+        # Stream 0 adds all four lanes and clips on 30,000, stream 1 takes lane 0 alone. The output
+        # of a tick carries the sample popped one tick before.
+        engine = model.Engine()
+        engine.lane_enable = 0xF
+        engine.route = 0x001F
+        bank = engine.loader.banks[0]
+        bank[0] = model.encode_header(100, 4, True)
+        for lane in range(4):
+            bank[1 + lane] = model.encode_record(model.OP_BIRTH, lane, 0, 0, 0, 0x800, 0)
+        engine.start(0, 0)
+        large = (30000, -30000)
+        small = (100, -100)
+        ticks = [(large, True), (small, False), (large, True), (small, True), (small, False), (small, True)]
+        results = []
+        for sample, strobed in ticks:
+            _, _, saturated = engine.step([sample] * 4, strobed)
+            results.append((saturated, engine.clip_status, engine.saturated))
+        self.assertEqual(results, [(0, 0, 0), (1, 0, 0), (0, 0, 0), (1, 1, 1), (0, 1, 1), (0, 0, 1)])
+        self.assertEqual(model.Engine().clip_status, 0)
+
 
 class CombinerTest(unittest.TestCase):
     def test_edges_do_not_clip(self):
