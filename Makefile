@@ -241,7 +241,8 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	  $(call run_synthesis,$(TOP),$(TOP)/logs/1_synth.log)
 
 $(eval $(call hash_rule,$(TOP)/2_floorplan.hash,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_FLOW) flow/scan_swap.tcl \
-  flow/dte_top/floorplan.tcl flow/dte_top/pdn.tcl flow/spares.tcl flow/dte_top/spare_plan.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/dte_top/floorplan.tcl flow/dte_top/pins.tsv flow/dte_top/pdn.tcl flow/spares.tcl flow/dte_top/spare_plan.tcl $(TOP_LEFS) \
+  $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$(TOP)/1_synth.v; \
 	  $(call run_layout,flow/dte_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
@@ -546,6 +547,26 @@ rules-faults:
 	done; \
 	echo "rules faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# The top's die and every pin against the table of release 1.2.1's, and the check on a copy of the
+# routed top with one pin moved by one Metal3 track, which must fail on that pin alone
+TOP_PINS = flow/dte_top/pins.tsv
+.PHONY: top-pin-check top-pin-check-fault
+top-pin-check: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
+	python3 scripts/check_top_pins.py $(TOP)/6_final.def $(TOP_PINS)
+top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
+	@mkdir -p $(TOP)/faults
+	awk -v pin=tx0_strobe -v step=420 '/^PINS /{pins = 1} /^END PINS/{pins = 0} \
+	  pins && $$1 == "-" {moved = ($$2 == pin)} \
+	  moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") {$$5 += step; moved = 0} {print}' \
+	  $(TOP)/6_final.def > $(TOP)/faults/pin_moved.def
+	cmp -s $(TOP)/6_final.def $(TOP)/faults/pin_moved.def && { echo "top pin fault: the bad input was not made"; exit 1; } || true
+	python3 scripts/check_top_pins.py $(TOP)/faults/pin_moved.def $(TOP_PINS) > $(TOP)/faults/pin_moved.log; \
+	  status=$$?; cat $(TOP)/faults/pin_moved.log; \
+	  [ $$status -ne 0 ] || { echo "top pin fault: the bad input passed"; exit 1; }; \
+	  grep -q '^pin tx0_strobe: ' $(TOP)/faults/pin_moved.log && grep -q '^top pins: [0-9]* passed, 1 failed$$' $(TOP)/faults/pin_moved.log \
+	  || { echo "top pin fault: failed for another reason"; exit 1; }
+	@echo "top pin fault: the moved pin was reported"
+
 # The kit's extra DRC rules on the top, which a release run of this size leaves out. The run's
 # configuration is the top's own with those rules turned on and four times the tools' time-outs.
 DRC_EXTRA = $(BUILD)/signoff/dte_top.drc_extra
@@ -712,7 +733,7 @@ ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorpl
 
 # The project's own checks of the routed levels, which the sign-off command does not make
 signoff-scripts: reset-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
-  check-floorplan-routed check-floorplan-top-faults \
+  check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own

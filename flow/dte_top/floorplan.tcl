@@ -78,25 +78,78 @@ check_macros
 cut_rows -halo_width_x [on_sites $halo] -halo_width_y [expr {max($halo, $channel / 2)}]
 
 # Pins
-# Each lane enters at the height of its partition, and the lane clocks come in at the west end
-# of the south edge, below the west margin.
-dict for {index inst} $partitions {
-  lassign [$inst getLocation] x y
-  set_io_pin_constraint -pin_names [port_names [lindex $west_ports $index]] \
-    -region left:[um $y]-[expr {[um $y] + $partition_height}]
-}
-set_io_pin_constraint -pin_names [port_names $east_ports] \
-  -region right:[expr {$die_height / 4}]-[expr {3 * $die_height / 4}]
-set_io_pin_constraint -pin_names [port_names $south_west_ports] -region bottom:$margin_x-[expr {$west + 2 * $halo}]
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:[expr {$west + 2 * $halo}]-$die_width
-set placed_ports [port_names [concat $west_ports $east_ports $south_west_ports $south_ports]]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {[$bterm getName] ni $placed_ports} {
-    flow_error "port [$bterm getName] has no edge"
+# The signal pins stay where release 1.2.1 put them, as the table of scripts/top_pins.py lists them,
+# so that a wider partition moves none. The power grid makes the supply pins at its strap ends, so
+# their rows are skipped here.
+set pin_table $level_dir/pins.tsv
+set handle [open $pin_table]
+set pin_lines [split [read $handle] \n]
+close $handle
+set table_units ""
+set table_die ""
+set released {}
+foreach line $pin_lines {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    units { set table_units [lindex $fields 1] }
+    die { set table_die [lrange $fields 1 end] }
+    name {}
+    default {
+      if {[llength $fields] != 10} {
+        flow_error "$pin_table: line not understood: $line"
+      }
+      lassign $fields name use
+      if {$use in {POWER GROUND}} continue
+      if {[dict exists $released $name]} {
+        flow_error "$pin_table: pin $name has more than one row"
+      }
+      dict set released $name [lrange $fields 2 end]
+    }
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $margin_y
+
+# Die and ports against the table
+if {$table_units eq "" || $table_die eq ""} {
+  flow_error "$pin_table has no units or no die line"
+}
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {$table_units ne $dbu || [join $table_die] ne [join $die_box]} {
+  flow_error "die ($die_box) at $dbu per um, released ($table_die) at $table_units per um"
+}
+
+set unmatched 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $released [$bterm getName]]} {
+    puts "FLOW-ERROR: port [$bterm getName] has no row in $pin_table"
+    incr unmatched
+  }
+}
+foreach name [dict keys $released] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    puts "FLOW-ERROR: row $name of $pin_table has no port"
+    incr unmatched
+  }
+}
+if {$unmatched} {
+  flow_error "$unmatched ports and rows of $pin_table do not match"
+}
+
+# place_pin takes the centre and size of a pin, so each row must be an upright rectangle centred on
+# its location. The pins keep the status PLACED of the release, so that the DEF reads as released.
+# No later stage places pins.
+dict for {name row} $released {
+  lassign $row layer x y orientation x1 y1 x2 y2
+  if {$orientation ne "N" || $x1 != -$x2 || $y1 != -$y2} {
+    flow_error "$pin_table: pin $name is not an upright rectangle centred on its location"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]] -placed_status
+}
+puts "pins: [dict size $released] placed from $pin_table"
 
 # Tie cells, one for each load
 repair_tie_fanout -separation $site_width sg13g2_tiehi/L_HI

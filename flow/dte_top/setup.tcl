@@ -25,14 +25,6 @@ set macro_halo_rows 4
 # Three groups to each region of the top's own logic, whose bands of the east strip are this tall
 set spare_band_height 150.0
 
-# Pins
-set west_ports {lane0_* lane1_* lane2_* lane3_*}
-set east_ports {tx*}
-set south_west_ports {lane_clk* lane_rst_n*}
-set south_ports {apb_* core_clk core_rst_n pclk presetn scan_* test_mode}
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal4
-
 # Routing
 set signal_layers {Metal2 TopMetal1}
 set supply_pin_layer TopMetal2
