@@ -1,4 +1,7 @@
-// History bank: 512x32 two-port SRAM, port A writes, port B reads
+// History bank: 512x32 two-port SRAM, port A writes, port B reads. Each port is
+// enabled by its MEN pin alone, with WEN and REN tied to the port's one access.
+// The power analysis takes the state probabilities of the pins as independent,
+// so a WEN or REN that follows MEN would count only the square of its duty.
 module dte_hist_ram (
   input  logic        clk,
   input  logic        write_enable,
@@ -14,7 +17,7 @@ module dte_hist_ram (
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
     .A_MEN      (write_enable),
-    .A_WEN      (write_enable),
+    .A_WEN      (1'b1),
     .A_REN      (1'b0),
     .A_ADDR     (write_address),
     .A_DIN      (write_data),
@@ -32,7 +35,7 @@ module dte_hist_ram (
     .B_CLK      (clk),
     .B_MEN      (read_enable),
     .B_WEN      (1'b0),
-    .B_REN      (read_enable),
+    .B_REN      (1'b1),
     .B_ADDR     (read_address),
     .B_DIN      (32'd0),
     .B_DLY      (1'b1),

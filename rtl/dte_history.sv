@@ -25,7 +25,7 @@ module dte_history (
   input  logic [15:0]      pop_i,
   input  logic [15:0]      pop_q,
   input  logic [10:0]      read_delay,
-  input  logic [3:0][1:0]  path_delay_low,
+  input  logic [3:0][10:0] path_delay,
   input  logic [3:0]       delay_moved,
   input  logic             commit_now,
   output logic [3:0][15:0] taps_i,
@@ -106,33 +106,69 @@ module dte_history (
   end
 
   // Bank enables, formed a cycle ahead of the slot and registered, so that
-  // B_MEN and B_REN come from flops. A hit reads only the bank of the new
-  // tap 0, which is sample write_count - 1 - delay at the slot; in the tick
-  // cycle write_count is one short of its value at path 0's slot.
-  logic       full_read;
-  logic [1:0] ahead_delay_low;
-  logic [1:0] new_bank;
-  logic [3:0] bank_enable;
-  logic       slot_hit;
+  // B_MEN comes from a flop. A hit reads only the bank of the new tap 0, which
+  // is sample write_count - 1 - delay at the slot; in the tick cycle
+  // write_count and fill are one tick short of their values at path 0's slot.
+  // A bank whose tap the fill mask will zero is not read at all, so a lane that
+  // does not run reads nothing. Such a word never serves a later hit, because a
+  // tap that is masked stays masked as it ages while the fill counter counts
+  // the same ticks. A commit at the tick edge may move path 0's delay, so it
+  // reads all four banks.
+  logic        full_read;
+  logic [10:0] ahead_delay;
+  logic [11:0] ahead_fill;
+  logic [12:0] ahead_headroom;
+  logic [3:0]  ahead_valid;
+  logic [1:0]  new_bank;
+  logic [3:0]  needed;
+  logic [3:0]  bank_enable;
+  logic        slot_hit;
 
   always_comb begin
     full_read = 1'b0;
-    ahead_delay_low = '0;
+    ahead_delay = '0;
     for (int path = 0; path < 4; path++) begin
       full_read = full_read || (ahead[path] && !cached[path]);
-      ahead_delay_low = ahead_delay_low | (ahead[path] ? path_delay_low[path] : 2'd0);
+      ahead_delay = ahead_delay | (ahead[path] ? path_delay[path] : 11'd0);
     end
     full_read = full_read || commit_now || empty_tick;
   end
 
-  assign new_bank = write_count[1:0] - ahead_delay_low - {1'b0, !tick};
+  always_comb begin
+    if (!tick) begin
+      ahead_fill = fill;
+    end else if (!pop_valid) begin
+      ahead_fill = '0;
+    end else begin
+      ahead_fill = fill + {11'd0, !fill[11]};
+    end
+  end
+
+  assign ahead_headroom = {1'b0, ahead_fill} - {2'b0, ahead_delay};
+  assign new_bank = write_count[1:0] - ahead_delay[1:0] - {1'b0, !tick};
+
+  always_comb begin
+    needed = '0;
+    for (int tap = 0; tap < 4; tap++) begin
+      ahead_valid[tap] = !ahead_headroom[12] && ahead_headroom[11:0] > 12'(tap);
+      needed[new_bank - 2'(tap)] = ahead_valid[tap];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_enable <= '0;
       slot_hit <= 1'b0;
     end else begin
-      bank_enable <= !(|ahead) ? 4'd0 : full_read ? 4'hF : 4'd1 << new_bank;
+      if (!(|ahead)) begin
+        bank_enable <= '0;
+      end else if (commit_now) begin
+        bank_enable <= 4'hF;
+      end else if (full_read) begin
+        bank_enable <= needed;
+      end else begin
+        bank_enable <= needed & (4'd1 << new_bank);
+      end
       slot_hit <= |ahead && !full_read;
     end
   end

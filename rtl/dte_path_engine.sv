@@ -51,7 +51,7 @@ module dte_path_engine #(
 
   // Path state
   logic [10:0] read_delay;
-  logic [3:0][1:0] delay_low;
+  logic [3:0][10:0] path_read_delay;
   logic [3:0]  delay_moved;
   logic        commit_edge;
   logic [15:0] mu;
@@ -75,7 +75,7 @@ module dte_path_engine #(
     .seg_commit    (seg_commit),
     .seg_clear     (seg_clear),
     .read_delay    (read_delay),
-    .delay_low     (delay_low),
+    .path_read_delay(path_read_delay),
     .delay_moved   (delay_moved),
     .commit_edge   (commit_edge),
     .mu            (mu),
@@ -101,7 +101,7 @@ module dte_path_engine #(
     .pop_i         (pop_i),
     .pop_q         (pop_q),
     .read_delay    (read_delay),
-    .path_delay_low(delay_low),
+    .path_delay    (path_read_delay),
     .delay_moved   (delay_moved),
     .commit_now    (commit_edge),
     .taps_i        (taps_i),

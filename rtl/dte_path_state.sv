@@ -3,7 +3,7 @@
 // hands path p's delay to the history read, captures the path's fraction, phase
 // and gain for the datapath, and writes back the path's state for the next
 // tick. Commit and clear act on the records at the tick edge, after that write.
-// For the history's tap reuse it gives each path's integer delay bits 1:0, a
+// For the history's tap reuse it gives each path's integer delay, a
 // pulse when a write-back or a birth moves a path's integer delay, and the
 // commit at the tick edge.
 module dte_path_state (
@@ -23,7 +23,7 @@ module dte_path_state (
   input  logic        seg_commit,
   input  logic        seg_clear,
   output logic [10:0] read_delay,
-  output logic [3:0][1:0] delay_low,
+  output logic [3:0][10:0] path_read_delay,
   output logic [3:0]  delay_moved,
   output logic        commit_edge,
   output logic [15:0] mu,
@@ -309,7 +309,7 @@ module dte_path_state (
       end
     end
 
-    assign delay_low[path] = path_delay[33:32];
+    assign path_read_delay[path] = path_delay[42:32];
 
     assign record[path] = '{
       active:     path_active,
