@@ -95,18 +95,21 @@ endef
 FORCE:
 
 # Extraction rules of each corner
-# Sign-off extracts each level once with the platform's rules and scales every capacitance by 1.12
-# at the slow corner and by 0.88 at the fast one (the C_UNIT of its SPEF files). Each corner's copy
-# of the rules carries that factor, so that the flow times a corner on the wires that sign-off sees.
+# Sign-off extracts each level once with the kit's rules, whose content the platform's
+# rcx_patterns.rules shares, and scales every capacitance by 1.12 at the slow corner and by 0.88 at
+# the fast one (the C_UNIT of its SPEF files). Each corner's copy of the rules carries that factor,
+# so that the flow times a corner on the wires that sign-off sees. The SPEF files, the partition's
+# timing views and the correlation also take sign-off's via resistance, from scripts/cut_resistance.tcl.
 RULES = $(BUILD)/rules
-PLATFORM_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CUT_RESISTANCE = scripts/cut_resistance.tcl
 CAPACITANCE_SCALE_slow = 1.12
 CAPACITANCE_SCALE_fast = 0.88
 CAPACITANCE_SCALE_typ = 1
 CORNER_RULES = $(foreach corner,$(CORNERS),$(RULES)/$(corner).rules)
 corner_rules = $(foreach corner,$(CORNERS),EXTRACTION_RULES_$(corner)=$(RULES)/$(corner).rules)
 
-$(RULES)/%.rules: $(PLATFORM_RULES) scripts/corner_rules.py
+$(RULES)/%.rules: $(KIT_RULES) scripts/corner_rules.py
 	@mkdir -p $(@D)
 	python3 scripts/corner_rules.py $< $(CAPACITANCE_SCALE_$*) $@
 
@@ -183,7 +186,7 @@ $(LANE)/abstract.sdc: $(LANE_VIEW_SDC)
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/6_final.odb $(LANE)/abstract.sdc flow/common.tcl \
+$(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/6_final.odb $(LANE)/abstract.sdc flow/common.tcl $(CUT_RESISTANCE) \
   flow/abstract.tcl $(LANE_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(LANE_MACROS))) \
   $(CORNER_RULES),$(LAYOUT_VERSION)))
 $(LANE)/dte_lane.lef: $(LANE)/abstract.hash
@@ -288,7 +291,7 @@ $(TOP)/abstract.sdc: constraints/dte_top_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(eval $(call hash_rule,$(TOP)/abstract.hash,$(TOP)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl \
+$(eval $(call hash_rule,$(TOP)/abstract.hash,$(TOP)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl $(CUT_RESISTANCE) \
   flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
   $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
 $(TOP)/dte_top.lef: $(TOP)/abstract.hash
@@ -304,10 +307,10 @@ $(LANE)/6_final.v $(LANE)/6_final.def: $(LANE)/6_final.odb ;
 $(TOP)/6_final.v $(TOP)/6_final.def: $(TOP)/6_final.odb ;
 
 # Extracted parasitics of each routed level, one file for each corner on that corner's rules
-$(LANE)/6_final_%.spef: $(LANE)/6_final.odb $(RULES)/%.rules flow/spef.tcl
+$(LANE)/6_final_%.spef: $(LANE)/6_final.odb $(RULES)/%.rules flow/spef.tcl $(CUT_RESISTANCE)
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
 	  $(call run_layout,flow/spef.tcl,$(LANE)/logs/7_spef_$*.log)
-$(TOP)/6_final_%.spef: $(TOP)/6_final.odb $(RULES)/%.rules flow/spef.tcl
+$(TOP)/6_final_%.spef: $(TOP)/6_final.odb $(RULES)/%.rules flow/spef.tcl $(CUT_RESISTANCE)
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=$* EXTRACTION_RULES=$(RULES)/$*.rules; \
 	  $(call run_layout,flow/spef.tcl,$(TOP)/logs/7_spef_$*.log)
 
@@ -423,7 +426,8 @@ correlation_table = python3 scripts/correlation.py $(1) $(3) $(2)/timing/func/$(
   $(4) $(2)/timing/func/$(call signoff_corner,fast)/sta.tsv
 
 correlation: $(LANE)/6_final.odb $(TOP)/6_final.odb $(LANE)/dte_lane_slow.lib $(LANE)/dte_lane_fast.lib \
-  $(RULES)/slow.rules $(RULES)/fast.rules scripts/correlation.tcl scripts/correlation.py $(LAYOUT_COMMANDS)
+  $(RULES)/slow.rules $(RULES)/fast.rules scripts/correlation.tcl scripts/correlation.py $(CUT_RESISTANCE) \
+  $(LAYOUT_COMMANDS)
 	@mkdir -p $(CORRELATION)
 	$(call correlation_session,dte_lane,$(lane_env),slow)
 	$(call correlation_session,dte_lane,$(lane_env),fast)
@@ -534,11 +538,11 @@ rules-faults:
 	for fault in $(RULES_FAULTS); do \
 	  bad=$(RULES)/faults/$$fault.rules; rm -f $$bad.out; \
 	  case $$fault in \
-	  cut_short) sed '/^END DIST$$/,$$d' $(PLATFORM_RULES) > $$bad;; \
-	  short_row) sed '0,/^0 0 0 /s//0 0 /' $(PLATFORM_RULES) > $$bad;; \
-	  unknown_table) sed '0,/^Metal 1 OVER$$/s//Metal 1 ABOVE/' $(PLATFORM_RULES) > $$bad;; \
+	  cut_short) sed '/^END DIST$$/,$$d' $(KIT_RULES) > $$bad;; \
+	  short_row) sed '0,/^0 0 0 /s//0 0 /' $(KIT_RULES) > $$bad;; \
+	  unknown_table) sed '0,/^Metal 1 OVER$$/s//Metal 1 ABOVE/' $(KIT_RULES) > $$bad;; \
 	  esac; \
-	  if cmp -s $$bad $(PLATFORM_RULES); then echo "fault $$fault: the bad input was not made"; failed=$$((failed + 1)); \
+	  if cmp -s $$bad $(KIT_RULES); then echo "fault $$fault: the bad input was not made"; failed=$$((failed + 1)); \
 	  elif python3 scripts/corner_rules.py $$bad 1.12 $$bad.out > $$bad.log 2>&1; then \
 	    echo "fault $$fault: the generator passed"; failed=$$((failed + 1)); \
 	  elif [ -e $$bad.out ] || ! grep -q "^corner_rules: $$bad: " $$bad.log; then \

@@ -13,6 +13,7 @@ if {$::env(CORNER) eq "lef"} {
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   set_wire_values
+  source $flow_dir/../scripts/cut_resistance.tcl
   extract_for_timing $::env(EXTRACTION_RULES)
   write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design \
     $results/${design}_$::env(CORNER).lib

@@ -6,6 +6,7 @@ set corner $::env(CORNER)
 set delay [dict get {slow max fast min} $corner]
 
 read_db $results/6_final.odb
+source $flow_dir/../scripts/cut_resistance.tcl
 
 # Parasitics first, so that the port references of the constraints follow the extracted tree
 extract_for_timing $::env(EXTRACTION_RULES)

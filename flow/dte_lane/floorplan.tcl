@@ -52,8 +52,6 @@ set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set sized_height [expr {round(sqrt($core_target / $outline_aspect) / $row_height) * $row_height}]
 set sized_width [expr {round($core_target / $sized_height / $site_width) * $site_width}]
 puts [format "outline: core sized for the synthesized area would be %.2f x %.2f um" $sized_width $sized_height]
-set core_width 3634.56
-set core_height 521.64
 set margin_y [expr {$core_margin_rows * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]

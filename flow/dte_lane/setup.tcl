@@ -7,6 +7,11 @@ set target_utilization 0.52
 set outline_aspect [expr {3700.0 / 540.0}]
 set core_margin_rows 2
 
+# Core held at the released height, which sets the top's outline. Release 1.3's history stores
+# widen it from 3634.56 um, and the top's east strip gives the width.
+set core_width 3741.60
+set core_height 521.64
+
 # History banks
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_pattern {bank\D*(\d+)}
@@ -14,8 +19,8 @@ set bank_orientation R0
 set macro_halo_rows 4
 
 # Units and registers held in place
-set west_units {u_receiver u_write u_read u_resets.u_lane_reset_sync u_resets.u_core_reset_copy}
-set east_units {u_resets.u_core_reset_sync u_resets.u_lane_reset_copy}
+set west_units {u_receiver u_write u_read u_resets.u_lane_reset_sync u_resets.u_core_reset_copy u_resets.u_lane_reset_copy}
+set east_units {u_resets.u_core_reset_sync}
 set read_register_rows 4
 
 # Spare groups
