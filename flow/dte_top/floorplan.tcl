@@ -60,12 +60,16 @@ dict for {index inst} $partitions {
 }
 
 # Table banks
-# Bank 0 sits on the south edge of the core mirrored, so its pins face north, and bank 1 stands
-# above it facing south. The band between them holds the segment loader.
+# Bank 1 sits on the north edge of the core facing south, and bank 0 stands below it mirrored, so
+# its pins face north. The band between them holds the segment loader. The banks leave the strip
+# only 50 um beside them, so they stand at the north end: there they face the upper half of
+# partition 3, which has no pins, while the lane ports of partition 0, the APB pins and the lane
+# sums' routes to the combiner keep the whole width of the strip.
 set strip_x [expr {$west + $partition_width}]
 set table_x [on_sites [expr {$strip_x + ($strip - $table_width) / 2}]]
 set band [expr {$table_band_rows * $row_height}]
-set table_y [list $margin_y [expr {$margin_y + ceil(($table_height + $band) / $row_height) * $row_height}]]
+set table_top [expr {$margin_y + floor(($die_height - 2 * $margin_y - $table_height) / $row_height) * $row_height}]
+set table_y [list [expr {$table_top - ceil(($table_height + $band) / $row_height) * $row_height}] $table_top]
 dict for {index inst} $tables {
   $inst setOrient [expr {$index % 2 ? "R0" : "MX"}]
   $inst setLocation [expr {round($table_x * $dbu)}] [expr {round([lindex $table_y [expr {$index % 2}]] * $dbu)}]

@@ -15,7 +15,7 @@ set partition_master dte_lane
 set partition_pattern {lane\D*(\d+)$}
 set partition_orientation R0
 
-# Trajectory table banks in the east strip, toward the south, pins facing the band between them
+# Trajectory table banks in the east strip, toward the north, pins facing the band between them
 set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_pattern {bank\D*(\d+)}
 set table_band_rows 30

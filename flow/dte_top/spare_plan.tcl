@@ -34,13 +34,13 @@ proc spare_plan {} {
   lassign [lsort -real -index 1 $tables] lower upper
   set strip_x0 [expr {$partition_east + $halo}]
 
-  # Regions: the loader between the table banks, then bands of the east strip above them
+  # Regions: the loader between the table banks, then bands of the east strip below them
   set loader [list [lindex $lower 0] [expr {[lindex $lower 3] + $halo}] [lindex $lower 2] \
     [expr {[lindex $upper 1] - $halo}]]
-  set base [expr {[lindex $upper 3] + $halo}]
-  set registers [list $strip_x0 $base $x1 [expr {$base + $spare_band_height}]]
-  set deskew [list $strip_x0 [lindex $registers 3] $x1 [expr {[lindex $registers 3] + $spare_band_height}]]
-  set combiner [list $strip_x0 [lindex $deskew 3] $x1 [expr {[lindex $deskew 3] + $spare_band_height}]]
+  set base [expr {[lindex $lower 1] - $halo}]
+  set registers [list $strip_x0 [expr {$base - $spare_band_height}] $x1 $base]
+  set deskew [list $strip_x0 [expr {[lindex $registers 1] - $spare_band_height}] $x1 [lindex $registers 1]]
+  set combiner [list $strip_x0 [expr {[lindex $deskew 1] - $spare_band_height}] $x1 [lindex $deskew 1]]
   set west [list $x0 $y0 [expr {$partition_west - $halo}] $y1]
   set south [list $x0 $y0 $strip_x0 [expr {$partition_south - $halo}]]
 
