@@ -902,10 +902,10 @@ if {[dict exists $target partition]} {
   set strip [$first xMax]
   set misplaced [lmap ram $rams {
     set box [$ram getBBox]
-    if {[$box xMin] >= $strip && [$box yMax] <= ([$die yMin] + [$die yMax]) / 2} continue
+    if {[$box xMin] >= $strip && [$box yMin] >= ([$die yMin] + [$die yMax]) / 2} continue
     $ram getName
   }]
-  check "table placement" [expr {[llength $misplaced] == 0}] "outside the south of the east strip: $misplaced"
+  check "table placement" [expr {[llength $misplaced] == 0}] "outside the north of the east strip: $misplaced"
 
   # Lane pins at the height of their partition, lane clocks at the west end of the south edge
   set far {}

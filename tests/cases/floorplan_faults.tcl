@@ -216,6 +216,13 @@ switch $::env(FAULT) {
     lassign [$partition getLocation] x y
     $partition setLocation $x [expr {$y + 10 * [$block getDbUnitsPerMicron]}]
   }
+  top_table_south {
+    # Table bank 0 at the south end of the east strip, where the release 1.2 floorplan had it
+    set bank [$block findInst u_loader.u_table_bank0.u_macro]
+    $bank setPlacementStatus PLACED
+    lassign [$bank getLocation] x y
+    $bank setLocation $x [[$block getCoreArea] yMin]
+  }
   top_supply_feed {
     # A supply pin in the middle of the die, on a strap, as if the whole strap were a pin
     set bterm [$block findBTerm VDD]
@@ -233,9 +240,9 @@ switch $::env(FAULT) {
     shift spare_02_flop1 4800 0
   }
   top_spare_outside {
-    # A loader cell east of the table banks, clear of their halos
+    # A loader cell east of the table banks, in the strip's last 8 um
     lassign [[spare spare_01_aoi] getLocation] x y
-    move spare_01_aoi [expr {[$core xMax] - 20000}] $y
+    move spare_01_aoi [expr {[$core xMax] - 8000}] $y
   }
   top_spare_tie_load {
     rewire spare_12_nor0 A [net_of spare_12_tie0 L_LO]
