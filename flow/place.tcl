@@ -30,6 +30,26 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# Port buffers again where the repairs left an input driving more than its buffer. On the
+# partition's lane_rst_n, the load splitting of the reset tree once put the two stages of the lane
+# reset synchronizer on the pin itself.
+set block [ord::get_db_block]
+set rebuffered 0
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || [$net getSigType] in {POWER GROUND}} continue
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name port_buffer -net_name port_net
+  incr rebuffered
+}
+puts "port buffers: $rebuffered inputs buffered again"
+if {$rebuffered} {
+  detailed_placement
+}
 improve_placement
 check_placement -verbose
 
