@@ -31,8 +31,8 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Port buffers again where the repairs left an input driving more than its buffer. On the
-# partition's lane_rst_n, the load splitting of the reset tree once put the two stages of the lane
+# Port buffers again, beside their pins and in the region of their loads, where the repairs left an
+# input driving more than its buffer. On the partition's lane_rst_n, the load splitting once put the two stages of the lane
 # reset synchronizer on the pin itself.
 set block [ord::get_db_block]
 set rebuffered 0
@@ -43,7 +43,22 @@ foreach port [all_inputs -no_clocks] {
   if {[llength $loads] == 0 || [$net getSigType] in {POWER GROUND}} continue
   set master [[[lindex $loads 0] getInst] getMaster]
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [$master getName]]} continue
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name port_buffer -net_name port_net
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set group NULL
+  foreach iterm $loads {
+    if {[[$iterm getInst] getGroup] ne "NULL"} {
+      set group [[$iterm getInst] getGroup]
+    }
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name port_buffer \
+    -net_name port_net -location [list $x $y]]
+  if {$group ne "NULL"} {
+    $group addInst [$block findInst [get_full_name $buffer]]
+  }
   incr rebuffered
 }
 puts "port buffers: $rebuffered inputs buffered again"

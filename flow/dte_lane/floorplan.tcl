@@ -128,6 +128,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The test-mode multiplexers of the reset block, which take lane_rst_n as the synchronizers do, join
+# them. Left free, they were placed east of the region, and the pin's wire ran out to them through
+# 20 repair buffers and back to the synchronizers, 2.1 ns that the top's check at the pin counts.
+foreach iterm [[[$block findBTerm lane_rst_n] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {$inst ni $west_insts} {
+    lappend west_insts $inst
+  }
+}
 hold_in_region west_end [list [um [$core xMin]] [um [$core yMin]] [expr {$bank_x - $halo}] [um [$core yMax]]] \
   $west_insts
 
