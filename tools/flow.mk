@@ -80,6 +80,39 @@ grep -q "^$(5)" $(1)/fault.log || { echo "reset check: the bad input failed for 
 @echo "reset check: clean design passed, bad input failed"
 endef
 
+# Unit bench of the history's tap reuse in the simulator, which must also fail on each bad input
+# with the error that the second line of its sed script names: $(1) folder
+define history_reuse_check
+@mkdir -p $(1)
+$(POPPY) sim -f tests/unit/history_reuse.f --timescale 1ns/1ps --top history_reuse_tb --threads 4 > $(1)/clean.log 2>&1 \
+  || { tail -20 $(1)/clean.log; exit 1; }
+grep -q "^history reuse: 15 passed, 0 failed" $(1)/clean.log
+@for script in tests/unit/faults/*.sed; do \
+  name=$$(basename $$script .sed); \
+  target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
+  error=$$(sed -n '2s/^# error: //p' $$script); \
+  mkdir -p $(1)/$$name; \
+  sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
+  if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
+  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" tests/unit/history_reuse.f > $(1)/$$name/fault.f; \
+  if $(POPPY) sim -f $(1)/$$name/fault.f --timescale 1ns/1ps --top history_reuse_tb --threads 4 > $(1)/$$name/fault.log 2>&1; \
+    then echo "$$name: the bad input passed"; exit 1; fi; \
+  grep -Eq "^ERROR: tests/unit/history_reuse_tb.sv:[0-9]+: $$error" $(1)/$$name/fault.log \
+    || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
+  echo "$$name: failed as it must"; \
+done
+@echo "history reuse: clean design passed, every bad input failed"
+endef
+
+# Reads of the history banks on the bench's workload run, counted by a monitor beside the bench:
+# $(1) folder
+define history_reads
+@mkdir -p $(1)
+$(POPPY) sim -f tests/unit/history_reads.f --timescale 1ns/1ps --top dte_tb --top history_reads +test=workload \
+  --threads 4 > $(1)/reads.log 2>&1 || { tail -20 $(1)/reads.log; exit 1; }
+grep "^lane [0-3]: " $(1)/reads.log
+endef
+
 reset-check:
 	$(call reset_check,$(BUILD)/reset_check,tests/reset/reset_x.f,rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
 
