@@ -126,3 +126,30 @@ scheme = "other"
 from = ["core_rst_n", "lane_rst_n"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset pins bypass the synchronizers, so scan controls every reset"
+
+# Faults of the history's tap reuse, each seen to fail the locked bench. A fault that only adds reads
+# (every read a miss, or a miss at each write-back at a delay limit) changes no output, so no bench
+# through the ports can see it; the unit bench of the reuse catches those by its reads.
+[[fault]]
+patch = "tests/faults/reuse_store_at_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reuse_wrong_new_bank.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reuse_hit_not_carried.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reuse_step_sets_no_miss.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reuse_birth_sets_no_miss.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reuse_commit_not_full.patch"
+fails = "bench"
