@@ -119,7 +119,7 @@ LANE_VIEW_SDC = constraints/dte_lane_func.sdc
 LANE_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 LANE_LEFS = $(call macro_lefs,$(LANE_MACROS))
 LANE_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(LANE_MACROS))
-LANE_FLOW = flow/common.tcl $(LAYOUT_COMMANDS) flow/dte_lane/setup.tcl flow/dte_lane/scan.tcl
+LANE_FLOW = flow/common.tcl $(CUT_RESISTANCE) $(LAYOUT_COMMANDS) flow/dte_lane/setup.tcl flow/dte_lane/scan.tcl
 lane_env = export DESIGN_NAME=dte_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) \
   ADDITIONAL_LEFS="$(LANE_LEFS)"
 
@@ -154,7 +154,7 @@ LANE_CORNER_LIBS = $(call corner_lib_files,$(LANE_MACROS))
 lane_corners = $(call corner_libs,$(LANE_MACROS))
 
 $(eval $(call hash_rule,$(LANE)/4_cts.hash,$(LANE)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/cts.tcl \
-  flow/dte_lane/cts_banks.tcl $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/4_cts.odb: $(LANE)/4_cts.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/cts.tcl,$(LANE)/logs/4_cts.log)
 
@@ -226,7 +226,7 @@ TOP_SDC = constraints/dte_top_flow.sdc
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(LANE)/dte_lane.lef
 TOP_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(TOP_MACROS)) $(LANE)/dte_lane_slow.lib
-TOP_FLOW = flow/common.tcl $(LAYOUT_COMMANDS) flow/dte_top/setup.tcl flow/dte_top/scan.tcl
+TOP_FLOW = flow/common.tcl $(CUT_RESISTANCE) $(LAYOUT_COMMANDS) flow/dte_top/setup.tcl flow/dte_top/scan.tcl
 top_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
   ADDITIONAL_LEFS="$(TOP_LEFS)"
 
@@ -713,18 +713,26 @@ check-flow-faults: $(LANE)/3_place.odb
 	done; \
 	echo "flow faults: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# The history's tap reuse: its unit bench against release 1.2.1's history, with each planted fault
+# failing, and the reads of the history banks on the workload run
+.PHONY: history-reuse-check history-reads
+history-reuse-check:
+	$(call history_reuse_check,$(BUILD)/unit/history_reuse)
+history-reads:
+	$(call history_reads,$(BUILD)/unit/history_reads)
+
 # Reference model: its own tests, and the test inputs it writes into tests/cases
 model-test:
 	cd model && python3 -m unittest -q
 cases:
 	python3 model/make_cases.py
 
-# Sign-off checks that need no layout, at both levels, each in a folder of its own. Only the top
-# lists faults, and those need the sources alone.
-SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
+# Sign-off checks that need no layout, at both levels, each in a folder of its own. The faults need
+# the sources alone.
+SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage,faults
 signoff-function:
 	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
-	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION),faults --out $(BUILD)/signoff/dte_top.function
+	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
@@ -733,10 +741,10 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+ci: model-test rules-faults reset-check history-reuse-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
+signoff-scripts: reset-check history-reuse-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 

@@ -117,9 +117,10 @@ proc read_constraints {file} {
   }
 }
 
-# Parasitics estimate of the platform's layer values
+# Parasitics estimate of the platform's layer values, with sign-off's via resistance
 proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::flow_dir/../scripts/cut_resistance.tcl
 }
 
 # A region that holds the given instances, which other cells may share; box in microns

@@ -58,11 +58,22 @@ dict for {clock ports} $scan_chains {
   set flops [dict get $domains $clock]
 
   set band [expr {max(1, round(sqrt(2.0 * $core_area / [llength $flops]) / $row_height)) * $row_height}]
+  # The last band runs toward the scan output's pin, so that the chain ends beside it, and the bands
+  # below alternate from there. With the bands always starting west, a partition whose band count
+  # came out even ended its core_clk chain at the west end, 3.7 mm from scan_out[0].
+  set out_box [[$block findBTerm $scan_out] getBBox]
+  set out_east [expr {[$out_box xMin] + [$out_box xMax] > [$core xMin] + [$core xMax]}]
+  set last_row 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set last_row [expr {max($last_row, ($y - [$core yMin]) / $band)}]
+  }
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
     set row [expr {($y - [$core yMin]) / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+    set eastward [expr {(($last_row - $row) % 2 == 0) == $out_east}]
+    lappend keyed [list $row [expr {$eastward ? $x : -$x}] $flop]
   }
   set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 

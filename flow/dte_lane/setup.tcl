@@ -58,13 +58,16 @@ set write_proof_netlist 1
 # The builder may also hold one tree back for another to spare hold cells on the paths between them.
 # It held lane_clk back by up to 0.5 ns for the crossings into core_clk, over its 1.5 ns budget, so
 # the trees here end where they can and the crossings take hold cells.
+# The history banks' clock pins stay where the builder balances them. Moved one buffer up the tree,
+# as through release 1.2.1, they came 0.2 to 0.4 ns ahead of the registers on the wider partition
+# and took its core_clk spread to 0.46 ns against the 0.3 ns budget, while the read registers behind
+# them keep +0.4 ns of setup at slow without the move.
 set cts_cluster_size 8
 set cts_buffer_distance 400
 set cts_max_skew 0.2
 set cts_options {-root_buf sg13g2_buf_16 -max_sink_slew 0.15 -buf_list {sg13g2_buf_16 sg13g2_buf_8
   sg13g2_inv_16 sg13g2_inv_8}}
 set cts_trees_wait 0
-set cts_after_tree cts_banks.tcl
 set hold_margin 0.05
 set free_ports {core_rst_n lane_rst_n scan_en test_mode}
 set sram_pattern RM_IHPSG13_*

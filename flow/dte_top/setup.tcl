@@ -42,10 +42,13 @@ set write_proof_netlist 0
 # The partitions' clock pins carry their own insertion in the partition's view, so the tree
 # balances the top's registers and table banks to it. The spine up the east strip has to reach
 # the highest partition within 1.0 ns, hence the long distance between buffers and the strong root.
+# With every size in its list, the builder put buf_4 and inv_4 cells into the spine, and on the
+# release 1.3 partitions, which it balances against a deeper register tree of the top's own, the
+# partition pins came at 1.15 to 1.21 ns. The list holds sizes 8 and 16 alone, as the partition's does.
 set cts_cluster_size 8
 set cts_buffer_distance 800
 set cts_max_skew 0.2
-set cts_options {-root_buf sg13g2_buf_16}
+set cts_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_inv_16 sg13g2_inv_8}}
 set cts_after_tree lane_clock_delay.tcl
 set hold_margin 0.05
 set free_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 presetn scan_en test_mode}
