@@ -250,14 +250,43 @@ crossings need no exception there.
 Parasitics
 ----------
 
-Sign-off extracts each level once with the platform's OpenRCX rules. It times the slow corner with
-every capacitance 1.12 times the extracted one and the fast corner with 0.88 times, which is the
-``C_UNIT`` of its SPEF files. The flow does the same with a copy of the rules for each corner.
-``scripts/corner_rules.py`` writes them into ``build/rules/`` with the coupling and fringe columns of
-every capacitance table (``OVER``, ``UNDER``, ``OVERUNDER``, ``DIAGUNDER``) scaled, and the
-resistance tables as they are. It stops on any line of the rules that it cannot place
-(``make rules-faults``). On the routed partition the slow copy gave every one of the 27,145 nets
-1.1200 times the wire capacitance of the platform's rules (runs/r12).
+Sign-off sets the technology LEF's via resistance on every cut layer and then extracts each level once
+with the kit's OpenRCX rules, whose content the platform's ``rcx_patterns.rules`` shares. It times the
+slow corner with every capacitance 1.12 times the extracted one and the fast corner with 0.88 times,
+which is the ``C_UNIT`` of its SPEF files. The flow does the same with a copy of the kit's rules for each
+corner. ``scripts/corner_rules.py`` writes them into ``build/rules/`` with the coupling and fringe columns
+of every capacitance table (``OVER``, ``UNDER``, ``OVERUNDER``, ``DIAGUNDER``) scaled, and the resistance
+tables as they are. It stops on any line of the rules that it cannot place (``make rules-faults``). On
+the routed partition of runs/r12 the slow copy gave every one of the 27,145 nets 1.1200 times the wire
+capacitance of the unscaled rules.
+
+.. list-table:: Via resistance of sign-off and of every flow stage (``scripts/cut_resistance.tcl``)
+   :header-rows: 1
+
+   * - cut layer
+     - ohms per cut
+   * - ``Cont``
+     - 22
+   * - ``Via1`` to ``Via4``
+     - 20
+   * - ``TopVia1``
+     - 4
+   * - ``TopVia2``
+     - 2.2
+
+Every layout stage estimates its wires with the platform's layer values and these via values, and every
+extraction of the flow takes them too: repair after routing, the final stage's reports, the SPEF views,
+the partition's timing views, flat timing through the SPEF files, and the correlation. The platform's
+layer values give each via layer above ``Cont`` a tenth of sign-off's resistance and leave it in the
+database, where a later extraction reads it. The script therefore sets the values after them, in kilohms
+for the estimate and in ohms on the database's cut layers. The clock trees are then balanced on the same
+via resistance that is extracted and signed off.
+
+Through release 1.2.1 the flow estimated and extracted with the platform's values. With the changed
+top's wires extracted on the LEF's values, flat timing of release 1.2.1 read the ``core_clk`` spread at
+0.464 ns against its 0.45 ns budget (runs/r23). With both levels extracted on sign-off's values, release
+1.2.1's layouts read 0.401 ns. Trees balanced on a tenth of the via resistance are not balanced on the
+wires that sign-off sees, so every stage now takes sign-off's values.
 
 The timer holds one extraction for all corners of a session. Repair after routing therefore runs
 twice, first for setup on the slow copy and then for hold on the fast copy. The final stage extracts
@@ -265,23 +294,29 @@ each corner in turn and writes that corner's reports only. The SPEF views (``6_f
 ``6_final_fast.spef``, ``6_final_typ.spef``), the Liberty views of the abstracts and flat timing
 each take the corner's own copy.
 
-The extractions are not the same otherwise. On the same routed partition sign-off's typical SPEF
-holds 3% less wire capacitance in total than the router's, and about four times the resistance. Its
-vias and pin contacts carry the technology LEF's 20 ohm a cut, where the router's carry about 2 ohm.
-Both show in the residuals below.
+The flow and sign-off now extract from the same rules with the same via resistance. Before, on the
+routed partition of runs/r12, sign-off's typical SPEF held 3% less wire capacitance in total than the
+flow's and about four times the resistance, with vias and pin contacts at 20 ohm a cut against the
+flow's 2 ohm. Those figures have not been measured again with sign-off's via values. The correlation
+measures the difference that remains in timing.
 
 Correlation
 ~~~~~~~~~~~
 
 ``make correlation`` times each routed level in the flow's timer as sign-off does: one corner a
-session on that corner's rules, with the level's functional sign-off SDC, setup at slow and hold at
-fast. It sets the worst slack of every endpoint beside sign-off's own (``sta.tsv`` of the timing
-folders named by ``LANE_SIGNOFF`` and ``TOP_SIGNOFF``) for the 20 endpoints that sign-off reads
-worst. The residual is the flow's slack less sign-off's, so a positive residual is the flow's
-optimism. The script stops on a missing report, a row that it cannot read, a file cut short and an
-endpoint of the 20 that the flow does not time (``make correlation-faults``).
+session on that corner's rules and sign-off's via resistance, with the level's functional sign-off
+SDC, setup at slow and hold at fast. It sets the worst slack of every endpoint beside
+sign-off's own (``sta.tsv`` of the timing folders named by ``LANE_SIGNOFF`` and ``TOP_SIGNOFF``) for
+the 20 endpoints that sign-off reads worst. The residual is the flow's slack less sign-off's, so a
+positive residual is the flow's optimism. The tables of both levels go to ``build/correlation/``, with
+the worst, mean and least residual of each check. The script stops on a missing report, a row that it
+cannot read, a file cut short and an endpoint of the 20 that the flow does not time (``make
+correlation-faults``). ``make signoff`` runs the correlation again on its own sign-off reports.
 
-.. list-table:: Residuals of the 20 worst endpoints, layouts and sign-off timing of runs/r12 (ns)
+The repair margins after routing were set from the residuals of runs/r12, where the flow still
+extracted with the platform's via values. They are kept here with the margins that follow from them.
+
+.. list-table:: Residuals of the 20 worst endpoints in runs/r12, flow on the platform's via values (ns)
    :header-rows: 1
 
    * - level
@@ -310,13 +345,17 @@ endpoint of the 20 that the flow does not time (``make correlation-faults``).
      - +0.002
      - -0.006
 
-The partition agrees within 11 ps. At the top the flow reads the long east-strip paths 0.07 to
+The partition agreed within 11 ps. At the top the flow read the long east-strip paths 0.07 to
 0.12 ns worse than sign-off, and only the four ``core_rst_n`` pins of the partitions better, by up
 to 0.036 ns. The setup margins of repair after routing follow from the worst residual, with room for
 a rebuild to move it: 0.05 ns in the partition and 0.1 ns at the top, where the top used to keep 0.5 ns
 to cover the 12% of capacitance that the flow did not count. The hold margin of 0.05 ns covers the
-worst hold residual, 0.017 ns, as it stands. ``make signoff`` runs the correlation again on its own
-sign-off reports (runs/r13).
+worst hold residual, 0.017 ns. The last correlation on the platform's via values, on the layouts of
+runs/r20 that releases 1.2 and 1.2.1 carry, gave worst residuals of +0.001 ns for setup and +0.022 ns
+for hold in the partition, and +0.026 ns and +0.010 ns at the top, each within those margins.
+
+Release 1.3 is the first release whose flow extracts with sign-off's via values. Its residuals are read
+against the same margins, 0.05 ns and 0.1 ns for setup and 0.05 ns for hold.
 
 Flat timing
 -----------
@@ -401,7 +440,8 @@ cannot read fails it, as does a missing bound on either clock.
 Results
 ~~~~~~~
 
-``make flat-timing`` in the clean run of runs/r13 (commit 4edfea7), each corner on its own parasitics.
+``make flat-timing`` in the clean run of runs/r13 (commit 4edfea7), each corner on its own parasitics,
+extracted with the platform's via values.
 Targets in brackets are the clock plan's budgets, the others the specification's limits.
 
 .. list-table::

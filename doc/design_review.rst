@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it, and only faults
 that could be shown are reported. Rows 1 to 13 come from the first review of the plan and rows 14 to 18
 from a second one. Rows 19 to 23 come from the review of release 1.1's plan, rows 24 to 28 from that of
-release 1.2 and rows 29 to 33 from that of release 1.2.1. Each row gives the failing case, how bad it was, what changed, and the test or run that
+release 1.2, rows 29 to 33 from that of release 1.2.1 and rows 34 to 36 from that of release 1.3. Each row gives the failing case, how bad it was, what changed, and the test or run that
 covers it. A row stays open until that test or run has landed and passes.
 
 The top's bench now has 12 runs, since the ``saturation`` run of release 1.1 joined it, and the
@@ -393,3 +393,57 @@ table. The last row rested on a wrong premise and is kept with its check.
      - the trial's shift-mode hold at the new paths (runs/r22); sign-off ``slack`` of the ECO level in
        shift mode
      - passes (runs/r22, r23)
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the three newest raw words of each path's last history read and reads only the bank
+of the new tap while the path's integer delay holds, to save the history SRAMs' read power in the
+partition (specification, section History). The partition grows in width inside the top's released
+outline. Its plan was reviewed the same way, and the cases below are numbered on from the release
+1.2.1 table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 19 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 34
+     - At the released core, the three-word stores with their tree, repair and compare state put the
+       partition at about 55 %, outside the floorplan check's band of 52 +- 2 %, and the partition's
+       repair buffers cannot give the 20,000 um2 that would be needed. A two-word store fits no better
+       and misses the power goal.
+     - high
+     - One miss flag per path replaces a copy of the last delay. The partition grows in width only, at
+       its released height, inside the top's outline; the locked die-area goal is 2,020,000 um2. An own
+       check holds the top's die and every pin to release 1.2.1's.
+     - the trial (runs/r24); ``make check-floorplan-routed``; sign-off ``goals`` at both levels;
+       ``make top-pin-check`` and its fault
+     - to be run
+   * - 35
+     - ``B_MEN``'s setup at slow is 0.32 to 0.97 ns, where ``B_ADDR``'s is negative. An enable formed
+       through the served-record mux, a compare and a bank decode would fail it on an SRAM clock placed
+       early.
+     - medium
+     - The bank enables are formed a cycle ahead from the path's miss flag and registered, and a commit at
+       the tick edge makes path 0's read a full one. ``B_REN`` and ``A_WEN`` are tied high, so ``B_MEN``
+       is the one enable pin to time.
+     - the trial's ``B_MEN`` setup at slow and hold at fast (runs/r24); sign-off ``slack``
+     - to be run
+   * - 36
+     - Loading each path's store at its read slot would take the words of the path two slots ahead,
+       since path p's words reach the tap-order stage two cycles after its read, so path 0 would reuse
+       path 2's taps whenever the two delays differ.
+     - low
+     - Path p's store is loaded in the cycle in which its own words are in the tap-order stage, and the
+       hit flag travels down the pipeline with the read.
+     - ``make history-reuse-check`` (the four paths at different delays against release 1.2.1's
+       history, with the store loaded at the slot as a planted fault); the locked bench with the same
+       fault in sign-off ``faults``
+     - to be run
+

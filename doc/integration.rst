@@ -5,25 +5,27 @@ Integration
 ``dte_lane`` (``u_lane0`` to ``u_lane3``, lane 0 to the south), the east strip with the deskew
 controller, the loader and its two table SRAMs, the combiner and the APB3 port, and its own clock trees,
 port buffers and power grid. The die is 4656.96 x 2328.48 um. This page gives what the chip must provide
-at the block's edge and what the block's views assume. The figures come from the release run of 1.2 at
-commit 7c317ad (runs/r21) unless another run is named. Release 1.2.1 changes the top in its metal
-layers alone, and its figures are given where they differ (runs/r23).
+at the block's edge and what the block's views assume.
+
+Release 1.3 rebuilds both levels from the RTL. Its partition reads the history SRAMs only for the taps
+that it needs (specification, section History), which lowers the block's power, and the clip bits of
+``STATUS`` [21:18], which release 1.2.1 made in the metal layers alone, are now part of the RTL. The
+partition is 107.04 um wider than release 1.2.1's, with a die of 3756.96 x 536.76 um, and the top's east
+strip is narrower by the same amount. The top's outline, every signal pin and every budget at the block's
+edge are those of release 1.2.1, so the chip sees the same boundary (section Pins and budgets).
+
+Figures of release 1.3 come from its trial layout (runs/r24). Figures of an earlier release name their
+run, and where no run is named they come from the release run of 1.2 at commit 7c317ad (runs/r21).
 
 Views
 -----
 
-The views are those of release 1.2.1: the partition of release 1.2 and the top of release 1.2 after a
-metal-only change, which adds a live clip bit per output stream to ``STATUS`` [21:18] (interface,
-register map). Release 1.2 has release 1.1's saturation flags in its RTL and spare cells at both levels
-for metal-only changes (section Spare cells below). The top's ports, outline and budgets are those of
-releases 1.0 and 1.1, and release 1.2.1 keeps 1.2's base layers, clock tree and pins. Release 1.2 is
-built from its release commit, 7c317ad (tag ``v1.2``). Releases 1.0 and 1.1 are built from their release commits,
-1932de7 and dd76e2a (tags ``v1.0`` and ``v1.1``), and release 1.1's ECO top is no longer built from the
-current tree.
+The views are those of release 1.3, both levels built from ``rtl/`` as it stands. Release 1.2.1 is built
+from its release commit, 0f7fa00, and release 1.2 from 7c317ad (tag ``v1.2``). Releases 1.0 and 1.1 are
+built from their release commits, 1932de7 and dd76e2a (tags ``v1.0`` and ``v1.1``).
 
 ``make views`` writes the hand-off views of both levels, the partition's under ``build/views/dte_lane/``
-and release 1.2's top under ``build/views/dte_top/``, and ``make eco-views`` those of the changed top
-under ``build/views/dte_top_eco2/``. The chip needs the top's views. The partition's views are
+and the top's under ``build/views/dte_top/``. The chip needs the top's views. The partition's views are
 what the top was built and signed off on, and they are handed over so that the top's own timing can be
 repeated. The partition's files have the same form as the top's below, under its own name.
 
@@ -42,35 +44,38 @@ repeated. The partition's files have the same form as the top's below, under its
      - timing model of the routed top, one session for each corner on that corner's extraction
        (see Timing model below)
    * - ``dte_top_slow.spef``, ``_fast.spef``, ``_typ.spef``
-     - extracted parasitics of the top's own wires at each corner
+     - extracted parasitics of the top's own wires at each corner, on sign-off's rules and via
+       resistance (Timing constraints, section Parasitics)
    * - ``dte_top.v``
      - routed netlist, with ``u_laneN`` as instances of ``dte_lane``
    * - ``dte_top_func.sdc``, ``dte_top_shift.sdc``
      - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
        register clock pin whose mean arrival it counts from
 
-``make handoff`` collects release 1.2.1 under ``build/handoff/``:
+``make handoff`` collects release 1.3 under ``build/handoff/``:
 
-* the partition's views under ``dte_lane/`` and the changed top's under ``dte_top/``, with the file names
-  above;
-* the patched RTL (``rtl/`` with ``eco/rtl.patch`` applied) under ``rtl/``;
-* the tables of the Gray pointer buses and the clock trees from flat timing of the changed top at the slow
-  and fast corners (``flat/gray_buses.txt`` and ``flat/clock_trees.txt``);
+* the views of both levels, the partition's under ``dte_lane/`` and the top's under ``dte_top/``, with the
+  file names above;
+* the RTL, ``rtl/`` as it stands, under ``rtl/``;
+* the tables of the Gray pointer buses and the clock trees from ``make flat-timing`` at the slow and fast
+  corners (``flat/gray_buses.txt`` and ``flat/clock_trees.txt``);
 * ``manifest.tsv``, with the path, size and SHA-256 of every file and the commit that was checked out
   when the files were collected.
 
-The hand-off stops on flat timing figures older than the netlists and parasitics, so ``make
-eco-flat-timing`` must run first after a new layout. Every view is made again whenever the layout it comes from changes, so
+The hand-off stops on flat timing figures older than the netlists and parasitics, so ``make flat-timing``
+must run first after a new layout. Every view is made again whenever the layout it comes from changes, so
 the views must be taken from one build.
 
 Pins and budgets
 ----------------
 
 Lanes enter on the west edge, the output streams leave on the east edge, and APB, clocks, resets and test
-ports sit on the south edge. The budgets are those of the top's SDC (Timing constraints). An input delay
-is the latest or earliest time after the reference edge at which the chip may change the pin, and an
-output delay is the time that the chip needs after the pin. Every input is timed as driven by
-``sg13g2_buf_2`` and every output as loaded with 20 fF.
+ports sit on the south edge. Every signal pin stands at release 1.2.1's place, layer and size, which the
+floorplan takes from a table of that release's pins and ``make top-pin-check`` compares on the routed top
+(specification, section Floorplan and clocking). The budgets are those of the top's SDC (Timing
+constraints). An input delay is the latest or earliest time after the reference edge at which the chip may
+change the pin, and an output delay is the time that the chip needs after the pin. Every input is timed as
+driven by ``sg13g2_buf_2`` and every output as loaded with 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -158,15 +163,16 @@ registers.
 
    * - pin
      - frequency
-     - inside the block (flat timing, slow corner)
+     - inside the block (flat timing of the trial layout, slow corner, runs/r24)
    * - ``core_clk``
      - 122.88 MHz
-     - 0.85 to 0.90 ns to the partition pins and 1.57 ns inside, 2.56 ns in all against the limit of
-       5.1 ns, and a skew with OCV of 0.597 ns against 0.8 ns
+     - 0.98 ns to the partition pins (budget 1.0 ns) and 2.82 ns to the sinks against the limit of
+       5.1 ns, with a spread of 0.301 ns over the block (budget 0.45 ns) and 0.261 ns in a partition
+       (budget 0.3 ns)
    * - ``lane_clk0`` to ``lane_clk3``
      - 61.44 MHz
-     - 0.78 to 0.92 ns up the west margin, then 1.34 ns inside against 2.7 ns, and a skew with OCV
-       of 0.227 ns against 0.5 ns
+     - up the west margin to each partition's pin, then 1.49 ns inside a partition against 2.7 ns
+       (budget 1.5 ns)
    * - ``pclk``
      - 50 MHz
      - the APB bridge's tree only
@@ -174,18 +180,19 @@ registers.
      - 25 MHz
      - every clock timed together
 
-The jitter and any other error of the chip's clocks at these pins must fit in the uncertainties above.
-The output and APB budgets count from the mean arrival at the block's port registers, so the chip must add
-the block's insertion to its own when it times those ports. The block's Liberty view does this by itself,
+The trial's flat timing passes all 430 items of its check. The jitter and any other error of the chip's
+clocks at these pins must fit in the uncertainties above. The output and APB budgets count from the mean
+arrival at the block's port registers, so the chip must add the block's insertion to its own when it
+times those ports. The block's Liberty view does this by itself,
 because its arcs start at the clock pin and include the tree.
 
 In the shift mode ``core_clk`` and every lane clock must reach their pins together. The top delays each
 lane clock to meet ``core_clk`` at the partition pins on the assumption that both leave their pins at the
 same time. Each partition is padded for ``core_clk`` from 0.4 ns before to 0.4 ns after its lane clock,
-and the block itself uses -0.10 to 0.14 ns of that at the slow corner (Timing constraints, section Flat
-timing). The chip's own skew between ``core_clk`` and any ``lane_clkN`` at the pins must therefore stay
-below 0.26 ns in the shift mode, or hold on the crossings inside the partitions can fail. In the
-functional mode the clocks have no relation and need no alignment.
+and release 1.2's block used -0.10 to 0.14 ns of that at the slow corner (runs/r21). The chip's own skew
+between ``core_clk`` and any ``lane_clkN`` at the pins must therefore stay below 0.26 ns in the shift
+mode, or hold on the crossings inside the partitions can fail. In the functional mode the clocks have no
+relation and need no alignment.
 
 Resets
 ------
@@ -224,7 +231,7 @@ Test
 The block has full scan on ``sg13g2_sdfrbpq_1`` and clock gates with a test enable. Each of the ten
 chains stays in one clock domain, and the spare flops are on the chains of their domains.
 
-.. list-table::
+.. list-table:: Chains of the trial layout (runs/r24)
    :header-rows: 1
 
    * - chain
@@ -233,7 +240,7 @@ chains stays in one clock domain, and the spare flops are on the chains of their
      - spare among them
    * - 0, 2, 4, 6
      - ``core_clk``, through ``u_lane0`` to ``u_lane3``
-     - 2,142 each
+     - 2,537 each
      - 22 each
    * - 1, 3, 5, 7
      - ``lane_clk0`` to ``lane_clk3``, through the same partitions
@@ -241,7 +248,7 @@ chains stays in one clock domain, and the spare flops are on the chains of their
      - 2 each
    * - 8
      - ``core_clk``, the top's own
-     - 1,526
+     - 1,530
      - 32
    * - 9
      - ``pclk``
@@ -279,19 +286,24 @@ analysis takes ideal supplies at exactly these shapes.
 
 The block's budget for static IR drop is 3% of each rail, 2% inside a partition and 1% at the top,
 counted from the strap ends. The chip's own grid must bring the supply to the strap ends with whatever
-drop the chip's budget leaves after those 3%. The measured worst drop is 0.034% in the partition and
-0.27% at the top (3.21 mV on VDD in ``u_lane2``), for 180.5 mW of the whole block.
+drop the chip's budget leaves after those 3%. In release 1.2's run the worst drop was 0.034% in the
+partition and 0.27% at the top (3.21 mV on VDD in ``u_lane2``), for 180.5 mW of the whole block.
+
+Release 1.3 draws less, because a partition reads its history SRAMs only for the taps that it needs. On
+the trial partition sign-off's power check reads 31.0 mW, against 42.54 mW at release 1.2.1 and the goal
+of 34.0 mW (runs/r24). The power and IR drop of both levels in release 1.3's full run are given with its
+other results (figures in the README's target table).
 
 Timing model
 ------------
 
-Each Liberty view is written from the routed level with its functional sign-off SDC, one session a
-corner on that corner's extraction. The clocks are propagated, so every arc includes the level's own
-clock tree. ``set_driving_cell`` is taken out of the SDC for the views, because it would put the slow
-library's driver into the arcs of every corner. The input arcs are therefore tables over the input
-transition, and the output arcs tables over the load (from 0.014 pF to 0.6 pF in the partition's view).
-The chip should keep its drive and load near those of the budgets (``sg13g2_buf_2`` and 20 fF) at pins
-that are close to their limits.
+Each Liberty view is written from the routed level with its functional sign-off SDC, one session a corner
+on that corner's extraction, with sign-off's via resistance. The clocks are propagated, so every arc
+includes the level's own clock tree. ``set_driving_cell`` is taken out of the SDC for the views, because
+it would put the slow library's driver into the arcs of every corner. The input arcs are therefore tables
+over the input transition, and the output arcs tables over the load (from 0.014 pF to 0.6 pF in the
+partition's view). The chip should keep its drive and load near those of the budgets (``sg13g2_buf_2`` and
+20 fF) at pins that are close to their limits.
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +327,11 @@ that are close to their limits.
 
 The views model the functional mode alone. The SDC adds 5% early and late derates on cells and nets.
 
-We checked the partition's view against flat timing, where each ``u_laneN`` is its full routed netlist
-with its parasitics, on every one of the 716 data pins of the four partitions, setup at slow and hold at
-fast (``make timing-model-check``, runs/r21). The largest difference, view less flat, is -0.0055 ns, on a
-setup path into ``u_lane2/lane_data[2]``, and the view is at most 0.7 ps optimistic among the 20 worst
-pins of each table. The top's own view was not compared in this way.
+We checked release 1.2's partition view against flat timing, where each ``u_laneN`` is its full routed
+netlist with its parasitics, on every one of the 716 data pins of the four partitions, setup at slow and
+hold at fast (``make timing-model-check``, runs/r21). The largest difference, view less flat, is -0.0055
+ns, on a setup path into ``u_lane2/lane_data[2]``, and the view is at most 0.7 ps optimistic among the 20
+worst pins of each table. The top's own view was not compared in this way.
 
 Spare cells
 -----------
@@ -334,10 +346,10 @@ the specification, section Spare cells.
 In the partition, group 00 sits at the receiver on ``lane_clk``, reset by ``lane_reset_n`` and on chain 1.
 Groups 01 to 11 stand along the logic band on ``core_clk``, reset by ``core_reset_n`` and on chain 0. At
 the top, all 16 groups are on ``core_clk``, reset by the core domain's synchronized reset and on chain 8.
-They sit between the table banks, in the register file, deskew and combiner bands of the east strip, and
-beside the port buffers in the west and south margins. Each spare flop is a sink of its domain's ungated
-clock tree, so it can take logic of that domain only. In the partition that means group 00 for the lane
-side and groups 01 to 11 for the core side.
+They sit between the table banks at the north end of the east strip, in the register file, deskew and
+combiner bands below the banks, and beside the port buffers in the west and south margins. Each spare
+flop is a sink of its domain's ungated clock tree, so it can take logic of that domain only. In the
+partition that means group 00 for the lane side and groups 01 to 11 for the core side.
 
 A metal-only change starts from the level's filled final database (``6_final``), the one the GDS comes
 from, and adds no fill. Its sign-off ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order``
@@ -356,11 +368,13 @@ fill would fail ``base_layers``, which compares the fill too. The spares are use
 The scan chains of a routed level as they stand, with the place of every spare flop in them, can be read
 from its database with the flow's scan-order reader (``flow/eco/scan_order.tcl``).
 
-Release 1.2.1 is the first such change. It takes 18 of the top's 240 spares, from groups 00, 03, 07, 09,
-10 and 11, and routes its own 49 nets and 29 neighbours whose wires lay over the pins it connects, with
-every other net held as it was (specification, section Spare cells). The other 222 spares stay as
-built, so a later change can use them. ``eco/mapping.tsv`` lists each used spare, its function and its
-nets, and the floorplan check holds the layout to it.
+Release 1.2.1 was the first such change. It took 18 of the top's 240 spares, from groups 00, 03, 07, 09,
+10 and 11, for the clip bits of ``STATUS``, and routed its own 49 nets and 29 neighbours whose wires lay
+over the pins it connected, with every other net held as it was (specification, section Spare cells).
+``eco/mapping.tsv`` at that release's commit, 0f7fa00, lists each used spare, its function and its nets.
+From release 1.3 the clip bits are part of the RTL and are synthesized with the rest of the top, so every
+spare cell of both levels is as built again. The stages of a metal-only change stay in ``flow/eco/`` for
+the next one.
 
 What was not checked
 --------------------
@@ -394,5 +408,6 @@ What was not checked
      - a release run at this size leaves them out. They ran apart on the top of release 1.2 (runs/r21) and
        on the changed top (runs/r23), each with the same two markers of the deck at the partition's
        black-box edge, which sign-off does not count.
-   * - spares of the partition in use
-     - release 1.2.1 changes the top alone, so the partition's spares are still as built.
+   * - a metal-only change on release 1.3's layouts
+     - release 1.3 uses no spare. The stages of such a change last ran on release 1.2's top
+       (runs/r23).

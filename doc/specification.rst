@@ -194,14 +194,21 @@ its taps 0 to 2 of the tick before, and only tap 0 is new. The new tap 0, x(*n* 
 samples newer than the tap that left, x(*n* - *D* - 3), so it lies in the same bank one row on. Each path
 has a store that keeps the three newest raw words of its last read, taps 0 to 2 as they came from the
 banks and before the mask. On a hit the slot reads only the bank of the new tap 0, and taps 1 to 3 come
-from the store. On a miss the slot reads all four banks, as every read did before release 1.3. Either way
-the store then takes the new taps 0 to 2.
+from the store. On a miss the slot reads the banks of all four taps, as every read did before release
+1.3. Either way the store then takes the new taps 0 to 2.
+
+A bank whose tap the fill mask will zero is not read at all, on a hit or a miss. A path at delay *D*
+therefore reads no bank until the fill counter passes *D*, and a lane that does not run reads nothing,
+since its fill counter is cleared at every tick. The one exception is a commit at the tick edge, which
+makes path 0 read all four banks (see below).
 
 For example, take a path born at delay 100, with a rate that holds its integer delay, at the tick edge that
-writes sample 1,000. Its taps are samples 900, 899, 898 and 897, in banks 0, 3, 2 and 1, and the birth
-makes this read a miss, so all four banks are read. At the next tick the taps are 901 to 898. Only bank 1
-is read, at row 225, where sample 897 was at row 224, and samples 900 to 898 come from the store. At the
-tick after that only bank 2 is read, for sample 902.
+writes sample 1,000 on a lane that has run for a long time. Its taps are samples 900, 899, 898 and 897, in
+banks 0, 3, 2 and 1, and the birth makes this read a miss, so all four banks are read. At the next tick the
+taps are 901 to 898. Only bank 1 is read, at row 225, where sample 897 was at row 224, and samples 900 to
+898 come from the store. At the tick after that only bank 2 is read, for sample 902. Had the lane been
+released only 50 ticks before the birth, the fill counter would zero every tap of this path, and it would
+read no bank for about another 50 ticks.
 
 A flag for each path records that its store holds the words of its last read at its present integer delay.
 The flag is set when the bank enables of the path's read are formed. Any of these clears it:
@@ -211,29 +218,38 @@ The flag is set when the bank enables of the path's read are formed. Any of thes
 * a tick without a pop
 * reset
 
-A read with its flag cleared is a miss. Path 0's enables are formed in the tick cycle, before a birth or
-a missing pop at that tick edge could clear its flag, so path 0 reads all four banks after any commit at
-its tick edge and at every tick without a pop. A change, a death or a clear keeps the delay and leaves the
+A read with its flag cleared is a miss. Path 0's enables are formed in the tick cycle, before a commit or
+a missing pop at that tick edge could act on its flag and its delay. Its read is therefore a miss at every
+tick without a pop. At a commit on its tick edge, which may move path 0's delay, it reads all four banks
+whatever the fill mask says. A change, a death or a clear keeps the delay and leaves the
 flags of paths 1 to 3 as they were. While a lane does not run, every tick is one without a pop and every
-read is a miss. This holds from reset to the first release, and from a drop to the next release. The
-reads of the release tick itself can be hits on the words of those full reads, which is safe because the
-fill mask still decides their taps. The delay rate is at most 2^-9 sample per sample in magnitude, so the
-integer delay of a path moves at most once in 512 ticks.
+read is a miss that reads no bank. This holds from reset to the first release, and from a drop to the
+next release. The reads of the release tick itself can be hits on the stores of those misses, which is
+safe because the fill mask still decides their taps. The delay rate is at most 2^-9 sample per sample in
+magnitude, so the integer delay of a path moves at most once in 512 ticks.
 
-The bank enables of a slot are formed in the cycle ahead of it and registered, so that the SRAM enable pins
-are driven from flip-flops. They are formed from the path's flag, bits 1:0 of its integer delay and the
-write counter, and the tick edge's commit and pop also decide path 0's. The new tap 0 is sample *n* - *D*
-for the newest sample *n* at the slot. In the tick cycle the write counter has not yet counted the sample
-of the coming edge, which the bank of path 0's new tap allows for. A hit flag travels with the read through
-the SRAM pin registers into the tap-order stage, where it selects taps 1 to 3 from the store. Each store is
-three 32-bit words, loaded through a clock gate of its own that opens only while its path's words are in
-the tap-order stage.
+The bank enables of a slot are formed in the cycle ahead of it and registered, so that ``B_MEN`` is driven
+from a flip-flop. They are formed from the path's flag, its integer delay, the write counter and the fill
+counter, and the tick edge's commit and pop also decide path 0's. The new tap 0 is sample *n* - *D* for
+the newest sample *n* at the slot. In the tick cycle the write counter and the fill counter are one tick
+short of their values at path 0's slot, which the bank of path 0's new tap and its fill mask allow for. A
+hit flag travels with the read through the SRAM pin registers into the tap-order stage, where it selects
+taps 1 to 3 from the store. Each store is three 32-bit words, loaded through a clock gate of its own that
+opens only while its path's words are in the tap-order stage.
+
+Each SRAM port is enabled by its ``MEN`` pin alone. ``A_WEN`` and ``B_REN`` are tied high, because the
+power analysis takes the state probabilities of the pins as independent. An enable driven onto two pins
+was counted at only the square of its duty, which put the reads of the first trial at a third of the real
+number (runs/r24).
 
 The fill mask is still applied after the raw words, to every tap whether it came from a bank or from the
 store. A stored word is never stale. Between a path's read at the tick of sample *n* and its next read,
 port A writes only sample *n* + 1, into the word that held *n* - 2,047, and every word that the path keeps
-or reads is *n* - 2,043 or newer. The taps are therefore those of a full read in every cycle, and latency,
-throughput and every output are unchanged.
+or reads is *n* - 2,043 or newer. A bank that is not read leaves an older word in its pin register, and
+that word can enter the store, but only at a tap that the fill mask zeroes. Such a word never serves a
+later hit, because a masked tap stays masked as it ages: its distance *D* + *k* grows by one at each tick,
+and the fill counter counts the same ticks. The taps are therefore those of a full read in every cycle,
+and latency, throughput and every output are unchanged.
 
 Path state
 ~~~~~~~~~~
@@ -656,7 +672,10 @@ There are two timing modes. ``func`` is the functional mode. ``shift`` is scan s
 clock pin, with every clock in one group and ``scan_en`` and ``test_mode`` held at 1. The design has full
 scan (``sg13g2_sdfrbpq_1``) and clock gates with a test enable (``sg13g2_slgcp_1``). With ``test_mode`` at
 1 each synchronized reset comes straight from its pin. Scan chains stay within one clock domain, and no
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. The stitcher orders the flops of a chain in bands of rows that
+alternate in direction, and the last band runs toward the side of the chain's scan output pin. With the
+bands always starting at the west, the partition's ``core_clk`` chain once ended at the west end, 3.7 mm
+from ``scan_out[0]``.
 
 Floorplan and clocking
 ----------------------
@@ -671,21 +690,38 @@ orientation N, so that their pins face the logic band below. The receiver and el
 west end, the path engine under banks 1 and 2, and the path sum with the ``seg_`` and ``sum_`` pins at the
 east end.
 
+The lane reset's synchronizers, its ``core_clk`` copy and the test-mode multiplexers on ``lane_rst_n`` are
+held in the region west of bank 0, beside the receiver and elastic buffer that they reset and close to the
+pin. Left free, the multiplexers were placed east of the region, and the repair ran the pin's net out to
+them through 20 buffers and back, 2.1 ns. The partition's timing view then gave ``lane_rst_n`` a setup arc
+of 1.58 ns, which the top's 1.2 ns bound to the pin (Timing constraints, section Exceptions) cannot meet.
+For the same reason a port buffer that placement adds again on an input is placed beside its pin and joins
+the region of its loads.
+
 .. image:: images/dte_lane_routed.png
    :width: 800
 
-The picture is the routed partition, north up, with the four banks along the north edge and the cells
-shown by their placement density. It is a generated file, drawn by ``make images`` from the final DEF of
-the partition signed off at commit d68f5a4 (runs/r20) and copied here, so it must be drawn and copied
-again after a new layout.
+The picture is the routed partition of release 1.2, north up, with the four banks along the north edge
+and the cells shown by their placement density. Release 1.3's partition has the same arrangement and is
+107.04 um wider. The picture is a generated file, drawn by ``make images`` from the final DEF of the
+partition signed off at commit d68f5a4 (runs/r20) and copied here, so it must be drawn and copied again
+after a new layout.
 
-The east strip holds the deskew controller beside the partitions' east edges at mid height, the combiner
-against the east pins at mid height, and the two table SRAMs with the segment loader and APB bridge toward
-the south, near the APB pins. The lane clock pins sit at the west end of the south edge, and each lane clock
-runs up the west margin to its partition's ``lane_clk`` pin. A short buffer chain in front of that pin
-delays the lane clock to arrive with ``core_clk``, so that the scan shift sees both clocks together at
-every partition. Every top port that switches gets a top buffer
-beside its pin, so the west and south margins carry standard-cell rows of their own.
+The east strip holds the two table SRAMs with the segment loader between them at its north end, the rest
+of the top's own logic below them along the partitions' east edges, and the combiner against the east pins
+at mid height. The lane clock pins sit at the west end of the south edge, and each lane clock runs up the
+west margin to its partition's ``lane_clk`` pin. A short buffer chain in front of that pin delays the lane
+clock to arrive with ``core_clk``, so that the scan shift sees both clocks together at every partition.
+Every top port that switches gets a top buffer beside its pin, so the west and south margins carry
+standard-cell rows of their own.
+
+Every signal pin of the top stands where release 1.2.1 put it, so a wider partition moves none. The
+floorplan places each pin at its released place, layer and size from a committed table of release 1.2.1's
+pins (``flow/dte_top/pins.tsv``, written by ``scripts/top_pins.py`` from that release's final DEF). It
+stops on a port without a row, a row without a port, and a die other than the table's. The supply pins are
+not taken from the table, because the power grid makes them at its strap ends. ``make top-pin-check``
+compares the routed top's die and every pin with the table, and it must fail on a copy of the routed top
+with one pin moved by one track (``make top-pin-check-fault``).
 
 .. list-table:: First sizes
    :header-rows: 1
@@ -707,14 +743,36 @@ The partition's outline follows from the synthesized netlist and is then held. T
 (scan flip-flops counted at their own area) and 602,601 um2 of SRAM need a core of 1,854,700 um2 at 52%,
 which at the estimate's aspect and on whole rows (3.78 um) and sites (0.48 um) is 3555.36 x 521.64 um
 (3564.96 um wide for the frozen netlist).
-The clock tree, repair buffers, input diodes and taps add about 4% of the core, so the core is held
-2% wider than that, at 3634.56 x 521.64 um, where the placed partition fills 52.0% and the routed one
-52.9%. Two rows of margin on each side give a die of 3649.92 x 536.76 um. The banks sit in one row under
-the north margin with 15.12 um halos. The top stacks four partitions with 37.80 um channels (10 rows)
-between 49.14 um of south and 18.90 um of north margin, which makes the die 2328.48 um high, and twice
-that wide, 4656.96 um. After the 80.16 um west margin and the partitions, the east strip is 926.88 um
-wide. The two 784.48 um wide table SRAMs stand in it one above the other at the south end, bank 0 mirrored against the
-south edge, with a band of rows for the loader between them that both sets of pins face.
+The clock tree, repair buffers, input diodes and taps add about 4% of the core, so the core was held
+2% wider than that, at 3634.56 x 521.64 um, where the placed partition filled 52.0% and the routed one
+52.9%. Two rows of margin on each side gave a die of 3649.92 x 536.76 um through release 1.2.1.
+
+Release 1.3 keeps the height of 521.64 um, because it sets the top's outline, and widens the core for the
+history stores. They add 384 flip-flops and their clock gates to a partition, and synthesis gives 21,981
+cells against release 1.2.1's 20,877. At the released width the routed partition of the trial would fill
+about 55% (runs/r24), outside the floorplan check's band of 52 +- 2%. The top's released die bounds the
+width, since its east strip must still take the 784.48 um table banks with a 15.12 um halo on each side,
+which allows a partition core of at most 3746.72 um. The core of release 1.3 is 3741.60 x 521.64 um,
+107.04 um wider than before, and the routed partition fills about 53.7% of it. Two rows of margin on each
+side give a die of 3756.96 x 536.76 um (2.0166 mm2). The banks sit in one row under the north margin with
+15.12 um halos, centred in the core, with bank 0 at x = 462.24 um.
+
+The top stacks four partitions with 37.80 um channels (10 rows) between 49.14 um of south and 18.90 um of
+north margin, which makes the die 2328.48 um high, and twice that wide, 4656.96 um, the same in every
+release. After the 80.16 um west margin and the partitions, the east strip is 819.84 um wide (926.88 um
+through release 1.2.1).
+
+The two 784.48 um wide table SRAMs stand at the north end of the strip, one above the other. Bank 1 sits
+on the core's north edge facing south, and bank 0 stands below it mirrored, facing north, with a band of
+30 rows for the loader between them that both sets of pins face. Their lower left corners are at
+(3854.88, 1965.60) um for bank 0 and (3854.88, 2199.96) um for bank 1. Through release 1.2.1 the banks
+stood at the south end, bank 0 against the south edge. The narrower strip leaves about 18 um on each side
+of the banks, where release 1.2.1's left 71 um, and at the south end partition 0's 166 east pins
+(y = 57 to 339 um), the APB pins below bank 0 and the loader all needed those channels. Global routing of
+the trial top overflowed there, with 494 nets for 387 tracks (runs/r24). At the north end the banks face
+the upper half of partition 3, which holds its history SRAMs and no pins, while partition 0's ports, the
+APB pins and the lane sums' routes to the combiner keep the whole width of the strip. The floorplan check
+expects the banks in the north of the east strip.
 
 The power grid has Metal1 rails, Metal5 straps over the SRAMs (whose supply pins run on Metal4) and the
 logic, and TopMetal1 straps in each partition, whose supply pins are on TopMetal1. The top adds its own
@@ -754,6 +812,15 @@ Partitions route signals on Metal1 to Metal5, the top up to TopMetal1.
 The output and APB budgets count from the mean clock arrival at the port registers, so the output
 registers sit at the east pins, within 300 ps of the mean ``core_clk`` arrival. The lane inputs count from
 the lane clock at its pin.
+
+The history banks' clock pins are sinks of the partition's ``core_clk`` tree like the registers, and they
+stay where the tree builder balances them. Through release 1.2.1 they were moved one buffer up the tree. On
+the wider partition of release 1.3 that put them 0.2 to 0.4 ns ahead of the registers and took the
+partition's ``core_clk`` spread to 0.46 ns against its 0.3 ns budget, while without the move the read
+registers behind the banks keep +0.4 ns of setup at the slow corner. The top's tree is built from buffers
+and inverters of sizes 8 and 16 alone, as the partition's is. With the smaller sizes in its list the builder
+put them into the spine, and the partition pins came at 1.15 to 1.21 ns against the 1.0 ns budget. Both
+trees are built on sign-off's via resistance (Timing constraints, section Parasitics).
 
 Spare cells
 -----------
@@ -817,13 +884,13 @@ fixed, so the placer works around it and no later stage moves it.
 .. image:: images/dte_lane_spares.png
    :width: 800
 
-The picture is the routed partition with its spare groups in red, drawn by ``make images`` at commit
-d68f5a4 (``scripts/spare_picture.py``, runs/r20). Each group is drawn with a margin of four pixels so that
-it shows at this width.
+The picture is the routed partition of release 1.2 with its spare groups in red, drawn by ``make images``
+at commit d68f5a4 (``scripts/spare_picture.py``, runs/r20). Each group is drawn with a margin of four
+pixels so that it shows at this width.
 
 In the partition, group 00 stands at the receiver and groups 01 to 11 along the logic band under the SRAM
 row. All 12 sit at the band's mid height, on the rows at y 143.64 and 147.42 um, at even steps of
-302.9 um from the core's west edge.
+311.8 um from the core's west edge (302.9 um through release 1.2.1).
 
 .. list-table:: Spare groups of ``dte_lane``
    :header-rows: 1
@@ -836,26 +903,26 @@ row. All 12 sit at the band's mid height, on the rows at y 143.64 and 147.42 um,
      - reset
      - chain
    * - 00
-     - receiver, the west end beside bank 0 (x below 393 um)
-     - 142.56
+     - receiver, the west end beside bank 0 (x below 447 um)
+     - 146.88
      - ``lane_clk``
      - ``lane_reset_n``
      - 1
    * - 01 to 11
      - logic band
-     - 445.44, 748.32, 1051.20, 1354.08, 1656.96, 1959.84, 2262.72, 2565.60, 2868.48, 3171.36, 3474.24
+     - 458.40, 770.40, 1082.40, 1393.92, 1705.92, 2017.44, 2329.44, 2640.96, 2952.96, 3264.96, 3576.48
      - ``core_clk``
      - ``core_reset_n``
      - 0
 
-Along the band every point lies within 150 um of a group (about 134 um at most, counted in x). The band
-is 283 um tall, so across its height the farthest point is about 190 um from a group, which a single row
-of 12 groups cannot bring under 150 um. The partition's 180 spare cells take 2,852 um2 and raise the
-utilization in the flow's floorplan report from 51.0% to 51.1%.
+Along the band every point lies within 150 um of a group (about 139 um at most, counted in x). The band
+is 283 um tall, so across its height the farthest point is about 197 um from a group, which a single row
+of 12 groups cannot bring under 150 um. The partition's 180 spare cells take 2,852 um2. In release 1.2's
+floorplan report they raised the utilization from 51.0% to 51.1%.
 
 At the top the 16 groups stand where the top's own logic and port buffers sit. The bands of the east strip
-are 150 um tall, and in the loader band and in each band of the strip the three groups stand at quarter
-steps of the band's width.
+are 150 um tall and follow below the table banks, so in release 1.3 they moved north with the banks. In the
+loader band and in each band of the strip the three groups stand at quarter steps of the band's width.
 
 .. list-table:: Spare groups of ``dte_top``
    :header-rows: 1
@@ -868,32 +935,32 @@ steps of the band's width.
      - chain
    * - 00 to 02
      - loader band between the two table banks
-     - x 3980.64, 4176.48 and 4372.80, y 181.44
+     - x 4034.40, 4230.24 and 4426.56, y 2139.48
      - ``core_clk``
      - 8
    * - 03 to 05
-     - register file band above table bank 1
-     - x 3954.24, 4180.32 and 4406.40, y 446.04
+     - register file band below table bank 0
+     - x 4034.88, 4234.08 and 4433.28, y 1871.10
      - ``core_clk``
      - 8
    * - 06 to 08
-     - deskew band above it
-     - y 597.24
+     - deskew band below it
+     - y 1719.90
      - ``core_clk``
      - 8
    * - 09 to 11
-     - combiner band above that
-     - y 748.44
+     - combiner band below that
+     - y 1572.48
      - ``core_clk``
      - 8
    * - 12, 13
      - west margin, beside the port buffers of lanes 0 and 1 and of lanes 2 and 3
-     - x 7.68, y 476.28 and 1625.40
+     - x 7.68, y 487.62 and 1636.74
      - ``core_clk``
      - 8
    * - 14, 15
      - south margin, beside the buffers of the lane clock and reset ports and of the test ports
-     - x 63.84 and 2953.44, y 7.56
+     - x 63.84 and 2851.68, y 7.56
      - ``core_clk``
      - 8
 
@@ -907,7 +974,8 @@ domain's synchronized reset, the net that the domain's other flops use after the
 SCE is on ``scan_en``, and the scan stitcher puts the flop on its domain's chain by location, with Q
 driving the next flop's SCD. In functional operation an unused spare flop holds 0, and one taken into
 use is already clocked, reset and testable. The spares add 22 flops to the partition's chain 0, 2 to its
-chain 1 and 32 to the top's chain 8, which in release 1.2's run held 2,142, 592 and 1,526 flops.
+chain 1 and 32 to the top's chain 8. In release 1.3's trial layout (runs/r24) these chains hold 2,537, 592
+and 1,530 flops, and the top's chain 9 holds 89.
 
 A metal-only change starts from the level's filled final database, the one that the GDS comes from, and
 adds no fill. No cell is added or moved. A spare gate is taken into use by cutting its inputs off their tie
