@@ -497,3 +497,14 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 213,016
+   * - :doc:`r24_reuse_trial`
+     - 33481c8
+     - dte_lane
+     - tap reuse trial, routed at a 3,726.72 um core: slack, clocks, power (31.02 mW) and electrical pass
+     - 21,962
+     - +0.240
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     -

@@ -2,35 +2,35 @@ name,figure,value
 dte_lane,bench_cycles_per_sample,4
 dte_lane,bench_latency_cycles,18
 dte_lane,bench_latency_releases,1
-dte_lane,cell_area_um2,404027
-dte_lane,core_area_um2,1.89593e+06
-dte_lane,die_area_um2,1.95913e+06
-dte_lane,excepted_endpoints,2272
+dte_lane,cell_area_um2,446527
+dte_lane,core_area_um2,1.95177e+06
+dte_lane,die_area_um2,2.01659e+06
+dte_lane,excepted_endpoints,2294
 dte_lane,exceptions,24
-dte_lane,hold_slack_ns,0.071576
+dte_lane,hold_slack_ns,0.065584
 dte_lane,max_delays_ns,10.8
 dte_lane,period_ns,8.138
-dte_lane,power_mw,42.5403
-dte_lane,setup_slack_ns,0.119685
-dte_lane,synth_cells,20877
-dte_lane,timed_endpoints,13640
-dte_lane,wire_length_um,1.57541e+06
+dte_lane,power_mw,31.2092
+dte_lane,setup_slack_ns,0.15635
+dte_lane,synth_cells,21981
+dte_lane,timed_endpoints,15234
+dte_lane,wire_length_um,1.81135e+06
 dte_top,bench_cycles_per_sample,4
 dte_top,bench_latency_cycles,18
 dte_top,bench_latency_releases,1
-dte_top,cell_area_um2,213016
+dte_top,cell_area_um2,215190
 dte_top,core_area_um2,1.07377e+07
 dte_top,die_area_um2,1.08436e+07
-dte_top,excepted_endpoints,3414
+dte_top,excepted_endpoints,3422
 dte_top,exceptions,22
-dte_top,hold_slack_ns,0.085697
+dte_top,hold_slack_ns,0.108222
 dte_top,max_delays_ns,7.2
 dte_top,period_ns,8.138
-dte_top,power_mw,180.482
-dte_top,setup_slack_ns,0.330477
-dte_top,synth_cells,9499
-dte_top,timed_endpoints,11018
-dte_top,wire_length_um,1.24479e+06
+dte_top,power_mw,136.439
+dte_top,setup_slack_ns,0.249115
+dte_top,synth_cells,9529
+dte_top,timed_endpoints,11042
+dte_top,wire_length_um,1.32801e+06
 dte_top_eco1,bench_cycles_per_sample,4
 dte_top_eco1,bench_latency_cycles,18
 dte_top_eco1,bench_latency_releases,1
