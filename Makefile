@@ -749,13 +749,18 @@ signoff-scripts: reset-check history-reuse-check lane-scan-check-routed top-scan
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
-# checks. Each run must end in SIGNOFF PASS, or OPEN with every miss in signoff/pending. RELEASE=1 holds
+# checks, all of them whatever an earlier one said. Each run must end in SIGNOFF PASS, or OPEN with
+# every miss in signoff/pending. RELEASE=1 holds
 # the runs to the release bars, where nothing may be open. RECORD=1 writes the runs' figures to
 # runs/signoff.csv, against which the next runs' record check compares them.
 signoff: all
-	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_lane
-	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top
-	$(MAKE) signoff-scripts
+	status=0; \
+	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_lane \
+	  || status=1; \
+	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top \
+	  || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(LANE) $(TOP)
