@@ -7,11 +7,12 @@ from a second one. Rows 19 to 23 come from the review of release 1.1's plan, row
 release 1.2, rows 29 to 33 from that of release 1.2.1 and rows 34 to 36 from that of release 1.3. Each row gives the failing case, how bad it was, what changed, and the test or run that
 covers it. A row stays open until that test or run has landed and passes.
 
-The top's bench now has 12 runs, since the ``saturation`` run of release 1.1 joined it, and the
-partition's keeps 11. The ECO level of release 1.2.1 runs 12 too, with its ``clip`` run in place of
-``saturation``. The last whole sign-off runs on record are those of the release run of 1.2.1 (runs/r23),
-where every run passed at all three levels, and before them those of 1.2 (runs/r21). At release 1.1 (runs/r18) the 11 runs of release
-1.0's bench passed at both levels of 1.0, and the 12 runs of the patched bench passed on the ECO top.
+The top's bench has 12 runs, with ``clip`` in place of release 1.1's ``saturation`` since release 1.3
+took in release 1.2.1's clip bits, and the partition's keeps 11. The last whole sign-off runs on record
+are those of the release run of 1.3 (runs/r25), where every run of the bench passed at both levels and
+every check but ``mutants`` passed; before them those of 1.2.1 (runs/r23) and 1.2 (runs/r21) passed in
+full. At release 1.1 (runs/r18) the 11 runs of release 1.0's bench passed at both levels of 1.0, and the
+12 runs of the patched bench passed on the ECO top.
 Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same.
 
 .. list-table::
@@ -424,7 +425,7 @@ outline. Its plan was reviewed the same way, and the cases below are numbered on
        check holds the top's die and every pin to release 1.2.1's.
      - the trial (runs/r24); ``make check-floorplan-routed``; sign-off ``goals`` at both levels;
        ``make top-pin-check`` and its fault
-     - to be run
+     - passes (runs/r24, r25)
    * - 35
      - ``B_MEN``'s setup at slow is 0.32 to 0.97 ns, where ``B_ADDR``'s is negative. An enable formed
        through the served-record mux, a compare and a bank decode would fail it on an SRAM clock placed
@@ -434,7 +435,7 @@ outline. Its plan was reviewed the same way, and the cases below are numbered on
        the tick edge makes path 0's read a full one. ``B_REN`` and ``A_WEN`` are tied high, so ``B_MEN``
        is the one enable pin to time.
      - the trial's ``B_MEN`` setup at slow and hold at fast (runs/r24); sign-off ``slack``
-     - to be run
+     - passes (runs/r24, r25)
    * - 36
      - Loading each path's store at its read slot would take the words of the path two slots ahead,
        since path p's words reach the tap-order stage two cycles after its read, so path 0 would reuse
@@ -445,5 +446,5 @@ outline. Its plan was reviewed the same way, and the cases below are numbered on
      - ``make history-reuse-check`` (the four paths at different delays against release 1.2.1's
        history, with the store loaded at the slot as a planted fault); the locked bench with the same
        fault in sign-off ``faults``
-     - to be run
+     - passes (runs/r24, r25)
 

@@ -14,7 +14,7 @@ partition is 107.04 um wider than release 1.2.1's, with a die of 3756.96 x 536.7
 strip is narrower by the same amount. The top's outline, every signal pin and every budget at the block's
 edge are those of release 1.2.1, so the chip sees the same boundary (section Pins and budgets).
 
-Figures of release 1.3 come from its trial layout (runs/r24). Figures of an earlier release name their
+Figures of release 1.3 come from its release run (runs/r25). Figures of an earlier release name their
 run, and where no run is named they come from the release run of 1.2 at commit 7c317ad (runs/r21).
 
 Views
@@ -163,7 +163,7 @@ registers.
 
    * - pin
      - frequency
-     - inside the block (flat timing of the trial layout, slow corner, runs/r24)
+     - inside the block (flat timing of the release layout, slow corner, runs/r25)
    * - ``core_clk``
      - 122.88 MHz
      - 0.98 ns to the partition pins (budget 1.0 ns) and 2.82 ns to the sinks against the limit of
@@ -180,7 +180,7 @@ registers.
      - 25 MHz
      - every clock timed together
 
-The trial's flat timing passes all 430 items of its check. The jitter and any other error of the chip's
+Flat timing of the release layout passes all 430 items of its check. The jitter and any other error of the chip's
 clocks at these pins must fit in the uncertainties above. The output and APB budgets count from the mean
 arrival at the block's port registers, so the chip must add the block's insertion to its own when it
 times those ports. The block's Liberty view does this by itself,
@@ -231,7 +231,7 @@ Test
 The block has full scan on ``sg13g2_sdfrbpq_1`` and clock gates with a test enable. Each of the ten
 chains stays in one clock domain, and the spare flops are on the chains of their domains.
 
-.. list-table:: Chains of the trial layout (runs/r24)
+.. list-table:: Chains of the release layout (runs/r25)
    :header-rows: 1
 
    * - chain
@@ -289,10 +289,10 @@ counted from the strap ends. The chip's own grid must bring the supply to the st
 drop the chip's budget leaves after those 3%. In release 1.2's run the worst drop was 0.034% in the
 partition and 0.27% at the top (3.21 mV on VDD in ``u_lane2``), for 180.5 mW of the whole block.
 
-Release 1.3 draws less, because a partition reads its history SRAMs only for the taps that it needs. On
-the trial partition sign-off's power check reads 31.0 mW, against 42.54 mW at release 1.2.1 and the goal
-of 34.0 mW (runs/r24). The power and IR drop of both levels in release 1.3's full run are given with its
-other results (figures in the README's target table).
+Release 1.3 draws less, because a partition reads its history SRAMs only for the taps that it needs.
+Sign-off's power check reads 31.21 mW for a partition and 136.44 mW for the whole block on the workload
+run, against 42.54 and 180.48 mW at release 1.2.1, and the worst static drop is 0.033% in the partition
+and 0.200% at the top (runs/r25).
 
 Timing model
 ------------

@@ -701,11 +701,10 @@ the region of its loads.
 .. image:: images/dte_lane_routed.png
    :width: 800
 
-The picture is the routed partition of release 1.2, north up, with the four banks along the north edge
-and the cells shown by their placement density. Release 1.3's partition has the same arrangement and is
-107.04 um wider. The picture is a generated file, drawn by ``make images`` from the final DEF of the
-partition signed off at commit d68f5a4 (runs/r20) and copied here, so it must be drawn and copied again
-after a new layout.
+The picture is the routed partition of release 1.3, north up, with the four banks along the north edge
+and the cells shown by their placement density. The picture is a generated file, drawn by ``make images``
+from the final DEF of the partition signed off at commit e558934 (runs/r25) and copied here, so it must
+be drawn and copied again after a new layout.
 
 The east strip holds the two table SRAMs with the segment loader between them at its north end, the rest
 of the top's own logic below them along the partitions' east edges, and the combiner against the east pins
@@ -884,8 +883,8 @@ fixed, so the placer works around it and no later stage moves it.
 .. image:: images/dte_lane_spares.png
    :width: 800
 
-The picture is the routed partition of release 1.2 with its spare groups in red, drawn by ``make images``
-at commit d68f5a4 (``scripts/spare_picture.py``, runs/r20). Each group is drawn with a margin of four
+The picture is the routed partition of release 1.3 with its spare groups in red, drawn by ``make images``
+at commit e558934 (``scripts/spare_picture.py``, runs/r25). Each group is drawn with a margin of four
 pixels so that it shows at this width.
 
 In the partition, group 00 stands at the receiver and groups 01 to 11 along the logic band under the SRAM
@@ -974,7 +973,7 @@ domain's synchronized reset, the net that the domain's other flops use after the
 SCE is on ``scan_en``, and the scan stitcher puts the flop on its domain's chain by location, with Q
 driving the next flop's SCD. In functional operation an unused spare flop holds 0, and one taken into
 use is already clocked, reset and testable. The spares add 22 flops to the partition's chain 0, 2 to its
-chain 1 and 32 to the top's chain 8. In release 1.3's trial layout (runs/r24) these chains hold 2,537, 592
+chain 1 and 32 to the top's chain 8. In release 1.3's layout (runs/r25) these chains hold 2,537, 592
 and 1,530 flops, and the top's chain 9 holds 89.
 
 A metal-only change starts from the level's filled final database, the one that the GDS comes from, and

@@ -508,3 +508,25 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      -
+   * - :doc:`r25_release_1_3`
+     - e558934
+     - dte_lane
+     - release 1.3, clean checkout, release bars: every check but mutants passes (SIGNOFF FAIL)
+     - 21,981
+     - +0.156
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 446,527
+   * - :doc:`r25_release_1_3`
+     - e558934
+     - dte_top
+     - release 1.3, clean checkout, release bars: every check but mutants and levels passes (SIGNOFF FAIL)
+     - 9,529
+     - +0.249
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 215,190
