@@ -37,7 +37,7 @@ output changes in any cycle, but sign-off's proof cuts the SRAMs out and cannot 
 1.2.1 the top's draw at that place was an idle read, which the check sets aside. ``tick_delay`` without
 its reset keeps a tick's schedule running through a core reset, which shows only if the reset is
 shorter than the 12-cycle schedule; the specification's minimum core reset is 200 ns (24 cycles), and
-every core reset of the locked bench lasts 100 ns or more after the synchronizer. The unit bench of the
+every core reset of the locked bench lasts 100 ns or more. The unit bench of the
 reuse fails on each of the partition's two (``path0_always_full``, ``flags_never_set``); no check of ours
 can see the ``tick_delay`` one, since every legal reset flushes the schedule.
 
