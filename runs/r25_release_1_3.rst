@@ -182,6 +182,7 @@ Causes and fixes on the way
 - The partition's core_clk chain ended at its west end, 3.7 mm from ``scan_out[0]``, and flat setup to
   the top's ``scan_out[6]`` missed by 0.045 ns; each chain's last band now runs toward its scan output.
 
-Not run: the kit's extra DRC rules on release 1.3's top (``make drc-extra``), and the partition's
-unit benches of earlier releases (``tests/unit/path_engine_tb.sv``, ``top_unit_tb.sv``), which no
+After the run, ``make drc-extra`` on the main tree's build of the same layouts ran the kit's extra
+rules over the top in 708 s and passed with no marker; release 1.2.1's two markers at the partition's
+black-box edge are gone. Not run: the partition's unit benches of earlier releases (``tests/unit/path_engine_tb.sv``, ``top_unit_tb.sv``), which no
 target runs.
