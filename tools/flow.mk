@@ -113,6 +113,37 @@ $(POPPY) sim -f tests/unit/history_reads.f --timescale 1ns/1ps --top dte_tb --to
 grep "^lane [0-3]: " $(1)/reads.log
 endef
 
+# Other unit benches. A clean run must exit 0 and print its pass line, whose count must not be 0:
+# $(1) folder, $(2) log name, $(3) file list, $(4) top module, $(5) pass line as an extended regular
+# expression, $(6) further simulator options
+define unit_run
+@mkdir -p $(1)
+timeout 600 $(POPPY) sim -f $(3) --timescale 1ns/1ps --top $(4) $(6) --threads 4 > $(1)/$(2).log 2>&1 \
+  || { tail -20 $(1)/$(2).log; echo "$(2): the run failed"; exit 1; }
+@grep -E "$(5)" $(1)/$(2).log || { tail -20 $(1)/$(2).log; echo "$(2): no pass line"; exit 1; }
+endef
+
+# Planted faults of a unit bench, each of which must fail it with the error that the second line of
+# its sed script names: $(1) folder, $(2) file list, $(3) top module, $(4) folder of sed scripts
+define unit_faults
+@ls $(4)/*.sed > /dev/null 2>&1 || { echo "$(4): no planted fault"; exit 1; }
+@count=0; for script in $(4)/*.sed; do \
+  name=$$(basename $$script .sed); \
+  target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
+  error=$$(sed -n '2s/^# error: //p' $$script); \
+  if [ -z "$$target" ] || [ -z "$$error" ]; then echo "$$name: no file or error named"; exit 1; fi; \
+  mkdir -p $(1)/$$name; \
+  sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
+  if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
+  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" $(2) > $(1)/$$name/fault.f; \
+  grep -q "^$(1)/$$name/" $(1)/$$name/fault.f || { echo "$$name: $$target is not in $(2)"; exit 1; }; \
+  if timeout 600 $(POPPY) sim -f $(1)/$$name/fault.f --timescale 1ns/1ps --top $(3) --threads 4 \
+    > $(1)/$$name/fault.log 2>&1; then echo "$$name: the bad input passed"; exit 1; fi; \
+  grep -Eq "$$error" $(1)/$$name/fault.log || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
+  echo "$$name: failed as it must"; count=$$((count + 1)); \
+done; echo "$(notdir $(4)): $$count planted faults failed the bench"
+endef
+
 reset-check:
 	$(call reset_check,$(BUILD)/reset_check,tests/reset/reset_x.f,rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
 
