@@ -721,6 +721,27 @@ history-reuse-check:
 history-reads:
 	$(call history_reads,$(BUILD)/unit/history_reads)
 
+# The other unit benches, each on its clean design and then on each of its planted faults. The path
+# engine runs at every interpolator order, its faults at the partition's order 2.
+UNIT = $(BUILD)/unit
+UNIT_FAULTS = tests/unit/faults
+path_engine_pass = ^BENCH PASS \(order $(1)$(comma) [1-9][0-9]* sums checked\)$$
+.PHONY: path-engine-check sincos-check lane-shell-check top-unit-check
+path-engine-check:
+	$(call unit_run,$(UNIT)/path_engine,order_1,tests/unit/path_engine.f,path_engine_tb,$(call path_engine_pass,1),-G INTERP_ORDER=1)
+	$(call unit_run,$(UNIT)/path_engine,order_2,tests/unit/path_engine.f,path_engine_tb,$(call path_engine_pass,2),-G INTERP_ORDER=2)
+	$(call unit_run,$(UNIT)/path_engine,order_3,tests/unit/path_engine.f,path_engine_tb,$(call path_engine_pass,3),-G INTERP_ORDER=3)
+	$(call unit_faults,$(UNIT)/path_engine,tests/unit/path_engine.f,path_engine_tb,$(UNIT_FAULTS)/path_engine)
+sincos-check:
+	$(call unit_run,$(UNIT)/sincos,clean,tests/unit/sincos.f,sincos_tb,^BENCH PASS \([1-9][0-9]* phases checked\)$$)
+	$(call unit_faults,$(UNIT)/sincos,tests/unit/sincos.f,sincos_tb,$(UNIT_FAULTS)/sincos)
+lane-shell-check:
+	$(call unit_run,$(UNIT)/lane_shell,clean,tests/unit/lane_shell.f,lane_shell_tb,^BENCH PASS \([1-9][0-9]* pops checked\)$$)
+	$(call unit_faults,$(UNIT)/lane_shell,tests/unit/lane_shell.f,lane_shell_tb,$(UNIT_FAULTS)/lane_shell)
+top-unit-check:
+	$(call unit_run,$(UNIT)/top_unit,clean,tests/unit/top_unit.f,top_unit_tb,^[1-9][0-9]* passed$(comma) 0 failed$$)
+	$(call unit_faults,$(UNIT)/top_unit,tests/unit/top_unit.f,top_unit_tb,$(UNIT_FAULTS)/top_unit)
+
 # Reference model: its own tests, and the test inputs it writes into tests/cases
 model-test:
 	cd model && python3 -m unittest -q

@@ -472,7 +472,7 @@ module lane_shell_tb;
     end
     $display("pops %0d, ticks %0d", pops, ticks_seen);
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("BENCH PASS (%0d pops checked)", pops);
     end else begin
       $display("BENCH FAIL (%0d errors)", errors);
     end
@@ -482,6 +482,7 @@ module lane_shell_tb;
   // watchdog
   initial begin
     #5ms;
+    $error("watchdog");
     $display("BENCH FAIL (watchdog)");
     $finish;
   end

@@ -15,4 +15,3 @@ rtl/dte_history.sv
 rtl/dte_path_state.sv
 rtl/dte_path_engine.sv
 tests/unit/path_engine_tb.sv
-tests/unit/sincos_tb.sv

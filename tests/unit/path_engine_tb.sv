@@ -414,6 +414,10 @@ module path_engine_tb;
       $error("%0d ticks without a sum", tick_cycles.size());
       errors++;
     end
+    if (checks == 0) begin
+      $error("no sum was compared");
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS (order %0d, %0d sums checked)", INTERP_ORDER, checks);
     end else begin

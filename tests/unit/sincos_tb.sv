@@ -67,6 +67,10 @@ module sincos_tb;
         sent_gain.push_back(int'(gain));
       end
     end
+    if (checks == 0) begin
+      $error("no phase was compared");
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS (%0d phases checked)", checks);
     end else begin
