@@ -139,6 +139,7 @@ module lane_shell_tb;
   bit   ticks_on = 1'b1;
   int   release_mode = 0;
   int   drop_cycles = 0;
+  bit   drop_after_marker = 1'b0;
   int   ticks_sent = 0;
   int   release_tick = -1;
 
@@ -147,6 +148,13 @@ module lane_shell_tb;
     dsk_tick    <= ticks_on && (slot == 2'd3);
     dsk_release <= 1'b0;
     dsk_drop    <= drop_cycles != 0;
+    if (drop_after_marker && slot == 2'd0 && dut.u_read.running && dut.u_read.head_valid
+        && dut.u_read.head_marker) begin
+      // The marker pops at the tick that this cycle ends, and the drop acts one cycle later,
+      // while dsk_pop_marker would still show that pop.
+      dsk_drop          <= 1'b1;
+      drop_after_marker <= 1'b0;
+    end
     if (drop_cycles != 0) begin
       drop_cycles <= drop_cycles - 1;
     end
@@ -346,6 +354,22 @@ module lane_shell_tb;
     end
     align_and_release("drop", 2);
     expect_errors("drop", 0, 0, 0);
+
+    // drop right after a marker pop
+    drop_after_marker = 1'b1;
+    for (int waited = 0; waited < MARKER_PERIOD * 4 + 40 && drop_after_marker; waited++) begin
+      cycles(1);
+    end
+    if (drop_after_marker) begin
+      fail("timed out waiting for a marker pop to drop after");
+      drop_after_marker = 1'b0;
+    end
+    cycles(8);
+    if (dsk_running) begin
+      fail("drop after a marker pop left the lane running");
+    end
+    align_and_release("drop after a marker pop", 1);
+    expect_errors("drop after a marker pop", 0, 0, 0);
 
     // release with no marker held is dropped
     drop_cycles = 1;
