@@ -50,6 +50,7 @@ module dte_lane #(
   bit    arrivals_on = 0;
   int    lane_number = 0;
   bit    slip_once = 0;
+  logic [15:0] sample_offset = '0;
 
   // Seen by the bench
   longint     cycle = 0;
@@ -148,7 +149,7 @@ module dte_lane #(
         entry_t word;
         n = (cycle - arrival_delay) / 4;
         word.marker = (n % 64) == 0;
-        word.i = 16'(n);
+        word.i = 16'(n) + sample_offset;
         word.q = 16'(lane_number * 4096 + n % 4096);
         if (word.marker) framed = 1;
         if (queue.size() >= 16) sts_full_err <= 1;

@@ -214,6 +214,23 @@ module top_unit_tb;
     dut.u_lane3.arrivals_on = 1;
   endtask
 
+  task automatic set_offset(input logic [15:0] offset);
+    dut.u_lane0.sample_offset = offset;
+    dut.u_lane1.sample_offset = offset;
+    dut.u_lane2.sample_offset = offset;
+    dut.u_lane3.sample_offset = offset;
+  endtask
+
+  task automatic clip_expect(input logic [3:0] state, input logic [3:0] flags, input string when);
+    logic [31:0] status;
+    logic [31:0] errors;
+    bit error;
+    read_register(STATUS, status, error);
+    check(status[12] && status[21:18] == state, $sformatf("clip state %b %s", status[21:18], when));
+    read_register(ERRORS, errors, error);
+    check(errors[17:14] == flags, $sformatf("saturation flags %b %s", errors[17:14], when));
+  endtask
+
   task automatic wait_aligned(input int limit_cycles, output bit done);
     logic [31:0] status;
     bit error;
@@ -357,6 +374,30 @@ module top_unit_tb;
     deskew_case(3, 1);
     deskew_case(8, 2);
     deskew_case(8, 3);
+
+    // Saturation flags and clip state. Each lane's I sits near 0x3000 or 0xD000, so stream 0 clips
+    // when it adds all four lanes and no stream clips on a lane of its own.
+    set_offset(16'h3000);
+    core_cycles(80);
+    write_expect(ERRORS, 32'hFFFF_FFFF, 0);
+    clip_expect(4'b0000, 4'b0000, "with every stream in range");
+    write_expect(ROUTE, 32'h842F, 0);
+    core_cycles(40);
+    clip_expect(4'b0001, 4'b0001, "with four lanes in stream 0");
+    write_expect(ROUTE, 32'h8421, 0);
+    core_cycles(40);
+    clip_expect(4'b0000, 4'b0001, "after the route is restored");
+    write_expect(ERRORS, 32'h0000_4000, 0);
+    clip_expect(4'b0000, 4'b0000, "after the flag's W1C write");
+    set_offset(16'hD000);
+    core_cycles(80);
+    write_expect(ROUTE, 32'h842F, 0);
+    core_cycles(40);
+    clip_expect(4'b0001, 4'b0001, "with four negative lanes in stream 0");
+    write_expect(ROUTE, 32'h8421, 0);
+    set_offset(16'h0000);
+    core_cycles(80);
+    write_expect(ERRORS, 32'hFFFF_FFFF, 0);
 
     // Marker mismatch realigns, and strobes return after the next release
     dut.u_lane2.slip_once = 1;
