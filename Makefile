@@ -742,6 +742,42 @@ top-unit-check:
 	$(call unit_run,$(UNIT)/top_unit,clean,tests/unit/top_unit.f,top_unit_tb,^[1-9][0-9]* passed$(comma) 0 failed$$)
 	$(call unit_faults,$(UNIT)/top_unit,tests/unit/top_unit.f,top_unit_tb,$(UNIT_FAULTS)/top_unit)
 
+# Reads of the history banks against the specification, on the whole bench with a probe bound into
+# every bank. Every run must pass and judge some slots, and each planted fault, which only adds reads,
+# must fail the relock run on the bank reads.
+HISTORY_READ = $(BUILD)/history_read
+HISTORY_READ_RUNS = workload reset_each resets relock clock_stop segments limits apb fullscale lanes special clip
+HISTORY_READ_FAULTS = reads_every_miss reads_masked_banks reads_enable_stuck
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SRAM_MODELS = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+BENCH_MODELS = $(SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv
+.PHONY: history-read-check
+history-read-check:
+	rm -rf $(HISTORY_READ); $(call bench_build,$(HISTORY_READ)/clean,$(BENCH_MODELS) $(BENCH_SOURCES) tb/dte_tb_probes.sv,-Irtl -Itb)
+	@passed=0; failed=0; \
+	for run in $(HISTORY_READ_RUNS); do \
+	  log=$(HISTORY_READ)/clean/$$run.log; \
+	  $(call bench_run,$(HISTORY_READ)/clean,+test=$$run,$$log); \
+	  judged=$$(sed -n 's/^history reads checked in \([0-9]*\) slots.*/\1/p' $$log); \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ "$${judged:-0}" -gt 0 ]; then \
+	    echo "run $$run: BENCH PASS, $$(grep '^history reads checked' $$log)"; passed=$$((passed + 1)); \
+	  else echo "run $$run: failed, see $$log"; grep -m 3 -e '^ERROR' -e '^history reads' $$log; failed=$$((failed + 1)); fi; \
+	done; \
+	for fault in $(HISTORY_READ_FAULTS); do \
+	  copy=$(HISTORY_READ)/$$fault; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -d $$copy -p1 < tests/faults/$$fault.patch || exit 1; \
+	  sources=$$(echo " $(BENCH_SOURCES) " | sed "s# rtl/# $$copy/rtl/#g"); \
+	  $(call bench_build,$$copy,$(BENCH_MODELS) $$sources tb/dte_tb_probes.sv,-I$$copy/rtl -Itb) || exit 1; \
+	  $(call bench_run,$$copy,+test=relock,$$copy/relock.log); \
+	  if grep -q '^ERROR.*history of lane' $$copy/relock.log && ! grep -q '^BENCH PASS' $$copy/relock.log; then \
+	    echo "fault $$fault: fails, $$(grep -m 1 '^ERROR.*history of lane' $$copy/relock.log | cut -d: -f2-)"; \
+	    passed=$$((passed + 1)); \
+	  else echo "fault $$fault: not caught, see $$copy/relock.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "history reads: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Reference model: its own tests, and the test inputs it writes into tests/cases
 model-test:
 	cd model && python3 -m unittest -q
@@ -762,11 +798,11 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check history-reuse-check path-engine-check sincos-check lane-shell-check \
+ci: model-test rules-faults reset-check history-reuse-check history-read-check path-engine-check sincos-check lane-shell-check \
   top-unit-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check history-reuse-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
+signoff-scripts: reset-check history-reuse-check history-read-check path-engine-check sincos-check lane-shell-check top-unit-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 

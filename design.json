@@ -99,6 +99,7 @@
     "top": "dte_tb",
     "files": [
       "tb/dte_tb_model.sv",
+      "tb/dte_tb_history.sv",
       "tb/dte_tb.sv"
     ],
     "inc": [],

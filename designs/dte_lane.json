@@ -59,6 +59,7 @@
       "rtl/dte_lane_link.sv",
       "rtl/dte_top.sv",
       "tb/dte_tb_model.sv",
+      "tb/dte_tb_history.sv",
       "tb/dte_tb.sv"
     ],
     "inc": [],

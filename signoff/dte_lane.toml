@@ -127,9 +127,10 @@ from = ["core_rst_n", "lane_rst_n"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset pins bypass the synchronizers, so scan controls every reset"
 
-# Faults of the history's tap reuse, each seen to fail the locked bench. A fault that only adds reads
+# Faults of the history's tap reuse, each seen to fail the bench. A fault that only adds reads
 # (every read a miss, or a miss at each write-back at a delay limit) changes no output, so no bench
-# through the ports can see it; the unit bench of the reuse catches those by its reads.
+# through the ports can see it. The unit bench of the reuse and the project's check of the bank reads
+# on the whole bench (make history-read-check) catch those.
 [[fault]]
 patch = "tests/faults/reuse_store_at_slot.patch"
 fails = "bench"

@@ -12,6 +12,9 @@ module dte_tb;
   localparam int RESET_RELEASE_EDGES = 2;
   localparam int FIRST_TICK_EDGES = 4;
   localparam int TICK_CYCLES = 4;
+  // Port A writes at the tick edge, which the bench's count of core_clk edges numbers this far from
+  // its grid
+  localparam int HISTORY_WRITE_EDGE = 0;
   localparam real PCLK_PERIOD = 20.0;
   // The bridge raises PREADY at the fourth pclk edge after its request, and the register file takes
   // the access in the cycle that begins at the third core_clk edge after the request.
@@ -168,6 +171,16 @@ module dte_tb;
              flag_reads_set);
     $display("clip status checked at %0d of %0d STATUS reads, %0d of them with a clip bit due", clip_reads,
              status_reads, clip_reads_set);
+    if (dte_tb_history::probes_bound == 16)
+      $display("history reads checked in %0d slots (%0d hits, %0d misses, %0d commits, %0d bank reads), %0d not judged",
+               reads_judged, reads_hit, reads_miss, reads_commit, reads_banks, reads_unjudged);
+    else
+      $display("history reads not checked: %0d of the 16 history banks found by name, %0d unnamed",
+               dte_tb_history::probes_bound, dte_tb_history::probes_unnamed);
+    if (dte_tb_history::probes_bound == 16 && reads_judged == 0 && error_count == 0) begin
+      $display("ERROR: no history read was checked");
+      error_count++;
+    end
     $display("compared %0d output samples, %0d errors", compared, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1008,6 +1021,293 @@ module dte_tb;
     latency_count++;
   endfunction
 
+  // History reads
+  //
+  // Every bank's pins are kept for the last READ_RING core cycles. Once the strobe of tick t has matched
+  // the model, the port A write at tick edge t and the reads of the four slots after it are compared
+  // with the reads that the specification gives for the model's paths, pops and fill counter at that
+  // tick. A path that is not active has no delay in the model, so its reads are judged from the pins
+  // alone: its taps must be neighbouring samples that the fill mask allows, and a read of more than one
+  // bank must follow a move of its newest tap.
+  localparam int READ_RING = 16384;
+  localparam int HISTORY_WORDS = 2048;
+
+  longint      ring_cycle [READ_RING];
+  logic [3:0]  ring_write [4][READ_RING];
+  logic [8:0]  ring_write_row [4][READ_RING];
+  logic [31:0] ring_write_data [4][READ_RING];
+  logic [3:0]  ring_read [4][READ_RING];
+  logic [8:0]  ring_read_row [4][READ_RING][4];
+  longint      ring_latest = -1;
+  longint      fact_tick [SUM_DEPTH];
+  bit          fact_popped [SUM_DEPTH][4];
+  logic [31:0] fact_pair [SUM_DEPTH][4];
+  int          fact_fill [SUM_DEPTH][4];
+  bit          fact_commit [SUM_DEPTH];
+  bit          fact_active [SUM_DEPTH][16];
+  bit          fact_born [SUM_DEPTH][16];
+  longint      fact_delay [SUM_DEPTH][16];
+  longint      reads_judged = 0;
+  longint      reads_unjudged = 0;
+  longint      reads_hit = 0;
+  longint      reads_miss = 0;
+  longint      reads_commit = 0;
+  longint      reads_banks = 0;
+  longint      pins_tick [16] = '{default: -1};
+  longint      pins_newest [16];
+
+  always @(negedge core_clk) begin
+    int slot;
+    if (dte_tb_history::probes_bound == 16) begin
+      slot = int'(core_cycle % READ_RING);
+      ring_cycle[slot] = core_cycle;
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_write[lane][slot] = '0;
+        ring_read[lane][slot] = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (dte_tb_history::write_enable[lane][bank] !== 1'b0) begin
+            ring_write[lane][slot][bank] = 1'b1;
+            ring_write_row[lane][slot] = dte_tb_history::write_address[lane][bank];
+            ring_write_data[lane][slot] = dte_tb_history::write_data[lane][bank];
+          end
+          if (dte_tb_history::read_enable[lane][bank] !== 1'b0)
+            ring_read[lane][slot][bank] = 1'b1;
+          ring_read_row[lane][slot][bank] = dte_tb_history::read_address[lane][bank];
+        end
+      end
+      ring_latest = core_cycle;
+    end
+  end
+
+  function automatic bit ring_holds(longint cycle);
+    return cycle >= 0 && cycle <= ring_latest && ring_cycle[int'(cycle % READ_RING)] == cycle;
+  endfunction
+
+  function automatic int bank_count(logic [3:0] banks);
+    return int'(banks[0]) + int'(banks[1]) + int'(banks[2]) + int'(banks[3]);
+  endfunction
+
+  function automatic longint sample_age(longint newest, int bank, logic [8:0] row);
+    return (newest - (4 * longint'(row) + bank) + 2 * HISTORY_WORDS) % HISTORY_WORDS;
+  endfunction
+
+  // The sample that port A of lane L writes at a tick edge, or -1 unless exactly one bank writes
+  function automatic longint written_at(int lane, longint edge_cycle);
+    int slot;
+    slot = int'(edge_cycle % READ_RING);
+    if (!ring_holds(edge_cycle) || bank_count(ring_write[lane][slot]) != 1)
+      return -1;
+    for (int bank = 0; bank < 4; bank++)
+      if (ring_write[lane][slot][bank])
+        return 4 * longint'(ring_write_row[lane][slot]) + bank;
+    return -1;
+  endfunction
+
+  // Port A of lane L at tick edge t: one bank, the next sample, and the popped pair or zero
+  function automatic bit check_history_write(int lane, longint now, longint edge_cycle, int fact,
+                                             output longint newest);
+    int     slot;
+    longint previous;
+    slot = int'(edge_cycle % READ_RING);
+    for (longint cycle = edge_cycle + 1; cycle < edge_cycle + TICK_CYCLES; cycle++)
+      if (ring_write[lane][int'(cycle % READ_RING)] != '0)
+        fail($sformatf("history of lane %0d: port A writes %0d cycles after tick edge %0d", lane,
+                       cycle - edge_cycle, now));
+    newest = written_at(lane, edge_cycle);
+    if (newest < 0) begin
+      fail($sformatf("history of lane %0d: port A writes banks %b at tick edge %0d, one bank expected", lane,
+                     ring_write[lane][slot], now));
+      return 0;
+    end
+    previous = (now == 1) ? HISTORY_WORDS - 1 : written_at(lane, edge_cycle - TICK_CYCLES);
+    if (previous >= 0 && newest != (previous + 1) % HISTORY_WORDS)
+      fail($sformatf("history of lane %0d: tick %0d writes sample %0d after sample %0d", lane, now, newest,
+                     previous));
+    if (ring_write_data[lane][slot] !== fact_pair[fact][lane])
+      fail($sformatf("history of lane %0d: tick %0d writes %h, the popped pair is %h", lane, now,
+                     ring_write_data[lane][slot], fact_pair[fact][lane]));
+    return 1;
+  endfunction
+
+  // Path p of lane L reads in slot p + 1 of tick t
+  function automatic void check_history_read(int lane, int path, longint now, longint newest, longint slot_cycle,
+                                             int fact, int prior);
+    int          index;
+    int          slot;
+    int          fill;
+    bit          commit_read;
+    logic [3:0]  banks;
+    logic [3:0]  expected;
+    logic [8:0]  tap_row [4];
+    int          tap_bank [4];
+    bit          tap_valid [4];
+    longint      delay;
+    bit          miss;
+    index = 4 * lane + path;
+    slot = int'(slot_cycle % READ_RING);
+    banks = ring_read[lane][slot];
+    fill = fact_fill[fact][lane];
+    commit_read = path == 0 && fact_commit[fact];
+    reads_judged++;
+    reads_banks += bank_count(banks);
+    if (fact_active[fact][index]) begin
+      delay = fact_delay[fact][index];
+      miss = prior < 0 || !fact_active[prior][index] || fact_born[fact][index]
+             || delay != fact_delay[prior][index] || !fact_popped[fact][lane];
+      for (int tap = 0; tap < 4; tap++) begin
+        longint sample;
+        sample = (newest - delay - tap + 2 * HISTORY_WORDS) % HISTORY_WORDS;
+        tap_bank[tap] = int'(sample % 4);
+        tap_row[tap] = 9'(sample / 4);
+        tap_valid[tap] = delay + tap < fill;
+      end
+      expected = '0;
+      for (int tap = 0; tap < 4; tap++)
+        if (commit_read || (tap_valid[tap] && (miss || tap == 0)))
+          expected[tap_bank[tap]] = 1'b1;
+      if (banks != expected)
+        fail($sformatf("history of lane %0d: path %0d at tick %0d reads banks %b, the specification gives %b (delay %0d, fill %0d, %s)",
+                       lane, path, now, banks, expected, delay, fill,
+                       commit_read ? "commit" : miss ? "miss" : "hit"));
+      for (int tap = 0; tap < 4; tap++)
+        if (banks[tap_bank[tap]] && ring_read_row[lane][slot][tap_bank[tap]] != tap_row[tap])
+          fail($sformatf("history of lane %0d: path %0d at tick %0d reads row %0d of bank %0d for tap %0d at row %0d",
+                         lane, path, now, ring_read_row[lane][slot][tap_bank[tap]], tap_bank[tap], tap, tap_row[tap]));
+      if (commit_read)
+        reads_commit++;
+      else if (miss)
+        reads_miss++;
+      else
+        reads_hit++;
+    end else begin
+      longint youngest;
+      longint oldest;
+      youngest = HISTORY_WORDS;
+      oldest = -1;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (banks[bank]) begin
+          longint age;
+          age = sample_age(newest, bank, ring_read_row[lane][slot][bank]);
+          if (age < youngest)
+            youngest = age;
+          if (age > oldest)
+            oldest = age;
+          if (!commit_read && age >= fill)
+            fail($sformatf("history of lane %0d: path %0d at tick %0d reads bank %0d at age %0d, which the fill counter %0d masks",
+                           lane, path, now, bank, age, fill));
+        end
+      end
+      if (banks != '0 && oldest - youngest > 3)
+        fail($sformatf("history of lane %0d: path %0d at tick %0d reads ages %0d to %0d, not four neighbouring taps",
+                       lane, path, now, youngest, oldest));
+      if (commit_read && banks != 4'hF)
+        fail($sformatf("history of lane %0d: path 0 reads banks %b at the commit of tick %0d, all four expected",
+                       lane, banks, now));
+      if (!commit_read && bank_count(banks) > 1 && fact_popped[fact][lane] && pins_tick[index] == now - 1
+          && pins_newest[index] == youngest)
+        fail($sformatf("history of lane %0d: idle path %0d at tick %0d reads banks %b with its taps where they were",
+                       lane, path, now, banks));
+      if (commit_read)
+        reads_commit++;
+      else if (bank_count(banks) > 1)
+        reads_miss++;
+      else
+        reads_hit++;
+      if (banks != '0) begin
+        pins_tick[index] = now;
+        pins_newest[index] = youngest;
+      end else if (pins_tick[index] == now - 1) begin
+        pins_tick[index] = now;
+      end
+    end
+  endfunction
+
+  // Tick edge 0 is the end of core reset, where no tick has run yet: the first write is sample 0 at
+  // tick edge 1, and nothing is read before it.
+  function automatic void check_history_start();
+    longint edge_cycle;
+    edge_cycle = tick_edge_cycle(0) + HISTORY_WRITE_EDGE;
+    if (dte_tb_history::probes_bound != 16 || !ring_holds(edge_cycle) || !ring_holds(edge_cycle + TICK_CYCLES))
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (longint cycle = edge_cycle; cycle <= edge_cycle + TICK_CYCLES; cycle++) begin
+        if ((cycle < edge_cycle + TICK_CYCLES && ring_write[lane][int'(cycle % READ_RING)] != '0)
+            || (cycle > edge_cycle && ring_read[lane][int'(cycle % READ_RING)] != '0))
+          fail($sformatf("history of lane %0d: a bank is written or read %0d cycles after core reset ends", lane,
+                         cycle - edge_cycle));
+      end
+    end
+    reads_judged += 16;
+  endfunction
+
+  // The model's facts of each tick, kept until the tick's strobe is compared
+  function automatic void keep_history_facts(longint now);
+    int fact;
+    fact = int'(now % SUM_DEPTH);
+    fact_tick[fact] = now;
+    fact_commit[fact] = read_commit;
+    for (int lane = 0; lane < 4; lane++) begin
+      fact_popped[fact][lane] = popped_valid[lane];
+      fact_pair[fact][lane] = popped_valid[lane] ? {16'(popped_q[lane]), 16'(popped_i[lane])} : 32'd0;
+      fact_fill[fact][lane] = history_fill[lane];
+    end
+    for (int index = 0; index < 16; index++) begin
+      fact_active[fact][index] = read_active[index];
+      fact_born[fact][index] = read_born[index];
+      fact_delay[fact][index] = read_delay[index];
+    end
+    if (now == 0)
+      check_history_start();
+  endfunction
+
+  // Lanes whose sums reach a stream for certain at a tick that matched the model. The model's pops,
+  // fill counter and paths are then those of the design, since a difference would show in the sums
+  // within a tick or two. A lane that is off or in a window, a STOP or a route change under way, and
+  // a lane that no stream adds leave the outputs blind to its history.
+  function automatic logic [3:0] history_lanes(int states [4], int stop_now, int route_now);
+    logic [3:0] lanes;
+    lanes = '0;
+    if (stop_now != 1 || route_now != 1)
+      return lanes;
+    for (int lane = 0; lane < 4; lane++)
+      lanes[lane] = states[lane] == 1 && (route_old[lane] || route_old[4 + lane] || route_old[8 + lane]
+                                          || route_old[12 + lane]);
+    return lanes;
+  endfunction
+
+  // Reads of a tick whose strobe matched the model, for the lanes that the outputs follow
+  function automatic void check_history(longint now, logic [3:0] lanes);
+    longint edge_cycle;
+    longint newest;
+    int     fact;
+    int     prior;
+    if (dte_tb_history::probes_bound != 16)
+      return;
+    fact = int'(now % SUM_DEPTH);
+    prior = int'((now - 1) % SUM_DEPTH);
+    if (now < 1 || fact_tick[fact] != now)
+      return;
+    if (fact_tick[prior] != now - 1)
+      prior = -1;
+    edge_cycle = tick_edge_cycle(now) + HISTORY_WRITE_EDGE;
+    if (!ring_holds(edge_cycle) || !ring_holds(edge_cycle + TICK_CYCLES)) begin
+      reads_unjudged += 16;
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane]) begin
+        reads_unjudged += 4;
+        continue;
+      end
+      if (!check_history_write(lane, now, edge_cycle, fact, newest)) begin
+        reads_unjudged += 4;
+        continue;
+      end
+      for (int path = 0; path < 4; path++)
+        check_history_read(lane, path, now, newest, edge_cycle + path + 1, fact, prior);
+    end
+  endfunction
+
   // One model tick
   function automatic void model_step_one();
     longint now;
@@ -1037,6 +1337,7 @@ module dte_tb;
       end
     end
     step();
+    keep_history_facts(now);
     for (int lane = 0; lane < 4; lane++) begin
       sum_ring_i[now % SUM_DEPTH][lane] = lane_sum_i[lane];
       sum_ring_q[now % SUM_DEPTH][lane] = lane_sum_q[lane];
@@ -1332,6 +1633,7 @@ module dte_tb;
                  sum_ring_q[tick_number % SUM_DEPTH][lane], states[lane]);
       return;
     end
+    check_history(tick_number, history_lanes(states, stop_now, route_now));
     for (int item = 0; item < maybe_count; item++) begin
       if (seen_off[item] && !seen_on[item]) begin
         note($sformatf("item %0d resolved off at tick %0d", maybe_lane[item], tick_number));

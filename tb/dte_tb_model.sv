@@ -133,6 +133,12 @@ package dte_tb_model;
   longint popped_i [4];
   longint popped_q [4];
 
+  // Path state that the history reads of the tick being stepped follow
+  bit     read_commit;
+  bit     read_active [16];
+  bit     read_born [16];
+  longint read_delay [16];
+
   function automatic void reset_engine();
     for (int index = 0; index < 16; index++) begin
       path_active[index] = 0;
@@ -222,6 +228,7 @@ package dte_tb_model;
     if (record_gain > 16'h800)
       record_gain = 16'h800;
     if (operation == 1) begin
+      read_born[index] = 1;
       path_active[index] = 1;
       path_dying[index] = 0;
       path_delay[index] = birth_delay << 32;
@@ -368,8 +375,17 @@ package dte_tb_model;
 
   // Runs one tick with popped_valid, popped_i and popped_q set; leaves the lane sums.
   function automatic void step();
-    if (playing && commit_tick == tick)
+    read_commit = 0;
+    for (int index = 0; index < 16; index++)
+      read_born[index] = 0;
+    if (playing && commit_tick == tick) begin
       commit_segment();
+      read_commit = 1;
+    end
+    for (int index = 0; index < 16; index++) begin
+      read_active[index] = path_active[index];
+      read_delay[index] = path_delay[index] >> 32;
+    end
     for (int lane = 0; lane < 4; lane++) begin
       if (popped_valid[lane]) begin
         history_i[lane][history_next[lane]] = popped_i[lane];
