@@ -148,3 +148,17 @@ lane_scan_timed = $(SCAN_CHECK) --corner $(1) --lane $(LANE)/6_final.v --lane-sd
 # netlist, $(3) top's SDF of that corner, $(4) log that gives the top's chain lengths, $(5) log name
 top_scan_timed = $(SCAN_CHECK) --corner $(1) --lane $(LANE)/6_final.v --lane-sdf $(SCAN_TIMED)/dte_lane_shift_$(1).sdf \
   --top $(2) --top-sdf $(3) --top-log $(4) --log $(SCAN_TIMED)/$(5).log
+
+# Testbench in Verilator with the options of sign-off's bench build, and the synchronizer model that
+# DTE_SYNC_JITTER selects. The kit's SRAM models and a latch model of the clock gate cell stand in for
+# the macros and the cell: $(1) folder, $(2) sources, $(3) compiler options, $(4) jobs
+VERILATOR ?= verilator
+jitter_bench_build = mkdir -p $(1) && $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DDTE_SYNC_JITTER \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j $(4) --Mdir $(1)/obj \
+  --top-module dte_tb -o bench -Irtl -Itb -I. $(2) -MAKEFLAGS "$(3)" > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }
+
+# One run of that bench from the project's root, with sign-off's simulator seed and the first
+# clock's period last: $(1) folder, $(2) plusargs, $(3) log
+jitter_bench_run = $(1)/obj/bench +verilator+seed+1 $(2) +period_ns=$(JITTER_PERIOD) > $(3) 2>&1
