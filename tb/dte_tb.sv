@@ -168,6 +168,21 @@ module dte_tb;
              flag_reads_set);
     $display("clip status checked at %0d of %0d STATUS reads, %0d of them with a clip bit due", clip_reads,
              status_reads, clip_reads_set);
+`ifdef DTE_SYNC_JITTER
+    if (sync_jitter) begin
+      $display("synchronizer jitter: %0d synchronizers, %0d of %0d changes drawn passed one edge late",
+               dte_sync_jitter::states.size(), dte_sync_jitter::held, dte_sync_jitter::draws);
+      if (dte_sync_jitter::states.size() == 0 || dte_sync_jitter::held == 0) begin
+        $display("ERROR: +sync_jitter passed no change late");
+        error_count++;
+      end
+    end
+`else
+    if (sync_jitter) begin
+      $display("ERROR: +sync_jitter needs the synchronizer model, which only a build with DTE_SYNC_JITTER has");
+      error_count++;
+    end
+`endif
     $display("compared %0d output samples, %0d errors", compared, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -395,9 +410,11 @@ module dte_tb;
   bit          apb_result_error [2];
   bit          apb_result_completed [2];
   longint      apb_result_cycle [2];
+  logic [15:0] apb_result_choices [2];
   longint      apb_setup_cycle;
   longint      apb_done_cycle;
   longint      apb_access_cycle;
+  logic [15:0] apb_access_choices;
 
   // TICK_COUNT in a core cycle, counted from the first tick edge after the end of core reset
   function automatic longint ticks_at(longint cycle);
@@ -414,7 +431,16 @@ module dte_tb;
     return core_edges_before(ready_time - READY_PCLK_EDGES * PCLK_PERIOD) + ACCESS_CORE_EDGES;
   endfunction
 
-  function automatic void check_tick_count(logic [31:0] value, longint access_cycle);
+  // Earliest of the access cycles in choices (bit k for access_cycle + k) at which the read fits
+  function automatic longint tick_count_cycle(longint access_cycle, logic [15:0] choices, logic [31:0] value);
+    for (int index = 0; index < 16; index++)
+      if (choices[index] && longint'(value) == ticks_at(access_cycle + index))
+        return access_cycle + index;
+    return access_cycle;
+  endfunction
+
+  function automatic void check_tick_count(logic [31:0] value, longint access_cycle, logic [15:0] choices);
+    access_cycle = tick_count_cycle(access_cycle, choices, value);
     if (longint'(value) != ticks_at(access_cycle))
       fail($sformatf("TICK_COUNT reads %0d in access cycle %0d, %0d cycles after the end of core reset, expected %0d",
                      value, access_cycle, access_cycle - reset_end_cycle, ticks_at(access_cycle)));
@@ -454,6 +480,9 @@ module dte_tb;
   longint timing_checked = 0;
   longint timing_held = 0;
   longint timing_held_two = 0;
+  bit     sync_jitter = 0;
+  longint request_first_ps;
+  longint request_last_ps;
 
   always @(presetn or core_rst_n or test_mode) begin
     handshake_epoch++;
@@ -470,33 +499,97 @@ module dte_tb;
     longint setup_ps;
     longint ready_ps;
     longint free_ps;
+    longint free_last_ps;
     longint request_ps;
     longint expected_ps;
     bit     table_read;
     timing_accesses++;
     setup_ps = longint'(setup_time * 1000.0);
     ready_ps = longint'(ready_time * 1000.0);
+    request_first_ps = setup_ps;
+    request_last_ps = ready_ps - READY_PCLK_EDGES * longint'(PCLK_PERIOD * 1000.0);
     free_ps = 0;
     if (previous_epoch == setup_epoch)
       free_ps = pclk_edge_after(core_edge_after(previous_ready_ps, ACCESS_CORE_EDGES), ACKNOWLEDGE_PCLK_EDGES);
+    free_last_ps = free_ps;
+    if (sync_jitter && previous_epoch == setup_epoch)
+      free_last_ps = pclk_edge_after(core_edge_after(previous_ready_ps, ACCESS_CORE_EDGES + 1),
+                                     ACKNOWLEDGE_PCLK_EDGES + 1);
     settled = settled && handshake_epoch == setup_epoch;
-    if (settled && (previous_known || previous_epoch != setup_epoch || free_ps <= setup_ps)) begin
+    if (settled && (previous_known || previous_epoch != setup_epoch || free_last_ps <= setup_ps)) begin
       request_ps = (free_ps > setup_ps) ? free_ps : setup_ps;
       table_read = !write && !error && address == REG_TABLE_DATA_LOW;
       expected_ps = pclk_edge_after(core_edge_after(request_ps, ACCESS_CORE_EDGES + (table_read ? 2 : 1)),
                                     ACKNOWLEDGE_PCLK_EDGES);
+      request_first_ps = request_ps;
+      request_last_ps = (free_last_ps > setup_ps) ? free_last_ps : setup_ps;
       timing_checked++;
       if (request_ps > setup_ps)
         timing_held++;
       if (request_ps > setup_ps + longint'(PCLK_PERIOD * 1000.0))
         timing_held_two++;
-      if (ready_ps != expected_ps)
+      if (sync_jitter) begin
+        if (!ready_in_reach(request_first_ps, request_last_ps, ready_ps, table_read))
+          fail($sformatf("APB access to 0x%03x (write %0d): setup edge at %0.3f ns, PREADY at %0.3f ns, out of reach of a request at %0.3f to %0.3f ns with one late edge at each synchronizer",
+                         address, write, setup_time, ready_time, request_first_ps / 1000.0, request_last_ps / 1000.0));
+      end else if (ready_ps != expected_ps)
         fail($sformatf("APB access to 0x%03x (write %0d): setup edge at %0.3f ns, PREADY at %0.3f ns, expected at %0.3f ns from a request at %0.3f ns",
                        address, write, setup_time, ready_time, expected_ps / 1000.0, request_ps / 1000.0));
     end
     previous_epoch = handshake_epoch;
     previous_known = settled;
     previous_ready_ps = ready_ps;
+  endfunction
+
+  // Synchronizer jitter
+  // With +sync_jitter the design's synchronizers may pass a change one edge late (synchronizer model
+  // built with DTE_SYNC_JITTER). The previous acknowledge is then seen gone up to one core_clk and
+  // one pclk edge later, the access cycle can begin one core_clk edge later and PREADY can rise one
+  // pclk edge later again. A request range of [first, last] comes from the previous PREADY, or from
+  // the setup edge and PREADY alone where the handshake state is not known.
+  function automatic longint late_ready_ps(longint request_ps, bit table_read, int core_late, int pclk_late);
+    return pclk_edge_after(core_edge_after(request_ps, ACCESS_CORE_EDGES + (table_read ? 2 : 1) + core_late),
+                           ACKNOWLEDGE_PCLK_EDGES + pclk_late);
+  endfunction
+
+  function automatic bit ready_in_reach(longint first_ps, longint last_ps, longint ready_ps, bit table_read);
+    for (longint request_ps = first_ps; request_ps <= last_ps; request_ps += longint'(PCLK_PERIOD * 1000.0))
+      for (int core_late = 0; core_late < 2; core_late++)
+        for (int pclk_late = 0; pclk_late < 2; pclk_late++)
+          if (late_ready_ps(request_ps, table_read, core_late, pclk_late) == ready_ps)
+            return 1;
+    return 0;
+  endfunction
+
+  // Access cycles that agree with PREADY, as the earliest and a mask with bit k for earliest + k.
+  // Where none agrees the timing check has failed, and the cycle from PREADY alone is kept.
+  function automatic void access_choices(longint first_ps, longint last_ps, longint ready_ps, bit table_read,
+                                         inout longint earliest, inout logic [15:0] choices);
+    longint cycles [$];
+    longint first;
+    for (longint request_ps = first_ps; request_ps <= last_ps; request_ps += longint'(PCLK_PERIOD * 1000.0))
+      for (int core_late = 0; core_late < 2; core_late++)
+        for (int pclk_late = 0; pclk_late < 2; pclk_late++)
+          if (late_ready_ps(request_ps, table_read, core_late, pclk_late) == ready_ps)
+            cycles.push_back(core_edges_before(request_ps / 1000.0) + ACCESS_CORE_EDGES + core_late);
+    if (cycles.size() == 0)
+      return;
+    first = cycles[0];
+    foreach (cycles[index])
+      if (cycles[index] < first)
+        first = cycles[index];
+    choices = '0;
+    foreach (cycles[index])
+      if (cycles[index] - first < 16)
+        choices[int'(cycles[index] - first)] = 1;
+      else
+        fail($sformatf("bench: access cycles %0d to %0d agree with one PREADY", first, cycles[index]));
+    earliest = first;
+  endfunction
+
+  // Whether the last access of slot 0 may have been taken in a cycle
+  function automatic bit access_may_be(longint cycle);
+    return cycle >= apb_access_cycle && cycle < apb_access_cycle + 16 && apb_access_choices[int'(cycle - apb_access_cycle)];
   endfunction
 
   initial begin : apb_master
@@ -542,6 +635,7 @@ module dte_tb;
           apb_result_error[slot] = (pslverr === 1'b1);
           ready_time = $realtime - PCLK_PERIOD / 2.0;
           apb_result_cycle[slot] = access_cycle_from_ready(ready_time);
+          apb_result_choices[slot] = 16'h1;
           break;
         end
         waited++;
@@ -555,22 +649,28 @@ module dte_tb;
                             setup_epoch, setup_settled, ready_time);
       else
         previous_known = 0;
+      if (sync_jitter && apb_result_completed[slot])
+        access_choices(request_first_ps, request_last_ps, longint'(ready_time * 1000.0),
+                       !apb_request_write[slot] && !apb_result_error[slot]
+                       && apb_request_address[slot] == REG_TABLE_DATA_LOW,
+                       apb_result_cycle[slot], apb_result_choices[slot]);
       if (presetn === 1'b1)
         @(posedge pclk);
       if (slot == 0) begin
         apb_done_cycle = core_cycle;
         apb_access_cycle = apb_result_cycle[slot];
+        apb_access_choices = apb_result_choices[slot];
       end
       if (apb_result_completed[slot] && !apb_result_error[slot] && !apb_request_write[slot]
           && apb_request_address[slot] == REG_TICK_COUNT && reset_end_valid && access_reset_end == reset_end_cycle)
-        check_tick_count(apb_result_data[slot], apb_result_cycle[slot]);
+        check_tick_count(apb_result_data[slot], apb_result_cycle[slot], apb_result_choices[slot]);
       if (apb_result_completed[slot] && !apb_result_error[slot] && apb_request_address[slot] == REG_ERRORS
           && reset_end_valid && access_reset_end == reset_end_cycle)
         flag_access(apb_request_write[slot], apb_request_write[slot] ? apb_request_data[slot] : apb_result_data[slot],
-                    apb_result_cycle[slot]);
+                    apb_result_cycle[slot], apb_result_choices[slot]);
       if (apb_result_completed[slot] && !apb_request_write[slot] && apb_request_address[slot] == REG_STATUS)
         status_access(apb_result_error[slot], reset_end_valid && access_reset_end == reset_end_cycle,
-                      apb_result_data[slot], apb_result_cycle[slot]);
+                      apb_result_data[slot], apb_result_cycle[slot], apb_result_choices[slot]);
       #1;
       psel = 0;
       penable = 0;
@@ -750,11 +850,11 @@ module dte_tb;
   longint      flag_reads = 0;
   longint      flag_reads_set = 0;
 
-  function automatic void flag_access(bit write, logic [31:0] data, longint cycle);
+  function automatic void flag_access(bit write, logic [31:0] data, longint cycle, logic [15:0] choices);
     observed_t entry;
     entry.kind = write ? 3'(KIND_FLAG_CLEAR) : 3'(KIND_FLAG_READ);
     entry.cycle = 64'(cycle);
-    entry.data = 128'(data);
+    entry.data = {80'(choices), data};
     observed.push_back(entry);
   endfunction
 
@@ -789,6 +889,40 @@ module dte_tb;
         flag_may_before[stream] = 0;
       end
     end
+  endfunction
+
+  // With +sync_jitter a W1C write may act at any of its access cycles, so the flags set after the
+  // earliest and up to the latest may stay.
+  function automatic void unsure_flag_events(longint cycle, logic [15:0] choices, logic [31:0] mask);
+    longint latest;
+    latest = cycle;
+    for (int index = 0; index < 16; index++)
+      if (choices[index])
+        latest = cycle + index;
+    foreach (flag_events[index])
+      if (mask[SATURATION_BIT + flag_events[index].stream] && flag_events[index].set_edge > cycle
+          && flag_events[index].set_edge <= latest)
+        flag_events[index].certain = 0;
+  endfunction
+
+  function automatic bit flag_read_fits(longint cycle, logic [31:0] value);
+    bit must [4];
+    bit may [4];
+    for (int stream = 0; stream < 4; stream++) begin
+      must[stream] = flag_must_before[stream];
+      may[stream] = flag_may_before[stream];
+    end
+    foreach (flag_events[index]) begin
+      if (flag_events[index].set_edge <= cycle) begin
+        may[flag_events[index].stream] = 1;
+        if (flag_events[index].certain)
+          must[flag_events[index].stream] = 1;
+      end
+    end
+    for (int stream = 0; stream < 4; stream++)
+      if ((must[stream] && !value[SATURATION_BIT + stream]) || (value[SATURATION_BIT + stream] && !may[stream]))
+        return 0;
+    return 1;
   endfunction
 
   // A read returns the flags as they stand in its access cycle.
@@ -844,7 +978,8 @@ module dte_tb;
   longint     clip_reads = 0;
   longint     clip_reads_set = 0;
 
-  function automatic void status_access(bit error, bit judged, logic [31:0] data, longint cycle);
+  function automatic void status_access(bit error, bit judged, logic [31:0] data, longint cycle,
+                                       logic [15:0] choices);
     observed_t entry;
     status_reads++;
     if (error) begin
@@ -854,7 +989,7 @@ module dte_tb;
     end else if (judged) begin
       entry.kind = 3'(KIND_STATUS_READ);
       entry.cycle = 64'(cycle);
-      entry.data = 128'(data);
+      entry.data = {80'(choices), data};
       observed.push_back(entry);
     end
   endfunction
@@ -871,6 +1006,32 @@ module dte_tb;
     item.may_low = ~certain;
     item.may_high = possible;
     clip_loads.push_back(item);
+  endfunction
+
+  function automatic bit clip_read_fits(longint cycle, logic [31:0] value);
+    logic [3:0] may_low;
+    logic [3:0] may_high;
+    may_low = clip_may_low;
+    may_high = clip_may_high;
+    foreach (clip_loads[index]) begin
+      if (clip_loads[index].load_edge > cycle)
+        break;
+      may_low = clip_loads[index].may_low;
+      may_high = clip_loads[index].may_high;
+    end
+    for (int stream = 0; stream < 4; stream++)
+      if ((value[CLIP_BIT + stream] !== 1'b0 || !may_low[stream]) && (value[CLIP_BIT + stream] !== 1'b1 || !may_high[stream]))
+        return 0;
+    return 1;
+  endfunction
+
+  // Earliest of the access cycles of an ERRORS or STATUS read at which it fits, else the first
+  function automatic longint read_cycle(int kind, longint cycle, logic [15:0] choices, logic [31:0] value);
+    for (int index = 0; index < 16; index++)
+      if (choices[index] && (kind == KIND_FLAG_READ ? flag_read_fits(cycle + index, value)
+                                                    : clip_read_fits(cycle + index, value)))
+        return cycle + index;
+    return cycle;
   endfunction
 
   function automatic void check_clip_read(longint cycle, logic [31:0] value);
@@ -1418,11 +1579,14 @@ module dte_tb;
         end else if (int'(entry.kind) == KIND_RESET_END) begin
           tick_origin = longint'(entry.cycle);
         end else if (int'(entry.kind) == KIND_FLAG_READ) begin
-          check_flag_read(longint'(entry.cycle), entry.data[31:0]);
+          check_flag_read(read_cycle(KIND_FLAG_READ, longint'(entry.cycle), entry.data[47:32], entry.data[31:0]),
+                          entry.data[31:0]);
         end else if (int'(entry.kind) == KIND_FLAG_CLEAR) begin
+          unsure_flag_events(longint'(entry.cycle), entry.data[47:32], entry.data[31:0]);
           clear_flag_events(longint'(entry.cycle), entry.data[31:0]);
         end else if (int'(entry.kind) == KIND_STATUS_READ) begin
-          check_clip_read(longint'(entry.cycle), entry.data[31:0]);
+          check_clip_read(read_cycle(KIND_STATUS_READ, longint'(entry.cycle), entry.data[47:32], entry.data[31:0]),
+                          entry.data[31:0]);
         end else if (skip_to_reset) begin
           // Strobes that are not judged may have set any flag and loaded any clip state.
           if (int'(entry.kind) == KIND_STROBE) begin
@@ -3093,10 +3257,35 @@ module dte_tb;
     apb_transfer(0, write, address, data, 1, read_data, error, completed);
     if (!completed || error)
       fail($sformatf("timed access to 0x%03x did not complete with OKAY", address));
-    else if (apb_access_cycle != predicted)
+    else if (!access_may_be(predicted) && !(sync_jitter && access_may_be(predicted + 1)))
       fail($sformatf("timed access to 0x%03x taken in cycle %0d, not %0d", address, apb_access_cycle, predicted));
     access_cycle = apb_access_cycle;
   endtask
+
+  // A timed access that must land in its window aims one cycle short of its end with +sync_jitter,
+  // where it may be taken one cycle after the cycle aimed at. A window of one cycle is then hit less
+  // often, so the writes between strobes get three times the attempts.
+  function automatic int late_edges();
+    return sync_jitter ? 1 : 0;
+  endfunction
+
+  // With +sync_jitter, whether the last access may have been taken in a cycle or later
+  function automatic bit taken_from(longint cycle);
+    for (longint late = cycle; late < apb_access_cycle + 16; late++)
+      if (sync_jitter && access_may_be(late))
+        return 1;
+    return 0;
+  endfunction
+
+  // With +sync_jitter, whether a later access cycle of the last access reads these clip bits, where
+  // the clip of the strobe in strobe_cycle shows from 1 to 4 cycles after it
+  function automatic bit clip_read_late(logic [31:0] bits, longint strobe_cycle, logic [31:0] clip);
+    for (int index = 1; index < 16; index++)
+      if (sync_jitter && apb_access_choices[index]
+          && bits === ((apb_access_cycle + index > strobe_cycle && apb_access_cycle + index <= strobe_cycle + 4) ? clip : 0))
+        return 1;
+    return 0;
+  endfunction
 
   task automatic clear_flags();
     write_ok(REG_ERRORS, SATURATION_FLAGS);
@@ -3158,7 +3347,8 @@ module dte_tb;
         read_value(REG_ERRORS, value);
         note($sformatf("W1C %0d cycles from the strobe of a clip on stream %0d: ERRORS 0x%08x", offset - 1,
                        event_stream(sample), value));
-        if (value[SATURATION_BIT + event_stream(sample)] !== (offset < 2))
+        if (value[SATURATION_BIT + event_stream(sample)] !== (offset < 2)
+            && !(value[SATURATION_BIT + event_stream(sample)] === 1'b0 && taken_from(strobe + 1)))
           fail($sformatf("W1C in cycle %0d of a clip's strobed cycle %0d: ERRORS reads 0x%08x", cycle, strobe, value));
         clear_flags();
       end
@@ -3197,7 +3387,7 @@ module dte_tb;
     unstrobed_clip = 0;
     fork
       begin
-        timed_transfer(1, REG_ROUTE, 32'hA5A5, strobe - 1, strobe + 1, cycle, value);
+        timed_transfer(1, REG_ROUTE, 32'hA5A5, strobe - 1, strobe + 1 - late_edges(), cycle, value);
         if (cycle < 0)
           fail("the ROUTE write missed the cycles around the strobe of the marked sample");
       end
@@ -3333,7 +3523,7 @@ module dte_tb;
     longint      cycle;
     logic [31:0] value;
     cycle = -1;
-    for (int attempt = 0; attempt < 8 && cycle < 0; attempt++) begin
+    for (int attempt = 0; attempt < 8 * (1 + 2 * late_edges()) && cycle < 0; attempt++) begin
       strobe = strobe_cycle_from(core_cycle + 32);
       if (address == REG_ROUTE) begin
         route_new = data[15:0];
@@ -3345,10 +3535,10 @@ module dte_tb;
           if (enabled_view[lane] && !data[lane])
             expect_leave(lane, tick_now() - 4, tick_now() + 10, 1);
       end
-      timed_transfer(1, address, data, strobe, strobe + 1, cycle, value);
+      timed_transfer(1, address, data, strobe, strobe + 1 - late_edges(), cycle, value);
     end
     if (cycle < 0)
-      fail($sformatf("%s: the write missed the two cycles after a strobe eight times", what));
+      fail($sformatf("%s: the write missed the two cycles after a strobe %0d times", what, 8 * (1 + 2 * late_edges())));
     else if (address == REG_LANE_ENABLE)
       enabled_view = data[3:0];
     note($sformatf("%s: write to 0x%03x in cycle %0d", what, address, cycle));
@@ -3399,7 +3589,7 @@ module dte_tb;
         expected = (offset >= 4 && offset <= 7) ? 32'h1 << (CLIP_BIT + stream) : 32'h0;
         note($sformatf("STATUS read %0d cycles from the strobe of a clip on stream %0d: 0x%08x", offset - 3, stream,
                        value));
-        if ((value & CLIP_BITS) !== expected)
+        if ((value & CLIP_BITS) !== expected && !clip_read_late(value & CLIP_BITS, strobe, 32'h1 << (CLIP_BIT + stream)))
           fail($sformatf("STATUS read %0d cycles from the strobe of a clip on stream %0d: 0x%08x, clip bits 0x%08x expected",
                          offset - 3, stream, value, expected));
       end
@@ -3569,6 +3759,8 @@ module dte_tb;
       seed = 1;
     if ($test$plusargs("verbose"))
       verbose = 1;
+    if ($test$plusargs("sync_jitter"))
+      sync_jitter = 1;
     random_state = 32'(seed) * 32'd2654435761 + 32'd12345;
     run_test();
     // The checker compares the last ERRORS read only once it has taken the strobes before it.
