@@ -721,6 +721,67 @@ history-reuse-check:
 history-reads:
 	$(call history_reads,$(BUILD)/unit/history_reads)
 
+# Testbench with the synchronizers' late passes
+# The runs that check the crossings and the latency go with +sync_jitter at three seeds, four at a time,
+# and each must end in BENCH PASS. Each bad input of tests/jitter/faults must fail the apb run with the
+# error that the second line of its sed script names. The bad inputs build without optimization,
+# which halves their build time, since only their failure counts.
+.PHONY: bench-jitter
+JITTER = $(BUILD)/jitter
+JITTER_RUNS = relock resets reset_each apb lanes clip
+JITTER_SEEDS = 1 2 3
+JITTER_FAULTS = $(basename $(notdir $(wildcard tests/jitter/faults/*.sed)))
+# core_clk period from design.json, the first clock, which sign-off passes to every run
+JITTER_PERIOD = 8.138
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
+JITTER_MODELS = $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  tests/jitter/sg13g2_slgcp_1.sv tb/dte_sync_jitter.sv
+JITTER_LOGS = $(foreach run,$(JITTER_RUNS),$(foreach seed,$(JITTER_SEEDS),$(JITTER)/runs/$(run).$(seed).log))
+JITTER_FAULT_LOGS = $(foreach fault,$(JITTER_FAULTS),$(JITTER)/faults/$(fault).log)
+
+$(JITTER)/clean/obj/bench: $(JITTER_MODELS) $(BENCH_SOURCES) design.json tools/flow.mk
+	$(call jitter_bench_build,$(JITTER)/clean,$(JITTER_MODELS) $(BENCH_SOURCES),OPT_FAST=-O1 OPT_GLOBAL=-O1,2)
+
+$(JITTER)/%/obj/bench: tests/jitter/faults/%.sed $(JITTER_MODELS) $(BENCH_SOURCES) tools/flow.mk
+	@mkdir -p $(JITTER)/$*
+	target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $<); copy=$(JITTER)/$*/$$(basename $$target); \
+	sed -f $< $$target > $$copy; \
+	if cmp -s $$target $$copy; then echo "$*: the bad input was not made"; exit 1; fi; \
+	sources=$$(echo " $(JITTER_MODELS) $(BENCH_SOURCES) " | sed "s# $$target # $$copy #"); \
+	$(call jitter_bench_build,$(JITTER)/$*,$$sources,OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0,1)
+
+# The runs go again at every call, and the verdict below reads their logs.
+$(JITTER)/runs/%.log: $(JITTER)/clean/obj/bench FORCE
+	@mkdir -p $(@D)
+	-@$(call jitter_bench_run,$(JITTER)/clean,+test=$(basename $*) +seed=$(subst .,,$(suffix $*)) +sync_jitter,$@)
+$(JITTER)/faults/%.log: $(JITTER)/%/obj/bench FORCE
+	@mkdir -p $(@D)
+	-@$(call jitter_bench_run,$(JITTER)/$*,+test=apb +seed=1 +sync_jitter,$@)
+
+bench-jitter:
+	$(MAKE) -j 3 $(JITTER)/clean/obj/bench $(foreach fault,$(JITTER_FAULTS),$(JITTER)/$(fault)/obj/bench)
+	$(MAKE) -j 4 $(JITTER_LOGS) $(JITTER_FAULT_LOGS)
+	@passed=0; failed=0; \
+	for log in $(JITTER_LOGS); do \
+	  name=$$(basename $$log .log); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  latency=$$(sed -n 's/^FIGURE latency_cycles //p' $$log); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && grep -q '^synchronizer jitter: 32 synchronizers' $$log; then \
+	    echo "run $$name: BENCH PASS, latency $$latency cycles, $$(sed -n 's/^synchronizer jitter: [0-9]* synchronizers, //p' $$log)"; \
+	    passed=$$((passed + 1)); \
+	  else echo "run $$name: failed, see $$log"; grep -m 3 '^ERROR' $$log; failed=$$((failed + 1)); fi; \
+	done; \
+	for fault in $(JITTER_FAULTS); do \
+	  log=$(JITTER)/faults/$$fault.log; \
+	  error=$$(sed -n '2s/^# error: //p' tests/jitter/faults/$$fault.sed); \
+	  if ! grep -q 'BENCH FAIL' $$log; then echo "fault $$fault: the bad input passed"; failed=$$((failed + 1)); \
+	  elif grep -Eq "^ERROR at .*: $$error" $$log; then echo "fault $$fault: failed as it must"; passed=$$((passed + 1)); \
+	  else echo "fault $$fault: failed for another reason, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "bench jitter: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Reference model: its own tests, and the test inputs it writes into tests/cases
 model-test:
 	cd model && python3 -m unittest -q
