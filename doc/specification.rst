@@ -609,9 +609,39 @@ later for a table read, whose data comes from the SRAM. It passes a two-stage sy
 ``pready`` rises at the third ``pclk`` edge after it. At the specified clocks the acknowledge of a register
 access rises 24.4 to 32.6 ns after the request, inside the second ``pclk`` period, so ``pready`` rises
 exactly four ``pclk`` cycles after the request and the access cycle follows from ``pready`` alone. These
-counts take each synchronizer to pass a change at the first edge after it. On silicon a change close to an
-edge can pass one edge later, so the access cycle can come one ``core_clk`` cycle later and ``pready`` one
-``pclk`` cycle later.
+counts take each synchronizer to pass a change at the first edge after it.
+
+On silicon a change close to an edge can pass one edge later. With one late edge at each synchronizer of
+the handshake the counts widen as the table shows. The late access cycle ends at the fifth ``core_clk``
+edge after the request, 32.6 to 40.7 ns after it, so ``pready`` rises four cycles after the request when
+that edge comes before 40 ns and five when it comes after, and a late acknowledge adds one more. The
+acknowledge of the previous access falls at the third or fourth ``core_clk`` edge after its ``pready``,
+at most 32.6 ns later, and is seen gone at the third or fourth ``pclk`` edge after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - count, from the ``pclk`` edge of the request
+     - first edge
+     - one late edge at each
+   * - access cycle begins at ``core_clk`` edge
+     - 3rd
+     - 3rd or 4th
+   * - ``pready`` of a register access, ``pclk`` cycles
+     - 4
+     - 4, 5 or 6
+   * - ``pready`` of a table read, ``pclk`` cycles
+     - 4 or 5
+     - 4, 5 or 6
+   * - previous acknowledge seen gone, ns after its ``pready``
+     - 60 or 80
+     - 60, 80 or 100
+
+From the request edge and ``pready`` the access cycle is then known to within one cycle. A
+``TICK_COUNT`` read can return the count of the cycle after the one that the first-edge counts give, an
+``ERRORS`` or ``STATUS`` read can show the flag or clip state that a strobe in that counted cycle loads,
+and a W1C write counted in the strobed cycle can clear the flag of that strobe (section Combiner).
 
 Clocks, resets and modes
 ------------------------
