@@ -181,7 +181,7 @@ top_scan_timed = $(SCAN_CHECK) --corner $(1) --lane $(LANE)/6_final.v --lane-sdf
   --top $(2) --top-sdf $(3) --top-log $(4) --log $(SCAN_TIMED)/$(5).log
 
 # Testbench through the simulator's Verilator interface, with the options of sign-off's bench build:
-# $(1) folder, $(2) sources, $(3) include folders
+# $(1) folder, $(2) sources, $(3) include folders and defines
 bench_build = mkdir -p $(1) && $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
   --x-assign unique -j 4 --Mdir $(1)/obj --top-module dte_tb -o bench $(3) $(2) > $(1)/build.log 2>&1 \
