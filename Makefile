@@ -852,11 +852,11 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check history-reuse-check history-read-check path-engine-check sincos-check lane-shell-check \
+ci: model-test rules-faults reset-check history-reuse-check history-read-check bench-jitter path-engine-check sincos-check lane-shell-check \
   top-unit-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check history-reuse-check history-read-check path-engine-check sincos-check lane-shell-check top-unit-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
+signoff-scripts: reset-check history-reuse-check history-read-check bench-jitter path-engine-check sincos-check lane-shell-check top-unit-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
