@@ -113,6 +113,47 @@ $(POPPY) sim -f tests/unit/history_reads.f --timescale 1ns/1ps --top dte_tb --to
 grep "^lane [0-3]: " $(1)/reads.log
 endef
 
+# Resets from a random start state in the simulator: every seed must pass, each bad input of
+# tests/reset/faults must fail with the error that its second line names, and each recorded
+# survivor must still pass every seed. $(1) folder, $(2) seeds
+RESET_RANDOM = timeout 120 $(POPPY) sim --timescale 1ns/1ps --top reset_random_tb \
+  --two-state-module dte_top --two-state-untimed
+define reset_random_check
+@mkdir -p $(1)
+@for seed in $(2); do \
+  $(RESET_RANDOM) -f tests/reset/reset_random.f --two-state=random:$$seed +seed=$$seed > $(1)/seed_$$seed.log 2>&1 \
+    || { tail -20 $(1)/seed_$$seed.log; echo "seed $$seed: failed"; exit 1; }; \
+  grep -Eq "^reset random: [1-9][0-9]* passed, 0 failed$$" $(1)/seed_$$seed.log \
+    || { echo "seed $$seed: no closing line"; exit 1; }; \
+  echo "seed $$seed: $$(grep -E '^(reset random|open):' $(1)/seed_$$seed.log | tr '\n' ' ')"; \
+done
+@first=$(firstword $(2)); caught=0; survived=0; \
+for script in tests/reset/faults/*.sed; do \
+  name=$$(basename $$script .sed); \
+  target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
+  error=$$(sed -n '2s/^# error: //p' $$script); \
+  mkdir -p $(1)/$$name; \
+  sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
+  if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
+  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" tests/reset/reset_random.f > $(1)/$$name/fault.f; \
+  if [ -n "$$error" ]; then \
+    if $(RESET_RANDOM) -f $(1)/$$name/fault.f --two-state=random:$$first +seed=$$first > $(1)/$$name/seed_$$first.log 2>&1; \
+      then echo "$$name: the bad input passed"; exit 1; fi; \
+    grep -Eq "^ERROR: [^:]*: $$error" $(1)/$$name/seed_$$first.log \
+      || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
+    echo "$$name: failed as it must"; caught=$$((caught + 1)); \
+  else \
+    for seed in $(2); do \
+      $(RESET_RANDOM) -f $(1)/$$name/fault.f --two-state=random:$$seed +seed=$$seed > $(1)/$$name/seed_$$seed.log 2>&1 \
+        && grep -Eq "^reset random: [1-9][0-9]* passed, 0 failed$$" $(1)/$$name/seed_$$seed.log \
+        || { echo "$$name: the recorded survivor failed seed $$seed"; exit 1; }; \
+    done; \
+    echo "$$name: survived every seed, as recorded"; survived=$$((survived + 1)); \
+  fi; \
+done; \
+echo "reset random: $(words $(2)) seeds passed, $$caught bad inputs failed, $$survived survivors passed"
+endef
+
 reset-check:
 	$(call reset_check,$(BUILD)/reset_check,tests/reset/reset_x.f,rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
 
