@@ -721,6 +721,12 @@ history-reuse-check:
 history-reads:
 	$(call history_reads,$(BUILD)/unit/history_reads)
 
+# Resets from a random start state, over eight seeds, with the bench's planted faults
+RESET_SEEDS = 1 2 3 4 5 6 7 8
+.PHONY: reset-random-check
+reset-random-check:
+	$(call reset_random_check,$(BUILD)/reset_random,$(RESET_SEEDS))
+
 # Reference model: its own tests, and the test inputs it writes into tests/cases
 model-test:
 	cd model && python3 -m unittest -q
@@ -741,10 +747,10 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check history-reuse-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+ci: model-test rules-faults reset-check reset-random-check history-reuse-check lane-place lane-scan-check check-floorplan check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check history-reuse-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
+signoff-scripts: reset-check reset-random-check history-reuse-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
 
