@@ -67,6 +67,10 @@ module reset_random_tb;
   logic        strobes_off = 1'b0;
   logic        apb_quiet = 1'b0;
   logic        write_taken = 1'b0;
+  int          writes_landed = 0;
+  int          writes_lost = 0;
+  int          writes_answered = 0;
+  int          writes_refused = 0;
 
   real lane_phase [4];
 
@@ -754,13 +758,14 @@ module reset_random_tb;
     end_case();
   endtask
 
-  // presetn in cycle k of a ROUTE write: the write lands whole or not at all, the first access
-  // after presetn is answered, and the other registers keep their values
+  // presetn k core_clk cycles into a ROUTE write, so that it meets the request, the access cycle and
+  // the acknowledge at each step of their crossings. The write lands whole or not at all, the first
+  // access after presetn is answered, and the other registers keep their values.
   task automatic apb_in_write(int offset);
     logic [31:0] old_route;
     logic [31:0] new_route;
     logic [31:0] value;
-    begin_case($sformatf("presetn in pclk cycle %0d of a write", offset));
+    begin_case($sformatf("presetn %0d core_clk cycles into a write", offset));
     old_route = known_route;
     new_route = {16'd0, ~old_route[15:0]};
     @(posedge pclk);
@@ -784,8 +789,8 @@ module reset_random_tb;
         apb_penable <= 1'b0;
       end
       begin
-        repeat (offset) @(posedge pclk);
-        #5.0;
+        repeat (offset) @(posedge core_clk);
+        #1.0;
         presetn = 1'b0;
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
@@ -799,7 +804,11 @@ module reset_random_tb;
     presetn = 1'b1;
     first_access("ROUTE", ADDRESS_ROUTE, dut.u_regfile.route, 1'b0);
     value = {16'd0, dut.u_regfile.route};
-    if (value != old_route && value != new_route) begin
+    if (value == new_route) begin
+      writes_landed++;
+    end else if (value == old_route) begin
+      writes_lost++;
+    end else begin
       fail($sformatf("ROUTE is 0x%0h after a write of 0x%0h over 0x%0h", value, new_route, old_route));
     end
     known_route = value;
@@ -807,20 +816,20 @@ module reset_random_tb;
     end_case();
   endtask
 
-  // Core reset in pclk cycle k of a ROUTE write: the access is answered, with PSLVERR if core
+  // Core reset k core_clk cycles into a ROUTE write: the access is answered, with PSLVERR if core
   // reset took it, and the map reads its reset values after the first access
   task automatic core_in_write(int offset);
     logic [31:0] value;
     logic error;
     logic done;
-    begin_case($sformatf("core reset in pclk cycle %0d of a write", offset));
+    begin_case($sformatf("core reset %0d core_clk cycles into a write", offset));
     @(posedge pclk);
     #1.0;
     fork
       apb_access(1'b1, ADDRESS_ROUTE, 32'h5a5a, value, error, done);
       begin
-        repeat (offset) @(posedge pclk);
-        #5.0;
+        repeat (offset) @(posedge core_clk);
+        #1.0;
         strobes_off = 1'b1;
         markers_on = 4'b0;
         fork
@@ -833,6 +842,11 @@ module reset_random_tb;
         join
       end
     join
+    if (done && error === 1'b0) begin
+      writes_answered++;
+    end else if (done) begin
+      writes_refused++;
+    end
     expect_reset_map(32'hffff_f000);
     end_case();
   endtask
@@ -873,13 +887,22 @@ module reset_random_tb;
     for (int offset = 0; offset < 8; offset++) begin
       lane_alone_running(offset % 4, offset);
     end
-    for (int offset = 0; offset < 7; offset++) begin
+    for (int offset = 0; offset < 18; offset++) begin
       apb_in_write(offset);
     end
-    for (int offset = 0; offset < 7; offset++) begin
+    for (int offset = 0; offset < 18; offset++) begin
       core_in_write(offset);
       start_lanes();
     end
+
+    // The offsets must span the crossings, or the cases above prove little
+    begin_case("reset offsets");
+    $display("presetn in a write: %0d landed, %0d lost; core reset in a write: %0d OKAY, %0d PSLVERR",
+             writes_landed, writes_lost, writes_answered, writes_refused);
+    if (writes_landed == 0 || writes_lost == 0 || writes_answered == 0 || writes_refused == 0) begin
+      fail("the reset offsets did not reach both outcomes of a write");
+    end
+    end_case();
 
     if (errors_seen != 0) begin
       $error("%0d errors", errors_seen);
