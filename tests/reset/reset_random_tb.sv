@@ -54,6 +54,7 @@ module reset_random_tb;
 
   int unsigned seed = 1;
   int          rounds = 2;
+  int          offsets = 18;
   int          errors_seen = 0;
   int          cases_passed = 0;
   int          cases_failed = 0;
@@ -864,6 +865,7 @@ module reset_random_tb;
       seed = 1;
     end
     void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("offsets=%d", offsets));
     void'($urandom(seed));
     for (int lane = 0; lane < 4; lane++) begin
       lane_phase[lane] = $urandom_range(0, 16275) / 1000.0;
@@ -887,10 +889,10 @@ module reset_random_tb;
     for (int offset = 0; offset < 8; offset++) begin
       lane_alone_running(offset % 4, offset);
     end
-    for (int offset = 0; offset < 18; offset++) begin
+    for (int offset = 0; offset < offsets; offset++) begin
       apb_in_write(offset);
     end
-    for (int offset = 0; offset < 18; offset++) begin
+    for (int offset = 0; offset < offsets; offset++) begin
       core_in_write(offset);
       start_lanes();
     end
