@@ -805,6 +805,9 @@ module reset_random_tb;
     presetn = 1'b1;
     first_access("ROUTE", ADDRESS_ROUTE, dut.u_regfile.route, 1'b0);
     value = {16'd0, dut.u_regfile.route};
+    if ($test$plusargs("verbose")) begin
+      $display("%s: %s", case_name, value == new_route ? "landed" : "lost");
+    end
     if (value == new_route) begin
       writes_landed++;
     end else if (value == old_route) begin
@@ -843,6 +846,9 @@ module reset_random_tb;
         join
       end
     join
+    if ($test$plusargs("verbose")) begin
+      $display("%s: %s", case_name, (done && error === 1'b0) ? "OKAY" : "PSLVERR");
+    end
     if (done && error === 1'b0) begin
       writes_answered++;
     end else if (done) begin
