@@ -566,8 +566,7 @@ module reset_random_tb;
     end_case();
   endtask
 
-  // Core reset alone, from a random state. The pclk side was never reset, so the bench judges only
-  // what core reset does there: PSLVERR while it lasts.
+  // Core reset alone, from a random state, with a pclk side that presetn never reset.
   // A request that the draw leaves high outside APB_WAIT is a state that no presetn leaves. Core
   // reset does not clear it, so after core reset the core side runs the drawn access, and the
   // first access of the bench takes its answer or waits for ever on its acknowledge. Such draws
@@ -858,7 +857,7 @@ module reset_random_tb;
     end_case();
   endtask
 
-  // A clean run ends near 115 us
+  // A clean run ends near 180 us
   initial begin
     #1ms;
     fail("the run did not end within 1 ms");
