@@ -128,10 +128,14 @@ define reset_random_check
   echo "seed $$seed: $$(grep -E '^(reset random|open):' $(1)/seed_$$seed.log | tr '\n' ' ')"; \
 done
 @first=$(firstword $(2)); caught=0; survived=0; \
+ls tests/reset/faults/*.sed > /dev/null || exit 1; \
 for script in tests/reset/faults/*.sed; do \
   name=$$(basename $$script .sed); \
   target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
   error=$$(sed -n '2s/^# error: //p' $$script); \
+  [ -f "$$target" ] || { echo "$$name: no RTL file on its first line"; exit 1; }; \
+  [ -n "$$error" ] || sed -n '2p' $$script | grep -q '^# survives: ' \
+    || { echo "$$name: neither an error nor a survivor's reason on its second line"; exit 1; }; \
   mkdir -p $(1)/$$name; \
   sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
   if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
