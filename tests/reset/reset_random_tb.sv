@@ -619,6 +619,25 @@ module reset_random_tb;
     end_case();
   endtask
 
+  // All four lane resets at once, without core reset, from a random state
+  task automatic lanes_together_random();
+    begin_case("lanes together, random");
+    redraw();
+    markers_on = 4'b0;
+    strobes_off = 1'b0;
+    fork
+      lane_reset_pulse(0);
+      lane_reset_pulse(1);
+      lane_reset_pulse(2);
+      lane_reset_pulse(3);
+      after_lane_reset(0);
+      after_lane_reset(1);
+      after_lane_reset(2);
+      after_lane_reset(3);
+    join
+    end_case();
+  endtask
+
   // presetn alone, from a random state. ID is constant, so the first access has a known answer
   // whatever the core side holds, and the configuration registers must not move. They are taken
   // three core_clk edges after the draw, because a drawn reset synchronizer may still reset the
@@ -886,6 +905,7 @@ module reset_random_tb;
       for (int lane = 0; lane < 4; lane++) begin
         lane_alone_random(lane);
       end
+      lanes_together_random();
       apb_alone_random();
     end
 
