@@ -1928,6 +1928,106 @@ module dte_tb;
       fail($sformatf("%s: SKEW reads %0d ticks, expected %0d to %0d", what, release_skew[3:0], low, high));
   endtask
 
+  // Elastic buffer writes and the judgements that see them
+
+  // Core edges from the lane edge that writes a pair to the judgement that sees its marker held, to
+  // the judgement that sees the next pair in the fill, and to the tick edge that can pop it
+  localparam int HELD_EDGES = 5;
+  localparam int FILLED_EDGES = 4;
+  localparam int POP_EDGES = 4;
+
+  // Core cycle of the lane edge that writes each delivered pair, the edge after its Q word
+  longint pair_write_cycle [4][DELIVERED_DEPTH];
+  longint pairs_written [4] = '{default: 0};
+  // Lane cycles in which the watched lane's write side sees 16 entries, by the rule of predict_full
+  int     full_watch = -1;
+  int     full_cycles = 0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : pair_write
+    initial begin
+      longint seen;
+      longint index;
+      bit     pending;
+      real    last_edge;
+      seen = 0;
+      index = 0;
+      pending = 0;
+      last_edge = -1.0;
+      forever begin
+        @(posedge lane_clock[lane]);
+        #0.01;
+        if (pending) begin
+          pair_write_cycle[lane][int'(index % DELIVERED_DEPTH)] = core_cycle;
+          pairs_written[lane] = index + 1;
+        end
+        if (full_watch == lane && last_edge >= 0.0
+            && pairs_written[lane] - lane_first[lane] - pops_before(last_edge) >= 16)
+          full_cycles++;
+        last_edge = $realtime - 0.01;
+        pending = delivered_count[lane] > seen;
+        index = delivered_count[lane] - 1;
+        seen = delivered_count[lane];
+      end
+    end
+  end
+
+  // First tick whose judgement sees a value registered at the edge of a core cycle
+  function automatic longint judged_tick(longint cycle);
+    return (cycle - tick_origin + 3) / 4;
+  endfunction
+
+  // Waits until every lane has delivered a marker at or after its start index and two pairs after it
+  task automatic wait_markers(longint start [4], output longint marker_index [4]);
+    bit found;
+    for (int lane = 0; lane < 4; lane++)
+      marker_index[lane] = -1;
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      found = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (longint index = start[lane]; index < delivered_count[lane] && marker_index[lane] < 0; index++)
+          if (delivered_marker[lane][int'(index % DELIVERED_DEPTH)])
+            marker_index[lane] = index;
+        if (marker_index[lane] < 0 || delivered_count[lane] < marker_index[lane] + 3)
+          found = 0;
+      end
+      if (found)
+        return;
+      @(posedge core_clk);
+    end
+    fail("bench: the lanes deliver no marker after the relock");
+  endtask
+
+  // Release that the deskew controller gives the markers found: each lane is seen holding its marker
+  // and then two entries, the skew is counted from the first holder to the last, and the release
+  // follows the first judgement that sees every lane ready.
+  function automatic void predict_release(longint marker_index [4], output longint release_predicted,
+                                          output int skew_predicted);
+    longint first_held;
+    longint last_held;
+    longint ready;
+    longint held;
+    longint filled;
+    first_held = 64'h7FFF_FFFF_FFFF_FFFF;
+    last_held = 0;
+    ready = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      held = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES);
+      filled = judged_tick(pair_write_cycle[lane][int'((marker_index[lane] + 1) % DELIVERED_DEPTH)] + FILLED_EDGES);
+      note($sformatf("lane %0d marker pair written in cycle %0d, held at tick %0d, two entries at tick %0d", lane,
+                     pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)], held, filled));
+      if (held < first_held)
+        first_held = held;
+      if (held > last_held)
+        last_held = held;
+      if (held > ready)
+        ready = held;
+      if (filled > ready)
+        ready = filled;
+    end
+    skew_predicted = int'(last_held - first_held);
+    release_predicted = ready + 1;
+  endfunction
+
   task automatic bring_up(string table_name, string data_name, logic [31:0] ratio, logic [15:0] route,
                           logic [3:0] enable, int skews [4]);
     real phases [4];
@@ -2177,6 +2277,88 @@ module dte_tb;
 
   // Relock
 
+  // The whole skew window after relocks of every lane. Each step moves the markers by up to 20
+  // samples against the ticks and takes new phases, with one lane late by 0 to 10 samples. At 4, 6
+  // and 9 samples the late lane's clock starts only after the first marker has opened the window.
+  // Release tick, SKEW and the running lanes must be those that the marker writes give, and a skew
+  // that reaches 10 ticks must end in the skew error.
+  task automatic relock_skew_range();
+    int     skews [4];
+    real    phases [4];
+    longint start [4];
+    longint marker_index [4];
+    longint release_predicted;
+    int     skew_predicted;
+    longint complete_before;
+    int     failures;
+    failures = 0;
+    for (int step = 0; step < 11; step++) begin
+      int    spread;
+      int    base;
+      int    earliest;
+      int    latest;
+      bit    late_start;
+      string what;
+      spread = step;
+      late_start = spread == 4 || spread == 6 || spread == 9;
+      base = random_below(41) - 20;
+      earliest = step % 4;
+      latest = (earliest + 1 + random_below(3)) % 4;
+      random_phases(phases);
+      phases[latest] = phases[earliest];
+      for (int lane = 0; lane < 4; lane++)
+        skews[lane] = base + random_below(spread + 1);
+      skews[earliest] = base;
+      skews[latest] = base + spread;
+      what = $sformatf("lane %0d %0d samples after lane %0d%s", latest, spread, earliest,
+                       late_start ? ", its clock started in the window" : "");
+      complete_before = complete_count;
+      relock_lanes(4'hF, phases, skews);
+      for (int lane = 0; lane < 4; lane++)
+        start[lane] = delivered_count[lane];
+
+      // late clock
+      if (late_start) begin
+        lane_clock_stop(latest);
+        while (delivered_count[earliest] == start[earliest])
+          @(posedge core_clk);
+        lane_clock_start(latest, phases[latest], skews[latest]);
+      end
+
+      wait_markers(start, marker_index);
+      predict_release(marker_index, release_predicted, skew_predicted);
+      if (skew_predicted < spread || skew_predicted > spread + 1)
+        fail($sformatf("bench: %s gives a skew of %0d ticks", what, skew_predicted));
+
+      // skew error
+      if (skew_predicted >= 10) begin
+        expect_no_complete_release(60, what);
+        check_errors(32'h1000, 0, what);
+        failures++;
+        continue;
+      end
+
+      // release
+      for (int cycle = 0; cycle < 1600 && complete_count == complete_before; cycle++)
+        @(posedge core_clk);
+      checker_drain();
+      if (complete_count == complete_before) begin
+        fail($sformatf("no release of every lane (%s)", what));
+        continue;
+      end
+      if (release_tick != release_predicted)
+        fail($sformatf("%s: RELEASE_TICK %0d, the markers give %0d", what, release_tick, release_predicted));
+      if (int'(release_skew[3:0]) != skew_predicted)
+        fail($sformatf("%s: SKEW reads %0d, the markers give %0d", what, release_skew[3:0], skew_predicted));
+      if (released !== 4'hF || release_status[3:0] !== 4'hF)
+        fail($sformatf("%s: lanes %b released, STATUS running lanes %b", what, released, release_status[3:0]));
+      wait_ticks(8);
+      check_errors(0, 0, what);
+    end
+    if (failures == 0)
+      fail("bench: no step of the skew range reached the skew error");
+  endtask
+
   task automatic run_relock();
     int  skews [4];
     real phases [4];
@@ -2264,9 +2446,159 @@ module dte_tb;
     wait_release(400, "after the second skew error");
     wait_ticks(30);
     check_errors(0, 32'h1000, "after the second skew error");
+
+    relock_skew_range();
   endtask
 
   // Lane clock stops
+
+  // Elastic buffer at its empty limit. The leading lane runs eight samples ahead and its clock stops for
+  // about as many samples as its buffer holds, at three phases. The pair writes give the fewest entries
+  // left before a pop, or the tick at which the buffer is empty, and the next stop is set from them so
+  // that the lane pops down to exactly its last entry and then runs empty. The outputs must show the
+  // lane leave at exactly the empty tick, and never while an entry is left.
+  task automatic elastic_pause(int lane, int samples, output int lowest);
+    longint now;
+    longint stop_tick;
+    longint predicted;
+    longint first;
+    int     available;
+    string  what;
+    now = tick_now();
+    expect_realign(now, now + 100);
+    expect_leave(lane, now, now + 80, 0);
+    stop_tick = tick_now() + 1;
+    lane_clock_pause(lane, samples);
+    #(lane_period * 12.0);
+
+    // entries before each pop
+    predicted = -1;
+    lowest = 16;
+    for (longint tick_number = stop_tick; tick_number <= stop_tick + samples + 2 && predicted < 0; tick_number++) begin
+      first = lane_first[lane] + (tick_number - release_tick);
+      available = 0;
+      for (longint index = first; index < pairs_written[lane]; index++) begin
+        if (pair_write_cycle[lane][int'(index % DELIVERED_DEPTH)] + POP_EDGES > tick_edge_cycle(tick_number))
+          break;
+        available++;
+      end
+      if (available < lowest)
+        lowest = available;
+      if (available == 0)
+        predicted = tick_number;
+    end
+    what = $sformatf("lane %0d stopped for %0d samples, fewest entries %0d", lane, samples, lowest);
+    note($sformatf("%s, empty at tick %0d", what, predicted));
+
+    // outputs
+    for (int cycle = 0; cycle < 800 && burst_active; cycle++)
+      @(posedge core_clk);
+    checker_drain();
+    if (predicted >= 0 && leave_resolved[lane] != predicted)
+      fail($sformatf("%s: the outputs show the lane leave at tick %0d, its buffer is empty at tick %0d", what,
+                     leave_resolved[lane], predicted));
+    if (predicted < 0 && leave_resolved[lane] >= 0)
+      fail($sformatf("%s: the outputs show the lane leave at tick %0d", what, leave_resolved[lane]));
+    wait_release(400, what);
+    wait_ticks(20);
+    if (predicted >= 0)
+      check_errors(32'h1 << lane, 0, what);
+    else
+      check_errors(32'h2000, 0, what);
+  endtask
+
+  task automatic elastic_empty();
+    int  skews [4];
+    real phases [4];
+    int  samples;
+    int  lowest;
+    int  last_entries;
+    int  empties;
+    last_entries = 0;
+    empties = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        skews[other] = 0;
+        phases[other] = lane_phase[other];
+      end
+      skews[lane] = -8;
+      phases[lane] = 0.37 + 5.1 * real'(lane);
+      relock_lanes(4'hF, phases, skews);
+      wait_release(400, $sformatf("lane %0d ahead", lane));
+      wait_ticks(4 * lane);
+
+      // A pause keeps the lane's place in the stream, so it is eight samples ahead again after each
+      // realignment.
+      samples = int'(pairs_written[lane] - lane_first[lane] - (tick_now() - release_tick)) - 2;
+      elastic_pause(lane, samples, lowest);
+      if (lowest == 0) begin
+        empties++;
+        samples--;
+      end else begin
+        if (lowest > 1) begin
+          samples = samples + lowest - 1;
+          elastic_pause(lane, samples, lowest);
+        end
+        if (lowest == 1)
+          last_entries++;
+        samples++;
+      end
+      elastic_pause(lane, samples, lowest);
+      if (lowest == 0)
+        empties++;
+      else if (lowest == 1)
+        last_entries++;
+    end
+    if (last_entries != 3 || empties != 3)
+      fail($sformatf("bench: the stops reach the last entry %0d times and an empty buffer %0d times, not 3 and 3",
+                     last_entries, empties));
+    $display("empty limit: %0d stops down to the last entry, %0d stops that ran the buffer empty", last_entries,
+             empties);
+  endtask
+
+  // Elastic buffer at its full limit on lanes 1 and 2, at other phases than lane 0's case. The write
+  // side sees 16 entries for some lane cycles while the pops keep up, and the first pair that finds
+  // 16 entries must end the lane's pops at exactly the tick that predict_full gives.
+  task automatic elastic_full();
+    int     skews [4];
+    real    phases [4];
+    longint leave_tick;
+    for (int lane = 1; lane < 3; lane++) begin
+      string what;
+      for (int other = 0; other < 4; other++) begin
+        skews[other] = 0;
+        phases[other] = lane_phase[other];
+      end
+      skews[lane] = -8;
+      phases[lane] = 1.1 + 2.7 * real'(lane);
+      relock_lanes(4'hF, phases, skews);
+      wait_release(400, $sformatf("lane %0d ahead", lane));
+      if (!released[lane])
+        fail($sformatf("lane %0d is not in the release that it leads", lane));
+      lane_half[lane] = lane_period * 0.4875;
+
+      // full by the write side's view
+      full_cycles = 0;
+      full_watch = lane;
+      predict_full(lane, leave_tick);
+      full_watch = -1;
+      what = $sformatf("lane %0d full, %0d lane cycles at 16 entries", lane, full_cycles);
+      note(what);
+      expect_leave(lane, leave_tick - 2, leave_tick + 3, 0);
+      expect_realign(leave_tick, leave_tick + 200);
+      wait_until_tick(leave_tick + 4);
+      checker_drain();
+      if (leave_resolved[lane] != leave_tick)
+        fail($sformatf("%s: the outputs show the lane leave at tick %0d, the first full write gives %0d", what,
+                       leave_resolved[lane], leave_tick));
+      if (full_cycles < 4)
+        fail($sformatf("bench: %s", what));
+      restart_lane(lane, phases[lane], 0);
+      wait_release(500, what);
+      wait_ticks(30);
+      check_errors(32'h10 << lane, 32'h3000 | (32'h101 << lane), what);
+    end
+  endtask
 
   task automatic run_clock_stop();
     int          skews [4];
@@ -2415,6 +2747,9 @@ module dte_tb;
     wait_release(500, "after the fast clock");
     wait_ticks(30);
     check_errors(32'h20, 32'h3202, "fast lane clock");
+
+    elastic_empty();
+    elastic_full();
   endtask
 
   // Segments
