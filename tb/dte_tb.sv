@@ -2310,8 +2310,9 @@ module dte_tb;
         skews[lane] = base + random_below(spread + 1);
       skews[earliest] = base;
       skews[latest] = base + spread;
-      what = $sformatf("lane %0d %0d samples after lane %0d%s", latest, spread, earliest,
-                       late_start ? ", its clock started in the window" : "");
+      what = $sformatf("lane %0d %0d samples after lane %0d", latest, spread, earliest);
+      if (late_start)
+        what = {what, ", its clock started in the window"};
       complete_before = complete_count;
       relock_lanes(4'hF, phases, skews);
       for (int lane = 0; lane < 4; lane++)
@@ -2452,11 +2453,11 @@ module dte_tb;
 
   // Lane clock stops
 
-  // Elastic buffer at its empty limit. The leading lane runs eight samples ahead and its clock stops for
-  // about as many samples as its buffer holds, at three phases. The pair writes give the fewest entries
-  // left before a pop, or the tick at which the buffer is empty, and the next stop is set from them so
-  // that the lane pops down to exactly its last entry and then runs empty. The outputs must show the
-  // lane leave at exactly the empty tick, and never while an entry is left.
+  // Elastic buffer at its empty limit. The leading lane runs eight samples ahead and its clock stops
+  // for about as many samples as its buffer holds, on lanes 0, 2 and 3 at three phases. The pair writes
+  // give the fewest entries left before a pop, or the tick at which the buffer is empty, and the next
+  // stop is set from them so that the lane pops down to exactly its last entry and then runs empty. The
+  // outputs must show the lane leave at exactly the empty tick, and never while an entry is left.
   task automatic elastic_pause(int lane, int samples, output int lowest);
     longint now;
     longint stop_tick;
@@ -2516,7 +2517,9 @@ module dte_tb;
     int  empties;
     last_entries = 0;
     empties = 0;
-    for (int lane = 1; lane < 4; lane++) begin
+    for (int step = 0; step < 3; step++) begin
+      int lane;
+      lane = (step == 0) ? 0 : step + 1;
       for (int other = 0; other < 4; other++) begin
         skews[other] = 0;
         phases[other] = lane_phase[other];
@@ -2556,21 +2559,23 @@ module dte_tb;
              empties);
   endtask
 
-  // Elastic buffer at its full limit on lanes 1 and 2, at other phases than lane 0's case. The write
+  // Elastic buffer at its full limit on lanes 0 and 2, at other phases than the cases before. The write
   // side sees 16 entries for some lane cycles while the pops keep up, and the first pair that finds
   // 16 entries must end the lane's pops at exactly the tick that predict_full gives.
   task automatic elastic_full();
     int     skews [4];
     real    phases [4];
     longint leave_tick;
-    for (int lane = 1; lane < 3; lane++) begin
+    for (int step = 0; step < 2; step++) begin
+      int    lane;
       string what;
+      lane = 2 * step;
       for (int other = 0; other < 4; other++) begin
         skews[other] = 0;
         phases[other] = lane_phase[other];
       end
       skews[lane] = -8;
-      phases[lane] = 1.1 + 2.7 * real'(lane);
+      phases[lane] = 1.1 + 2.7 * real'(lane + 1);
       relock_lanes(4'hF, phases, skews);
       wait_release(400, $sformatf("lane %0d ahead", lane));
       if (!released[lane])
