@@ -153,3 +153,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/reuse_commit_not_full.patch"
 fails = "bench"
+
+# Faults of the elastic buffer's read side, caught by the clock_stop run's exact empty and full ticks
+[[fault]]
+patch = "tests/faults/empty_after_two_ticks.patch"
+fails = "bench:run/test=clock_stop"
+
+[[fault]]
+patch = "tests/faults/full_error_late.patch"
+fails = "bench:run/test=clock_stop"

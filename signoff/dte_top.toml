@@ -42,3 +42,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/clip_stuck_low.patch"
 fails = "bench"
+
+# Faults of the deskew controller, caught by the relock run's exact RELEASE_TICK and SKEW checks
+[[fault]]
+patch = "tests/faults/skew_at_release.patch"
+fails = "bench:run/test=relock"
+
+[[fault]]
+patch = "tests/faults/release_at_three_entries.patch"
+fails = "bench:run/test=relock"
