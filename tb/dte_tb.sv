@@ -2467,7 +2467,7 @@ module dte_tb;
   // and then two entries, the skew is counted from the first holder to the last, and the release
   // follows the first judgement that sees every lane ready.
   function automatic void predict_release(longint marker_index [4], output longint release_predicted,
-                                          output int skew_predicted);
+                                          output int skew_predicted, input int late_edges = 0);
     longint first_held;
     longint last_held;
     longint ready;
@@ -2477,8 +2477,10 @@ module dte_tb;
     last_held = 0;
     ready = 0;
     for (int lane = 0; lane < 4; lane++) begin
-      held = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES);
-      filled = judged_tick(pair_write_cycle[lane][int'((marker_index[lane] + 1) % DELIVERED_DEPTH)] + FILLED_EDGES);
+      held = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES
+                         + late_edges);
+      filled = judged_tick(pair_write_cycle[lane][int'((marker_index[lane] + 1) % DELIVERED_DEPTH)] + FILLED_EDGES
+                           + late_edges);
       note($sformatf("lane %0d marker pair written in cycle %0d, held at tick %0d, two entries at tick %0d", lane,
                      pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)], held, filled));
       if (held < first_held)
@@ -2492,6 +2494,39 @@ module dte_tb;
     end
     skew_predicted = int'(last_held - first_held);
     release_predicted = ready + 1;
+  endfunction
+
+  // With +sync_jitter each lane's write pointer may pass one edge late, so each lane is seen holding
+  // and filled at the tick of the first-edge count or of one edge more. The release comes between the
+  // two readings, and the skew between the largest and smallest that the lanes' choices give.
+  function automatic void predict_release_window(longint marker_index [4], output longint release_low,
+                                                 output longint release_high, output int skew_low,
+                                                 output int skew_high);
+    longint early [4];
+    longint late [4];
+    longint early_first;
+    longint early_last;
+    longint late_first;
+    longint late_last;
+    int     unused;
+    predict_release(marker_index, release_low, unused, 0);
+    predict_release(marker_index, release_high, unused, 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      early[lane] = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES);
+      late[lane] = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES + 1);
+    end
+    early_first = early[0];
+    early_last = early[0];
+    late_first = late[0];
+    late_last = late[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (early[lane] < early_first) early_first = early[lane];
+      if (early[lane] > early_last) early_last = early[lane];
+      if (late[lane] < late_first) late_first = late[lane];
+      if (late[lane] > late_last) late_last = late[lane];
+    end
+    skew_low = (early_last > late_first) ? int'(early_last - late_first) : 0;
+    skew_high = int'(late_last - early_first);
   endfunction
 
   task automatic bring_up(string table_name, string data_name, logic [31:0] ratio, logic [15:0] route,
@@ -2755,9 +2790,15 @@ module dte_tb;
     longint marker_index [4];
     longint release_predicted;
     int     skew_predicted;
+    longint release_low;
+    longint release_high;
+    int     skew_low;
+    int     skew_high;
     longint complete_before;
     int     failures;
+    int     straddled;
     failures = 0;
+    straddled = 0;
     for (int step = 0; step < 11; step++) begin
       int    spread;
       int    base;
@@ -2797,15 +2838,37 @@ module dte_tb;
       if (skew_predicted < spread || skew_predicted > spread + 1)
         fail($sformatf("bench: %s gives a skew of %0d ticks", what, skew_predicted));
 
+      skew_low = skew_predicted;
+      skew_high = skew_predicted;
+      release_low = release_predicted;
+      release_high = release_predicted;
+      if (sync_jitter)
+        predict_release_window(marker_index, release_low, release_high, skew_low, skew_high);
+
       // skew error
-      if (skew_predicted >= 10) begin
+      if (skew_low >= 10) begin
         expect_no_complete_release(60, what);
         check_errors(32'h1000, 0, what);
         failures++;
         continue;
       end
 
-      // release
+      // release, or with +sync_jitter either outcome where the late edges may carry the skew to 10
+      if (skew_high >= 10) begin
+        straddled++;
+        wait_ticks(60);
+        checker_drain();
+        if (complete_count == complete_before) begin
+          check_errors(32'h1000, 0, what);
+          failures++;
+          // A later attempt may meet the late edges the other way and release, which must end before
+          // the next step relocks the lanes.
+          for (int cycle = 0; cycle < 1600 && complete_count == complete_before; cycle++)
+            @(posedge core_clk);
+          checker_drain();
+          continue;
+        end
+      end
       for (int cycle = 0; cycle < 1600 && complete_count == complete_before; cycle++)
         @(posedge core_clk);
       checker_drain();
@@ -2813,16 +2876,18 @@ module dte_tb;
         fail($sformatf("no release of every lane (%s)", what));
         continue;
       end
-      if (release_tick != release_predicted)
-        fail($sformatf("%s: RELEASE_TICK %0d, the markers give %0d", what, release_tick, release_predicted));
-      if (int'(release_skew[3:0]) != skew_predicted)
-        fail($sformatf("%s: SKEW reads %0d, the markers give %0d", what, release_skew[3:0], skew_predicted));
+      if (release_tick < release_low || release_tick > release_high)
+        fail($sformatf("%s: RELEASE_TICK %0d, the markers give %0d to %0d", what, release_tick, release_low,
+                       release_high));
+      if (int'(release_skew[3:0]) < skew_low || int'(release_skew[3:0]) > skew_high)
+        fail($sformatf("%s: SKEW reads %0d, the markers give %0d to %0d", what, release_skew[3:0], skew_low,
+                       skew_high));
       if (released !== 4'hF || release_status[3:0] !== 4'hF)
         fail($sformatf("%s: lanes %b released, STATUS running lanes %b", what, released, release_status[3:0]));
       wait_ticks(8);
       check_errors(0, 0, what);
     end
-    if (failures == 0)
+    if (failures == 0 && straddled == 0)
       fail("bench: no step of the skew range reached the skew error");
   endtask
 
