@@ -530,3 +530,27 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 215,190
+   * - :doc:`r26_release_1_3_1`
+     - ea11058
+     - dte_lane
+     - release 1.3.1, clean checkout, release bars: every check but mutants passes (SIGNOFF FAIL); netlist
+       and DEF equal to r25's
+     - 21,981
+     - +0.156
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 446,527
+   * - :doc:`r26_release_1_3_1`
+     - ea11058
+     - dte_top
+     - release 1.3.1, clean checkout, release bars: every check but mutants and levels passes (SIGNOFF
+       FAIL); netlist and DEF equal to r25's
+     - 9,529
+     - +0.249
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 215,190
