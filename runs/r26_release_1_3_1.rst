@@ -127,7 +127,10 @@ Bench
 -----
 
 Sign-off's RTL runs took 54.7 s at the partition and 46.9 s at the top (runs/r25: 38.9 and 40.9 s).
-The partition's figure was taken while CI shared the machine. The new steps add about 125 us of
+The partition's figure was taken while CI shared the machine. In the main tree's ``make signoff
+RECORD=1`` after it (56 min 11 s, alone on the machine but beside sign-off's own parallel checks) they
+took 49.2 and 56.7 s. Both levels ended there in ``SIGNOFF OPEN`` on ``mutants`` (and the top's
+``levels``), and ``runs/signoff.csv`` was written again with the same figures, so it is unchanged. The new steps add about 125 us of
 simulated time to ``relock`` and ``clock_stop`` (tb/README.rst).
 
 Coverage is unchanged at 99.5% of lines and 99.3% of branches in the partition, 98.6% and 98.9% at the
