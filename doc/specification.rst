@@ -686,8 +686,9 @@ domain's clock, so no flip-flop of that domain changes between its edges.
      - 200 ns
      - Resets every ``core_clk`` flip-flop, the register file included. Through synchronized copies it also
        resets each lane's receiver and write side, which become unframed, and the APB bridge's ``pclk``
-       side, which answers every access with PSLVERR until core reset has ended. Paths turn off and the
-       loader stops.
+       side, which answers every access with PSLVERR until core reset has ended. That copy also drops a
+       pending request, so an access still waiting for ``pready`` when the copy falls ends with PSLVERR,
+       and the core side does not run it after the reset. Paths turn off and the loader stops.
    * - ``lane_rst_nN``
      - 100 ns
      - Resets lane N's receiver and write side, which become unframed. A synchronized copy resets the

@@ -85,6 +85,12 @@ module dte_apb_bridge (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
+      // Core reset drops a pending request in every state, so that the core side never runs a
+      // request left over from before it. An access phase that is under way ends with PSLVERR below.
+      if (!core_ready) begin
+        request <= 1'b0;
+      end
+
       case (apb_state)
         APB_IDLE: begin
           if (access_start && !core_ready) begin
@@ -114,7 +120,6 @@ module dte_apb_bridge (
 
         APB_WAIT: begin
           if (!core_ready) begin
-            request <= 1'b0;
             apb_prdata <= '0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
