@@ -59,9 +59,6 @@ module reset_random_tb;
   int          cases_passed = 0;
   int          cases_failed = 0;
   string       case_name = "start";
-  string       open_reason = "";
-  logic        case_open = 1'b0;
-  int          cases_open = 0;
   int          case_errors = 0;
 
   // Bench states that the monitors follow
@@ -72,6 +69,9 @@ module reset_random_tb;
   int          writes_lost = 0;
   int          writes_answered = 0;
   int          writes_refused = 0;
+  logic        stale_request = 1'b0;
+  int          stale_draws = 0;
+  int          core_alone_draws = 0;
 
   real lane_phase [4];
 
@@ -131,11 +131,6 @@ module reset_random_tb;
 
   // Errors
   task automatic fail(string message);
-    if (open_reason != "") begin
-      $display("OPEN: %s: %s (%s)", case_name, message, open_reason);
-      case_open = 1'b1;
-      return;
-    end
     $display("ERROR: %s: %s", case_name, message);
     errors_seen++;
     case_errors++;
@@ -150,14 +145,12 @@ module reset_random_tb;
   task automatic begin_case(string name);
     case_name = name;
     case_errors = 0;
-    case_open = 1'b0;
+    stale_request = 1'b0;
   endtask
 
   task automatic end_case();
     if (case_errors != 0) begin
       cases_failed++;
-    end else if (case_open) begin
-      cases_open++;
     end else begin
       cases_passed++;
     end
@@ -413,10 +406,16 @@ module reset_random_tb;
   endtask
 
   // Reset pulses. Each ends after its minimum, and the checks of the first cycle after it run
-  // beside it.
+  // beside it. By the end of core reset the pclk side's copy of it has been low for several pclk
+  // cycles and must have dropped the bridge's request, whatever state the request was in, so that
+  // the core side runs no access left over from before the reset.
   task automatic core_reset_pulse();
     core_rst_n = 1'b0;
     #(CORE_MINIMUM);
+    if (dut.u_apb_bridge.request !== 1'b0) begin
+      fail($sformatf("u_apb_bridge.request is %b at the end of core reset%s", dut.u_apb_bridge.request,
+                     stale_request ? ", drawn high outside APB_WAIT" : ""));
+    end
     core_rst_n = 1'b1;
   endtask
 
@@ -567,11 +566,10 @@ module reset_random_tb;
   endtask
 
   // Core reset alone, from a random state, with a pclk side that presetn never reset.
-  // A request that the draw leaves high outside APB_WAIT is a state that no presetn leaves. Core
-  // reset does not clear it, so after core reset the core side runs the drawn access, and the
-  // first access of the bench takes its answer or waits for ever on its acknowledge. Such draws
-  // are reported as open rather than failed.
-  logic stale_request;
+  // A draw can leave the bridge's request high outside APB_WAIT, a state that no presetn leaves.
+  // Core reset must drop it (checked at the end of the pulse), and the core side must run no
+  // access after core reset but the bench's: one for each access answered with OKAY. The bench
+  // counts such draws for information only.
 
   task automatic core_alone_random();
     int core_before;
@@ -581,7 +579,9 @@ module reset_random_tb;
     markers_on = 4'b0;
     strobes_off = 1'b1;
     stale_request = dut.u_apb_bridge.request && dut.u_apb_bridge.apb_state != 2'd2;
+    core_alone_draws++;
     if (stale_request) begin
+      stale_draws++;
       $display("%s: drawn request outside APB_WAIT", case_name);
     end
     fork
@@ -592,15 +592,11 @@ module reset_random_tb;
         if (!core_rst_n) begin
           @(posedge core_rst_n);
         end
-        if (stale_request) begin
-          open_reason = "drawn request outside APB_WAIT";
-        end
         core_before = core_accesses;
         okay_before = okay_answers;
         first_access("ROUTE", ADDRESS_ROUTE, 32'h8421, 1'b1);
         expect_reset_map(32'hffff_f000);
         expect_accesses_answered(core_before, okay_before);
-        open_reason = "";
       end
     join
     end_case();
@@ -935,9 +931,8 @@ module reset_random_tb;
       $error("%0d errors", errors_seen);
     end
     $display("%0d draws, %0d reset nets settled low", redraws, settled);
-    if (cases_open != 0) begin
-      $display("open: %0d cases of core reset alone with a drawn request outside APB_WAIT", cases_open);
-    end
+    $display("stale requests: %0d of %0d draws of core reset alone left a request outside APB_WAIT",
+             stale_draws, core_alone_draws);
     $display("reset random: %0d passed, %0d failed", cases_passed, cases_failed);
     $finish;
   end
