@@ -146,24 +146,21 @@ endef
 
 # Resets from a random start state in the simulator: every seed must pass, each bad input of
 # tests/reset/faults must fail with the error that its second line names, and each recorded
-# survivor must still pass every seed. $(1) folder, $(2) seeds
+# survivor must still pass every seed. A bad input is run on the first seed, or on the seed that a
+# "# seed: N" third line names when the first seed draws no state that shows it. The runs go
+# RESET_JOBS at a time, and the verdicts read their logs afterwards. $(1) folder, $(2) seeds
+RESET_JOBS ?= 4
 RESET_RANDOM = timeout 120 $(POPPY) sim --timescale 1ns/1ps --top reset_random_tb \
   --two-state-module dte_top --two-state-untimed
 define reset_random_check
-@mkdir -p $(1)
-@for seed in $(2); do \
-  $(RESET_RANDOM) -f tests/reset/reset_random.f --two-state=random:$$seed +seed=$$seed > $(1)/seed_$$seed.log 2>&1 \
-    || { tail -20 $(1)/seed_$$seed.log; echo "seed $$seed: failed"; exit 1; }; \
-  grep -Eq "^reset random: [1-9][0-9]* passed, 0 failed$$" $(1)/seed_$$seed.log \
-    || { echo "seed $$seed: no closing line"; exit 1; }; \
-  echo "seed $$seed: $$(grep -E '^(reset random|open):' $(1)/seed_$$seed.log | tr '\n' ' ')"; \
-done
-@first=$(firstword $(2)); caught=0; survived=0; \
+@mkdir -p $(1); rm -f $(1)/runs.txt; \
+for seed in $(2); do echo "tests/reset/reset_random.f $$seed $(1)/seed_$$seed.log" >> $(1)/runs.txt; done; \
 ls tests/reset/faults/*.sed > /dev/null || exit 1; \
 for script in tests/reset/faults/*.sed; do \
   name=$$(basename $$script .sed); \
   target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
   error=$$(sed -n '2s/^# error: //p' $$script); \
+  seed=$$(sed -n '3s/^# seed: \([0-9][0-9]*\)$$/\1/p' $$script); \
   [ -f "$$target" ] || { echo "$$name: no RTL file on its first line"; exit 1; }; \
   [ -n "$$error" ] || sed -n '2p' $$script | grep -q '^# survives: ' \
     || { echo "$$name: neither an error nor a survivor's reason on its second line"; exit 1; }; \
@@ -172,21 +169,44 @@ for script in tests/reset/faults/*.sed; do \
   if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
   sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" tests/reset/reset_random.f > $(1)/$$name/fault.f; \
   if [ -n "$$error" ]; then \
-    if $(RESET_RANDOM) -f $(1)/$$name/fault.f --two-state=random:$$first +seed=$$first > $(1)/$$name/seed_$$first.log 2>&1; \
-      then echo "$$name: the bad input passed"; exit 1; fi; \
-    grep -Eq "^ERROR: [^:]*: $$error" $(1)/$$name/seed_$$first.log \
-      || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
-    echo "$$name: failed as it must"; caught=$$((caught + 1)); \
+    echo "$(1)/$$name/fault.f $${seed:-$(firstword $(2))} $(1)/$$name/seed_$${seed:-$(firstword $(2))}.log" >> $(1)/runs.txt; \
   else \
+    [ -z "$$seed" ] || { echo "$$name: a recorded survivor runs every seed and names none"; exit 1; }; \
+    for seed in $(2); do echo "$(1)/$$name/fault.f $$seed $(1)/$$name/seed_$$seed.log" >> $(1)/runs.txt; done; \
+  fi; \
+done
+@xargs -L 1 -P $(RESET_JOBS) sh -c 'rm -f "$$3.rc"; $(RESET_RANDOM) -f "$$1" --two-state=random:$$2 +seed=$$2 \
+  > "$$3" 2>&1; echo $$? > "$$3.rc"' run < $(1)/runs.txt
+@failed=0; passed=0; \
+for seed in $(2); do \
+  log=$(1)/seed_$$seed.log; \
+  if [ "$$(cat $$log.rc 2>/dev/null)" != 0 ]; then tail -20 $$log; echo "seed $$seed: failed"; failed=$$((failed + 1)); \
+  elif ! grep -Eq "^reset random: [1-9][0-9]* passed, 0 failed$$" $$log; then echo "seed $$seed: no closing line"; failed=$$((failed + 1)); \
+  else echo "seed $$seed: $$(grep -E '^(reset random|stale requests):' $$log | tr '\n' ' ')"; passed=$$((passed + 1)); fi; \
+done; \
+caught=0; survived=0; \
+for script in tests/reset/faults/*.sed; do \
+  name=$$(basename $$script .sed); \
+  error=$$(sed -n '2s/^# error: //p' $$script); \
+  seed=$$(sed -n '3s/^# seed: \([0-9][0-9]*\)$$/\1/p' $$script); \
+  if [ -n "$$error" ]; then \
+    seed=$${seed:-$(firstword $(2))}; log=$(1)/$$name/seed_$$seed.log; \
+    if [ "$$(cat $$log.rc 2>/dev/null)" = 0 ]; then echo "$$name: the bad input passed seed $$seed"; failed=$$((failed + 1)); \
+    elif ! grep -Eq "^ERROR: [^:]*: $$error" $$log; then echo "$$name: the bad input failed seed $$seed for another reason"; failed=$$((failed + 1)); \
+    else echo "$$name: failed seed $$seed as it must"; caught=$$((caught + 1)); fi; \
+  else \
+    ok=1; \
     for seed in $(2); do \
-      $(RESET_RANDOM) -f $(1)/$$name/fault.f --two-state=random:$$seed +seed=$$seed > $(1)/$$name/seed_$$seed.log 2>&1 \
-        && grep -Eq "^reset random: [1-9][0-9]* passed, 0 failed$$" $(1)/$$name/seed_$$seed.log \
-        || { echo "$$name: the recorded survivor failed seed $$seed"; exit 1; }; \
+      log=$(1)/$$name/seed_$$seed.log; \
+      [ "$$(cat $$log.rc 2>/dev/null)" = 0 ] && grep -Eq "^reset random: [1-9][0-9]* passed, 0 failed$$" $$log \
+        || { echo "$$name: the recorded survivor failed seed $$seed"; ok=0; }; \
     done; \
-    echo "$$name: survived every seed, as recorded"; survived=$$((survived + 1)); \
+    if [ $$ok = 1 ]; then echo "$$name: survived every seed, as recorded"; survived=$$((survived + 1)); \
+    else failed=$$((failed + 1)); fi; \
   fi; \
 done; \
-echo "reset random: $(words $(2)) seeds passed, $$caught bad inputs failed, $$survived survivors passed"
+echo "reset random: $$passed of $(words $(2)) seeds passed, $$caught bad inputs failed, $$survived survivors passed, $$failed wrong"; \
+[ $$failed -eq 0 ]
 endef
 
 reset-check:
