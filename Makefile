@@ -832,8 +832,9 @@ bench-jitter:
 	done; \
 	echo "bench jitter: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Resets from a random start state, over eight seeds, with the bench's planted faults
-RESET_SEEDS = 1 2 3 4 5 6 7 8
+# Resets from a random start state, over sixteen seeds, with the bench's planted faults. The runs go
+# four at a time (RESET_JOBS in tools/flow.mk).
+RESET_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 .PHONY: reset-random-check
 reset-random-check:
 	$(call reset_random_check,$(BUILD)/reset_random,$(RESET_SEEDS))
