@@ -266,7 +266,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/cts.tcl,$(TOP)/logs/4_cts.log)
 
 $(eval $(call hash_rule,$(TOP)/5_1_grt.hash,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/global_route.tcl \
-  flow/dte_top/antennas.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/dte_top/antennas.tcl flow/dte_top/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/global_route.tcl,$(TOP)/logs/5_1_grt.log)
 

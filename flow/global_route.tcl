@@ -28,6 +28,16 @@ foreach corner $::env(TIMING_CORNERS) {
   report_clock_slack $reports/grt_hold_before_$corner.rpt min $corner
 }
 
+# Level's own changes on the global routes, legalized and routed again
+if {[info exists grt_after_route]} {
+  set ::flow_stage global_route
+  global_route -start_incremental
+  source $level_dir/$grt_after_route
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Repair on the global routes
 if {[info exists slew_margin]} {
   repair_design -slew_margin $slew_margin

@@ -50,6 +50,7 @@ set cts_buffer_distance 800
 set cts_max_skew 0.2
 set cts_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_inv_16 sg13g2_inv_8}}
 set cts_after_tree lane_clock_delay.tcl
+set grt_after_route lane_clock_delay.tcl
 set hold_margin 0.05
 set free_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3 presetn scan_en test_mode}
 set sram_pattern RM_IHPSG13_*
