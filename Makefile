@@ -839,6 +839,24 @@ RESET_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 reset-random-check:
 	$(call reset_random_check,$(BUILD)/reset_random,$(RESET_SEEDS))
 
+# Proofs that survivors of the sign-off mutant check change no output of their module under any input.
+# Each sed script gives the expected result on its second line, and the bad models must differ.
+MUTANT_MODELS = $(sort $(wildcard tests/mutants/*.sed))
+.PHONY: mutant-proofs
+mutant-proofs:
+	@[ -n "$(MUTANT_MODELS)" ] || { echo "no models in tests/mutants"; exit 1; }
+	@failed=0; \
+	for script in $(MUTANT_MODELS); do \
+	  name=$$(basename $$script .sed); \
+	  expect=$$(sed -n '2s/^# expect: //p' $$script); \
+	  result=$$(tests/mutants/prove.sh $$script $(BUILD)/mutant_proofs | tail -1); \
+	  case "$$expect:$$result" in \
+	    "proved:$$name: proved"|"differs:$$name: differs in frame "*) echo "$$result, as it must";; \
+	    *) echo "$$result, expected $$expect"; failed=$$((failed + 1));; \
+	  esac; \
+	done; \
+	echo "mutant proofs: $(words $(MUTANT_MODELS)) models, $$failed wrong"; [ $$failed -eq 0 ]
+
 # Reference model: its own tests, and the test inputs it writes into tests/cases
 model-test:
 	cd model && python3 -m unittest -q
@@ -859,12 +877,12 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
-ci: model-test rules-faults reset-check reset-random-check history-reuse-check history-read-check bench-jitter \
+ci: model-test rules-faults reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs \
   path-engine-check sincos-check lane-shell-check top-unit-check lane-place lane-scan-check check-floorplan \
   check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
 
 # The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check reset-random-check history-reuse-check history-read-check bench-jitter path-engine-check \
+signoff-scripts: reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs path-engine-check \
   sincos-check lane-shell-check top-unit-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
