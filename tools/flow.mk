@@ -58,7 +58,7 @@ space := $(empty) $(empty)
 comma := ,
 
 # Every tool that the flow and the checks call must be installed
-TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad signoff verilator python3
+TOOLS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad signoff verilator python3 yosys yosys-abc
 tools-check:
 	@missing=; for tool in $(TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
