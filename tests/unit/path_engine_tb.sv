@@ -404,6 +404,29 @@ module path_engine_tb;
       errors++;
     end
 
+    // A clear one and three cycles ahead of its tick, each on one active path
+    for (int lead = 1; lead <= 3; lead += 2) begin
+      int first = 718 + 3 * (lead - 1);
+      send(2'd1, 2'd0, 11'd0, '0, '0, 12'h800);
+      commit_next = 1'b1;
+      expect_sum(first, 0, 0);
+      period(input_i(first), input_q(first));
+      for (int t = first + 1; t < first + 3; t++) begin
+        expect_sum(t, sample_i[t-1], sample_q[t-1]);
+        period(input_i(t), input_q(t));
+      end
+      clear_next = 1'b1;
+      control_cycle = 3 - lead;
+      for (int t = first + 3; t < first + 6; t++) begin
+        expect_sum(t, 0, 0);
+        period(input_i(t), input_q(t));
+      end
+      if (active != 4'b0000) begin
+        $error("active %b after a clear %0d cycles ahead of its tick", active, lead);
+        errors++;
+      end
+    end
+
     @(negedge clk);
     tick = 1'b0;
     seg_valid = 1'b0;
