@@ -779,13 +779,14 @@ history-read-check:
 	echo "history reads: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Testbench with the synchronizers' late passes
-# The runs that check the crossings and the latency go with +sync_jitter at three seeds, four at a time,
-# and each must end in BENCH PASS. Each bad input of tests/jitter/faults must fail the apb run with the
-# error that the second line of its sed script names.
+# Every run of the bench, as design.json lists them, goes with +sync_jitter at eight seeds, four at a
+# time, and each must end in BENCH PASS. Each bad input of tests/jitter/faults must fail the run that the
+# third line of its sed script names, with the error that the second line names.
 .PHONY: bench-jitter
 JITTER = $(BUILD)/jitter
-JITTER_RUNS = relock resets reset_each apb lanes clip
-JITTER_SEEDS = 1 2 3
+JITTER_RUNS := $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print(" ".join(run[6:] for run in runs) if all(run.startswith("+test=") for run in runs) else "")')
+JITTER_SEEDS = 1 2 3 4 5 6 7 8
 JITTER_FAULTS = $(basename $(notdir $(wildcard tests/jitter/faults/*.sed)))
 JITTER_MODELS = $(BENCH_MODELS) tb/dte_sync_jitter.sv
 JITTER_LOGS = $(foreach run,$(JITTER_RUNS),$(foreach seed,$(JITTER_SEEDS),$(JITTER)/runs/$(run).$(seed).log))
@@ -808,9 +809,10 @@ $(JITTER)/runs/%.log: $(JITTER)/clean/obj/bench FORCE
 	-@$(call bench_run,$(JITTER)/clean,+test=$(basename $*) +seed=$(subst .,,$(suffix $*)) +sync_jitter,$@)
 $(JITTER)/faults/%.log: $(JITTER)/%/obj/bench FORCE
 	@mkdir -p $(@D)
-	-@$(call bench_run,$(JITTER)/$*,+test=apb +seed=1 +sync_jitter,$@)
+	-@$(call bench_run,$(JITTER)/$*,+test=$$(sed -n '3s/^# run: //p' tests/jitter/faults/$*.sed) +seed=1 +sync_jitter,$@)
 
 bench-jitter:
+	@if [ -z "$(JITTER_RUNS)" ]; then echo "design.json lists no runs as +test=NAME"; exit 1; fi
 	$(MAKE) -j 3 $(JITTER)/clean/obj/bench $(foreach fault,$(JITTER_FAULTS),$(JITTER)/$(fault)/obj/bench)
 	$(MAKE) -j 4 $(JITTER_LOGS) $(JITTER_FAULT_LOGS)
 	@passed=0; failed=0; \
@@ -826,8 +828,10 @@ bench-jitter:
 	for fault in $(JITTER_FAULTS); do \
 	  log=$(JITTER)/faults/$$fault.log; \
 	  error=$$(sed -n '2s/^# error: //p' tests/jitter/faults/$$fault.sed); \
-	  if ! grep -q 'BENCH FAIL' $$log; then echo "fault $$fault: the bad input passed"; failed=$$((failed + 1)); \
-	  elif grep -Eq "^ERROR at .*: $$error" $$log; then echo "fault $$fault: failed as it must"; passed=$$((passed + 1)); \
+	  run=$$(sed -n '3s/^# run: //p' tests/jitter/faults/$$fault.sed); \
+	  if [ -z "$$error" ] || [ -z "$$run" ]; then echo "fault $$fault: its script names no error or no run"; failed=$$((failed + 1)); \
+	  elif ! grep -q 'BENCH FAIL' $$log; then echo "fault $$fault: the bad input passed"; failed=$$((failed + 1)); \
+	  elif grep -Eq "^ERROR at [0-9.]* ns \($$run\): $$error" $$log; then echo "fault $$fault: failed as it must"; passed=$$((passed + 1)); \
 	  else echo "fault $$fault: failed for another reason, see $$log"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "bench jitter: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

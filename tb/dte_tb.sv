@@ -2358,35 +2358,70 @@ module dte_tb;
     return (edges - release_edge_cycle) / 4 + 1;
   endfunction
 
-  // Follows the write side of a running lane until a pair finds 16 entries, and returns the first tick
-  // without a pop. The write side takes a pair one lane edge after its Q word is registered and sees the
-  // pops made before the lane edge two edges earlier, and the full error takes three core cycles back.
-  task automatic predict_full(int lane, output longint leave_tick);
-    real    edge_time [3];
+  // Tick at which a lane stops popping after a pair is dropped at a lane edge, with the full error
+  // crossing back in three core cycles, or in four where it passes a synchronizer one edge late
+  function automatic longint full_leave_tick(real edge_time, int late_edges);
+    longint stop_edge;
+    stop_edge = core_edges_before(edge_time + 0.001) + 4 + late_edges;
+    return release_tick + (stop_edge - release_edge_cycle + 3) / 4;
+  endfunction
+
+  // Follows the write side of a running lane until a pair finds 16 entries, returns the first tick
+  // without a pop and opens the checker's windows for the lane's leave and the realignment. The write
+  // side takes a pair one lane edge after its Q word is registered and sees the pops made before the
+  // lane edge two edges earlier, and the full error takes three core cycles back.
+  // With +sync_jitter a pop may reach the write side one lane edge later, so the first pair dropped lies
+  // between the first that finds 16 entries by that later view and the first by the first-edge view, and
+  // the lane leaves from leave_low to leave_high. The windows are opened at the earlier drop, whose
+  // outputs come before the first-edge count is known, and closed at leave_high once it is.
+  task automatic predict_full(int lane, output longint leave_tick, output longint leave_low,
+                              output longint leave_high);
+    real    edge_time [4];
     longint seen;
     longint pair;
     bit     pending;
-    longint stop_edge;
-    edge_time = '{-1.0, -1.0, -1.0};
+    edge_time = '{-1.0, -1.0, -1.0, -1.0};
     seen = delivered_count[lane];
     pending = 0;
     pair = 0;
+    leave_low = -1;
     forever begin
       @(posedge lane_clock[lane]);
+      edge_time[3] = edge_time[2];
       edge_time[2] = edge_time[1];
       edge_time[1] = edge_time[0];
       edge_time[0] = $realtime;
       #0.01;
+      if (sync_jitter && leave_low < 0 && pending && edge_time[3] >= 0.0
+          && pair - lane_first[lane] - pops_before(edge_time[3]) >= 16) begin
+        leave_low = full_leave_tick(edge_time[0], 0);
+        note($sformatf("lane %0d may drop pair %0d at %0.3f ns, no pop from tick %0d", lane, pair, edge_time[0],
+                       leave_low));
+        expect_leave(lane, leave_low - 2, leave_low + 200, 0);
+        expect_realign(leave_low, leave_low + 200);
+      end
       if (pending && edge_time[2] >= 0.0 && pair - lane_first[lane] - pops_before(edge_time[2]) >= 16)
         break;
       pending = delivered_count[lane] > seen;
       pair = delivered_count[lane] - 1;
       seen = delivered_count[lane];
     end
-    stop_edge = core_edges_before(edge_time[0] + 0.001) + 4;
-    leave_tick = release_tick + (stop_edge - release_edge_cycle + 3) / 4;
+    leave_tick = full_leave_tick(edge_time[0], 0);
     note($sformatf("lane %0d drops pair %0d at %0.3f ns, no pop from tick %0d", lane, pair, edge_time[0],
                    leave_tick));
+    if (!sync_jitter) begin
+      leave_low = leave_tick;
+      leave_high = leave_tick;
+      expect_leave(lane, leave_tick - 2, leave_tick + 3, 0);
+      expect_realign(leave_tick, leave_tick + 200);
+    end else begin
+      leave_high = full_leave_tick(edge_time[0], 1);
+      if (leave_from[lane] >= 0)
+        leave_until[lane] = leave_high + 3;
+      if (realign_from == leave_low)
+        realign_until = leave_high + 200;
+      note($sformatf("lane %0d leaves in ticks %0d to %0d", lane, leave_low, leave_high));
+    end
   endtask
 
   task automatic check_skew(int low, int high, string what);
@@ -2530,12 +2565,16 @@ module dte_tb;
   endfunction
 
   task automatic bring_up(string table_name, string data_name, logic [31:0] ratio, logic [15:0] route,
-                          logic [3:0] enable, int skews [4]);
+                          logic [3:0] enable, int skews [4], bit enable_after_start = 0);
     real phases [4];
     random_phases(phases);
     power_on(phases, skews);
     checker_drain();
-    configure(table_name, ratio, route, enable, 40);
+    configure(table_name, ratio, route, enable_after_start ? 4'h0 : enable, 40);
+    if (enable_after_start) begin
+      wait_until_tick(start_tick_value);
+      set_enable(enable);
+    end
     wait_release(500, "start-up");
   endtask
 
@@ -2571,7 +2610,10 @@ module dte_tb;
   task automatic run_workload();
     int     skews [4];
     skews = '{1, 0, 2, 1};
-    bring_up("workload", "random", 29184, 16'h9C63, 4'hF, skews);
+    // With +sync_jitter the accesses of the set-up take up to two pclk cycles more each, which moves the
+    // start by some ten ticks against the markers and can put the release ahead of the births. The lanes
+    // are then enabled only after the start, so that the first strobes still carry the marker sample.
+    bring_up("workload", "random", 29184, 16'h9C63, 4'hF, skews, sync_jitter);
     wait_ticks(8);
     checker_drain();
     if (sum_ring_i[(release_tick + 1) % SUM_DEPTH][0] == 0 && sum_ring_q[(release_tick + 1) % SUM_DEPTH][0] == 0)
@@ -2993,17 +3035,35 @@ module dte_tb;
 
   // Lane clock stops
 
+  // Pairs that a running lane can pop at a tick edge, those not popped before and written at least
+  // the given number of core edges ahead of it
+  function automatic int poppable(int lane, longint tick_number, int edges);
+    int count;
+    count = 0;
+    for (longint index = lane_first[lane] + (tick_number - release_tick); index < pairs_written[lane]; index++) begin
+      if (pair_write_cycle[lane][int'(index % DELIVERED_DEPTH)] + edges > tick_edge_cycle(tick_number))
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
   // Elastic buffer at its empty limit. The leading lane runs eight samples ahead and its clock stops
   // for about as many samples as its buffer holds, on lanes 0, 2 and 3 at three phases. The pair writes
   // give the fewest entries left before a pop, or the tick at which the buffer is empty, and the next
   // stop is set from them so that the lane pops down to exactly its last entry and then runs empty. The
   // outputs must show the lane leave at exactly the empty tick, and never while an entry is left.
+  // With +sync_jitter a write may reach the read side one edge late, so the buffer may also be found
+  // empty at a tick that has an entry only by the first-edge count. The lane may then leave at any tick
+  // that is empty by the count of one edge more, up to the first-edge empty tick, and it must leave by
+  // that tick. A lane that keeps one entry written exactly four edges before each tick can leave at any
+  // of them until the realignment.
   task automatic elastic_pause(int lane, int samples, output int lowest);
     longint now;
     longint stop_tick;
     longint predicted;
-    longint first;
     int     available;
+    bit     left;
     string  what;
     now = tick_now();
     expect_realign(now, now + 100);
@@ -3016,13 +3076,7 @@ module dte_tb;
     predicted = -1;
     lowest = 16;
     for (longint tick_number = stop_tick; tick_number <= stop_tick + samples + 2 && predicted < 0; tick_number++) begin
-      first = lane_first[lane] + (tick_number - release_tick);
-      available = 0;
-      for (longint index = first; index < pairs_written[lane]; index++) begin
-        if (pair_write_cycle[lane][int'(index % DELIVERED_DEPTH)] + POP_EDGES > tick_edge_cycle(tick_number))
-          break;
-        available++;
-      end
+      available = poppable(lane, tick_number, POP_EDGES);
       if (available < lowest)
         lowest = available;
       if (available == 0)
@@ -3035,23 +3089,48 @@ module dte_tb;
     for (int cycle = 0; cycle < 800 && burst_active; cycle++)
       @(posedge core_clk);
     checker_drain();
-    if (predicted >= 0 && leave_resolved[lane] != predicted)
-      fail($sformatf("%s: the outputs show the lane leave at tick %0d, its buffer is empty at tick %0d", what,
-                     leave_resolved[lane], predicted));
-    if (predicted < 0 && leave_resolved[lane] >= 0)
-      fail($sformatf("%s: the outputs show the lane leave at tick %0d", what, leave_resolved[lane]));
+    left = leave_resolved[lane] >= 0;
+    if (sync_jitter) begin
+      if (left && (poppable(lane, leave_resolved[lane], POP_EDGES + 1) > 0
+                   || (predicted >= 0 && leave_resolved[lane] > predicted)))
+        fail($sformatf("%s: the outputs show the lane leave at tick %0d, which has %0d entries written five %s",
+                       what, leave_resolved[lane], poppable(lane, leave_resolved[lane], POP_EDGES + 1),
+                       "edges before it"));
+      if (!left && predicted >= 0)
+        fail($sformatf("%s: the lane does not leave, its buffer is empty at tick %0d", what, predicted));
+    end else begin
+      if (predicted >= 0 && leave_resolved[lane] != predicted)
+        fail($sformatf("%s: the outputs show the lane leave at tick %0d, its buffer is empty at tick %0d", what,
+                       leave_resolved[lane], predicted));
+      if (predicted < 0 && left)
+        fail($sformatf("%s: the outputs show the lane leave at tick %0d", what, leave_resolved[lane]));
+      left = predicted >= 0;
+    end
     wait_release(400, what);
     wait_ticks(20);
-    if (predicted >= 0)
+    if (left)
       check_errors(32'h1 << lane, 0, what);
     else
       check_errors(32'h2000, 0, what);
   endtask
 
+  // With +sync_jitter a realignment can release the lanes a tick earlier or later than the one before,
+  // which changes by one the entries that the leading lane holds. The next stop then follows the
+  // entries held at a tick edge, so that it still ends at the last entry or one beyond.
+  function automatic void follow_fill(int lane, inout int fill, inout int samples);
+    int fill_now;
+    if (!sync_jitter)
+      return;
+    fill_now = poppable(lane, tick_now(), POP_EDGES);
+    samples = samples + fill_now - fill;
+    fill = fill_now;
+  endfunction
+
   task automatic elastic_empty();
     int  skews [4];
     real phases [4];
     int  samples;
+    int  fill;
     int  lowest;
     int  last_entries;
     int  empties;
@@ -3073,6 +3152,7 @@ module dte_tb;
       // A pause keeps the lane's place in the stream, so it is eight samples ahead again after each
       // realignment.
       samples = int'(pairs_written[lane] - lane_first[lane] - (tick_now() - release_tick)) - 2;
+      fill = poppable(lane, tick_now(), POP_EDGES);
       elastic_pause(lane, samples, lowest);
       if (lowest == 0) begin
         empties++;
@@ -3080,12 +3160,14 @@ module dte_tb;
       end else begin
         if (lowest > 1) begin
           samples = samples + lowest - 1;
+          follow_fill(lane, fill, samples);
           elastic_pause(lane, samples, lowest);
         end
         if (lowest == 1)
           last_entries++;
         samples++;
       end
+      follow_fill(lane, fill, samples);
       elastic_pause(lane, samples, lowest);
       if (lowest == 0)
         empties++;
@@ -3106,6 +3188,8 @@ module dte_tb;
     int     skews [4];
     real    phases [4];
     longint leave_tick;
+    longint leave_low;
+    longint leave_high;
     for (int step = 0; step < 2; step++) begin
       int    lane;
       string what;
@@ -3125,17 +3209,15 @@ module dte_tb;
       // full by the write side's view
       full_cycles = 0;
       full_watch = lane;
-      predict_full(lane, leave_tick);
+      predict_full(lane, leave_tick, leave_low, leave_high);
       full_watch = -1;
       what = $sformatf("lane %0d full, %0d lane cycles at 16 entries", lane, full_cycles);
       note(what);
-      expect_leave(lane, leave_tick - 2, leave_tick + 3, 0);
-      expect_realign(leave_tick, leave_tick + 200);
-      wait_until_tick(leave_tick + 4);
+      wait_until_tick(leave_high + 4);
       checker_drain();
-      if (leave_resolved[lane] != leave_tick)
-        fail($sformatf("%s: the outputs show the lane leave at tick %0d, the first full write gives %0d", what,
-                       leave_resolved[lane], leave_tick));
+      if (leave_resolved[lane] < leave_low || leave_resolved[lane] > leave_high)
+        fail($sformatf("%s: the outputs show the lane leave at tick %0d, the first full write gives %0d to %0d",
+                       what, leave_resolved[lane], leave_low, leave_high));
       if (full_cycles < 4)
         fail($sformatf("bench: %s", what));
       restart_lane(lane, phases[lane], 0);
@@ -3150,6 +3232,8 @@ module dte_tb;
     real         phases [4];
     longint      now;
     longint      leave_tick;
+    longint      leave_low;
+    longint      leave_high;
     longint      gap_index;
     longint      early_tick;
     bit          marker_found;
@@ -3269,10 +3353,8 @@ module dte_tb;
     if (!released[0])
       fail("lane 0 is not in the release that it leads");
     lane_half[0] = lane_period * 0.4875;
-    predict_full(0, leave_tick);
-    expect_leave(0, leave_tick - 2, leave_tick + 3, 0);
-    expect_realign(leave_tick, leave_tick + 200);
-    wait_until_tick(leave_tick + 4);
+    predict_full(0, leave_tick, leave_low, leave_high);
+    wait_until_tick(leave_high + 4);
     restart_lane(0, phases[0], 0);
     wait_release(500, "after lane 0 overflowed");
     wait_ticks(30);
@@ -3711,14 +3793,18 @@ module dte_tb;
       fail($sformatf("start with lane 2 disabled releases lanes %b", released));
     read_expect(REG_STATUS, 32'h0000_3FFB, 32'h0000_3FFF, "lane 2 disabled with traffic");
 
-    // TICK_COUNT read in every cycle of a tick, each read checked against the tick grid
+    // TICK_COUNT read in every cycle of a tick, each read checked against the tick grid. With
+    // +sync_jitter the access cycles move at random, and the reads go on until each cycle of a tick has
+    // had one, up to 64.
     begin
       logic [31:0] count;
       bit          phase_seen [TICK_CYCLES];
       phase_seen = '{default: 0};
-      for (int index = 0; index < 16; index++) begin
+      for (int index = 0; index < (sync_jitter ? 64 : 16); index++) begin
         read_value(REG_TICK_COUNT, count);
         phase_seen[int'((apb_access_cycle - reset_end_cycle) % TICK_CYCLES)] = 1;
+        if (sync_jitter && phase_seen.and())
+          break;
       end
       for (int phase = 0; phase < TICK_CYCLES; phase++)
         if (!phase_seen[phase])
@@ -3805,6 +3891,8 @@ module dte_tb;
     int     skews [4];
     real    phases [4];
     longint leave_tick;
+    longint leave_low;
+    longint leave_high;
     for (int lane = 0; lane < 4; lane++) begin
       skews[lane] = 0;
       phases[lane] = lane_phase[lane];
@@ -3815,10 +3903,8 @@ module dte_tb;
     if (!released[1])
       fail("lane 1 is not in the release that it leads");
     lane_half[1] = lane_period * 0.4875;
-    predict_full(1, leave_tick);
-    expect_leave(1, leave_tick - 2, leave_tick + 3, 0);
-    expect_realign(leave_tick, leave_tick + 200);
-    wait_until_tick(leave_tick + 4);
+    predict_full(1, leave_tick, leave_low, leave_high);
+    wait_until_tick(leave_high + 4);
     restart_lane(1, phases[1], 0);
     wait_release(500, "after lane 1 overflowed");
     wait_ticks(30);
