@@ -141,6 +141,22 @@ pointer has moved within the last 16 core cycles, so it falls within about 20 cy
 clock. ``dsk_pop_marker`` is the marker bit of the entry popped at the last tick, and 0 when the lane does
 not run.
 
+The read side loads an entry into its head register once its copy of the write pointer has passed it, so
+an entry can be popped at a tick edge that comes four or more ``core_clk`` edges after the lane edge that
+wrote it. The write side finds the buffer full when the entries written, less the pops made before the
+lane edge two edges earlier, come to 16. The full error then stops the pops from the first tick edge at
+or after the fourth ``core_clk`` edge after the lane edge of the dropped pair. These counts take each
+synchronizer to pass a change at the first edge after it.
+
+On silicon a change close to an edge can pass one edge later. An entry may then need five edges before
+the tick that pops it, the write side may count only the pops made before the lane edge three edges
+earlier, and the full error may act one edge later. A lane whose entry for a tick is written exactly four
+edges before it can therefore find its buffer empty at that tick, or at any later tick of which the same
+holds. A lane that writes faster than the core reads drops its first pair at some write from the first
+that finds 16 entries by the later count to the first that finds them by the first-edge count. The two
+lie apart by the time in which the lane gains half a sample, about 1/(2 *d*) samples at a drift *d*,
+which is 20 samples at 2.5%.
+
 History
 ~~~~~~~
 
