@@ -148,6 +148,39 @@ lane edge two edges earlier, come to 16. The full error then stops the pops from
 or after the fourth ``core_clk`` edge after the lane edge of the dropped pair. These counts take each
 synchronizer to pass a change at the first edge after it.
 
+The lanes carry the sample stream at the core's sample rate. A running lane pops one entry at every tick
+while its receiver writes one pair every two ``lane_clk`` cycles, so the fill stays where the release
+left it while a lane clock runs at exactly half the ``core_clk`` frequency, and it moves by one entry for
+every sample that the lane gains or loses against the ticks. At the release the last lane to be seen
+holding its marker has three entries that it can pop in time, the marker among them, and its write side
+counts four. A lane whose marker arrived *L* samples earlier has *L* more of each, give or take one with
+the phases of the lane clocks. *L* is at most 9, or 10 for a lane that joins at the end of the skew
+window (section Deskew controller). From the release on, a lane can lose 2 + *L* samples or gain
+11 - *L* samples against the ticks before its buffer runs empty or drops a pair. That is 13 samples
+(423 ns) in all, 2 behind and 11 ahead for the last lane.
+
+Nothing moves the fill back while the lanes run. The markers only check that the running lanes pop the
+same sample, so the buffer absorbs the drift of a lane clock from one release to the next realignment,
+however many markers pass. A lane whose clock is off by a constant fraction *d* leaves at the first
+sample beyond its margin, after (3 + *L*) / *d* samples if it is slow or (12 - *L*) / *d* samples if it
+is fast. At 100 ppm the last lane leaves after 30,000 samples (0.98 ms) slow or 120,000 samples (3.9 ms)
+fast. A lane 8 samples ahead that runs 2.5% fast leaves after 160 to 200 samples, as its gain reaches
+four or five samples. The lane clocks therefore have no frequency tolerance of their own. Each must be
+locked to the reference of ``core_clk``, as a PHY's recovered clock is when the far end runs from that
+reference, and the buffer absorbs only the phase wander of the lane clock within the margins above.
+
+Beyond its margin a lane leaves the running set with an error:
+
+* A lane that writes faster than the core reads drops the pair that finds 16 entries. ``sts_full_err``
+  pulses, ``ERRORS`` bit 4 + N is set, and the lane stops popping at the tick given above.
+* A lane that writes slower finds no entry at a tick. ``sts_empty_err`` pulses, ``ERRORS`` bit N is set,
+  and the lane pops nothing from that tick on.
+
+The lane then contributes zero while the others keep running. Its read side discards up to its next
+marker and holds it, which starts a realignment (section Deskew controller). Strobes stop, and every lane
+is released again at a marker with the fill of a new release. The error bit stays set until a W1C write
+clears it. A lane whose clock stays off frequency leaves again each time it uses up its margin.
+
 On silicon a change close to an edge can pass one edge later. An entry may then need five edges before
 the tick that pops it, the write side may count only the pops made before the lane edge three edges
 earlier, and the full error may act one edge later. A lane whose entry for a tick is written exactly four
