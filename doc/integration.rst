@@ -14,13 +14,18 @@ partition is 107.04 um wider than release 1.2.1's, with a die of 3756.96 x 536.7
 strip is narrower by the same amount. The top's outline, every signal pin and every budget at the block's
 edge are those of release 1.2.1, so the chip sees the same boundary (section Pins and budgets).
 
-Figures of release 1.3 come from its release run (runs/r25). Figures of an earlier release name their
+Release 1.3.2 drops in for release 1.3 and 1.3.1 with the same outline, pins and budgets. Its partition is
+release 1.3's, byte for byte. Its top has one RTL change, in the APB bridge, where core reset now drops a
+pending request in every state (specification, section Clocks, resets and modes), and it is laid out
+again with lane clock chains that the flow checks once more on the global routes.
+
+Figures of release 1.3 come from its release run (runs/r25), and those of release 1.3.2 from runs/r27. Figures of an earlier release name their
 run, and where no run is named they come from the release run of 1.2 at commit 7c317ad (runs/r21).
 
 Views
 -----
 
-The views are those of release 1.3, both levels built from ``rtl/`` as it stands. Release 1.2.1 is built
+The views are those of release 1.3.2, both levels built from ``rtl/`` as it stands. Release 1.2.1 is built
 from its release commit, 0f7fa00, and release 1.2 from 7c317ad (tag ``v1.2``). Releases 1.0 and 1.1 are
 built from their release commits, 1932de7 and dd76e2a (tags ``v1.0`` and ``v1.1``).
 
@@ -52,7 +57,7 @@ repeated. The partition's files have the same form as the top's below, under its
      - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
        register clock pin whose mean arrival it counts from
 
-``make handoff`` collects release 1.3 under ``build/handoff/``:
+``make handoff`` collects release 1.3.2 under ``build/handoff/``:
 
 * the views of both levels, the partition's under ``dte_lane/`` and the top's under ``dte_top/``, with the
   file names above;
@@ -163,11 +168,11 @@ registers.
 
    * - pin
      - frequency
-     - inside the block (flat timing of the release layout, slow corner, runs/r25)
+     - inside the block (flat timing of the release layout, slow corner, runs/r27)
    * - ``core_clk``
      - 122.88 MHz
-     - 0.98 ns to the partition pins (budget 1.0 ns) and 2.82 ns to the sinks against the limit of
-       5.1 ns, with a spread of 0.301 ns over the block (budget 0.45 ns) and 0.261 ns in a partition
+     - 0.88 ns to the partition pins (budget 1.0 ns) and 2.72 ns to the sinks against the limit of
+       5.1 ns, with a spread of 0.276 ns over the block (budget 0.45 ns) and 0.261 ns in a partition
        (budget 0.3 ns)
    * - ``lane_clk0`` to ``lane_clk3``
      - 61.44 MHz
@@ -189,9 +194,11 @@ because its arcs start at the clock pin and include the tree.
 In the shift mode ``core_clk`` and every lane clock must reach their pins together. The top delays each
 lane clock to meet ``core_clk`` at the partition pins on the assumption that both leave their pins at the
 same time. Each partition is padded for ``core_clk`` from 0.4 ns before to 0.4 ns after its lane clock,
-and release 1.2's block used -0.10 to 0.14 ns of that at the slow corner (runs/r21). The chip's own skew
-between ``core_clk`` and any ``lane_clkN`` at the pins must therefore stay below 0.26 ns in the shift
-mode, or hold on the crossings inside the partitions can fail. In the functional mode the clocks have no
+and release 1.3.2's block uses -0.157 to 0.121 ns of that at the slow corner and 0.007 to 0.101 ns at
+the fast one (runs/r27). The chip's own skew between ``core_clk`` and any ``lane_clkN`` at the pins must
+therefore stay below 0.24 ns in the shift mode, or hold on the crossings inside the partitions can fail.
+Release 1.3 and 1.3.1 used -0.173 to 0.103 ns, which left 0.22 ns, although this page gave the 0.26 ns
+of release 1.2 until 1.3.2. In the functional mode the clocks have no
 relation and need no alignment.
 
 Resets
@@ -231,7 +238,7 @@ Test
 The block has full scan on ``sg13g2_sdfrbpq_1`` and clock gates with a test enable. Each of the ten
 chains stays in one clock domain, and the spare flops are on the chains of their domains.
 
-.. list-table:: Chains of the release layout (runs/r25)
+.. list-table:: Chains of the release layout (runs/r27)
    :header-rows: 1
 
    * - chain
@@ -292,7 +299,8 @@ partition and 0.27% at the top (3.21 mV on VDD in ``u_lane2``), for 180.5 mW of 
 Release 1.3 draws less, because a partition reads its history SRAMs only for the taps that it needs.
 Sign-off's power check reads 31.21 mW for a partition and 136.44 mW for the whole block on the workload
 run, against 42.54 and 180.48 mW at release 1.2.1, and the worst static drop is 0.033% in the partition
-and 0.200% at the top (runs/r25).
+and 0.200% at the top (runs/r25). Release 1.3.2 reads 136.42 mW for the whole block and the same drops
+(runs/r27).
 
 Timing model
 ------------

@@ -554,3 +554,27 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 215,190
+   * - :doc:`r28_trials_1_3_2`
+     - 893a751
+     - dte_top
+     - the top with core reset dropping the bridge's request, routed: layout checks of sign-off pass,
+       flat timing fails the shift-mode clock offset at lane 0 (0.149 ns inside the padding)
+     - 9,538
+     - +0.172
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     -
+   * - :doc:`r28_trials_1_3_2`
+     - 5aa56be
+     - dte_top
+     - lane clock chains without buf_1, shortened on the global routes: layout checks of sign-off and
+       all 430 items of flat timing pass
+     - 9,538
+     - +0.275
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 214,424

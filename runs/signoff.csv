@@ -18,19 +18,19 @@ dte_lane,wire_length_um,1.81135e+06
 dte_top,bench_cycles_per_sample,4
 dte_top,bench_latency_cycles,18
 dte_top,bench_latency_releases,1
-dte_top,cell_area_um2,215190
+dte_top,cell_area_um2,214424
 dte_top,core_area_um2,1.07377e+07
 dte_top,die_area_um2,1.08436e+07
 dte_top,excepted_endpoints,3422
 dte_top,exceptions,22
-dte_top,hold_slack_ns,0.108222
+dte_top,hold_slack_ns,0.091764
 dte_top,max_delays_ns,7.2
 dte_top,period_ns,8.138
-dte_top,power_mw,136.439
-dte_top,setup_slack_ns,0.249115
-dte_top,synth_cells,9529
+dte_top,power_mw,136.416
+dte_top,setup_slack_ns,0.274543
+dte_top,synth_cells,9538
 dte_top,timed_endpoints,11042
-dte_top,wire_length_um,1.32801e+06
+dte_top,wire_length_um,1.32348e+06
 dte_top_eco1,bench_cycles_per_sample,4
 dte_top_eco1,bench_latency_cycles,18
 dte_top_eco1,bench_latency_releases,1

@@ -2,7 +2,7 @@ include = ["signoff/dte_top.limits.toml", "signoff/dte_top_common.toml"]
 design = "design.json"
 # The mutant check's proofs at this level end at their limits of 20 s (proof) and 23 s (spread) of
 # processor time with no result for mutants 0, 18, 25, 27 and 29, so every time-out is given four times
-# its length. Runs with 4 and with 10 left those two limits at 20 s and 23 s (runs/r27).
+# its length. Runs with 4 and with 10 left those two limits at 20 s and 23 s (runs/r28).
 patience = 4
 
 [files]
