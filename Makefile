@@ -575,7 +575,7 @@ top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py sc
 # configuration is the top's own with those rules turned on and four times the tools' time-outs.
 DRC_EXTRA = $(BUILD)/signoff/dte_top.drc_extra
 drc-extra: $(TOP)/6_final.gds signoff/dte_top.toml
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 4' signoff/dte_top.toml > $(TOP)/drc_extra.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/dte_top.toml > $(TOP)/drc_extra.toml
 	grep -q '^extra_rules = true$$' $(TOP)/drc_extra.toml || { echo "drc-extra: no extra_rules line turned on"; exit 1; }
 	signoff run $(TOP)/drc_extra.toml --only drc --out $(DRC_EXTRA)
 
