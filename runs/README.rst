@@ -578,3 +578,27 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 214,424
+   * - :doc:`r27_release_1_3_2`
+     - 19831f2
+     - dte_lane
+     - release 1.3.2, clean checkout, release bars: every check but mutants passes (SIGNOFF FAIL); netlist
+       and DEF equal to r25's
+     - 21,981
+     - +0.156
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 446,527
+   * - :doc:`r27_release_1_3_2`
+     - 19831f2
+     - dte_top
+     - release 1.3.2, clean checkout, release bars: every check but mutants and levels passes (SIGNOFF
+       FAIL); the bridge change laid out again
+     - 9,538
+     - +0.275
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 214,424
