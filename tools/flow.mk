@@ -217,12 +217,12 @@ reset-check:
 # of one corner from laypnr's SDF of the shift mode. Every run also shifts one chain one flop short,
 # which must fail.
 SCAN_THREADS ?= 4
-SCAN_TIMED = $(BUILD)/scan_timed
+SCAN_TIMED = $(BUILD)/scan_timed$(VARIANT)
 SCAN_CHECK = python3 tools/scan_check.py --simulator $(POPPY) --kit $(KIT) --threads $(SCAN_THREADS) \
   --lane-log $(LANE)/logs/3_place.log
 
 # Partition chains: $(1) netlist, $(2) log name
-lane_scan = $(SCAN_CHECK) --lane $(1) --log $(BUILD)/scan_check/$(2).log
+lane_scan = $(SCAN_CHECK) --lane $(1) --log $(BUILD)/scan_check$(VARIANT)/$(2).log
 
 lane-scan-check:
 	$(call lane_scan,$(LANE)/3_place.v,lane)
@@ -231,7 +231,7 @@ lane-scan-check-routed:
 	$(call lane_scan,$(LANE)/6_final.v,lane_routed)
 
 # Top chains: $(1) top netlist, $(2) log that gives the top's chain lengths, $(3) log name
-top_scan = $(SCAN_CHECK) --lane $(LANE)/6_final.v --top $(1) --top-log $(2) --log $(BUILD)/scan_check/$(3).log
+top_scan = $(SCAN_CHECK) --lane $(LANE)/6_final.v --top $(1) --top-log $(2) --log $(BUILD)/scan_check$(VARIANT)/$(3).log
 
 top-scan-check:
 	$(call top_scan,$(TOP)/6_final.v,$(TOP)/logs/3_place.log,top)
