@@ -75,8 +75,18 @@ RTL = $(sort $(wildcard rtl/*.sv))
 # The build folder is a link to a cache, which a new machine may not have yet.
 $(shell mkdir -p "$$(readlink -f build)")
 BUILD = build
-LANE = $(BUILD)/dte_lane
-TOP = $(BUILD)/dte_top
+
+# Design variant: the base, or with VARIANT=_4k the 4,096-sample derivative, whose levels and results
+# carry the suffix. Both variants share the constraints and the common flow scripts.
+VARIANT ?=
+ifneq ($(filter-out _4k,$(VARIANT)),)
+$(error VARIANT is empty for the base or _4k for the derivative, not $(VARIANT))
+endif
+LANE_NAME = dte_lane$(VARIANT)
+TOP_NAME = dte_top$(VARIANT)
+DESIGN_FILE = $(if $(VARIANT),designs/$(TOP_NAME).json,design.json)
+LANE = $(BUILD)/$(LANE_NAME)
+TOP = $(BUILD)/$(TOP_NAME)
 VIEWS = $(BUILD)/views
 MODES = func shift
 
@@ -119,8 +129,8 @@ LANE_VIEW_SDC = constraints/dte_lane_func.sdc
 LANE_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 LANE_LEFS = $(call macro_lefs,$(LANE_MACROS))
 LANE_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(LANE_MACROS))
-LANE_FLOW = flow/common.tcl $(CUT_RESISTANCE) $(LAYOUT_COMMANDS) flow/dte_lane/setup.tcl flow/dte_lane/scan.tcl
-lane_env = export DESIGN_NAME=dte_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) \
+LANE_FLOW = flow/common.tcl $(CUT_RESISTANCE) $(LAYOUT_COMMANDS) flow/$(LANE_NAME)/setup.tcl flow/$(LANE_NAME)/scan.tcl
+lane_env = export DESIGN_NAME=$(LANE_NAME) RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) \
   ADDITIONAL_LEFS="$(LANE_LEFS)"
 
 lane-synth: $(LANE)/1_synth.v
@@ -129,7 +139,7 @@ lane-place: $(LANE)/3_place.odb
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
-lane-abstract: $(LANE)/dte_lane.lef $(foreach corner,$(CORNERS),$(LANE)/dte_lane_$(corner).lib)
+lane-abstract: $(LANE)/$(LANE_NAME).lef $(foreach corner,$(CORNERS),$(LANE)/$(LANE_NAME)_$(corner).lib)
 
 $(eval $(call hash_rule,$(LANE)/1_synth.hash,$(RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk $(LANE_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/1_synth.v: $(LANE)/1_synth.hash
@@ -138,10 +148,10 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.hash
 	  $(call run_synthesis,$(LANE),$(LANE)/logs/1_synth.log)
 
 $(eval $(call hash_rule,$(LANE)/2_floorplan.hash,$(LANE)/1_synth.v $(LANE_SDC) $(LANE_FLOW) flow/scan_swap.tcl \
-  flow/dte_lane/floorplan.tcl flow/dte_lane/pdn.tcl flow/spares.tcl flow/dte_lane/spare_plan.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/$(LANE_NAME)/floorplan.tcl flow/$(LANE_NAME)/pdn.tcl flow/spares.tcl flow/$(LANE_NAME)/spare_plan.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.hash
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" SYNTH_NETLIST=$(LANE)/1_synth.v; \
-	  $(call run_layout,flow/dte_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
+	  $(call run_layout,flow/$(LANE_NAME)/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
 
 $(eval $(call hash_rule,$(LANE)/3_place.hash,$(LANE)/2_floorplan.odb $(LANE_SDC) $(LANE_FLOW) flow/scan_stitch.tcl \
   flow/place.tcl $(LANE_LEFS) $(LANE_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
@@ -158,7 +168,7 @@ $(eval $(call hash_rule,$(LANE)/4_cts.hash,$(LANE)/3_place.odb $(LANE_SDC) $(LAN
 $(LANE)/4_cts.odb: $(LANE)/4_cts.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/cts.tcl,$(LANE)/logs/4_cts.log)
 
-$(eval $(call hash_rule,$(LANE)/5_1_grt.hash,$(LANE)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/global_route.tcl flow/dte_lane/antennas.tcl \
+$(eval $(call hash_rule,$(LANE)/5_1_grt.hash,$(LANE)/4_cts.odb $(LANE_SDC) $(LANE_FLOW) flow/global_route.tcl flow/$(LANE_NAME)/antennas.tcl \
   $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/5_1_grt.odb: $(LANE)/5_1_grt.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/global_route.tcl,$(LANE)/logs/5_1_grt.log)
@@ -177,7 +187,7 @@ $(LANE)/6_final.odb: $(LANE)/6_final.hash
 $(eval $(call hash_rule,$(LANE)/6_final_gds.hash,$(LANE)/6_final.odb flow/gds.py $(LAYOUT_TECH) $(LAYOUT_MAP) \
   $(CELL_GDS) $(call macro_gds,$(LANE_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
 $(LANE)/6_final.gds: $(LANE)/6_final_gds.hash
-	$(call stream,$(LANE),dte_lane,$(LANE_LEFS),$(call macro_gds,$(LANE_MACROS)))
+	$(call stream,$(LANE),$(LANE_NAME),$(LANE_LEFS),$(call macro_gds,$(LANE_MACROS)))
 
 # Abstract of the routed partition, one session for each corner
 # The views are timed from a copy of the functional constraints without set_driving_cell, which
@@ -189,10 +199,10 @@ $(LANE)/abstract.sdc: $(LANE_VIEW_SDC)
 $(eval $(call hash_rule,$(LANE)/abstract.hash,$(LANE)/6_final.odb $(LANE)/abstract.sdc flow/common.tcl $(CUT_RESISTANCE) \
   flow/abstract.tcl $(LANE_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) $(call macro_libs,$(corner),$(LANE_MACROS))) \
   $(CORNER_RULES),$(LAYOUT_VERSION)))
-$(LANE)/dte_lane.lef: $(LANE)/abstract.hash
+$(LANE)/$(LANE_NAME).lef: $(LANE)/abstract.hash
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(LANE)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_lef.log)
-$(LANE)/dte_lane_%.lib: $(LANE)/abstract.hash
+$(LANE)/$(LANE_NAME)_%.lib: $(LANE)/abstract.hash
 	$(lane_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(LANE_MACROS))" CORNER=$* \
 	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(LANE)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(LANE)/logs/4_abstract_$*.log)
@@ -200,34 +210,34 @@ $(LANE)/dte_lane_%.lib: $(LANE)/abstract.hash
 # Trial of the spare cells' form: one group in the partition through floorplan, stitching and placement,
 # then sign-off's early checks on the placed layout and its logic checks on the placed netlist. The
 # trial's configuration is the partition's own with the placed DEF as its layout.
-TRIAL = $(BUILD)/trial/dte_lane
+TRIAL = $(BUILD)/trial/$(LANE_NAME)
 spare-trial: $(LANE)/1_synth.v $(LANE_FLOW) flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl flow/spares.tcl \
-  flow/dte_lane/floorplan.tcl flow/dte_lane/spare_plan.tcl flow/dte_lane/pdn.tcl signoff/dte_lane.toml
+  flow/$(LANE_NAME)/floorplan.tcl flow/$(LANE_NAME)/spare_plan.tcl flow/$(LANE_NAME)/pdn.tcl signoff/$(LANE_NAME).toml
 	rm -rf $(TRIAL) && mkdir -p $(TRIAL)/logs $(TRIAL)/reports
-	export DESIGN_NAME=dte_lane RESULTS_DIR=$(TRIAL) REPORTS_DIR=$(TRIAL)/reports SDC_FILE=$(LANE_SDC) \
+	export DESIGN_NAME=$(LANE_NAME) RESULTS_DIR=$(TRIAL) REPORTS_DIR=$(TRIAL)/reports SDC_FILE=$(LANE_SDC) \
 	  ADDITIONAL_LEFS="$(LANE_LEFS)" LIB_FILES="$(LANE_SYNTH_LIBS)" SYNTH_NETLIST=$(LANE)/1_synth.v SPARE_GROUPS=1; \
-	  $(call run_layout,flow/dte_lane/floorplan.tcl,$(TRIAL)/logs/2_floorplan.log); \
+	  $(call run_layout,flow/$(LANE_NAME)/floorplan.tcl,$(TRIAL)/logs/2_floorplan.log); \
 	  $(call run_layout,flow/place.tcl,$(TRIAL)/logs/3_place.log)
-	sed -e 's#^def = .*#def = "$(TRIAL)/3_place.def"#' signoff/dte_lane.toml > $(TRIAL)/dte_lane_trial.toml
-	grep -q '^def = "$(TRIAL)/3_place.def"$$' $(TRIAL)/dte_lane_trial.toml || { echo "spare trial: no def line"; exit 1; }
-	signoff run $(TRIAL)/dte_lane_trial.toml --early $(TRIAL)/3_place.def --out $(BUILD)/signoff/trial.early
-	signoff run $(TRIAL)/dte_lane_trial.toml --only structure,equiv,rtl,crossings,gatesim --out $(BUILD)/signoff/trial.logic
+	sed -e 's#^def = .*#def = "$(TRIAL)/3_place.def"#' signoff/$(LANE_NAME).toml > $(TRIAL)/$(LANE_NAME)_trial.toml
+	grep -q '^def = "$(TRIAL)/3_place.def"$$' $(TRIAL)/$(LANE_NAME)_trial.toml || { echo "spare trial: no def line"; exit 1; }
+	signoff run $(TRIAL)/$(LANE_NAME)_trial.toml --early $(TRIAL)/3_place.def --out $(BUILD)/signoff/trial.early
+	signoff run $(TRIAL)/$(LANE_NAME)_trial.toml --only structure,equiv,rtl,crossings,gatesim --out $(BUILD)/signoff/trial.logic
 
 # Placed netlist against the RTL
 lane-proof: $(LANE)/proof.log
 $(eval $(call hash_rule,$(LANE)/proof.hash,$(LANE)/3_place.odb $(RTL) tools/flow.mk $(LANE_SYNTH_LIBS),$(PROOF_VERSION)))
 $(LANE)/proof.log: $(LANE)/proof.hash
-	$(call run_proof,$(realpath $(BUILD))/dte_lane/proof,$(LANE)/3_place_proof.v,$(LANE)/stages,\
-	  $(LANE_SYNTH_LIBS),$(RTL),dte_lane,core_clk lane_clk)
+	$(call run_proof,$(realpath $(BUILD))/$(LANE_NAME)/proof,$(LANE)/3_place_proof.v,$(LANE)/stages,\
+	  $(LANE_SYNTH_LIBS),$(RTL),$(LANE_NAME),core_clk lane_clk)
 	cp $(LANE)/proof/proof.log $@
 
 # Top
 TOP_SDC = constraints/dte_top_flow.sdc
 TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
-TOP_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(LANE)/dte_lane.lef
-TOP_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(TOP_MACROS)) $(LANE)/dte_lane_slow.lib
-TOP_FLOW = flow/common.tcl $(CUT_RESISTANCE) $(LAYOUT_COMMANDS) flow/dte_top/setup.tcl flow/dte_top/scan.tcl
-top_env = export DESIGN_NAME=dte_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
+TOP_LEFS = $(call macro_lefs,$(TOP_MACROS)) $(LANE)/$(LANE_NAME).lef
+TOP_SYNTH_LIBS = $(CELL_LIB_slow) $(call macro_libs,slow,$(TOP_MACROS)) $(LANE)/$(LANE_NAME)_slow.lib
+TOP_FLOW = flow/common.tcl $(CUT_RESISTANCE) $(LAYOUT_COMMANDS) flow/$(TOP_NAME)/setup.tcl flow/$(TOP_NAME)/scan.tcl
+top_env = export DESIGN_NAME=$(TOP_NAME) RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
   ADDITIONAL_LEFS="$(TOP_LEFS)"
 
 top-synth: $(TOP)/1_synth.v
@@ -240,15 +250,15 @@ top-gds: $(TOP)/6_final.gds
 $(eval $(call hash_rule,$(TOP)/1_synth.hash,$(RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(TOP_SYNTH_LIBS),$(SYNTHESIS_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" RTL_FILES="$(RTL)" BLACKBOXES="dte_lane"; \
+	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" RTL_FILES="$(RTL)" BLACKBOXES="$(LANE_NAME)"; \
 	  $(call run_synthesis,$(TOP),$(TOP)/logs/1_synth.log)
 
 $(eval $(call hash_rule,$(TOP)/2_floorplan.hash,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_FLOW) flow/scan_swap.tcl \
-  flow/dte_top/floorplan.tcl flow/dte_top/pins.tsv flow/dte_top/pdn.tcl flow/spares.tcl flow/dte_top/spare_plan.tcl $(TOP_LEFS) \
+  flow/$(TOP_NAME)/floorplan.tcl flow/$(TOP_NAME)/pins.tsv flow/$(TOP_NAME)/pdn.tcl flow/spares.tcl flow/$(TOP_NAME)/spare_plan.tcl $(TOP_LEFS) \
   $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$(TOP)/1_synth.v; \
-	  $(call run_layout,flow/dte_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+	  $(call run_layout,flow/$(TOP_NAME)/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 $(eval $(call hash_rule,$(TOP)/3_place.hash,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_FLOW) flow/scan_stitch.tcl \
   flow/place.tcl $(TOP_LEFS) $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
@@ -257,16 +267,16 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	  $(call run_layout,flow/place.tcl,$(TOP)/logs/3_place.log)
 
 # Clock tree, routing and the final database, on the routed partition's abstract
-TOP_CORNER_LIBS = $(call corner_lib_files,$(TOP_MACROS),$(LANE)/dte_lane_CORNER.lib)
-top_corners = $(call corner_libs,$(TOP_MACROS),$(LANE)/dte_lane_CORNER.lib)
+TOP_CORNER_LIBS = $(call corner_lib_files,$(TOP_MACROS),$(LANE)/$(LANE_NAME)_CORNER.lib)
+top_corners = $(call corner_libs,$(TOP_MACROS),$(LANE)/$(LANE_NAME)_CORNER.lib)
 
 $(eval $(call hash_rule,$(TOP)/4_cts.hash,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/cts.tcl \
-  flow/dte_top/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/$(TOP_NAME)/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/cts.tcl,$(TOP)/logs/4_cts.log)
 
 $(eval $(call hash_rule,$(TOP)/5_1_grt.hash,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/global_route.tcl \
-  flow/dte_top/antennas.tcl flow/dte_top/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/$(TOP_NAME)/antennas.tcl flow/$(TOP_NAME)/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/global_route.tcl,$(TOP)/logs/5_1_grt.log)
 
@@ -284,7 +294,7 @@ $(TOP)/6_final.odb: $(TOP)/6_final.hash
 $(eval $(call hash_rule,$(TOP)/6_final_gds.hash,$(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py $(LAYOUT_TECH) \
   $(LAYOUT_MAP) $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)),$(shell $(KLAYOUT) -v 2>&1)))
 $(TOP)/6_final.gds: $(TOP)/6_final_gds.hash
-	$(call stream,$(TOP),dte_top,$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
+	$(call stream,$(TOP),$(TOP_NAME),$(TOP_LEFS),$(call macro_gds,$(TOP_MACROS)) $(LANE)/6_final.gds)
 
 # Abstract of the routed top, one session for each corner, as for the partition
 $(TOP)/abstract.sdc: constraints/dte_top_func.sdc
@@ -293,12 +303,12 @@ $(TOP)/abstract.sdc: constraints/dte_top_func.sdc
 
 $(eval $(call hash_rule,$(TOP)/abstract.hash,$(TOP)/6_final.odb $(TOP)/abstract.sdc flow/common.tcl $(CUT_RESISTANCE) \
   flow/abstract.tcl $(TOP_LEFS) $(foreach corner,$(CORNERS),$(CELL_LIB_$(corner)) \
-  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/dte_lane_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
-$(TOP)/dte_top.lef: $(TOP)/abstract.hash
+  $(call macro_libs,$(corner),$(TOP_MACROS)) $(LANE)/$(LANE_NAME)_$(corner).lib) $(CORNER_RULES),$(LAYOUT_VERSION)))
+$(TOP)/$(TOP_NAME).lef: $(TOP)/abstract.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" CORNER=lef SDC_FILE=$(TOP)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_lef.log)
-$(TOP)/dte_top_%.lib: $(TOP)/abstract.hash
-	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
+$(TOP)/$(TOP_NAME)_%.lib: $(TOP)/abstract.hash
+	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/$(LANE_NAME)_$*.lib" CORNER=$* \
 	  EXTRACTION_RULES=$(RULES)/$*.rules SDC_FILE=$(TOP)/abstract.sdc; \
 	  $(call run_layout,flow/abstract.tcl,$(TOP)/logs/7_abstract_$*.log)
 
@@ -320,11 +330,11 @@ $(SCAN_TIMED)/dte_lane_shift_%.sdf: $(LANE)/6_final.odb $(LANE)/6_final_%.spef c
 	$(lane_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(LANE_MACROS))" CORNER=$* \
 	  SDC_FILE=constraints/dte_lane_shift.sdc SDF_FILE=$@ NUM_CORES=$(SCAN_THREADS); \
 	  $(call run_layout,flow/sdf.tcl,$(SCAN_TIMED)/logs/dte_lane_sdf_$*.log)
-$(SCAN_TIMED)/dte_top_shift_%.sdf: $(TOP)/6_final.odb $(TOP)/6_final_%.spef $(LANE)/dte_lane_%.lib \
+$(SCAN_TIMED)/dte_top_shift_%.sdf: $(TOP)/6_final.odb $(TOP)/6_final_%.spef $(LANE)/$(LANE_NAME)_%.lib \
   constraints/dte_top_shift.sdc flow/sdf.tcl
 	@mkdir -p $(SCAN_TIMED)/logs
-	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/dte_lane_$*.lib" CORNER=$* \
-	  SDC_FILE=constraints/dte_top_shift.sdc SDF_FILE=$@ SDF_PARTITIONS=dte_lane NUM_CORES=$(SCAN_THREADS); \
+	$(top_env) LIB_FILES="$(CELL_LIB_$*) $(call macro_libs,$*,$(TOP_MACROS)) $(LANE)/$(LANE_NAME)_$*.lib" CORNER=$* \
+	  SDC_FILE=constraints/dte_top_shift.sdc SDF_FILE=$@ SDF_PARTITIONS=$(LANE_NAME) NUM_CORES=$(SCAN_THREADS); \
 	  $(call run_layout,flow/sdf.tcl,$(SCAN_TIMED)/logs/dte_top_sdf_$*.log)
 
 # Scan shift through every chain of the routed levels with the delays of the slow and the fast corner
@@ -338,7 +348,7 @@ top-scan-check-timed: $(foreach corner,slow fast,$(SCAN_TIMED)/dte_lane_shift_$(
 	$(call top_scan_timed,fast,$(TOP)/6_final.v,$(SCAN_TIMED)/dte_top_shift_fast.sdf,$(TOP)/logs/3_place.log,top_fast)
 
 # Flat timing of the top with the partitions' full netlists, one session for each mode and corner
-FLAT = $(BUILD)/flat
+FLAT = $(BUILD)/flat$(VARIANT)
 FLAT_SESSIONS = func.slow shift.slow func.fast shift.fast
 flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
@@ -409,35 +419,36 @@ flat-faults: $(FLAT_INPUTS)
 # corner's rules and with the level's functional sign-off SDC: setup at the slow corner, hold at the
 # fast one. The worst slack of each endpoint is then set beside sign-off's own, for the 20 endpoints
 # that sign-off reads worst. The sign-off folders are those of a run of its timing checks.
-CORRELATION = $(BUILD)/correlation
-LANE_SIGNOFF ?= $(BUILD)/signoff/dte_lane
-TOP_SIGNOFF ?= $(BUILD)/signoff/dte_top
+CORRELATION = $(BUILD)/correlation$(VARIANT)
+LANE_SIGNOFF ?= $(BUILD)/signoff/$(LANE_NAME)
+TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP_NAME)
 signoff_corner = $(patsubst sg13g2_stdcell_%,%,$(basename $(notdir $(CELL_LIB_$(1)))))
-correlation_libs_dte_lane = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(LANE_MACROS))
-correlation_libs_dte_top = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/dte_lane_$(1).lib
+correlation_libs_lane = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(LANE_MACROS))
+correlation_libs_top = $(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/$(LANE_NAME)_$(1).lib
 
-# Endpoint slacks of a level at one corner: $(1) level, $(2) its environment, $(3) corner
-correlation_session = $(2) LIB_FILES="$(call correlation_libs_$(1),$(3))" CORNER=$(3) \
-  EXTRACTION_RULES=$(RULES)/$(3).rules MODE_SDC=constraints/$(1)_func.sdc REPORTS_DIR=$(CORRELATION) \
-  SLACK_FILE=$(CORRELATION)/$(1)_$(3).tsv; $(call run_layout,scripts/correlation.tcl,$(CORRELATION)/$(1)_$(3).log)
+# Endpoint slacks of a level at one corner: $(1) lane or top, $(2) level, $(3) its environment, $(4) corner.
+# The derivative's levels take the base's constraints.
+correlation_session = $(3) LIB_FILES="$(call correlation_libs_$(1),$(4))" CORNER=$(4) \
+  EXTRACTION_RULES=$(RULES)/$(4).rules MODE_SDC=constraints/dte_$(1)_func.sdc REPORTS_DIR=$(CORRELATION) \
+  SLACK_FILE=$(CORRELATION)/$(2)_$(4).tsv; $(call run_layout,scripts/correlation.tcl,$(CORRELATION)/$(2)_$(4).log)
 
 # Tables of a level: $(1) level, $(2) its sign-off folder, $(3) slow slacks, $(4) fast slacks
 correlation_table = python3 scripts/correlation.py $(1) $(3) $(2)/timing/func/$(call signoff_corner,slow)/sta.tsv \
   $(4) $(2)/timing/func/$(call signoff_corner,fast)/sta.tsv
 
-correlation: $(LANE)/6_final.odb $(TOP)/6_final.odb $(LANE)/dte_lane_slow.lib $(LANE)/dte_lane_fast.lib \
+correlation: $(LANE)/6_final.odb $(TOP)/6_final.odb $(LANE)/$(LANE_NAME)_slow.lib $(LANE)/$(LANE_NAME)_fast.lib \
   $(RULES)/slow.rules $(RULES)/fast.rules scripts/correlation.tcl scripts/correlation.py $(CUT_RESISTANCE) \
   $(LAYOUT_COMMANDS)
 	@mkdir -p $(CORRELATION)
-	$(call correlation_session,dte_lane,$(lane_env),slow)
-	$(call correlation_session,dte_lane,$(lane_env),fast)
-	$(call correlation_session,dte_top,$(top_env),slow)
-	$(call correlation_session,dte_top,$(top_env),fast)
-	$(call correlation_table,dte_lane,$(LANE_SIGNOFF),$(CORRELATION)/dte_lane_slow.tsv,$(CORRELATION)/dte_lane_fast.tsv) \
-	  > $(CORRELATION)/dte_lane.txt
-	$(call correlation_table,dte_top,$(TOP_SIGNOFF),$(CORRELATION)/dte_top_slow.tsv,$(CORRELATION)/dte_top_fast.tsv) \
-	  > $(CORRELATION)/dte_top.txt
-	@cat $(CORRELATION)/dte_lane.txt $(CORRELATION)/dte_top.txt
+	$(call correlation_session,lane,$(LANE_NAME),$(lane_env),slow)
+	$(call correlation_session,lane,$(LANE_NAME),$(lane_env),fast)
+	$(call correlation_session,top,$(TOP_NAME),$(top_env),slow)
+	$(call correlation_session,top,$(TOP_NAME),$(top_env),fast)
+	$(call correlation_table,$(LANE_NAME),$(LANE_SIGNOFF),$(CORRELATION)/$(LANE_NAME)_slow.tsv,$(CORRELATION)/$(LANE_NAME)_fast.tsv) \
+	  > $(CORRELATION)/$(LANE_NAME).txt
+	$(call correlation_table,$(TOP_NAME),$(TOP_SIGNOFF),$(CORRELATION)/$(TOP_NAME)_slow.tsv,$(CORRELATION)/$(TOP_NAME)_fast.tsv) \
+	  > $(CORRELATION)/$(TOP_NAME).txt
+	@cat $(CORRELATION)/$(LANE_NAME).txt $(CORRELATION)/$(TOP_NAME).txt
 
 # The correlation must stop on a missing sign-off report, a row that it cannot read, a file cut
 # short and an endpoint that the flow does not time. The bad inputs are made from the partition's
@@ -445,7 +456,7 @@ correlation: $(LANE)/6_final.odb $(TOP)/6_final.odb $(LANE)/dte_lane_slow.lib $(
 CORRELATION_FAULTS = missing_report garbled_row cut_short untimed_endpoint
 correlation-faults:
 	@mkdir -p $(CORRELATION)/faults; passed=0; failed=0; \
-	slow=$(CORRELATION)/dte_lane_slow.tsv; fast=$(CORRELATION)/dte_lane_fast.tsv; \
+	slow=$(CORRELATION)/$(LANE_NAME)_slow.tsv; fast=$(CORRELATION)/$(LANE_NAME)_fast.tsv; \
 	signoff_slow=$(LANE_SIGNOFF)/timing/func/$(call signoff_corner,slow)/sta.tsv; \
 	signoff_fast=$(LANE_SIGNOFF)/timing/func/$(call signoff_corner,fast)/sta.tsv; \
 	for file in $$slow $$fast $$signoff_slow $$signoff_fast; do \
@@ -463,7 +474,7 @@ correlation-faults:
 	    worst=$$(awk -F'\t' '$$1 == "slack" && $$2 == "max" { print $$5 "\t" $$6 }' $$signoff_slow | sort -g | head -1 | cut -f2); \
 	    grep -v -F "	$$worst	" $$slow > $$flow;; \
 	  esac; \
-	  if python3 scripts/correlation.py dte_lane $$flow $$signoff $$fast $$signoff_fast > $$dir/check.log 2>&1; then \
+	  if python3 scripts/correlation.py $(LANE_NAME) $$flow $$signoff $$fast $$signoff_fast > $$dir/check.log 2>&1; then \
 	    echo "fault $$fault: the correlation passed"; failed=$$((failed + 1)); \
 	  elif grep -q "^correlation: .*$$expected" $$dir/check.log; then \
 	    echo "fault $$fault: reported"; passed=$$((passed + 1)); \
@@ -476,12 +487,12 @@ correlation-faults:
 # again flat on the partition's routed netlist, both on the top's own parasitics of the corner:
 # setup at slow, hold at fast. The worst slack through every data pin of every partition is set
 # side by side for the 20 pins that the view reads worst.
-TIMING_MODEL = $(BUILD)/timing_model
+TIMING_MODEL = $(BUILD)/timing_model$(VARIANT)
 TIMING_MODEL_INPUTS = $(foreach corner,slow fast,$(LANE)/6_final_$(corner).spef $(TOP)/6_final_$(corner).spef \
-  $(LANE)/dte_lane_$(corner).lib) $(LANE)/dte_lane.lef $(LANE)/6_final.v $(TOP)/6_final.v \
+  $(LANE)/$(LANE_NAME)_$(corner).lib) $(LANE)/$(LANE_NAME).lef $(LANE)/6_final.v $(TOP)/6_final.v \
   scripts/timing_model.tcl scripts/timing_model.py constraints/dte_top_func.sdc constraints/dte_flat_func.sdc
 model_view_env = ADDITIONAL_LEFS="$(TOP_LEFS)" MODE_SDC=constraints/dte_top_func.sdc \
-  LIB_FILES="$(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/dte_lane_$(1).lib"
+  LIB_FILES="$(CELL_LIB_$(1)) $(call macro_libs,$(1),$(TOP_MACROS)) $(LANE)/$(LANE_NAME)_$(1).lib"
 flat_view_env = ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))" MODE_SDC=constraints/dte_flat_func.sdc \
   LIB_FILES="$(CELL_LIB_$(1)) $(call macro_libs,$(1),$(LANE_MACROS) $(TOP_MACROS))"
 TIMING_MODEL_FILES = $(foreach corner,slow fast,$(TIMING_MODEL)/model_$(corner).tsv $(TIMING_MODEL)/flat_$(corner).tsv)
@@ -553,7 +564,7 @@ rules-faults:
 
 # The top's die and every pin against the table of release 1.2.1's, and the check on a copy of the
 # routed top with one pin moved by one Metal3 track, which must fail on that pin alone
-TOP_PINS = flow/dte_top/pins.tsv
+TOP_PINS = flow/$(TOP_NAME)/pins.tsv
 .PHONY: top-pin-check top-pin-check-fault
 top-pin-check: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
 	python3 scripts/check_top_pins.py $(TOP)/6_final.def $(TOP_PINS)
@@ -573,9 +584,9 @@ top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py sc
 
 # The kit's extra DRC rules on the top, which a release run of this size leaves out. The run's
 # configuration is the top's own with those rules turned on and four times the tools' time-outs.
-DRC_EXTRA = $(BUILD)/signoff/dte_top.drc_extra
-drc-extra: $(TOP)/6_final.gds signoff/dte_top.toml
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/dte_top.toml > $(TOP)/drc_extra.toml
+DRC_EXTRA = $(BUILD)/signoff/$(TOP_NAME).drc_extra
+drc-extra: $(TOP)/6_final.gds signoff/$(TOP_NAME).toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP_NAME).toml > $(TOP)/drc_extra.toml
 	grep -q '^extra_rules = true$$' $(TOP)/drc_extra.toml || { echo "drc-extra: no extra_rules line turned on"; exit 1; }
 	signoff run $(TOP)/drc_extra.toml --only drc --out $(DRC_EXTRA)
 
@@ -584,7 +595,7 @@ drc-extra: $(TOP)/6_final.gds signoff/dte_top.toml
 view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef \
   $(foreach corner,$(CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).spef) \
   $(VIEWS)/$(1)/$(1).v $(foreach mode,$(MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
-views: $(call view_files,dte_lane) $(call view_files,dte_top)
+views: $(call view_files,$(LANE_NAME)) $(call view_files,$(TOP_NAME))
 
 $(VIEWS)/%.gds: $(BUILD)/$$(*D)/6_final.gds
 	@mkdir -p $(@D)
@@ -601,18 +612,18 @@ $(VIEWS)/%.lef: $(BUILD)/$$(*D)/$$(*F).lef
 $(VIEWS)/%.lib: $(BUILD)/$$(*D)/$$(*F).lib
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/dte_lane/dte_lane_%.sdc: $(LANE)/6_final.odb constraints/dte_lane_%.sdc flow/sdc_view.tcl
+$(VIEWS)/$(LANE_NAME)/$(LANE_NAME)_%.sdc: $(LANE)/6_final.odb constraints/dte_lane_%.sdc flow/sdc_view.tcl
 	@mkdir -p $(@D)
 	$(lane_env) LIB_FILES="$(LANE_SYNTH_LIBS)" MODE_SDC=constraints/dte_lane_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(LANE)/logs/7_sdc_$*.log)
-$(VIEWS)/dte_top/dte_top_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flow/sdc_view.tcl
+$(VIEWS)/$(TOP_NAME)/$(TOP_NAME)_%.sdc: $(TOP)/6_final.odb constraints/dte_top_%.sdc flow/sdc_view.tcl
 	@mkdir -p $(@D)
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" MODE_SDC=constraints/dte_top_$*.sdc VIEW_SDC=$@; \
 	  $(call run_layout,flow/sdc_view.tcl,$(TOP)/logs/7_sdc_$*.log)
 
 # Hand-off: both levels' views, the RTL, the Gray buses and clock trees of flat timing, and a manifest
 # with the size and SHA-256 of every file and the commit they were collected at
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(BUILD)/handoff$(VARIANT)
 HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
 HANDOFF_RTL = $(patsubst %,$(HANDOFF)/%,$(RTL))
 HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
@@ -643,33 +654,33 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
 
 # Pictures of the placed and the routed levels
-images: $(LANE)/dte_lane.png $(LANE)/dte_lane_routed.png $(TOP)/dte_top.png $(TOP)/dte_top_routed.png \
-  $(LANE)/dte_lane_spares.png $(TOP)/dte_top_spares.png
+images: $(LANE)/$(LANE_NAME).png $(LANE)/$(LANE_NAME)_routed.png $(TOP)/$(TOP_NAME).png $(TOP)/$(TOP_NAME)_routed.png \
+  $(LANE)/$(LANE_NAME)_spares.png $(TOP)/$(TOP_NAME)_spares.png
 draw = QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$@ ADDITIONAL_LEFS="$(2)" \
   $(OPENROAD) -exit -no_init flow/image.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-$(LANE)/dte_lane.png: $(LANE)/3_place.odb flow/image.tcl
+$(LANE)/$(LANE_NAME).png: $(LANE)/3_place.odb flow/image.tcl
 	$(call draw,$(LANE)/3_place.def,$(LANE_LEFS))
-$(LANE)/dte_lane_routed.png: $(LANE)/6_final.odb flow/image.tcl
+$(LANE)/$(LANE_NAME)_routed.png: $(LANE)/6_final.odb flow/image.tcl
 	$(call draw,$(LANE)/6_final.def,$(LANE_LEFS))
-$(TOP)/dte_top.png: $(TOP)/3_place.odb flow/image.tcl
+$(TOP)/$(TOP_NAME).png: $(TOP)/3_place.odb flow/image.tcl
 	$(call draw,$(TOP)/3_place.def,$(TOP_LEFS))
-$(TOP)/dte_top_routed.png: $(TOP)/6_final.odb flow/image.tcl
+$(TOP)/$(TOP_NAME)_routed.png: $(TOP)/6_final.odb flow/image.tcl
 	$(call draw,$(TOP)/6_final.def,$(TOP_LEFS))
 
 # The routed levels with their spare groups marked
-$(LANE)/dte_lane_spares.png: $(LANE)/6_final.odb scripts/spare_picture.py
+$(LANE)/$(LANE_NAME)_spares.png: $(LANE)/6_final.odb scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def $(LANE)/6_final.def --lef $(SC_LEF) $(LANE_LEFS) --out $@
-$(TOP)/dte_top_spares.png: $(TOP)/6_final.odb scripts/spare_picture.py
+$(TOP)/$(TOP_NAME)_spares.png: $(TOP)/6_final.odb scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def $(TOP)/6_final.def --lef $(SC_LEF) $(TOP_LEFS) --width 1200 --out $@
 
 # Floorplan and scan targets of the placed levels, and of the routed ones
 floorplan_check = DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 check-floorplan: $(LANE)/3_place.odb
-	$(call floorplan_check,$(LANE)/3_place.def,dte_lane,$(LANE_LEFS))
-	if [ -f $(TOP)/3_place.def ]; then $(call floorplan_check,$(TOP)/3_place.def,dte_top,$(TOP_LEFS)); fi
+	$(call floorplan_check,$(LANE)/3_place.def,$(LANE_NAME),$(LANE_LEFS))
+	if [ -f $(TOP)/3_place.def ]; then $(call floorplan_check,$(TOP)/3_place.def,$(TOP_NAME),$(TOP_LEFS)); fi
 check-floorplan-routed: $(LANE)/6_final.odb $(TOP)/6_final.odb
-	$(call floorplan_check,$(LANE)/6_final.def,dte_lane,$(LANE_LEFS))
-	$(call floorplan_check,$(TOP)/6_final.def,dte_top,$(TOP_LEFS))
+	$(call floorplan_check,$(LANE)/6_final.def,$(LANE_NAME),$(LANE_LEFS))
+	$(call floorplan_check,$(TOP)/6_final.def,$(TOP_NAME),$(TOP_LEFS))
 
 # The floorplan check must fail on each fault of a list in tests/cases, and name the right items:
 # $(1) results folder, $(2) design, $(3) LEFs, $(4) list of faults
@@ -693,9 +704,9 @@ define floorplan_faults
 	echo "floorplan faults of $(2): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 check-floorplan-faults: $(LANE)/3_place.odb
-	$(call floorplan_faults,$(LANE),dte_lane,$(LANE_LEFS),tests/cases/floorplan_faults.txt)
+	$(call floorplan_faults,$(LANE),$(LANE_NAME),$(LANE_LEFS),tests/cases/floorplan_faults.txt)
 check-floorplan-top-faults: $(TOP)/3_place.odb
-	$(call floorplan_faults,$(TOP),dte_top,$(TOP_LEFS),tests/cases/floorplan_faults_top.txt)
+	$(call floorplan_faults,$(TOP),$(TOP_NAME),$(TOP_LEFS),tests/cases/floorplan_faults_top.txt)
 
 # The flow's own checks must stop at each fault of tests/cases/flow_faults.tcl and pass on the
 # placed design as it is
@@ -745,11 +756,11 @@ top-unit-check:
 # Reads of the history banks against the specification, on the whole bench with a probe bound into
 # every bank. Every run must pass and judge some slots, and each planted fault, which only adds reads,
 # must fail the relock run on the bank reads.
-HISTORY_READ = $(BUILD)/history_read
+HISTORY_READ = $(BUILD)/history_read$(VARIANT)
 HISTORY_READ_RUNS = workload reset_each resets relock clock_stop segments limits apb fullscale lanes special clip
 HISTORY_READ_FAULTS = reads_every_miss reads_masked_banks reads_enable_stuck
-BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 SRAM_MODELS = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 BENCH_MODELS = $(SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv
@@ -783,8 +794,8 @@ history-read-check:
 # time, and each must end in BENCH PASS. Each bad input of tests/jitter/faults must fail the run that the
 # third line of its sed script names, with the error that the second line names.
 .PHONY: bench-jitter
-JITTER = $(BUILD)/jitter
-JITTER_RUNS := $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+JITTER = $(BUILD)/jitter$(VARIANT)
+JITTER_RUNS := $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
   print(" ".join(run[6:] for run in runs) if all(run.startswith("+test=") for run in runs) else "")')
 JITTER_SEEDS = 1 2 3 4 5 6 7 8
 JITTER_FAULTS = $(basename $(notdir $(wildcard tests/jitter/faults/*.sed)))
@@ -792,7 +803,7 @@ JITTER_MODELS = $(BENCH_MODELS) tb/dte_sync_jitter.sv
 JITTER_LOGS = $(foreach run,$(JITTER_RUNS),$(foreach seed,$(JITTER_SEEDS),$(JITTER)/runs/$(run).$(seed).log))
 JITTER_FAULT_LOGS = $(foreach fault,$(JITTER_FAULTS),$(JITTER)/faults/$(fault).log)
 
-$(JITTER)/clean/obj/bench: $(JITTER_MODELS) $(BENCH_SOURCES) design.json tools/flow.mk
+$(JITTER)/clean/obj/bench: $(JITTER_MODELS) $(BENCH_SOURCES) $(DESIGN_FILE) tools/flow.mk
 	$(call bench_build,$(JITTER)/clean,$(JITTER_MODELS) $(BENCH_SOURCES),-Irtl -Itb -DDTE_SYNC_JITTER)
 
 $(JITTER)/%/obj/bench: tests/jitter/faults/%.sed $(JITTER_MODELS) $(BENCH_SOURCES) tools/flow.mk
@@ -812,7 +823,7 @@ $(JITTER)/faults/%.log: $(JITTER)/%/obj/bench FORCE
 	-@$(call bench_run,$(JITTER)/$*,+test=$$(sed -n '3s/^# run: //p' tests/jitter/faults/$*.sed) +seed=1 +sync_jitter,$@)
 
 bench-jitter:
-	@if [ -z "$(JITTER_RUNS)" ]; then echo "design.json lists no runs as +test=NAME"; exit 1; fi
+	@if [ -z "$(JITTER_RUNS)" ]; then echo "$(DESIGN_FILE) lists no runs as +test=NAME"; exit 1; fi
 	$(MAKE) -j 3 $(JITTER)/clean/obj/bench $(foreach fault,$(JITTER_FAULTS),$(JITTER)/$(fault)/obj/bench)
 	$(MAKE) -j 4 $(JITTER_LOGS) $(JITTER_FAULT_LOGS)
 	@passed=0; failed=0; \
@@ -841,7 +852,7 @@ bench-jitter:
 RESET_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 .PHONY: reset-random-check
 reset-random-check:
-	$(call reset_random_check,$(BUILD)/reset_random,$(RESET_SEEDS))
+	$(call reset_random_check,$(BUILD)/reset_random$(VARIANT),$(RESET_SEEDS))
 
 # Proofs that survivors of the sign-off mutant check change no output of their module under any input.
 # Each sed script gives the expected result on its second line, and the bad models must differ.
@@ -871,13 +882,13 @@ cases:
 # the sources alone.
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage,faults
 signoff-function:
-	signoff run signoff/dte_lane.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_lane.function
-	signoff run signoff/dte_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/dte_top.function
+	signoff run signoff/$(LANE_NAME).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(LANE_NAME).function
+	signoff run signoff/$(TOP_NAME).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(TOP_NAME).function
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
-	signoff run signoff/dte_lane.toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/dte_lane.early
-	signoff run signoff/dte_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff/dte_top.early
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/$(LANE_NAME).early
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff/$(TOP_NAME).early
 
 # Continuous integration: the partition through placement, its checks and its proof, and the
 # sign-off checks above
@@ -898,9 +909,9 @@ signoff-scripts: reset-check reset-random-check history-reuse-check history-read
 # runs/signoff.csv, against which the next runs' record check compares them.
 signoff: all
 	status=0; \
-	signoff run signoff/dte_lane.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_lane \
+	signoff run signoff/$(LANE_NAME).toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(LANE_NAME) \
 	  || status=1; \
-	signoff run signoff/dte_top.toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/dte_top \
+	signoff run signoff/$(TOP_NAME).toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(TOP_NAME) \
 	  || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status

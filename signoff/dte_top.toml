@@ -16,6 +16,13 @@ gds = "build/dte_top/6_final.gds"
 figure = "power_mw"
 max = 147.0
 
+# Partition
+[[macro]]
+name = "dte_lane"
+lef = "build/dte_lane/dte_lane.lef"
+gds = "build/dte_lane/6_final.gds"
+lib = { slow = "build/dte_lane/dte_lane_slow.lib", typical = "build/dte_lane/dte_lane_typ.lib", fast = "build/dte_lane/dte_lane_fast.lib" }
+
 # Decks
 # The kit's extra rules are left out at this size, as a release run of over 10,000 cells leaves them
 # out; the main rules run in full over the whole die.

@@ -1,4 +1,4 @@
-# Settings of the top that release 1.0 and its ECO share
+# Settings of the top that the base and the 4,096-sample derivative share
 
 # Modes
 [[mode]]
@@ -56,12 +56,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "dte_lane"
-lef = "build/dte_lane/dte_lane.lef"
-gds = "build/dte_lane/6_final.gds"
-lib = { slow = "build/dte_lane/dte_lane_slow.lib", typical = "build/dte_lane/dte_lane_typ.lib", fast = "build/dte_lane/dte_lane_fast.lib" }
 
 # Scan
 [[inserted]]
