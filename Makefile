@@ -254,7 +254,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	  $(call run_synthesis,$(TOP),$(TOP)/logs/1_synth.log)
 
 $(eval $(call hash_rule,$(TOP)/2_floorplan.hash,$(TOP)/1_synth.v $(TOP_SDC) $(TOP_FLOW) flow/scan_swap.tcl \
-  flow/$(TOP_NAME)/floorplan.tcl flow/$(TOP_NAME)/pins.tsv flow/$(TOP_NAME)/pdn.tcl flow/spares.tcl flow/$(TOP_NAME)/spare_plan.tcl $(TOP_LEFS) \
+  flow/$(TOP_NAME)/floorplan.tcl flow/dte_top/pins.tsv flow/$(TOP_NAME)/pdn.tcl flow/spares.tcl flow/$(TOP_NAME)/spare_plan.tcl $(TOP_LEFS) \
   $(TOP_SYNTH_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(top_env) LIB_FILES="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$(TOP)/1_synth.v; \
@@ -564,7 +564,11 @@ rules-faults:
 
 # The top's die and every pin against the table of release 1.2.1's, and the check on a copy of the
 # routed top with one pin moved by one Metal3 track, which must fail on that pin alone
-TOP_PINS = flow/$(TOP_NAME)/pins.tsv
+# The derivative's floorplan moves the base's pins onto its die and writes their table.
+TOP_PINS = $(if $(VARIANT),$(TOP)/pins.tsv,flow/dte_top/pins.tsv)
+ifneq ($(VARIANT),)
+$(TOP)/pins.tsv: $(TOP)/2_floorplan.odb ;
+endif
 .PHONY: top-pin-check top-pin-check-fault
 top-pin-check: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
 	python3 scripts/check_top_pins.py $(TOP)/6_final.def $(TOP_PINS)
@@ -627,6 +631,14 @@ HANDOFF = $(BUILD)/handoff$(VARIANT)
 HANDOFF_VIEWS = $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(call view_files,dte_lane) $(call view_files,dte_top))
 HANDOFF_RTL = $(patsubst %,$(HANDOFF)/%,$(RTL))
 HANDOFF_FLAT = $(HANDOFF)/flat/gray_buses.txt $(HANDOFF)/flat/clock_trees.txt
+
+# The derivative's views, which its own make run builds, go beside the base's.
+ifeq ($(VARIANT),)
+DERIVATIVE_VIEWS = $(call view_files,dte_lane_4k) $(call view_files,dte_top_4k)
+$(DERIVATIVE_VIEWS) &: FORCE
+	$(MAKE) VARIANT=_4k views
+HANDOFF_VIEWS += $(patsubst $(VIEWS)/%,$(HANDOFF)/%,$(DERIVATIVE_VIEWS))
+endif
 HANDOFF_FILES = $(HANDOFF_VIEWS) $(HANDOFF_RTL) $(HANDOFF_FLAT)
 HANDOFF_FIGURES = $(FLAT)/func.slow/figures.txt $(FLAT)/func.fast/figures.txt
 
@@ -760,13 +772,17 @@ HISTORY_READ = $(BUILD)/history_read$(VARIANT)
 HISTORY_READ_RUNS = workload reset_each resets relock clock_stop segments limits apb fullscale lanes special clip
 HISTORY_READ_FAULTS = reads_every_miss reads_masked_banks reads_enable_stuck
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+# The bench's defines of the design file, which select the derivative's top
+BENCH_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)"))["bench"].get("defines") or {}; \
+  print(" ".join("-D" + (k if v in (None, True) else f"{k}={v}") for k, v in d.items()) if isinstance(d, dict) \
+  else " ".join("-D" + k for k in d))')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 SRAM_MODELS = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 BENCH_MODELS = $(SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv
 .PHONY: history-read-check
 history-read-check:
-	rm -rf $(HISTORY_READ); $(call bench_build,$(HISTORY_READ)/clean,$(BENCH_MODELS) $(BENCH_SOURCES) tb/dte_tb_probes.sv,-Irtl -Itb)
+	rm -rf $(HISTORY_READ); $(call bench_build,$(HISTORY_READ)/clean,$(BENCH_MODELS) $(BENCH_SOURCES) tb/dte_tb_probes.sv,-Irtl -Itb $(BENCH_DEFINES))
 	@passed=0; failed=0; \
 	for run in $(HISTORY_READ_RUNS); do \
 	  log=$(HISTORY_READ)/clean/$$run.log; \
@@ -780,7 +796,7 @@ history-read-check:
 	  copy=$(HISTORY_READ)/$$fault; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -d $$copy -p1 < tests/faults/$$fault.patch || exit 1; \
 	  sources=$$(echo " $(BENCH_SOURCES) " | sed "s# rtl/# $$copy/rtl/#g"); \
-	  $(call bench_build,$$copy,$(BENCH_MODELS) $$sources tb/dte_tb_probes.sv,-I$$copy/rtl -Itb) || exit 1; \
+	  $(call bench_build,$$copy,$(BENCH_MODELS) $$sources tb/dte_tb_probes.sv,-I$$copy/rtl -Itb $(BENCH_DEFINES)) || exit 1; \
 	  $(call bench_run,$$copy,+test=relock,$$copy/relock.log); \
 	  if grep -q '^ERROR.*history of lane' $$copy/relock.log && ! grep -q '^BENCH PASS' $$copy/relock.log; then \
 	    echo "fault $$fault: fails, $$(grep -m 1 '^ERROR.*history of lane' $$copy/relock.log | cut -d: -f2-)"; \
@@ -804,7 +820,7 @@ JITTER_LOGS = $(foreach run,$(JITTER_RUNS),$(foreach seed,$(JITTER_SEEDS),$(JITT
 JITTER_FAULT_LOGS = $(foreach fault,$(JITTER_FAULTS),$(JITTER)/faults/$(fault).log)
 
 $(JITTER)/clean/obj/bench: $(JITTER_MODELS) $(BENCH_SOURCES) $(DESIGN_FILE) tools/flow.mk
-	$(call bench_build,$(JITTER)/clean,$(JITTER_MODELS) $(BENCH_SOURCES),-Irtl -Itb -DDTE_SYNC_JITTER)
+	$(call bench_build,$(JITTER)/clean,$(JITTER_MODELS) $(BENCH_SOURCES),-Irtl -Itb $(BENCH_DEFINES) -DDTE_SYNC_JITTER)
 
 $(JITTER)/%/obj/bench: tests/jitter/faults/%.sed $(JITTER_MODELS) $(BENCH_SOURCES) tools/flow.mk
 	@mkdir -p $(JITTER)/$*
@@ -812,7 +828,7 @@ $(JITTER)/%/obj/bench: tests/jitter/faults/%.sed $(JITTER_MODELS) $(BENCH_SOURCE
 	sed -f $< $$target > $$copy; \
 	if cmp -s $$target $$copy; then echo "$*: the bad input was not made"; exit 1; fi; \
 	sources=$$(echo " $(JITTER_MODELS) $(BENCH_SOURCES) " | sed "s# $$target # $$copy #"); \
-	$(call bench_build,$(JITTER)/$*,$$sources,-I$(JITTER)/$* -Irtl -Itb -DDTE_SYNC_JITTER)
+	$(call bench_build,$(JITTER)/$*,$$sources,-I$(JITTER)/$* -Irtl -Itb $(BENCH_DEFINES) -DDTE_SYNC_JITTER)
 
 # The runs go again at every call, and the verdict below reads their logs.
 $(JITTER)/runs/%.log: $(JITTER)/clean/obj/bench FORCE
@@ -880,7 +896,8 @@ cases:
 
 # Sign-off checks that need no layout, at both levels, each in a folder of its own. The faults need
 # the sources alone.
-SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage,faults
+# The derivative's mutants and coverage take longer than CI allows, so its sign-off runs them.
+SIGNOFF_FUNCTION = $(if $(VARIANT),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage$(comma)faults)
 signoff-function:
 	signoff run signoff/$(LANE_NAME).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(LANE_NAME).function
 	signoff run signoff/$(TOP_NAME).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(TOP_NAME).function
@@ -894,7 +911,12 @@ signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 # sign-off checks above
 ci: model-test rules-faults reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs \
   path-engine-check sincos-check lane-shell-check top-unit-check lane-place lane-scan-check check-floorplan \
-  check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function
+  check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function ci-4k
+
+# The derivative's share of CI: lock, design and bench, and the early checks of both its levels
+.PHONY: ci-4k
+ci-4k:
+	$(MAKE) VARIANT=_4k signoff-function signoff-early
 
 # The project's own checks of the routed levels, which the sign-off command does not make
 signoff-scripts: reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs path-engine-check \
@@ -907,7 +929,7 @@ signoff-scripts: reset-check reset-random-check history-reuse-check history-read
 # every miss in signoff/pending. RELEASE=1 holds
 # the runs to the release bars, where nothing may be open. RECORD=1 writes the runs' figures to
 # runs/signoff.csv, against which the next runs' record check compares them.
-signoff: all
+signoff-levels: all
 	status=0; \
 	signoff run signoff/$(LANE_NAME).toml $(if $(RELEASE),--release) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(LANE_NAME) \
 	  || status=1; \
@@ -915,6 +937,16 @@ signoff: all
 	  || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
+
+# Sign-off of all four levels, the base's two, then the derivative's, and the derivative's alone
+.PHONY: signoff-levels signoff-4k
+signoff:
+	status=0; \
+	$(MAKE) VARIANT= signoff-levels || status=1; \
+	$(MAKE) VARIANT=_4k signoff-levels || status=1; \
+	exit $$status
+signoff-4k:
+	$(MAKE) VARIANT=_4k signoff-levels
 
 clean:
 	rm -rf $(LANE) $(TOP)
