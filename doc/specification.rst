@@ -11,7 +11,8 @@ times the sample rate of 30.72 Msps.
 The design has two levels. The lane partition ``dte_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). The top ``dte_top`` holds the four partitions, the deskew controller, the
 segment loader with its trajectory table, the combiner and the APB3 register port. Ports and registers are
-listed in :doc:`interface`.
+listed in :doc:`interface`. A derivative with 4,096 samples of history, ``dte_top_4k``, is given in
+section The 4,096-sample derivative.
 
 .. contents::
    :local:
@@ -1101,3 +1102,374 @@ commit, 0f7fa00.
 
 From release 1.3 the clip bits are part of the RTL and are synthesized with the rest of the top, so
 every spare cell of both levels is as built again.
+
+The 4,096-sample derivative
+---------------------------
+
+Channels to satellites and across large cells need more delay than the 2,040 samples (66.4 us) that
+``dte_lane`` holds. The derivative ``dte_top_4k`` places four ``dte_lane_4k`` partitions whose history
+holds 4,096 samples (133.3 us at 30.72 Msps), and a path's integer delay runs from 0 to 4,088 samples.
+This section gives only what differs from the base, and derives the derivative's sizes and budgets. The
+clocks, modes, top ports with their edges and budgets, the throughput, the latency schedule, the clock and
+IR targets, the 2:1 outline, identical partitions at 52% and channels of at most 40 um are the base's, as
+is every rule above that this section does not change. The base, ``dte_top`` with ``dte_lane``, stays
+release 1.3.2's design and is built, signed off and handed over beside the derivative.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - base
+     - derivative
+   * - top module and level
+     - ``dte_top``
+     - ``dte_top_4k``
+   * - partition module and level
+     - ``dte_lane``
+     - ``dte_lane_4k``
+   * - partition instances
+     - ``u_lane0`` to ``u_lane3``
+     - ``u_lane0`` to ``u_lane3``
+   * - sign-off configurations
+     - ``signoff/dte_top.toml``, ``signoff/dte_lane.toml``
+     - ``signoff/dte_top_4k.toml``, ``signoff/dte_lane_4k.toml``
+   * - locked limits
+     - ``signoff/dte_top.limits.toml``, ``signoff/dte_lane.limits.toml``
+     - ``signoff/dte_top_4k.limits.toml``, ``signoff/dte_lane_4k.limits.toml``
+
+The units take the history size as a parameter. ``dte_lane_4k`` and ``dte_top_4k`` are modules of their
+own, and ``dte_top_4k`` instantiates the hardened ``dte_lane_4k`` with no parameter override. Clock,
+reset, mode and port names and prefixes are the base's. ``core_clk`` reaches 34 SRAMs in the derivative,
+the 32 history macros and the two table banks.
+
+History macros
+~~~~~~~~~~~~~~
+
+A bank of the derivative holds 1,024 words. The kit has two-port macros of that depth, but their read is
+too slow for the registers at their pins, so each bank is a pair of the base's 512x32 macros.
+
+.. list-table:: Two-port macros, slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - ``B_DOUT`` clock to output
+     - size (um)
+     - area (um2)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (the base's)
+     - 6.56 ns
+     - 685.49 x 219.77
+     - 150,650
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 7.41 ns
+     - 685.49 x 385.37
+     - 264,167
+   * - ``RM_IHPSG13_2P_1024x16_c2_bm_bist``
+     - 7.21 ns
+     - 402.61 x 385.37
+     - 155,154
+
+The delays are the smallest entries of each macro's rising ``B_DOUT`` table in the kit's slow Liberty, at
+the least input transition and load, and the sizes are those of its LEF.
+
+The read data has one period less the setup uncertainty, 8.138 - 0.244 = 7.894 ns, from the bank's clock
+to the registers at its pins. The 512x32 macro takes 6.89 ns of it with the 5% late derate, and the
+register's setup of 0.37 ns (Timing constraints, section Partition port budgets) brings that to 7.26 ns,
+which leaves 0.64 ns for the wire and for the skew between the bank's clock and the registers'. The
+released partition, with its bank clocks balanced to the read registers, keeps about +0.4 ns of setup
+there at the slow corner (runs/r25).
+
+The 1,024x32 macro is 0.85 ns slower, 0.89 ns with the derate, so in the same place it would miss by about
+0.5 ns. It misses even with no wire and no skew, since 7.41 x 1.05 + 0.37 = 8.15 ns. The 1,024x16 macro is
+0.65 ns slower (0.68 ns with the derate) and would miss by about 0.3 ns. Only a bank clock about 0.6 ns
+ahead of its registers would close a 1,024-word read, and that takes the partition's ``core_clk`` spread
+past its 0.3 ns budget and its skew past the 0.6 ns target. Release 1.3's banks, 0.2 to 0.4 ns early,
+already took the spread to 0.46 ns (section Floorplan and clocking).
+
+Each bank is therefore a pair of 512x32 macros with the base's read timing. That is 8 macros a lane and
+32 in the derivative, and 1,205,200 um2 of SRAM a partition (8 x 150,650 um2). A pair takes 301,300 um2
+where one 1,024x32 macro would take 264,167 um2, so the read timing costs about 148,500 um2 of SRAM a
+partition.
+
+History
+~~~~~~~
+
+Let *w* count the samples written, modulo 4,096. Sample *w* lives in bank *w* mod 4 at word *v* = *w*
+div 4, and word *v* lies in macro *v* div 512 of the bank's pair, its *half*, at address *v* mod 512. In
+bits, the bank is *w*\ [1:0], the address *w*\ [10:2] and the half *w*\ [11]. Four consecutive samples
+still lie in four different banks, and a tap's bank, half and address all follow from its own sample
+number. The two macros of a pair share the bank's address and write data, and each has its own enables.
+
+Port A writes the popped sample at every tick edge into the one macro that holds its word. Port B serves
+the paths in the base's slots, and each access enables these macros:
+
+.. list-table:: Macros enabled by an access
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access
+     - macros enabled
+   * - port A write at a tick edge
+     - in the bank of the popped sample, the macro that holds its word
+   * - full read (a miss)
+     - in each bank whose tap the fill mask keeps, the macro that holds the tap
+   * - reuse read (a hit)
+     - in the bank of the new tap 0 alone, the macro that holds it
+   * - path 0's read at a commit on its tick edge
+     - both macros of every bank
+
+Each macro's ``B_DOUT`` is registered in flip-flops at its pins in the cycle after the read, 32 a macro
+and 256 a lane, where the base has 128. The read also registers a half bit for each bank, taken from the
+read's own address, and the half bits travel with the hit flag into the tap-order stage. There each
+bank's word is taken from the half that was read, and the rotation into tap order, the reuse select and
+the fill mask follow as in the base. The half select never sits between ``B_DOUT`` and the registers at
+its pins, so the read path keeps the base's timing.
+
+The enables of a slot are formed as in the base, from the path's flag, its integer delay, the write
+counter and the fill counter, which give the half of each tap as well as its bank. The new tap 0 of a
+hit still lies in the bank of the tap that left, one word on. That word can lie in the other macro of
+the pair (word 511 to word 512) or wrap to the first word (1,023 to 0), and the reuse read enables the
+macro that holds it. For example, when a path's taps are samples 2,047 to 2,044, all at word 511, its
+next hit reads sample 2,048 at word 512 of bank 0, which is address 0 of that bank's upper macro.
+
+*Commit at the tick edge.* The enables are registered a cycle ahead of the read, because ``B_MEN`` has a
+positive setup (0.32 to 0.97 ns at slow, where ``B_ADDR``'s is negative). The address is formed in the
+read cycle itself and can follow a commit that lands at the tick edge. Path 0's enables are formed in
+the tick cycle, before such a commit moves its delay, so they cannot know the halves of its new taps. At
+a commit on its tick edge path 0 therefore enables both macros of every bank, whatever the fill mask
+says, and the half bit that travels with each read is taken from the read's address, never from the
+enables.
+
+For example, take path 0 at delay 100 on a lane that has run for a long time, with sample *w* = 1,000
+the newest at its slot. Its taps are samples 900 to 897, at words 225 and 224, all in the lower macros.
+A birth at 3,000 committed at that tick edge moves the taps to *w* = 2,096 to 2,093 (1,000 - 3,000 +
+4,096), at words 524 and 523, which are addresses 12 and 11 of the upper macros. Enables formed in the
+tick cycle from the delay of 100 would have opened the lower macros alone. A move of exactly 2,048
+samples keeps every tap's bank and address and flips every half. At delay 2,148 the taps are *w* = 2,948
+to 2,945, at addresses 225 and 224 of the upper macros, and a read that took its halves from the enables
+would return at every tap the sample 2,048 newer than the right one.
+
+*Collisions and stored words.* At path 3's read, port A writes sample *n* + 1 into the word that held
+sample *n* - 4,095. The oldest tap read is *n* - 4,091 at the largest delay of 4,088, so the two never
+meet. Between two reads of one path port A writes only that sample, so a word in a path's store, which is
+*n* - 4,091 or newer, is never stale. The limit of 4,088 is 4,096 less 8, as the base's 2,040 is 2,048
+less 8, and it keeps the base's four samples between the word written and the oldest tap.
+
+The fill counter saturates at 4,096, and a tap *n* - *k'* reads as zero unless *k'* is less than the
+counter. Step 1 of the path state's update keeps the base's rule with the new limit, so the delay takes
+its next value only if that lies in [0, 4,089 x 2^32). Otherwise the delay and the phase keep their values
+and ``sts_limit`` pulses.
+
+.. list-table:: Widths that change
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - base
+     - derivative
+   * - write counter (*w*)
+     - 11 bits
+     - 12 bits
+   * - fill counter
+     - 12 bits, saturating at 2,048
+     - 13 bits, saturating at 4,096
+   * - delay of a path
+     - 43 bits, 11 integer and 32 fraction
+     - 44 bits, 12 integer and 32 fraction
+   * - integer delay
+     - 0 to 2,040 samples
+     - 0 to 4,088 samples
+   * - start delay of a birth, in the record and on ``seg_delay``
+     - 11 bits
+     - 12 bits
+   * - delay rate in the record
+     - 24 bits, at most 2^-9 sample per sample
+     - 23 bits, at most 2^-10 sample per sample
+   * - history read registers a lane
+     - 128
+     - 256
+
+Record and delay rate
+~~~~~~~~~~~~~~~~~~~~~
+
+The segment record stays 64 bits (Interface, section The 4,096-sample derivative). Its start delay needs
+12 bits and takes the top bit of the delay rate, which keeps 23, and a start delay above 4,088 counts as
+4,088. The rate then reaches 2^22 x 2^-32 = 2^-10 sample per sample, which is 30,000 samples a second at
+30.72 Msps. As a radial speed that is the speed of light times 2^-10, about 293 km/s, against about 8 km/s
+for a satellite in low orbit. At that rate the integer delay of a path moves at most once in 1,024 ticks.
+The loader sign-extends the rate to the partition's 24-bit ``seg_rate`` and computes the phase rate from it
+as in the base. ``ID`` reads 0x4454_4534, where the base reads 0x4454_4531, so that software can tell the
+two record formats apart.
+
+Latency
+~~~~~~~
+
+The latency stays 18 cycles. The half select joins the tap-order stage (R+7), ahead of the rotation into
+tap order, the reuse select and the fill mask. In release 1.3's trial that stage, from the pin registers
+through the store select into the interpolator, kept +2.86 ns of setup at slow (runs/r24), so we expect
+one more 2:1 select to fit. If the stage misses at placement it may be split in two, which gives 19
+cycles. With that split and every multiply-add split at the cubic order the latency would be 24 cycles,
+at the limit. The latency depends on the schedule alone, so it is the same after every reset and relock.
+
+Floorplan
+~~~~~~~~~
+
+The sizes below are first estimates. The partition's outline follows from its first netlist on whole rows
+(3.78 um) and sites (0.48 um), as the base's did, and the goals on ``die_area_um2`` at both levels go
+into the locked limits at the derivative's RTL freeze, after its first full pass.
+
+.. list-table:: First sizes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - estimate
+   * - partition content
+     - 1,205,200 um2 of SRAM and about 495,000 um2 of cells
+   * - partition outline at 52%
+     - 3.27 mm2, about 4.85 x 0.67 mm
+   * - top margins and channels
+     - 80.16 um west, 49.14 um south and 18.90 um north, with channels of 37.80 um, as in the base
+   * - east strip
+     - 819.84 um, as in release 1.3, for the 784.48 um table banks with their 15.12 um halos
+   * - die (2:1)
+     - about 5.75 x 2.88 mm (16.5 mm2)
+
+Release 1.3's routed partition has 446,527 um2 of cells (runs/r25). The 128 more read registers are
+8,128 um2 of scan flip-flops (63.5 um2 each) and the 128 half selects 2,322 um2 of 2:1 muxes (18.1 um2
+each), which with 15% for tree and repair bring it to about 458,500 um2. The estimate of 495,000 um2 keeps
+the rest for the per-macro enables, the wider counters and what the first netlist brings. At 52% the
+partition then needs (1,205,200 + 495,000) / 0.52 = 3.27 mm2.
+
+With a partition die of *w* by *h* um, the top's die is 80.16 + *w* + 819.84 = 900.00 + *w* um wide and
+49.14 + 18.90 + 3 x 37.80 + 4 *h* = 181.44 + 4 *h* um high. The 2:1 outline gives *w* = 8 *h* - 537.12,
+and with *w* *h* = 3.27 mm2 that is *h* = 673.7 um and *w* = 4,852.9 um. The die is then 5,752.9 x
+2,876.4 um (16.5 mm2).
+
+Inside the partition the four pairs stand in columns from west to east, bank 0 to the west. Each column
+holds its pair, the lower macro in a row along the north edge in orientation N with its pins down, and the
+upper macro in a row along the south edge, mirrored (MX) with its pins up, which the macro's LEF symmetry
+allows. Both rows face a middle band that holds the read registers. The two rows take 439.54 um of a core
+about 658.6 um high, which leaves about 219 um between the macros and about 189 um between their 15.12 um
+halos. The four columns with their halos take about 2,863 um of the core's 4,837.8 um, and about 1,975 um
+is left to the two end regions. The receiver and the elastic buffer sit at the west end, the path engine in
+the middle band and east of the columns, and the path sum with the ``seg_``, ``sum_`` and ``sts_`` pins at
+the east end.
+
+In the base, the part of partition 3's east edge that faces the table banks is its SRAM row, which has no
+pins. In the derivative the east end is logic over its full height, and the strip leaves about 18 um
+beside the table banks, 15.12 um of it halo. The banks with their halos reach 378.0 um down from the top
+of the die, as in release 1.3, so on the derivative's die they face the upper 359 um of partition 3's
+east edge and leave its lowest 315 um clear. The partition's east pins, and its ``core_clk`` pin if it
+stays on the east edge, are therefore held to about the lowest 300 um of the edge. The base already places
+its 166 east pins over 282 um, and the derivative has 167, since ``seg_delay`` has one more bit. The
+floorplan check holds the east pins of every partition copy clear of the table banks and their halos.
+Release 1.3's first trial top stopped in global routing with 166 pins facing the banks across a 25 um gap
+(runs/r24).
+
+Spare groups keep the base's rule that every point of the logic lies within 150 um of a group, measured
+along the band. At mid height of the middle band and in the two end regions, 15 groups at even steps of
+about 322 um leave at most (4,837.8 - 15 x 33.6) / 30 = 144.5 um. The base's 12 would leave 184.8 um, and
+its row at mid height of the band under the banks would fall into the south row of macros.
+
+The top stacks the four stripes as the base does, lane 0 to the south, with the table SRAMs and the loader
+at the north end of the east strip and the rest of the top's own logic below them along the partitions'
+east edges.
+
+Clocking
+~~~~~~~~
+
+The clock plan of the derivative is a first estimate until its first trees are built. The base's
+partition tree takes 1.84 ns from its east ``core_clk`` pin to its sinks over 3.76 mm (runs/r27). Scaled
+with the length, the tree of a 4.85 mm partition takes about 2.4 ns (1.84 x 4.85 / 3.76 = 2.37 ns), past
+the 2.2 ns budget, and more of it is unshared insertion, on which OCV acts. The top's spine grows with the
+die's height in the same way, from 0.88 ns to the partition pins over 2.33 mm to about 1.09 ns over
+2.88 mm, past its 1.0 ns budget. The total of about 3.5 ns stays within the 5.1 ns limit, but 5% OCV on
+it takes about 0.35 ns of the 0.8 ns skew target, where the base's plan counts 0.3 ns.
+
+The first clock tree of ``dte_lane_4k`` decides between two pins. An east pin keeps the base's spine, and
+its tree crosses the whole partition. A pin at the middle of the south edge halves the farthest distance
+inside the partition, but the top must then feed each partition along the channel below it, about 2.4 mm
+from the east strip. That route needs repeaters, and so standard-cell rows and the top's grid in the
+channels, which the base has only in its margins. The budgets are then re-derived here from that tree.
+
+.. list-table:: Clock plan, first estimate
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - item
+     - base budget
+     - derivative, first estimate
+     - re-derived from
+   * - top pin to partition pin
+     - 1.0 ns
+     - about 1.1 ns on the east spine
+     - the top's first tree
+   * - partition pin to sinks
+     - 2.2 ns
+     - about 2.4 ns from an east pin
+     - the partition's first tree, east or south pin
+   * - insertion in all (limit 5.1 ns)
+     - 3.2 ns
+     - about 3.5 ns
+     - both trees
+   * - OCV share of the reported skew
+     - 0.3 ns
+     - about 0.35 ns
+     - the unshared insertion of both trees
+   * - real spread, in a partition and overall
+     - 0.3 and 0.45 ns
+     - the skew targets less the OCV share
+     - both trees
+   * - lane clock route to the partition pin
+     - 1.0 ns
+     - about 1.1 ns
+     - the top's first tree
+
+Lane clocks enter at the west end as in the base. The top delays each lane clock to arrive with
+``core_clk`` at the partition pins, so a longer spine makes the lane clock route longer too. Beyond
+1.0 ns the partition's lane input minimum of 0.0 ns (Timing constraints, section Partition port budgets)
+no longer follows from the top's budget and is re-derived with the rest. Flat timing re-derives the
+shift-mode offsets at the partition pins.
+
+Budgets and figures
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - derivative
+   * - cells
+     - about 22,700 a partition and 9,600 at the top, against ceilings of 45,000 and 24,000 in the locked
+       limits. The estimate is release 1.3.2's 21,981 and 9,538 synthesized cells with 128 read registers,
+       128 half selects and the per-macro enables in each partition.
+   * - history read
+     - as in the base, 6.56 ns clock to output plus register setup and 5% OCV within 8.138 ns less
+       0.244 ns
+   * - static IR drop
+     - 2% in a partition and 1% at the top, with 8 history macros a partition under the Metal5 straps.
+       Release 1.3.2 reads 0.033% and 0.200% (runs/r27).
+   * - outline
+     - goals on ``die_area_um2`` at both levels, locked at the derivative's RTL freeze after its first full
+       pass
+   * - power
+     - reported against the base's 31.21 mW a partition and 136.42 mW for the top (runs/r27), with no goal
+
+Each read and each write still opens one 512x32 macro for each word, as in the base, except path 0's reads
+at a commit on its tick edge, which open eight. We therefore expect the history macros' share of the power
+to stay near the base's, with the 128 more read registers and the leakage of four more macros added.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the history size, and the bench builds on either top. The derivative's runs add
+delays that cross 2,048 and reach 4,088, births at large delays and by 2,048 samples, tap reuse across
+words 511 to 512 and 1,023 to 0, and the fill counter to 4,096. The history-read check judges every
+macro's enables, so a read of the macro of a pair that holds no tap counts as wrong, except at path 0's
+read at a commit on its tick edge, where both macros of every bank are read. The reset, random-start
+reset, bench-jitter, scan, four-state, floorplan, pin and flat-timing checks run on the derivative as on
+the base, and ``make signoff`` builds all four levels and runs sign-off and the project's own checks on
+each.
