@@ -395,3 +395,63 @@ Requests that meet on one address or resource
        value as it was.
    * - core reset while a clip bit of ``STATUS`` is 1
      - the reset clears the bit, which reads 0 until the first strobed sample after the next release
+
+The 4,096-sample derivative
+---------------------------
+
+``dte_top_4k`` and ``dte_lane_4k`` have the ports and registers of ``dte_top`` and ``dte_lane``, with the
+differences in the two tables below (specification, section The 4,096-sample derivative). Software reads
+``ID`` to learn which record format the trajectory table takes. The segment header is the base's.
+
+.. list-table:: Differences at the ports and registers
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base
+     - derivative
+   * - ``ID`` (0x000), reset and read value
+     - 0x4454_4531
+     - 0x4454_4534
+   * - partition port ``seg_delay``
+     - ``seg_delay[10:0]``, 0 to 2,040
+     - ``seg_delay[11:0]``, 0 to 4,088
+   * - partition port ``seg_rate[23:0]``
+     - the record's 24-bit rate
+     - the record's 23-bit rate, sign-extended
+   * - history port A write and port B read of one word (inside the partition)
+     - cannot happen: the schedule and the 2,040-sample delay limit keep them apart
+     - cannot happen: the schedule and the 4,088-sample delay limit keep them apart
+
+.. list-table:: Record of the derivative
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - bits
+     - field
+     - base
+   * - [63:62]
+     - operation: 0 change, 1 birth, 2 death, 3 ignored
+     - the same
+   * - [61:60]
+     - lane
+     - the same
+   * - [59:58]
+     - path
+     - the same
+   * - [57:46]
+     - integer start delay of a birth, 0 to 4,088; larger values count as 4,088
+     - [57:47], 0 to 2,040
+   * - [45:23]
+     - delay rate, signed, in 2^-32 samples per sample, so at most 2^-10 in magnitude
+     - [46:23], 24 bits, at most 2^-9
+   * - [22:11]
+     - gain target
+     - the same
+   * - [10:0]
+     - ramp step
+     - the same
+
+For example, a birth of lane 1's path 2 at 3,000 samples with rate -1,000, gain target 0x800 and ramp
+step 8 is the word 0x5AEE_3FFE_0C40_0008 in the derivative. The loader computes its phase rate as in the
+base, which gives 1,000 with ``CARRIER_RATIO`` at 0x100.
