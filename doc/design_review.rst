@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it, and only faults
 that could be shown are reported. Rows 1 to 13 come from the first review of the plan and rows 14 to 18
 from a second one. Rows 19 to 23 come from the review of release 1.1's plan, rows 24 to 28 from that of
-release 1.2, rows 29 to 33 from that of release 1.2.1 and rows 34 to 36 from that of release 1.3. Each row gives the failing case, how bad it was, what changed, and the test or run that
-covers it. A row stays open until that test or run has landed and passes.
+release 1.2, rows 29 to 33 from that of release 1.2.1, rows 34 to 36 from that of release 1.3 and rows 37
+to 40 from that of release 1.4. Each row gives the failing case, how bad it was, what changed, and the test
+or run that covers it. A row stays open until that test or run has landed and passes.
 
 The top's bench has 12 runs, with ``clip`` in place of release 1.1's ``saturation`` since release 1.3
 took in release 1.2.1's clip bits, and the partition's keeps 11. The last whole sign-off runs on record
@@ -448,3 +449,81 @@ outline. Its plan was reviewed the same way, and the cases below are numbered on
        fault in sign-off ``faults``
      - passes (runs/r24, r25)
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 4,096-sample derivative, ``dte_top_4k`` with four ``dte_lane_4k`` partitions, beside
+the base (specification, section The 4,096-sample derivative). Its plan was reviewed the same way, by one
+reviewer who had no part in it. The reviewer read the plan, the released specification, the released RTL
+of the history, the path state and the loader, the kit's SRAM Liberty and LEF and the run records, and
+ran nothing. Four findings held and are fixed in the plan, and the cases below are numbered on from the
+release 1.3 table. No test or run below has landed yet, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 28 19 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 37
+     - The per-macro enables are registered a cycle ahead of the read, so path 0's are formed before a
+       commit at the tick edge moves its delay. A full read opens only the macro of each pair that holds
+       the tap, so a birth of path 0 at 3,000 samples, with its old taps in one half and its new ones in
+       the other, reads the wrong macros. The store takes the wrong words with its hit flag set, and at
+       unity gain the path's output is wrong at the next three ticks. A move of exactly 2,048 samples
+       flips the half of every tap.
+     - high
+     - At a commit on its tick edge path 0 enables both macros of every bank, and the half bit that
+       travels with each read is taken from the read's own address, never from the enables.
+     - ``make history-reuse-check`` with births to 3,000 samples and by 2,048 samples against a history
+       without reuse; the derivative bench's runs with births at large delays; ``make history-read-check``
+       on the derivative over every macro's enables, with a bad input that opens the other macro
+     - open
+   * - 38
+     - The east strip is sized for the table SRAMs and their halos and leaves about 18 um beside them,
+       15 um of it halo. At the north end of a 2.88 mm die the banks face about the upper 360 um of
+       partition 3's east edge, which in the derivative holds logic over its full height and the partition's east
+       pins. Release 1.3's first trial top stopped in global routing with 166 pins facing the banks
+       across a 25 um gap (runs/r24).
+     - medium
+     - The partition's east pins, and an east ``core_clk`` pin, stay in about the lowest 300 um of the
+       edge, clear of the table banks and their halos. The floorplan check holds the east pins of every
+       partition copy clear of them.
+     - the floorplan check's item for the east pins against the table banks, with its bad input; the
+       derivative top's global route without overflow
+     - open
+   * - 39
+     - ``make signoff`` was to sign off all four levels. The base's levels miss the mutant bar with
+       survivors that the sign-off command cannot judge, the derivative runs the same units, and a mutant
+       that enables the macro of a pair that holds no tap changes only the banks' pins. CI already takes
+       about 18 minutes on the base (17 min 53 s at release 1.3.2), and the derivative adds its own lock,
+       design, bench and early runs.
+     - medium
+     - ``make signoff`` runs sign-off and the project's own checks at all four levels. The derivative's
+       survivors are settled from the check's logs, each with a test or the input it needs, and the
+       README calls a level not signed off while its bar is missed. The history-read check covers the
+       per-macro enables. The derivative's share of CI is measured, and what CI leaves to ``make
+       signoff`` is written down with the reason.
+     - sign-off ``mutants`` at both derivative levels; ``make history-read-check`` on the derivative with
+       a bad input that opens the other macro; the measured CI time
+     - open
+   * - 40
+     - The base's 12 spare groups at even steps over a 4.85 mm partition leave 185 um along the band
+       between a point and its nearest group, against the 150 um rule. The base also puts them at mid
+       height of the band under the banks, which in the derivative is the south row of macros.
+     - low
+     - About 15 groups over the middle band and the two end regions, which leave about 145 um.
+     - the floorplan check's spare reach item on the derivative's partition
+     - open
+
+Checked and found sound by the reviewer: the record's fields add to 64 bits and the 23-bit rate reaches
+2^-10 sample per sample (about 293 km/s), port A overwrites *n* - 4,095 while the oldest tap at 4,088 is
+*n* - 4,091, reuse across words 511 to 512 and 1,023 to 0 stays in one bank one word on, the fill counter
+and the delay limits, the latency of 18 cycles (19 with the tap-order split, 24 with every stage split at
+the cubic order), the kit's clock-to-output figures and the 0.5 ns miss of a 1,024-word bank, macro rows
+that face each other, which the LEF's X symmetry allows, the SRAM area and the 3.27 mm2 partition,
+insertion of about 3.5 ns against 5.1 ns, the IR drop and the cell ceilings.
