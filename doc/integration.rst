@@ -384,6 +384,65 @@ From release 1.3 the clip bits are part of the RTL and are synthesized with the 
 spare cell of both levels is as built again. The stages of a metal-only change stay in ``flow/eco/`` for
 the next one.
 
+The 4,096-sample derivative
+---------------------------
+
+``dte_top_4k`` is a second hard block, handed over beside ``dte_top``. Its four ``dte_lane_4k``
+partitions hold 4,096 samples of history each, and its paths take delays of 0 to 4,088 samples
+(specification, section The 4,096-sample derivative). Its clocks, resets, modes, port names, edges and
+port budgets are those of ``dte_top`` above, and so is what the chip must provide at its pins. Its views
+are made as the base's (section Views) under its own level names. The derivative has not yet been through
+a full pass, so the figures marked as first estimates below come from the specification's arithmetic, and
+that pass replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - item
+     - derivative
+     - standing
+   * - die
+     - about 5,753 x 2,876 um (16.5 mm2), 2:1
+     - first estimate
+   * - partition
+     - about 4,853 x 674 um (3.27 mm2) at 52%, four stripes with lane 0 to the south and channels of at
+       most 40 um
+     - first estimate
+   * - SRAMs
+     - 34, eight two-port 512x32 macros in each partition and the two table banks
+     - as planned
+   * - top pins
+     - the base's names, edges and budgets (section Pins and budgets), at places that the derivative's
+       floorplan sets on its own die, not at release 1.2.1's
+     - places are a first estimate
+   * - partition east pins
+     - within about the lowest 300 um of the partition's east edge, clear of the table banks
+     - first estimate
+   * - ``core_clk`` inside the block
+     - about 3.5 ns of insertion against the 5.1 ns limit, from a partition pin on the east edge or at
+       the middle of the south edge
+     - open until the first trees
+   * - shift-mode skew between ``core_clk`` and the lane clocks at the pins
+     - from the derivative's flat timing
+     - open
+   * - record and ``ID``
+     - start delay [57:46], delay rate [45:23] (23 bits), ``ID`` 0x4454_4534 (Interface, section The
+       4,096-sample derivative)
+     - fixed
+   * - static IR drop
+     - 3% of each rail from the strap ends, 2% in a partition and 1% at the top, as for the base
+     - budget
+   * - power
+     - reported against the base's 31.21 mW a partition and 136.42 mW for the block
+     - open
+
+Software that drives either block reads ``ID`` first, because the two blocks take different records. A
+table written for one does not play on the other, since the derivative's start delay takes the top bit
+of the base's rate field. Until the derivative's flat timing gives its own figure, the chip should not
+take the base's 0.24 ns of shift-mode skew between ``core_clk`` and the lane clocks to hold for it,
+because the top's longer spine also changes the lane clocks' routes to the partitions.
+
 What was not checked
 --------------------
 
