@@ -1,9 +1,9 @@
-// Four interleaved banks hold the last 2,048 samples of the lane, sample w in
-// bank w mod 4 at row w div 4, so the four taps of a path lie in four banks and
-// are read in one cycle. Port A writes the popped sample at every tick edge,
-// and port B reads the taps of the path that the engine serves. The words are
-// registered at the macro pins and put in tap order in the next cycle, where
-// taps older than the fill counter read as zero.
+// Four interleaved banks hold the last HISTORY_SAMPLES samples of the lane,
+// sample w in bank w mod 4 at row w div 4, so the four taps of a path lie in
+// four banks and are read in one cycle. Port A writes the popped sample at
+// every tick edge, and port B reads the taps of the path that the engine serves.
+// The words are registered at the macro pins and put in tap order in the next
+// cycle, where taps older than the fill counter read as zero.
 //
 // Tap reuse. With its integer delay unchanged from one tick to the next, a
 // path's taps 1 to 3 are its taps 0 to 2 of the tick before, and its new tap 0
@@ -14,7 +14,16 @@
 // edge, after a tick without a pop, and after reset. The raw words are kept
 // ahead of the fill mask, which still decides every tap, so the taps equal
 // those of a full read in every cycle.
-module dte_history (
+//
+// Halves. With 4,096 samples a bank is a pair of 512-word macros, row v in the
+// macro v div 512 at address v mod 512. Each macro has its own enable and pin
+// registers, and a read opens only the macro that holds the bank's tap. The
+// tap-order stage takes each bank's word from the half that its read address
+// named, a bit that travels with the read.
+module dte_history #(
+  parameter int  HISTORY_SAMPLES = 2048,
+  localparam int SAMPLE_BITS = $clog2(HISTORY_SAMPLES)
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -24,16 +33,21 @@ module dte_history (
   input  logic             pop_valid,
   input  logic [15:0]      pop_i,
   input  logic [15:0]      pop_q,
-  input  logic [10:0]      read_delay,
-  input  logic [3:0][10:0] path_delay,
+  input  logic [SAMPLE_BITS-1:0]      read_delay,
+  input  logic [3:0][SAMPLE_BITS-1:0] path_delay,
   input  logic [3:0]       delay_moved,
   input  logic             commit_now,
   output logic [3:0][15:0] taps_i,
   output logic [3:0][15:0] taps_q
 );
 
-  logic [10:0] write_count;
-  logic [11:0] fill;
+  localparam int ROW_BITS = SAMPLE_BITS - 2;
+  localparam int HALVES = HISTORY_SAMPLES / 2048;
+  localparam int MACROS = 4 * HALVES;
+  localparam int MACRO_BITS = $clog2(MACROS);
+
+  logic [SAMPLE_BITS-1:0] write_count;
+  logic [SAMPLE_BITS:0]   fill;
 
   // Write pointer and fill counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -41,39 +55,39 @@ module dte_history (
       write_count <= '0;
       fill <= '0;
     end else if (tick) begin
-      write_count <= write_count + 11'd1;
+      write_count <= write_count + SAMPLE_BITS'(1);
       if (!pop_valid) begin
         fill <= '0;
-      end else if (!fill[11]) begin
-        fill <= fill + 12'd1;
+      end else if (!fill[SAMPLE_BITS]) begin
+        fill <= fill + (SAMPLE_BITS+1)'(1);
       end
     end
   end
 
   // Read rows of the four taps
-  logic [10:0] oldest_tap;
-  logic [8:0]  oldest_row;
-  logic [8:0]  next_row;
-  logic [3:0]  wrapped;
+  logic [SAMPLE_BITS-1:0] oldest_tap;
+  logic [ROW_BITS-1:0]    oldest_row;
+  logic [ROW_BITS-1:0]    next_row;
+  logic [3:0]             wrapped;
 
   // The newest sample is write_count - 1, so the oldest tap of the path is
   // write_count - 1 - delay - 3.
-  assign oldest_tap = write_count - read_delay - 11'd4;
-  assign oldest_row = oldest_tap[10:2];
-  assign next_row = oldest_row + 9'd1;
+  assign oldest_tap = write_count - read_delay - SAMPLE_BITS'(4);
+  assign oldest_row = oldest_tap[SAMPLE_BITS-1:2];
+  assign next_row = oldest_row + ROW_BITS'(1);
 
   // Banks below the oldest tap's bank hold their tap in the next row
   assign wrapped = (4'd1 << oldest_tap[1:0]) - 4'd1;
 
   // Taps older than the fill counter read as zero
-  logic [12:0] headroom;
-  logic [3:0]  tap_valid;
+  logic [SAMPLE_BITS+1:0] headroom;
+  logic [3:0]             tap_valid;
 
   assign headroom = {1'b0, fill} - {2'b0, read_delay};
 
   always_comb begin
     for (int tap = 0; tap < 4; tap++) begin
-      tap_valid[tap] = !headroom[12] && headroom[11:0] > 12'(tap);
+      tap_valid[tap] = !headroom[SAMPLE_BITS+1] && headroom[SAMPLE_BITS:0] > (SAMPLE_BITS+1)'(tap);
     end
   end
 
@@ -114,15 +128,20 @@ module dte_history (
   // tap that is masked stays masked as it ages while the fill counter counts
   // the same ticks. A commit at the tick edge may move path 0's delay, so it
   // reads all four banks.
-  logic        full_read;
-  logic [10:0] ahead_delay;
-  logic [11:0] ahead_fill;
-  logic [12:0] ahead_headroom;
-  logic [3:0]  ahead_valid;
-  logic [1:0]  new_bank;
-  logic [3:0]  needed;
-  logic [3:0]  bank_enable;
-  logic        slot_hit;
+  //
+  // With two halves there is one enable for each macro, bit 4 h + b for half h
+  // of bank b, and a read opens only the macro that holds the bank's tap.
+  logic                   full_read;
+  logic [SAMPLE_BITS-1:0] ahead_delay;
+  logic [SAMPLE_BITS:0]   ahead_fill;
+  logic [SAMPLE_BITS+1:0] ahead_headroom;
+  logic [3:0]             ahead_valid;
+  logic [1:0]             new_bank;
+  logic [3:0]             tap_upper;
+  logic [MACRO_BITS-1:0]  new_macro;
+  logic [MACROS-1:0]      needed;
+  logic [MACROS-1:0]      bank_enable;
+  logic                   slot_hit;
 
   always_comb begin
     full_read = 1'b0;
@@ -140,21 +159,47 @@ module dte_history (
     end else if (!pop_valid) begin
       ahead_fill = '0;
     end else begin
-      ahead_fill = fill + {11'd0, !fill[11]};
+      ahead_fill = fill + {SAMPLE_BITS'(0), !fill[SAMPLE_BITS]};
     end
   end
 
   assign ahead_headroom = {1'b0, ahead_fill} - {2'b0, ahead_delay};
   assign new_bank = write_count[1:0] - ahead_delay[1:0] - {1'b0, !tick};
 
+  // Half of each tap at the slot. Tap 0 is sample write_count - delay - !tick in
+  // the cycle ahead.
+  if (HALVES > 1) begin : g_tap_halves
+    logic [SAMPLE_BITS-1:0] ahead_tap;
+    logic [SAMPLE_BITS-1:0] tap_sample;
+
+    assign ahead_tap = write_count - ahead_delay - SAMPLE_BITS'(!tick);
+
+    always_comb begin
+      for (int tap = 0; tap < 4; tap++) begin
+        tap_sample = ahead_tap - SAMPLE_BITS'(tap);
+        tap_upper[tap] = tap_sample[SAMPLE_BITS-1];
+      end
+    end
+  end else begin : g_tap_whole
+    assign tap_upper = '0;
+  end
+
+  assign new_macro = MACRO_BITS'({tap_upper[0], new_bank});
+
   always_comb begin
     needed = '0;
     for (int tap = 0; tap < 4; tap++) begin
-      ahead_valid[tap] = !ahead_headroom[12] && ahead_headroom[11:0] > 12'(tap);
-      needed[new_bank - 2'(tap)] = ahead_valid[tap];
+      ahead_valid[tap] = !ahead_headroom[SAMPLE_BITS+1] && ahead_headroom[SAMPLE_BITS:0] > (SAMPLE_BITS+1)'(tap);
+      needed[MACRO_BITS'({tap_upper[tap], new_bank - 2'(tap)})] = ahead_valid[tap];
     end
   end
 
+  // Path 0's enables are formed before a commit at the tick edge can move its
+  // delay, so at such a commit it opens both macros of every bank. A birth that
+  // moves the path by 2,048 samples puts each of its taps in the other half from
+  // the one its old delay gave. The half bits come from the slot's own read
+  // address, which follows the commit, so they still pick the words of the new
+  // taps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_enable <= '0;
@@ -163,32 +208,49 @@ module dte_history (
       if (!(|ahead)) begin
         bank_enable <= '0;
       end else if (commit_now) begin
-        bank_enable <= 4'hF;
+        bank_enable <= '1;
       end else if (full_read) begin
         bank_enable <= needed;
       end else begin
-        bank_enable <= needed & (4'd1 << new_bank);
+        bank_enable <= needed & (MACROS'(1) << new_macro);
       end
       slot_hit <= |ahead && !full_read;
     end
   end
 
-  // Banks
-  logic [31:0] write_data;
-  logic [3:0][31:0] read_data;
+  // Banks. With two halves the upper macro of each pair takes rows 512 to 1,023.
+  logic [31:0]              write_data;
+  logic                     write_upper;
+  logic [3:0][ROW_BITS-1:0] read_row;
+  logic [MACROS-1:0][31:0]  read_data;
 
   assign write_data = pop_valid ? {pop_q, pop_i} : 32'd0;
+  assign write_upper = HALVES > 1 && write_count[SAMPLE_BITS-1];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    assign read_row[bank] = wrapped[bank] ? next_row : oldest_row;
+
     dte_hist_ram u_ram (
       .clk          (clk),
-      .write_enable (tick && write_count[1:0] == 2'(bank)),
+      .write_enable (tick && write_count[1:0] == 2'(bank) && !write_upper),
       .write_address(write_count[10:2]),
       .write_data   (write_data),
       .read_enable  (bank_enable[bank]),
-      .read_address (wrapped[bank] ? next_row : oldest_row),
+      .read_address (read_row[bank][8:0]),
       .read_data    (read_data[bank])
     );
+
+    if (HALVES > 1) begin : g_upper
+      dte_hist_ram u_ram (
+        .clk          (clk),
+        .write_enable (tick && write_count[1:0] == 2'(bank) && write_upper),
+        .write_address(write_count[10:2]),
+        .write_data   (write_data),
+        .read_enable  (bank_enable[bank + 4]),
+        .read_address (read_row[bank][8:0]),
+        .read_data    (read_data[bank + 4])
+      );
+    end
   end
 
   // Read cycle. The hit flag travels with the read.
@@ -211,10 +273,10 @@ module dte_history (
 
   // Registers at the macro pins. Nothing may sit between B_DOUT and these,
   // because the read takes 6.6 ns of the cycle at the slow corner.
-  logic [3:0][31:0] bank_word;
-  logic [1:0]       word_oldest_bank;
-  logic [3:0]       word_valid;
-  logic             word_hit;
+  logic [MACROS-1:0][31:0] bank_word;
+  logic [1:0]              word_oldest_bank;
+  logic [3:0]              word_valid;
+  logic                    word_hit;
 
   always_ff @(posedge clk) begin
     bank_word <= read_data;
@@ -228,6 +290,31 @@ module dte_history (
     end else begin
       word_hit <= read_hit;
     end
+  end
+
+  // Word of each bank. The half bit is the top bit of the bank's read row,
+  // registered with the read and never taken from the enables, which a commit
+  // at the tick edge opens on both halves.
+  logic [3:0][31:0] read_word;
+
+  if (HALVES > 1) begin : g_read_halves
+    logic [3:0] read_half;
+    logic [3:0] word_half;
+
+    always_ff @(posedge clk) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_half[bank] <= read_row[bank][ROW_BITS-1];
+      end
+      word_half <= read_half;
+    end
+
+    always_comb begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_word[bank] = word_half[bank] ? bank_word[bank + 4] : bank_word[bank];
+      end
+    end
+  end else begin : g_read_whole
+    assign read_word = bank_word;
   end
 
   // Tap order. stage[p] is high while path p's words are here. On a hit,
@@ -244,9 +331,9 @@ module dte_history (
   end
 
   always_comb begin
-    raw_tap[0] = bank_word[word_oldest_bank + 2'd3];
+    raw_tap[0] = read_word[word_oldest_bank + 2'd3];
     for (int tap = 1; tap < 4; tap++) begin
-      raw_tap[tap] = word_hit ? stored[tap-1] : bank_word[word_oldest_bank + 2'(3 - tap)];
+      raw_tap[tap] = word_hit ? stored[tap-1] : read_word[word_oldest_bank + 2'(3 - tap)];
     end
   end
 
