@@ -1,6 +1,8 @@
 // Top-side registers of one partition's ports
 module dte_lane_link #(
-  parameter logic [1:0] LANE = 2'd0
+  parameter logic [1:0] LANE = 2'd0,
+  parameter int         HISTORY_SAMPLES = 2048,
+  localparam int        DELAY_BITS = $clog2(HISTORY_SAMPLES)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +18,7 @@ module dte_lane_link #(
   input  logic [1:0]  record_lane,
   input  logic [1:0]  record_op,
   input  logic [1:0]  record_path,
-  input  logic [10:0] record_delay,
+  input  logic [DELAY_BITS-1:0] record_delay,
   input  logic [23:0] record_rate,
   input  logic [31:0] record_phase_rate,
   input  logic [11:0] record_gain,
@@ -29,7 +31,7 @@ module dte_lane_link #(
   output logic        seg_valid,
   output logic [1:0]  seg_op,
   output logic [1:0]  seg_path,
-  output logic [10:0] seg_delay,
+  output logic [DELAY_BITS-1:0] seg_delay,
   output logic [23:0] seg_rate,
   output logic [31:0] seg_phase_rate,
   output logic [11:0] seg_gain,

@@ -5,7 +5,14 @@
 // at its tick, which is START_TICK for the first one and the last commit plus the
 // segment's duration after that, and staging of the next segment starts in the
 // cycle after the commit. The host reaches the other bank.
-module dte_loader (
+//
+// A record's start delay has as many bits as the history size needs, and the
+// delay rate below it the rest down to bit 23. With 4,096 samples the rate has 23
+// bits and is sign-extended to the 24 of the record bus.
+module dte_loader #(
+  parameter int  HISTORY_SAMPLES = 2048,
+  localparam int DELAY_BITS = $clog2(HISTORY_SAMPLES)
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -45,14 +52,15 @@ module dte_loader (
   output logic [1:0]  record_lane,
   output logic [1:0]  record_op,
   output logic [1:0]  record_path,
-  output logic [10:0] record_delay,
+  output logic [DELAY_BITS-1:0] record_delay,
   output logic [23:0] record_rate,
   output logic [31:0] record_phase_rate,
   output logic [11:0] record_gain,
   output logic [10:0] record_ramp
 );
 
-  localparam logic [10:0] LAST_DELAY = 11'd2040;
+  localparam logic [DELAY_BITS-1:0] LAST_DELAY = DELAY_BITS'(HISTORY_SAMPLES - 8);
+  localparam int                    RATE_TOP = 57 - DELAY_BITS;
   localparam logic [4:0]  MOST_RECORDS = 5'd16;
   localparam logic [31:0] SHORTEST_SEGMENT = 32'd16;
 
@@ -346,7 +354,7 @@ module dte_loader (
   // The phase rate -((rate x ratio + 2^7) >>> 8) equals (127 - rate x ratio) >>> 8.
   // Only the low 40 bits of the product reach the 32-bit result, so the two
   // halves are kept to that width.
-  assign rate = word[46:23];
+  assign rate = 24'(signed'(word[RATE_TOP:23]));
   assign ratio_part = {1'b0, record_read_2 ? carrier_ratio[11:0] : carrier_ratio[23:12]};
   assign product = rate * ratio_part;
   assign phase_sum = 40'd127 - {{4{product_low[35]}}, product_low} - {product_high, 12'd0};
@@ -384,8 +392,8 @@ module dte_loader (
         record_op <= word[63:62];
         record_lane <= word[61:60];
         record_path <= word[59:58];
-        record_delay <= (word[57:47] > LAST_DELAY) ? LAST_DELAY : word[57:47];
-        record_rate <= word[46:23];
+        record_delay <= (word[57:RATE_TOP+1] > LAST_DELAY) ? LAST_DELAY : word[57:RATE_TOP+1];
+        record_rate <= rate;
         record_gain <= word[22:11];
         record_ramp <= word[10:0];
       end

@@ -4,7 +4,9 @@
 // pipeline. The lane sum of a tick is registered 10 + INTERP_ORDER cycles after
 // its tick edge.
 module dte_path_engine #(
-  parameter int INTERP_ORDER = 2
+  parameter int  INTERP_ORDER = 2,
+  parameter int  HISTORY_SAMPLES = 2048,
+  localparam int DELAY_BITS = $clog2(HISTORY_SAMPLES)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +18,7 @@ module dte_path_engine #(
   input  logic        seg_valid,
   input  logic [1:0]  seg_op,
   input  logic [1:0]  seg_path,
-  input  logic [10:0] seg_delay,
+  input  logic [DELAY_BITS-1:0] seg_delay,
   input  logic [23:0] seg_rate,
   input  logic [31:0] seg_phase_rate,
   input  logic [11:0] seg_gain,
@@ -50,15 +52,17 @@ module dte_path_engine #(
   end
 
   // Path state
-  logic [10:0] read_delay;
-  logic [3:0][10:0] path_read_delay;
+  logic [DELAY_BITS-1:0] read_delay;
+  logic [3:0][DELAY_BITS-1:0] path_read_delay;
   logic [3:0]  delay_moved;
   logic        commit_edge;
   logic [15:0] mu;
   logic [9:0]  phase;
   logic [15:0] gain;
 
-  dte_path_state u_state (
+  dte_path_state #(
+    .HISTORY_SAMPLES(HISTORY_SAMPLES)
+  ) u_state (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -90,7 +94,9 @@ module dte_path_engine #(
   logic [3:0][15:0] taps_i;
   logic [3:0][15:0] taps_q;
 
-  dte_history u_history (
+  dte_history #(
+    .HISTORY_SAMPLES(HISTORY_SAMPLES)
+  ) u_history (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

@@ -6,7 +6,10 @@
 // For the history's tap reuse it gives each path's integer delay, a
 // pulse when a write-back or a birth moves a path's integer delay, and the
 // commit at the tick edge.
-module dte_path_state (
+module dte_path_state #(
+  parameter int  HISTORY_SAMPLES = 2048,
+  localparam int DELAY_BITS = $clog2(HISTORY_SAMPLES)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -15,15 +18,15 @@ module dte_path_state (
   input  logic        seg_valid,
   input  logic [1:0]  seg_op,
   input  logic [1:0]  seg_path,
-  input  logic [10:0] seg_delay,
+  input  logic [DELAY_BITS-1:0] seg_delay,
   input  logic [23:0] seg_rate,
   input  logic [31:0] seg_phase_rate,
   input  logic [11:0] seg_gain,
   input  logic [10:0] seg_ramp,
   input  logic        seg_commit,
   input  logic        seg_clear,
-  output logic [10:0] read_delay,
-  output logic [3:0][10:0] path_read_delay,
+  output logic [DELAY_BITS-1:0] read_delay,
+  output logic [3:0][DELAY_BITS-1:0] path_read_delay,
   output logic [3:0]  delay_moved,
   output logic        commit_edge,
   output logic [15:0] mu,
@@ -38,12 +41,14 @@ module dte_path_state (
   localparam logic [1:0] OP_DEATH   = 2'd2;
   localparam logic [1:0] OP_IGNORED = 2'd3;
 
-  localparam logic [11:0] LAST_DELAY = 12'd2040;
+  // Largest integer delay, 8 samples short of the history (2,040 of 2,048)
+  localparam logic [11:0] BASE_LAST_DELAY = 12'd2040;
+  localparam logic [DELAY_BITS:0] LAST_DELAY = (DELAY_BITS+1)'(int'(BASE_LAST_DELAY) + HISTORY_SAMPLES - 2048);
 
   typedef struct packed {
     logic        active;
     logic        dying;
-    logic [42:0] delay;
+    logic [DELAY_BITS+31:0] delay;
     logic [23:0] rate;
     logic [31:0] phase;
     logic [31:0] phase_rate;
@@ -54,7 +59,7 @@ module dte_path_state (
 
   typedef struct packed {
     logic [1:0]  op;
-    logic [10:0] delay;
+    logic [DELAY_BITS-1:0] delay;
     logic [23:0] rate;
     logic [31:0] phase_rate;
     logic [11:0] target;
@@ -117,7 +122,7 @@ module dte_path_state (
     end
   end
 
-  assign read_delay = served.delay[42:32];
+  assign read_delay = served.delay[DELAY_BITS+31:32];
 
   always_ff @(posedge clk) begin
     mu <= served.delay[31:16];
@@ -126,13 +131,13 @@ module dte_path_state (
   end
 
   // Delay and phase integrators
-  logic signed [43:0] next_delay;
-  logic               in_range;
+  logic signed [DELAY_BITS+32:0] next_delay;
+  logic                          in_range;
 
   // A negative result has the sign bit set above its integer part, so one
   // unsigned compare checks both limits.
-  assign next_delay = signed'({1'b0, served.delay}) + 44'(signed'(served.rate));
-  assign in_range = next_delay[43:32] <= LAST_DELAY;
+  assign next_delay = signed'({1'b0, served.delay}) + (DELAY_BITS+33)'(signed'(served.rate));
+  assign in_range = next_delay[DELAY_BITS+32:32] <= LAST_DELAY;
 
   // Gain ramp
   logic [15:0] full_target;
@@ -168,15 +173,17 @@ module dte_path_state (
   end
 
   // Next tick's state of the served path
-  logic [42:0] stepped_delay;
+  logic [DELAY_BITS+31:0] stepped_delay;
   logic [31:0] stepped_phase;
   logic        stepped_active;
 
-  assign stepped_delay = in_range ? next_delay[42:0] : served.delay;
+  assign stepped_delay = in_range ? next_delay[DELAY_BITS+31:0] : served.delay;
   assign stepped_phase = in_range ? served.phase + served.phase_rate : served.phase;
   assign stepped_active = !(served.dying && next_gain == 16'd0);
 
-  // The served path's integer delay moves at this write-back
+  // The served path's integer delay moves at this write-back. A step moves the
+  // delay by less than a sample, so the low 11 integer bits show every move at
+  // either history size.
   logic step_moves;
 
   assign step_moves = in_range && next_delay[42:32] != served.delay[42:32];
@@ -215,7 +222,7 @@ module dte_path_state (
 
     // Delay and phase
     logic        motion_clk;
-    logic [42:0] path_delay;
+    logic [DELAY_BITS+31:0] path_delay;
     logic [31:0] path_phase;
 
     dte_clock_gate u_motion_gate (
@@ -309,7 +316,7 @@ module dte_path_state (
       end
     end
 
-    assign path_read_delay[path] = path_delay[42:32];
+    assign path_read_delay[path] = path_delay[DELAY_BITS+31:32];
 
     assign record[path] = '{
       active:     path_active,

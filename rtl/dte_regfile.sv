@@ -3,7 +3,9 @@
 // table SRAM one cycle later. Accesses that the map refuses (an address not
 // listed, a locked CARRIER_RATIO, START while the loader owns a bank, a table
 // word of the loader's bank) end with an error and change nothing.
-module dte_regfile (
+module dte_regfile #(
+  parameter int HISTORY_SAMPLES = 2048
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -81,7 +83,9 @@ module dte_regfile (
   localparam logic [11:0] ADDRESS_TICK_COUNT      = 12'h040;
   localparam logic [11:0] ADDRESS_RELEASE_TICK    = 12'h044;
 
-  localparam logic [31:0] IDENTITY = 32'h4454_4531;
+  // The derivative with 4,096 samples of history reads its own identity, so that
+  // software can tell the two record formats apart.
+  localparam logic [31:0] IDENTITY = HISTORY_SAMPLES > 2048 ? 32'h4454_4534 : 32'h4454_4531;
 
   logic [8:0]  table_address;
   logic [31:0] table_data_high;
