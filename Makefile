@@ -163,7 +163,9 @@ $(LANE)/3_place.odb: $(LANE)/3_place.hash
 LANE_CORNER_LIBS = $(call corner_lib_files,$(LANE_MACROS))
 lane_corners = $(call corner_libs,$(LANE_MACROS))
 
-$(eval $(call hash_rule,$(LANE)/4_cts.hash,$(LANE)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/cts.tcl \
+# The derivative's partition builds its reset trees after the clock tree.
+LANE_CTS_HOOKS = $(wildcard flow/$(LANE_NAME)/reset_tree.tcl)
+$(eval $(call hash_rule,$(LANE)/4_cts.hash,$(LANE)/3_place.odb $(LANE_SDC) $(LANE_FLOW) flow/cts.tcl $(LANE_CTS_HOOKS) \
   $(LANE_LEFS) $(LANE_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(LANE)/4_cts.odb: $(LANE)/4_cts.hash
 	$(lane_env) $(lane_corners); $(call run_layout,flow/cts.tcl,$(LANE)/logs/4_cts.log)

@@ -46,9 +46,10 @@ foreach inst [$block getInsts] {
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} continue
-  if {![regexp $bank_pattern [$inst getName] -> index half]} {
-    flow_error "no bank and half in [$inst getName]"
+  if {![regexp $bank_pattern [$inst getName] -> index upper]} {
+    flow_error "no bank in [$inst getName]"
   }
+  set half [expr {$upper ne ""}]
   dict set banks "$index $half" $inst
 }
 set bank_count [expr {[dict size $banks] / 2}]
@@ -112,7 +113,7 @@ set band_top [expr {$north_y - $halo}]
 set east_top [expr {$margin_y + $east_pin_height}]
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [port_names $east_ports] -region right:0-$east_top
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
+set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:[expr {$die_width - $margin_x - $south_pin_width}]-[expr {$die_width - $margin_x}]
 set placed_ports [concat [port_names $west_ports] [port_names $east_ports] [port_names $south_ports]]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -129,6 +130,36 @@ repair_tie_fanout -separation $site_width sg13g2_tielo/L_LO
 # Scan flops
 source $level_dir/scan.tcl
 source $flow_dir/scan_swap.tcl
+
+# The registers of the east ports stand at the east edge, in a strip sized for half of its rows.
+set port_registers {}
+foreach name [port_names $east_ports] {
+  set net [[$block findBTerm $name] getNet]
+  if {$name ni {core_clk core_rst_n} && $net ne "NULL"} {
+    lappend port_registers {*}[registers_on $net]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+# Reset multiplexers
+# core_reset_n and read_reset_n reach the east port registers as well as the west end, 4.4 mm away,
+# and in the shift mode core_rst_n runs through their test-mode multiplexers. Left free, the placer
+# put them midway, and core_rst_n ran out to them and back to the port registers, 5.9 ns against the
+# pin's 4.8 ns. They stand with the port registers, beside core_rst_n, and the read side's
+# synchronizer of the lane reset with them, so that in the functional mode too each reset crosses the
+# partition once.
+set reset_drivers {}
+foreach inst $port_registers {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+  foreach iterm [[$reset getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$driver getMaster] isSequential] && $driver ni $reset_drivers} {
+      lappend reset_drivers $driver
+    }
+  }
+}
+puts "reset multiplexers held at the east ports: [llength $reset_drivers]"
 
 # Regions, once the scan flops are in
 # The receiver and elastic buffer take the room west of bank 0, next to the lane pins. Their
@@ -154,6 +185,61 @@ foreach iterm [[[$block findBTerm lane_rst_n] getNet] getITerms] {
     lappend west_insts $inst
   }
 }
+
+# So does the logic that feeds their registers from other registers of the region, above all the
+# buffer's 16-to-1 read multiplexer. Left free, it stood at the mouth of the band, and the 528 nets
+# of the buffer's entries crowded there, the one way east between the two rows of banks.
+set held {}
+foreach inst $west_insts {
+  dict set held $inst 1
+}
+set fan_in {}
+foreach inst $west_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend fan_in [$iterm getNet]
+    }
+  }
+}
+set cone {}
+set seen {}
+while {[llength $fan_in]} {
+  set fan_in [lassign $fan_in net]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $held $inst] || [dict exists $cone $inst]} continue
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    dict set cone $inst 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend fan_in [$input getNet]
+      }
+    }
+  }
+}
+set joined 0
+dict for {inst unused} $cone {
+  set inputs_held 1
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![dict exists $held [$driver getInst]] && ![dict exists $cone [$driver getInst]]} {
+        set inputs_held 0
+      }
+    }
+    if {[llength [[$input getNet] getBTerms]]} {
+      set inputs_held 0
+    }
+  }
+  if {$inputs_held} {
+    lappend west_insts $inst
+    incr joined
+  }
+}
+puts "west end: $joined cells between its registers join them"
 hold_in_region west_end [list [um [$core xMin]] [um [$core yMin]] [expr {$bank_x - $halo}] [um [$core yMax]]] \
   $west_insts
 
@@ -177,15 +263,6 @@ dict for {key inst} $banks {
   hold_in_region bank_${index}_${half}_read $region $registers
 }
 
-# The registers of the east ports stand at the east edge, in a strip sized for half of its rows.
-set port_registers {}
-foreach name [port_names $east_ports] {
-  set net [[$block findBTerm $name] getNet]
-  if {$name ni {core_clk core_rst_n} && $net ne "NULL"} {
-    lappend port_registers {*}[registers_on $net]
-  }
-}
-set port_registers [lsort -unique $port_registers]
 set port_area 0.0
 foreach inst $port_registers {
   set master [$inst getMaster]
@@ -203,6 +280,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+lappend port_registers {*}$reset_drivers
 hold_in_region east_ports [list [expr {[um [$core xMax]] - $strip}] [um [$core yMin]] [um [$core xMax]] $east_top] \
   $port_registers
 
