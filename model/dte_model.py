@@ -5,9 +5,8 @@ import math
 MASK32 = (1 << 32) - 1
 UNITY_GAIN = 0x8000
 UNITY_RECORD_GAIN = 0x800
-MAX_BIRTH_DELAY = 2040
-DELAY_END = 2041 << 32
 HISTORY_DEPTH = 2048
+DERIVATIVE_DEPTH = 4096
 MIN_DURATION = 16
 RESET_ROUTE = 0x8421
 
@@ -114,6 +113,42 @@ def rotate(y_i, y_q, phase, gain):
     return check_width(r_i, 18, "rotated I"), check_width(r_q, 18, "rotated Q")
 
 
+# History sizes and record formats
+
+class Format:
+    """Delay limits and record fields of one history size."""
+
+    def __init__(self, depth):
+        if depth == HISTORY_DEPTH:
+            self.delay_bits = 11
+            self.rate_bits = 24
+        elif depth == DERIVATIVE_DEPTH:
+            self.delay_bits = 12
+            self.rate_bits = 23
+        else:
+            raise ValueError(f"history of {depth} samples is not 2,048 or 4,096")
+        self.depth = depth
+        self.max_delay = depth - 8
+        self.delay_end = (self.max_delay + 1) << 32
+        self.rate_shift = 23
+        self.delay_shift = self.rate_shift + self.rate_bits
+
+    def check_rate(self, rate):
+        if not -(1 << (self.rate_bits - 1)) <= rate < (1 << (self.rate_bits - 1)):
+            raise ValueError(f"rate {rate} does not fit the record's {self.rate_bits} bits")
+        return rate
+
+
+FORMATS = {depth: Format(depth) for depth in (HISTORY_DEPTH, DERIVATIVE_DEPTH)}
+
+
+# Where sample w lives: bank w mod 4 at word (w mod depth) div 4, and in the derivative word v is in
+# macro v div 512 of the bank's pair at address v mod 512. The base's bank is one macro, half 0.
+def location(sample, depth=HISTORY_DEPTH):
+    word = (sample % depth) // 4
+    return sample % 4, word // 512, word % 512
+
+
 # Table words
 
 def encode_header(duration, count, last=False):
@@ -130,22 +165,26 @@ def decode_header(word):
     }
 
 
-def encode_record(op, lane, path, delay=0, rate=0, gain=0, ramp=0):
-    return ((op & 3) << 62 | (lane & 3) << 60 | (path & 3) << 58 | (delay & 0x7FF) << 47
-            | (rate & 0xFFFFFF) << 23 | (gain & 0xFFF) << 11 | (ramp & 0x7FF))
+def encode_record(op, lane, path, delay=0, rate=0, gain=0, ramp=0, depth=HISTORY_DEPTH):
+    form = FORMATS[depth]
+    form.check_rate(rate)
+    return ((op & 3) << 62 | (lane & 3) << 60 | (path & 3) << 58
+            | (delay & ((1 << form.delay_bits) - 1)) << form.delay_shift
+            | (rate & ((1 << form.rate_bits) - 1)) << form.rate_shift | (gain & 0xFFF) << 11 | (ramp & 0x7FF))
 
 
 def phase_rate(rate, carrier_ratio):
     return -round_shift(rate * carrier_ratio, 8) & MASK32
 
 
-def decode_record(word, carrier_ratio):
-    rate = signed(word >> 23, 24)
+def decode_record(word, carrier_ratio, depth=HISTORY_DEPTH):
+    form = FORMATS[depth]
+    rate = signed(word >> form.rate_shift, form.rate_bits)
     return {
         "op": word >> 62 & 3,
         "lane": word >> 60 & 3,
         "path": word >> 58 & 3,
-        "delay": min(word >> 47 & 0x7FF, MAX_BIRTH_DELAY),
+        "delay": min(word >> form.delay_shift & ((1 << form.delay_bits) - 1), form.max_delay),
         "rate": rate,
         "phase_rate": phase_rate(rate, carrier_ratio),
         "gain": word >> 11 & 0xFFF,
@@ -156,7 +195,8 @@ def decode_record(word, carrier_ratio):
 # Path state
 
 class Path:
-    def __init__(self):
+    def __init__(self, depth=HISTORY_DEPTH):
+        self.delay_end = FORMATS[depth].delay_end
         self.active = False
         self.dying = False
         self.delay = 0
@@ -194,7 +234,7 @@ class Path:
             return False
         held = False
         following = self.delay + self.rate
-        if 0 <= following < DELAY_END:
+        if 0 <= following < self.delay_end:
             self.delay = following
             self.phase = (self.phase + self.phase_rate) & MASK32
         else:
@@ -215,7 +255,8 @@ class Path:
 class History:
     """Samples written since the lane started running; taps outside the fill count read as zero."""
 
-    def __init__(self):
+    def __init__(self, depth=HISTORY_DEPTH):
+        self.depth = depth
         self.samples = []
         self.fill = 0
 
@@ -225,14 +266,84 @@ class History:
             self.fill = 0
         else:
             self.samples.append(sample)
-            if len(self.samples) > HISTORY_DEPTH:
+            if len(self.samples) > self.depth:
                 del self.samples[0]
-            self.fill = min(self.fill + 1, HISTORY_DEPTH)
+            self.fill = min(self.fill + 1, self.depth)
 
     def tap(self, age):
         if age >= self.fill:
             return (0, 0)
         return self.samples[-1 - age]
+
+
+class BankedHistory:
+    """The same history as the macros hold it, with each path's store of tap reuse.
+
+    read() follows the rules of the specification's section History: a full read opens, in every bank,
+    the macro that holds a tap which the fill mask keeps, a hit opens only the macro of the new tap 0,
+    and path 0's read at a commit on its tick edge opens every macro. Each macro's read word stays in its
+    pin register until the macro is read again, and the tap-order stage takes the register of the half
+    that the read's own address names, so a macro that should have been opened and was not gives an old
+    word. commit_enables="old" forms path 0's enables at such a commit from its delay before the commit,
+    as a design that opens only the macros of the old taps would.
+    """
+
+    def __init__(self, depth=HISTORY_DEPTH, commit_enables="all"):
+        self.depth = depth
+        self.halves = depth // 2048
+        self.words = [[[(0, 0)] * 512 for _ in range(self.halves)] for _ in range(4)]
+        self.pins = [[(0, 0)] * self.halves for _ in range(4)]
+        self.written = 0
+        self.fill = 0
+        self.stores = [None] * 4
+        self.commit_enables = commit_enables
+
+    def write(self, sample):
+        bank, half, address = location(self.written, self.depth)
+        self.words[bank][half][address] = sample if sample is not None else (0, 0)
+        self.written += 1
+        if sample is None:
+            self.fill = 0
+            self.stores = [None] * 4
+        else:
+            self.fill = min(self.fill + 1, self.depth)
+
+    def taps(self, delay):
+        newest = self.written - 1
+        return [newest - delay - k for k in range(4)]
+
+    def read(self, path, delay, born=False, commit=False, previous_delay=None):
+        """Reads path's taps at the integer delay; returns the masked taps and the macros opened."""
+        samples = self.taps(delay)
+        live = [delay + k < self.fill for k in range(4)]
+        store = self.stores[path]
+        hit = store is not None and store[0] == delay and not born and not (path == 0 and commit)
+        opened = set()
+        if path == 0 and commit:
+            if self.commit_enables == "all":
+                opened = {(bank, half) for bank in range(4) for half in range(self.halves)}
+            else:
+                old = self.taps(delay if previous_delay is None else previous_delay)
+                opened = {location(sample, self.depth)[:2] for sample in old}
+        else:
+            for k in range(4):
+                if live[k] and (k == 0 or not hit):
+                    opened.add(location(samples[k], self.depth)[:2])
+        addresses = {}
+        for sample in samples:
+            bank, _, address = location(sample, self.depth)
+            addresses[bank] = address
+        for bank, half in opened:
+            self.pins[bank][half] = self.words[bank][half][addresses[bank]]
+        raw = []
+        for k in range(4):
+            bank, half, _ = location(samples[k], self.depth)
+            raw.append(self.pins[bank][half])
+        if hit:
+            raw[1:4] = store[1]
+        self.stores[path] = (delay, raw[0:3])
+        masked = [raw[k] if live[k] else (0, 0) for k in range(4)]
+        return masked, opened, hit
 
 
 def path_output(order, history, path):
@@ -249,7 +360,8 @@ def path_output(order, history, path):
 # Segment loader
 
 class Loader:
-    def __init__(self):
+    def __init__(self, depth=HISTORY_DEPTH):
+        self.depth = depth
         self.banks = [[0] * 256, [0] * 256]
         self.owned = None
         self.playing = False
@@ -263,7 +375,7 @@ class Loader:
         bank = self.banks[self.owned]
         header = decode_header(bank[self.address])
         self.staged_header = header
-        self.staged = [decode_record(bank[(self.address + 1 + n) & 255], carrier_ratio)
+        self.staged = [decode_record(bank[(self.address + 1 + n) & 255], carrier_ratio, self.depth)
                        for n in range(header["count"])]
 
     def start(self, bank, start_tick, carrier_ratio):
@@ -320,15 +432,16 @@ def combine(route, lane_enable, sums):
 class Engine:
     """The core of dte_top in tick time: loader, path states, histories, lane sums and combiner."""
 
-    def __init__(self, order=2):
+    def __init__(self, order=2, depth=HISTORY_DEPTH):
         self.order = order
+        self.depth = depth
         self.tick = 0
         self.carrier_ratio = 0
         self.route = RESET_ROUTE
         self.lane_enable = 0
-        self.loader = Loader()
-        self.paths = [[Path() for _ in range(4)] for _ in range(4)]
-        self.histories = [History() for _ in range(4)]
+        self.loader = Loader(depth)
+        self.paths = [[Path(depth) for _ in range(4)] for _ in range(4)]
+        self.histories = [History(depth) for _ in range(4)]
         self.limits = 0
         self.saturated = 0
         self.clip_status = 0

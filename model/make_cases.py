@@ -111,13 +111,19 @@ def lane_words(lanes):
 
 # Trajectory tables
 
+# The derivative's tables take the base's records with every rate halved, because its rate field is
+# one bit narrower. Records written for the derivative alone give their rates in its own units.
 class Bank:
-    def __init__(self):
+    def __init__(self, depth=model.HISTORY_DEPTH):
+        self.depth = depth
+        self.rate_shift = 24 - model.FORMATS[depth].rate_bits
         self.words = []
 
-    def segment(self, duration, records, last=False):
+    def segment(self, duration, records, last=False, own_rates=False):
+        shift = 0 if own_rates else self.rate_shift
         self.words.append(model.encode_header(duration, len(records), last))
-        self.words.extend(model.encode_record(*record) for record in records)
+        for op, lane, path, delay, rate, gain, ramp in records:
+            self.words.append(model.encode_record(op, lane, path, delay, rate >> shift, gain, ramp, self.depth))
 
     def image(self):
         if len(self.words) > 256:
@@ -130,16 +136,20 @@ CHANGE = model.OP_CHANGE
 DEATH = model.OP_DEATH
 IGNORED = model.OP_IGNORED
 TOP_RATE = (1 << 23) - 1
+DERIVATIVE = model.DERIVATIVE_DEPTH
+DERIVATIVE_TOP_RATE = (1 << 22) - 1
 
 
-def workload_table():
-    bank = Bank()
+# In the derivative path 3 starts beyond 2,048 samples, and the late births go to 3,000 and past 4,088.
+def workload_table(depth=model.HISTORY_DEPTH):
+    deep = depth == DERIVATIVE
+    bank = Bank(depth)
     births = []
     for lane in range(4):
         births.append((BIRTH, lane, 0, 0, 0, 0x800, 0))
         births.append((BIRTH, lane, 1, 3 + 5 * lane, (1 << 22) + 12345 * lane, 0x500, 40))
         births.append((BIRTH, lane, 2, 400 + 150 * lane, -(3 << 21) - 777 * lane, 0x380, 12))
-        births.append((BIRTH, lane, 3, 1500 + 130 * lane, TOP_RATE - 1000 * lane, 0x300, 8))
+        births.append((BIRTH, lane, 3, (2900 if deep else 1500) + 130 * lane, TOP_RATE - 1000 * lane, 0x300, 8))
     bank.segment(700, births)
     bank.segment(500, [(CHANGE, lane, 0, 0, (3 << 21) - 4099 * lane, 0x700, 8) for lane in range(4)]
                  + [(CHANGE, lane, 2, 0, (1 << 21) + 55 * lane, 0x600, 30) for lane in range(4)])
@@ -147,16 +157,16 @@ def workload_table():
                        (CHANGE, 1, 2, 0, 5 << 20, 0x380, 3), (CHANGE, 3, 1, 0, -TOP_RATE, 0x7FF, 2047),
                        (IGNORED, 1, 3, 999, 12345, 0x123, 5)])
     bank.segment(5, [])
-    bank.segment(400, [(BIRTH, 0, 1, 77, -(1 << 22), 0x800, 512), (BIRTH, 2, 3, 1000, 3 << 20, 0x1FF, 1),
+    bank.segment(400, [(BIRTH, 0, 1, 77, -(1 << 22), 0x800, 512), (BIRTH, 2, 3, 3000 if deep else 1000, 3 << 20, 0x1FF, 1),
                        (CHANGE, 3, 0, 0, -(1 << 20), 0x200, 2047), (CHANGE, 1, 1, 0, 0, 0xFFF, 100)])
     bank.segment(1200, [(DEATH, lane, 2, 0, 0, 0, 0) for lane in range(4)]
                  + [(CHANGE, lane, 3, 0, -(1 << 22) - lane, 0x400, 16) for lane in range(4)]
-                 + [(BIRTH, 1, 0, 2047, -TOP_RATE, 0x800, 0)], last=True)
+                 + [(BIRTH, 1, 0, 4095 if deep else 2047, -TOP_RATE, 0x800, 0)], last=True)
     return [bank.image(), [0] * 256]
 
 
-def general_table():
-    bank = Bank()
+def general_table(depth=model.HISTORY_DEPTH):
+    bank = Bank(depth)
     births = []
     for lane in range(4):
         births.append((BIRTH, lane, 0, 0, 0, 0x800, 0))
@@ -168,10 +178,10 @@ def general_table():
     return [bank.image(), [0] * 256]
 
 
-def segments_table():
+def segments_table(depth=model.HISTORY_DEPTH):
     banks = []
     for variant in range(2):
-        bank = Bank()
+        bank = Bank(depth)
         first = []
         for lane in range(4):
             first.append((BIRTH, lane, 0, 0, 0, 0x800, 0))
@@ -207,16 +217,63 @@ def limits_table():
     return [bank.image(), [0] * 256]
 
 
-def fullscale_table():
-    bank = Bank()
-    bank.segment(256, [(BIRTH, lane, path, 100, -(1 << 23), 0x800, 0) for lane in range(4) for path in range(4)])
+# Path 2 of every lane sits at the derivative's limit of 4,088 and path 3 crosses 2,048 samples or
+# reaches the limit; lane 3's path 3 is born at 4,095, which counts as 4,088.
+def derivative_limits_table():
+    bank = Bank(DERIVATIVE)
+    top = DERIVATIVE_TOP_RATE
+    deep = [(2047, top), (2049, -top - 1), (4087, top), (4095, 1 << 20)]
+    records = []
+    for lane in range(4):
+        records.append((BIRTH, lane, 0, 0, -(1 << 20) - lane, 0x800, 0))
+        records.append((BIRTH, lane, 1, 1, -top - 1, 0x700, 0))
+        records.append((BIRTH, lane, 2, 4088, top - 3 * lane, 0x800, 0))
+        records.append((BIRTH, lane, 3, deep[lane][0], deep[lane][1], 0x600, 0))
+    bank.segment(2400, records, own_rates=True)
+    bank.segment(400, [(CHANGE, lane, 2, 0, -top, 0x800, 0) for lane in range(4)]
+                 + [(CHANGE, lane, 0, 0, 1 << 21, 0x800, 0) for lane in (0, 1)], own_rates=True)
+    bank.segment(1 << 20, [(CHANGE, lane, 2, 0, 0, 0x800, 0) for lane in range(4)], last=True, own_rates=True)
+    return [bank.image(), [0] * 256]
+
+
+# The derivative's long run, played from its release. Path 0 moves by 2,048 samples at the second
+# commit, path 1 of lanes 0 and 1 the other way, and path 1 of lanes 2 and 3 crosses 2,048 samples
+# at the fastest rates once the fill counter has passed it. Path 2 waits at 4,088 for the fill
+# counter to reach 4,096, and path 3 holds a small delay through both ends of every macro.
+LONG_FIRST = 3000
+
+
+def derivative_long_table():
+    bank = Bank(DERIVATIVE)
+    top = DERIVATIVE_TOP_RATE
+    first = []
+    for lane in range(4):
+        first.append((BIRTH, lane, 0, 952 + lane, 0, 0x800, 0))
+        if lane < 2:
+            first.append((BIRTH, lane, 1, 3000 + lane, 0, 0x800, 0))
+        else:
+            first.append((BIRTH, lane, 1, 2046 if lane == 2 else 2050, top if lane == 2 else -top - 1, 0x600, 0))
+        first.append((BIRTH, lane, 2, 4095, 0, 0x400, 0))
+        first.append((BIRTH, lane, 3, 5 + 7 * lane, 0, 0x400, 0))
+    bank.segment(LONG_FIRST, first, own_rates=True)
+    second = [(BIRTH, lane, 0, 3000 + lane, 0, 0x800, 0) for lane in range(4)]
+    second += [(BIRTH, lane, 1, 952 + lane, 0, 0x800, 0) for lane in range(2)]
+    bank.segment(1 << 20, second, last=True, own_rates=True)
+    return [bank.image(), [0] * 256]
+
+
+# The derivative's fastest rate is half the base's, so its first segment takes twice as long to put
+# mu at 0.5.
+def fullscale_table(depth=model.HISTORY_DEPTH):
+    bank = Bank(depth)
+    bank.segment(256 if depth == model.HISTORY_DEPTH else 512, [(BIRTH, lane, path, 100, -(1 << 23), 0x800, 0) for lane in range(4) for path in range(4)])
     bank.segment(1 << 20, [(CHANGE, lane, path, 0, 0, 0x800, 0) for lane in range(4) for path in range(4)],
                  last=True)
     return [bank.image(), [0] * 256]
 
 
-def saturation_table():
-    bank = Bank()
+def saturation_table(depth=model.HISTORY_DEPTH):
+    bank = Bank(depth)
     bank.segment(1 << 20, [(BIRTH, lane, 0, 0, 0, 0x800, 0) for lane in range(4)], last=True)
     return [bank.image(), [0] * 256]
 
@@ -224,8 +281,10 @@ def saturation_table():
 # Reference traces
 
 class Scenario:
-    def __init__(self, name, banks, lanes, carrier_ratio, route, lane_enable, start_tick, release_tick, ticks):
+    def __init__(self, name, banks, lanes, carrier_ratio, route, lane_enable, start_tick, release_tick, ticks,
+                 depth=model.HISTORY_DEPTH):
         self.name = name
+        self.depth = depth
         self.banks = banks
         self.lanes = lanes
         self.carrier_ratio = carrier_ratio
@@ -237,7 +296,7 @@ class Scenario:
 
 
 def trace(scenario, order=2):
-    engine = model.Engine(order)
+    engine = model.Engine(order, scenario.depth)
     engine.loader.banks = [list(bank) for bank in scenario.banks]
     engine.carrier_ratio = scenario.carrier_ratio
     engine.route = scenario.route
@@ -264,11 +323,13 @@ def trace(scenario, order=2):
 
 
 # The flags of each tick go to a file of their own, so that release 1.0's bench reads its traces as
-# before.
+# before. The derivative's parameters add the history size as an eleventh word.
 def write_scenario(folder, scenario, order=2):
     lines, flags, limits = trace(scenario, order)
     parameters = [scenario.ticks, 0, scenario.start_tick, scenario.release_tick, MARKER_SAMPLE,
                   scenario.carrier_ratio, scenario.route, scenario.lane_enable, order, limits]
+    if scenario.depth != model.HISTORY_DEPTH:
+        parameters.append(scenario.depth)
     write_words(folder / f"trace_{scenario.name}_parameters.hex", parameters, 8)
     write_words(folder / f"trace_{scenario.name}.hex", lines, 72)
     write_words(folder / f"trace_{scenario.name}_flags.hex", flags, 1)
@@ -328,8 +389,23 @@ def main():
         Scenario("fullscale", fullscale_table(), fullscale_data, 448, 0x842F, 0xF, 20, 60, 1200),
         Scenario("saturation", saturation_table(), saturation_data, 7000, 0x9C63, 0xF, 20, 60, 1200),
     ]
-    for scenario in scenarios:
+    deep = [
+        Scenario("workload_4k", workload_table(DERIVATIVE), random_data, 29184, 0x9C63, 0xF, 40, 180, TICKS,
+                 DERIVATIVE),
+        Scenario("general_4k", general_table(DERIVATIVE), random_data, 7000, model.RESET_ROUTE, 0xF, 30, 95, 1200,
+                 DERIVATIVE),
+        Scenario("segments_4k", segments_table(DERIVATIVE), random_data, 1234, 0x1248, 0xF, 20, 10, 400, DERIVATIVE),
+        Scenario("limits_4k", derivative_limits_table(), random_data, 300000, model.RESET_ROUTE, 0xF, 20, 100, TICKS,
+                 DERIVATIVE),
+        Scenario("fullscale_4k", fullscale_table(DERIVATIVE), fullscale_data, 448, 0x842F, 0xF, 20, 60, 1200,
+                 DERIVATIVE),
+        Scenario("saturation_4k", saturation_table(DERIVATIVE), saturation_data, 7000, 0x9C63, 0xF, 20, 60, 1200,
+                 DERIVATIVE),
+    ]
+    for scenario in scenarios + deep:
         write_scenario(folder, scenario)
+    long_banks = derivative_long_table()
+    write_words(folder / "table_long_4k.hex", long_banks[0] + long_banks[1], 16)
 
 
 if __name__ == "__main__":

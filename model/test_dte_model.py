@@ -3,6 +3,7 @@
 import unittest
 
 import dte_model as model
+import make_cases
 
 FS = 32767
 
@@ -238,6 +239,236 @@ class CombinerTest(unittest.TestCase):
         self.assertEqual(model.combine(0x3300, 0xF, sums)[1], 0xC)
         # a disabled lane adds nothing, so the sum stays at 16384
         self.assertEqual(model.combine(0x3000, 0xD, sums)[1], 0)
+
+
+DERIVATIVE = model.DERIVATIVE_DEPTH
+
+
+def random_samples(count, seed=3):
+    state = seed
+    samples = []
+    for _ in range(count):
+        state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+        samples.append(((state >> 4 & 0xFFFF) - 32768, (state >> 12 & 0x7FFF) - 16384))
+    return samples
+
+
+class DerivativeRecordTest(unittest.TestCase):
+    def test_field_positions(self):
+        word = model.encode_record(model.OP_BIRTH, 2, 1, 0xABC, -2, 0x123, 0x456, DERIVATIVE)
+        self.assertEqual(word >> 46 & 0xFFF, 0xABC)
+        self.assertEqual(word >> 23 & 0x7FFFFF, 0x7FFFFE)
+        self.assertEqual(word >> 62, 1)
+        self.assertEqual(word >> 60 & 3, 2)
+        self.assertEqual(word >> 58 & 3, 1)
+        self.assertEqual(word & 0x7FF, 0x456)
+        # the base puts the same delay bits one place higher, over the rate's top bit
+        self.assertEqual(model.encode_record(model.OP_BIRTH, 0, 0, 0x7FF, 0, 0, 0) >> 47 & 0x7FF, 0x7FF)
+
+    def test_start_delay_clamps_at_4088(self):
+        for delay, expected in ((0, 0), (2048, 2048), (4088, 4088), (4089, 4088), (4095, 4088)):
+            word = model.encode_record(model.OP_BIRTH, 0, 0, delay, 0, 0x800, 0, DERIVATIVE)
+            self.assertEqual(model.decode_record(word, 0, DERIVATIVE)["delay"], expected)
+        word = model.encode_record(model.OP_BIRTH, 0, 0, 2047, 0, 0x800, 0)
+        self.assertEqual(model.decode_record(word, 0)["delay"], 2040)
+
+    def test_rate_is_23_bits(self):
+        for rate in (-(1 << 22), -1, 0, 1, (1 << 22) - 1):
+            word = model.encode_record(model.OP_CHANGE, 0, 0, 0, rate, 0, 0, DERIVATIVE)
+            self.assertEqual(model.decode_record(word, 256, DERIVATIVE)["rate"], rate)
+        self.assertEqual(model.decode_record(model.encode_record(0, 0, 0, 0, -1, 0, 0, DERIVATIVE), 256,
+                                             DERIVATIVE)["phase_rate"], 1)
+        with self.assertRaises(ValueError):
+            model.encode_record(model.OP_CHANGE, 0, 0, 0, 1 << 22, 0, 0, DERIVATIVE)
+
+    def test_upper_limit_4088(self):
+        path = model.Path(DERIVATIVE)
+        path.commit(model.decode_record(model.encode_record(model.OP_BIRTH, 0, 0, 4088, (1 << 22) - 1, 0x800, 0,
+                                                           DERIVATIVE), 0, DERIVATIVE))
+        path.delay = (4088 << 32) + 0xFFC00000
+        self.assertFalse(path.advance())
+        self.assertEqual(path.delay, (4088 << 32) + 0xFFFFFFFF)
+        self.assertTrue(path.advance())
+        self.assertEqual(path.delay, (4088 << 32) + 0xFFFFFFFF)
+        # the base's limit lies at 2,040
+        base = model.Path()
+        base.commit(model.decode_record(model.encode_record(model.OP_BIRTH, 0, 0, 2040, (1 << 23) - 1, 0x800, 0), 0))
+        base.delay = (2040 << 32) + 0xFFFFFFFF
+        self.assertTrue(base.advance())
+
+    def test_crossing_2048(self):
+        path = model.Path(DERIVATIVE)
+        path.commit(model.decode_record(model.encode_record(model.OP_BIRTH, 0, 0, 2047, (1 << 22) - 1, 0x800, 0,
+                                                           DERIVATIVE), 0, DERIVATIVE))
+        wholes = set()
+        for _ in range(1100):
+            self.assertFalse(path.advance())
+            wholes.add(path.delay >> 32)
+        self.assertEqual(wholes, {2047, 2048})
+
+
+class LocationTest(unittest.TestCase):
+    def test_half_boundary_and_wrap(self):
+        self.assertEqual(model.location(2047, DERIVATIVE), (3, 0, 511))
+        self.assertEqual(model.location(2044, DERIVATIVE), (0, 0, 511))
+        self.assertEqual(model.location(2048, DERIVATIVE), (0, 1, 0))
+        self.assertEqual(model.location(2051, DERIVATIVE), (3, 1, 0))
+        self.assertEqual(model.location(4095, DERIVATIVE), (3, 1, 511))
+        self.assertEqual(model.location(4096, DERIVATIVE), (0, 0, 0))
+        self.assertEqual(model.location(4096 + 2049, DERIVATIVE), (1, 1, 0))
+        # the base wraps at word 511 of its one macro
+        self.assertEqual(model.location(2047), (3, 0, 511))
+        self.assertEqual(model.location(2048), (0, 0, 0))
+
+    def test_move_of_2048_flips_every_half(self):
+        for newest in range(8000, 8200):
+            for delay in range(0, 2041, 17):
+                old = [model.location(newest - delay - k, DERIVATIVE) for k in range(4)]
+                new = [model.location(newest - delay - 2048 - k, DERIVATIVE) for k in range(4)]
+                for before, after in zip(old, new):
+                    self.assertEqual((before[0], before[2]), (after[0], after[2]))
+                    self.assertNotEqual(before[1], after[1])
+
+
+class FillTest(unittest.TestCase):
+    def test_fill_saturates_at_4096(self):
+        history = model.History(DERIVATIVE)
+        samples = random_samples(5000)
+        for index, sample in enumerate(samples):
+            history.write(sample)
+            self.assertEqual(history.fill, min(index + 1, 4096))
+            if index == 4090:
+                self.assertEqual(history.tap(4091), (0, 0))
+            if index == 4091:
+                self.assertEqual(history.tap(4091), samples[0])
+        self.assertEqual(history.tap(4091), samples[-4092])
+        history.write(None)
+        self.assertEqual((history.fill, history.tap(0)), (0, (0, 0)))
+
+    def test_path_at_4088_over_the_fill(self):
+        engine = model.Engine(2, DERIVATIVE)
+        engine.lane_enable = 0xF
+        engine.route = 0x0001
+        bank = engine.loader.banks[0]
+        bank[0] = model.encode_header(1 << 20, 1, True)
+        bank[1] = model.encode_record(model.OP_BIRTH, 0, 0, 4095, 0, 0x800, 0, DERIVATIVE)
+        engine.start(0, 0)
+        outputs = []
+        for sample in random_samples(4200):
+            _, streams, _ = engine.step([sample, None, None, None])
+            outputs.append(streams[0])
+        self.assertEqual(engine.paths[0][0].delay >> 32, 4088)
+        # x(n - 1 - 4088) enters tap t1 once 4,090 samples are held
+        self.assertTrue(all(word == 0 for word in outputs[:4089]))
+        self.assertTrue(all(word != 0 for word in outputs[4095:]))
+
+
+class BankedHistoryTest(unittest.TestCase):
+    def run_fixed(self, depth, delays, ticks):
+        plain = model.History(depth)
+        banked = model.BankedHistory(depth)
+        crossings = set()
+        hits = 0
+        last = {}
+        for tick, sample in enumerate(random_samples(ticks)):
+            plain.write(sample)
+            banked.write(sample)
+            for path, delay in enumerate(delays):
+                taps, opened, hit = banked.read(path, delay)
+                self.assertEqual(taps, [plain.tap(delay + k) for k in range(4)], f"tick {tick} path {path}")
+                if hit:
+                    hits += 1
+                    self.assertLessEqual(len(opened), 1)
+                    if opened:
+                        bank, half = next(iter(opened))
+                        address = model.location(banked.written - 1 - delay, depth)[2]
+                        if (path, bank) in last:
+                            crossings.add((last[(path, bank)], (half, address)))
+                        last[(path, bank)] = (half, address)
+                else:
+                    last = {key: value for key, value in last.items() if key[0] != path}
+        return crossings, hits
+
+    def test_reuse_across_half_and_wrap(self):
+        delays = [0, 5, 3000, 4088]
+        crossings, hits = self.run_fixed(DERIVATIVE, delays, 4400)
+        self.assertGreater(hits, 4 * 4000)
+        self.assertIn(((0, 511), (1, 0)), crossings)
+        self.assertIn(((1, 511), (0, 0)), crossings)
+        for before, after in crossings:
+            self.assertIn(after, {(before[0], before[1] + 1), (1 - before[0], 0)})
+
+    def test_base_wraps_in_one_macro(self):
+        crossings, _ = self.run_fixed(model.HISTORY_DEPTH, [0, 7, 2040], 2300)
+        self.assertIn(((0, 511), (0, 0)), crossings)
+
+    def test_full_read_opens_the_macros_of_live_taps(self):
+        banked = model.BankedHistory(DERIVATIVE)
+        for sample in random_samples(6000):
+            banked.write(sample)
+        _, opened, hit = banked.read(1, 2046)
+        self.assertFalse(hit)
+        self.assertEqual(opened, {model.location(banked.written - 1 - 2046 - k, DERIVATIVE)[:2] for k in range(4)})
+        self.assertEqual(len(opened), 4)
+        banked.write((1, 2))
+        _, opened, hit = banked.read(1, 2046)
+        self.assertTrue(hit)
+        self.assertEqual(opened, {model.location(banked.written - 1 - 2046, DERIVATIVE)[:2]})
+
+    def commit_move(self, commit_enables, before, after):
+        plain = model.History(DERIVATIVE)
+        banked = model.BankedHistory(DERIVATIVE, commit_enables)
+        samples = random_samples(5000)
+        wrong = []
+        opened_at_commit = None
+        for tick, sample in enumerate(samples):
+            plain.write(sample)
+            banked.write(sample)
+            commit = tick == 4500
+            delay = after if tick >= 4500 else before
+            taps, opened, _ = banked.read(0, delay, born=commit, commit=commit, previous_delay=before)
+            if commit:
+                opened_at_commit = opened
+            if taps != [plain.tap(delay + k) for k in range(4)]:
+                wrong.append(tick - 4500)
+        return wrong, opened_at_commit
+
+    def test_commit_opens_every_macro(self):
+        for before, after in ((952, 3000), (3000, 952), (100, 3000)):
+            wrong, opened = self.commit_move("all", before, after)
+            self.assertEqual(wrong, [])
+            self.assertEqual(len(opened), 8)
+
+    def test_old_enables_at_a_commit_read_stale_words(self):
+        # A move by 2,048 flips the half of every tap: the commit's read and the three hits after it
+        # take old words, and the fourth read has none left in its store.
+        wrong, opened = self.commit_move("old", 952, 3000)
+        self.assertEqual(wrong, [0, 1, 2, 3])
+        self.assertEqual(len(opened), 4)
+
+
+
+class LongCaseTest(unittest.TestCase):
+    def test_long_table(self):
+        engine = model.Engine(2, DERIVATIVE)
+        engine.lane_enable = 0xF
+        engine.loader.banks = make_cases.derivative_long_table()
+        engine.start(0, 40)
+        crossings = {2: [], 3: []}
+        for tick, sample in enumerate(random_samples(4200)):
+            before = [engine.paths[lane][1].delay >> 32 for lane in range(4)]
+            engine.step([sample] * 4)
+            for lane in (2, 3):
+                if engine.paths[lane][1].delay >> 32 != before[lane]:
+                    crossings[lane].append((before[lane], engine.paths[lane][1].delay >> 32,
+                                            engine.histories[lane].fill))
+            if tick == 40 + make_cases.LONG_FIRST:
+                self.assertGreater(engine.histories[0].fill, 3003 + 3)
+        self.assertEqual([engine.paths[lane][0].delay >> 32 for lane in range(4)], [3000, 3001, 3002, 3003])
+        self.assertEqual([engine.paths[lane][2].delay >> 32 for lane in range(4)], [4088] * 4)
+        self.assertEqual(engine.histories[0].fill, 4096)
+        self.assertIn(2048, [step[1] for step in crossings[2] if step[2] > 2051])
+        self.assertIn(2047, [step[1] for step in crossings[3] if step[2] > 2050])
 
 
 if __name__ == "__main__":
