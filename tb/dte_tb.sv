@@ -5,6 +5,20 @@ module dte_tb;
   import dte_tb_model::*;
 
   localparam int INTERP_ORDER = 2;
+  // The derivative dte_top_4k holds 4,096 samples a lane, in two macros for each bank, and plays its
+  // own record format from the cases named *_4k.
+`ifdef DTE_HISTORY_4K
+  localparam int HISTORY_SIZE = 4096;
+  localparam logic [31:0] ID_VALUE = 32'h4454_4534;
+  localparam string CASE_SUFFIX = "_4k";
+`else
+  localparam int HISTORY_SIZE = 2048;
+  localparam logic [31:0] ID_VALUE = 32'h4454_4531;
+  localparam string CASE_SUFFIX = "";
+`endif
+  localparam int HALVES = HISTORY_SIZE / 2048;
+  localparam int MACROS = 4 * HALVES;
+  localparam int HISTORY_MACROS = 4 * MACROS;
   localparam int FIRST_STROBE_CYCLES = 12 + INTERP_ORDER;
   localparam int LATENCY_CYCLES = FIRST_STROBE_CYCLES + 4;
   // Core reset ends at the second core_clk edge that sees core_rst_n high, where the reset
@@ -48,7 +62,6 @@ module dte_tb;
   localparam logic [11:0] REG_TICK_COUNT = 12'h040;
   localparam logic [11:0] REG_RELEASE_TICK = 12'h044;
 
-  localparam logic [31:0] ID_VALUE = 32'h4454_4531;
   localparam logic [31:0] LOADER_START = 32'h1;
   localparam logic [31:0] LOADER_STOP = 32'h4;
   localparam logic [31:0] LOADER_SWAP = 32'h8;
@@ -94,7 +107,11 @@ module dte_tb;
   wire  [9:0]  scan_out;
   logic        test_mode = 0;
 
+`ifdef DTE_HISTORY_4K
+  dte_top_4k dut (
+`else
   dte_top dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .lane_clk0   (lane_clock[0]),
@@ -151,6 +168,17 @@ module dte_tb;
   longint      compared = 0;
   bit          finishing = 0;
 
+  // Words of the reports, which a string literal in a conditional would pad to the longer one
+  function automatic string unit_name(int form);
+    if (form == 2)
+      return "eight macros";
+    if (form == 3)
+      return "four";
+    if (HALVES > 1)
+      return (form == 1) ? "macros" : "macro";
+    return (form == 1) ? "banks" : "bank";
+  endfunction
+
   function automatic void finish_run();
     finishing = 1;
     if (error_count == 0 && compared == 0) begin
@@ -171,13 +199,15 @@ module dte_tb;
              flag_reads_set);
     $display("clip status checked at %0d of %0d STATUS reads, %0d of them with a clip bit due", clip_reads,
              status_reads, clip_reads_set);
-    if (dte_tb_history::probes_bound == 16)
-      $display("history reads checked in %0d slots (%0d hits, %0d misses, %0d commits, %0d bank reads), %0d not judged",
-               reads_judged, reads_hit, reads_miss, reads_commit, reads_banks, reads_unjudged);
+    if (dte_tb_history::probes_bound == HISTORY_MACROS)
+      $display("history reads checked in %0d slots (%0d hits, %0d misses, %0d commits, %0d %s reads), %0d not judged",
+               reads_judged, reads_hit, reads_miss, reads_commit, reads_banks, unit_name(0),
+               reads_unjudged);
     else
-      $display("history reads not checked: %0d of the 16 history banks found by name, %0d unnamed",
-               dte_tb_history::probes_bound, dte_tb_history::probes_unnamed);
-    if (dte_tb_history::probes_bound == 16 && reads_judged == 0 && error_count == 0) begin
+      $display("history reads not checked: %0d of the %0d history %s found by name, %0d unnamed",
+               dte_tb_history::probes_bound, HISTORY_MACROS, unit_name(1),
+               dte_tb_history::probes_unnamed);
+    if (dte_tb_history::probes_bound == HISTORY_MACROS && reads_judged == 0 && error_count == 0) begin
       $display("ERROR: no history read was checked");
       error_count++;
     end
@@ -1126,6 +1156,7 @@ module dte_tb;
   function automatic void reset_tracking();
     reset_engine();
     dte_tb_model::interp_order = INTERP_ORDER;
+    dte_tb_model::history_depth = HISTORY_SIZE;
     grid_valid = 0;
     burst_active = 0;
     releases_in_epoch = 0;
@@ -1190,15 +1221,18 @@ module dte_tb;
   // tick. A path that is not active has no delay in the model, so its reads are judged from the pins
   // alone: its taps must be neighbouring samples that the fill mask allows, and a read of more than one
   // bank must follow a move of its newest tap.
+  //
+  // In the derivative each bank is a pair of macros, and macro 4 h + b of a lane is half h of bank b.
+  // Every macro's enable is judged, so a read of the macro of a pair that holds no tap is wrong.
   localparam int READ_RING = 16384;
-  localparam int HISTORY_WORDS = 2048;
+  localparam int HISTORY_WORDS = HISTORY_SIZE;
 
   longint      ring_cycle [READ_RING];
-  logic [3:0]  ring_write [4][READ_RING];
+  logic [MACROS-1:0] ring_write [4][READ_RING];
   logic [8:0]  ring_write_row [4][READ_RING];
   logic [31:0] ring_write_data [4][READ_RING];
-  logic [3:0]  ring_read [4][READ_RING];
-  logic [8:0]  ring_read_row [4][READ_RING][4];
+  logic [MACROS-1:0] ring_read [4][READ_RING];
+  logic [8:0]  ring_read_row [4][READ_RING][MACROS];
   longint      ring_latest = -1;
   longint      fact_tick [SUM_DEPTH];
   bit          fact_popped [SUM_DEPTH][4];
@@ -1219,13 +1253,13 @@ module dte_tb;
 
   always @(negedge core_clk) begin
     int slot;
-    if (dte_tb_history::probes_bound == 16) begin
+    if (dte_tb_history::probes_bound == HISTORY_MACROS) begin
       slot = int'(core_cycle % READ_RING);
       ring_cycle[slot] = core_cycle;
       for (int lane = 0; lane < 4; lane++) begin
         ring_write[lane][slot] = '0;
         ring_read[lane][slot] = '0;
-        for (int bank = 0; bank < 4; bank++) begin
+        for (int bank = 0; bank < MACROS; bank++) begin
           if (dte_tb_history::write_enable[lane][bank] !== 1'b0) begin
             ring_write[lane][slot][bank] = 1'b1;
             ring_write_row[lane][slot] = dte_tb_history::write_address[lane][bank];
@@ -1244,12 +1278,21 @@ module dte_tb;
     return cycle >= 0 && cycle <= ring_latest && ring_cycle[int'(cycle % READ_RING)] == cycle;
   endfunction
 
-  function automatic int bank_count(logic [3:0] banks);
-    return int'(banks[0]) + int'(banks[1]) + int'(banks[2]) + int'(banks[3]);
+  function automatic int bank_count(logic [MACROS-1:0] banks);
+    return $countones(banks);
+  endfunction
+
+  // Sample of macro m at a row: bank m mod 4, word 512 (m div 4) + row
+  function automatic longint macro_sample(int macro, logic [8:0] row);
+    return 4 * (512 * longint'(macro / 4) + longint'(row)) + macro % 4;
+  endfunction
+
+  function automatic int sample_macro(longint sample);
+    return int'(sample % 4) + 4 * int'((sample / 4) / 512);
   endfunction
 
   function automatic longint sample_age(longint newest, int bank, logic [8:0] row);
-    return (newest - (4 * longint'(row) + bank) + 2 * HISTORY_WORDS) % HISTORY_WORDS;
+    return (newest - macro_sample(bank, row) + 2 * HISTORY_WORDS) % HISTORY_WORDS;
   endfunction
 
   // The sample that port A of lane L writes at a tick edge, or -1 unless exactly one bank writes
@@ -1258,9 +1301,9 @@ module dte_tb;
     slot = int'(edge_cycle % READ_RING);
     if (!ring_holds(edge_cycle) || bank_count(ring_write[lane][slot]) != 1)
       return -1;
-    for (int bank = 0; bank < 4; bank++)
+    for (int bank = 0; bank < MACROS; bank++)
       if (ring_write[lane][slot][bank])
-        return 4 * longint'(ring_write_row[lane][slot]) + bank;
+        return macro_sample(bank, ring_write_row[lane][slot]);
     return -1;
   endfunction
 
@@ -1297,8 +1340,8 @@ module dte_tb;
     int          slot;
     int          fill;
     bit          commit_read;
-    logic [3:0]  banks;
-    logic [3:0]  expected;
+    logic [MACROS-1:0] banks;
+    logic [MACROS-1:0] expected;
     logic [8:0]  tap_row [4];
     int          tap_bank [4];
     bit          tap_valid [4];
@@ -1318,13 +1361,13 @@ module dte_tb;
       for (int tap = 0; tap < 4; tap++) begin
         longint sample;
         sample = (newest - delay - tap + 2 * HISTORY_WORDS) % HISTORY_WORDS;
-        tap_bank[tap] = int'(sample % 4);
+        tap_bank[tap] = sample_macro(sample);
         tap_row[tap] = 9'(sample / 4);
         tap_valid[tap] = delay + tap < fill;
       end
-      expected = '0;
+      expected = commit_read ? '1 : '0;
       for (int tap = 0; tap < 4; tap++)
-        if (commit_read || (tap_valid[tap] && (miss || tap == 0)))
+        if (tap_valid[tap] && (miss || tap == 0))
           expected[tap_bank[tap]] = 1'b1;
       if (banks != expected)
         fail($sformatf("history of lane %0d: path %0d at tick %0d reads banks %b, the specification gives %b (delay %0d, fill %0d, %s)",
@@ -1345,8 +1388,9 @@ module dte_tb;
       longint oldest;
       youngest = HISTORY_WORDS;
       oldest = -1;
-      for (int bank = 0; bank < 4; bank++) begin
-        if (banks[bank]) begin
+      // At a commit the derivative's path 0 opens both macros of a pair, and only the enables are judged.
+      for (int bank = 0; bank < MACROS; bank++) begin
+        if (banks[bank] && !(commit_read && HALVES > 1)) begin
           longint age;
           age = sample_age(newest, bank, ring_read_row[lane][slot][bank]);
           if (age < youngest)
@@ -1361,9 +1405,9 @@ module dte_tb;
       if (banks != '0 && oldest - youngest > 3)
         fail($sformatf("history of lane %0d: path %0d at tick %0d reads ages %0d to %0d, not four neighbouring taps",
                        lane, path, now, youngest, oldest));
-      if (commit_read && banks != 4'hF)
-        fail($sformatf("history of lane %0d: path 0 reads banks %b at the commit of tick %0d, all four expected",
-                       lane, banks, now));
+      if (commit_read && banks != '1)
+        fail($sformatf("history of lane %0d: path 0 reads banks %b at the commit of tick %0d, all %s expected",
+                       lane, banks, now, (HALVES > 1) ? unit_name(2) : unit_name(3)));
       if (!commit_read && bank_count(banks) > 1 && fact_popped[fact][lane] && pins_tick[index] == now - 1
           && pins_newest[index] == youngest)
         fail($sformatf("history of lane %0d: idle path %0d at tick %0d reads banks %b with its taps where they were",
@@ -1388,7 +1432,7 @@ module dte_tb;
   function automatic void check_history_start();
     longint edge_cycle;
     edge_cycle = tick_edge_cycle(0) + HISTORY_WRITE_EDGE;
-    if (dte_tb_history::probes_bound != 16 || !ring_holds(edge_cycle) || !ring_holds(edge_cycle + TICK_CYCLES))
+    if (dte_tb_history::probes_bound != HISTORY_MACROS || !ring_holds(edge_cycle) || !ring_holds(edge_cycle + TICK_CYCLES))
       return;
     for (int lane = 0; lane < 4; lane++) begin
       for (longint cycle = edge_cycle; cycle <= edge_cycle + TICK_CYCLES; cycle++) begin
@@ -1442,7 +1486,7 @@ module dte_tb;
     longint newest;
     int     fact;
     int     prior;
-    if (dte_tb_history::probes_bound != 16)
+    if (dte_tb_history::probes_bound != HISTORY_MACROS)
       return;
     fact = int'(now % SUM_DEPTH);
     prior = int'((now - 1) % SUM_DEPTH);
@@ -2099,24 +2143,29 @@ module dte_tb;
 
   logic [63:0] table_image [512];
   logic [63:0] bank_words [256];
-  logic [31:0] trace_parameters [10];
+  logic [31:0] trace_parameters [11];
   logic [287:0] trace_lines [2600];
   logic [3:0]   trace_flags [2600];
   logic [351:0] arithmetic_lines [4000];
   logic [15:0] quarter_wave_image [257];
 
+  // The base's parameters have ten words and the derivative's add the history size.
   task automatic load_case(string table_name, string data_name);
+    trace_parameters[10] = 0;
     $readmemh($sformatf("tests/cases/lanes_%s.hex", data_name), lane_samples);
-    $readmemh($sformatf("tests/cases/table_%s.hex", table_name), table_image);
-    $readmemh($sformatf("tests/cases/trace_%s_parameters.hex", table_name), trace_parameters);
-    $readmemh($sformatf("tests/cases/trace_%s.hex", table_name), trace_lines);
-    $readmemh($sformatf("tests/cases/trace_%s_flags.hex", table_name), trace_flags);
+    $readmemh($sformatf("tests/cases/table_%s%s.hex", table_name, CASE_SUFFIX), table_image);
+    $readmemh($sformatf("tests/cases/trace_%s%s_parameters.hex", table_name, CASE_SUFFIX), trace_parameters);
+    $readmemh($sformatf("tests/cases/trace_%s%s.hex", table_name, CASE_SUFFIX), trace_lines);
+    $readmemh($sformatf("tests/cases/trace_%s%s_flags.hex", table_name, CASE_SUFFIX), trace_flags);
     $readmemh("tests/cases/quarter_wave.hex", quarter_wave_image);
     $readmemh("tests/cases/arithmetic.hex", arithmetic_lines);
     for (int index = 0; index <= 256; index++)
       quarter_wave[index] = int'(quarter_wave_image[index]);
     if (trace_parameters[0] == 0 || table_image[0] == 0 || quarter_wave[256] != 32767)
       fail("test inputs missing from tests/cases; run python3 model/make_cases.py");
+    if ((HISTORY_SIZE == 2048) ? trace_parameters[10] != 0 : trace_parameters[10] != HISTORY_SIZE)
+      fail($sformatf("the case %s is for a history of %0d samples, the bench's is %0d", table_name,
+                     trace_parameters[10] == 0 ? 2048 : trace_parameters[10], HISTORY_SIZE));
   endtask
 
   function automatic int used_words(logic [63:0] words [256]);
@@ -2162,6 +2211,7 @@ module dte_tb;
       end
     end
     reset_engine();
+    history_depth = HISTORY_SIZE;
     interp_order = int'(trace_parameters[8]);
     for (int index = 0; index < 512; index++)
       dte_tb_model::bank[index / 256][index % 256] = table_image[index];
@@ -3952,7 +4002,11 @@ module dte_tb;
     check_errors(0, 32'h3407, "lane 2 back");
   endtask
 
-  // More than 4,096 ticks after one release, which takes the history fill counter past its saturation
+  // More than 4,096 ticks after one release, which takes the history fill counter past its saturation.
+  // The derivative plays its own table from the release (table_long_4k), whose second commit lands
+  // after 3,000 ticks and moves path 0 by 2,048 samples.
+  logic [63:0] long_image [512];
+
   task automatic special_long_run();
     int  skews [4];
     real phases [4];
@@ -3960,8 +4014,20 @@ module dte_tb;
       skews[lane] = 0;
       phases[lane] = lane_phase[lane];
     end
+    if (HISTORY_SIZE == 4096) begin
+      $readmemh("tests/cases/table_long_4k.hex", long_image);
+      for (int index = 0; index < 256; index++)
+        bank_words[index] = long_image[index];
+      if (used_words(bank_words) == 0)
+        fail("tests/cases/table_long_4k.hex is missing; run python3 model/make_cases.py");
+      write_table(1, bank_words, used_words(bank_words));
+      stop_play();
+      wait_ticks(20);
+    end
     relock_lanes(4'hF, phases, skews);
     wait_release(400, "before the long run");
+    if (HISTORY_SIZE == 4096)
+      start_play(1, 40);
     wait_ticks(4200);
     checker_drain();
     check_errors(0, 0, "long run");

@@ -3,15 +3,15 @@
 
 package dte_tb_history;
 
-  // Pins of each lane's banks as the last core_clk edge found them
-  bit          probe_named [4][4];
+  // Pins of each lane's macros as the last core_clk edge found them, macro 4 h + b for half h of bank b
+  bit          probe_named [4][8];
   int          probes_bound = 0;
   int          probes_unnamed = 0;
-  logic        write_enable [4][4];
-  logic [8:0]  write_address [4][4];
-  logic [31:0] write_data [4][4];
-  logic        read_enable [4][4];
-  logic [8:0]  read_address [4][4];
+  logic        write_enable [4][8];
+  logic [8:0]  write_address [4][8];
+  logic [31:0] write_data [4][8];
+  logic        read_enable [4][8];
+  logic [8:0]  read_address [4][8];
 
   // The digit that follows a name in an instance path, such as 2 in "u_lane2" or "g_bank[2]"
   function automatic int index_after(string path, string name);

@@ -1,10 +1,11 @@
 // Reference model of the engine core in tick time, the same arithmetic as model/dte_model.py
 package dte_tb_model;
 
-  localparam int HISTORY_DEPTH = 2048;
-  localparam longint DELAY_END = 64'd2041 << 32;
+  // The derivative holds 4,096 samples, whose record gives the start delay 12 bits and the rate 23
+  localparam int HISTORY_DEPTH_MAX = 4096;
 
   int interp_order = 2;
+  int history_depth = 2048;
   int quarter_wave [0:256];
 
   // Arithmetic
@@ -82,6 +83,26 @@ package dte_tb_model;
     r_q = round_shift(y_i * gain_sin + y_q * gain_cos, 15);
   endfunction
 
+  // Record fields of the history size
+
+  function automatic int rate_bits();
+    return (history_depth == 4096) ? 23 : 24;
+  endfunction
+
+  function automatic longint largest_delay();
+    return longint'(history_depth - 8);
+  endfunction
+
+  function automatic longint record_rate(longint word);
+    return sign_extend(word >> 23, rate_bits());
+  endfunction
+
+  function automatic longint record_delay(longint word);
+    longint delay;
+    delay = (word >> (23 + rate_bits())) & ((64'sd1 <<< (35 - rate_bits())) - 1);
+    return (delay > largest_delay()) ? largest_delay() : delay;
+  endfunction
+
   function automatic longint phase_rate_of(longint rate, longint carrier_ratio);
     return (-round_shift(rate * carrier_ratio, 8)) & 64'hFFFF_FFFF;
   endfunction
@@ -98,8 +119,8 @@ package dte_tb_model;
   longint path_target [16];
   longint path_ramp [16];
 
-  longint history_i [4][HISTORY_DEPTH];
-  longint history_q [4][HISTORY_DEPTH];
+  longint history_i [4][HISTORY_DEPTH_MAX];
+  longint history_q [4][HISTORY_DEPTH_MAX];
   int     history_next [4];
   int     history_fill [4];
 
@@ -184,7 +205,7 @@ package dte_tb_model;
       staged_duration = 16;
     for (int number = 0; number < staged_count && number < 16; number++) begin
       staged_word[number] = bank[owned_bank][(segment_address + 1 + number) & 255];
-      staged_phase_rate[number] = phase_rate_of(sign_extend(staged_word[number] >> 23, 24), carrier_ratio);
+      staged_phase_rate[number] = phase_rate_of(record_rate(staged_word[number]), carrier_ratio);
     end
   endfunction
 
@@ -221,9 +242,7 @@ package dte_tb_model;
     longint record_gain;
     operation = (word >> 62) & 3;
     index = int'(((word >> 60) & 3) * 4 + ((word >> 58) & 3));
-    birth_delay = (word >> 47) & 16'h7FF;
-    if (birth_delay > 2040)
-      birth_delay = 2040;
+    birth_delay = record_delay(word);
     record_gain = (word >> 11) & 16'hFFF;
     if (record_gain > 16'h800)
       record_gain = 16'h800;
@@ -236,7 +255,7 @@ package dte_tb_model;
       path_gain[index] = 0;
     end
     if (operation == 0 || operation == 1) begin
-      path_rate[index] = sign_extend(word >> 23, 24);
+      path_rate[index] = record_rate(word);
       path_phase_rate[index] = phase_rate;
       path_target[index] = record_gain * 16;
       path_ramp[index] = word & 16'h7FF;
@@ -309,7 +328,7 @@ package dte_tb_model;
       int     slot;
       age = whole + k;
       if (age < history_fill[lane]) begin
-        slot = int'((history_next[lane] - 1 - age + 2 * HISTORY_DEPTH) % HISTORY_DEPTH);
+        slot = int'((history_next[lane] - 1 - age + 2 * history_depth) % history_depth);
         tap_i[k] = history_i[lane][slot];
         tap_q[k] = history_q[lane][slot];
       end else begin
@@ -355,7 +374,7 @@ package dte_tb_model;
     if (!path_active[index])
       return;
     following = path_delay[index] + path_rate[index];
-    if (following >= 0 && following < DELAY_END) begin
+    if (following >= 0 && following < (largest_delay() + 1) <<< 32) begin
       path_delay[index] = following;
       path_phase[index] = (path_phase[index] + path_phase_rate[index]) & 64'hFFFF_FFFF;
     end else begin
@@ -390,8 +409,8 @@ package dte_tb_model;
       if (popped_valid[lane]) begin
         history_i[lane][history_next[lane]] = popped_i[lane];
         history_q[lane][history_next[lane]] = popped_q[lane];
-        history_next[lane] = (history_next[lane] + 1) % HISTORY_DEPTH;
-        if (history_fill[lane] < HISTORY_DEPTH)
+        history_next[lane] = (history_next[lane] + 1) % history_depth;
+        if (history_fill[lane] < history_depth)
           history_fill[lane]++;
       end else begin
         history_fill[lane] = 0;

@@ -14,13 +14,20 @@ module dte_tb_bank_probe (
   int lane = -1;
   int bank = -1;
 
-  // A netlist may rename the instances, and then the bank is left out of the check.
+  // A netlist may rename the instances, and then the bank is left out of the check. The derivative's
+  // macros carry the half of their pair after the bank, and the base's have none.
   initial begin
     string path;
+    int    half;
     path = $sformatf("%m");
     lane = dte_tb_history::index_after(path, "u_lane");
     bank = dte_tb_history::index_after(path, "g_bank");
-    if (lane < 0 || lane > 3 || bank < 0 || bank > 3 || dte_tb_history::probe_named[lane][bank]) begin
+    half = dte_tb_history::index_after(path, "g_half");
+    if (half < 0)
+      half = 0;
+    if (bank >= 0 && bank < 4 && half < 2)
+      bank = bank + 4 * half;
+    if (lane < 0 || lane > 3 || bank < 0 || bank > 7 || dte_tb_history::probe_named[lane][bank]) begin
       dte_tb_history::probes_unnamed++;
       lane = -1;
     end else begin
