@@ -26,4 +26,11 @@ package dte_tb_history;
     return -1;
   endfunction
 
+  function automatic bit has_name(string path, string name);
+    for (int position = 0; position + name.len() <= path.len(); position++)
+      if (path.substr(position, position + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
 endpackage

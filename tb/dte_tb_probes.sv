@@ -14,19 +14,15 @@ module dte_tb_bank_probe (
   int lane = -1;
   int bank = -1;
 
-  // A netlist may rename the instances, and then the bank is left out of the check. The derivative's
-  // macros carry the half of their pair after the bank, and the base's have none.
+  // A netlist may rename the instances, and then the bank is left out of the check. The upper macro
+  // of a derivative's pair stands under g_upper in its bank and counts as macro 4 + b.
   initial begin
     string path;
-    int    half;
     path = $sformatf("%m");
     lane = dte_tb_history::index_after(path, "u_lane");
     bank = dte_tb_history::index_after(path, "g_bank");
-    half = dte_tb_history::index_after(path, "g_half");
-    if (half < 0)
-      half = 0;
-    if (bank >= 0 && bank < 4 && half < 2)
-      bank = bank + 4 * half;
+    if (bank >= 0 && bank < 4 && dte_tb_history::has_name(path, "g_upper"))
+      bank = bank + 4;
     if (lane < 0 || lane > 3 || bank < 0 || bank > 7 || dte_tb_history::probe_named[lane][bank]) begin
       dte_tb_history::probes_unnamed++;
       lane = -1;
