@@ -744,39 +744,50 @@ top-unit-check:
 
 # Reads of the history banks against the specification, on the whole bench with a probe bound into
 # every bank. Every run must pass and judge some slots, and each planted fault, which only adds reads,
-# must fail the relock run on the bank reads.
+# must fail the relock run on the bank reads. The derivative's target builds its own bench, whose
+# probes judge every macro's enable, and adds a fault that opens the other macro of a pair on a hit.
 HISTORY_READ = $(BUILD)/history_read
 HISTORY_READ_RUNS = workload reset_each resets relock clock_stop segments limits apb fullscale lanes special clip
 HISTORY_READ_FAULTS = reads_every_miss reads_masked_banks reads_enable_stuck
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DERIVATIVE_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/dte_top_4k.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+DERIVATIVE_DEFINES := $(shell python3 -c 'import json; d = json.load(open("designs/dte_top_4k.json")); print(" ".join("-D" + name for name in d["bench"].get("defines", [])))')
 SRAM_MODELS = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 BENCH_MODELS = $(SRAM_MODELS) tests/models/sg13g2_slgcp_1.sv
-.PHONY: history-read-check
+
+# $(1) folder, $(2) sources, $(3) defines, $(4) planted faults
+define history_read_check
+rm -rf $(1); $(call bench_build,$(1)/clean,$(BENCH_MODELS) $(2) tb/dte_tb_probes.sv,-Irtl -Itb $(3))
+@passed=0; failed=0; \
+for run in $(HISTORY_READ_RUNS); do \
+  log=$(1)/clean/$$run.log; \
+  $(call bench_run,$(1)/clean,+test=$$run,$$log); \
+  judged=$$(sed -n 's/^history reads checked in \([0-9]*\) slots.*/\1/p' $$log); \
+  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ "$${judged:-0}" -gt 0 ]; then \
+    echo "run $$run: BENCH PASS, $$(grep '^history reads checked' $$log)"; passed=$$((passed + 1)); \
+  else echo "run $$run: failed, see $$log"; grep -m 3 -e '^ERROR' -e '^history reads' $$log; failed=$$((failed + 1)); fi; \
+done; \
+for fault in $(4); do \
+  copy=$(1)/$$fault; mkdir -p $$copy; cp -r rtl $$copy/; \
+  patch -s -d $$copy -p1 < tests/faults/$$fault.patch || exit 1; \
+  sources=$$(echo " $(2) " | sed "s# rtl/# $$copy/rtl/#g"); \
+  $(call bench_build,$$copy,$(BENCH_MODELS) $$sources tb/dte_tb_probes.sv,-I$$copy/rtl -Itb $(3)) || exit 1; \
+  $(call bench_run,$$copy,+test=relock,$$copy/relock.log); \
+  if grep -q '^ERROR.*history of lane' $$copy/relock.log && ! grep -q '^BENCH PASS' $$copy/relock.log; then \
+    echo "fault $$fault: fails, $$(grep -m 1 '^ERROR.*history of lane' $$copy/relock.log | cut -d: -f2-)"; \
+    passed=$$((passed + 1)); \
+  else echo "fault $$fault: not caught, see $$copy/relock.log"; failed=$$((failed + 1)); fi; \
+done; \
+echo "history reads: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+.PHONY: history-read-check history-read-check-4k
 history-read-check:
-	rm -rf $(HISTORY_READ); $(call bench_build,$(HISTORY_READ)/clean,$(BENCH_MODELS) $(BENCH_SOURCES) tb/dte_tb_probes.sv,-Irtl -Itb)
-	@passed=0; failed=0; \
-	for run in $(HISTORY_READ_RUNS); do \
-	  log=$(HISTORY_READ)/clean/$$run.log; \
-	  $(call bench_run,$(HISTORY_READ)/clean,+test=$$run,$$log); \
-	  judged=$$(sed -n 's/^history reads checked in \([0-9]*\) slots.*/\1/p' $$log); \
-	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && [ "$${judged:-0}" -gt 0 ]; then \
-	    echo "run $$run: BENCH PASS, $$(grep '^history reads checked' $$log)"; passed=$$((passed + 1)); \
-	  else echo "run $$run: failed, see $$log"; grep -m 3 -e '^ERROR' -e '^history reads' $$log; failed=$$((failed + 1)); fi; \
-	done; \
-	for fault in $(HISTORY_READ_FAULTS); do \
-	  copy=$(HISTORY_READ)/$$fault; mkdir -p $$copy; cp -r rtl $$copy/; \
-	  patch -s -d $$copy -p1 < tests/faults/$$fault.patch || exit 1; \
-	  sources=$$(echo " $(BENCH_SOURCES) " | sed "s# rtl/# $$copy/rtl/#g"); \
-	  $(call bench_build,$$copy,$(BENCH_MODELS) $$sources tb/dte_tb_probes.sv,-I$$copy/rtl -Itb) || exit 1; \
-	  $(call bench_run,$$copy,+test=relock,$$copy/relock.log); \
-	  if grep -q '^ERROR.*history of lane' $$copy/relock.log && ! grep -q '^BENCH PASS' $$copy/relock.log; then \
-	    echo "fault $$fault: fails, $$(grep -m 1 '^ERROR.*history of lane' $$copy/relock.log | cut -d: -f2-)"; \
-	    passed=$$((passed + 1)); \
-	  else echo "fault $$fault: not caught, see $$copy/relock.log"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "history reads: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	$(call history_read_check,$(HISTORY_READ),$(BENCH_SOURCES),,$(HISTORY_READ_FAULTS))
+history-read-check-4k:
+	$(call history_read_check,$(HISTORY_READ)_4k,$(DERIVATIVE_SOURCES),$(DERIVATIVE_DEFINES),$(HISTORY_READ_FAULTS) reads_other_half)
 
 # Testbench with the synchronizers' late passes
 # Every run of the bench, as design.json lists them, goes with +sync_jitter at eight seeds, four at a
