@@ -4,8 +4,15 @@
 module history_reuse_tb #(
   // Reads skip the banks whose taps the fill mask zeroes, but for path 0
   // after a commit
-  parameter bit SKIP_MASKED_BANKS = 1'b1
+  parameter bit SKIP_MASKED_BANKS = 1'b1,
+  // 4,096 for the derivative, whose banks are pairs of macros
+  parameter int HISTORY_SAMPLES = 2048
 );
+
+  localparam int DELAY_BITS = $clog2(HISTORY_SAMPLES);
+  localparam int HALVES = HISTORY_SAMPLES / 2048;
+  localparam int MACROS = 4 * HALVES;
+  localparam int LARGEST_DELAY = HISTORY_SAMPLES - 8;
 
   localparam logic [1:0] OP_CHANGE = 2'd0;
   localparam logic [1:0] OP_BIRTH  = 2'd1;
@@ -25,7 +32,7 @@ module history_reuse_tb #(
   logic        seg_valid = 1'b0;
   logic [1:0]  seg_op = '0;
   logic [1:0]  seg_path = '0;
-  logic [10:0] seg_delay = '0;
+  logic [DELAY_BITS-1:0] seg_delay = '0;
   logic [23:0] seg_rate = '0;
   logic [31:0] seg_phase_rate = '0;
   logic [11:0] seg_gain = '0;
@@ -38,7 +45,9 @@ module history_reuse_tb #(
   logic [3:0]  limit;
   logic [3:0]  active;
 
-  dte_path_engine u_engine (
+  dte_path_engine #(
+    .HISTORY_SAMPLES(HISTORY_SAMPLES)
+  ) u_engine (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
@@ -67,7 +76,9 @@ module history_reuse_tb #(
   logic [3:0][15:0] reference_taps_i;
   logic [3:0][15:0] reference_taps_q;
 
-  dte_history_ref u_reference (
+  dte_history_ref #(
+    .HISTORY_SAMPLES(HISTORY_SAMPLES)
+  ) u_reference (
     .clk        (clk),
     .rst_n      (rst_n),
     .tick       (tick),
@@ -86,11 +97,11 @@ module history_reuse_tb #(
   logic [3:0]  serve;
   logic [3:0]  stage;
   logic [3:0]  birth;
-  logic [3:0]  bank_read;
-  logic [3:0]  reference_bank_read;
+  logic [MACROS-1:0] bank_read;
+  logic [MACROS-1:0] reference_bank_read;
   logic [3:0]  tap_live;
-  logic [10:0] read_delay;
-  logic [10:0] write_count;
+  logic [DELAY_BITS-1:0] read_delay;
+  logic [DELAY_BITS-1:0] write_count;
   logic        commit_edge;
 
   assign serve = u_engine.tick_delay[4:1];
@@ -100,10 +111,15 @@ module history_reuse_tb #(
   assign write_count = u_reference.write_count;
   assign commit_edge = u_engine.u_state.commit_now;
 
+  // Macro 4 h + b is half h of bank b; the upper half of a pair stands under g_upper.
   for (genvar index = 0; index < 4; index++) begin : g_probe
     assign birth[index] = u_engine.u_state.g_path[index].birth;
     assign bank_read[index] = u_engine.u_history.g_bank[index].u_ram.u_macro.B_MEN;
-    assign reference_bank_read[index] = u_reference.g_bank[index].u_ram.u_macro.B_MEN;
+    assign reference_bank_read[index] = u_reference.g_bank[index].g_half[0].u_ram.u_macro.B_MEN;
+    if (HALVES > 1) begin : g_upper_probe
+      assign bank_read[index + 4] = u_engine.u_history.g_bank[index].g_upper.u_ram.u_macro.B_MEN;
+      assign reference_bank_read[index + 4] = u_reference.g_bank[index].g_half[1].u_ram.u_macro.B_MEN;
+    end
   end
 
   // Phase results
@@ -115,6 +131,7 @@ module history_reuse_tb #(
   int    phase_misses = 0;
   int    phase_hits = 0;
   int    phase_bank_reads [4] = '{0, 0, 0, 0};
+  int    phase_crossings [2] = '{0, 0};
   int    passed = 0;
   int    failed = 0;
   int    cycle_count = 0;
@@ -137,7 +154,7 @@ module history_reuse_tb #(
   // any commit at its tick edge. A full read takes all four banks and a hit
   // the bank of the new tap 0.
   bit          cached [4] = '{0, 0, 0, 0};
-  logic [10:0] cached_delay [4];
+  logic [DELAY_BITS-1:0] cached_delay [4];
   bit          path0_full = 1'b0;
   bit          path0_commit = 1'b0;
 
@@ -167,13 +184,13 @@ module history_reuse_tb #(
     end
 
     // Bank enables at the macro pins
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_read[bank] === 1'b1) begin
-        phase_bank_reads[bank]++;
-        total_bank_reads[bank]++;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (bank_read[macro] === 1'b1) begin
+        phase_bank_reads[macro % 4]++;
+        total_bank_reads[macro % 4]++;
       end
-      if (reference_bank_read[bank] === 1'b1) begin
-        total_reference_reads[bank]++;
+      if (reference_bank_read[macro] === 1'b1) begin
+        total_reference_reads[macro % 4]++;
       end
     end
     if (rst_n && $isunknown(bank_read)) begin
@@ -190,23 +207,32 @@ module history_reuse_tb #(
       for (int path = 0; path < 4; path++) begin
         if (serve[path]) begin
           bit          due;
+          logic [DELAY_BITS-1:0] new_sample;
           logic [1:0]  new_bank;
-          logic [3:0]  live_banks;
-          logic [3:0]  full_banks;
-          logic [3:0]  hit_banks;
-          logic [3:0]  expected;
+          int          new_macro;
+          logic [MACROS-1:0] live_banks;
+          logic [MACROS-1:0] full_banks;
+          logic [MACROS-1:0] hit_banks;
+          logic [MACROS-1:0] expected;
           due = cached[path] && cached_delay[path] == read_delay && !(path == 0 && path0_full);
-          new_bank = 2'(write_count - 11'd1 - read_delay);
+          new_sample = write_count - DELAY_BITS'(1) - read_delay;
+          new_bank = new_sample[1:0];
+          new_macro = sample_macro(new_sample);
           live_banks = '0;
           for (int tap = 0; tap < 4; tap++) begin
-            if (u_reference.tap_valid[tap]) live_banks[new_bank - 2'(tap)] = 1'b1;
+            if (u_reference.tap_valid[tap]) live_banks[sample_macro(new_sample - DELAY_BITS'(tap))] = 1'b1;
           end
           if (SKIP_MASKED_BANKS && !(path == 0 && path0_commit)) begin
             full_banks = live_banks;
-            hit_banks = live_banks & (4'd1 << new_bank);
+            hit_banks = live_banks & (MACROS'(1) << new_macro);
           end else begin
-            full_banks = 4'hF;
-            hit_banks = 4'd1 << new_bank;
+            full_banks = '1;
+            hit_banks = MACROS'(1) << new_macro;
+          end
+          // A hit whose new word is the first of a macro has crossed from word 511 to 512 or from
+          // 1,023 to 0.
+          if (due && bank_read === hit_banks && hit_banks != '0 && new_sample[10:2] == 9'd0) begin
+            phase_crossings[new_macro / 4]++;
           end
           expected = due ? hit_banks : full_banks;
           if (bank_read !== expected) begin
@@ -254,11 +280,19 @@ module history_reuse_tb #(
     end
   end
 
+  function automatic logic [DELAY_BITS-1:0] path0_delay();
+    return u_engine.u_state.g_path[0].path_delay[DELAY_BITS+31:32];
+  endfunction
+
+  function automatic int sample_macro(logic [DELAY_BITS-1:0] sample);
+    return int'(sample[1:0]) + (HALVES > 1 ? 4 * int'(sample[DELAY_BITS-1]) : 0);
+  endfunction
+
   // Stimulus
   typedef struct {
     logic [1:0]  op;
     logic [1:0]  path;
-    logic [10:0] delay;
+    logic [11:0] delay;
     logic [23:0] rate;
     logic [11:0] gain;
     logic [10:0] ramp;
@@ -279,12 +313,12 @@ module history_reuse_tb #(
     return random_state % range;
   endfunction
 
-  task automatic send(logic [1:0] op, logic [1:0] path, logic [10:0] delay, logic [23:0] rate,
+  task automatic send(logic [1:0] op, logic [1:0] path, logic [11:0] delay, logic [23:0] rate,
                       logic [11:0] gain = 12'h800, logic [10:0] ramp = '0);
     records.push_back('{op, path, delay, rate, gain, ramp});
   endtask
 
-  task automatic birth_at(logic [1:0] path, logic [10:0] delay, logic [23:0] rate = '0);
+  task automatic birth_at(logic [1:0] path, logic [11:0] delay, logic [23:0] rate = '0);
     send(OP_BIRTH, path, delay, rate);
   endtask
 
@@ -303,7 +337,7 @@ module history_reuse_tb #(
         seg_valid = 1'b1;
         seg_op = record.op;
         seg_path = record.path;
-        seg_delay = record.delay;
+        seg_delay = DELAY_BITS'(record.delay);
         seg_rate = record.rate;
         seg_phase_rate = 32'h0100_0000;
         seg_gain = record.gain;
@@ -345,6 +379,7 @@ module history_reuse_tb #(
     phase_misses = 0;
     phase_hits = 0;
     phase_bank_reads = '{0, 0, 0, 0};
+    phase_crossings = '{0, 0};
   endtask
 
   task automatic end_phase(int min_hits, int min_live);
@@ -381,15 +416,11 @@ module history_reuse_tb #(
       2: rate = RATE_DOWN;
       default: rate = 24'(draw(32'h0100_0000));
     endcase
-    birth_at(path, 11'(draw(largest + 1)), rate);
+    birth_at(path, 12'(draw(largest + 1)), rate);
   endtask
 
-  initial begin
-    int unsigned seed;
-    if ($value$plusargs("seed=%d", seed) && seed != 0) random_state = seed;
-    repeat (5) @(negedge clk);
-    rst_n = 1'b1;
-
+  // Release 1.3's cases at the base's size
+  task automatic base_phases();
     begin_phase("four_delays");
     birth_at(2'd0, 11'd0);
     birth_at(2'd1, 11'd3);
@@ -558,6 +589,75 @@ module history_reuse_tb #(
     end
     pop_next = 1'b1;
     end_phase(4 * 1500 / 2, 6000);
+  endtask
+
+  // The derivative's pairs of macros. A path at a fixed delay for more than 4,096 ticks reuses its
+  // taps across words 511 to 512 and 1,023 to 0 of every bank, and a commit at the tick edge that
+  // moves path 0 by 2,048 samples puts every tap in the other half of its pair.
+  task automatic derivative_phases();
+    begin_phase("halves");
+    birth_at(2'd0, 12'd0);
+    birth_at(2'd1, 12'd5);
+    birth_at(2'd2, 12'd2050);
+    birth_at(2'd3, 12'(LARGEST_DELAY));
+    commit();
+    run(4200);
+    if (phase_crossings[0] == 0 || phase_crossings[1] == 0) begin
+      fail($sformatf("hits crossed into word 512 %0d times and into word 0 %0d times", phase_crossings[1],
+                     phase_crossings[0]));
+    end
+    end_phase(4 * 4200 - 16, 30000);
+
+    begin_phase("path0_moves");
+    birth_at(2'd1, 12'd2047, RATE_UP);
+    birth_at(2'd2, 12'd2049, RATE_DOWN);
+    commit();
+    for (int move = 0; move < 8; move++) begin
+      int from_delay [8] = '{100, 3000, 952, 1000, 3048, 2047, 40, 4000};
+      int to_delay [8] = '{3000, 952, 3000, 3048, 1000, 4095, 2088, 1952};
+      birth_at(2'd0, 12'(from_delay[move]));
+      commit();
+      run(12);
+      birth_at(2'd0, 12'(to_delay[move]));
+      if (move % 2 == 1) birth_at(2'd3, 12'((to_delay[move] + 2048) % 4096));
+      commit();
+      run(12);
+    end
+    end_phase(4 * 16 * 12 - 64, 2000);
+
+    begin_phase("mixed_deep");
+    for (int round = 0; round < 1500; round++) begin
+      int unsigned event_kind;
+      event_kind = draw(100);
+      if (event_kind < 8) begin
+        random_birth(2'(draw(4)), draw(4) == 0 ? LARGEST_DELAY : 200);
+        commit();
+        control_cycle = 1 + int'(draw(3));
+      end else if (event_kind < 12) begin
+        birth_at(2'd0, 12'((int'(path0_delay()) + 2048) % 4096));
+        commit();
+      end else if (event_kind < 14) begin
+        send(OP_CHANGE, 2'(draw(4)), '0, draw(2) == 0 ? RATE_DOWN : RATE_UP);
+        commit();
+      end
+      pop_next = draw(400) != 0;
+      period(4);
+    end
+    pop_next = 1'b1;
+    end_phase(4 * 1500 / 2, 6000);
+  endtask
+
+  initial begin
+    int unsigned seed;
+    if ($value$plusargs("seed=%d", seed) && seed != 0) random_state = seed;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+
+    if (HISTORY_SAMPLES == 2048) begin
+      base_phases();
+    end else begin
+      derivative_phases();
+    end
 
     @(negedge clk);
     tick = 1'b0;
