@@ -81,7 +81,8 @@ grep -q "^$(5)" $(1)/fault.log || { echo "reset check: the bad input failed for 
 endef
 
 # Unit bench of the history's tap reuse in the simulator, which must also fail on each bad input
-# with the error that the second line of its sed script names: $(1) folder
+# with the error that the second line of its sed script names, at the base's size and then at the
+# derivative's with the faults of tests/unit/faults/derivative: $(1) folder
 define history_reuse_check
 @mkdir -p $(1)
 $(POPPY) sim -f tests/unit/history_reuse.f --timescale 1ns/1ps --top history_reuse_tb --threads 4 > $(1)/clean.log 2>&1 \
@@ -101,7 +102,25 @@ grep -q "^history reuse: 15 passed, 0 failed" $(1)/clean.log
     || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
   echo "$$name: failed as it must"; \
 done
-@echo "history reuse: clean design passed, every bad input failed"
+$(POPPY) sim -f tests/unit/history_reuse.f --timescale 1ns/1ps --top history_reuse_tb -G HISTORY_SAMPLES=4096 --threads 4 \
+  > $(1)/derivative.log 2>&1 || { tail -20 $(1)/derivative.log; exit 1; }
+grep -q "^history reuse: 3 passed, 0 failed" $(1)/derivative.log
+@ls tests/unit/faults/derivative/*.sed > /dev/null 2>&1 || { echo "tests/unit/faults/derivative: no planted fault"; exit 1; }
+@for script in tests/unit/faults/derivative/*.sed; do \
+  name=derivative_$$(basename $$script .sed); \
+  target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
+  error=$$(sed -n '2s/^# error: //p' $$script); \
+  mkdir -p $(1)/$$name; \
+  sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
+  if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
+  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" tests/unit/history_reuse.f > $(1)/$$name/fault.f; \
+  if $(POPPY) sim -f $(1)/$$name/fault.f --timescale 1ns/1ps --top history_reuse_tb -G HISTORY_SAMPLES=4096 --threads 4 \
+    > $(1)/$$name/fault.log 2>&1; then echo "$$name: the bad input passed"; exit 1; fi; \
+  grep -Eq "^ERROR: tests/unit/history_reuse_tb.sv:[0-9]+: $$error" $(1)/$$name/fault.log \
+    || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
+  echo "$$name: failed as it must"; \
+done
+@echo "history reuse: clean design passed at both sizes, every bad input failed"
 endef
 
 # Reads of the history banks on the bench's workload run, counted by a monitor beside the bench:
