@@ -237,7 +237,8 @@ def derivative_limits_table():
 
 
 # The derivative's long run, played from its release. Path 0 moves by 2,048 samples at the second
-# commit, path 1 of lanes 0 and 1 the other way, and path 1 of lanes 2 and 3 crosses 2,048 samples
+# commit, with a rising rate so that mu leaves 0 and every tap counts, path 1 of lanes 0 and 1 the
+# other way, and path 1 of lanes 2 and 3 crosses 2,048 samples
 # at the fastest rates once the fill counter has passed it. Path 2 waits at 4,088 for the fill
 # counter to reach 4,096, and path 3 holds a small delay through both ends of every macro.
 LONG_FIRST = 3000
@@ -256,7 +257,7 @@ def derivative_long_table():
         first.append((BIRTH, lane, 2, 4095, 0, 0x400, 0))
         first.append((BIRTH, lane, 3, 5 + 7 * lane, 0, 0x400, 0))
     bank.segment(LONG_FIRST, first, own_rates=True)
-    second = [(BIRTH, lane, 0, 3000 + lane, 0, 0x800, 0) for lane in range(4)]
+    second = [(BIRTH, lane, 0, 3000 + lane, top, 0x800, 0) for lane in range(4)]
     second += [(BIRTH, lane, 1, 952 + lane, 0, 0x800, 0) for lane in range(2)]
     bank.segment(1 << 20, second, last=True, own_rates=True)
     return [bank.image(), [0] * 256]

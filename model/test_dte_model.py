@@ -464,7 +464,8 @@ class LongCaseTest(unittest.TestCase):
                                             engine.histories[lane].fill))
             if tick == 40 + make_cases.LONG_FIRST:
                 self.assertGreater(engine.histories[0].fill, 3003 + 3)
-        self.assertEqual([engine.paths[lane][0].delay >> 32 for lane in range(4)], [3000, 3001, 3002, 3003])
+        self.assertEqual([engine.paths[lane][0].delay >> 32 for lane in range(4)], [3001, 3002, 3003, 3004])
+        self.assertNotEqual(engine.paths[0][0].delay >> 16 & 0xFFFF, 0)
         self.assertEqual([engine.paths[lane][2].delay >> 32 for lane in range(4)], [4088] * 4)
         self.assertEqual(engine.histories[0].fill, 4096)
         self.assertIn(2048, [step[1] for step in crossings[2] if step[2] > 2051])
