@@ -13,6 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reset_fanout 8
 set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_ports {core_rst_n lane_rst_n test_mode}
+set reset_span 400.0
 
 proc reset_is_buffer {inst} {
   regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]
@@ -90,6 +91,64 @@ foreach name $reset_tree_ports {
   }
 }
 
+# Repeaters on the long branches of a tree, from its root down
+# A load farther than reset_span from its driver gets a string of strong buffers at even steps on the
+# line between them, and the tree's nets are then left alone by repair. Left to repair, the branches
+# across the partition took a buffer every 110 um, 36 in a row and 4.0 ns for 4.4 mm.
+proc reset_repeaters {root_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set nets [list $root_net]
+  set tree_nets {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree_nets $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      set box [$bterm getBBox]
+      set from [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    } else {
+      set from [reset_centre $driver]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      lassign [reset_centre $iterm] x y
+      set span [expr {(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])) / $dbu}]
+      set steps [expr {int($span / $::reset_span)}]
+      set load $iterm
+      for {set step $steps} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($steps + 1)}]
+        set location [list [expr {([lindex $from 0] + $fraction * ($x - [lindex $from 0])) / $dbu}] \
+          [expr {([lindex $from 1] + $fraction * ($y - [lindex $from 1])) / $dbu}]]
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location $location \
+          -buffer_name reset_repeater -net_name reset_wire]
+        set repeater_inst [$block findInst [get_full_name $repeater]]
+        lappend tree_nets [[reset_output $repeater_inst] getNet]
+        set load [$repeater_inst findITerm A]
+        incr added
+      }
+      if {[reset_is_buffer $inst] && [string match reset_tree* [$inst getName]]} {
+        lappend nets [[reset_output $inst] getNet]
+      }
+    }
+  }
+  # A port's own net stays free, since the diodes at the input pins join it at global route.
+  foreach net [lsort -unique $tree_nets] {
+    if {[llength [$net getBTerms]]} continue
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} [timing_name [$net getName]]]]
+  }
+  return $added
+}
+
 # One tree: the buffers below the net are taken out and the loads get a tree from the net up
 proc reset_tree {root_net count} {
   set buffers {}
@@ -140,7 +199,9 @@ proc reset_tree {root_net count} {
     }
     incr level
   }
-  puts [format "reset tree: %s, %d reset pins, %d buffers taken out, %d levels" $name $count [llength $buffers] $level]
+  set repeaters [reset_repeaters $root_net]
+  puts [format "reset tree: %s, %d reset pins, %d buffers taken out, %d levels, %d repeaters" $name $count \
+    [llength $buffers] $level $repeaters]
 }
 
 set rebuilt 0
