@@ -18,8 +18,11 @@
 // Halves. With 4,096 samples a bank is a pair of 512-word macros, row v in the
 // macro v div 512 at address v mod 512. Each macro has its own enable and pin
 // registers, and a read opens only the macro that holds the bank's tap. The
-// tap-order stage takes each bank's word from the half that its read address
-// named, a bit that travels with the read.
+// half bits of the read address, the rotation, the hit and the fill mask are
+// decoded in the read cycle into a one-hot select of each tap's macro, which is
+// registered with the words, so the tap-order stage is an AND-OR. The stores
+// then keep masked words, which gives the same taps, because a tap that is
+// masked stays masked as it ages.
 module dte_history #(
   parameter int  HISTORY_SAMPLES = 2048,
   localparam int SAMPLE_BITS = $clog2(HISTORY_SAMPLES)
@@ -272,7 +275,9 @@ module dte_history #(
   end
 
   // Registers at the macro pins. Nothing may sit between B_DOUT and these,
-  // because the read takes 6.6 ns of the cycle at the slow corner.
+  // because the read takes 6.6 ns of the cycle at the slow corner. With one
+  // macro a bank the rotation below registers word_oldest_bank. We declare it
+  // here so that the register keeps the name it has in that netlist.
   logic [MACROS-1:0][31:0] bank_word;
   logic [1:0]              word_oldest_bank;
   logic [3:0]              word_valid;
@@ -280,7 +285,6 @@ module dte_history #(
 
   always_ff @(posedge clk) begin
     bank_word <= read_data;
-    word_oldest_bank <= oldest_bank;
     word_valid <= read_valid;
   end
 
@@ -290,31 +294,6 @@ module dte_history #(
     end else begin
       word_hit <= read_hit;
     end
-  end
-
-  // Word of each bank. The half bit is the top bit of the bank's read row,
-  // registered with the read and never taken from the enables, which a commit
-  // at the tick edge opens on both halves.
-  logic [3:0][31:0] read_word;
-
-  if (HALVES > 1) begin : g_read_halves
-    logic [3:0] read_half;
-    logic [3:0] word_half;
-
-    always_ff @(posedge clk) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        read_half[bank] <= read_row[bank][ROW_BITS-1];
-      end
-      word_half <= read_half;
-    end
-
-    always_comb begin
-      for (int bank = 0; bank < 4; bank++) begin
-        read_word[bank] = word_half[bank] ? bank_word[bank + 4] : bank_word[bank];
-      end
-    end
-  end else begin : g_read_whole
-    assign read_word = bank_word;
   end
 
   // Tap order. stage[p] is high while path p's words are here. On a hit,
@@ -330,10 +309,57 @@ module dte_history #(
     end
   end
 
-  always_comb begin
-    raw_tap[0] = read_word[word_oldest_bank + 2'd3];
-    for (int tap = 1; tap < 4; tap++) begin
-      raw_tap[tap] = word_hit ? stored[tap-1] : read_word[word_oldest_bank + 2'(3 - tap)];
+  // With two halves the half of each bank, the rotation, the hit and the fill
+  // mask are all known in the read cycle. We decode them there into a one-hot
+  // select of each tap's macro and register it with the words, so this stage
+  // is a plain AND-OR. The half bit is the top bit of the bank's read row,
+  // never taken from the enables, which a commit at the tick edge opens on
+  // both halves.
+  if (HALVES > 1) begin : g_tap_select
+    logic [3:0]             read_half;
+    logic [1:0]             tap_bank;
+    logic [3:0][MACROS-1:0] read_select;
+    logic [3:0][MACROS-1:0] word_select;
+
+    always_ff @(posedge clk) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_half[bank] <= read_row[bank][ROW_BITS-1];
+      end
+    end
+
+    always_comb begin
+      for (int tap = 0; tap < 4; tap++) begin
+        tap_bank = oldest_bank + 2'(3 - tap);
+        read_select[tap] = '0;
+        read_select[tap][{read_half[tap_bank], tap_bank}] = read_valid[tap] && !(tap > 0 && read_hit);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      word_select <= read_select;
+    end
+
+    always_comb begin
+      for (int tap = 0; tap < 4; tap++) begin
+        raw_tap[tap] = '0;
+        for (int macro = 0; macro < MACROS; macro++) begin
+          raw_tap[tap] = raw_tap[tap] | ({32{word_select[tap][macro]}} & bank_word[macro]);
+        end
+      end
+      for (int tap = 1; tap < 4; tap++) begin
+        raw_tap[tap] = raw_tap[tap] | ({32{word_hit && word_valid[tap]}} & stored[tap-1]);
+      end
+    end
+  end else begin : g_tap_rotate
+    always_ff @(posedge clk) begin
+      word_oldest_bank <= oldest_bank;
+    end
+
+    always_comb begin
+      raw_tap[0] = bank_word[word_oldest_bank + 2'd3];
+      for (int tap = 1; tap < 4; tap++) begin
+        raw_tap[tap] = word_hit ? stored[tap-1] : bank_word[word_oldest_bank + 2'(3 - tap)];
+      end
     end
   end
 
@@ -356,11 +382,22 @@ module dte_history #(
     assign store[path] = words;
   end
 
-  // Mask
-  always_comb begin
-    for (int tap = 0; tap < 4; tap++) begin
-      taps_i[tap] = word_valid[tap] ? raw_tap[tap][15:0] : 16'd0;
-      taps_q[tap] = word_valid[tap] ? raw_tap[tap][31:16] : 16'd0;
+  // Mask. With two halves the selects already hold it, so the stores keep
+  // masked words. That is safe, because a tap that is masked stays masked as
+  // it ages and the hit that reads the store masks it again.
+  if (HALVES > 1) begin : g_tap_out
+    always_comb begin
+      for (int tap = 0; tap < 4; tap++) begin
+        taps_i[tap] = raw_tap[tap][15:0];
+        taps_q[tap] = raw_tap[tap][31:16];
+      end
+    end
+  end else begin : g_tap_mask
+    always_comb begin
+      for (int tap = 0; tap < 4; tap++) begin
+        taps_i[tap] = word_valid[tap] ? raw_tap[tap][15:0] : 16'd0;
+        taps_q[tap] = word_valid[tap] ? raw_tap[tap][31:16] : 16'd0;
+      end
     end
   end
 
