@@ -1221,10 +1221,14 @@ the paths in the base's slots, and each access enables these macros:
 
 Each macro's ``B_DOUT`` is registered in flip-flops at its pins in the cycle after the read, 32 a macro
 and 256 a lane, where the base has 128. The read also registers a half bit for each bank, taken from the
-read's own address, and the half bits travel with the hit flag into the tap-order stage. There each
-bank's word is taken from the half that was read, and the rotation into tap order, the reuse select and
-the fill mask follow as in the base. The half select never sits between ``B_DOUT`` and the registers at
-its pins, so the read path keeps the base's timing.
+read's own address. Every select of the tap-order stage is then known in the read cycle: the half of
+each bank, the oldest tap's bank, the hit flag and the fill mask's valid bits. The read cycle decodes
+them into a one-hot select of each tap's macro among the eight, zero for a tap that the mask zeroes or
+that a hit takes from the store, and registers it beside the words at the pins. The tap-order stage is
+then an AND-OR of registered terms, the words under their selects and, on a hit, the store under the hit
+flag and the valid bit. The stores keep masked words, which gives the taps of the base's order of
+operations, because a tap that the mask zeroes is zeroed again at every later hit of its path. Nothing
+sits between ``B_DOUT`` and the registers at its pins, so the read path keeps the base's timing.
 
 The enables of a slot are formed as in the base, from the path's flag, its integer delay, the write
 counter and the fill counter, which give the half of each tap as well as its bank. The new tap 0 of a
@@ -1305,12 +1309,13 @@ two record formats apart.
 Latency
 ~~~~~~~
 
-The latency stays 18 cycles. The half select joins the tap-order stage (R+7), ahead of the rotation into
-tap order, the reuse select and the fill mask. In release 1.3's trial that stage, from the pin registers
-through the store select into the interpolator, kept +2.86 ns of setup at slow (runs/r24), so we expect
-one more 2:1 select to fit. If the stage misses at placement it may be split in two, which gives 19
-cycles. With that split and every multiply-add split at the cubic order the latency would be 24 cycles,
-at the limit. The latency depends on the schedule alone, so it is the same after every reset and relock.
+The latency stays 18 cycles. The tap selects are decoded in the read cycle (R+6) and the tap-order stage
+(R+7) keeps an AND-OR of registered terms ahead of the Farrow coefficients. A first layout with the half
+select, the rotation, the reuse select and the fill mask in series in that stage missed setup at slow by
+0.21 ns after routing, and the decoded form meets it with +0.21 ns (runs/r29). Should the stage still
+miss it may be split in two, which gives 19 cycles. With that split and every multiply-add split at the
+cubic order the latency would be 24 cycles, at the limit. The latency depends on the schedule alone, so
+it is the same after every reset and relock.
 
 Floorplan
 ~~~~~~~~~
