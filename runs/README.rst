@@ -554,6 +554,28 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 215,190
+   * - :doc:`r29_taporder_4k`
+     - 264bc23
+     - dte_lane_4k
+     - the derivative's first routed layout: the tap-order stage misses at slow from the half bits
+     - 22,599
+     - -0.317
+     - -21.363
+     - +0.055
+     -
+     - 0
+     - 480,003
+   * - :doc:`r29_taporder_4k`
+     - daf2b91
+     - dte_lane_4k
+     - tap selects decoded in the read cycle: the tap-order stage meets with +0.21 ns
+     - 22,534
+     - +0.029
+     - 0.000
+     - +0.056
+     -
+     - 0
+     - 479,464
    * - :doc:`r28_trials_1_3_2`
      - 893a751
      - dte_top
