@@ -53,3 +53,9 @@ registers hold with +0.29 ns.
 The ``core_rst_n`` paths into ``u_read`` of the first layout, the known shift-mode reset problem, pass
 in the second at +0.44 ns. Nothing in the history changed them, so we take that as placement noise.
 Global routing overflow was read for neither layout.
+
+A third run at b1e5076, the second's RTL on the flow with the derivative's new reset trees (1f01eca),
+gave +0.098 ns at slow over every group, +0.10 ns reg-to-reg (into ``u_power_0``, R+9), +0.11 ns into
+the interpolator's first registers (``v2[16]``), +0.37 ns from ``B_DOUT``, hold +0.055 and +0.067 ns,
+22,534 synthesized cells and no router, antenna or wiring faults. The tap-order stage's margin thus
+moves by about 0.1 ns with the layout around it.
