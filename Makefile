@@ -84,6 +84,8 @@ $(error VARIANT is empty for the base or _4k for the derivative, not $(VARIANT))
 endif
 LANE_NAME = dte_lane$(VARIANT)
 TOP_NAME = dte_top$(VARIANT)
+# The define under which the own benches build on the derivative's levels
+VARIANT_DEFINE = $(if $(VARIANT),DTE_HISTORY_4K)
 DESIGN_FILE = $(if $(VARIANT),designs/$(TOP_NAME).json,design.json)
 LANE = $(BUILD)/$(LANE_NAME)
 TOP = $(BUILD)/$(TOP_NAME)
@@ -863,12 +865,27 @@ bench-jitter:
 	done; \
 	echo "bench jitter: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# File lists of the reset benches. The derivative's lists take the base's models and bench, the RTL
+# files of its design file and its define.
+RESET_LISTS = $(BUILD)/reset_lists$(VARIANT)
+reset_list = $(if $(VARIANT),$(RESET_LISTS)/$(1).f,tests/reset/$(1).f)
+$(RESET_LISTS)/%.f: tests/reset/%.f $(DESIGN_FILE)
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["files"]))' > $@.rtl
+	@grep -q '^rtl/' $@.rtl || { echo "$(DESIGN_FILE) lists no RTL file"; exit 1; }
+	awk -v rtl=$@.rtl 'NR == 1 { print "+define+$(VARIANT_DEFINE)" } /^rtl\// { next } \
+	  /^tests\// && !done { while ((getline line < rtl) > 0) print line; done = 1 } { print }' $< > $@
+
+# Four-state reset check, with the deskew controller's aligned flag unreset as its bad input
+reset-check: $(call reset_list,reset_x)
+	$(call reset_check,$(BUILD)/reset_check$(VARIANT),$(call reset_list,reset_x),rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
+
 # Resets from a random start state, over sixteen seeds, with the bench's planted faults. The runs go
 # four at a time (RESET_JOBS in tools/flow.mk).
 RESET_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 .PHONY: reset-random-check
-reset-random-check:
-	$(call reset_random_check,$(BUILD)/reset_random$(VARIANT),$(RESET_SEEDS))
+reset-random-check: $(call reset_list,reset_random)
+	$(call reset_random_check,$(BUILD)/reset_random$(VARIANT),$(RESET_SEEDS),$(call reset_list,reset_random))
 
 # Proofs that survivors of the sign-off mutant check change no output of their module under any input.
 # Each sed script gives the expected result on its second line, and the bad models must differ.

@@ -15,6 +15,13 @@ module reset_random_tb;
 
   localparam int MARKER_PERIOD = 64;
 
+  // ID tells the derivative's record format from the base's
+`ifdef DTE_HISTORY_4K
+  localparam logic [31:0] ID_VALUE = 32'h4454_4534;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h4454_4531;
+`endif
+
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_LANE_ENABLE = 12'h004;
   localparam logic [11:0] ADDRESS_CARRIER_RATIO = 12'h008;
@@ -86,7 +93,11 @@ module reset_random_tb;
     end
   end
 
+`ifdef DTE_HISTORY_4K
+  dte_top_4k dut (
+`else
   dte_top dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .lane_clk0   (lane_clk[0]),
@@ -276,7 +287,7 @@ module reset_random_tb;
   // words are not reset, so neither is compared. TABLE_ADDRESS is read before TABLE_DATA_HIGH,
   // whose read steps the word.
   task automatic expect_reset_map(logic [31:0] status_mask = '1);
-    expect_register("ID", ADDRESS_ID, 32'h4454_4531);
+    expect_register("ID", ADDRESS_ID, ID_VALUE);
     expect_register("LANE_ENABLE", ADDRESS_LANE_ENABLE, 32'h0);
     expect_register("CARRIER_RATIO", ADDRESS_CARRIER_RATIO, 32'h0);
     expect_register("ROUTE", ADDRESS_ROUTE, 32'h8421);
@@ -660,7 +671,7 @@ module reset_random_tb;
         #1.0;
         expect_value("pready and pslverr just after presetn", {apb_pready, apb_pslverr}, 0);
         @(posedge presetn);
-        first_access("ID", ADDRESS_ID, 32'h4454_4531, 1'b0);
+        first_access("ID", ADDRESS_ID, ID_VALUE, 1'b0);
       end
     join
     // A write that the random core side had already taken may still land, as for any access

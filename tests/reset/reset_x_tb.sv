@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
-// Four-state reset check: from an unknown start, every control output of dte_top and of each
-// partition is known once the resets have been held for their minimum lengths.
+// Four-state reset check: from an unknown start, every control output of dte_top (or dte_top_4k)
+// and of each partition is known once the resets have been held for their minimum lengths.
 module reset_x_tb;
 
   logic        core_clk = 1'b0;
@@ -39,7 +39,11 @@ module reset_x_tb;
     #7.9 forever #8.138 lane_clk[3] = ~lane_clk[3];
   end
 
+`ifdef DTE_HISTORY_4K
+  dte_top_4k dut (
+`else
   dte_top dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .lane_clk0   (lane_clk[0]),

@@ -1,5 +1,6 @@
 `timescale 1ns / 1ps
-// Scan shift through both chains of the stitched dte_lane netlist, lengths as +core_chain=N +lane_chain=N
+// Scan shift through both chains of the stitched dte_lane or dte_lane_4k netlist, lengths as
+// +core_chain=N +lane_chain=N
 module lane_shift_tb;
 
   logic       clock;
@@ -12,8 +13,19 @@ module lane_shift_tb;
     .scan_out(scan_out)
   );
 
+  // The derivative's start delay is one bit wider
+`ifdef DTE_HISTORY_4K
+  localparam int DELAY_BITS = 12;
+`else
+  localparam int DELAY_BITS = 11;
+`endif
+
   // Both clocks from one source, as in the shift mode
+`ifdef DTE_HISTORY_4K
+  dte_lane_4k dut (
+`else
   dte_lane dut (
+`endif
     .lane_clk       (clock),
     .lane_rst_n     (1'b1),
     .lane_data      (16'h0),
@@ -32,7 +44,7 @@ module lane_shift_tb;
     .seg_valid      (1'b0),
     .seg_op         (2'b0),
     .seg_path       (2'b0),
-    .seg_delay      (11'h0),
+    .seg_delay      ({DELAY_BITS{1'b0}}),
     .seg_rate       (24'h0),
     .seg_phase_rate (32'h0),
     .seg_gain       (12'h0),

@@ -1,5 +1,6 @@
 `timescale 1ns / 1ps
-// Scan shift through the ten chains of the assembled dte_top netlist, lengths as +chain0=N to +chain9=N
+// Scan shift through the ten chains of the assembled dte_top or dte_top_4k netlist, lengths as
+// +chain0=N to +chain9=N
 module top_shift_tb;
 
   localparam int CHAINS = 10;
@@ -16,7 +17,11 @@ module top_shift_tb;
   );
 
   // Every clock pin from one source, resets released
+`ifdef DTE_HISTORY_4K
+  dte_top_4k dut (
+`else
   dte_top dut (
+`endif
     .core_clk    (clock),
     .core_rst_n  (1'b1),
     .lane_clk0   (clock),
