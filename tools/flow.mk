@@ -147,14 +147,16 @@ endef
 # Resets from a random start state in the simulator: every seed must pass, each bad input of
 # tests/reset/faults must fail with the error that its second line names, and each recorded
 # survivor must still pass every seed. A bad input is run on the first seed, or on the seed that a
-# "# seed: N" third line names when the first seed draws no state that shows it. The runs go
-# RESET_JOBS at a time, and the verdicts read their logs afterwards. $(1) folder, $(2) seeds
+# "# seed: N" third line names when the first seed draws no state that shows it. A bad input of a
+# file that the derivative has its own copy of (rtl/NAME_4k.sv in its file list) goes into that copy.
+# The runs go RESET_JOBS at a time, and the verdicts read their logs afterwards. $(1) folder,
+# $(2) seeds, $(3) file list
 RESET_JOBS ?= 4
 RESET_RANDOM = timeout 120 $(POPPY) sim --timescale 1ns/1ps --top reset_random_tb \
-  --two-state-module dte_top --two-state-untimed
+  --two-state-module $(TOP_NAME) --two-state-untimed
 define reset_random_check
 @mkdir -p $(1); rm -f $(1)/runs.txt; \
-for seed in $(2); do echo "tests/reset/reset_random.f $$seed $(1)/seed_$$seed.log" >> $(1)/runs.txt; done; \
+for seed in $(2); do echo "$(3) $$seed $(1)/seed_$$seed.log" >> $(1)/runs.txt; done; \
 ls tests/reset/faults/*.sed > /dev/null || exit 1; \
 for script in tests/reset/faults/*.sed; do \
   name=$$(basename $$script .sed); \
@@ -162,12 +164,13 @@ for script in tests/reset/faults/*.sed; do \
   error=$$(sed -n '2s/^# error: //p' $$script); \
   seed=$$(sed -n '3s/^# seed: \([0-9][0-9]*\)$$/\1/p' $$script); \
   [ -f "$$target" ] || { echo "$$name: no RTL file on its first line"; exit 1; }; \
+  own=$${target%.sv}$(VARIANT).sv; grep -qx "$$own" $(3) && target=$$own; \
   [ -n "$$error" ] || sed -n '2p' $$script | grep -q '^# survives: ' \
     || { echo "$$name: neither an error nor a survivor's reason on its second line"; exit 1; }; \
   mkdir -p $(1)/$$name; \
   sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
   if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
-  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" tests/reset/reset_random.f > $(1)/$$name/fault.f; \
+  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" $(3) > $(1)/$$name/fault.f; \
   if [ -n "$$error" ]; then \
     echo "$(1)/$$name/fault.f $${seed:-$(firstword $(2))} $(1)/$$name/seed_$${seed:-$(firstword $(2))}.log" >> $(1)/runs.txt; \
   else \
@@ -209,17 +212,14 @@ echo "reset random: $$passed of $(words $(2)) seeds passed, $$caught bad inputs 
 [ $$failed -eq 0 ]
 endef
 
-reset-check:
-	$(call reset_check,$(BUILD)/reset_check,tests/reset/reset_x.f,rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
-
 # Scan shift through every chain in the simulator, on the placed or routed netlists, with the chain
 # lengths from the stitching logs. The timed runs take the cell models' specify blocks and the delays
 # of one corner from laypnr's SDF of the shift mode. Every run also shifts one chain one flop short,
-# which must fail.
+# which must fail. The derivative's benches are built with its define.
 SCAN_THREADS ?= 4
 SCAN_TIMED = $(BUILD)/scan_timed$(VARIANT)
 SCAN_CHECK = python3 tools/scan_check.py --simulator $(POPPY) --kit $(KIT) --threads $(SCAN_THREADS) \
-  --lane-log $(LANE)/logs/3_place.log
+  --lane-log $(LANE)/logs/3_place.log $(addprefix --define ,$(VARIANT_DEFINE))
 
 # Partition chains: $(1) netlist, $(2) log name
 lane_scan = $(SCAN_CHECK) --lane $(1) --log $(BUILD)/scan_check$(VARIANT)/$(2).log

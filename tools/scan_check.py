@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--lane-sdf", type=Path, help="partition's SDF of the shift mode at the corner")
     parser.add_argument("--top-sdf", type=Path, help="top's SDF of the shift mode at the corner")
     parser.add_argument("--log", required=True, type=Path, help="log of the run, which names the other files")
+    parser.add_argument("--define", action="append", default=[], help="define for the benches, such as the variant's")
     args = parser.parse_args()
     if args.top and not args.top_log:
         parser.error("a check of the top needs --top-log")
@@ -134,7 +135,9 @@ def main():
     # Simulator command
     # With -tchk_xgen a timing-check violation at a cell turns its output to X. The top's SDF leaves
     # out the partitions' cells, so each partition instance takes the partition's own file.
-    command = [args.simulator, "sim", "+define+FUNCTIONAL"] + [f"{args.kit}/{model}" for model in MODELS]
+    defines = ["FUNCTIONAL"] + args.define
+    command = [args.simulator, "sim"] + [f"+define+{name}" for name in defines]
+    command += [f"{args.kit}/{model}" for model in MODELS]
     if args.corner:
         command += ["+neg_tchk", "-sdf_port_wires", "-tchk_xgen"]
     else:
