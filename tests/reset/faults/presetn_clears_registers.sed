@@ -1,3 +1,3 @@
 # rtl/dte_top.sv: presetn resets the register file too
 # error: ((CARRIER_RATIO|ROUTE|START_TICK|TABLE_ADDRESS|LANE_ENABLE) reads|presetn alone changed the configuration registers)
-/dte_regfile u_regfile (/,/\.rst_n/s/(core_reset_n)/(core_reset_n \&\& apb_reset_n)/
+/ u_regfile (/,/\.rst_n/s/(core_reset_n)/(core_reset_n \&\& apb_reset_n)/
