@@ -718,9 +718,9 @@ define floorplan_faults
 	echo "floorplan faults of $(2): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 check-floorplan-faults: $(LANE)/3_place.odb
-	$(call floorplan_faults,$(LANE),$(LANE_NAME),$(LANE_LEFS),tests/cases/floorplan_faults.txt)
+	$(call floorplan_faults,$(LANE),$(LANE_NAME),$(LANE_LEFS),tests/cases/floorplan_faults$(VARIANT).txt)
 check-floorplan-top-faults: $(TOP)/3_place.odb
-	$(call floorplan_faults,$(TOP),$(TOP_NAME),$(TOP_LEFS),tests/cases/floorplan_faults_top.txt)
+	$(call floorplan_faults,$(TOP),$(TOP_NAME),$(TOP_LEFS),tests/cases/floorplan_faults_top$(VARIANT).txt)
 
 # The flow's own checks must stop at each fault of tests/cases/flow_faults.tcl and pass on the
 # placed design as it is

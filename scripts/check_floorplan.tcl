@@ -52,6 +52,22 @@ set targets {
     spare_groups 16
   }
 }
+
+# The derivative's levels keep the base's targets but for these. Each bank of dte_lane_4k is a
+# pair: half 0 in the north row with its pins down, half 1 in the south row with its pins up. Half 1
+# is the macro of the bank's upper block, which the second group of the name pattern matches.
+dict set targets dte_lane_4k [dict merge [dict get $targets dte_lane] {
+  macros {RM_IHPSG13_2P_512x32_c2_bm_bist 8 {}}
+  bank_names {g_bank\\?\[(\d+)\\?\]\.(g_upper\.)?u_ram}
+  halves {R0 MX}
+  east_height 300.0
+  spare_groups 15
+}]
+dict set targets dte_top_4k [dict merge [dict get $targets dte_top] {
+  partition {dte_lane_4k 4 40.0}
+  table_clearance 0.0
+}]
+
 if {![dict exists $targets $design]} {
   puts "FAIL: no targets for $design"
   exit 1
@@ -185,6 +201,65 @@ if {$design eq "dte_lane"} {
   set indices [lmap item [lsort -integer -index 0 $order] {lindex $item 1}]
   check "bank order" [expr {$indices eq [lsort -integer $indices] && [lindex $indices 0] eq 0}] \
     "banks from west to east: $indices"
+} elseif {[dict exists $target halves]} {
+  # Each bank a pair in one column: half 0 in a row along the north edge, half 1 along the south edge
+  set halves [dict get $target halves]
+  set pairs {}
+  set unnamed {}
+  foreach ram $rams {
+    if {[regexp [dict get $target bank_names] [$ram getName] -> index upper]} {
+      dict set pairs "$index [expr {$upper ne {}}]" $ram
+    } else {
+      lappend unnamed [$ram getName]
+    }
+  }
+
+  set wrong {}
+  dict for {key ram} $pairs {
+    if {[$ram getOrient] ne [lindex $halves [lindex $key 1]]} {
+      lappend wrong "[$ram getName] in [$ram getOrient]"
+    }
+  }
+  set target_rows "[lindex $halves 0] in the north row and [lindex $halves 1] in the south row"
+  check "macro orientation" [expr {[dict size $pairs] > 0 && [llength $wrong] == 0}] \
+    "[llength $wrong] macros off their row's orientation, target $target_rows, such as [lrange $wrong 0 1]"
+  check "orientation setting" [expr {[info exists half_orientation] && $half_orientation eq $halves}] \
+    "the flow places the halves in [expr {[info exists half_orientation] ? $half_orientation : {no setting}}]"
+
+  set faults {}
+  set order_faults {}
+  set columns {}
+  foreach half {0 1} row {north south} {
+    set edges {}
+    set order {}
+    dict for {key ram} $pairs {
+      lassign $key index ram_half
+      if {$ram_half != $half} continue
+      set box [$ram getBBox]
+      lappend edges [expr {$half ? [$box yMin] : [$box yMax]}]
+      lappend order [list [$box xMin] $index]
+      dict lappend columns $index [$box xMin]
+    }
+    set edges [lsort -unique $edges]
+    set gap [expr {$half ? [lindex $edges 0] - [$core yMin] : [$core yMax] - [lindex $edges 0]}]
+    if {[llength $edges] != 1 || $gap < 0 || $gap >= $row_height} {
+      lappend faults "$row row edges at [lmap edge $edges {um $edge}] um"
+    }
+    set indices [lmap item [lsort -integer -index 0 $order] {lindex $item 1}]
+    if {$indices ne [lsort -integer $indices] || [lindex $indices 0] ne 0 || [llength $indices] != $macro_count / 2} {
+      lappend order_faults "$row row from west to east: $indices"
+    }
+  }
+  check "macro row" [expr {[llength $faults] == 0}] \
+    "[join $faults {, }], core from [um [$core yMin]] to [um [$core yMax]] um"
+
+  lappend order_faults {*}[lmap name $unnamed {string cat $name " has no bank and half"}]
+  dict for {index places} $columns {
+    if {[llength [lsort -unique $places]] != 1 || [llength $places] != 2} {
+      lappend order_faults "bank $index is not one column"
+    }
+  }
+  check "bank order" [expr {[llength $order_faults] == 0}] [lrange $order_faults 0 3]
 }
 
 # Keep-out around macros: no row and no cell within the halo
@@ -240,6 +315,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 check "pin sides" [expr {[llength $wrong] == 0}] "[llength $wrong] pins, such as [lrange $wrong 0 3]"
+
+# East pins in the lowest part of the east edge
+if {[dict exists $target east_height]} {
+  set limit [dict get $target east_height]
+  set highest 0.0
+  set high {}
+  dict for {name side} $sides {
+    if {$side ne "east"} continue
+    set height [um [expr {[[[$block findBTerm $name] getBBox] yMax] - [$core yMin]}]]
+    set highest [expr {max($highest, $height)}]
+    if {$height > $limit} {
+      lappend high $name
+    }
+  }
+  puts [format "figure: east pins up to %.1f um above the core's south edge" $highest]
+  check "east pin height" [expr {$highest > 0 && [llength $high] == 0}] \
+    [format "%d pins above %.0f um, such as %s" [llength $high] $limit [lrange $high 0 3]]
+}
 
 # Routing layers: signal pins up to the top signal layer, supply pins on the supply layer
 set signal_top [layer_number [dict get $target signal_layer]]
@@ -760,7 +853,8 @@ dict for {number roles} $groups {
 puts "figure: spare tie net loads at most $most_loads"
 check "spare wiring" [expr {[llength $wiring] == 0}] "[llength $wiring] faults, such as [lrange $wiring 0 2]"
 
-# Reach over the logic band, from the core's south edge up to the halo of the banks
+# Reach over the logic band, from the core's south edge, or the halo of a south row of banks, up to
+# the halo of the banks
 # The planar figure is sampled on a 1 um grid. It is not held to the limit, because one row of
 # groups in a band 283 um tall cannot bring it under 150 um.
 proc planar_reach {band boxes step} {
@@ -800,10 +894,16 @@ proc planar_reach {band boxes step} {
 if {[dict exists $target spare_reach]} {
   set limit [dict get $target spare_reach]
   set band_top [$core yMax]
+  set band_bottom [$core yMin]
   foreach ram $rams {
-    set band_top [expr {min($band_top, [[$ram getBBox] yMin] - $halo)}]
+    set box [$ram getBBox]
+    if {[dict exists $target halves] && [$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+      set band_bottom [expr {max($band_bottom, [$box yMax] + $halo)}]
+    } else {
+      set band_top [expr {min($band_top, [$box yMin] - $halo)}]
+    }
   }
-  set band [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um $band_top]]
+  set band [list [um [$core xMin]] [um $band_bottom] [um [$core xMax]] [um $band_top]]
   lassign $band band_x0 band_y0 band_x1 band_y1
 
   set boxes {}
@@ -906,6 +1006,44 @@ if {[dict exists $target partition]} {
     $ram getName
   }]
   check "table placement" [expr {[llength $misplaced] == 0}] "outside the north of the east strip: $misplaced"
+
+  # East pins of every partition clear of the table banks and their halos, beside which the strip
+  # leaves too little room to route
+  if {[dict exists $target table_clearance]} {
+    set clearance [expr {$halo + round([dict get $target table_clearance] * $dbu)}]
+    set facing {}
+    set east_pins 0
+    foreach part $parts {
+      set box [$part getBBox]
+      set lowest ""
+      set highest ""
+      foreach iterm [$part getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMax] != [$box xMax]} continue
+        incr east_pins
+        set lowest [expr {$lowest eq "" ? [$pin yMin] : min($lowest, [$pin yMin])}]
+        set highest [expr {$highest eq "" ? [$pin yMax] : max($highest, [$pin yMax])}]
+        foreach ram $rams {
+          set bank [$ram getBBox]
+          if {[$bank xMin] >= [$box xMax] && [$pin yMin] < [$bank yMax] + $clearance &&
+              [$pin yMax] > [$bank yMin] - $clearance} {
+            lappend facing "[$part getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+      if {$highest ne ""} {
+        puts [format "figure: east pins of %s from %.2f to %.2f um" [$part getName] [um $lowest] [um $highest]]
+      }
+    }
+    set guarded [lmap ram $rams {
+      set bank [$ram getBBox]
+      format "%.2f to %.2f" [um [expr {[$bank yMin] - $clearance}]] [um [expr {[$bank yMax] + $clearance}]]
+    }]
+    puts "figure: table banks with their halos from [join $guarded { and }] um"
+    check "east pins clear" [expr {$east_pins > 0 && [llength $facing] == 0}] \
+      "$east_pins east pins, [llength $facing] facing a table bank or its halo, such as [lrange $facing 0 3]"
+  }
 
   # Lane pins at the height of their partition, lane clocks at the west end of the south edge
   set far {}

@@ -1,5 +1,6 @@
 # A placed level with one fault, for the floorplan check: FAULT names it, BAD_DEF is written.
-# Faults named top_* apply to dte_top, the others to dte_lane.
+# Faults named top_* apply to dte_top and dte_top_4k, those named pair_* and table_* to the
+# derivative's levels alone, and the others to dte_lane and dte_lane_4k.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -13,9 +14,19 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# History banks by index, and the derivative's macros by bank and half, half 1 in the bank's upper
+# block. A derivative's bank is its north macro, half 0.
 set banks {}
+set pairs {}
 foreach inst [$block getInsts] {
-  if {[regexp {bank\D*(\d+)} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[regexp {g_bank\\?\[(\d+)\\?\]\.(g_upper\.)?u_ram} [$inst getName] -> index upper]} {
+    $inst setPlacementStatus PLACED
+    dict set pairs "$index [expr {$upper ne {}}]" $inst
+    if {$upper eq ""} {
+      dict set banks $index $inst
+    }
+  } elseif {[regexp {bank\D*(\d+)} [$inst getName] -> index]} {
     $inst setPlacementStatus PLACED
     dict set banks $index $inst
   }
@@ -61,6 +72,17 @@ proc rewire {name pin net} {
 
 proc net_of {name pin} {
   [[spare $name] findITerm $pin] getNet
+}
+
+# A port's pins replaced by one Metal3 pin at a place
+proc pin_at {name x y} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer Metal3] $x $y [expr {$x + 200}] [expr {$y + 200}]
+  $bpin setPlacementStatus PLACED
 }
 
 # Spare cells are fixed, and the database moves no fixed cell, so each move is made while placed.
@@ -109,14 +131,7 @@ switch $::env(FAULT) {
     $cell setLocation [expr {[$box xMin] + 1000}] [expr {[$box yMin] - $row_height}]
   }
   pin_side {
-    set bterm [$block findBTerm {lane_data[0]}]
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    set die [$block getDieArea]
-    odb::dbBox_create $bpin [[$db getTech] findLayer Metal3] [expr {[$die xMax] - 200}] 100000 [$die xMax] 100200
-    $bpin setPlacementStatus PLACED
+    pin_at {lane_data[0]} [expr {[[$block getDieArea] xMax] - 200}] 100000
   }
   signal_layer {
     set bpin [lindex [[$block findBTerm {sum_i[0]}] getBPins] 0]
@@ -208,6 +223,51 @@ switch $::env(FAULT) {
         odb::dbInst_destroy $inst
       }
     }
+  }
+  pair_orientation {
+    # The upper half of bank 2 in the south row with its pins down
+    [dict get $pairs {2 1}] setOrient R0
+  }
+  pair_row {
+    # The upper half of bank 1 ten rows above the south edge
+    set macro [dict get $pairs {1 1}]
+    lassign [$macro getLocation] x y
+    $macro setLocation $x [expr {$y + 10 * $row_height}]
+  }
+  pair_column {
+    # The upper halves of banks 0 and 3 swapped, so that neither pair is one column
+    set west [dict get $pairs {0 1}]
+    set east [dict get $pairs {3 1}]
+    lassign [$west getLocation] x0 y0
+    lassign [$east getLocation] x3 y3
+    $west setLocation $x3 $y3
+    $east setLocation $x0 $y0
+  }
+  pair_east_pin {
+    # sum_i[0] near the north end of the east edge
+    pin_at {sum_i[0]} [expr {[[$block getDieArea] xMax] - 200}] [expr {[$core yMax] - 10000}]
+  }
+  pair_spare_reach {
+    # Without group 7 its neighbours are two steps apart.
+    foreach inst [$block getInsts] {
+      if {[string match spare_07_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  table_facing {
+    # The lower table bank at the height of partition 3's lowest rows, where its east pins are
+    set partition [$block findInst u_lane3]
+    set lowest ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+      if {$lowest eq "" || [lindex [$inst getLocation] 1] < [lindex [$lowest getLocation] 1]} {
+        set lowest $inst
+      }
+    }
+    $lowest setPlacementStatus PLACED
+    lassign [$lowest getLocation] x y
+    $lowest setLocation $x [[$partition getBBox] yMin]
   }
   top_channel {
     # The northern partition 10 um further up, so that its channel is 47.8 um wide
