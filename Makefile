@@ -352,7 +352,7 @@ top-scan-check-timed: $(foreach corner,slow fast,$(SCAN_TIMED)/dte_lane_shift_$(
 # Flat timing of the top with the partitions' full netlists, one session for each mode and corner
 FLAT = $(BUILD)/flat$(VARIANT)
 FLAT_SESSIONS = func.slow shift.slow func.fast shift.fast
-flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
+flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) DESIGN_NAME=$(TOP_NAME) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
 # The check reads the offsets that the partition is padded for from its shift SDC.
 FLAT_PADDING = constraints/dte_lane_shift.sdc
@@ -500,7 +500,7 @@ flat_view_env = ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))" 
 TIMING_MODEL_FILES = $(foreach corner,slow fast,$(TIMING_MODEL)/model_$(corner).tsv $(TIMING_MODEL)/flat_$(corner).tsv)
 
 # Pin slacks of one session: $(1) model or flat, $(2) corner
-timing_model_session = $(call $(1)_view_env,$(2)) VIEW=$(1) CORNER=$(2) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
+timing_model_session = $(call $(1)_view_env,$(2)) VIEW=$(1) CORNER=$(2) DESIGN_NAME=$(TOP_NAME) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   SLACK_FILE=$(TIMING_MODEL)/$(1)_$(2).tsv $(call run_layout,scripts/timing_model.tcl,$(TIMING_MODEL)/$(1)_$(2).log)
 
 timing-model-check: $(TIMING_MODEL_INPUTS)
@@ -568,12 +568,14 @@ rules-faults:
 # routed top with one pin moved by one Metal3 track, which must fail on that pin alone
 # The derivative's floorplan moves the base's pins onto its die and writes their table.
 TOP_PINS = $(if $(VARIANT),$(TOP)/pins.tsv,flow/dte_top/pins.tsv)
+# The derivative's table holds its signal pins alone.
+TOP_PIN_OPTIONS = $(if $(VARIANT),--signals)
 ifneq ($(VARIANT),)
 $(TOP)/pins.tsv: $(TOP)/2_floorplan.odb ;
 endif
 .PHONY: top-pin-check top-pin-check-fault
 top-pin-check: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
-	python3 scripts/check_top_pins.py $(TOP)/6_final.def $(TOP_PINS)
+	python3 scripts/check_top_pins.py $(TOP_PIN_OPTIONS) $(TOP)/6_final.def $(TOP_PINS)
 top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
 	@mkdir -p $(TOP)/faults
 	awk -v pin=tx0_strobe -v step=420 '/^PINS /{pins = 1} /^END PINS/{pins = 0} \
@@ -581,7 +583,7 @@ top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py sc
 	  moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") {$$5 += step; moved = 0} {print}' \
 	  $(TOP)/6_final.def > $(TOP)/faults/pin_moved.def
 	cmp -s $(TOP)/6_final.def $(TOP)/faults/pin_moved.def && { echo "top pin fault: the bad input was not made"; exit 1; } || true
-	python3 scripts/check_top_pins.py $(TOP)/faults/pin_moved.def $(TOP_PINS) > $(TOP)/faults/pin_moved.log; \
+	python3 scripts/check_top_pins.py $(TOP_PIN_OPTIONS) $(TOP)/faults/pin_moved.def $(TOP_PINS) > $(TOP)/faults/pin_moved.log; \
 	  status=$$?; cat $(TOP)/faults/pin_moved.log; \
 	  [ $$status -ne 0 ] || { echo "top pin fault: the bad input passed"; exit 1; }; \
 	  grep -q '^pin tx0_strobe: ' $(TOP)/faults/pin_moved.log && grep -q '^top pins: [0-9]* passed, 1 failed$$' $(TOP)/faults/pin_moved.log \

@@ -584,3 +584,18 @@ is not compared with the shift SDC. The reset hold groups are judged where a ses
 functional mode), so a session that lost them altogether would not fail. The fault modes find clock
 nets by the names that the clock-tree stage gives them, so a rebuild that renames them makes the fault
 run fail as a session, not pass.
+
+The derivative
+~~~~~~~~~~~~~~
+
+``make VARIANT=_4k flat-timing`` times ``dte_top_4k`` with the full routed netlists of its four
+``dte_lane_4k`` partitions, in the same four sessions and against the same limits. The derivative
+shares the base's SDC files, so the partitions' crossing exceptions in ``constraints/dte_flat_func.sdc``
+and the padding that the offsets are judged against (-0.4 to 0.4 ns, from
+``constraints/dte_lane_shift.sdc``) are the base's. So are the clock plan's budgets in the check:
+1.0 ns of ``core_clk`` insertion to a partition pin and 2.2 ns inside it, 0.3 ns and 0.45 ns of spread,
+and 1.5 ns of lane clock inside a partition. The specification re-derives the derivative's budgets
+from its first clock tree, and until it does, a budget that the derivative misses fails the check and
+stands as that tree's figure. ``make VARIANT=_4k flat-faults`` makes the same faults on the
+derivative's sessions, and the correlation and the timing-model check take the derivative's levels
+and sign-off folders in the same way (``build/correlation_4k``, ``build/timing_model_4k``).

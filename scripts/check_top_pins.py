@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from top_pins import COLUMNS, DefError, read_def
+from top_pins import COLUMNS, SUPPLY_USES, DefError, read_def
 
 
 class TableError(Exception):
@@ -84,6 +84,8 @@ def main(arguments):
     parser = argparse.ArgumentParser(description="Compare a top DEF's die and pins with the released table.")
     parser.add_argument("def_file", help="DEF of the top")
     parser.add_argument("table", help="table of the released pins")
+    parser.add_argument("--signals", action="store_true",
+                        help="compare the signal pins alone, for a table without supply rows")
     options = parser.parse_args(arguments)
 
     try:
@@ -94,6 +96,18 @@ def main(arguments):
         def_units, def_die, def_pins = read_def(options.def_file)
     except (OSError, DefError) as error:
         return unreadable(options.def_file, error)
+
+    # The derivative's table has no supply rows, because its power grid makes the supply pins at
+    # the strap ends after the table is written. The floorplan check holds those pins to their layer
+    # and to the die edges.
+    if options.signals:
+        supplies = [name for name, (use, shapes) in pins.items() if use in SUPPLY_USES]
+        if supplies:
+            return unreadable(options.table, TableError(f"supply rows in a table of signal pins, such as {supplies[0]}"))
+        left = [name for name, pin in def_pins.items() if not isinstance(pin, str) and pin[0] in SUPPLY_USES]
+        for name in left:
+            del def_pins[name]
+        print(f"top pins: {len(left)} supply pins of the DEF not compared")
 
     passed = failed = 0
     if def_units != units:

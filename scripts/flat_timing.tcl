@@ -1,4 +1,5 @@
-# Flat timing of dte_top with the full netlist of each partition, one corner and one mode a session
+# Flat timing of the top that DESIGN_NAME names, with the full netlist of each partition, one corner
+# and one mode a session
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -28,7 +29,7 @@ foreach lib $::env(LIB_FILES_$corner) {
 }
 read_verilog $::env(LANE_RESULTS)/6_final.v
 read_verilog $::env(TOP_RESULTS)/6_final.v
-link_design -hier dte_top
+link_design -hier $::env(DESIGN_NAME)
 
 # Parasitics of the top, and of each partition under its instance
 read_spef $::env(TOP_RESULTS)/6_final_$corner.spef

@@ -23,12 +23,12 @@ foreach lib $::env(LIB_FILES) {
 switch $view {
   model {
     read_verilog $::env(TOP_RESULTS)/6_final.v
-    link_design dte_top
+    link_design $::env(DESIGN_NAME)
   }
   flat {
     read_verilog $::env(LANE_RESULTS)/6_final.v
     read_verilog $::env(TOP_RESULTS)/6_final.v
-    link_design -hier dte_top
+    link_design -hier $::env(DESIGN_NAME)
   }
   default {
     error "unknown view $view"
