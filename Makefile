@@ -937,11 +937,17 @@ ci: model-test rules-faults reset-check reset-random-check history-reuse-check h
 ci-4k:
 	$(MAKE) VARIANT=_4k signoff-function signoff-early
 
-# The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs path-engine-check \
+# The project's own checks of the routed levels, which the sign-off command does not make. The
+# derivative's list leaves out the unit benches and the mutant proofs, which do not depend on the
+# variant, and adds the partition's floorplan faults, which CI runs for the base alone.
+SIGNOFF_SCRIPTS = reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs path-engine-check \
   sincos-check lane-shell-check top-unit-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
+SIGNOFF_SCRIPTS_4k = reset-check reset-random-check history-read-check bench-jitter lane-scan-check-routed top-scan-check \
+  lane-scan-check-timed top-scan-check-timed check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
+  top-pin-check top-pin-check-fault flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
+signoff-scripts: $(SIGNOFF_SCRIPTS$(VARIANT))
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks, all of them whatever an earlier one said. Each run must end in SIGNOFF PASS, or OPEN with
