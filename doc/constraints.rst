@@ -599,3 +599,65 @@ from its first clock tree, and until it does, a budget that the derivative misse
 stands as that tree's figure. ``make VARIANT=_4k flat-faults`` makes the same faults on the
 derivative's sessions, and the correlation and the timing-model check take the derivative's levels
 and sign-off folders in the same way (``build/correlation_4k``, ``build/timing_model_4k``).
+
+The derivative's first routed layout, built with the flow of commit 264bc23, passed 417 of the 430
+items of ``make VARIANT=_4k flat-timing``, and ``make VARIANT=_4k flat-faults`` reported all 17 faults.
+The 13 misses are the slow functional setup, the ``core_clk`` spine to the partition pins in both modes
+at the slow corner, and the shift-mode offset margin at three partitions.
+
+.. list-table:: Flat timing of ``dte_top_4k``, first routed layout
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - item
+     - target
+     - measured
+   * - setup WNS, functional, slow
+     - 0
+     - -0.207 ns, 36 endpoints, from the history's half bits (``word_half``) to the Farrow registers
+   * - hold WNS, fast
+     - 0
+     - +0.071 ns
+   * - reset recovery, shift mode, slow
+     - 0
+     - +0.049 ns
+   * - ``core_clk`` insertion
+     - 5.1 ns
+     - 3.438 ns
+   * - ``core_clk`` to the partition pins
+     - (1.0 ns)
+     - 1.239 to 1.332 ns, missed
+   * - ``core_clk`` inside a partition
+     - (2.2 ns)
+     - 2.021 to 2.034 ns
+   * - ``core_clk`` skew overall and in a partition
+     - 0.8 and 0.6 ns
+     - 0.672 and 0.379 ns
+   * - ``core_clk`` spread overall and in a partition
+     - (0.45 and 0.3 ns)
+     - 0.423 and 0.253 ns
+   * - lane clock inside a partition, skew
+     - 2.7 ns (1.5 ns), 0.5 ns
+     - 1.368 to 1.413 ns, 0.400 ns
+   * - Gray buses, skew and delay
+     - 1.0 and 6.0 ns
+     - 0.555 and 2.842 ns
+   * - shift-mode offset, slow
+     - within -0.4 to 0.4 ns, 0.2 ns inside
+     - -0.059 to 0.261 ns, lanes 0 to 2 only 0.139 to 0.195 ns inside, missed
+   * - shift-mode offset, fast
+     - the same
+     - -0.025 to 0.100 ns, at least 0.300 ns inside
+
+The derivative's offsets stay within the base's padding, but at the slow corner lanes 0 to 2 come
+closer than 0.2 ns to its upper end. To keep that margin with this top, the upper end would have to be
+at least 0.461 ns (0.261 ns plus the margin), so the partition's shift SDC would need a ``core_clk``
+source latency of about 0.5 ns where the base has 0.4 ns, or the top would have to bring the lane clocks
+closer to ``core_clk`` at the partition pins. The shift SDC is shared with the base, and a wider padding
+would cost the base's partition more hold repair, so it is left as it is.
+
+On the same layout, with sign-off's timing of both levels run for it (``--only slack``), ``make VARIANT=_4k
+correlation`` read residuals within the repair margins: at worst -0.006 ns for setup and +0.002 ns for
+hold in the partition, and -0.019 ns and +0.017 ns at the top. ``make VARIANT=_4k timing-model-check``
+found the partition's view at most 0.0077 ns from flat timing over all 720 partition pins, and the faults
+of both checks were all reported.
