@@ -241,6 +241,10 @@ if {$design eq "dte_lane"} {
       dict lappend columns $index [$box xMin]
     }
     set edges [lsort -unique $edges]
+    if {![llength $edges]} {
+      lappend faults "no $row row"
+      continue
+    }
     set gap [expr {$half ? [lindex $edges 0] - [$core yMin] : [$core yMax] - [lindex $edges 0]}]
     if {[llength $edges] != 1 || $gap < 0 || $gap >= $row_height} {
       lappend faults "$row row edges at [lmap edge $edges {um $edge}] um"
