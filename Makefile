@@ -84,6 +84,8 @@ $(error VARIANT is empty for the base or _4k for the derivative, not $(VARIANT))
 endif
 LANE_NAME = dte_lane$(VARIANT)
 TOP_NAME = dte_top$(VARIANT)
+# The define under which the own benches build on the derivative's levels
+VARIANT_DEFINE = $(if $(VARIANT),DTE_HISTORY_4K)
 DESIGN_FILE = $(if $(VARIANT),designs/$(TOP_NAME).json,design.json)
 LANE = $(BUILD)/$(LANE_NAME)
 TOP = $(BUILD)/$(TOP_NAME)
@@ -352,7 +354,7 @@ top-scan-check-timed: $(foreach corner,slow fast,$(SCAN_TIMED)/dte_lane_shift_$(
 # Flat timing of the top with the partitions' full netlists, one session for each mode and corner
 FLAT = $(BUILD)/flat$(VARIANT)
 FLAT_SESSIONS = func.slow shift.slow func.fast shift.fast
-flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
+flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) DESIGN_NAME=$(TOP_NAME) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
 # The check reads the offsets that the partition is padded for from its shift SDC.
 FLAT_PADDING = constraints/dte_lane_shift.sdc
@@ -500,7 +502,7 @@ flat_view_env = ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))" 
 TIMING_MODEL_FILES = $(foreach corner,slow fast,$(TIMING_MODEL)/model_$(corner).tsv $(TIMING_MODEL)/flat_$(corner).tsv)
 
 # Pin slacks of one session: $(1) model or flat, $(2) corner
-timing_model_session = $(call $(1)_view_env,$(2)) VIEW=$(1) CORNER=$(2) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
+timing_model_session = $(call $(1)_view_env,$(2)) VIEW=$(1) CORNER=$(2) DESIGN_NAME=$(TOP_NAME) LANE_RESULTS=$(LANE) TOP_RESULTS=$(TOP) \
   SLACK_FILE=$(TIMING_MODEL)/$(1)_$(2).tsv $(call run_layout,scripts/timing_model.tcl,$(TIMING_MODEL)/$(1)_$(2).log)
 
 timing-model-check: $(TIMING_MODEL_INPUTS)
@@ -568,12 +570,14 @@ rules-faults:
 # routed top with one pin moved by one Metal3 track, which must fail on that pin alone
 # The derivative's floorplan moves the base's pins onto its die and writes their table.
 TOP_PINS = $(if $(VARIANT),$(TOP)/pins.tsv,flow/dte_top/pins.tsv)
+# The derivative's table holds its signal pins alone.
+TOP_PIN_OPTIONS = $(if $(VARIANT),--signals)
 ifneq ($(VARIANT),)
 $(TOP)/pins.tsv: $(TOP)/2_floorplan.odb ;
 endif
 .PHONY: top-pin-check top-pin-check-fault
 top-pin-check: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
-	python3 scripts/check_top_pins.py $(TOP)/6_final.def $(TOP_PINS)
+	python3 scripts/check_top_pins.py $(TOP_PIN_OPTIONS) $(TOP)/6_final.def $(TOP_PINS)
 top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py scripts/top_pins.py
 	@mkdir -p $(TOP)/faults
 	awk -v pin=tx0_strobe -v step=420 '/^PINS /{pins = 1} /^END PINS/{pins = 0} \
@@ -581,7 +585,7 @@ top-pin-check-fault: $(TOP)/6_final.odb $(TOP_PINS) scripts/check_top_pins.py sc
 	  moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") {$$5 += step; moved = 0} {print}' \
 	  $(TOP)/6_final.def > $(TOP)/faults/pin_moved.def
 	cmp -s $(TOP)/6_final.def $(TOP)/faults/pin_moved.def && { echo "top pin fault: the bad input was not made"; exit 1; } || true
-	python3 scripts/check_top_pins.py $(TOP)/faults/pin_moved.def $(TOP_PINS) > $(TOP)/faults/pin_moved.log; \
+	python3 scripts/check_top_pins.py $(TOP_PIN_OPTIONS) $(TOP)/faults/pin_moved.def $(TOP_PINS) > $(TOP)/faults/pin_moved.log; \
 	  status=$$?; cat $(TOP)/faults/pin_moved.log; \
 	  [ $$status -ne 0 ] || { echo "top pin fault: the bad input passed"; exit 1; }; \
 	  grep -q '^pin tx0_strobe: ' $(TOP)/faults/pin_moved.log && grep -q '^top pins: [0-9]* passed, 1 failed$$' $(TOP)/faults/pin_moved.log \
@@ -718,9 +722,9 @@ define floorplan_faults
 	echo "floorplan faults of $(2): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 check-floorplan-faults: $(LANE)/3_place.odb
-	$(call floorplan_faults,$(LANE),$(LANE_NAME),$(LANE_LEFS),tests/cases/floorplan_faults.txt)
+	$(call floorplan_faults,$(LANE),$(LANE_NAME),$(LANE_LEFS),tests/cases/floorplan_faults$(VARIANT).txt)
 check-floorplan-top-faults: $(TOP)/3_place.odb
-	$(call floorplan_faults,$(TOP),$(TOP_NAME),$(TOP_LEFS),tests/cases/floorplan_faults_top.txt)
+	$(call floorplan_faults,$(TOP),$(TOP_NAME),$(TOP_LEFS),tests/cases/floorplan_faults_top$(VARIANT).txt)
 
 # The flow's own checks must stop at each fault of tests/cases/flow_faults.tcl and pass on the
 # placed design as it is
@@ -874,12 +878,27 @@ bench-jitter:
 	done; \
 	echo "bench jitter: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# File lists of the reset benches. The derivative's lists take the base's models and bench, the RTL
+# files of its design file and its define.
+RESET_LISTS = $(BUILD)/reset_lists$(VARIANT)
+reset_list = $(if $(VARIANT),$(RESET_LISTS)/$(1).f,tests/reset/$(1).f)
+$(RESET_LISTS)/%.f: tests/reset/%.f $(DESIGN_FILE)
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["files"]))' > $@.rtl
+	@grep -q '^rtl/' $@.rtl || { echo "$(DESIGN_FILE) lists no RTL file"; exit 1; }
+	awk -v rtl=$@.rtl 'NR == 1 { print "+define+$(VARIANT_DEFINE)" } /^rtl\// { next } \
+	  /^tests\// && !done { while ((getline line < rtl) > 0) print line; done = 1 } { print }' $< > $@
+
+# Four-state reset check, with the deskew controller's aligned flag unreset as its bad input
+reset-check: $(call reset_list,reset_x)
+	$(call reset_check,$(BUILD)/reset_check$(VARIANT),$(call reset_list,reset_x),rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
+
 # Resets from a random start state, over sixteen seeds, with the bench's planted faults. The runs go
 # four at a time (RESET_JOBS in tools/flow.mk).
 RESET_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 .PHONY: reset-random-check
-reset-random-check:
-	$(call reset_random_check,$(BUILD)/reset_random$(VARIANT),$(RESET_SEEDS))
+reset-random-check: $(call reset_list,reset_random)
+	$(call reset_random_check,$(BUILD)/reset_random$(VARIANT),$(RESET_SEEDS),$(call reset_list,reset_random))
 
 # Proofs that survivors of the sign-off mutant check change no output of their module under any input.
 # Each sed script gives the expected result on its second line, and the bad models must differ.
@@ -929,11 +948,17 @@ ci: model-test rules-faults reset-check reset-random-check history-reuse-check h
 ci-4k:
 	$(MAKE) VARIANT=_4k signoff-function signoff-early
 
-# The project's own checks of the routed levels, which the sign-off command does not make
-signoff-scripts: reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs path-engine-check \
+# The project's own checks of the routed levels, which the sign-off command does not make. The
+# derivative's list leaves out the unit benches and the mutant proofs, which do not depend on the
+# variant, and adds the partition's floorplan faults, which CI runs for the base alone.
+SIGNOFF_SCRIPTS = reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs path-engine-check \
   sincos-check lane-shell-check top-unit-check lane-scan-check-routed top-scan-check lane-scan-check-timed top-scan-check-timed \
   check-floorplan-routed check-floorplan-top-faults top-pin-check top-pin-check-fault \
   flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
+SIGNOFF_SCRIPTS_4k = reset-check reset-random-check history-read-check bench-jitter lane-scan-check-routed top-scan-check \
+  lane-scan-check-timed top-scan-check-timed check-floorplan-routed check-floorplan-faults check-floorplan-top-faults \
+  top-pin-check top-pin-check-fault flat-timing flat-faults correlation correlation-faults timing-model-check timing-model-faults
+signoff-scripts: $(SIGNOFF_SCRIPTS$(VARIANT))
 
 # Whole sign-off of both levels from the routed databases, the partition first, then the project's own
 # checks, all of them whatever an earlier one said. Each run must end in SIGNOFF PASS, or OPEN with
