@@ -19,3 +19,9 @@ lib = { slow = "build/dte_lane_4k/dte_lane_4k_slow.lib", typical = "build/dte_la
 # The kit's extra rules are left out, as at the base's top.
 [decks]
 extra_rules = false
+
+# Path 0 opening only the macros of its old taps at a commit on the tick edge, which the special run's
+# move of path 0 by 2,048 samples shows
+[[fault]]
+patch = "tests/faults/commit_old_taps.patch"
+fails = "bench:run/test=special"

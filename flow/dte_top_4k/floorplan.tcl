@@ -83,9 +83,11 @@ cut_rows -halo_width_x [on_sites $halo] -halo_width_y [expr {max($halo, $channel
 
 # Pins
 # The signal pins keep the base's edges, layers, shapes and order, from the base's table. On the west
-# and east edges their height scales with the die, so that each lane's pins stay beside its stripe,
-# and on the south edge they keep their distance from the east edge, under the east strip. The power
-# grid makes the supply pins at its strap ends, so their rows are skipped here.
+# and east edges their height scales with the die, so that each lane's pins stay beside its stripe.
+# On the south edge the lane clock, lane reset and lane-side scan pins at the west end stay where
+# they are, those under the east strip keep their distance from the die's east edge, and those
+# between keep theirs from the partitions' east edge. The power grid makes the supply pins at its
+# strap ends, so their rows are skipped here.
 set pin_table $flow_dir/dte_top/pins.tsv
 set handle [open $pin_table]
 set pin_lines [split [read $handle] \n]
@@ -125,8 +127,9 @@ set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 lassign $table_die base_x0 base_y0 base_x1 base_y1
 set x_shift [expr {[$die xMax] - $base_x1}]
+set partition_shift [expr {round(($west + $partition_width - $base_partition_east) * $dbu)}]
+set partition_edge [expr {round($base_partition_east * $dbu)}]
 set y_scale [expr {double([$die yMax] - [$die yMin]) / ($base_y1 - $base_y0)}]
-set track_x [expr {round(0.48 * $dbu)}]
 set track_y [expr {round(0.42 * $dbu)}]
 dict for {name row} $released {
   lassign $row layer x y orientation x1 y1 x2 y2
@@ -136,7 +139,11 @@ dict for {name row} $released {
     set x [expr {$x + $x_shift}]
     set y [expr {round($y * $y_scale / $track_y) * $track_y}]
   } elseif {$y + $y1 <= $base_y0} {
-    set x [expr {$x + $x_shift}]
+    if {$x >= $partition_edge} {
+      set x [expr {$x + $x_shift}]
+    } elseif {$x >= $south_west_end * $dbu} {
+      set x [expr {$x + $partition_shift}]
+    }
   } else {
     flow_error "$pin_table: pin $name is on no west, east or south edge"
   }
@@ -193,6 +200,20 @@ repair_tie_fanout -separation $site_width sg13g2_tielo/L_LO
 # Scan flops
 source $level_dir/scan.tcl
 source $flow_dir/scan_swap.tcl
+
+# APB response registers
+# A read of the trajectory table runs from the banks at the north end of the strip through the register
+# file's read multiplexer into the bridge's response registers. On the 2.9 mm die these were placed
+# 680 um south of the banks, and the read missed setup at slow by 0.07 ns. They stand just south of
+# the lower bank, which leaves the held response to cross the strip toward the APB pins on pclk.
+set response_insts [lmap inst [$block getInsts] {
+  if {![string match u_apb_bridge.response_* [$inst getName]]} continue
+  set inst
+}]
+set response_top [expr {[lindex $table_y 0] - $halo}]
+set response_depth [expr {$response_rows * $row_height}]
+hold_in_region bridge_response [list [expr {$strip_x + $halo}] [expr {$response_top - $response_depth}] \
+  [expr {$die_width - $margin_x}] $response_top] $response_insts
 
 # Spare groups
 source $level_dir/spare_plan.tcl

@@ -12,6 +12,11 @@ set core_margin_rows 2
 
 # Partitions, stacked from u_lane0 in the south to u_lane3 in the north
 set partition_master dte_lane_4k
+
+# The base's pin table, and where its partitions end on its die: south pins beyond this edge stand
+# under the east strip, and those west of south_west_end at the lanes' corner of the die.
+set base_partition_east 3837.12
+set south_west_end 1000.0
 set partition_pattern {lane\D*(\d+)$}
 set partition_orientation R0
 
@@ -19,6 +24,8 @@ set partition_orientation R0
 set table_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_pattern {bank\D*(\d+)}
 set table_band_rows 30
+# Rows south of the lower table bank that hold the bridge's response registers
+set response_rows 6
 set macro_halo_rows 4
 
 # Spare groups
