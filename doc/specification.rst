@@ -853,8 +853,10 @@ stood at the south end, bank 0 against the south edge. The narrower strip leaves
 of the banks, where release 1.2.1's left 71 um, and at the south end partition 0's 166 east pins
 (y = 57 to 339 um), the APB pins below bank 0 and the loader all needed those channels. Global routing of
 the trial top overflowed there, with 494 nets for 387 tracks (runs/r24). At the north end the banks face
-the upper half of partition 3, which holds its history SRAMs and no pins, while partition 0's ports, the
-APB pins and the lane sums' routes to the combiner keep the whole width of the strip. The floorplan check
+the upper half of partition 3, which holds its history SRAMs, and the top of its east pins: in release
+1.3.2 those pins reach 2063.14 um, and 69 of them face bank 0 across its halo (the floorplan check of the
+derivative, run on the base's routed top). Partition 0's ports, the APB pins and the lane sums' routes
+to the combiner keep the whole width of the strip. The floorplan check
 expects the banks in the north of the east strip.
 
 The power grid has Metal1 rails, Metal5 straps over the SRAMs (whose supply pins run on Metal4) and the
@@ -1362,8 +1364,9 @@ is left to the two end regions. The receiver and the elastic buffer sit at the w
 the middle band and east of the columns, and the path sum with the ``seg_``, ``sum_`` and ``sts_`` pins at
 the east end.
 
-In the base, the part of partition 3's east edge that faces the table banks is its SRAM row, which has no
-pins. In the derivative the east end is logic over its full height, and the strip leaves about 18 um
+In the base, the part of partition 3's east edge that faces the table banks is mostly its SRAM row, and
+69 of its east pins face bank 0 across the halo. In the derivative the east end is logic over its full
+height, and the strip leaves about 18 um
 beside the table banks, 15.12 um of it halo. The banks with their halos reach 378.0 um down from the top
 of the die, as in release 1.3, so on the derivative's die they face the upper 359 um of partition 3's
 east edge and leave its lowest 315 um clear. The partition's east pins, and its ``core_clk`` pin if it
@@ -1385,58 +1388,62 @@ east edges.
 Clocking
 ~~~~~~~~
 
-The clock plan of the derivative is a first estimate until its first trees are built. The base's
-partition tree takes 1.84 ns from its east ``core_clk`` pin to its sinks over 3.76 mm (runs/r27). Scaled
-with the length, the tree of a 4.85 mm partition takes about 2.4 ns (1.84 x 4.85 / 3.76 = 2.37 ns), past
-the 2.2 ns budget, and more of it is unshared insertion, on which OCV acts. The top's spine grows with the
-die's height in the same way, from 0.88 ns to the partition pins over 2.33 mm to about 1.09 ns over
-2.88 mm, past its 1.0 ns budget. The total of about 3.5 ns stays within the 5.1 ns limit, but 5% OCV on
-it takes about 0.35 ns of the 0.8 ns skew target, where the base's plan counts 0.3 ns.
+The plan estimated the derivative's partition tree from the base's, which takes 1.84 ns from its east
+``core_clk`` pin over 3.76 mm: about 2.4 ns over 4.85 mm, past the 2.2 ns budget. A pin at the middle of
+the south edge would halve the farthest distance inside the partition, but the top would then have to
+feed each partition along the channel below it, about 2.4 mm from the east strip, with repeaters and so
+with rows and a grid in the channels, which the base has only in its margins.
 
-The first clock tree of ``dte_lane_4k`` decides between two pins. An east pin keeps the base's spine, and
-its tree crosses the whole partition. A pin at the middle of the south edge halves the farthest distance
-inside the partition, but the top must then feed each partition along the channel below it, about 2.4 mm
-from the east strip. That route needs repeaters, and so standard-cell rows and the top's grid in the
-channels, which the base has only in its margins. The budgets are then re-derived here from that tree.
+The first trees decided for the east pin, which keeps the base's spine. The partition's pin stands in the
+lowest 300 um of its east edge with the other east pins, and the tree builder takes it to the banks and
+registers of the whole 4.84 mm core in 2.08 ns at the slow corner, within the base's budget of 2.2 ns.
+The top's spine reaches the four partition pins in 0.79 to 0.83 ns, within 1.0 ns. The derivative
+therefore keeps the base's clock budgets, with these figures from flat timing of its first full pass
+(runs/r30):
 
-.. list-table:: Clock plan, first estimate
+.. list-table:: Clock figures of the derivative, slow corner
    :header-rows: 1
-   :widths: 30 18 26 26
+   :widths: 40 20 20 20
 
    * - item
-     - base budget
-     - derivative, first estimate
-     - re-derived from
+     - budget or limit
+     - base (runs/r27)
+     - derivative
    * - top pin to partition pin
      - 1.0 ns
-     - about 1.1 ns on the east spine
-     - the top's first tree
+     - 0.87 to 0.88 ns
+     - 0.79 to 0.83 ns
    * - partition pin to sinks
      - 2.2 ns
-     - about 2.4 ns from an east pin
-     - the partition's first tree, east or south pin
-   * - insertion in all (limit 5.1 ns)
-     - 3.2 ns
-     - about 3.5 ns
-     - both trees
-   * - OCV share of the reported skew
-     - 0.3 ns
-     - about 0.35 ns
-     - the unshared insertion of both trees
-   * - real spread, in a partition and overall
+     - 1.84 ns
+     - 2.08 ns
+   * - insertion in all
+     - 5.1 ns
+     - 2.72 ns
+     - 2.91 ns
+   * - spread in a partition and overall
      - 0.3 and 0.45 ns
-     - the skew targets less the OCV share
-     - both trees
-   * - lane clock route to the partition pin
-     - 1.0 ns
-     - about 1.1 ns
-     - the top's first tree
+     - 0.261 and 0.276 ns
+     - 0.242 and 0.276 ns
+   * - skew with OCV, in a partition and overall
+     - 0.6 and 0.8 ns
+     - 0.361 and 0.479 ns
+     - 0.369 and 0.516 ns
+   * - lane clock inside a partition
+     - 1.5 ns (limit 2.7 ns)
+     - 1.49 ns
+     - 1.46 ns
+
+The reset pins keep the base's split of the 6.0 ns bound, 4.8 ns inside the partition and 1.2 ns at the
+top. Inside the partition the reset multiplexers stand at the east ports beside ``core_rst_n``, and each
+reset net gets a tree of buffers by location with repeaters every 400 um. The farthest flops, at the
+elastic buffer's read side 4.4 mm to the west, are reached in the shift mode with 0.9 ns to spare.
 
 Lane clocks enter at the west end as in the base. The top delays each lane clock to arrive with
-``core_clk`` at the partition pins, so a longer spine makes the lane clock route longer too. Beyond
-1.0 ns the partition's lane input minimum of 0.0 ns (Timing constraints, section Partition port budgets)
-no longer follows from the top's budget and is re-derived with the rest. Flat timing re-derives the
-shift-mode offsets at the partition pins.
+``core_clk`` at the partition pins, and flat timing reads the shift-mode offsets between the two at the
+partition pins. They lie within the partition's padding of -0.4 to 0.4 ns with at least 0.205 ns to
+spare at the slow corner, so the chip must hold its own skew between ``core_clk`` and the lane clocks in
+the shift mode below 0.2 ns (Integration, section The 4,096-sample derivative).
 
 Budgets and figures
 ~~~~~~~~~~~~~~~~~~~
