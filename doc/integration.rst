@@ -26,8 +26,8 @@ Views
 -----
 
 The views are those of release 1.3.2, both levels built from ``rtl/`` as it stands. Release 1.2.1 is built
-from its release commit, 0f7fa00, and release 1.2 from 7c317ad (tag ``v1.2``). Releases 1.0 and 1.1 are
-built from their release commits, 1932de7 and dd76e2a (tags ``v1.0`` and ``v1.1``).
+from its release commit, 0f7fa00, and release 1.2 from 7c317ad. Releases 1.0 and 1.1 are
+built from their release commits, 1932de7 and dd76e2a.
 
 ``make views`` writes the hand-off views of both levels, the partition's under ``build/views/dte_lane/``
 and the top's under ``build/views/dte_top/``. The chip needs the top's views. The partition's views are

@@ -1,7 +1,7 @@
 Release 1.3.1
 =============
 
-Run: a clean clone of commit ea11058 (tag ``v1.3.1``) inside the project's folder, with an empty build
+Run: a clean clone of commit ea11058 inside the project's folder, with an empty build
 folder, then ``make NUM_CORES=8 signoff RELEASE=1`` (37 min 31 s) and ``make handoff`` (52 files at
 ea11058, no uncommitted changes). CI (``.ci/run``, empty ``HOME``, ``NUM_CORES=4``) ran on another clean
 clone of ea11058 beside it: 19 passed in 25 min 24 s, sharing the machine with the release run.

@@ -1,7 +1,7 @@
 Release 1.3.2
 =============
 
-Run: a clean clone of commit 19831f2 (tag ``v1.3.2``) inside the project's folder, with an empty build
+Run: a clean clone of commit 19831f2 inside the project's folder, with an empty build
 folder, then ``make NUM_CORES=8 signoff RELEASE=1`` (35 min 48 s) and ``make handoff`` (52 files at 19831f2, no uncommitted changes).
 CI (``.ci/run``, empty ``HOME``, ``NUM_CORES=4``) ran on another clean clone of 19831f2 beside it: 20
 passed in 25 min 11 s. A third clean clone ran CI alone on the machine after the release run: 20 passed in
