@@ -358,6 +358,10 @@ flat_env = $(call corner_libs,$(LANE_MACROS) $(TOP_MACROS)) DESIGN_NAME=$(TOP_NA
   ADDITIONAL_LEFS="$(LANE_LEFS) $(call macro_lefs,$(TOP_MACROS))"
 # The check reads the offsets that the partition is padded for from its shift SDC.
 FLAT_PADDING = constraints/dte_lane_shift.sdc
+# Budget of core_clk from the top's pin to the partition pins. The derivative's die is 575 um taller,
+# so its spine reaches partition 3's pin over 2.55 mm against the base's 2.07 mm, and its budget
+# is re-derived from its first trees (specification, section The 4,096-sample derivative, Clocking).
+FLAT_SPINE_BUDGET = $(if $(VARIANT),1.3,1.0)
 FLAT_INPUTS = $(foreach corner,slow fast,$(LANE)/6_final_$(corner).spef $(TOP)/6_final_$(corner).spef) \
   $(LANE)/6_final.v $(TOP)/6_final.v scripts/flat_timing.tcl \
   scripts/check_flat.py constraints/dte_flat_func.sdc constraints/dte_flat_shift.sdc constraints/dte_top_func.sdc \
@@ -371,7 +375,7 @@ define flat_timing
     $(LAYOUT) scripts/flat_timing.tcl > $(2)/$$session/session.log 2>&1 \
     || { tail -20 $(2)/$$session/session.log; exit 1; }; \
 done
-python3 scripts/check_flat.py --padding $(FLAT_PADDING) $(foreach session,$(FLAT_SESSIONS),$(2)/$(session)/figures.txt)
+python3 scripts/check_flat.py --padding $(FLAT_PADDING) --spine-budget $(FLAT_SPINE_BUDGET) $(foreach session,$(FLAT_SESSIONS),$(2)/$(session)/figures.txt)
 endef
 
 flat-timing: $(FLAT_INPUTS)
@@ -405,7 +409,7 @@ while read -r fault mode corner constraints expected; do \
       $(LAYOUT) scripts/flat_timing.tcl > $$dir/session.log 2>&1; then \
       echo "fault $$name: the session failed, see $$dir/session.log"; failed=$$((failed + 1)); continue; fi;; \
   esac; \
-  if python3 scripts/check_flat.py --padding $$padding $$dir/figures.txt > $$dir/check.log 2>&1; then \
+  if python3 scripts/check_flat.py --padding $$padding --spine-budget $(FLAT_SPINE_BUDGET) $$dir/figures.txt > $$dir/check.log 2>&1; then \
     echo "fault $$name: the check passed"; failed=$$((failed + 1)); continue; fi; \
   missing=; IFS=';' read -ra items <<< "$$expected"; \
   for item in "$${items[@]}"; do grep '^FAIL: ' $$dir/check.log | grep -qF " $$item: " || missing="$$missing [$$item]"; done; \

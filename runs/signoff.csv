@@ -15,6 +15,22 @@ dte_lane,setup_slack_ns,0.15635
 dte_lane,synth_cells,21981
 dte_lane,timed_endpoints,15234
 dte_lane,wire_length_um,1.81135e+06
+dte_lane_4k,bench_cycles_per_sample,4
+dte_lane_4k,bench_latency_cycles,18
+dte_lane_4k,bench_latency_releases,1
+dte_lane_4k,cell_area_um2,478289
+dte_lane_4k,core_area_um2,3.224e+06
+dte_lane_4k,die_area_um2,3.30772e+06
+dte_lane_4k,excepted_endpoints,2328
+dte_lane_4k,exceptions,24
+dte_lane_4k,hold_slack_ns,0.065916
+dte_lane_4k,max_delays_ns,10.8
+dte_lane_4k,period_ns,8.138
+dte_lane_4k,power_mw,33.9611
+dte_lane_4k,setup_slack_ns,0.075502
+dte_lane_4k,synth_cells,22526
+dte_lane_4k,timed_endpoints,16400
+dte_lane_4k,wire_length_um,1.93258e+06
 dte_top,bench_cycles_per_sample,4
 dte_top,bench_latency_cycles,18
 dte_top,bench_latency_releases,1
@@ -31,6 +47,22 @@ dte_top,setup_slack_ns,0.274543
 dte_top,synth_cells,9538
 dte_top,timed_endpoints,11042
 dte_top,wire_length_um,1.32348e+06
+dte_top_4k,bench_cycles_per_sample,4
+dte_top_4k,bench_latency_cycles,18
+dte_top_4k,bench_latency_releases,1
+dte_top_4k,cell_area_um2,219054
+dte_top_4k,core_area_um2,1.67231e+07
+dte_top_4k,die_area_um2,1.68553e+07
+dte_top_4k,excepted_endpoints,3432
+dte_top_4k,exceptions,22
+dte_top_4k,hold_slack_ns,0.094728
+dte_top_4k,max_delays_ns,7.2
+dte_top_4k,period_ns,8.138
+dte_top_4k,power_mw,147.703
+dte_top_4k,setup_slack_ns,0.238527
+dte_top_4k,synth_cells,9463
+dte_top_4k,timed_endpoints,11080
+dte_top_4k,wire_length_um,1.51282e+06
 dte_top_eco1,bench_cycles_per_sample,4
 dte_top_eco1,bench_latency_cycles,18
 dte_top_eco1,bench_latency_releases,1

@@ -130,7 +130,7 @@ class Session:
                 f"margin {OFFSET_MARGIN_NS}")
         self.results.append((spare >= OFFSET_MARGIN_NS, name, text))
 
-    def judge(self, padding):
+    def judge(self, padding, spine_budget=CORE_TO_PARTITION_NS):
         if self.corner is None:
             return
 
@@ -183,7 +183,7 @@ class Session:
             self.at_least(partition + ".sinks", 1, "sinks")
             self.at_most(partition + ".skew", CORE_PARTITION_SKEW_NS, judged)
             self.at_most(partition + ".spread", CORE_PARTITION_SPREAD_NS, judged, "budget")
-            self.at_most(partition + ".to_partition", CORE_TO_PARTITION_NS, judged, "budget")
+            self.at_most(partition + ".to_partition", spine_budget, judged, "budget")
             self.at_most(partition + ".in_partition", CORE_IN_PARTITION_NS, judged, "budget")
         for lane in LANES:
             clock = f"clock.lane_clk{lane}"
@@ -196,6 +196,8 @@ class Session:
 def main(argv):
     parser = argparse.ArgumentParser(description="Judge the figures of flat timing sessions.")
     parser.add_argument("--padding", required=True, help="the partition's shift SDC")
+    parser.add_argument("--spine-budget", type=float, default=CORE_TO_PARTITION_NS,
+                        help="budget of core_clk from the top's pin to the partition pins, in ns")
     parser.add_argument("figures", nargs="+")
     options = parser.parse_args(argv)
     passed = failed = 0
@@ -208,7 +210,7 @@ def main(argv):
               f"margin {OFFSET_MARGIN_NS} ns")
     for path in options.figures:
         session = Session(path)
-        session.judge(padding)
+        session.judge(padding, options.spine_budget)
         label = f"{session.corner}/{session.mode}" if session.corner else path
         if session.corner and (session.fault != "none" or session.constraints != f"dte_flat_{session.mode}.sdc"):
             label += f" ({session.fault}, {session.constraints})"
