@@ -592,11 +592,12 @@ The derivative
 ``dte_lane_4k`` partitions, in the same four sessions and against the same limits. The derivative
 shares the base's SDC files, so the partitions' crossing exceptions in ``constraints/dte_flat_func.sdc``
 and the padding that the offsets are judged against (-0.4 to 0.4 ns, from
-``constraints/dte_lane_shift.sdc``) are the base's. So are the clock plan's budgets in the check:
-1.0 ns of ``core_clk`` insertion to a partition pin and 2.2 ns inside it, 0.3 ns and 0.45 ns of spread,
-and 1.5 ns of lane clock inside a partition. The specification re-derives the derivative's budgets
-from its first clock tree, and until it does, a budget that the derivative misses fails the check and
-stands as that tree's figure. ``make VARIANT=_4k flat-faults`` makes the same faults on the
+``constraints/dte_lane_shift.sdc``) are the base's. So are the clock plan's budgets in the check, 2.2 ns
+of ``core_clk`` inside a partition, 0.3 ns and 0.45 ns of spread and 1.5 ns of lane clock inside a
+partition, except the spine's. The derivative's spine from the top's pin to the partition pins has a
+budget of 1.3 ns where the base's has 1.0 ns, since its die is 575 um taller (specification, section The
+4,096-sample derivative, Clocking), and the Makefile passes it to the check (``FLAT_SPINE_BUDGET``).
+``make VARIANT=_4k flat-faults`` makes the same faults on the
 derivative's sessions, and the correlation and the timing-model check take the derivative's levels
 and sign-off folders in the same way (``build/correlation_4k``, ``build/timing_model_4k``).
 
@@ -649,15 +650,74 @@ at the slow corner, and the shift-mode offset margin at three partitions.
      - the same
      - -0.025 to 0.100 ns, at least 0.300 ns inside
 
-The derivative's offsets stay within the base's padding, but at the slow corner lanes 0 to 2 come
+The first full pass (runs/r30) at commit d9df90a first judged the spine against the base's 1.0 ns and
+failed those eight items alone (1.224 to 1.243 ns, 422 of 430 passed). With the derivative's budget of
+1.3 ns the same figures pass all 430 items, and ``make VARIANT=_4k flat-faults`` reports all 17 faults
+again (FLATRUN).
+
+.. list-table:: Flat timing of ``dte_top_4k``, first full pass
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - item
+     - target
+     - measured
+   * - setup WNS, functional, slow
+     - 0
+     - +0.098 ns
+   * - hold WNS, fast
+     - 0
+     - +0.067 ns
+   * - reset recovery, shift mode, slow
+     - 0
+     - +1.348 ns
+   * - ``core_clk`` insertion
+     - 5.1 ns
+     - 3.313 ns
+   * - ``core_clk`` to the partition pins
+     - (1.3 ns)
+     - 1.224 to 1.243 ns
+   * - ``core_clk`` inside a partition
+     - (2.2 ns)
+     - 2.070 to 2.079 ns
+   * - ``core_clk`` skew overall and in a partition
+     - 0.8 and 0.6 ns
+     - 0.471 and 0.369 ns
+   * - ``core_clk`` spread overall and in a partition
+     - (0.45 and 0.3 ns)
+     - 0.257 and 0.242 ns
+   * - lane clock inside a partition, skew
+     - 2.7 ns (1.5 ns), 0.5 ns
+     - 1.416 to 1.464 ns, 0.409 ns
+   * - Gray buses, skew and delay
+     - 1.0 and 6.0 ns
+     - 0.920 and 2.958 ns
+   * - shift-mode offset, slow
+     - within -0.4 to 0.4 ns, 0.2 ns inside
+     - -0.131 to 0.199 ns, at least 0.201 ns inside
+   * - shift-mode offset, fast
+     - the same
+     - -0.032 to 0.118 ns, at least 0.282 ns inside
+
+In the first routed layout the derivative's offsets stayed within the base's padding, but at the slow corner lanes 0 to 2 came
 closer than 0.2 ns to its upper end. To keep that margin with this top, the upper end would have to be
 at least 0.461 ns (0.261 ns plus the margin), so the partition's shift SDC would need a ``core_clk``
 source latency of about 0.5 ns where the base has 0.4 ns, or the top would have to bring the lane clocks
 closer to ``core_clk`` at the partition pins. The shift SDC is shared with the base, and a wider padding
 would cost the base's partition more hold repair, so it is left as it is.
 
-On the same layout, with sign-off's timing of both levels run for it (``--only slack``), ``make VARIANT=_4k
+In the first full pass the top's lane clock chains bring every lane within 0.2 ns of that end, with
+0.201 ns to spare at lane 0, so the shared padding is kept.
+
+On the first routed layout, with sign-off's timing of both levels run for it (``--only slack``), ``make VARIANT=_4k
 correlation`` read residuals within the repair margins: at worst -0.006 ns for setup and +0.002 ns for
 hold in the partition, and -0.019 ns and +0.017 ns at the top. ``make VARIANT=_4k timing-model-check``
 found the partition's view at most 0.0077 ns from flat timing over all 720 partition pins, and the faults
 of both checks were all reported.
+
+In the first full pass (runs/r30), with sign-off's timing from the same run, the partition's residuals
+are -0.006 ns for setup and +0.002 ns for hold at worst. At the top the flow reads setup 0.113 to 0.169 ns
+below sign-off over the 20 worst endpoints, so it errs on the safe side there, and hold +0.008 ns. The
+timing-model check finds the partition's view at most 0.034 ns from flat timing over the 720 partition
+pins (``dsk_framed`` of lane 0, a ``core_clk`` output at slow), and the faults of both checks are all
+reported.

@@ -391,9 +391,9 @@ The 4,096-sample derivative
 partitions hold 4,096 samples of history each, and its paths take delays of 0 to 4,088 samples
 (specification, section The 4,096-sample derivative). Its clocks, resets, modes, port names, edges and
 port budgets are those of ``dte_top`` above, and so is what the chip must provide at its pins. Its views
-are made as the base's (section Views) under its own level names. The derivative has not yet been through
-a full pass, so the figures marked as first estimates below come from the specification's arithmetic, and
-that pass replaces them.
+are made as the base's (section Views) under its own level names, and ``make handoff`` carries them
+beside the base's. The figures below come from the derivative's first full pass (runs/r30), which left
+both levels OPEN on ``mutants`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -403,45 +403,47 @@ that pass replaces them.
      - derivative
      - standing
    * - die
-     - about 5,753 x 2,876 um (16.5 mm2), 2:1
-     - first estimate
+     - 5806.08 x 2903.04 um (16.855 mm2), 2:1
+     - routed; the die-area goal is set from it
    * - partition
-     - about 4,853 x 674 um (3.27 mm2) at 52%, four stripes with lane 0 to the south and channels of at
-       most 40 um
-     - first estimate
+     - 4861.44 x 680.40 um (3.308 mm2) at 52.2%, four stripes with lane 0 to the south and channels of
+       37.80 um
+     - routed
    * - SRAMs
      - 34, eight two-port 512x32 macros in each partition and the two table banks
      - as planned
    * - top pins
-     - the base's names, edges and budgets (section Pins and budgets), at places that the derivative's
-       floorplan sets on its own die, not at release 1.2.1's
-     - places are a first estimate
+     - the base's names, edges, order and budgets (section Pins and budgets), placed by the derivative's
+       floorplan on its own die (``build/dte_top_4k/pins.tsv``): pins at the lanes' corner keep the
+       base's places, pins under the partitions keep their distance from the partitions' east edge, and
+       pins under the east strip move with it
+     - routed, 316 signal pins checked
    * - partition east pins
-     - within about the lowest 300 um of the partition's east edge, clear of the table banks
-     - first estimate
+     - within the lowest 300 um of the partition's east edge, clear of the table banks by 14.2 um
+     - routed
    * - ``core_clk`` inside the block
-     - about 3.5 ns of insertion against the 5.1 ns limit, from a partition pin on the east edge or at
-       the middle of the south edge
-     - open until the first trees
-   * - shift-mode skew between ``core_clk`` and the lane clocks at the pins
-     - from the derivative's flat timing
-     - open
+     - 3.31 ns of insertion at slow against the 5.1 ns limit: 1.22 to 1.24 ns from the block's pin to the
+       partition pins (budget 1.3 ns) and 2.07 to 2.08 ns inside a partition (2.2 ns)
+     - flat timing
+   * - shift-mode skew between ``core_clk`` and the lane clocks at the block's pins
+     - below 0.2 ns. The block uses -0.131 to 0.199 ns of the partitions' padding of -0.4 to 0.4 ns at
+       slow, so the chip has 0.201 ns left.
+     - flat timing
    * - record and ``ID``
      - start delay [57:46], delay rate [45:23] (23 bits), ``ID`` 0x4454_4534 (Interface, section The
        4,096-sample derivative)
      - fixed
    * - static IR drop
-     - 3% of each rail from the strap ends, 2% in a partition and 1% at the top, as for the base
-     - budget
+     - 0.036% in a partition and 0.182% at the top, against 2% and 1%
+     - sign-off
    * - power
-     - reported against the base's 31.21 mW a partition and 136.42 mW for the block
-     - open
+     - 33.96 mW a partition and 147.70 mW for the block on the workload run (base 31.21 and 136.42 mW)
+     - sign-off, no goal yet
 
 Software that drives either block reads ``ID`` first, because the two blocks take different records. A
 table written for one does not play on the other, since the derivative's start delay takes the top bit
-of the base's rate field. Until the derivative's flat timing gives its own figure, the chip should not
-take the base's 0.24 ns of shift-mode skew between ``core_clk`` and the lane clocks to hold for it,
-because the top's longer spine also changes the lane clocks' routes to the partitions.
+of the base's rate field. The chip must hold its shift-mode skew between ``core_clk`` and the lane
+clocks below 0.2 ns for the derivative, where the base allows 0.24 ns.
 
 What was not checked
 --------------------

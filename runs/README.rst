@@ -624,3 +624,26 @@ passed in run 05). Each run's record is the file named in its first column.
      - 0
      - 0
      - 214,424
+   * - :doc:`r30_derivative_first_pass`
+     - d9df90a
+     - dte_lane_4k
+     - first full pass of the derivative: every check but mutants passes (SIGNOFF OPEN), 25 of 30
+     - 31,772
+     - +0.076
+     - 0.000
+     - +0.066
+     - 4
+     - 0
+     - 478,289
+   * - :doc:`r30_derivative_first_pass`
+     - d9df90a
+     - dte_top_4k
+     - first full pass of the derivative: every check but mutants and levels passes (SIGNOFF OPEN);
+       flat timing passes with the spine's budget re-derived to 1.3 ns
+     - 13,894
+     - +0.239
+     - 0.000
+     - +0.095
+     - 1
+     - 0
+     - 219,054
