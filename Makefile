@@ -932,25 +932,44 @@ cases:
 # the sources alone.
 # The derivative's mutants and coverage take longer than CI allows, so its sign-off runs them.
 SIGNOFF_FUNCTION = $(if $(VARIANT),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage$(comma)faults)
-signoff-function:
-	signoff run signoff/$(LANE_NAME).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(LANE_NAME).function
-	signoff run signoff/$(TOP_NAME).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(TOP_NAME).function
+SIGNOFF_JOBS ?=
+signoff_function = signoff run signoff/$(1).toml --only $(SIGNOFF_FUNCTION) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+  --out $(BUILD)/signoff/$(1).function
+.PHONY: signoff-function-lane signoff-function-top
+signoff-function: signoff-function-lane signoff-function-top
+signoff-function-lane:
+	$(call signoff_function,$(LANE_NAME))
+signoff-function-top:
+	$(call signoff_function,$(TOP_NAME))
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 signoff-early: $(LANE)/3_place.odb lane-abstract $(TOP)/1_synth.v
 	signoff run signoff/$(LANE_NAME).toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/$(LANE_NAME).early
 	signoff run signoff/$(TOP_NAME).toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff/$(TOP_NAME).early
 
-# Continuous integration: the partition through placement, its checks and its proof, and the
-# sign-off checks above
-ci: model-test rules-faults reset-check reset-random-check history-reuse-check history-read-check bench-jitter mutant-proofs \
-  path-engine-check sincos-check lane-shell-check top-unit-check lane-place lane-scan-check check-floorplan \
-  check-floorplan-faults check-flow-faults lane-proof signoff-early signoff-function ci-4k
+# Continuous integration: the project's own checks with the partition through placement, its proof and
+# sign-off's early checks, in one stream, beside the base's sign-off function runs of both levels and
+# the derivative's share, four streams in all. The corner rules are made first, since streams share them.
+CI_CHECKS = model-test rules-faults reset-check reset-random-check history-reuse-check history-read-check bench-jitter \
+  mutant-proofs path-engine-check sincos-check lane-shell-check top-unit-check lane-place lane-scan-check check-floorplan \
+  check-floorplan-faults check-flow-faults lane-proof signoff-early
+CI_STREAMS = ci-checks ci-function-lane ci-function-top ci-4k
+.PHONY: ci-checks ci-function-lane ci-function-top ci-count
+ci: $(CORNER_RULES)
+	$(MAKE) -j 4 --output-sync=recurse $(CI_STREAMS)
+ci-checks:
+	$(MAKE) -j 1 $(CI_CHECKS)
+ci-function-lane:
+	$(MAKE) -j 1 SIGNOFF_JOBS=3 signoff-function-lane
+ci-function-top:
+	$(MAKE) -j 1 SIGNOFF_JOBS=3 signoff-function-top
+ci-count:
+	@echo $(words $(CI_CHECKS) signoff-function-lane signoff-function-top ci-4k)
 
 # The derivative's share of CI: lock, design and bench, and the early checks of both its levels
 .PHONY: ci-4k
 ci-4k:
-	$(MAKE) VARIANT=_4k signoff-function signoff-early
+	$(MAKE) -j 1 VARIANT=_4k SIGNOFF_JOBS=3 signoff-function signoff-early
 
 # The project's own checks of the routed levels, which the sign-off command does not make. The
 # derivative's list leaves out the unit benches and the mutant proofs, which do not depend on the
