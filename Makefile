@@ -960,9 +960,9 @@ ci: $(CORNER_RULES)
 ci-checks:
 	$(MAKE) -j 1 $(CI_CHECKS)
 ci-function-lane:
-	$(MAKE) -j 1 SIGNOFF_JOBS=3 signoff-function-lane
+	$(MAKE) -j 1 SIGNOFF_JOBS=5 signoff-function-lane
 ci-function-top:
-	$(MAKE) -j 1 SIGNOFF_JOBS=3 signoff-function-top
+	$(MAKE) -j 1 SIGNOFF_JOBS=5 signoff-function-top
 ci-count:
 	@echo $(words $(CI_CHECKS) signoff-function-lane signoff-function-top ci-4k)
 
