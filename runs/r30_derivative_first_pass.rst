@@ -222,3 +222,13 @@ Own checks
 
 Not run on the derivative: the unit benches and the mutant proofs, which do not depend on the history
 size and run with the base's.
+
+CI
+--
+
+CI with the derivative's share (its ``lock``, ``design`` and ``bench`` at both levels and the early
+checks of both) took 39 min 56 s one stream after another on a clean clone of f12ce28, alone on the
+machine (``.ci/run``, empty ``HOME``, ``NUM_CORES=4``, 21 passed), and 43 min 26 s beside this run on a
+clean clone of d9df90a. In four streams side by side it took 37 min 45 s with every sign-off run on
+three cores (2aeab5f), where the base top's mutant check took 1,397 s, and 25 min 26 s with the base's
+function runs on five cores each (71c2d14, 22 passed), still above the 20-minute aim.
