@@ -480,28 +480,33 @@ is *expected* when it is enabled in ``LANE_ENABLE`` and live. Disabled lanes get
 
 *Aligning.* After core reset, and whenever a realignment drops the lanes, each lane discards to its next
 marker. The controller judges the lanes once a tick, and skips the judgement right after a release or a
-drop, which still shows the lanes as they were. The window opens at the first judgement at which an
-expected lane holds a marker (count 0), and the count rises by one at each judgement after it. The measured
-skew is the count at the last judgement at which another lane started to hold a marker.
+drop, which still shows the lanes as they were. Each marker is measured from its arrival: the entries
+behind a held marker (``dsk_fill`` less one) are its age in ticks. A marker can have waited before the
+attempt began, such as one that was already in its buffer when the lanes were dropped, or one held
+across a restart on an enable, and its age counts that wait. The window opens at the first judgement at
+which an expected lane holds a marker. The count there is the age of the oldest marker held, and it rises
+by one at each judgement after it. A lane that starts to hold a marker is measured at the count less its
+own marker's age. The measured skew is the largest measure at the last judgement at which a lane started
+to hold a marker.
 
 * The controller releases the lanes when every expected lane holds a marker and at least two entries. If
   an enabled lane is not live yet (a lane still unframed after its reset), it waits for count 10, at which
   the window closes, before it releases, so that such a lane can still join the window. ``dsk_release``
   goes to every lane, and the lanes holding a marker pop it at the next tick, R, and run. ``RELEASE_TICK``
   takes R and ``SKEW`` the measured skew.
-* If the count reaches 10 and an expected lane holds no marker, or another lane starts to hold one then,
-  the controller drops every lane and waits for the next first marker. It sets the skew error, unless the
-  window opened within 10 ticks of the end of the previous drop or of a change of ``LANE_ENABLE``. Such a
-  marker may have been discarded on one lane and kept on another, which is no skew, so that attempt is
-  simply repeated.
+* If the count reaches 10 while an expected lane holds no marker, or a lane that starts to hold one
+  measures 10 or more, the controller drops every lane and waits for the next first marker. It sets the skew
+  error, unless the window opened within 10 ticks of the end of the previous drop or of a change of
+  ``LANE_ENABLE``. Such a marker may have been discarded on one lane and kept on another, which is no skew,
+  so that attempt is simply repeated.
 * A lane enabled while the controller aligns starts the attempt again.
 
-An 8-sample skew measures as 8 or 9 ticks, since the pointer synchronizers add up to one tick, and is
-accepted. A 10-sample skew measures as 10 or 11 ticks and is an error. A lane whose first write after framing
-crosses within a cycle of the judgement at count 10 is live there or not, as its write pointer
-synchronizer resolves, so with a 10-sample skew it either fails the window or joins the release ten
-samples late, which its 16 entries hold. With an 8-sample skew the earliest
-lane holds at most 12 entries at the release, inside its 16.
+Ages and counts are whole ticks, so a skew of 8 samples and any fraction measures as 8 or 9 ticks and is
+accepted, and a skew of 10 samples or more measures as 10 or more and is an error. A lane whose first write
+after framing crosses within a cycle of the judgement at count 10 is live there or not, as its write pointer
+synchronizer resolves, so with a 10-sample skew it either fails the window or joins the release ten samples
+late, which its 16 entries hold. With an 8-sample skew the earliest lane holds at most 12 entries at the
+release, inside its 16.
 
 *Running.* A realignment starts when
 
@@ -511,15 +516,16 @@ lane holds at most 12 entries at the release, inside its 16.
   lane that slipped by a whole number of samples without an empty or full buffer;
 * no enabled lane runs any more.
 
-Strobes stop as soon as a realignment starts. A lane that does not run and holds a marker gets
-``dsk_drop`` at the judgement that starts the realignment, so it discards that marker and its buffer
-cannot fill while the running lanes are waited for. The running lanes are dropped only once every running
-lane has passed the marker in question, or else a running lane that still holds that marker in its buffer
-would stop at it while the returning lane goes on to the next one. For a returning lane, the running lanes
-have passed its marker when the ticks since their last marker pop plus their largest fill come to 10 or
-less, and the drop is then immediate. Otherwise the controller waits until every running lane has popped a
-marker, at most 12 ticks, and then drops. After a marker mismatch it waits until every running lane has
-popped a marker since the mismatch. Markers at least 20 samples apart keep these cases apart.
+Strobes stop as soon as a realignment starts. A lane that does not run and holds a marker gets ``dsk_drop``
+at the judgement that starts the realignment, and so does a lane that comes to hold one while the running
+lanes are waited for. It discards that marker, so its buffer cannot fill during the wait. The running lanes
+are dropped only once every running lane has passed the marker in question, or else a running lane that
+still holds that marker in its buffer would stop at it while the returning lane goes on to the next one. For
+a returning lane, the running lanes have passed its marker when the ticks since their last marker pop plus
+their largest fill come to 10 or less, and the drop is then immediate. Otherwise the controller waits until
+every running lane has popped a marker, at most 12 ticks, and then drops. After a marker mismatch it waits
+until every running lane has popped a marker since the mismatch. Markers at least 20 samples apart keep
+these cases apart.
 
 A lane that leaves the running set for any other reason contributes zero while the others keep running.
 We realign every lane when one comes back, because a lane that returns later than the others cannot be

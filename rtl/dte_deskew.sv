@@ -1,11 +1,11 @@
 // Deskew controller. A four-cycle slot counter times dsk_tick and TICK_COUNT, and
 // in slot 0 of every tick the controller judges the partitions' deskew outputs as
-// the lane links registered them. While aligning it measures the skew from the
-// first held marker and releases every lane once each expected lane holds a
-// marker and two entries. While running it starts a realignment on a stray
+// the lane links registered them. While aligning it measures every held marker
+// from its arrival, by the entries behind it, and releases every lane once each
+// expected lane holds a marker and two entries. While running it starts a realignment on a stray
 // marker, a marker mismatch or an empty running set. A stray lane drops its
-// marker at once, and the running lanes are dropped once each has passed the
-// marker in question. Decisions leave in slot 1, the lane links send them in
+// marker at once, at the start and while the running lanes are waited for, and
+// the running lanes are dropped once each has passed the marker in question. Decisions leave in slot 1, the lane links send them in
 // slot 2 with dsk_tick, and the partitions act at the tick edge that ends slot 3.
 module dte_deskew (
   input  logic            clk,
@@ -77,6 +77,10 @@ module dte_deskew (
   logic          all_filled;
   logic          counting;
   logic [3:0]    count_now;
+  logic [3:0]    new_lanes;
+  logic [3:0]    age [4];
+  logic [3:0]    oldest_new_age;
+  logic [3:0]    newest_new_age;
   logic          new_holder;
   logic [3:0]    skew_now;
   logic          newly_enabled;
@@ -136,11 +140,30 @@ module dte_deskew (
   assign all_holding = (expected != '0) && (holding == expected);
   assign all_filled = (expected & ~filled) == '0;
 
-  // Skew count, 0 at the tick of the first marker
+  // Skew count. A held marker's age is the number of entries behind it, the ticks since it
+  // arrived, so a marker that already waited when the attempt began, such as one that stayed in a
+  // buffer through a drop or one held across a restart on an enable, counts from its arrival. The
+  // count is the age of the oldest marker held and rises by one at each judgement. A lane that
+  // starts to hold a marker is measured at the count less its own marker's age.
+  always_comb begin
+    oldest_new_age = '0;
+    newest_new_age = 4'd15;
+    for (int lane = 0; lane < 4; lane++) begin
+      age[lane] = (fill[lane] == 5'd0) ? 4'd0 : 4'(fill[lane] - 5'd1);
+      if (new_lanes[lane] && age[lane] > oldest_new_age) begin
+        oldest_new_age = age[lane];
+      end
+      if (new_lanes[lane] && age[lane] < newest_new_age) begin
+        newest_new_age = age[lane];
+      end
+    end
+  end
+
   assign counting = first_seen || (holding != '0);
-  assign count_now = first_seen ? count : 4'd0;
-  assign new_holder = (holding & ~held_before) != '0;
-  assign skew_now = new_holder ? count_now : skew_measured;
+  assign new_lanes = holding & ~held_before;
+  assign new_holder = new_lanes != '0;
+  assign count_now = (first_seen && count > oldest_new_age) ? count : oldest_new_age;
+  assign skew_now = new_holder ? count_now - newest_new_age : skew_measured;
 
   // A marker that arrives within the skew window of the end of a drop may have
   // been discarded on one lane and kept on another, which is no skew. A failure
@@ -149,9 +172,9 @@ module dte_deskew (
   assign drop_age_now = (drop_age == 4'd15) ? drop_age : drop_age + 4'd1;
   assign doubtful_now = first_seen ? attempt_doubtful : drop_age_now <= SKEW_LIMIT;
 
-  // Every expected lane must hold its marker by count 9
+  // Every expected lane must hold a marker that arrived within 9 ticks of the oldest
   assign skew_fail = judge && state == ALIGN && !newly_enabled && (expected != '0) && counting
-                     && count_now >= SKEW_LIMIT && (!all_holding || new_holder);
+                     && ((count_now >= SKEW_LIMIT && !all_holding) || (new_holder && skew_now >= SKEW_LIMIT));
 
   // An enabled lane that is not live yet, such as one still unframed after its
   // reset, can join within the skew window. The release then waits for the end
@@ -186,8 +209,10 @@ module dte_deskew (
   assign realign_start = judge && state == RUN && (stray_marker || marker_mismatch || none_running);
 
   // A returning lane drops its marker at once, so that its buffer cannot fill while the running
-  // lanes are waited for, and it meets them at the next marker.
-  assign stray_lanes = (state == RUN && judge) ? (lane_enable & ~running & head_marker) : 4'd0;
+  // lanes are waited for, and it meets them at the next marker. A lane that comes to hold a marker
+  // during the wait drops it alike.
+  assign stray_lanes = (judge && (state == RUN || state == WAIT_POP)) ? (lane_enable & ~running & head_marker)
+                                                                      : 4'd0;
   assign drop_now = judge && ((state == RUN && (none_running || (stray_marker && !marker_mismatch && stray_passed)))
                               || (state == WAIT_POP && (none_running || (running_enabled & ~popped_now) == '0
                                                         || wait_count >= WAIT_LIMIT)));

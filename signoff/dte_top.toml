@@ -62,3 +62,12 @@ fails = "bench:run/test=relock"
 [[fault]]
 patch = "tests/faults/release_at_three_entries.patch"
 fails = "bench:run/test=relock"
+
+# Faults of the deskew controller after a realignment, caught by the relock run's deskew steps
+[[fault]]
+patch = "tests/faults/skew_from_window_start.patch"
+fails = "bench:run/test=relock"
+
+[[fault]]
+patch = "tests/faults/stray_drop_at_start_only.patch"
+fails = "bench:run/test=relock"

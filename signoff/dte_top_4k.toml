@@ -25,3 +25,12 @@ extra_rules = false
 [[fault]]
 patch = "tests/faults/commit_old_taps.patch"
 fails = "bench:run/test=special"
+
+# Faults of the deskew controller after a realignment, caught by the relock run's deskew steps
+[[fault]]
+patch = "tests/faults/skew_from_window_start.patch"
+fails = "bench:run/test=relock"
+
+[[fault]]
+patch = "tests/faults/stray_drop_at_start_only.patch"
+fails = "bench:run/test=relock"

@@ -320,6 +320,7 @@ module dte_tb;
   logic [31:0] lane_samples [4 * SAMPLES];
   longint      lane_word [4] = '{default: 0};
   bit          lane_slip [4] = '{default: 0};
+  bit          lane_q_marker [4] = '{default: 0};
   longint      tag_sample [4];
 
   function automatic logic [31:0] sample_value(int lane, longint sample);
@@ -343,6 +344,11 @@ module dte_tb;
     end
     lane_data[lane] = word[0] ? value[31:16] : value[15:0];
     lane_marker[lane] = !word[0] && (sample % 64 == 0);
+    if (word[0] && lane_q_marker[lane]) begin
+      // A marker bit on a Q word, a framing error
+      lane_q_marker[lane] = 0;
+      lane_marker[lane] = 1;
+    end
     tag_sample[lane] = sample;
     lane_word[lane] = word + 1;
   endfunction
@@ -2548,70 +2554,119 @@ module dte_tb;
     fail("bench: the lanes deliver no marker after the relock");
   endtask
 
-  // Release that the deskew controller gives the markers found: each lane is seen holding its marker
-  // and then two entries, the skew is counted from the first holder to the last, and the release
-  // follows the first judgement that sees every lane ready.
-  function automatic void predict_release(longint marker_index [4], output longint release_predicted,
-                                          output int skew_predicted, input int late_edges = 0);
+  // Entries behind a lane's marker that the judgement of tick t sees, the marker's age: the pairs
+  // after the marker whose writes that judgement sees in the fill
+  function automatic int marker_age(int lane, longint marker, longint tick, int late_edges);
+    int age;
+    age = 0;
+    for (longint index = marker + 1; index < pairs_written[lane] && age < 15; index++) begin
+      if (judged_tick(pair_write_cycle[lane][int'(index % DELIVERED_DEPTH)] + FILLED_EDGES + late_edges) > tick)
+        break;
+      age++;
+    end
+    return age;
+  endfunction
+
+  // Release that the deskew controller gives the markers found, with each lane's pointer passing
+  // held_late or fill_late edges late. Each lane is seen holding its marker and then two entries. The
+  // count opens at the age of the oldest marker held at the first judgement and rises by one at each
+  // judgement, and a lane that starts to hold a marker is measured at the count less its own marker's
+  // age. The skew fails when the count reaches 10 before every lane holds, or when a lane is measured
+  // at 10 or more. Otherwise the release follows the first judgement that sees every lane ready.
+  function automatic void deskew_outcome(longint marker_index [4], logic [3:0] held_late, logic [3:0] fill_late,
+                                         output longint release_predicted, output int skew_predicted,
+                                         output bit skew_failed, input bit show = 0);
+    longint held [4];
+    longint filled;
     longint first_held;
     longint last_held;
     longint ready;
-    longint held;
-    longint filled;
+    longint tick;
+    longint count;
+    int     oldest;
+    int     newest;
+    int     age;
     first_held = 64'h7FFF_FFFF_FFFF_FFFF;
     last_held = 0;
     ready = 0;
     for (int lane = 0; lane < 4; lane++) begin
-      held = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES
-                         + late_edges);
+      held[lane] = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES
+                               + int'(held_late[lane]));
       filled = judged_tick(pair_write_cycle[lane][int'((marker_index[lane] + 1) % DELIVERED_DEPTH)] + FILLED_EDGES
-                           + late_edges);
-      note($sformatf("lane %0d marker pair written in cycle %0d, held at tick %0d, two entries at tick %0d", lane,
-                     pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)], held, filled));
-      if (held < first_held)
-        first_held = held;
-      if (held > last_held)
-        last_held = held;
-      if (held > ready)
-        ready = held;
+                           + int'(fill_late[lane]));
+      if (show)
+        note($sformatf("lane %0d marker pair written in cycle %0d, held at tick %0d (%0d entries behind), two entries at tick %0d",
+                       lane, pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)], held[lane],
+                       marker_age(lane, marker_index[lane], held[lane], int'(fill_late[lane])), filled));
+      if (held[lane] < first_held)
+        first_held = held[lane];
+      if (held[lane] > last_held)
+        last_held = held[lane];
+      if (held[lane] > ready)
+        ready = held[lane];
       if (filled > ready)
         ready = filled;
     end
-    skew_predicted = int'(last_held - first_held);
+    count = 0;
+    skew_predicted = 0;
+    skew_failed = 0;
+    for (tick = first_held; tick <= last_held; tick++) begin
+      bit any_new;
+      any_new = 0;
+      oldest = 0;
+      newest = 15;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (held[lane] == tick) begin
+          any_new = 1;
+          age = marker_age(lane, marker_index[lane], tick, int'(fill_late[lane]));
+          if (age > oldest) oldest = age;
+          if (age < newest) newest = age;
+        end
+      end
+      if (tick > first_held)
+        count = (count == 15) ? 15 : count + 1;
+      if (longint'(oldest) > count)
+        count = oldest;
+      if (any_new)
+        skew_predicted = int'(count) - newest;
+      if ((tick < last_held && count >= 10) || (any_new && int'(count) - newest >= 10))
+        skew_failed = 1;
+    end
     release_predicted = ready + 1;
   endfunction
 
+  function automatic void predict_release(longint marker_index [4], output longint release_predicted,
+                                          output int skew_predicted, input int late_edges = 0);
+    bit skew_failed;
+    deskew_outcome(marker_index, {4{late_edges != 0}}, {4{late_edges != 0}}, release_predicted, skew_predicted,
+                   skew_failed, 1);
+    if (skew_failed && skew_predicted < 10)
+      skew_predicted = 10;
+  endfunction
+
   // With +sync_jitter each lane's write pointer may pass one edge late, so each lane is seen holding
-  // and filled at the tick of the first-edge count or of one edge more. The release comes between the
-  // two readings, and the skew between the largest and smallest that the lanes' choices give.
+  // and filled at the tick of the first-edge count or of one edge more, and each marker's age may
+  // lack its newest entry. The release comes between the two readings, and the skew between the
+  // smallest and largest that the lanes' choices give, a failed window counting as 10.
   function automatic void predict_release_window(longint marker_index [4], output longint release_low,
                                                  output longint release_high, output int skew_low,
                                                  output int skew_high);
-    longint early [4];
-    longint late [4];
-    longint early_first;
-    longint early_last;
-    longint late_first;
-    longint late_last;
     int     unused;
+    longint release_any;
+    int     skew_any;
+    bit     failed_any;
     predict_release(marker_index, release_low, unused, 0);
     predict_release(marker_index, release_high, unused, 1);
-    for (int lane = 0; lane < 4; lane++) begin
-      early[lane] = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES);
-      late[lane] = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES + 1);
+    skew_low = 15;
+    skew_high = 0;
+    for (int choice = 0; choice < 256; choice++) begin
+      deskew_outcome(marker_index, {choice[6], choice[4], choice[2], choice[0]},
+                     {choice[7], choice[5], choice[3], choice[1]}, release_any, skew_any, failed_any);
+      if (failed_any && skew_any < 10)
+        skew_any = 10;
+      if (skew_any < skew_low) skew_low = skew_any;
+      if (skew_any > skew_high) skew_high = skew_any;
     end
-    early_first = early[0];
-    early_last = early[0];
-    late_first = late[0];
-    late_last = late[0];
-    for (int lane = 1; lane < 4; lane++) begin
-      if (early[lane] < early_first) early_first = early[lane];
-      if (early[lane] > early_last) early_last = early[lane];
-      if (late[lane] < late_first) late_first = late[lane];
-      if (late[lane] > late_last) late_last = late[lane];
-    end
-    skew_low = (early_last > late_first) ? int'(early_last - late_first) : 0;
-    skew_high = int'(late_last - early_first);
   endfunction
 
   task automatic bring_up(string table_name, string data_name, logic [31:0] ratio, logic [15:0] route,
@@ -3081,6 +3136,173 @@ module dte_tb;
     check_errors(0, 32'h1000, "after the second skew error");
 
     relock_skew_range();
+    deskew_after_realignment();
+  endtask
+
+  // Deskew window after a realignment
+
+  // One lane eight samples ahead of the other three, every lane clock in one phase. The lanes stay so
+  // across the steps until a step changes the early lane or leaves it further ahead.
+  int deskew_early = -1;
+
+  task automatic deskew_line_up(int early, logic [3:0] enable, real phase, string what);
+    int  skews [4];
+    real phases [4];
+    if (deskew_early == early && (released & enable) == enable)
+      return;
+    deskew_early = early;
+    for (int lane = 0; lane < 4; lane++) begin
+      skews[lane] = 0;
+      phases[lane] = phase;
+    end
+    skews[early] = -8;
+    relock_lanes(4'hF, phases, skews);
+    wait_release(400, what);
+    if (released !== enable)
+      fail($sformatf("%s: lanes %b released", what, released));
+    check_skew(sync_jitter ? 7 : 8, 9, what);
+    wait_ticks(30);
+    check_errors(0, 0, what);
+  endtask
+
+  // The early lane gains 2.25 samples on the ticks, inside its margin of three, by running 2.5% fast
+  // for 90 samples.
+  task automatic deskew_gain(int early);
+    deskew_early = -1;
+    lane_half[early] = lane_period * 0.4875;
+    #(lane_period * 0.975 * 180.0);
+    lane_half[early] = lane_period / 2.0;
+    wait_ticks(10);
+  endtask
+
+  // After the realignment, a skew of 8 samples must be released with SKEW 8 or 9 and one of 10.25
+  // must not be released and must set the skew error. One late edge at a pointer synchronizer can
+  // take a tick off either measure, so with +sync_jitter the first may read 7 and the second may be
+  // released at 9 or more.
+  task automatic deskew_result(bit over, logic [31:0] errors, string what);
+    longint releases_before;
+    if (!over) begin
+      wait_release(400, what);
+      check_skew(sync_jitter ? 7 : 8, 9, what);
+      wait_ticks(30);
+      check_errors(errors, 0, what);
+      return;
+    end
+    releases_before = release_count;
+    if (!sync_jitter) begin
+      expect_no_release(300, what);
+      check_errors(32'h1000 | errors, 0, what);
+      return;
+    end
+    wait_ticks(300);
+    checker_drain();
+    if (release_count == releases_before) begin
+      check_errors(32'h1000 | errors, 0, what);
+    end else begin
+      check_skew(9, 11, what);
+      check_errors(errors, 32'h1000, what);
+    end
+  endtask
+
+  // Tick at which the running lanes pop the first marker that lies at least ahead ticks from now
+  function automatic longint deskew_marker_pop(int ahead);
+    longint pop;
+    pop = release_tick;
+    while (pop < tick_now() + ahead)
+      pop += 64;
+    return pop;
+  endfunction
+
+  // A late lane gets a marker on a Q word some ticks after a marker pop. It holds its marked word, and
+  // the running lanes are dropped at the end of the 12-tick wait, by which time the early lane's next
+  // marker may already be in its buffer. The release on that marker must measure it from its arrival.
+  task automatic deskew_framing(int early, int late, int offset, bit gain, real phase);
+    longint pop;
+    longint now;
+    string  what;
+    what = $sformatf("lane %0d 8 samples ahead, framing error on lane %0d %0d ticks after a marker pop", early, late,
+                     offset);
+    if (gain)
+      what = {what, ", early lane 2.25 samples further ahead"};
+    deskew_line_up(early, 4'hF, phase, what);
+    if (gain)
+      deskew_gain(early);
+    pop = deskew_marker_pop(8);
+    wait_until_tick(pop + offset);
+    now = tick_now();
+    expect_leave(late, now, now + 80, 0);
+    expect_realign(now, now + 90);
+    lane_q_marker[late] = 1;
+    deskew_result(gain, 32'h100 << late, what);
+  endtask
+
+  // With one late lane disabled, another late lane is disabled and enabled again 40 ticks into a marker
+  // period, and the first is enabled while the lanes align, after the early lane may have started to
+  // hold its next marker. The attempt starts again without a drop, with the early lane's marker waiting.
+  task automatic deskew_enable(int early, int returning, int disabled, int enable_tick, bit gain, real phase);
+    longint pop;
+    longint now;
+    string  what;
+    logic [3:0] others;
+    what = $sformatf("lane %0d 8 samples ahead, lane %0d enabled again, lane %0d enabled %0d ticks into the period",
+                     early, returning, disabled, enable_tick);
+    if (gain)
+      what = {what, ", early lane 2.25 samples further ahead"};
+    others = 4'hF & ~(4'h1 << disabled);
+    set_enable(others);
+    deskew_line_up(early, others, phase, what);
+    if (gain)
+      deskew_gain(early);
+    set_enable(others & ~(4'h1 << returning));
+    pop = deskew_marker_pop(48);
+    wait_until_tick(pop + 40);
+    now = tick_now();
+    expect_realign(now, now + 90);
+    set_enable(others);
+    wait_until_tick(pop + enable_tick);
+    set_enable(4'hF);
+    deskew_result(gain, 0, what);
+  endtask
+
+  // The early lane and a late lane get a marker on a Q word in the same tick. The late lane starts the
+  // realignment, and the early lane holds its marked word while the running lanes are waited for. It
+  // must drop it rather than fill its buffer.
+  task automatic deskew_two_framing(int early, int late, real phase);
+    longint pop;
+    longint now;
+    string  what;
+    what = $sformatf("lane %0d 8 samples ahead, framing errors on lanes %0d and %0d in one tick", early, early, late);
+    deskew_line_up(early, 4'hF, phase, what);
+    pop = deskew_marker_pop(8);
+    wait_until_tick(pop + 30);
+    now = tick_now();
+    expect_leave(early, now, now + 80, 0);
+    expect_leave(late, now, now + 80, 0);
+    expect_realign(now, now + 90);
+    lane_q_marker[early] = 1;
+    lane_q_marker[late] = 1;
+    deskew_result(0, (32'h100 << early) | (32'h100 << late), what);
+  endtask
+
+  task automatic deskew_after_realignment();
+    deskew_early = -1;
+    for (int offset = 27; offset <= 44; offset++) begin
+      int early;
+      early = (offset - 27) / 5;
+      deskew_framing(early, (early + 1 + offset % 3) % 4, offset, 0, 0.37 + 2.03 * real'(early));
+    end
+    deskew_framing(1, 2, 40, 1, 3.37);
+    deskew_framing(3, 0, 30, 1, 9.87);
+    for (int gain = 0; gain < 2; gain++) begin
+      for (int enable_tick = 115; enable_tick <= 122; enable_tick++) begin
+        int early;
+        early = (enable_tick - 115) / 2;
+        deskew_enable(early, (early + 1) % 4, (early + 2) % 4, enable_tick, gain[0], 1.37 + 2.03 * real'(early));
+      end
+    end
+    deskew_two_framing(1, 2, 5.37);
+    deskew_two_framing(2, 0, 12.37);
+    set_enable(4'hF);
   endtask
 
   // Lane clock stops
@@ -4638,6 +4860,8 @@ module dte_tb;
 
   initial begin : watchdog
     #1.0;
+    if (test_name == "relock")
+      watchdog_ns = 1000000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: the run did not end within %0d ns", watchdog_ns));
     finish_run();
