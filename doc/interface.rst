@@ -133,7 +133,9 @@ register at its pin, except the clocks, resets, ``scan_en``, ``test_mode`` and t
    * - ``dsk_tick``
      - in
      - east
-     - one cycle in four: the sample tick
+     - one cycle in four: the sample tick. The tick edge is the second edge after the start of the cycle
+       in which ``dsk_tick`` is high. A ``dsk_release``, ``seg_commit`` or ``seg_clear`` acts at the tick
+       edge of the first ``dsk_tick`` in its own cycle or after it.
    * - ``dsk_release``
      - in
      - east
@@ -205,7 +207,8 @@ register at its pin, except the clocks, resets, ``scan_en``, ``test_mode`` and t
    * - ``sum_valid``
      - out
      - east
-     - high for one cycle with each lane sum
+     - high for one cycle with each lane sum. It rises with the lane sum of tick *t* 10 + ``INTERP_ORDER``
+       edges after tick edge *t*.
    * - ``sts_empty_err``, ``sts_full_err``, ``sts_frame_err``
      - out
      - east
@@ -214,7 +217,8 @@ register at its pin, except the clocks, resets, ``scan_en``, ``test_mode`` and t
    * - ``sts_limit[3:0]``
      - out
      - east
-     - one-cycle pulse at a tick where that path's delay is held at a limit
+     - one-cycle pulse at a tick where that path's delay is held at a limit. Bit *p* rises *p* + 1 edges
+       after the tick edge.
    * - ``sts_active[3:0]``
      - out
      - east
@@ -236,7 +240,8 @@ Register map
 
 All registers are 32 bits wide, on word addresses, and live in the ``core_clk`` domain. Bits not listed
 read as 0 and ignore writes. An access to an address not listed completes with PSLVERR, returns 0 and
-has no effect. W1C bits are cleared by writing 1.
+has no effect. A write to an RO register completes with OKAY and has no effect. W1C bits are cleared by
+writing 1.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +281,8 @@ has no effect. W1C bits are cleared by writing 1.
      - ``LOADER_CONTROL``
      - W
      - 
-     - [0] START, [1] bank of the start, [2] STOP, [3] SWAP; each command bit acts when written as 1
+     - [0] START, [1] bank of the start, [2] STOP, [3] SWAP; each command bit acts when written as 1.
+       The register reads as 0.
    * - 0x018
      - ``TABLE_ADDRESS``
      - RW
@@ -298,8 +304,9 @@ has no effect. W1C bits are cleared by writing 1.
      - RO
      - 0x0
      - [3:0] running lanes, [7:4] live lanes, [11:8] framed lanes, [12] aligned (strobes on),
-       [13] loader playing, [14] bank owned by the loader, [15] a bank is owned, [16] swap pending,
-       [17] start pending, [21:18] clip state of the last strobed sample of stream K in bit 18 + K
+       [13] loader playing, [14] bank owned by the loader (0 when none is), [15] a bank is owned,
+       [16] swap pending, [17] start pending, [21:18] clip state of the last strobed sample of stream K in
+       bit 18 + K
    * - 0x034
      - ``ERRORS``
      - W1C
@@ -365,8 +372,12 @@ Requests that meet on one address or resource
      - the swap takes effect at the boundary after the next one
    * - SWAP while a swap is pending, or with no bank owned
      - no effect, OKAY response
-   * - START while the loader plays
+   * - START while the loader owns a bank (``STATUS`` [15]), pending or playing, without STOP in the same
+       write
      - PSLVERR, no effect
+   * - STOP
+     - every path turns off at the first tick edge four or more ``core_clk`` edges after the start of its
+       access cycle. A commit that the loader decided before that cycle acts at its own tick first.
    * - ``CARRIER_RATIO`` write while any path is active or staged, or a start is pending
      - PSLVERR, no effect
    * - ``CARRIER_RATIO`` write with every path off and no start pending
@@ -376,7 +387,7 @@ Requests that meet on one address or resource
    * - history port A write and port B read of one word (inside ``dte_lane``)
      - cannot happen: the schedule and the 2,040-sample delay limit keep them apart
    * - any APB access while ``core_clk``'s domain is in reset
-     - PSLVERR at once, returns 0, no effect
+     - PSLVERR with no wait state, returns 0, no effect
    * - W1C write to ``ERRORS`` or ``LIMITS`` in the cycle an error is raised
      - the new error stays set
    * - W1C write to ``ERRORS`` bit 14 + K whose access cycle is the cycle in which ``txK_strobe`` marks a

@@ -342,15 +342,15 @@ Each of the four paths has an active record and a shadow record.
      - ramp step
 
 A record on the ``seg_`` bus (``seg_valid``) writes the shadow record of ``seg_path`` and marks it staged.
-A second record for the same path before the commit replaces the first. ``seg_commit`` makes every staged
+A second record for the same path before the commit replaces the first. A record with ``seg_op`` 3 is
+dropped as it arrives, so it neither stages nor replaces a staged record. ``seg_commit`` makes every staged
 record act at the next tick *c*, before the outputs of tick *c* are computed:
 
 * birth (``seg_op`` 1): ``active`` 1, ``dying`` 0, delay = ``seg_delay`` with a zero fraction, phase 0,
   gain 0, and the rate, phase rate, target and ramp of the record;
 * change (``seg_op`` 0): the rate, phase rate, target and ramp of the record; delay, phase and gain keep
   their values, and an inactive path stays inactive;
-* death (``seg_op`` 2): target 0 and ``dying`` 1 on an active path, no effect on an inactive one;
-* ``seg_op`` 3 is ignored.
+* death (``seg_op`` 2): target 0 and ``dying`` 1 on an active path, no effect on an inactive one.
 
 ``seg_clear`` turns every path off at the next tick (``active`` 0, gain 0) and discards every staged record.
 
@@ -494,7 +494,8 @@ skew is the count at the last judgement at which another lane started to hold a 
   window opened within 10 ticks of the end of the previous drop or of a change of ``LANE_ENABLE``. Such a
   marker may have been discarded on one lane and kept on another, which is no skew, so that attempt is
   simply repeated.
-* A lane enabled while the controller aligns starts the attempt again.
+* A lane enabled while the controller aligns starts the attempt again. A lane disabled while the window
+  is open still counts in that attempt's count and measured skew.
 
 An 8-sample skew measures as 8 or 9 ticks, since the pointer synchronizers add up to one tick, and is
 accepted. A 10-sample skew measures as 10 or 11 ticks and is an error. A lane whose first write after framing
@@ -736,9 +737,11 @@ domain's clock, so no flip-flop of that domain changes between its edges.
      - 200 ns
      - Resets every ``core_clk`` flip-flop, the register file included. Through synchronized copies it also
        resets each lane's receiver and write side, which become unframed, and the APB bridge's ``pclk``
-       side, which answers every access with PSLVERR until core reset has ended. That copy also drops a
-       pending request, so an access still waiting for ``pready`` when the copy falls ends with PSLVERR,
-       and the core side does not run it after the reset. Paths turn off and the loader stops.
+       side, which answers every access with PSLVERR until core reset has ended. The ``pclk`` side's copy
+       asserts and releases at the second ``pclk`` edge after the pin does, so an access whose ``pready``
+       was already due when the pin fell completes as usual. That copy also drops a pending request, so an
+       access still waiting for ``pready`` when the copy falls ends with PSLVERR, and the core side does
+       not run it after the reset. Paths turn off and the loader stops.
    * - ``lane_rst_nN``
      - 100 ns
      - Resets lane N's receiver and write side, which become unframed. A synchronized copy resets the
