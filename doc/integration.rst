@@ -230,7 +230,9 @@ the three resets, and each acts alone as below (specification, section Clocks, r
 Each minimum covers four cycles of the slowest clock that holds a copy of the reset, plus the
 synchronizer, so those clocks must run while the reset is low. After ``lane_rst_nN`` rises the receiver
 takes words from the fifth lane clock edge, so a marker in the first four lane cycles is lost and the
-lane frames on the next one. Software should wait for ``core_rst_n`` to end before its first APB access.
+lane frames on the next one. After ``core_rst_n`` rises the receivers take words from the third or fourth
+lane clock edge, so a marker in the first two lane cycles is lost and one in the third can be. Software
+should wait for ``core_rst_n`` to end before its first APB access.
 
 Test
 ----

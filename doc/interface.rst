@@ -199,7 +199,8 @@ register at its pin, except the clocks, resets, ``scan_en``, ``test_mode`` and t
    * - ``seg_clear``
      - in
      - east
-     - one-cycle pulse: every path turns off and every staged record is discarded at the next tick
+     - one-cycle pulse: every staged record is discarded at once, and every path turns off at the next
+       tick
    * - ``sum_i[19:0]``, ``sum_q[19:0]``
      - out
      - east

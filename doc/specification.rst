@@ -160,13 +160,14 @@ window (section Deskew controller). From the release on, a lane can lose 2 + *L*
 11 - *L* samples against the ticks before its buffer runs empty or drops a pair. That is 13 samples
 (423 ns) in all, 2 behind and 11 ahead for the last lane.
 
-Nothing moves the fill back while the lanes run. The markers only check that the running lanes pop the
-same sample, so the buffer absorbs the drift of a lane clock from one release to the next realignment,
-however many markers pass. A lane whose clock is off by a constant fraction *d* leaves at the first
-sample beyond its margin, after (3 + *L*) / *d* samples if it is slow or (12 - *L*) / *d* samples if it
-is fast. At 100 ppm the last lane leaves after 30,000 samples (0.98 ms) slow or 120,000 samples (3.9 ms)
-fast. A lane 8 samples ahead that runs 2.5% fast leaves after 160 to 200 samples, as its gain reaches
-four or five samples. The lane clocks therefore have no frequency tolerance of their own. Each must be
+Nothing moves the fill back while the lanes run. The markers only check that the running lanes pop the same
+sample, so the buffer absorbs the drift of a lane clock from one release to the next realignment, however
+many markers pass. A lane whose clock is off by a constant fraction *d* leaves at the first sample beyond
+its margin, after (2 + *L*) / *d* to (3 + *L*) / *d* samples if it is slow, or (11.25 - *L*) / *d* to
+(12.25 - *L*) / *d* samples if it is fast, depending on its phase against the ticks. At 100 ppm the last
+lane leaves after 20,000 to 30,000 samples (0.65 to 0.98 ms) slow or 112,500 to 122,500 samples (3.7 to 4.0
+ms) fast. A lane 8 samples ahead that runs 2.5% fast leaves after 130 to 175 samples, as its gain passes
+3.25 to 4.25 samples. The lane clocks therefore have no frequency tolerance of their own. Each must be
 locked to the reference of ``core_clk``, as a PHY's recovered clock is when the far end runs from that
 reference, and the buffer absorbs only the phase wander of the lane clock within the margins above.
 
@@ -352,7 +353,8 @@ record act at the next tick *c*, before the outputs of tick *c* are computed:
   their values, and an inactive path stays inactive;
 * death (``seg_op`` 2): target 0 and ``dying`` 1 on an active path, no effect on an inactive one.
 
-``seg_clear`` turns every path off at the next tick (``active`` 0, gain 0) and discards every staged record.
+``seg_clear`` discards every staged record as it arrives and turns every path off at the next tick (``active``
+0, gain 0). A record that arrives after it and before that tick stays staged.
 
 After the outputs of tick *t* are computed, each active path moves to its state at tick *t* + 1:
 
@@ -747,7 +749,9 @@ domain's clock, so no flip-flop of that domain changes between its edges.
        asserts and releases at the second ``pclk`` edge after the pin does, so an access whose ``pready``
        was already due when the pin fell completes as usual. That copy also drops a pending request, so an
        access still waiting for ``pready`` when the copy falls ends with PSLVERR, and the core side does
-       not run it after the reset. Paths turn off and the loader stops.
+       not run it after the reset. Paths turn off and the loader stops. The receivers take words from the
+       third or fourth ``lane_clk`` edge after ``core_rst_n`` rises, so a marker in the first two lane
+       cycles is lost and one in the third can be.
    * - ``lane_rst_nN``
      - 100 ns
      - Resets lane N's receiver and write side, which become unframed. A synchronized copy resets the
