@@ -2567,72 +2567,94 @@ module dte_tb;
     return age;
   endfunction
 
-  // Release that the deskew controller gives the markers found, with each lane's pointer passing
-  // held_late or fill_late edges late. Each lane is seen holding its marker and then two entries. The
-  // count opens at the age of the oldest marker held at the first judgement and rises by one at each
-  // judgement, and a lane that starts to hold a marker is measured at the count less its own marker's
-  // age. The skew fails when the count reaches 10 before every lane holds, or when a lane is measured
-  // at 10 or more. Otherwise the release follows the first judgement that sees every lane ready.
-  function automatic void deskew_outcome(longint marker_index [4], logic [3:0] held_late, logic [3:0] fill_late,
+  // Release that the deskew controller gives the markers found, with each lane's write pointer passing
+  // its marker pair marker_late[lane] edges late and the pairs after it pairs_late[lane] edges late. After its reset a lane writes nothing until its marker, so it is live
+  // one edge before it is seen holding that marker. At each judgement the count opens at the age of
+  // the oldest marker held and rises by one, and a lane that starts to hold a marker is measured at the
+  // count less its own marker's age. The window fails when the count reaches 10 while a live lane holds
+  // no marker, or when a lane is measured at 10 or more. The lanes are released after the first
+  // judgement at which every live lane holds its marker and two entries, once every lane is live or the
+  // count has reached 10, and a lane not yet live there can still join at the release tick.
+  localparam int LIVE_EDGES = 4;
+
+  function automatic void deskew_outcome(longint marker_index [4], logic [3:0] marker_late, logic [3:0] pairs_late,
                                          output longint release_predicted, output int skew_predicted,
                                          output bit skew_failed, input bit show = 0);
-    longint held [4];
-    longint filled;
-    longint first_held;
-    longint last_held;
-    longint ready;
-    longint tick;
-    longint count;
-    int     oldest;
-    int     newest;
-    int     age;
+    longint     held [4];
+    longint     live [4];
+    longint     filled [4];
+    longint     first_held;
+    longint     ready;
+    int         count;
+    int         oldest;
+    int         newest;
+    int         age;
+    logic [3:0] expected;
+    logic [3:0] holding;
+    logic [3:0] holding_before;
+    logic [3:0] new_lanes;
+    bit         all_filled;
     first_held = 64'h7FFF_FFFF_FFFF_FFFF;
-    last_held = 0;
     ready = 0;
     for (int lane = 0; lane < 4; lane++) begin
-      held[lane] = judged_tick(pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + HELD_EDGES
-                               + int'(held_late[lane]));
-      filled = judged_tick(pair_write_cycle[lane][int'((marker_index[lane] + 1) % DELIVERED_DEPTH)] + FILLED_EDGES
-                           + int'(fill_late[lane]));
+      longint write;
+      write = pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)] + int'(marker_late[lane]);
+      held[lane] = judged_tick(write + HELD_EDGES);
+      live[lane] = judged_tick(write + LIVE_EDGES);
+      filled[lane] = judged_tick(pair_write_cycle[lane][int'((marker_index[lane] + 1) % DELIVERED_DEPTH)]
+                                 + FILLED_EDGES + int'(pairs_late[lane]));
       if (show)
         note($sformatf("lane %0d marker pair written in cycle %0d, held at tick %0d (%0d entries behind), two entries at tick %0d",
-                       lane, pair_write_cycle[lane][int'(marker_index[lane] % DELIVERED_DEPTH)], held[lane],
-                       marker_age(lane, marker_index[lane], held[lane], int'(fill_late[lane])), filled));
+                       lane, write - int'(marker_late[lane]), held[lane],
+                       marker_age(lane, marker_index[lane], held[lane], int'(pairs_late[lane])), filled[lane]));
       if (held[lane] < first_held)
         first_held = held[lane];
-      if (held[lane] > last_held)
-        last_held = held[lane];
       if (held[lane] > ready)
         ready = held[lane];
-      if (filled > ready)
-        ready = filled;
+      if (filled[lane] > ready)
+        ready = filled[lane];
     end
     count = 0;
     skew_predicted = 0;
     skew_failed = 0;
-    for (tick = first_held; tick <= last_held; tick++) begin
-      bit any_new;
-      any_new = 0;
+    release_predicted = ready + 1;
+    holding_before = '0;
+    for (longint tick = first_held; tick <= ready; tick++) begin
+      expected = '0;
+      holding = '0;
+      all_filled = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        expected[lane] = live[lane] <= tick;
+        holding[lane] = held[lane] <= tick;
+        if (expected[lane] && filled[lane] > tick)
+          all_filled = 0;
+      end
+      new_lanes = holding & ~holding_before;
       oldest = 0;
       newest = 15;
       for (int lane = 0; lane < 4; lane++) begin
-        if (held[lane] == tick) begin
-          any_new = 1;
-          age = marker_age(lane, marker_index[lane], tick, int'(fill_late[lane]));
+        if (new_lanes[lane]) begin
+          age = marker_age(lane, marker_index[lane], tick, int'(pairs_late[lane]));
           if (age > oldest) oldest = age;
           if (age < newest) newest = age;
         end
       end
       if (tick > first_held)
         count = (count == 15) ? 15 : count + 1;
-      if (longint'(oldest) > count)
+      if (oldest > count)
         count = oldest;
-      if (any_new)
-        skew_predicted = int'(count) - newest;
-      if ((tick < last_held && count >= 10) || (any_new && int'(count) - newest >= 10))
+      if (new_lanes != '0)
+        skew_predicted = count - newest;
+      if ((count >= 10 && holding != expected) || (new_lanes != '0 && count - newest >= 10)) begin
         skew_failed = 1;
+        return;
+      end
+      if (holding == expected && all_filled && (expected == 4'hF || count >= 10)) begin
+        release_predicted = tick + 1;
+        return;
+      end
+      holding_before = holding;
     end
-    release_predicted = ready + 1;
   endfunction
 
   function automatic void predict_release(longint marker_index [4], output longint release_predicted,
@@ -2644,10 +2666,11 @@ module dte_tb;
       skew_predicted = 10;
   endfunction
 
-  // With +sync_jitter each lane's write pointer may pass one edge late, so each lane is seen holding
-  // and filled at the tick of the first-edge count or of one edge more, and each marker's age may
-  // lack its newest entry. The release comes between the two readings, and the skew between the
-  // smallest and largest that the lanes' choices give, a failed window counting as 10.
+  // With +sync_jitter each lane's write pointer may pass one edge late, so each lane may be live and
+  // seen holding one edge later, and seen filled one edge later and its marker's age lack its newest
+  // entry. The release
+  // and the skew lie between the smallest and largest that the lanes' choices give, a failed window
+  // counting as a skew of 10.
   function automatic void predict_release_window(longint marker_index [4], output longint release_low,
                                                  output longint release_high, output int skew_low,
                                                  output int skew_high);
@@ -2664,6 +2687,8 @@ module dte_tb;
                      {choice[7], choice[5], choice[3], choice[1]}, release_any, skew_any, failed_any);
       if (failed_any && skew_any < 10)
         skew_any = 10;
+      if (!failed_any && release_any < release_low) release_low = release_any;
+      if (!failed_any && release_any > release_high) release_high = release_any;
       if (skew_any < skew_low) skew_low = skew_any;
       if (skew_any > skew_high) skew_high = skew_any;
     end
@@ -3142,8 +3167,10 @@ module dte_tb;
   // Deskew window after a realignment
 
   // One lane eight samples ahead of the other three, every lane clock in one phase. The lanes stay so
-  // across the steps until a step changes the early lane or leaves it further ahead.
-  int deskew_early = -1;
+  // across the steps until a step changes the early lane or leaves it further ahead. The first line-up
+  // may still see the skew error of the attempts that the skew range's last step left failing.
+  int          deskew_early = -1;
+  logic [31:0] deskew_errors_before = 0;
 
   task automatic deskew_line_up(int early, logic [3:0] enable, real phase, string what);
     int  skews [4];
@@ -3162,7 +3189,8 @@ module dte_tb;
       fail($sformatf("%s: lanes %b released", what, released));
     check_skew(sync_jitter ? 7 : 8, 9, what);
     wait_ticks(30);
-    check_errors(0, 0, what);
+    check_errors(0, deskew_errors_before, what);
+    deskew_errors_before = 0;
   endtask
 
   // The early lane gains 2.25 samples on the ticks, inside its margin of three, by running 2.5% fast
@@ -3286,6 +3314,7 @@ module dte_tb;
 
   task automatic deskew_after_realignment();
     deskew_early = -1;
+    deskew_errors_before = 32'h1000;
     for (int offset = 27; offset <= 44; offset++) begin
       int early;
       early = (offset - 27) / 5;
