@@ -274,8 +274,9 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash
 TOP_CORNER_LIBS = $(call corner_lib_files,$(TOP_MACROS),$(LANE)/$(LANE_NAME)_CORNER.lib)
 top_corners = $(call corner_libs,$(TOP_MACROS),$(LANE)/$(LANE_NAME)_CORNER.lib)
 
+TOP_CTS_HOOKS = $(wildcard flow/$(TOP_NAME)/partition_clock_taps.tcl)
 $(eval $(call hash_rule,$(TOP)/4_cts.hash,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/cts.tcl \
-  flow/$(TOP_NAME)/lane_clock_delay.tcl $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
+  flow/$(TOP_NAME)/lane_clock_delay.tcl $(TOP_CTS_HOOKS) $(TOP_LEFS) $(TOP_CORNER_LIBS),$(LAYOUT_VERSION) $(DONT_USE_CELLS)))
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(top_env) $(top_corners); $(call run_layout,flow/cts.tcl,$(TOP)/logs/4_cts.log)
 

@@ -88,6 +88,7 @@ if {$::flow_stage eq "global_route"} {
       $lane [llength $chain] $offset]
   }
 } else {
+  source $level_dir/partition_clock_taps.tcl
   lane_clock_estimate
   foreach lane {0 1 2 3} {
     set offset [lane_clock_offset $lane]
