@@ -653,9 +653,10 @@ at the slow corner, and the shift-mode offset margin at three partitions.
 The first full pass (runs/r30) at commit d9df90a first judged the spine against the base's 1.0 ns and
 failed those eight items alone (1.224 to 1.243 ns, 422 of 430 passed). With the derivative's budget of
 1.3 ns the same figures pass all 430 items, and ``make VARIANT=_4k flat-faults`` reports all 17 faults
-again (FLATRUN).
+again (commit f12ce28). The top laid out again with the mended deskew controller (runs/r31, commit
+db43365) passes all 430 items too, with the figures below, and all 17 faults are reported on it.
 
-.. list-table:: Flat timing of ``dte_top_4k``, first full pass
+.. list-table:: Flat timing of ``dte_top_4k`` (runs/r31)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -667,37 +668,37 @@ again (FLATRUN).
      - +0.098 ns
    * - hold WNS, fast
      - 0
-     - +0.067 ns
+     - +0.065 ns
    * - reset recovery, shift mode, slow
      - 0
-     - +1.348 ns
+     - +0.475 ns
    * - ``core_clk`` insertion
      - 5.1 ns
-     - 3.313 ns
+     - 3.307 ns
    * - ``core_clk`` to the partition pins
      - (1.3 ns)
-     - 1.224 to 1.243 ns
+     - 1.155 to 1.213 ns
    * - ``core_clk`` inside a partition
      - (2.2 ns)
-     - 2.070 to 2.079 ns
+     - 2.083 to 2.091 ns
    * - ``core_clk`` skew overall and in a partition
      - 0.8 and 0.6 ns
-     - 0.471 and 0.369 ns
+     - 0.570 and 0.369 ns
    * - ``core_clk`` spread overall and in a partition
      - (0.45 and 0.3 ns)
-     - 0.257 and 0.242 ns
+     - 0.300 and 0.242 ns
    * - lane clock inside a partition, skew
      - 2.7 ns (1.5 ns), 0.5 ns
-     - 1.416 to 1.464 ns, 0.409 ns
+     - 1.416 to 1.465 ns, 0.409 ns
    * - Gray buses, skew and delay
      - 1.0 and 6.0 ns
-     - 0.920 and 2.958 ns
+     - 0.918 and 2.958 ns
    * - shift-mode offset, slow
      - within -0.4 to 0.4 ns, 0.2 ns inside
-     - -0.131 to 0.199 ns, at least 0.201 ns inside
+     - -0.113 to 0.160 ns, at least 0.240 ns inside
    * - shift-mode offset, fast
      - the same
-     - -0.032 to 0.118 ns, at least 0.282 ns inside
+     - -0.029 to 0.122 ns, at least 0.278 ns inside
 
 In the first routed layout the derivative's offsets stayed within the base's padding, but at the slow corner lanes 0 to 2 came
 closer than 0.2 ns to its upper end. To keep that margin with this top, the upper end would have to be
@@ -706,8 +707,9 @@ source latency of about 0.5 ns where the base has 0.4 ns, or the top would have 
 closer to ``core_clk`` at the partition pins. The shift SDC is shared with the base, and a wider padding
 would cost the base's partition more hold repair, so it is left as it is.
 
-In the first full pass the top's lane clock chains bring every lane within 0.2 ns of that end, with
-0.201 ns to spare at lane 0, so the shared padding is kept.
+Since the first full pass the top's lane clock chains bring every lane within 0.2 ns of that end, with
+0.240 ns to spare at lane 0 in runs/r31 (0.201 ns in the first full pass), so the shared padding is
+kept.
 
 On the first routed layout, with sign-off's timing of both levels run for it (``--only slack``), ``make VARIANT=_4k
 correlation`` read residuals within the repair margins: at worst -0.006 ns for setup and +0.002 ns for
@@ -720,4 +722,5 @@ are -0.006 ns for setup and +0.002 ns for hold at worst. At the top the flow rea
 below sign-off over the 20 worst endpoints, so it errs on the safe side there, and hold +0.008 ns. The
 timing-model check finds the partition's view at most 0.034 ns from flat timing over the 720 partition
 pins (``dsk_framed`` of lane 0, a ``core_clk`` output at slow), and the faults of both checks are all
-reported.
+reported. In runs/r31 the residuals are -0.006 and +0.002 ns in the partition and -0.009 and +0.009 ns at
+the top, and the view lies at most 0.028 ns from flat timing (``sts_full_err`` of lane 0, setup).

@@ -56,9 +56,11 @@ Rows that name runs/r13 hold for runs/r16 too, whose layouts are the same.
      - The rule "fill above 12 means skew above 8" lets skews of 9 to 11 samples through, so a 9-sample
        error test fails and an 11-sample skew can fill the early lane's buffer.
      - medium
-     - Skew is counted in ticks between the first and the last marker at a head. Up to 9 ticks (8 samples
-       plus one tick of synchronizer uncertainty) is accepted, more is an error.
-     - bench run ``relock``: 8 samples at every phase aligns, 10 samples gives the skew error
+     - Skew is counted in ticks between the arrivals of the first and the last marker, each marker's age
+       taken from the entries behind it. Up to 9 ticks (8 samples and a fraction) is accepted, more is an
+       error.
+     - bench run ``relock``: 8 samples at every phase aligns, 10 samples gives the skew error, and a
+       marker that waited through a drop or a restart is measured from its arrival
      - passes
    * - 5
      - After a skew error, discards ordered by the top come at most one every five cycles against one

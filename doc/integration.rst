@@ -19,14 +19,21 @@ release 1.3's, byte for byte. Its top has one RTL change, in the APB bridge, whe
 pending request in every state (specification, section Clocks, resets and modes), and it is laid out
 again with lane clock chains that the flow checks once more on the global routes.
 
-Figures of release 1.3 come from its release run (runs/r25), and those of release 1.3.2 from runs/r27. Figures of an earlier release name their
+The block as it stands (runs/r31) drops in for release 1.3.2 with the same outline, pins and budgets. Its
+partition is release 1.3.2's, byte for byte. Its top changes the deskew controller, which now measures
+every held marker from its arrival and drops a lane that comes to hold a marker while the running lanes
+are waited for (specification, section Deskew controller), and it is laid out again with a tree step
+that moves a late partition clock pin up its branch. Ports, registers and port budgets are unchanged.
+
+Figures of the block as it stands come from runs/r31, those of release 1.3 from its release run
+(runs/r25), and those of release 1.3.2 from runs/r27. Figures of an earlier release name their
 run, and where no run is named they come from the release run of 1.2 at commit 7c317ad (runs/r21).
 
 Views
 -----
 
-The views are those of release 1.3.2, both levels built from ``rtl/`` as it stands. Release 1.2.1 is built
-from its release commit, 0f7fa00, and release 1.2 from 7c317ad. Releases 1.0 and 1.1 are
+The views are those of the block as it stands, both levels built from ``rtl/``. Release 1.3.2 is built
+from its release commit, 19831f2, release 1.2.1 from its release commit, 0f7fa00, and release 1.2 from 7c317ad. Releases 1.0 and 1.1 are
 built from their release commits, 1932de7 and dd76e2a.
 
 ``make views`` writes the hand-off views of both levels, the partition's under ``build/views/dte_lane/``
@@ -57,7 +64,7 @@ repeated. The partition's files have the same form as the top's below, under its
      - the sign-off SDC of each mode, written out on the routed top so that every port delay names the
        register clock pin whose mean arrival it counts from
 
-``make handoff`` collects release 1.3.2 under ``build/handoff/``:
+``make handoff`` collects the block as it stands under ``build/handoff/``:
 
 * the views of both levels, the partition's under ``dte_lane/`` and the top's under ``dte_top/``, with the
   file names above;
@@ -168,11 +175,11 @@ registers.
 
    * - pin
      - frequency
-     - inside the block (flat timing of the release layout, slow corner, runs/r27)
+     - inside the block (flat timing of the layout at 7f96bf7, slow corner, runs/r31)
    * - ``core_clk``
      - 122.88 MHz
-     - 0.88 ns to the partition pins (budget 1.0 ns) and 2.72 ns to the sinks against the limit of
-       5.1 ns, with a spread of 0.276 ns over the block (budget 0.45 ns) and 0.261 ns in a partition
+     - 0.87 to 0.97 ns to the partition pins (budget 1.0 ns) and 2.87 ns to the sinks against the limit
+       of 5.1 ns, with a spread of 0.378 ns over the block (budget 0.45 ns) and 0.261 ns in a partition
        (budget 0.3 ns)
    * - ``lane_clk0`` to ``lane_clk3``
      - 61.44 MHz
@@ -185,7 +192,7 @@ registers.
      - 25 MHz
      - every clock timed together
 
-Flat timing of the release layout passes all 430 items of its check. The jitter and any other error of the chip's
+Flat timing of that layout passes all 430 items of its check. The jitter and any other error of the chip's
 clocks at these pins must fit in the uncertainties above. The output and APB budgets count from the mean
 arrival at the block's port registers, so the chip must add the block's insertion to its own when it
 times those ports. The block's Liberty view does this by itself,
@@ -194,12 +201,10 @@ because its arcs start at the clock pin and include the tree.
 In the shift mode ``core_clk`` and every lane clock must reach their pins together. The top delays each
 lane clock to meet ``core_clk`` at the partition pins on the assumption that both leave their pins at the
 same time. Each partition is padded for ``core_clk`` from 0.4 ns before to 0.4 ns after its lane clock,
-and release 1.3.2's block uses -0.157 to 0.121 ns of that at the slow corner and 0.007 to 0.101 ns at
-the fast one (runs/r27). The chip's own skew between ``core_clk`` and any ``lane_clkN`` at the pins must
-therefore stay below 0.24 ns in the shift mode, or hold on the crossings inside the partitions can fail.
-Release 1.3 and 1.3.1 used -0.173 to 0.103 ns, which left 0.22 ns, although this page gave the 0.26 ns
-of release 1.2 until 1.3.2. In the functional mode the clocks have no
-relation and need no alignment.
+and the block uses -0.147 to 0.143 ns of that at the slow corner and -0.034 to 0.086 ns at the fast one
+(runs/r31). The chip's own skew between ``core_clk`` and any ``lane_clkN`` at the pins must therefore
+stay below 0.25 ns in the shift mode, or hold on the crossings inside the partitions can fail. Release
+1.3.2's block left 0.24 ns. In the functional mode the clocks have no relation and need no alignment.
 
 Resets
 ------
@@ -240,7 +245,7 @@ Test
 The block has full scan on ``sg13g2_sdfrbpq_1`` and clock gates with a test enable. Each of the ten
 chains stays in one clock domain, and the spare flops are on the chains of their domains.
 
-.. list-table:: Chains of the release layout (runs/r27)
+.. list-table:: Chains of the layout (runs/r31)
    :header-rows: 1
 
    * - chain
@@ -302,7 +307,7 @@ Release 1.3 draws less, because a partition reads its history SRAMs only for the
 Sign-off's power check reads 31.21 mW for a partition and 136.44 mW for the whole block on the workload
 run, against 42.54 and 180.48 mW at release 1.2.1, and the worst static drop is 0.033% in the partition
 and 0.200% at the top (runs/r25). Release 1.3.2 reads 136.42 mW for the whole block and the same drops
-(runs/r27).
+(runs/r27), and the block as it stands 136.54 mW and the same drops (runs/r31).
 
 Timing model
 ------------
@@ -394,8 +399,9 @@ partitions hold 4,096 samples of history each, and its paths take delays of 0 to
 (specification, section The 4,096-sample derivative). Its clocks, resets, modes, port names, edges and
 port budgets are those of ``dte_top`` above, and so is what the chip must provide at its pins. Its views
 are made as the base's (section Views) under its own level names, and ``make handoff`` carries them
-beside the base's. The figures below come from the derivative's first full pass (runs/r30), which left
-both levels OPEN on ``mutants`` alone.
+beside the base's. The figures below come from runs/r31, which laid its top out again with the mended
+deskew controller and left both levels OPEN on ``mutants`` alone, and the outlines from its first full
+pass (runs/r30).
 
 .. list-table::
    :header-rows: 1
@@ -424,28 +430,28 @@ both levels OPEN on ``mutants`` alone.
      - within the lowest 300 um of the partition's east edge, clear of the table banks by 14.2 um
      - routed
    * - ``core_clk`` inside the block
-     - 3.31 ns of insertion at slow against the 5.1 ns limit: 1.22 to 1.24 ns from the block's pin to the
-       partition pins (budget 1.3 ns) and 2.07 to 2.08 ns inside a partition (2.2 ns)
+     - 3.31 ns of insertion at slow against the 5.1 ns limit: 1.16 to 1.21 ns from the block's pin to the
+       partition pins (budget 1.3 ns) and 2.08 to 2.09 ns inside a partition (2.2 ns)
      - flat timing
    * - shift-mode skew between ``core_clk`` and the lane clocks at the block's pins
-     - below 0.2 ns. The block uses -0.131 to 0.199 ns of the partitions' padding of -0.4 to 0.4 ns at
-       slow, so the chip has 0.201 ns left.
+     - below 0.24 ns. The block uses -0.113 to 0.160 ns of the partitions' padding of -0.4 to 0.4 ns at
+       slow, so the chip has 0.240 ns left.
      - flat timing
    * - record and ``ID``
      - start delay [57:46], delay rate [45:23] (23 bits), ``ID`` 0x4454_4534 (Interface, section The
        4,096-sample derivative)
      - fixed
    * - static IR drop
-     - 0.036% in a partition and 0.182% at the top, against 2% and 1%
+     - 0.036% in a partition and 0.183% at the top, against 2% and 1%
      - sign-off
    * - power
-     - 33.96 mW a partition and 147.70 mW for the block on the workload run (base 31.21 and 136.42 mW)
+     - 33.96 mW a partition and 147.76 mW for the block on the workload run (base 31.21 and 136.54 mW)
      - sign-off, no goal yet
 
 Software that drives either block reads ``ID`` first, because the two blocks take different records. A
 table written for one does not play on the other, since the derivative's start delay takes the top bit
 of the base's rate field. The chip must hold its shift-mode skew between ``core_clk`` and the lane
-clocks below 0.2 ns for the derivative, where the base allows 0.24 ns.
+clocks below 0.24 ns for the derivative, where the base allows 0.25 ns.
 
 What was not checked
 --------------------

@@ -1409,13 +1409,13 @@ with rows and a grid in the channels, which the base has only in its margins.
 
 The first trees decided for the east pin, which keeps the base's spine. The partition's pin stands in the
 lowest 300 um of its east edge with the other east pins, and the tree builder takes it to the banks and
-registers of the whole 4.85 mm core in 2.07 to 2.08 ns at the slow corner, within the base's budget of
+registers of the whole 4.85 mm core in 2.08 to 2.09 ns at the slow corner, within the base's budget of
 2.2 ns. The top's spine is longer than the base's, because the die is 575 um taller: from the top's
 ``core_clk`` pin on the south edge to partition 3's pin it runs 2.55 mm, against 2.07 mm in the base. It
-reaches the four partition pins in 1.22 to 1.24 ns, past the base's top budget of 1.0 ns. The
+reaches the four partition pins in 1.16 to 1.21 ns, past the base's top budget of 1.0 ns. The
 derivative's budget for the spine is therefore 1.3 ns, and its partition keeps 2.2 ns, so the two
 budgets add up to 3.5 ns of the 5.1 ns insertion limit. The spread and skew budgets stay the base's.
-These are the figures of flat timing of the first full pass (runs/r30):
+These are the figures of flat timing of both tops as they stand (runs/r31):
 
 .. list-table:: Clock figures of the derivative, slow corner
    :header-rows: 1
@@ -1423,44 +1423,44 @@ These are the figures of flat timing of the first full pass (runs/r30):
 
    * - item
      - budget or limit
-     - base (runs/r27)
+     - base
      - derivative
    * - top pin to partition pin
      - 1.0 ns, 1.3 ns in the derivative
-     - 0.87 to 0.88 ns
-     - 1.22 to 1.24 ns
+     - 0.87 to 0.97 ns
+     - 1.16 to 1.21 ns
    * - partition pin to sinks
      - 2.2 ns
-     - 1.84 ns
-     - 2.07 to 2.08 ns
+     - 1.84 to 1.88 ns
+     - 2.08 to 2.09 ns
    * - insertion in all
      - 5.1 ns
-     - 2.72 ns
+     - 2.87 ns
      - 3.31 ns
    * - spread in a partition and overall
      - 0.3 and 0.45 ns
-     - 0.261 and 0.276 ns
-     - 0.242 and 0.257 ns
+     - 0.261 and 0.378 ns
+     - 0.242 and 0.300 ns
    * - skew with OCV, in a partition and overall
      - 0.6 and 0.8 ns
-     - 0.361 and 0.479 ns
-     - 0.369 and 0.471 ns
+     - 0.361 and 0.553 ns
+     - 0.369 and 0.570 ns
    * - lane clock inside a partition
      - 1.5 ns (limit 2.7 ns)
-     - 1.49 ns
-     - 1.42 to 1.46 ns
+     - 1.45 to 1.49 ns
+     - 1.42 to 1.47 ns
 
 The reset pins keep the base's split of the 6.0 ns bound, 4.8 ns inside the partition and 1.2 ns at the
 top. Inside the partition the reset multiplexers stand at the east ports beside ``core_rst_n``, and each
 reset net gets a tree of buffers by location with repeaters every 400 um. The farthest flops, at the
 elastic buffer's read side 4.4 mm to the west, are reached in the shift mode with 0.9 ns to spare in the
-partition's own timing, and flat timing reads 1.35 ns of recovery slack in the shift mode.
+partition's own timing, and flat timing reads 0.48 ns of recovery slack in the shift mode.
 
 Lane clocks enter at the west end as in the base. The top delays each lane clock to arrive with
 ``core_clk`` at the partition pins, and flat timing reads the shift-mode offsets between the two at the
-partition pins. They lie within the partition's padding of -0.4 to 0.4 ns, from -0.131 to 0.199 ns at
-the slow corner, with at least 0.201 ns to spare, so the chip must hold its own skew between ``core_clk`` and the lane clocks in
-the shift mode below 0.2 ns (Integration, section The 4,096-sample derivative).
+partition pins. They lie within the partition's padding of -0.4 to 0.4 ns, from -0.113 to 0.160 ns at
+the slow corner, with at least 0.240 ns to spare, so the chip must hold its own skew between ``core_clk``
+and the lane clocks in the shift mode below 0.24 ns (Integration, section The 4,096-sample derivative).
 
 Budgets and figures
 ~~~~~~~~~~~~~~~~~~~
@@ -1487,8 +1487,8 @@ Budgets and figures
        5806.08 x 2903.04 um (16,855,282 um2, 2:1), against the first estimates of 3.27 and 16.5 mm2
        (runs/r30).
    * - power
-     - reported against the base's 31.21 mW a partition and 136.42 mW for the top (runs/r27), with no goal.
-       The first full pass reads 33.96 and 147.70 mW (runs/r30).
+     - reported against the base's 31.21 mW a partition and 136.54 mW for the top (runs/r31), with no goal.
+       The derivative reads 33.96 and 147.76 mW (runs/r31).
 
 Each read and each write still opens one 512x32 macro for each word, as in the base, except path 0's reads
 at a commit on its tick edge, which open eight. We therefore expect the history macros' share of the power
