@@ -647,3 +647,39 @@ passed in run 05). Each run's record is the file named in its first column.
      - 1
      - 0
      - 219,054
+   * - :doc:`r31_deskew_realignment`
+     - db43365
+     - dte_top
+     - deskew controller measuring each marker from its arrival, laid out again: every check but
+       mutants and levels passes (SIGNOFF OPEN); flat timing fails the spine to partition 2 (1.027 ns)
+     - 13,700
+     - +0.343
+     - 0.000
+     - +0.101
+     - not kept
+     - 0
+     - 216,982
+   * - :doc:`r31_deskew_realignment`
+     - 7f96bf7
+     - dte_top
+     - partition 2's clock pin moved up its branch: every check but mutants and levels passes (SIGNOFF
+       OPEN), flat timing passes
+     - 13,777
+     - +0.209
+     - 0.000
+     - +0.104
+     - 855
+     - 0
+     - 217,830
+   * - :doc:`r31_deskew_realignment`
+     - db43365
+     - dte_top_4k
+     - the same controller at the derivative: every check but mutants and levels passes (SIGNOFF OPEN),
+       flat timing passes
+     - 13,940
+     - +0.310
+     - 0.000
+     - +0.097
+     - 1
+     - 0
+     - 219,579

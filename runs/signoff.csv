@@ -34,35 +34,35 @@ dte_lane_4k,wire_length_um,1.93258e+06
 dte_top,bench_cycles_per_sample,4
 dte_top,bench_latency_cycles,18
 dte_top,bench_latency_releases,1
-dte_top,cell_area_um2,214424
+dte_top,cell_area_um2,217830
 dte_top,core_area_um2,1.07377e+07
 dte_top,die_area_um2,1.08436e+07
 dte_top,excepted_endpoints,3422
 dte_top,exceptions,22
-dte_top,hold_slack_ns,0.091764
+dte_top,hold_slack_ns,0.10412
 dte_top,max_delays_ns,7.2
 dte_top,period_ns,8.138
-dte_top,power_mw,136.416
-dte_top,setup_slack_ns,0.274543
-dte_top,synth_cells,9538
+dte_top,power_mw,136.545
+dte_top,setup_slack_ns,0.209234
+dte_top,synth_cells,9662
 dte_top,timed_endpoints,11042
-dte_top,wire_length_um,1.32348e+06
+dte_top,wire_length_um,1.32292e+06
 dte_top_4k,bench_cycles_per_sample,4
 dte_top_4k,bench_latency_cycles,18
 dte_top_4k,bench_latency_releases,1
-dte_top_4k,cell_area_um2,219054
+dte_top_4k,cell_area_um2,219579
 dte_top_4k,core_area_um2,1.67231e+07
 dte_top_4k,die_area_um2,1.68553e+07
 dte_top_4k,excepted_endpoints,3432
 dte_top_4k,exceptions,22
-dte_top_4k,hold_slack_ns,0.094728
+dte_top_4k,hold_slack_ns,0.097066
 dte_top_4k,max_delays_ns,7.2
 dte_top_4k,period_ns,8.138
-dte_top_4k,power_mw,147.703
-dte_top_4k,setup_slack_ns,0.238527
-dte_top_4k,synth_cells,9463
+dte_top_4k,power_mw,147.763
+dte_top_4k,setup_slack_ns,0.309527
+dte_top_4k,synth_cells,9692
 dte_top_4k,timed_endpoints,11080
-dte_top_4k,wire_length_um,1.51282e+06
+dte_top_4k,wire_length_um,1.51379e+06
 dte_top_eco1,bench_cycles_per_sample,4
 dte_top_eco1,bench_latency_cycles,18
 dte_top_eco1,bench_latency_releases,1
