@@ -388,7 +388,8 @@ Requests that meet on one address or resource
    * - history port A write and port B read of one word (inside ``dte_lane``)
      - cannot happen: the schedule and the 2,040-sample delay limit keep them apart
    * - any APB access while ``core_clk``'s domain is in reset
-     - PSLVERR with no wait state, returns 0, no effect
+     - PSLVERR with no wait state (one for an access whose setup phase begins at the first ``pclk`` edge
+       after ``presetn`` rises), returns 0, no effect
    * - W1C write to ``ERRORS`` or ``LIMITS`` in the cycle an error is raised
      - the new error stays set
    * - W1C write to ``ERRORS`` bit 14 + K whose access cycle is the cycle in which ``txK_strobe`` marks a

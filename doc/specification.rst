@@ -164,12 +164,13 @@ Nothing moves the fill back while the lanes run. The markers only check that the
 sample, so the buffer absorbs the drift of a lane clock from one release to the next realignment, however
 many markers pass. A lane whose clock is off by a constant fraction *d* leaves at the first sample beyond
 its margin, after (2 + *L*) / *d* to (3 + *L*) / *d* samples if it is slow, or (11.25 - *L*) / *d* to
-(12.25 - *L*) / *d* samples if it is fast, depending on its phase against the ticks. At 100 ppm the last
-lane leaves after 20,000 to 30,000 samples (0.65 to 0.98 ms) slow or 112,500 to 122,500 samples (3.7 to 4.0
-ms) fast. A lane 8 samples ahead that runs 2.5% fast leaves after 130 to 175 samples, as its gain passes
-3.25 to 4.25 samples. The lane clocks therefore have no frequency tolerance of their own. Each must be
-locked to the reference of ``core_clk``, as a PHY's recovered clock is when the far end runs from that
-reference, and the buffer absorbs only the phase wander of the lane clock within the margins above.
+(12.25 - *L*) / *d* samples if it is fast, depending on its phase against the ticks, and up to three
+samples more while its full error takes effect. At 100 ppm the last lane leaves after 20,000 to 30,000
+samples (0.65 to 0.98 ms) slow or 112,500 to 122,500 samples (3.7 to 4.0 ms) fast. A lane 8 samples ahead
+that runs 2.5% fast leaves after 130 to 173 samples, up to three samples after its gain passes 3.25 to
+4.25 samples. The lane clocks therefore have no frequency tolerance of their own. Each must be locked to
+the reference of ``core_clk``, as a PHY's recovered clock is when the far end runs from that reference,
+and the buffer absorbs only the phase wander of the lane clock within the margins above.
 
 Beyond its margin a lane leaves the running set with an error:
 
@@ -761,7 +762,11 @@ domain's clock, so no flip-flop of that domain changes between its edges.
    * - ``presetn``
      - 200 ns
      - Resets the APB slave and, through a synchronized copy, the core side of the handshake. Registers
-       keep their values. An access already passed to the core side completes or never starts.
+       keep their values. An access already passed to the core side completes or never starts. The slave
+       leaves reset at the second ``pclk`` edge after ``presetn`` rises. An access whose setup phase begins
+       at the first ``pclk`` edge after the rise is taken one edge late, as if its request rose one edge
+       after the end of its setup phase, so its ``pready`` or its PSLVERR comes one ``pclk`` cycle later
+       than the counts give.
 
 Each minimum covers four cycles of the slowest clock that holds a copy of the reset, plus the synchronizer.
 
