@@ -683,3 +683,15 @@ passed in run 05). Each run's record is the file named in its first column.
      - 1
      - 0
      - 219,579
+   * - :doc:`r32_document_checks`
+     - 03682f7
+     - dte_top
+     - RTL simulation only: a fast lane's leave at 1 to 10% drift, and the first APB access after
+       ``presetn``
+     - not run
+     -
+     -
+     -
+     -
+     -
+     -
