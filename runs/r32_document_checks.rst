@@ -102,6 +102,17 @@ through the two-stage synchronizer, which releases at edge 2, so the slave misse
 ends there and takes the access phase in its first cycle out of reset (``reset_ended`` in the APB
 bridge). The specification's ``presetn`` row and the interface's reset row now give this corner.
 
+Sign-off's mutant rows
+----------------------
+
+The ``tool:`` rows of ``signoff/pending`` were tried again with ``signoff run signoff/dte_lane.toml
+--only mutants`` and the same at ``dte_top`` (signoff 1.6d, six jobs each, RTL and bench of 03682f7).
+Both caught 24 of the 30 drawn mutants, with the survivors that the rows name (7, 19, 21, 22, 26 and 28
+in the partition, 0, 18, 19, 25, 27 and 28 at the top), so the rows stand::
+
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see .../mutants/mutants.csv
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside); see .../mutants/mutants.csv
+
 Not checked
 -----------
 
