@@ -63,21 +63,35 @@ tools-check:
 	@missing=; for tool in $(TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
 
-# Four-state reset check in the simulator, which must also fail on its bad input: $(1) folder,
-# $(2) file list, $(3) file that the bad input changes, $(4) its sed script, $(5) line that the bad
-# input must print
+# Four-state reset check in the simulator, which must also fail on each bad input of $(3), a folder
+# of sed scripts. The first line of a script names the RTL file that it changes, the second the line
+# that the bad input must print (# error: LINE). A bad input of a file that the derivative has its own
+# copy of (rtl/NAME_4k.sv in its file list) goes into that copy. $(1) folder, $(2) file list
 define reset_check
 @mkdir -p $(1)
 $(POPPY) sim -f $(2) --timescale 1ns/1ps --top reset_x_tb > $(1)/clean.log 2>&1 \
   || { tail -20 $(1)/clean.log; exit 1; }
 grep -q "^reset check: 1 passed, 0 failed" $(1)/clean.log
-sed -f $(4) $(3) > $(1)/$(notdir $(3))
-cmp -s $(3) $(1)/$(notdir $(3)) && { echo "reset check: the bad input was not made"; exit 1; } || true
-sed 's#^$(3)#$(1)/$(notdir $(3))#' $(2) > $(1)/fault.f
-if $(POPPY) sim -f $(1)/fault.f --timescale 1ns/1ps --top reset_x_tb > $(1)/fault.log 2>&1; \
-  then echo "reset check: the bad input passed"; exit 1; fi
-grep -q "^$(5)" $(1)/fault.log || { echo "reset check: the bad input failed for another reason"; exit 1; }
-@echo "reset check: clean design passed, bad input failed"
+@ls $(3)/*.sed > /dev/null || exit 1; \
+count=0; \
+for script in $(3)/*.sed; do \
+  name=$$(basename $$script .sed); \
+  target=$$(sed -n '1s/^# \([^:]*\):.*/\1/p' $$script); \
+  error=$$(sed -n '2s/^# error: //p' $$script); \
+  [ -f "$$target" ] || { echo "$$name: no RTL file on its first line"; exit 1; }; \
+  [ -n "$$error" ] || { echo "$$name: no error on its second line"; exit 1; }; \
+  own=$${target%.sv}$(VARIANT).sv; grep -qx "$$own" $(2) && target=$$own; \
+  grep -qx "$$target" $(2) || { echo "$$name: $$target is not in $(2)"; exit 1; }; \
+  mkdir -p $(1)/$$name; \
+  sed -f $$script $$target > $(1)/$$name/$$(basename $$target); \
+  if cmp -s $$target $(1)/$$name/$$(basename $$target); then echo "$$name: the bad input was not made"; exit 1; fi; \
+  sed "s#^$$target\$$#$(1)/$$name/$$(basename $$target)#" $(2) > $(1)/$$name/fault.f; \
+  if $(POPPY) sim -f $(1)/$$name/fault.f --timescale 1ns/1ps --top reset_x_tb > $(1)/$$name/fault.log 2>&1; \
+    then echo "$$name: the bad input passed"; exit 1; fi; \
+  grep -Eq "^$$error" $(1)/$$name/fault.log || { echo "$$name: the bad input failed for another reason"; exit 1; }; \
+  echo "$$name: failed as it must"; count=$$((count + 1)); \
+done; \
+echo "reset check: clean design passed, $$count bad inputs failed"
 endef
 
 # Unit bench of the history's tap reuse in the simulator, which must also fail on each bad input
