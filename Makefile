@@ -894,9 +894,9 @@ $(RESET_LISTS)/%.f: tests/reset/%.f $(DESIGN_FILE)
 	awk -v rtl=$@.rtl 'NR == 1 { print "+define+$(VARIANT_DEFINE)" } /^rtl\// { next } \
 	  /^tests\// && !done { while ((getline line < rtl) > 0) print line; done = 1 } { print }' $< > $@
 
-# Four-state reset check, with the deskew controller's aligned flag unreset as its bad input
+# Four-state reset check, with the bad inputs of tests/reset/x_faults/
 reset-check: $(call reset_list,reset_x)
-	$(call reset_check,$(BUILD)/reset_check$(VARIANT),$(call reset_list,reset_x),rtl/dte_deskew.sv,tests/cases/reset_fault.sed,UNKNOWN tx0_strobe)
+	$(call reset_check,$(BUILD)/reset_check$(VARIANT),$(call reset_list,reset_x),tests/reset/x_faults)
 
 # Resets from a random start state, over sixteen seeds, with the bench's planted faults. The runs go
 # four at a time (RESET_JOBS in tools/flow.mk).
@@ -970,7 +970,7 @@ ci-count:
 # The derivative's share of CI: lock, design and bench, and the early checks of both its levels
 .PHONY: ci-4k
 ci-4k:
-	$(MAKE) -j 1 VARIANT=_4k SIGNOFF_JOBS=3 signoff-function signoff-early
+	$(MAKE) -j 1 VARIANT=_4k SIGNOFF_JOBS=3 reset-check signoff-function signoff-early
 
 # The project's own checks of the routed levels, which the sign-off command does not make. The
 # derivative's list leaves out the unit benches and the mutant proofs, which do not depend on the

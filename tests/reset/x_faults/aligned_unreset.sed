@@ -1,3 +1,3 @@
-# Bad input of the four-state reset check: the deskew controller's aligned flag loses its reset,
-# so the strobes stay unknown after reset.
+# rtl/dte_deskew.sv: the deskew controller's aligned flag loses its reset, so the strobes stay unknown
+# error: UNKNOWN tx0_strobe
 0,/      aligned <= 1'b0;/{/      aligned <= 1'b0;/d}
